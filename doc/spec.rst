@@ -1,0 +1,417 @@
+Subarray-combining receiver core
+================================
+
+The core forms one receive beam from a 64-element phased array. Four copies
+of one hardened partition, ``subarray``, each serve 16 elements. The top
+level, ``rx_core``, keeps the common frame timeline, generates the pilot
+code, aligns the four partial sums, adds them and sends the combined stream
+to the demodulator. A 32-bit AHB-Lite slave on the fabric clock gives access
+to the registers of the top and of the four partitions.
+
+The process is IHP SG13G2. Each partition keeps its pilot history in four
+256x32 two-port SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``), 16 in the core.
+The withdrawn 512x32 two-port macro is not used and is removed from the
+technology set-up, so any reference to it fails at link.
+
+This document is the specification. The ports and registers are listed in
+the interface description, the floorplan and its sizes in the floorplan
+description, and the verification plan in the verification description.
+
+Terms and sizes
+---------------
+
+========== ============================ =======================================
+name       value                        meaning
+========== ============================ =======================================
+LANES      2                            combiner lanes per partition
+beat       1 cycle                      one cycle of a front-end stream
+frame      16/LANES = 8 beats           one sample of each of the 16 elements
+block      4,096 cycles (512 frames)    pilot, history and weight update period
+window     64 blocks                    history read by the tracker
+latency    8 cycles                     last beat of a frame at the fe port to
+                                        its combined sample at the dm port
+========== ============================ =======================================
+
+Beat k of a frame carries element ``LANES*k + l`` on lane l. LANES must divide
+16; an elaboration assertion in the package stops any other value. LANES is a
+package constant shared by the RTL and the reference model. The accepted value
+4 would give 1,024 frames a block, with the block still 4,096 cycles long.
+
+Clocks are ``clk_core`` (7.352 ns, 136.02 MHz) for everything but the AHB
+side, and ``clk_fabric`` (10.0 ns) for the AHB slave and the fabric half of
+the bridge. The two are asynchronous. In shift mode both run at 25 MHz.
+
+Numeric formats
+---------------
+
+All values are two's complement. ``>>>`` is an arithmetic shift right, which
+rounds toward minus infinity. ``sat_n(x)`` clamps x to the n-bit signed range.
+
+================================ ======== =====================================
+quantity                         width    rule
+================================ ======== =====================================
+fe sample, I and Q               8        lane l: I in fe_data[16l+7:16l],
+                                          Q in fe_data[16l+15:16l+8]
+despread sample                  9        sample times chip (+1 or -1)
+correlator sum, I and Q          20       sum of despread samples over a block
+history word, I and Q            16       bits [17:2] of the correlator sum;
+                                          I in [15:0], Q in [31:16]
+tracker vector v, I and Q        16       magnitude below 2^14 after a pass
+block projection s_b             38       sum over 16 elements
+quantized projection q_b         16       sat_16(s_b >>> 18)
+tracker accumulator y_e          38       sum over up to 64 blocks
+weight w, I and Q                8        signed, 127 stands for 1
+partial sum, I and Q             21       I in ps_data[20:0], Q in [41:21]
+combined sum                     23       sum of four partial sums
+dm sample, I and Q               16       sat_16(sum >>> out_shift);
+                                          I in dm_data[15:0], Q in [31:16]
+================================ ======== =====================================
+
+Widths follow the usual rule for a multiply-accumulate: a sum of K products of
+B1-bit and B2-bit operands needs B1 + B2 + ceil(log2 K) bits (Multiply-
+Accumulate datapaths and accumulator sizing, in *NPU design technology: from
+the MAC processing element to the ASIC*, section on accumulator bit width).
+
+- Correlator. An 8-bit sample despread by a chip lies in [-128, 128]. A
+  written block has 512 frames, so a sum is at most 2^16 in magnitude and
+  needs 18 bits. The register is 20 bits because a lengthened block (up to
+  8,488 cycles) is still accumulated before it is dropped. Only 512-frame
+  blocks are written, so bits [17:2] hold the whole value and the history
+  word needs no saturation.
+- Projection. ``s_b = sum_e conj(h_b[e]) * v_e`` has products of at most
+  2 * 2^14 * 2^14 = 2^29, and 16 of them need 34 bits. The tracker keeps it in
+  the 38-bit accumulator that the second pass uses.
+- Accumulator. ``y_e = sum_b h_b[e] * q_b`` has terms of at most
+  2 * 2^14 * 2^15 = 2^30 and up to 64 of them, so 37 bits; 38 are kept.
+- Partial sum. A complex product of two 8-bit values is at most 2^15 in each
+  part, and 16 elements give 2^19, so 21 bits.
+
+Data flow
+---------
+
+In a partition the input register feeds two paths. The combiner multiplies
+each sample by its element's active weight (no conjugation), adds the lanes
+and accumulates the frame into a partial sum. The despreader multiplies each
+sample by the pilot chip, and the pilot correlators add it into a 20-bit
+complex sum per element. At the end of a block the correlators write each sum
+into the history memory. Once per block the eigen-beam tracker runs one power
+iteration over the window and writes new weights, one element a cycle, into
+shadow weight registers. The shadow weights are copied into the active ones at
+the partition's next block start.
+
+The top delays each partial sum by its partition's offset, adds the four,
+scales, saturates and registers the result at the east edge.
+
+Timeline
+--------
+
+All cycle numbers below count ``clk_core`` rising edges at the fe ports. The
+top only buffers the fe streams, so a beat reaches the partition pins in the
+cycle that it is at the fe port.
+
+Lock. After a core reset the timebase waits for the first cycle L in which
+``fe0_valid`` and ``fe0_first`` are both 1. That cycle is beat 0 of the lock
+frame, and the beat of every later cycle t is ``(t - L) mod 8``. The lock frame
+itself is not processed. Reference position ``R(t) = t - (L + 8)`` counts
+cycles from the first processed frame, and reference frame F holds the
+positions 8F to 8F + 7. The timebase keeps this phase until the next core
+reset. fe0_first of later frames, and the other streams' fe_first, are only
+checked (below).
+
+Reference blocks. Reference block 0 starts at R = 0. Block k starts at S_k and
+lasts len_k cycles, so S_(k+1) = S_k + len_k. len_k is 4,096 cycles except for
+a moved block (below).
+
+Offsets. Each partition p has an alignment setting a_p of 0 to 7 frames, and
+an offset ``d_p = a_p - min(a_0, a_1, a_2, a_3)``. A partition with a larger
+offset has a shorter front-end path: its samples of a frame reach the fe port
+d_p frames before those of the least-delayed partition. Partition p's block k
+starts at reference position ``S_k - 8*d_p``, where d_p is the offset in force
+during reference block k-1. Its first block is the first whose start is at
+R = 0 or later, so a partition with an offset above 0 starts at block 1.
+
+Alignment settings are written into a shadow register. The active settings
+take the shadow value at lock and at every reference block start, so that a
+setting written before the cycle of S_k is in force during block k. A change
+moves the next block start of each partition whose offset changed, so that
+partition's current block is not 4,096 cycles long and is dropped.
+
+Partition ports. In every cycle from L + 8 on, the top presents at the
+partition pins, in the cycle of the beat that they describe:
+
+- ``pilot_beat``, the beat index,
+- ``pilot_block_start``, 1 in beat 0 of the first frame of the partition's
+  block,
+- ``pilot_chip``, the chip of the partition's current frame (1 means -1,
+  0 means +1), the same for all 8 beats of the frame.
+
+Before L + 8, pilot_beat, pilot_block_start and pilot_chip are 0.
+
+Pilot code. Within each partition block, frame n carries chip c[n]. A 10-bit
+register s is set to 0x3FF at the partition's block start. The chip of a frame
+is s[0], and after each frame ``s = {s[8:0], s[9] ^ s[6]}``. A lengthened block
+runs the same register on past frame 511.
+
+Partition start. A partition processes nothing until its first
+pilot_block_start: until then every beat enters as zero, no fe_first check is
+made and nothing is written. A beat with fe_valid low enters as zero.
+
+fe_first check. From its first block start on, a partition sets its sticky
+status bit ``fe_first_error`` in every cycle with fe_valid = 1 and fe_first
+different from (pilot_beat == 0). Nothing else changes.
+
+Written and dropped blocks. A partition writes a block to history at its end
+only if the block lasted exactly 4,096 cycles, measured between its two
+pilot_block_start cycles. A block of any other length is dropped: it is not
+written, neither the write slot nor the written count advances, and the
+tracker makes no pass in the next block. The partition's first block start
+ends no block.
+
+Demodulator strobe
+------------------
+
+The demodulator returns ``dm_block_strobe`` for one cycle with
+``dm_code_phase``, its view of the cycle within the block of the sample at the
+dm port. The timebase compares it with its own output phase: in cycle t,
+``out_phase(t)`` is the cycle within its reference block of position
+R(t) - 8. A strobe is evaluated only when R(t) >= 8 and no earlier move is
+still in its ignore window.
+
+#. ``diff = out_phase(t) - dm_code_phase`` taken modulo 4,096 into
+   [-2048, 2047].
+#. ``m = round(diff / 8)``, rounding halves away from zero. A difference of
+   -3 to 3 cycles gives m = 0 and is ignored, so one cycle of jitter moves
+   nothing and an error of one frame is always corrected.
+#. Otherwise a move is scheduled on the first reference block k that starts
+   at cycle t + 4 or later:
+
+   - m > 0: len_k = 4,096 + 8m (lengthened);
+   - m < 0 and 4,096 + 8m >= 2,400: len_k = 4,096 + 8m (shortened);
+   - m < 0 and 4,096 + 8m < 2,400: len_k = 8,192 + 8m (lengthened instead,
+     because a block shorter than 2,400 cycles cannot hold the tracker's slot).
+
+#. From the strobe on, strobes are ignored until the output timeline starts
+   reference block k+1, that is, in every cycle t with R(t) < S_(k+1) + 8.
+   One move therefore ends one error, and the pilot timing never oscillates.
+
+The moved block k is not 4,096 cycles long in any partition, so it is dropped
+everywhere. The tracker's pass in block k itself runs normally over the
+history written before it, and the block after it makes none. Each strobe that
+is evaluated updates the LAST_DIFF register, and each move increments MOVES at
+the start of the moved block.
+
+Partition pipeline and latency
+------------------------------
+
+The latency of 8 cycles is a number of the specification. The combined
+sample of reference frame F is valid at the dm port exactly 8 cycles after the
+frame's last beat (R = 8F + 7) at the fe port. The least-delayed partition
+sees this latency for any legal settings.
+
+===== ======================================================= ==========
+cycle register                                                 level
+===== ======================================================= ==========
+0     last beat at the fe port
+1     input register, next to the fe pins                      subarray
+2     products (four 8x8 per lane)                             subarray
+3     complex sum and lane sum                                 subarray
+4     frame accumulator                                        subarray
+5     partial-sum output register, next to the ps pins         subarray
+6     capture register in the top, east end of the strip       rx_core
+7     alignment select and first adder level                   rx_core
+8     second adder level, scale, saturate; dm output register  rx_core
+===== ======================================================= ==========
+
+``ps_valid`` is 1 in the cycle after the partial-sum register loads, one cycle
+in every frame after the partition has started. The combined sample of
+reference frame F is
+``sat_16((sum_p ps_p(F - d_p)) >>> out_shift)``, where ``ps_p(G)`` is
+partition p's partial sum of input frame G (0 for frames before the
+partition's start or before lock). The offsets used for frame F are those in
+force during the reference block that holds F. ``dm_valid`` is 1 for one cycle
+for each reference frame F >= 0, and ``dm_data`` changes only in that cycle.
+
+The combiner uses, for every frame of a partition block, the active weights
+copied at that block's start.
+
+Eigen-beam tracker
+------------------
+
+Block phase. Phase 0 of a partition block is its pilot_block_start cycle.
+
+History. Each partition keeps 64 slots of 16 elements. The block that ends at
+a block start is written during the first frame of the new block into slot
+``written_count mod 64``; written_count then increments. The window holds
+``W = min(written_count, 64)`` slots. Element e of a slot lies in
+bank ``e[1:0]`` at row ``{slot[5:0], e[3:2]}``. The two elements that finish
+in one beat lie in banks of different pin channels, so each beat of the first
+frame writes one word in each channel.
+
+Pass. In every block whose start wrote a history block, the tracker starts a
+pass at phase 64. The tracker holds a vector v of 16 complex 16-bit values.
+At reset, and after a skipped update, v is the start vector ``v_e = 4096``
+(imaginary part 0) for every element.
+
+#. For each slot b of the window, in any order:
+   ``s_b = sum_e conj(h_b[e]) * v_e`` and ``q_b = sat_16(s_b >>> 18)``, then
+   ``y_e += h_b[e] * q_b`` for every element. The accumulators y start at 0.
+#. ``p = msb(OR_e (abs1(Re y_e) | abs1(Im y_e)))``, where ``abs1(x)`` is x for
+   x >= 0 and ``~x`` otherwise, and msb is the position of the highest 1. If
+   the OR is 0 the result is zero and the update is skipped.
+   ``v'_e = y_e >>> (p - 13)``, or ``y_e << (13 - p)`` when p < 13.
+#. Combined pilot of the newest block n (the one written at this block's
+   start): ``z = sum_e conj(v'_e) * h_n[e]``. With ``pz`` found from z as p
+   from y, ``zq = z >>> (pz - 13)`` (or ``<<`` as above). If the OR is 0 the
+   update is skipped.
+#. Rotation: ``u_e = v'_e * zq``. This turns the vector so that the combined
+   pilot of the newest block is real and positive in every partition. With
+   the same pilot in all four partitions, their partial sums then add with one
+   phase.
+#. With ``pu`` found from u: the new vector is ``u_e >>> (pu - 13)`` and the
+   new weight is ``w_e = conj(u_e >>> (pu - 6))``, where the negated
+   imaginary part is saturated to 8 bits (128 becomes 127). Shifts by a
+   negative amount are left shifts.
+#. Write-back: element e's weight is written into the shadow register at
+   phase ``256 + 32*W + e``, for e = 0 to 15. The update count increments and
+   LAST_WRITE takes the phase of the last write, ``256 + 32*W + 15``.
+
+The combiner multiplies samples by the weights as they are, so the weights
+are the conjugate of the tracker's vector. A wavefront with element phases
+0, 90, 180 and 270 degrees then adds to 16 times one element's sample, not 0.
+
+When an update is skipped no shadow register is written, the update count
+does not change, the active weights stay, and v returns to the start vector.
+
+At reset the active and shadow weights are ``w_0 = 127`` and 0 for every
+other element. At a partition block start the shadow weights are copied into
+the active ones if and only if a complete write-back took place in the block
+that ends there.
+
+The window pass reads history only from phase 64 to phase 256 + 32*W, and
+history is written only in the first frame of a block. A shortened block is at
+least 2,400 cycles long, so no row is ever read and written in one cycle.
+After reset only written slots are read, so the SRAMs' power-up contents never
+reach an output.
+
+History memory
+--------------
+
+Port A of each macro writes and port B reads. A_DLY and B_DLY are tied to 1,
+the BIST inputs are inactive and the bit masks enable all bits. A read takes
+two cycles from the registered address to the capture register at the bank's
+pins. In the next cycle a select inside each pin channel picks one of its two
+banks, and a select at the channel mouths feeds the tracker's operand
+register. The SRAM's slow-corner clock-to-output is 5.25 to 5.5 ns, which
+leaves about 1.3 ns of the 7.352 ns period for the wire to the capture
+register, so the capture registers stand at the pins.
+
+The reference model keeps the original plan of two 512x32 macros (bank e[0],
+row ``{slot, e[3:1]}``) with the same read latency. The bank map is invisible
+at the ports, so the rebanked design must match the model sample for sample
+and cycle for cycle.
+
+Register access
+---------------
+
+The AHB-Lite slave accepts 32-bit transfers (HSIZE = 2) to word addresses.
+Another HSIZE gets an ERROR response. An accepted transfer crosses to the core
+domain through the bridge, so the slave inserts wait states until the core
+half has finished it. Reads and writes of addresses that no register uses
+complete with OKAY, read 0 and change nothing. The register map is in the
+interface description.
+
+Bridge. The fabric half loads the address, write data and direction into
+holding registers when a transfer starts, raises its request and holds the
+holding registers stable until the transfer ends. The holding registers have
+no reset, so a fabric reset can never present a half-cleared address or data
+to the core half. The core half synchronizes the request, performs the access
+on its rising edge, holds the read data in a register and raises the
+acknowledge. The fabric half synchronizes the acknowledge, completes the
+transfer with the held read data and drops the request. The core half drops
+the acknowledge when it sees the request low, and the fabric half starts no
+new request until it sees the acknowledge low.
+
+cfg bus. The top's core half drives ``cfg_sel`` for one cycle with
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. A partition registers them at
+its pins; a write takes effect one cycle after cfg_sel, and ``cfg_rdata`` shows
+the addressed word from the second cycle after cfg_sel until the next read.
+
+Resets
+------
+
+Each reset input is asserted asynchronously and released through its own
+synchronizer in the top. The partitions receive the released core reset as
+``rst_n``. In scan mode (``scan_mode`` = 1) the synchronizers are bypassed and
+the reset ports drive the resets directly.
+
+Minimum length. Each reset must be held low for at least 40 ns. The core
+reset is then seen by the fabric half's two-stage synchronizer in every phase
+(the released core reset stays asserted for at least 40 ns plus two core
+cycles, more than two fabric cycles). The fabric reset clears the AHB slave
+and the fabric half in one cycle. All pipelines clear on assertion.
+
+Core reset alone. Every core register returns to its reset value, including
+the timebase, which unlocks, the alignment and control registers, and all four
+partitions. The fe and dm inputs are ignored while the core is in reset. The
+fabric half sees its synchronized copy of the core reset: a pending transfer
+ends with ERROR and its request is dropped, and every transfer gets ERROR
+until the copy clears. After release the core half ignores the request until
+it has seen it low, so no write is replayed. After release the timebase locks
+on the next fe0_first.
+
+Fabric reset alone. The AHB slave and the fabric half return to idle and
+drive HREADYOUT = 1. The core domain streams on. A transfer cut by the fabric
+reset either takes effect with its own address and data or not at all. The
+core half, if it was mid-transfer, drops its acknowledge once it sees the
+request low.
+
+Both resets. The core comes up unlocked with reset registers, and the first
+AHB transfer after both releases completes normally.
+
+Outcomes where requests meet
+----------------------------
+
+======================================== ======================================
+case                                     outcome
+======================================== ======================================
+SRAM port A and B on one row             cannot occur: reads and writes use
+                                         disjoint phases of every block
+AHB write to a register that hardware    for STATUS, the hardware set wins over
+updates in the same cycle                the write-1-to-clear; no other register
+                                         is written by both
+ALIGN written in the cycle of a          the active settings take the old
+reference block start                    value; the new one applies at the next
+                                         block start
+weight readback during an update         active weights change only at block
+                                         starts; each word read is the active
+                                         value at its read cycle, and the
+                                         UPDATES word read before and after
+                                         shows whether they all belong to one
+                                         update
+strobe during a block                    evaluated in its cycle as above; the
+                                         move applies to the first block that
+                                         starts 4 or more cycles later
+alignment change in traffic              handled as a move of that partition's
+                                         block start, whose current block is
+                                         dropped
+fe_first that disagrees with the         sets that partition's sticky
+timebase                                 fe_first_error bit only
+two strobes before one move              the second is ignored
+======================================== ======================================
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In shift mode ``scan_en`` and
+``scan_mode`` are 1 and both clock ports run at 25 MHz. Flops are mux-D scan
+flops with asynchronous reset. Every chain holds at most 500 flops of one
+clock domain within one level, so no chain needs a lockup latch. A partition
+has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The top has 38:
+chains 0 to 31 pass through the partitions (partition p uses chains 8p to
+8p + 7), chains 32 to 36 hold the top's core flops and chain 37 its fabric
+flops. In the RTL the scan outputs of the top's own chains are tied to 0;
+scan insertion stitches them.
+
+Clock gates (``clock_gate``, on ``sg13g2_slgcp_1`` with the test enable on
+scan_en), synchronizers (``sync_2ff``) and the SRAM (``history_bank``) sit
+behind wrappers.
