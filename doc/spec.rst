@@ -33,7 +33,7 @@ latency    8 cycles                     last beat of a frame at the fe port to
 ========== ============================ =======================================
 
 Beat k of a frame carries element ``LANES*k + l`` on lane l. LANES must divide
-16; an elaboration assertion in the package stops any other value. LANES is a
+16; an elaboration check in ``subarray`` stops any other value. LANES is a
 package constant shared by the RTL and the reference model. The accepted value
 4 would give 1,024 frames a block, with the block still 4,096 cycles long.
 
@@ -75,7 +75,7 @@ the MAC processing element to the ASIC*, section on accumulator bit width).
 - Correlator. An 8-bit sample despread by a chip lies in [-128, 128]. A
   written block has 512 frames, so a sum is at most 2^16 in magnitude and
   needs 18 bits. The register is 20 bits because a lengthened block (up to
-  8,488 cycles) is still accumulated before it is dropped. Only 512-frame
+  6,544 cycles, below) is still accumulated before it is dropped. Only 512-frame
   blocks are written, so bits [17:2] hold the whole value and the history
   word needs no saturation.
 - Projection. ``s_b = sum_e conj(h_b[e]) * v_e`` has products of at most
@@ -194,8 +194,10 @@ still in its ignore window.
    reference block k+1, that is, in every cycle t with R(t) < S_(k+1) + 8.
    One move therefore ends one error, and the pilot timing never oscillates.
 
-The moved block k is not 4,096 cycles long in any partition, so it is dropped
-everywhere. The tracker's pass in block k itself runs normally over the
+A moved block lasts 2,400 to 6,488 cycles, and 6,544 at most in a partition
+whose offset changes at the same block start. It is not 4,096 cycles long, so
+it is dropped everywhere, except in a partition whose offset change exactly
+cancels the move: that partition's block is 4,096 cycles long and is written. The tracker's pass in block k itself runs normally over the
 history written before it, and the block after it makes none. Each strobe that
 is evaluated updates the LAST_DIFF register, and each move increments MOVES at
 the start of the moved block.
@@ -222,8 +224,8 @@ cycle register                                                 level
 8     second adder level, scale, saturate; dm output register  rx_core
 ===== ======================================================= ==========
 
-``ps_valid`` is 1 in the cycle after the partial-sum register loads, one cycle
-in every frame after the partition has started. The combined sample of
+``ps_valid`` is 1 for one cycle in every frame after the partition has
+started, in the cycle in which ``ps_data`` first holds the frame's sum. The combined sample of
 reference frame F is
 ``sat_16((sum_p ps_p(F - d_p)) >>> out_shift)``, where ``ps_p(G)`` is
 partition p's partial sum of input frame G (0 for frames before the
@@ -289,7 +291,9 @@ that ends there.
 
 The window pass reads history only from phase 64 to phase 256 + 32*W, and
 history is written only in the first frame of a block. A shortened block is at
-least 2,400 cycles long, so no row is ever read and written in one cycle.
+least 2,344 cycles long (2,400 less an offset change of 7 frames), and the pass
+reads nothing after phase 2,304, so no row is ever read and written in one
+cycle.
 After reset only written slots are read, so the SRAMs' power-up contents never
 reach an output.
 

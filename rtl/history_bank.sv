@@ -8,6 +8,8 @@ module history_bank (
   output logic [31:0] read_data
 );
 
+  logic [31:0] port_a_unused;
+
   // a_dly and b_dly must be tied high; bist and the b write side stay idle
   RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (
     .A_CLK(clk),
@@ -17,7 +19,7 @@ module history_bank (
     .A_ADDR(write_row),
     .A_DIN(write_data),
     .A_DLY(1'b1),
-    .A_DOUT(),
+    .A_DOUT(port_a_unused),
     .A_BM({32{1'b1}}),
     .A_BIST_CLK(1'b0),
     .A_BIST_EN(1'b0),

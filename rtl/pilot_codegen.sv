@@ -1,0 +1,42 @@
+module pilot_codegen
+  import rx_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               running_next,
+  input  logic [BEAT_BITS-1:0]               beat_next,
+  input  logic [PARTITIONS-1:0]              block_start_next,
+  output logic [PARTITIONS-1:0][BEAT_BITS-1:0] pilot_beat,
+  output logic [PARTITIONS-1:0]              pilot_block_start,
+  output logic [PARTITIONS-1:0]              pilot_chip
+);
+
+  // the code register is all zeros until the partition's first block start,
+  // and zeros shift to zeros, so the chip stays 0 until then
+  logic [PARTITIONS-1:0][9:0] code;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_beat <= '0;
+      pilot_block_start <= '0;
+      code <= '0;
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        pilot_beat[p] <= running_next ? beat_next : '0;
+        pilot_block_start[p] <= block_start_next[p];
+        if (block_start_next[p]) begin
+          code[p] <= 10'h3ff;
+        end else if (running_next && beat_next == '0) begin
+          code[p] <= {code[p][8:0], code[p][9] ^ code[p][6]};
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      pilot_chip[p] = code[p][0];
+    end
+  end
+
+endmodule
