@@ -140,6 +140,7 @@ error if the scenario moves or drops a block, if a partition makes no update
 in the acceptance set, or if a register changes inside the read window. The
 testbench runs from the project root with the RTL file list of the design,
 the two-port SRAM model, the clock gate cell and the two testbench files, and
-takes ``+period_ns=<x>`` for ``clk_core``. ``clk_fabric`` stays at 10 ns. The
-last line is ``BENCH PASS``, or ``BENCH FAIL`` after the first ten
-differences, each given with its cycle, block and partition.
+takes ``+period_ns=<x>`` for ``clk_core``. ``clk_fabric`` stays at 10 ns. A
+matching run ends with the line ``BENCH PASS``. Otherwise the testbench
+prints the first ten differences, each with its cycle, block and partition,
+then ``BENCH FAIL``, and raises an error.
