@@ -1,0 +1,65 @@
+SHELL = /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all tech synth synth-subarray synth-rx_core early early-subarray early-rx_core floorplan place route FORCE
+
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+design_files = $(shell jq -r '.files[]' designs/$(1).json)
+
+# levels
+RTL_subarray := $(call design_files,subarray)
+SDC_subarray := constraints/subarray_func.sdc constraints/subarray_drivers.sdc
+BLACKBOX_subarray :=
+
+RTL_rx_core := $(call design_files,rx_core)
+SDC_rx_core := constraints/rx_core_func.sdc constraints/rx_core_drivers.sdc
+BLACKBOX_rx_core := subarray
+
+all: synth
+
+# content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns when an input's content changes and not when only its time does.
+define stamp
+$(1): FORCE | $(filter build/%,$(2))
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# technology
+TECH_INPUTS := flow/tech/setup.tcl $(sort $(wildcard $(KIT)/sg13g2_stdcell/*/sg13g2_* $(KIT)/sg13g2_sram/*/RM_IHPSG13_2P_*))
+$(eval $(call stamp,build/tech/inputs.sha256,$(TECH_INPUTS)))
+
+build/tech/tech.mk: build/tech/inputs.sha256
+	tclsh flow/tech/setup.tcl build/tech
+
+build/tech/%.list: build/tech/tech.mk ;
+
+tech: build/tech/tech.mk build/tech/withdrawn.log
+
+# synthesis
+SYNTH_COMMON := tools/synth.tcl tools/tools.mk build/tech/inputs.sha256 build/tech/lib_slow.list build/tech/lef.list
+$(eval $(call stamp,build/subarray/synth.sha256,$(RTL_subarray) $(SDC_subarray) $(SYNTH_COMMON)))
+$(eval $(call stamp,build/rx_core/synth.sha256,$(RTL_rx_core) $(SDC_rx_core) $(SYNTH_COMMON)))
+
+synth-subarray: build/subarray/synth.v
+synth-rx_core: build/rx_core/synth.v
+synth: synth-subarray synth-rx_core
+
+# constraints before layout
+early-subarray early-rx_core: early-%: build/%/synth.v
+	signoff run signoff/$*.toml --early $< --out build/signoff/$*.early -j 4
+
+early: early-subarray early-rx_core
+
+include tools/tools.mk
+
+# layout stages
+ifneq ($(wildcard flow/layout.mk),)
+include flow/layout.mk
+else
+floorplan place route:
+	@echo "$@: flow/layout.mk is not in the checkout yet" >&2
+	@false
+endif

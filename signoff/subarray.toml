@@ -1,0 +1,66 @@
+include = "signoff/subarray.limits.toml"
+design = "designs/subarray.json"
+
+[files]
+synth = "build/subarray/synth.v"
+def = "build/subarray/final.def"
+gds = "build/subarray/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/subarray_func.sdc", "constraints/subarray_drivers.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/subarray_shift.sdc", "constraints/subarray_drivers.sdc"]
+
+# partition budgets from the boundary table, after 0.221 ns of setup uncertainty
+[[timing.port]]
+name = "fe_*"
+modes = ["func"]
+input_ns = [0.0, 5.631]
+
+[[timing.port]]
+name = "ps_*"
+modes = ["func"]
+output_ns = [0.0, 6.131]
+
+[[timing.port]]
+name = "pilot_*"
+modes = ["func"]
+input_ns = [0.0, 4.631]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 4.631]
+output_ns = [0.0, 4.631]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.631]
+
+# every pin in shift, a quarter of the 40 ns cycle
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# strip buffers drive every pin
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata", "scan_mode"]
+reason = "only STATUS bit 0 is writable, and the partition has no reset synchronizer for scan_mode to bypass"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
