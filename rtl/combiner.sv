@@ -75,6 +75,64 @@ module combiner
     end
   end
 
+  // weight preselect
+  // The beat that the input register takes next is known here, 0 with a block
+  // start and one more than the last beat otherwise. Each lane's weights are
+  // taken for it a cycle early and kept as radix-4 digits, so the product stage
+  // starts from registers and adds four partial products instead of eight.
+  localparam int DIGITS = 4;
+
+  logic [BEAT_BITS-1:0] following_beat;
+  logic [LANES-1:0][1:0][DIGITS-1:0] digit_negative;
+  logic [LANES-1:0][1:0][DIGITS-1:0] digit_one;
+  logic [LANES-1:0][1:0][DIGITS-1:0] digit_two;
+
+  assign following_beat = beat + 1'b1;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_select
+    logic [1:0][15:0] candidate;
+    logic [1:0][1:0][DIGITS-1:0] candidate_negative;
+    logic [1:0][1:0][DIGITS-1:0] candidate_one;
+    logic [1:0][1:0][DIGITS-1:0] candidate_two;
+
+    assign candidate[0] = active_weights[LANES * following_beat + l];
+    assign candidate[1] = update_pending ? shadow_weights[l] : active_weights[l];
+
+    // recode both candidates
+    for (genvar n = 0; n < 2; n++) begin : g_candidate
+      for (genvar c = 0; c < 2; c++) begin : g_component
+        logic [8:0] padded;
+
+        assign padded = {candidate[n][8*c +: 8], 1'b0};
+
+        for (genvar k = 0; k < DIGITS; k++) begin : g_digit
+          logic [2:0] bits;
+
+          assign bits = padded[2*k +: 3];
+          assign candidate_negative[n][c][k] = bits[2];
+          assign candidate_one[n][c][k] = bits[1] ^ bits[0];
+          assign candidate_two[n][c][k] = (bits == 3'b100) || (bits == 3'b011);
+        end
+      end
+    end
+
+    always_ff @(posedge clk_core or negedge rst_n) begin
+      if (!rst_n) begin
+        digit_negative[l] <= '0;
+        digit_one[l] <= '0;
+        digit_two[l] <= '0;
+      end else if (pilot_block_start) begin
+        digit_negative[l] <= candidate_negative[1];
+        digit_one[l] <= candidate_one[1];
+        digit_two[l] <= candidate_two[1];
+      end else begin
+        digit_negative[l] <= candidate_negative[0];
+        digit_one[l] <= candidate_one[0];
+        digit_two[l] <= candidate_two[0];
+      end
+    end
+  end
+
   // products
   logic [LANES-1:0][15:0] product_ii;
   logic [LANES-1:0][15:0] product_qq;
@@ -84,25 +142,34 @@ module combiner
   logic product_started;
 
   for (genvar l = 0; l < LANES; l++) begin : g_product
-    logic signed [7:0] sample_i;
-    logic signed [7:0] sample_q;
-    logic [15:0] weight;
-    logic signed [7:0] weight_i;
-    logic signed [7:0] weight_q;
-    logic signed [15:0] next_ii;
-    logic signed [15:0] next_qq;
-    logic signed [15:0] next_iq;
-    logic signed [15:0] next_qi;
+    logic [3:0][15:0] next_product;
 
-    assign sample_i = sample_data[16*l +: 8];
-    assign sample_q = sample_data[16*l+8 +: 8];
-    assign weight = active_weights[LANES * beat + l];
-    assign weight_i = weight[7:0];
-    assign weight_q = weight[15:8];
-    assign next_ii = sample_i * weight_i;
-    assign next_qq = sample_q * weight_q;
-    assign next_iq = sample_i * weight_q;
-    assign next_qi = sample_q * weight_i;
+    // ii, qq, iq, qi
+    for (genvar r = 0; r < 4; r++) begin : g_term
+      localparam int SAMPLE_PART = (r == 0 || r == 2) ? 0 : 1;
+      localparam int WEIGHT_PART = (r == 0 || r == 3) ? 0 : 1;
+
+      logic [7:0] sample;
+
+      assign sample = sample_data[16*l + 8*SAMPLE_PART +: 8];
+
+      always_comb begin
+        logic [8:0] magnitude;
+        logic [8:0] partial;
+
+        next_product[r] = '0;
+        for (int k = 0; k < DIGITS; k++) begin
+          magnitude = '0;
+          if (digit_one[l][WEIGHT_PART][k]) begin
+            magnitude = {sample[7], sample};
+          end else if (digit_two[l][WEIGHT_PART][k]) begin
+            magnitude = {sample, 1'b0};
+          end
+          partial = digit_negative[l][WEIGHT_PART][k] ? ~magnitude : magnitude;
+          next_product[r] = next_product[r] + (16'(signed'(partial)) << (2*k)) + (16'(digit_negative[l][WEIGHT_PART][k]) << (2*k));
+        end
+      end
+    end
 
     always_ff @(posedge clk_core or negedge rst_n) begin
       if (!rst_n) begin
@@ -111,10 +178,10 @@ module combiner
         product_iq[l] <= '0;
         product_qi[l] <= '0;
       end else begin
-        product_ii[l] <= next_ii;
-        product_qq[l] <= next_qq;
-        product_iq[l] <= next_iq;
-        product_qi[l] <= next_qi;
+        product_ii[l] <= next_product[0];
+        product_qq[l] <= next_product[1];
+        product_iq[l] <= next_product[2];
+        product_qi[l] <= next_product[3];
       end
     end
   end

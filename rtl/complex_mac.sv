@@ -20,8 +20,9 @@ module complex_mac (
   logic               operand_clk;
   logic signed [15:0] operand_a_real;
   logic signed [15:0] operand_a_imag;
-  logic signed [15:0] operand_b_real;
-  logic signed [15:0] operand_b_imag;
+  logic [1:0][7:0]    operand_b_negative;
+  logic [1:0][7:0]    operand_b_one;
+  logic [1:0][7:0]    operand_b_two;
   logic               operand_conjugate;
   logic               operand_chain;
 
@@ -61,6 +62,28 @@ module complex_mac (
     end
   end
 
+  // radix-4 digits of b
+  // b is kept as its digits, recoded ahead of the operand register, so the
+  // product stage adds eight partial products instead of sixteen
+  logic [1:0][7:0] next_b_negative;
+  logic [1:0][7:0] next_b_one;
+  logic [1:0][7:0] next_b_two;
+
+  for (genvar c = 0; c < 2; c++) begin : g_recode
+    logic [16:0] padded;
+
+    assign padded = (c == 0) ? {b_real, 1'b0} : {b_imag, 1'b0};
+
+    for (genvar k = 0; k < 8; k++) begin : g_digit
+      logic [2:0] bits;
+
+      assign bits = padded[2*k +: 3];
+      assign next_b_negative[c][k] = bits[2];
+      assign next_b_one[c][k] = bits[1] ^ bits[0];
+      assign next_b_two[c][k] = (bits == 3'b100) || (bits == 3'b011);
+    end
+  end
+
   // operand registers
   clock_gate u_operand_gate (
     .clk(clk),
@@ -73,17 +96,49 @@ module complex_mac (
     if (!rst_n) begin
       operand_a_real <= '0;
       operand_a_imag <= '0;
-      operand_b_real <= '0;
-      operand_b_imag <= '0;
+      operand_b_negative <= '0;
+      operand_b_one <= '0;
+      operand_b_two <= '0;
       operand_conjugate <= 1'b0;
       operand_chain <= 1'b0;
     end else begin
       operand_a_real <= a_real;
       operand_a_imag <= a_imag;
-      operand_b_real <= b_real;
-      operand_b_imag <= b_imag;
+      operand_b_negative <= next_b_negative;
+      operand_b_one <= next_b_one;
+      operand_b_two <= next_b_two;
       operand_conjugate <= conjugate;
       operand_chain <= chain;
+    end
+  end
+
+  // products of a by the digits of b
+  // real by real, imag by imag, real by imag, imag by real
+  logic [3:0][31:0] next_product;
+
+  for (genvar r = 0; r < 4; r++) begin : g_product
+    localparam int A_PART = (r == 0 || r == 2) ? 0 : 1;
+    localparam int B_PART = (r == 0 || r == 3) ? 0 : 1;
+
+    logic [15:0] multiplicand;
+
+    assign multiplicand = (A_PART == 0) ? operand_a_real : operand_a_imag;
+
+    always_comb begin
+      logic [16:0] magnitude;
+      logic [16:0] partial;
+
+      next_product[r] = '0;
+      for (int k = 0; k < 8; k++) begin
+        magnitude = '0;
+        if (operand_b_one[B_PART][k]) begin
+          magnitude = {multiplicand[15], multiplicand};
+        end else if (operand_b_two[B_PART][k]) begin
+          magnitude = {multiplicand, 1'b0};
+        end
+        partial = operand_b_negative[B_PART][k] ? ~magnitude : magnitude;
+        next_product[r] = next_product[r] + (32'(signed'(partial)) << (2*k)) + (32'(operand_b_negative[B_PART][k]) << (2*k));
+      end
     end
   end
 
@@ -108,10 +163,10 @@ module complex_mac (
       product_addend_real <= '0;
       product_addend_imag <= '0;
     end else begin
-      product_real_real <= operand_a_real * operand_b_real;
-      product_imag_imag <= operand_a_imag * operand_b_imag;
-      product_real_imag <= operand_a_real * operand_b_imag;
-      product_imag_real <= operand_a_imag * operand_b_real;
+      product_real_real <= next_product[0];
+      product_imag_imag <= next_product[1];
+      product_real_imag <= next_product[2];
+      product_imag_real <= next_product[3];
       product_conjugate <= operand_conjugate;
       product_chain <= operand_chain;
       product_addend_real <= addend_real;

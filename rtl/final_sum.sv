@@ -14,8 +14,7 @@ module final_sum
 
   localparam int PAIR_BITS = PS_BITS + 1;
   localparam int SUM_BITS = PS_BITS + 2;
-  localparam logic signed [SUM_BITS-1:0] LARGEST = 32767;
-  localparam logic signed [SUM_BITS-1:0] SMALLEST = -32768;
+  localparam int LOW_BITS = 12;
 
   logic                        started;
   logic                        output_load;
@@ -25,8 +24,17 @@ module final_sum
   logic signed [PAIR_BITS-1:0] pair_q [2];
   logic signed [SUM_BITS-1:0]  total_i;
   logic signed [SUM_BITS-1:0]  total_q;
-  logic signed [SUM_BITS-1:0]  scaled_i;
-  logic signed [SUM_BITS-1:0]  scaled_q;
+  logic [15:0]                 scaled_i;
+  logic [1:0][SUM_BITS-1:0]    extended_i;
+  logic [1:0][SUM_BITS-1:0]    extended_q;
+  logic [LOW_BITS:0]           low_i;
+  logic [LOW_BITS:0]           low_q;
+  logic [1:0][SUM_BITS-LOW_BITS-1:0] high_i;
+  logic [1:0][SUM_BITS-LOW_BITS-1:0] high_q;
+  logic [15:0]                 scaled_q;
+  logic [SUM_BITS-17:0]        overflow_mask;
+  logic                        overflow_i;
+  logic                        overflow_q;
   logic [15:0]                 sample_i;
   logic [15:0]                 sample_q;
 
@@ -53,25 +61,38 @@ module final_sum
   end
 
   // second adder level, scale and saturate
-  assign total_i = SUM_BITS'(pair_i[0]) + SUM_BITS'(pair_i[1]);
-  assign total_q = SUM_BITS'(pair_q[0]) + SUM_BITS'(pair_q[1]);
-  assign scaled_i = total_i >>> out_shift;
-  assign scaled_q = total_q >>> out_shift;
+  // second adder, carry select on the upper bits
+  for (genvar k = 0; k < 2; k++) begin : g_extend
+    assign extended_i[k] = SUM_BITS'(pair_i[k]);
+    assign extended_q[k] = SUM_BITS'(pair_q[k]);
+  end
 
+  assign low_i = (LOW_BITS+1)'(extended_i[0][LOW_BITS-1:0]) + (LOW_BITS+1)'(extended_i[1][LOW_BITS-1:0]);
+  assign low_q = (LOW_BITS+1)'(extended_q[0][LOW_BITS-1:0]) + (LOW_BITS+1)'(extended_q[1][LOW_BITS-1:0]);
+
+  for (genvar c = 0; c < 2; c++) begin : g_high
+    assign high_i[c] = extended_i[0][SUM_BITS-1:LOW_BITS] + extended_i[1][SUM_BITS-1:LOW_BITS] + (SUM_BITS-LOW_BITS)'(c);
+    assign high_q[c] = extended_q[0][SUM_BITS-1:LOW_BITS] + extended_q[1][SUM_BITS-1:LOW_BITS] + (SUM_BITS-LOW_BITS)'(c);
+  end
+
+  assign total_i = {high_i[low_i[LOW_BITS]], low_i[LOW_BITS-1:0]};
+  assign total_q = {high_q[low_q[LOW_BITS]], low_q[LOW_BITS-1:0]};
+  assign scaled_i = 16'(total_i >>> out_shift);
+  assign scaled_q = 16'(total_q >>> out_shift);
+
+  // The scaled sum fits in 16 bits when the total agrees with its sign from bit
+  // 15 + out_shift up, so the overflow test runs beside the shift.
   always_comb begin
-    sample_i = scaled_i[15:0];
-    if (scaled_i > LARGEST) begin
-      sample_i = 16'h7fff;
-    end else if (scaled_i < SMALLEST) begin
-      sample_i = 16'h8000;
-    end
-    sample_q = scaled_q[15:0];
-    if (scaled_q > LARGEST) begin
-      sample_q = 16'h7fff;
-    end else if (scaled_q < SMALLEST) begin
-      sample_q = 16'h8000;
+    for (int j = 0; j < SUM_BITS - 16; j++) begin
+      overflow_mask[j] = j >= int'(out_shift);
     end
   end
+
+  assign overflow_i = |((total_i[SUM_BITS-2:15] ^ {(SUM_BITS-16){total_i[SUM_BITS-1]}}) & overflow_mask);
+  assign overflow_q = |((total_q[SUM_BITS-2:15] ^ {(SUM_BITS-16){total_q[SUM_BITS-1]}}) & overflow_mask);
+
+  assign sample_i = overflow_i ? {total_i[SUM_BITS-1], {15{!total_i[SUM_BITS-1]}}} : scaled_i;
+  assign sample_q = overflow_q ? {total_q[SUM_BITS-1], {15{!total_q[SUM_BITS-1]}}} : scaled_q;
 
   // the first slot after the timeline starts comes before frame 0 is summed
   always_ff @(posedge clk or negedge rst_n) begin

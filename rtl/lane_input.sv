@@ -22,7 +22,7 @@ module lane_input
   logic [FE_BITS-1:0] pin_data;
   logic beat_valid;
   logic beat_first;
-  logic beat_accepted;
+  logic [FE_BITS/8-1:0] beat_accepted;
   logic at_block_end;
 
   // input register
@@ -33,7 +33,7 @@ module lane_input
       chip <= 1'b0;
       beat_valid <= 1'b0;
       beat_first <= 1'b0;
-      beat_accepted <= 1'b0;
+      beat_accepted <= '0;
       started <= 1'b0;
     end else begin
       pin_data <= fe_data;
@@ -41,14 +41,17 @@ module lane_input
       chip <= pilot_chip;
       beat_valid <= fe_valid;
       beat_first <= fe_first;
-      beat_accepted <= fe_valid && (started || pilot_block_start);
+      beat_accepted <= {(FE_BITS/8){fe_valid && (started || pilot_block_start)}};
       started <= started || pilot_block_start;
     end
   end
 
   // The data bits go straight from the pins into the register, and a beat that
   // is not accepted is zeroed behind it to keep the fe_valid fanout off the pin path.
-  assign sample_data = beat_accepted ? pin_data : '0;
+  // The accept flag has one copy per byte to keep its fanout off the products.
+  for (genvar b = 0; b < FE_BITS / 8; b++) begin : g_accept
+    assign sample_data[8*b +: 8] = beat_accepted[b] ? pin_data[8*b +: 8] : '0;
+  end
 
   // block phase
   always_ff @(posedge clk_core or negedge rst_n) begin

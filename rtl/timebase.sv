@@ -51,7 +51,8 @@ module timebase
   logic [11:0]        out_phase;
   logic               align_load;
   logic [11:0]        align_load_value;
-  logic [2:0]         least;
+  logic [PARTITIONS-1:0]      least;
+  logic [PARTITIONS-1:0][2:0] next_offset;
   logic               align_clk;
   logic               diff_clk;
 
@@ -116,11 +117,24 @@ module timebase
   assign align_load = lock_detect || start_next;
   assign align_load_value = lock_detect ? align_shadow : align_next;
 
+  // Every setting is compared with every other and each offset is the OR of its
+  // differences to the least settings, to keep the register write off a chain of
+  // minimum steps. Equal least settings give equal differences.
   always_comb begin
-    least = align_load_value[2:0];
-    for (int p = 1; p < PARTITIONS; p++) begin
-      if (align_load_value[3*p +: 3] < least) begin
-        least = align_load_value[3*p +: 3];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      least[p] = 1'b1;
+      for (int q = 0; q < PARTITIONS; q++) begin
+        if (align_load_value[3*q +: 3] < align_load_value[3*p +: 3]) begin
+          least[p] = 1'b0;
+        end
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      next_offset[p] = '0;
+      for (int q = 0; q < PARTITIONS; q++) begin
+        if (least[q]) begin
+          next_offset[p] = next_offset[p] | (align_load_value[3*p +: 3] - align_load_value[3*q +: 3]);
+        end
       end
     end
   end
@@ -138,9 +152,7 @@ module timebase
       offset <= '0;
     end else begin
       align_active <= align_load_value;
-      for (int p = 0; p < PARTITIONS; p++) begin
-        offset[p] <= align_load_value[3*p +: 3] - least;
-      end
+      offset <= next_offset;
     end
   end
 
