@@ -101,3 +101,8 @@ quantized projection ``q_b``. With a pilot of 4 LSB per element sample the
 history words are about 512 and ``q_b`` about 256, so the iteration still has
 8 bits. Below about 1 LSB of pilot per sample the projection falls to a few
 LSB. This is a limit of the design, not tested.
+
+The first synthesis gave a partition 4,272 flops, so 8 chains would hold 534
+each, over the limit of 500. The partition now has 10 chains of at most 428
+and the top 46 (40 through the partitions, 5 core and 1 fabric). The chain
+check of the layout flow covers it.

@@ -56,8 +56,8 @@ and 1% in the top, because the drops of the two levels add.
 Scan
 ----
 
-The core has 38 chains on ``scan_in`` and ``scan_out``. Chains 0 to 31 lie in
-the partitions (partition p holds chains 8p to 8p + 7), chains 32 to 36 hold
-the top's core flops and chain 37 its fabric flops. No chain is longer than
+The core has 46 chains on ``scan_in`` and ``scan_out``. Chains 0 to 39 lie in
+the partitions (partition p holds chains 10p to 10p + 9), chains 40 to 44 hold
+the top's core flops and chain 45 its fabric flops. No chain is longer than
 500 flops or crosses a clock domain or a level. In shift mode ``scan_en`` and
 ``scan_mode`` are 1 and both clocks run at 25 MHz.

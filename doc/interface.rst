@@ -36,9 +36,9 @@ ahb_hresp             out   1     south  0 OKAY, 1 ERROR
 ahb_hrdata            out   32    south  read data
 scan_en               in    1     south  scan shift enable
 scan_mode             in    1     south  scan mode, bypasses reset synchronizers
-scan_in               in    38    south  chains 0-31 partitions, 32-36 top core,
-                                         37 top fabric
-scan_out              out   38    south  as scan_in
+scan_in               in    46    south  chains 0-39 partitions, 40-44 top core,
+                                         45 top fabric
+scan_out              out   46    south  as scan_in
 ===================== ===== ===== ====== ========================================
 
 fe_data, fe_valid, fe_first, dm_block_strobe and dm_code_phase are read only
@@ -69,8 +69,8 @@ cfg_wdata          in    32    write data
 cfg_rdata          out   32    read data, from the second cycle after cfg_sel
 scan_en            in    1     scan shift enable
 scan_mode          in    1     scan mode
-scan_in            in    8     chain inputs
-scan_out           out   8     chain outputs
+scan_in            in    10    chain inputs
+scan_out           out   10    chain outputs
 ================== ===== ===== ==============================================
 
 Top registers

@@ -410,9 +410,10 @@ The modes are ``func`` and ``shift``. In shift mode ``scan_en`` and
 ``scan_mode`` are 1 and both clock ports run at 25 MHz. Flops are mux-D scan
 flops with asynchronous reset. Every chain holds at most 500 flops of one
 clock domain within one level, so no chain needs a lockup latch. A partition
-has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The top has 38:
-chains 0 to 31 pass through the partitions (partition p uses chains 8p to
-8p + 7), chains 32 to 36 hold the top's core flops and chain 37 its fabric
+has 10 chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, because its 4,273
+flops need more than the 8 of 500 that the plan first allowed. The top has 46:
+chains 0 to 39 pass through the partitions (partition p uses chains 10p to
+10p + 9), chains 40 to 44 hold the top's core flops and chain 45 its fabric
 flops. In the RTL the scan outputs of the top's own chains are tied to 0;
 scan insertion stitches them.
 

@@ -9,7 +9,7 @@ package rx_pkg;
   localparam int FE_BITS = 16 * LANES;
   localparam int PS_BITS = 21;
   localparam int PARTITIONS = 4;
-  localparam int PART_CHAINS = 8;
-  localparam int TOP_CHAINS = 38;
+  localparam int PART_CHAINS = 10;
+  localparam int TOP_CHAINS = 46;
 
 endpackage
