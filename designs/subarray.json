@@ -15,21 +15,50 @@
     "rtl/subarray.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 7.352, "target_ns": 7.352}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.352,
+      "target_ns": 7.352
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "subarray_tb",
-    "files": ["tb/subarray_tb.sv"],
+    "files": [
+      "tb/subarray_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=blocks"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rx_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/subarray_func.sdc", "constraints/subarray_drivers.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/subarray_func.sdc",
+      "constraints/subarray_drivers.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -14,7 +14,7 @@ First review of the plan
 id     failing case                             severity fix                                      covered by
 ====== ======================================== ======== ======================================== =================================
 DR-1   After reset the window is empty, the     high     Reset weights (w0 = 127) and a start     ``beam`` run: pilot from block 0,
-       first pass returns a zero vector and              vector of equal components. An update    and fe_valid low for many blocks
+       first pass returns a zero vector and              vector on element 0. An update           and fe_valid low for many blocks
        every later pass stays zero, so the               is skipped when the window is empty or   then pilot; weights converge
        output is zero until the next reset.              the result is zero, and the next pass
                                                          restarts from the start vector.
@@ -89,6 +89,15 @@ case   failing case                             severity fix                    
 
 Changes made after the reviews
 ------------------------------
+
+The bench found that the plan's start vector of equal components is
+orthogonal to any wavefront whose element responses add to zero, such as
+element phases of 0, 90, 180 and 270 degrees, or any linear phase that turns
+a whole number of times across the 16 elements. Every projection is then
+zero, every update is skipped and the weights never leave reset. The start
+vector is now 4096 on element 0 and 0 elsewhere, which is orthogonal only to
+a wavefront that element 0 does not receive. The ``beam`` run covers it with
+the exact 0, 90, 180, 270 degree pattern.
 
 Dropped blocks are recognised inside each partition by their length: a block
 is written only if it lasted exactly 4,096 cycles between two block starts.

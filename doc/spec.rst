@@ -251,8 +251,11 @@ frame writes one word in each channel.
 
 Pass. In every block whose start wrote a history block, the tracker starts a
 pass at phase 64. The tracker holds a vector v of 16 complex 16-bit values.
-At reset, and after a skipped update, v is the start vector ``v_e = 4096``
-(imaginary part 0) for every element.
+At reset, and after a skipped update, v is the start vector, 4096 on element
+0 and 0 on every other element. A start vector of equal components would be
+orthogonal to every wavefront whose element responses add to zero (element
+phases 0, 90, 180 and 270 degrees, for one), and the iteration would then
+never leave it.
 
 #. For each slot b of the window, in any order:
    ``s_b = sum_e conj(h_b[e]) * v_e`` and ``q_b = sat_16(s_b >>> 18)``, then
@@ -348,6 +351,15 @@ synchronizer in the top. The partitions receive the released core reset as
 ``rst_n``. In scan mode (``scan_mode`` = 1) the synchronizers are bypassed and
 the reset ports drive the resets directly.
 
+End of a reset. A reset ends on the second rising edge of its clock after the
+reset port rises, when its synchronizer releases. Until then the logic behind
+it is still in reset. The AHB slave in reset drives HREADYOUT = 1 and OKAY, as
+AHB-Lite requires of a slave in reset, and ignores the bus, so the master,
+which shares the fabric reset, must start its first transfer no earlier than
+the cycle after the release. The fe and dm inputs are read from the first core
+cycle after the core reset ends, and the AHB slave answers ERROR until its
+copy of the core reset clears, two fabric edges later.
+
 Minimum length. Each reset must be held low for at least 40 ns. The core
 reset is then seen by the fabric half's two-stage synchronizer in every phase
 (the released core reset stays asserted for at least 40 ns plus two core
@@ -359,7 +371,10 @@ the timebase, which unlocks, the alignment and control registers, and all four
 partitions. The fe and dm inputs are ignored while the core is in reset. The
 fabric half sees its synchronized copy of the core reset: a pending transfer
 ends with ERROR and its request is dropped, and every transfer gets ERROR
-until the copy clears. After release the core half ignores the request until
+until the copy clears. A transfer whose acknowledge was raised before the core
+reset may still complete with OKAY, because the acknowledge and the copy pass
+through synchronizers of equal depth; its read data is its own, since the
+core half's read data register has no reset. After release the core half ignores the request until
 it has seen it low, so no write is replayed. After release the timebase locks
 on the next fe0_first.
 

@@ -159,7 +159,7 @@ def reset_weights():
 
 
 def start_vector():
-    return [(START_VECTOR, 0)] * ELEMENTS
+    return [(START_VECTOR, 0)] + [(0, 0)] * (ELEMENTS - 1)
 
 
 class PartitionModel:

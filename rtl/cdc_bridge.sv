@@ -175,12 +175,10 @@ module cdc_bridge (
     .gated_clk(read_data_clk)
   );
 
-  always_ff @(posedge read_data_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      read_data <= '0;
-    end else begin
-      read_data <= core_read_data;
-    end
+  // no reset: a core reset that lands after the acknowledge must not clear
+  // the word before the fabric half has taken it
+  always_ff @(posedge read_data_clk) begin
+    read_data <= core_read_data;
   end
 
 endmodule

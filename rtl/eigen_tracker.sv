@@ -490,9 +490,10 @@ module eigen_tracker
   // vector registers v
   assign vector_restart = scale_step && magnitude_zero;
   assign vector_step = state == NORMALIZE || write_step;
-  assign vector_next = vector_restart ? START_VECTOR : {shifted_imag, shifted_real};
+  assign vector_next = {shifted_imag, shifted_real};
 
   for (genvar i = 0; i < ELEMENTS; i++) begin : vectors
+    localparam logic [31:0] START = (i == 0) ? START_VECTOR : 32'd0;
     logic        vector_clk;
     logic [31:0] stored;
 
@@ -505,7 +506,9 @@ module eigen_tracker
 
     always_ff @(posedge vector_clk or negedge rst_n) begin
       if (!rst_n) begin
-        stored <= START_VECTOR;
+        stored <= START;
+      end else if (vector_restart) begin
+        stored <= START;
       end else begin
         stored <= vector_next;
       end

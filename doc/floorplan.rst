@@ -1,0 +1,248 @@
+Floorplan
+=========
+
+The core is laid out in two levels. The partition ``subarray`` is hardened
+once and placed four times in the top ``rx_core``. Both floorplans follow the
+data flow: the partition's history memory forms a column along its outer edge
+with the logic that reads it between the column and the top, and the top's own
+logic runs in a horizontal strip between the two rows of partitions, which is
+the only place where the top can route east to west.
+
+All figures are in micrometres. The standard-cell site is 0.48 x 3.78 um. The
+die margin around each core is 7.68 um (16 sites) at the sides and 7.56 um
+(two rows) at the bottom and top.
+
+Partition
+---------
+
+Macro column
+~~~~~~~~~~~~
+
+The four history banks are ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83 x
+136.97 um each. Their signal pins lie on one long edge, the south edge in R0,
+on Metal2. Their supply pins run upright on Metal4: ``VSS!`` over the full
+height, ``VDD!`` over the 47 um next to the pin edge and ``VDDARRAY!`` over the
+84 um beyond it. The macros block Metal1 to Metal4.
+
+The banks stand as horizontal strips in a column on the west side of the
+partition, flush with the core's west edge. Banks 0 and 2 face each other
+across pin channel A, banks 1 and 3 across pin channel B, and the two pairs
+stand back to back. The two words that one beat writes lie in banks of
+different channels (bank ``element[1:0]``), so each channel carries one write
+bus. The banks are found by their master and told apart by their instance path
+(``u_history_memory.banks[b].u_bank.u_sram``).
+
+====== =========== ============ =============================================
+bank   orientation y (um)       faces
+====== =========== ============ =============================================
+3      MX          7.56         channel B, pins to the north
+1      R0          224.53       channel B, pins to the south
+2      MX          371.50       channel A, pins to the north
+0      R0          588.47       channel A, pins to the south
+====== =========== ============ =============================================
+
+Each pin channel is 80 um between the facing pin edges, and each macro has a
+halo of 5 um in which no row stands. The back-to-back gap is two halos, 10 um,
+so it holds no cells. The column is therefore
+
+  4 x 136.97 + 2 x 80 + 2 x 5 = 717.88 um
+
+high and 702.83 um wide, and its right edge, the channel mouths, lies at
+x = 710.51 um.
+
+Each channel holds its two banks' capture registers, the write registers of
+its lane, its read-row register and the two-way select. These registers and
+the two banks are members of an inclusive region over their channel, and the
+select's output registers (``channels[c]``) of a region at the mouth, 60 um to
+either side of the column's edge. The placer does not see that a wire cannot
+cross a bank below Metal5, and without these regions it put registers of one
+channel into the other and the tracker into channel A, which overflowed the
+channels' global routes. The final select between the two channels then lies
+in the standard-cell column between the mouths, next to the tracker.
+
+Core size
+~~~~~~~~~
+
+Starting utilization is the standard-cell area of the scan-inserted netlist
+over the core area less the macro footprints, and is 53%. The floorplan script
+takes the cell area from the netlist with every flop counted as its scan twin,
+so the figure holds before the swap.
+
+The height is the column, one halo and a band of 100 um above the column for
+the pin-edge logic (the correlators and the combiner's pin registers):
+
+  717.88 + 5 + 100 = 822.88 um, rounded up to 218 rows = 824.04 um.
+
+The width follows from the area:
+
+================================= ==================
+quantity                          value
+================================= ==================
+scan-inserted cell area           423,597 um2
+free area at 53%                  799,240 um2
+macro footprints, 4 x 96,267      385,067 um2
+core area                         1,184,307 um2
+core width, 1,184,307 / 824.04    1,437.2 um, 2,995 sites = 1,437.60 um
+core                              1,437.60 x 824.04 um
+die                               1,452.96 x 839.16 um
+================================= ==================
+
+The standard-cell column east of the macros is 1,437.60 - 702.83 - 5 =
+729.8 um wide and holds the tracker next to the two channel mouths, the
+combiner, the correlators and the register bus toward the pin edge.
+
+.. figure:: figures/subarray_placement.png
+   :width: 60%
+
+   The placed partition, with the macro column on the west and the pins on
+   the north edge.
+
+Pins
+~~~~
+
+Every signal pin stands on the north edge, which faces the top's strip, on
+Metal4 at a pitch of 3.36 um over the standard-cell column. The groups run from
+the outer end (over the macro column's east end) to the inner end (over the
+plain channel of the top), with about 10 um between groups. The clock and reset
+stand at the inner end, nearest the top's clock root at the strip's centre,
+and the partial sums next to them, toward the top's capture registers at the
+strip's east end. In the two partitions of the east column, which are
+mirrored, the inner end also faces the plain channel.
+
+============= ===== ==========================================================
+group         pins  x (um)
+============= ===== ==========================================================
+scan          18    735.6 to 792.7 (``scan_en``, ``scan_in``, ``scan_mode``,
+                    ``scan_out``)
+cfg           72    805.7 to 1,044.2
+pilot         5     1,057.2 to 1,070.6
+fe            34    1,083.6 to 1,194.5
+ps            43    1,207.4 to 1,348.6
+reset, clock  2     1,361.5 (``rst_n``) and 1,364.9 (``clk_core``)
+============= ===== ==========================================================
+
+Power grid
+~~~~~~~~~~
+
+================ ========= ========================================================
+layer            direction straps
+================ ========= ========================================================
+Metal1           across    rails on every row, 0.44 um
+Metal5           across    over the banks only, 2 um wide, VDD and VSS 2 um apart,
+                           a pair every 30 um from 10 um above each bank's edge
+TopMetal1        upright   4 um wide, VDD and VSS 4 um apart, a pair every 75 um;
+                           the partition's supply pins
+================ ========= ========================================================
+
+The rails reach TopMetal1 through via stacks, because Metal5 runs parallel to
+them. Over each bank the Metal5 straps cross the Metal4 supply pins: from
+10 um at a pitch of 30 um, every VDD strap lands on ``VDD!`` or ``VDDARRAY!`` in
+either orientation and none ends on the 6 um gap between them. The pin channels
+carry no Metal5 straps, so they keep Metal5 for signals. Signals route on
+Metal2 to Metal5.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+Two columns of partitions and the plain channel between them set the width;
+the 3:2 outline sets the height, and the strip takes what is left between the
+rows.
+
+============================================== ==================
+quantity                                       value
+============================================== ==================
+partition width, 3,027 sites                   1,452.96 um
+plain channel, 62 sites                        29.76 um
+core width, 2 x 1,452.96 + 29.76               2,935.68 um
+die width, with two margins of 7.68            2,951.04 um
+core height, 516 rows                          1,950.48 um
+die height                                     1,965.60 um (ratio 1.501)
+strip, 1,950.48 - 2 x 839.16                   272.16 um
+============================================== ==================
+
+The partitions' pin edges face the strip, and their macro columns lie along
+the die's west and east edges.
+
+========== ============ =========== ===================================
+partition  position     orientation pin edge
+========== ============ =========== ===================================
+0          south-west   R0          north
+1          north-west   MX          south
+2          south-east   MY          north
+3          north-east   R180        south
+========== ============ =========== ===================================
+
+.. figure:: figures/rx_core_placement.png
+   :width: 80%
+
+   The placed top, with the strip between the two rows of partitions.
+
+Over a partition the top can route only upright, on TopMetal1 between the
+partition's straps, so every east-west signal of the top runs in the strip.
+The strip and the plain channel hold 18% starting utilization; the top's cells
+are not sized against a target.
+
+Pins
+~~~~
+
+=================================== ======= ========= ========================
+pins                                edge    layer     place
+=================================== ======= ========= ========================
+fe0 to fe3, 34 each                 west    Metal3    in the strip, fe0 to
+                                                      fe3 from south to north
+dm_block_strobe, dm_code_phase,     east    Metal3    in the strip
+dm_valid, dm_data
+clk_core, clk_fabric, rst_core_n,   south   Metal4    in the plain channel
+rst_fabric_n
+scan_en, scan_mode, chains of       south   TopMetal1 below partition 0,
+partitions 0 and 1                                    between its straps
+chains of partitions 2 and 3, the   south   TopMetal1 below partition 2,
+top's chains, ahb-lite                                between its straps
+=================================== ======= ========= ========================
+
+Power grid
+~~~~~~~~~~
+
+TopMetal2 straps cross the whole die, 5 um wide with VDD and VSS 5 um apart
+and a pair every 60 um. Where they cross a partition's TopMetal1 supply pins
+they are joined to them; there the partitions' straps are the only TopMetal1
+supply. In the strip and the plain channel the top has its own TopMetal1
+straps at the partitions' pitch and Metal1 rails. Signals route on Metal2 to
+TopMetal1.
+
+Scan
+----
+
+The RTL has no scan flops. After the floorplan every ``sg13g2_dfrbp*`` flop is
+replaced by its ``sg13g2_sdfrbp*`` twin, with its scan enable on ``scan_en``.
+After a first global placement the chains are stitched by location: the die is
+cut into slabs at the middle of every macro, so that no chain hops between two
+gaps of the macro column, the flops are walked through the slabs in turn, and
+the walk is cut into equal chains. No chain ends on a synchronizer's first
+stage, and every chain holds flops of one clock domain. Repair then builds the
+buffer tree of ``scan_en``.
+
+======== ============================================ ===================
+level    chains                                       flops per chain
+======== ============================================ ===================
+subarray one for each ``scan_in`` pin                 4,273 / chains
+rx_core  after the partitions' chains: five on        371 to 372 and 97
+         ``clk_core``, the last one on ``clk_fabric``
+======== ============================================ ===================
+
+With 8 partition chains each holds 534 flops, over the limit of 500; the
+partition needs 10 chains (427 each). The flow follows the number of scan pins
+in the netlist.
+
+Checks
+------
+
+``make layout-check`` holds the floorplan and the placed design of both levels
+to the figures above: starting utilization, no row or cell within a macro's
+halo, every pin on its side, the banks' and partitions' orientations and
+spacing, the plain channel and the outline, scan chains traced from pin to pin
+(at most 500 flops, one clock domain, no synchronizer's first stage at the
+end), and the routing and supply layers against the level's limits.

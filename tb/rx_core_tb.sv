@@ -1,0 +1,2019 @@
+module rx_core_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int BLOCK = 4096;
+  localparam int FRAME = 8;
+  localparam int RING = 65536;
+  localparam int FRAME_RING = RING / FRAME;
+  localparam int MAX_BLOCKS = 1024;
+  localparam int FABRIC_PERIOD_NS = 10;
+  localparam int MIN_RESET_NS = 40;
+  localparam logic [31:0] CORE_ID = 32'h5258_0002;
+
+  localparam logic [11:0] ID_ADDR = 12'h000;
+  localparam logic [11:0] CONTROL_ADDR = 12'h004;
+  localparam logic [11:0] ALIGN_ADDR = 12'h008;
+  localparam logic [11:0] ALIGN_ACTIVE_ADDR = 12'h00C;
+  localparam logic [11:0] STATUS_ADDR = 12'h010;
+  localparam logic [11:0] MOVES_ADDR = 12'h014;
+  localparam logic [11:0] LAST_DIFF_ADDR = 12'h018;
+  localparam logic [11:0] BLOCKS_ADDR = 12'h01C;
+
+  localparam int UPDATES_WORD = 8;
+  localparam int LAST_WRITE_WORD = 9;
+  localparam int PART_STATUS_WORD = 10;
+  localparam int WRITTEN_WORD = 11;
+  localparam int DROPPED_WORD = 12;
+
+  localparam int MODE_RANDOM = 0;
+  localparam int MODE_PILOT = 1;
+  localparam int MODE_IMPULSE = 2;
+  localparam int MODE_ZERO = 3;
+
+  real core_period = 7.352;
+  string test_name = "workload";
+  int blocks_arg = 0;
+
+  logic clk_core = 1'b0;
+  logic clk_fabric = 1'b0;
+  logic rst_core_n;
+  logic rst_fabric_n;
+
+  logic fe_valid [4];
+  logic fe_first [4];
+  logic [31:0] fe_data [4];
+
+  logic dm_valid;
+  logic [31:0] dm_data;
+  logic dm_block_strobe;
+  logic [11:0] dm_code_phase;
+
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  logic scan_en;
+  logic scan_mode;
+  logic [rx_pkg::TOP_CHAINS-1:0] scan_in;
+  logic [rx_pkg::TOP_CHAINS-1:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  rx_core dut (
+    .clk_core(clk_core),
+    .clk_fabric(clk_fabric),
+    .rst_core_n(rst_core_n),
+    .rst_fabric_n(rst_fabric_n),
+    .fe0_valid(fe_valid[0]),
+    .fe1_valid(fe_valid[1]),
+    .fe2_valid(fe_valid[2]),
+    .fe3_valid(fe_valid[3]),
+    .fe0_first(fe_first[0]),
+    .fe1_first(fe_first[1]),
+    .fe2_first(fe_first[2]),
+    .fe3_first(fe_first[3]),
+    .fe0_data(fe_data[0]),
+    .fe1_data(fe_data[1]),
+    .fe2_data(fe_data[2]),
+    .fe3_data(fe_data[3]),
+    .dm_valid(dm_valid),
+    .dm_data(dm_data),
+    .dm_block_strobe(dm_block_strobe),
+    .dm_code_phase(dm_code_phase),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  real fabric_offset_ns = 1.3;
+
+  initial begin
+    #(fabric_offset_ns);
+    forever #(FABRIC_PERIOD_NS / 2.0) clk_fabric = ~clk_fabric;
+  end
+
+  // error reporting
+  int error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 30)
+      $display("ERROR slot %0d t=%0t: %s", slot, $time, message);
+  endfunction
+
+  function automatic void expect_equal(string what, longint seen, longint expected);
+    if (seen != expected)
+      fail($sformatf("%s: expected %0d (0x%0h), seen %0d (0x%0h)", what, expected, expected, seen, seen));
+  endfunction
+
+  // core slot counter and model state
+  int slot = 0;
+  bit checks_armed = 1'b0;
+  bit core_in_reset = 1'b1;
+  int release_slot = -1000;
+
+  bit locked_m = 1'b0;
+  int lock_slot = 0;
+  int position_m = -100;
+  int stream_origin = 0;
+
+  bit stream_on [4];
+  bit valid_low [4];
+  int stream_shift [4];
+  int pause_slot [4];
+  int drop_slot [4];
+  int early_from [4];
+  int early_to [4];
+  bit wrong_first [4];
+  int mode [4];
+  int steer_i [4][16];
+  int steer_q [4][16];
+  int noise_amp = 0;
+  int impulse_frame [4][8];
+  int impulse_i [4];
+  int impulse_q [4];
+  bit random_other_elements = 1'b0;
+  bit random_inputs = 1'b0;
+
+  logic [31:0] beat_record [4][RING];
+  bit chip_ring [4][FRAME_RING];
+
+  // reference timeline
+  int ref_start [MAX_BLOCKS];
+  int ref_length [MAX_BLOCKS];
+  int ref_offset [MAX_BLOCKS][4];
+  int ref_current = -1;
+  int pending_move_block = -1;
+  int pending_move_length = 0;
+  int ignore_until = -1000000;
+  int moves_m = 0;
+  int blocks_m = 0;
+  int last_diff_m = 0;
+  bit move_scheduled_m = 1'b0;
+  int strobes_evaluated = 0;
+
+  logic [15:0] align_shadow_m = 16'h0;
+  logic [15:0] align_active_m = 16'h0;
+  int offset_m [4];
+  int out_shift_m = 6;
+
+  // partitions
+  bit part_started [4];
+  int part_start_position [4];
+  int part_blocks [4];
+  int part_start_frame [4][MAX_BLOCKS];
+  bit part_writeback [4][MAX_BLOCKS];
+  bit weight_known [4][MAX_BLOCKS];
+  int weight_i [4][MAX_BLOCKS][16];
+  int weight_q [4][MAX_BLOCKS][16];
+  logic [9:0] lfsr [4];
+  int written_m [4];
+  int dropped_m [4];
+  int updates_m [4];
+  int last_write_m [4];
+  int update_due [4];
+  bit expect_update [4];
+  bit fe_error_m [4];
+  bit pass_m [4];
+
+  // strobe requests
+  bit strobe_request = 1'b0;
+  int demod_origin = 0;
+  int strobe_jitter = 0;
+
+  // dm records
+  int dm_count = 0;
+  logic [31:0] dm_record [FRAME_RING];
+  int dm_record_shift [FRAME_RING];
+  bit dm_record_check [FRAME_RING];
+  bit dm_check_enable = 1'b1;
+  int worst_latency = 0;
+  int first_dm_slot = -1;
+  int last_dm_slot = -1;
+  int dm_total = 0;
+  logic [31:0] last_dm_data = '0;
+  int frames_checked = 0;
+
+  function automatic int floor_div(int a, int b);
+    if (a >= 0)
+      return a / b;
+    return -((-a + b - 1) / b);
+  endfunction
+
+  function automatic int modulo(int a, int b);
+    int r;
+    r = a % b;
+    if (r < 0)
+      r += b;
+    return r;
+  endfunction
+
+  function automatic int wrap_phase(int value);
+    return modulo(value + 2048, 4096) - 2048;
+  endfunction
+
+  function automatic int sign_extend8(logic [7:0] value);
+    return int'(signed'(value));
+  endfunction
+
+  function automatic int clamp8(int value);
+    if (value > 127)
+      return 127;
+    if (value < -128)
+      return -128;
+    return value;
+  endfunction
+
+  function automatic int sat16(longint value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return int'(value);
+  endfunction
+
+  function automatic int field(logic [15:0] align, int p);
+    return int'(align[4*p +: 3]);
+  endfunction
+
+  function automatic void take_offsets(logic [15:0] align);
+    int smallest;
+    smallest = 7;
+    for (int p = 0; p < 4; p++)
+      if (field(align, p) < smallest)
+        smallest = field(align, p);
+    for (int p = 0; p < 4; p++)
+      offset_m[p] = field(align, p) - smallest;
+  endfunction
+
+  function automatic void reset_model();
+    locked_m = 1'b0;
+    position_m = -100;
+    ref_current = -1;
+    pending_move_block = -1;
+    ignore_until = -1000000;
+    moves_m = 0;
+    blocks_m = 0;
+    last_diff_m = 0;
+    move_scheduled_m = 1'b0;
+    align_shadow_m = 16'h0;
+    align_active_m = 16'h0;
+    out_shift_m = 6;
+    dm_count = 0;
+    dm_total = 0;
+    first_dm_slot = -1;
+    for (int p = 0; p < 4; p++) begin
+      offset_m[p] = 0;
+      part_started[p] = 1'b0;
+      part_blocks[p] = 0;
+      written_m[p] = 0;
+      dropped_m[p] = 0;
+      updates_m[p] = 0;
+      last_write_m[p] = 0;
+      update_due[p] = -1;
+      fe_error_m[p] = 1'b0;
+      pass_m[p] = 1'b0;
+    end
+  endfunction
+
+  function automatic logic [9:0] lfsr_next(logic [9:0] s);
+    return {s[8:0], s[9] ^ s[6]};
+  endfunction
+
+  function automatic void start_partition_block(int p, int position);
+    int index;
+    if (part_started[p]) begin
+      if (position - part_start_position[p] == BLOCK) begin
+        written_m[p]++;
+        pass_m[p] = 1'b1;
+      end else begin
+        dropped_m[p]++;
+        pass_m[p] = 1'b0;
+      end
+    end else begin
+      part_started[p] = 1'b1;
+      pass_m[p] = 1'b0;
+    end
+    part_start_position[p] = position;
+    index = part_blocks[p];
+    part_blocks[p]++;
+    part_start_frame[p][index] = position / FRAME;
+    part_writeback[p][index] = pass_m[p] && expect_update[p];
+    if (pass_m[p] && expect_update[p])
+      update_due[p] = position + 256 + 32 * ((written_m[p] < 64) ? written_m[p] : 64) + 15;
+
+    // weights in force for this block
+    if (index == 0) begin
+      weight_known[p][index] = 1'b1;
+      for (int e = 0; e < 16; e++) begin
+        weight_i[p][index][e] = (e == 0) ? 127 : 0;
+        weight_q[p][index][e] = 0;
+      end
+    end else if (!part_writeback[p][index - 1]) begin
+      weight_known[p][index] = weight_known[p][index - 1];
+      for (int e = 0; e < 16; e++) begin
+        weight_i[p][index][e] = weight_i[p][index - 1][e];
+        weight_q[p][index][e] = weight_q[p][index - 1][e];
+      end
+    end else begin
+      weight_known[p][index] = 1'b0;
+    end
+  endfunction
+
+  function automatic void open_reference_block(int position);
+    ref_current++;
+    ref_start[ref_current] = position;
+    ref_length[ref_current] = BLOCK;
+    if (pending_move_block == ref_current) begin
+      ref_length[ref_current] = pending_move_length;
+      moves_m++;
+      move_scheduled_m = 1'b0;
+      pending_move_block = -1;
+    end
+    blocks_m++;
+    align_active_m = align_shadow_m;
+    take_offsets(align_active_m);
+    for (int p = 0; p < 4; p++)
+      ref_offset[ref_current][p] = offset_m[p];
+  endfunction
+
+  // advance the model to the new slot
+  function automatic void advance_model();
+    int next_start;
+    if (!locked_m)
+      return;
+    position_m = slot - (lock_slot + FRAME);
+    if (position_m < 0)
+      return;
+
+    if (position_m == 0) begin
+      for (int p = 0; p < 4; p++)
+        if (offset_m[p] == 0)
+          start_partition_block(p, 0);
+      open_reference_block(0);
+    end else begin
+      next_start = ref_start[ref_current] + ref_length[ref_current];
+      for (int p = 0; p < 4; p++)
+        if (position_m == next_start - FRAME * offset_m[p])
+          start_partition_block(p, position_m);
+      if (position_m == next_start)
+        open_reference_block(position_m);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      if (update_due[p] == position_m) begin
+        updates_m[p]++;
+        last_write_m[p] = position_m - part_start_position[p];
+        update_due[p] = -1;
+      end
+      if (position_m % FRAME == 0) begin
+        if (part_started[p] && position_m == part_start_position[p])
+          lfsr[p] = 10'h3FF;
+        else if (part_started[p])
+          lfsr[p] = lfsr_next(lfsr[p]);
+        chip_ring[p][modulo(position_m / FRAME, FRAME_RING)] = part_started[p] ? lfsr[p][0] : 1'b0;
+      end
+    end
+  endfunction
+
+  // strobe evaluation by the specification's rules
+  function automatic void evaluate_strobe(int code);
+    int out_position;
+    int block;
+    int out_phase;
+    int diff;
+    int steps;
+    int target;
+    int target_start;
+    int length;
+    if (!locked_m || position_m < 8 || position_m < ignore_until)
+      return;
+    out_position = position_m - 8;
+    block = ref_current;
+    if (out_position < ref_start[block])
+      block--;
+    out_phase = out_position - ref_start[block];
+    diff = wrap_phase(out_phase - code);
+    last_diff_m = diff;
+    strobes_evaluated++;
+    if (diff >= 0)
+      steps = (diff + 4) / 8;
+    else
+      steps = -((-diff + 4) / 8);
+    if (steps == 0)
+      return;
+    target = ref_current + 1;
+    target_start = ref_start[ref_current] + ref_length[ref_current];
+    if (target_start < position_m + 4) begin
+      target = ref_current + 2;
+      target_start += BLOCK;
+    end
+    if (steps > 0 || BLOCK + 8 * steps >= 2400)
+      length = BLOCK + 8 * steps;
+    else
+      length = 2 * BLOCK + 8 * steps;
+    pending_move_block = target;
+    pending_move_length = length;
+    move_scheduled_m = 1'b1;
+    ignore_until = target_start + length + 8;
+  endfunction
+
+  function automatic int demod_code();
+    return modulo(position_m - 8 - demod_origin + strobe_jitter, BLOCK);
+  endfunction
+
+  // stimulus for one beat of partition p at source slot s
+  function automatic logic [31:0] beat_value(int p, int s);
+    int rel;
+    int frame;
+    int beat;
+    logic [31:0] word;
+    bit chip;
+    int sample_i;
+    int sample_q;
+    int e;
+    word = $urandom;
+    if (!locked_m)
+      return (mode[p] == MODE_ZERO) ? 32'h0 : word;
+    rel = s - (lock_slot + FRAME);
+    frame = floor_div(rel, FRAME);
+    beat = modulo(rel, FRAME);
+    if (mode[p] == MODE_RANDOM)
+      return word;
+    if (mode[p] == MODE_ZERO)
+      return 32'h0;
+    if (mode[p] == MODE_IMPULSE) begin
+      if (random_other_elements)
+        word = $urandom;
+      else
+        word = 32'h0;
+      if (beat == 0) begin
+        word[15:0] = 16'h0;
+        for (int k = 0; k < 8; k++)
+          if (impulse_frame[p][k] == frame) begin
+            word[7:0] = impulse_i[p][7:0];
+            word[15:8] = impulse_q[p][7:0];
+          end
+      end
+      return word;
+    end
+    chip = (frame >= 0) ? chip_ring[p][modulo(frame, FRAME_RING)] : 1'b0;
+    for (int l = 0; l < 2; l++) begin
+      e = 2 * beat + l;
+      sample_i = chip ? -steer_i[p][e] : steer_i[p][e];
+      sample_q = chip ? -steer_q[p][e] : steer_q[p][e];
+      if (noise_amp > 0) begin
+        sample_i += int'($urandom_range(2 * noise_amp, 0)) - noise_amp;
+        sample_q += int'($urandom_range(2 * noise_amp, 0)) - noise_amp;
+      end
+      word[16*l +: 8] = 8'(clamp8(sample_i));
+      word[16*l+8 +: 8] = 8'(clamp8(sample_q));
+    end
+    return word;
+  endfunction
+
+  // drive the inputs of the new slot
+  function automatic void drive_inputs();
+    int source;
+    int beat;
+    int top_beat;
+    logic valid;
+    logic first;
+    logic [31:0] data;
+    for (int p = 0; p < 4; p++) begin
+      valid = 1'b0;
+      first = 1'b0;
+      data = $urandom;
+      if (random_inputs) begin
+        valid = 1'($urandom);
+        first = 1'($urandom);
+      end else if (stream_on[p] && slot == pause_slot[p]) begin
+        stream_shift[p]++;
+      end else if (stream_on[p]) begin
+        source = slot - stream_shift[p];
+        beat = modulo(source - stream_origin, FRAME);
+        valid = slot != drop_slot[p];
+        if (valid_low[p] && locked_m && position_m >= 0)
+          valid = 1'b0;
+        first = (beat == 0);
+        if (slot >= early_from[p] && slot <= early_to[p])
+          first = (beat == FRAME - 2);
+        if (wrong_first[p])
+          first = (beat != 0);
+        data = beat_value(p, source);
+      end
+
+      // lock on the first fe0_first after release
+      if (p == 0 && !locked_m && !core_in_reset && slot >= release_slot + 4 && valid && first) begin
+        locked_m = 1'b1;
+        lock_slot = slot;
+        align_active_m = align_shadow_m;
+        take_offsets(align_active_m);
+        position_m = -FRAME;
+      end
+
+      if (locked_m && position_m >= 0)
+        beat_record[p][modulo(position_m, RING)] = valid ? data : 32'h0;
+
+      if (locked_m && part_started[p] && valid) begin
+        top_beat = modulo(slot - lock_slot, FRAME);
+        if (first != (top_beat == 0))
+          fe_error_m[p] = 1'b1;
+      end
+
+      fe_valid[p] <= valid;
+      fe_first[p] <= first;
+      fe_data[p] <= data;
+    end
+
+    if (strobe_request && locked_m) begin
+      strobe_request = 1'b0;
+      dm_block_strobe <= 1'b1;
+      dm_code_phase <= 12'(demod_code());
+      evaluate_strobe(demod_code());
+    end else if (random_inputs || core_in_reset) begin
+      dm_block_strobe <= 1'($urandom);
+      dm_code_phase <= 12'($urandom);
+    end else begin
+      dm_block_strobe <= 1'b0;
+      dm_code_phase <= 12'($urandom);
+    end
+  endfunction
+
+  // observe the outputs of the slot that ends
+  function automatic void observe_outputs();
+    int frame;
+    int due;
+    if (!checks_armed)
+      return;
+    if (core_in_reset || !locked_m || !rst_core_n) begin
+      if (dm_valid === 1'b1)
+        fail("dm_valid while the core is in reset or unlocked");
+      last_dm_data = dm_data;
+      return;
+    end
+    due = lock_slot + FRAME + 7 + 8 + FRAME * dm_count;
+    if (dm_valid === 1'b1) begin
+      frame = dm_count;
+      if (slot - (lock_slot + FRAME + FRAME * frame + 7) > worst_latency)
+        worst_latency = slot - (lock_slot + FRAME + FRAME * frame + 7);
+      if (slot != due)
+        fail($sformatf("dm_valid of frame %0d at slot %0d, expected %0d (latency %0d)", frame, slot, due,
+                       slot - (lock_slot + FRAME + FRAME * frame + 7)));
+      dm_record[modulo(frame, FRAME_RING)] = dm_data;
+      dm_record_shift[modulo(frame, FRAME_RING)] = out_shift_m;
+      dm_record_check[modulo(frame, FRAME_RING)] = dm_check_enable;
+      dm_count++;
+      dm_total++;
+      if (first_dm_slot < 0)
+        first_dm_slot = slot;
+      last_dm_slot = slot;
+    end else begin
+      if (slot == due)
+        fail($sformatf("dm_valid missing for frame %0d at slot %0d", dm_count, slot));
+      if (slot > due)
+        dm_count++;
+      if (dm_data !== last_dm_data)
+        fail("dm_data changed without dm_valid");
+    end
+    last_dm_data = dm_data;
+  endfunction
+
+  always @(posedge clk_core) begin
+    observe_outputs();
+    slot++;
+    if (!rst_core_n) begin
+      if (!core_in_reset)
+        reset_model();
+      core_in_reset = 1'b1;
+    end else if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      release_slot = slot;
+      reset_model();
+    end
+    advance_model();
+    drive_inputs();
+  end
+
+  // ahb protocol monitor: an error response takes two cycles
+  logic previous_hresp = 1'b0;
+  logic previous_hreadyout = 1'b1;
+
+  always @(posedge clk_fabric) begin
+    if (checks_armed && rst_fabric_n) begin
+      if (ahb_hresp && ahb_hreadyout && !(previous_hresp && !previous_hreadyout))
+        fail("one-cycle ERROR response");
+    end
+    previous_hresp = ahb_hresp;
+    previous_hreadyout = ahb_hreadyout;
+  end
+
+  // ahb master
+  bit fabric_cut = 1'b0;
+  int ahb_start_slot = 0;
+  int ahb_end_slot = 0;
+  realtime ahb_end_time = 0;
+
+  always @(negedge rst_fabric_n) begin
+    fabric_cut = 1'b1;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+  end
+
+  // one process performs every transfer, which keeps the bench small after elaboration
+  bit ahb_request = 1'b0;
+  bit ahb_request_now = 1'b0;
+  bit ahb_request_write;
+  logic [11:0] ahb_request_address;
+  logic [31:0] ahb_request_data;
+  logic [2:0] ahb_request_size;
+  logic [31:0] ahb_reply_data;
+  bit ahb_reply_error;
+  bit ahb_reply_aborted;
+
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            input logic [2:0] size, output logic [31:0] read_data, output bit error,
+                            output bit aborted);
+    ahb_request_write = write;
+    ahb_request_address = address;
+    ahb_request_data = write_data;
+    ahb_request_size = size;
+    ahb_request = 1'b1;
+    wait (!ahb_request);
+    read_data = ahb_reply_data;
+    error = ahb_reply_error;
+    aborted = ahb_reply_aborted;
+  endtask
+
+  initial begin
+    forever begin
+      wait (ahb_request);
+      if (!ahb_request_now) begin
+        @(posedge clk_fabric);
+        #(1.0);
+      end
+      ahb_access_now(ahb_request_write, ahb_request_address, ahb_request_data, ahb_request_size, ahb_reply_data,
+                     ahb_reply_error, ahb_reply_aborted);
+      ahb_request_now = 1'b0;
+      ahb_request = 1'b0;
+    end
+  end
+
+  // drives the address phase at once, so it must not be called on a fabric edge
+  task automatic ahb_access_now(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                input logic [2:0] size, output logic [31:0] read_data, output bit error,
+                                output bit aborted);
+    int waits;
+    read_data = '0;
+    error = 1'b0;
+    aborted = 1'b0;
+    fabric_cut = 1'b0;
+    waits = 0;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_start_slot = slot;
+    @(posedge clk_fabric);
+    while (!ahb_hreadyout && !fabric_cut && waits < 2000) begin
+      waits++;
+      @(posedge clk_fabric);
+    end
+    #(1.0);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write_data;
+    do begin
+      @(posedge clk_fabric);
+      waits++;
+    end while (!ahb_hreadyout && !fabric_cut && waits < 2000);
+    ahb_end_slot = slot;
+    ahb_end_time = $realtime;
+    if (fabric_cut || !rst_fabric_n) begin
+      aborted = 1'b1;
+      return;
+    end
+    if (waits >= 2000) begin
+      fail($sformatf("AHB transfer to 0x%03h never completed", address));
+      aborted = 1'b1;
+      return;
+    end
+    read_data = ahb_hrdata;
+    error = ahb_hresp;
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    ahb_access(1'b0, address, 32'h0, 3'd2, data, error, aborted);
+    if (error || aborted)
+      fail($sformatf("read of 0x%03h: ERROR response", address));
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    ahb_access(1'b1, address, data, 3'd2, unused, error, aborted);
+    if (error || aborted)
+      fail($sformatf("write of 0x%03h: ERROR response", address));
+  endtask
+
+  task automatic check_read_body(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s (0x%03h): expected 0x%08h, seen 0x%08h", what, address, expected, data));
+  endtask
+
+  function automatic logic [11:0] part_address(int p, int word);
+    return 12'(256 * (p + 1) + 4 * word);
+  endfunction
+
+  task automatic write_align(input logic [15:0] value);
+    ahb_write(ALIGN_ADDR, {16'h0, value});
+    align_shadow_m = value;
+  endtask
+
+  task automatic write_out_shift(input int value);
+    dm_check_enable = 1'b0;
+    ahb_write(CONTROL_ADDR, 32'(value));
+    out_shift_m = value;
+    wait_slots(30);
+    dm_check_enable = 1'b1;
+  endtask
+
+  // waits in the core domain, read at the falling edge
+  task automatic wait_slots(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_position(input int position);
+    @(negedge clk_core);
+    while (!(locked_m && position_m >= position))
+      @(negedge clk_core);
+  endtask
+
+  task automatic wait_phase(input int block, input int phase);
+    @(negedge clk_core);
+    while (!(locked_m && ref_current >= block))
+      @(negedge clk_core);
+    wait_position(ref_start[block] + phase);
+  endtask
+
+  task automatic wait_lock();
+    int limit;
+    limit = 0;
+    @(negedge clk_core);
+    while (!(locked_m && position_m >= 0) && limit < 100000) begin
+      limit++;
+      @(negedge clk_core);
+    end
+    if (limit >= 100000)
+      fail("the bench never saw the lock");
+  endtask
+
+  // resets
+  task automatic apply_core_reset(input real length_ns);
+    rst_core_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic apply_fabric_reset(input real length_ns);
+    rst_fabric_n = 1'b0;
+    #(length_ns);
+    rst_fabric_n = 1'b1;
+  endtask
+
+  task automatic apply_both_resets(input real length_ns);
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+    rst_fabric_n = 1'b1;
+  endtask
+
+  // core reset in a running stream, released so that no fe0_first falls inside the synchronizer
+  task automatic core_reset_in_stream(input real length_ns);
+    int cycles;
+    int target_beat;
+    cycles = int'($ceil(length_ns / core_period));
+    target_beat = modulo(3 - cycles, FRAME);
+    @(negedge clk_core);
+    while (modulo(slot - stream_origin, FRAME) != target_beat)
+      @(negedge clk_core);
+    apply_core_reset(length_ns);
+  endtask
+
+  task automatic start_stream();
+    @(negedge clk_core);
+    stream_origin = slot + 1;
+    for (int p = 0; p < 4; p++) begin
+      stream_on[p] = 1'b1;
+      stream_shift[p] = 0;
+    end
+  endtask
+
+  // model of the combined output
+  function automatic void partial_sum(int p, int frame, output longint sum_i, output longint sum_q, output bit known);
+    int index;
+    logic [31:0] word;
+    int x_i;
+    int x_q;
+    int w_i;
+    int w_q;
+    sum_i = 0;
+    sum_q = 0;
+    known = 1'b1;
+    if (frame < 0 || !part_started[p] || part_blocks[p] == 0 || frame < part_start_frame[p][0])
+      return;
+    index = part_blocks[p] - 1;
+    while (index > 0 && part_start_frame[p][index] > frame)
+      index--;
+    if (!weight_known[p][index]) begin
+      known = 1'b0;
+      return;
+    end
+    for (int e = 0; e < 16; e++) begin
+      word = beat_record[p][modulo(FRAME * frame + e / 2, RING)];
+      x_i = sign_extend8(word[16 * (e % 2) +: 8]);
+      x_q = sign_extend8(word[16 * (e % 2) + 8 +: 8]);
+      w_i = weight_i[p][index][e];
+      w_q = weight_q[p][index][e];
+      sum_i += longint'(x_i * w_i - x_q * w_q);
+      sum_q += longint'(x_i * w_q + x_q * w_i);
+    end
+  endfunction
+
+  function automatic int reference_block_of(int position);
+    int block;
+    block = ref_current;
+    while (block > 0 && ref_start[block] > position)
+      block--;
+    return block;
+  endfunction
+
+  function automatic void check_frames_body(int first_frame, int last_frame);
+    longint total_i;
+    longint total_q;
+    longint sum_i;
+    longint sum_q;
+    bit known;
+    bit all_known;
+    int block;
+    int shift;
+    int expected_i;
+    int expected_q;
+    logic [31:0] seen;
+    for (int f = first_frame; f <= last_frame; f++) begin
+      if (f < 0 || f >= dm_count || !dm_record_check[modulo(f, FRAME_RING)])
+        continue;
+      block = reference_block_of(FRAME * f);
+      total_i = 0;
+      total_q = 0;
+      all_known = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        partial_sum(p, f - ref_offset[block][p], sum_i, sum_q, known);
+        all_known &= known;
+        total_i += sum_i;
+        total_q += sum_q;
+      end
+      if (!all_known)
+        continue;
+      shift = dm_record_shift[modulo(f, FRAME_RING)];
+      expected_i = sat16(total_i >>> shift);
+      expected_q = sat16(total_q >>> shift);
+      seen = dm_record[modulo(f, FRAME_RING)];
+      frames_checked++;
+      if (seen[15:0] !== 16'(expected_i) || seen[31:16] !== 16'(expected_q))
+        fail($sformatf("dm_data of frame %0d: expected I %0d Q %0d, seen I %0d Q %0d", f, expected_i, expected_q,
+                       int'(signed'(seen[15:0])), int'(signed'(seen[31:16]))));
+    end
+  endfunction
+
+  // weights and counters through the register port
+  task automatic read_weights(input int p, output int w_i [16], output int w_q [16]);
+    logic [31:0] data;
+    for (int k = 0; k < 8; k++) begin
+      ahb_read(part_address(p, k), data);
+      w_i[2*k] = sign_extend8(data[7:0]);
+      w_q[2*k] = sign_extend8(data[15:8]);
+      w_i[2*k+1] = sign_extend8(data[23:16]);
+      w_q[2*k+1] = sign_extend8(data[31:24]);
+    end
+  endtask
+
+  task automatic learn_weights_body();
+    int w_i [16];
+    int w_q [16];
+    int index;
+    for (int p = 0; p < 4; p++) begin
+      if (!part_started[p])
+        continue;
+      index = part_blocks[p] - 1;
+      read_weights(p, w_i, w_q);
+      if (part_blocks[p] - 1 != index) begin
+        fail("weight read straddled a partition block start");
+        continue;
+      end
+      if (weight_known[p][index]) begin
+        for (int e = 0; e < 16; e++)
+          if (weight_i[p][index][e] != w_i[e] || weight_q[p][index][e] != w_q[e])
+            fail($sformatf("partition %0d block %0d element %0d: weight (%0d, %0d), expected (%0d, %0d)", p, index, e,
+                           w_i[e], w_q[e], weight_i[p][index][e], weight_q[p][index][e]));
+      end
+      weight_known[p][index] = 1'b1;
+      for (int e = 0; e < 16; e++) begin
+        weight_i[p][index][e] = w_i[e];
+        weight_q[p][index][e] = w_q[e];
+      end
+    end
+  endtask
+
+  task automatic check_partition_counters(input int p);
+    logic [31:0] data;
+    ahb_read(part_address(p, WRITTEN_WORD), data);
+    expect_equal($sformatf("partition %0d WRITTEN", p), data, written_m[p]);
+    ahb_read(part_address(p, DROPPED_WORD), data);
+    expect_equal($sformatf("partition %0d DROPPED", p), data, dropped_m[p]);
+    ahb_read(part_address(p, UPDATES_WORD), data);
+    expect_equal($sformatf("partition %0d UPDATES", p), data, updates_m[p]);
+    ahb_read(part_address(p, LAST_WRITE_WORD), data);
+    expect_equal($sformatf("partition %0d LAST_WRITE", p), data, last_write_m[p]);
+  endtask
+
+  task automatic check_top_counters();
+    logic [31:0] data;
+    ahb_read(MOVES_ADDR, data);
+    expect_equal("MOVES", data, moves_m);
+    ahb_read(BLOCKS_ADDR, data);
+    expect_equal("BLOCKS", data, blocks_m);
+    ahb_read(ALIGN_ACTIVE_ADDR, data);
+    expect_equal("ALIGN_ACTIVE", data, align_active_m);
+    ahb_read(STATUS_ADDR, data);
+    expect_equal("STATUS locked", data[0], 1);
+  endtask
+
+  task automatic check_last_diff();
+    logic [31:0] data;
+    ahb_read(LAST_DIFF_ADDR, data);
+    expect_equal("LAST_DIFF", int'(signed'(data[12:0])), last_diff_m);
+    expect_equal("LAST_DIFF upper bits", data[31:13], 0);
+  endtask
+
+  task automatic check_fe_errors_body();
+    logic [31:0] data;
+    for (int p = 0; p < 4; p++) begin
+      ahb_read(part_address(p, PART_STATUS_WORD), data);
+      expect_equal($sformatf("partition %0d STATUS fe_first_error", p), data[0], fe_error_m[p]);
+      expect_equal($sformatf("partition %0d STATUS started", p), data[1], part_started[p]);
+    end
+  endtask
+
+  task automatic clear_fe_error(input int p);
+    ahb_write(part_address(p, PART_STATUS_WORD), 32'h1);
+    fe_error_m[p] = 1'b0;
+  endtask
+
+  // steering and stimulus set-up
+  function automatic void set_steering(input int p, input real amplitude, input real phase_step, input real phase_offset,
+                              input real taper);
+    real angle;
+    real magnitude;
+    for (int e = 0; e < 16; e++) begin
+      angle = phase_offset + phase_step * e;
+      magnitude = amplitude * (1.0 + taper * e);
+      steer_i[p][e] = int'($floor(magnitude * $cos(angle) + 0.5));
+      steer_q[p][e] = int'($floor(magnitude * $sin(angle) + 0.5));
+    end
+  endfunction
+
+  // direction check of the read weights against conj(steering)
+  task automatic check_direction_body(input int p, input real minimum, input string what);
+    int w_i [16];
+    int w_q [16];
+    real dot_i;
+    real dot_q;
+    real weight_norm;
+    real steer_norm;
+    real match;
+    real angle;
+    longint pilot_i;
+    longint pilot_q;
+    read_weights(p, w_i, w_q);
+    dot_i = 0.0;
+    dot_q = 0.0;
+    weight_norm = 0.0;
+    steer_norm = 0.0;
+    for (int e = 0; e < 16; e++) begin
+      dot_i += w_i[e] * steer_i[p][e] - w_q[e] * steer_q[p][e];
+      dot_q += w_i[e] * steer_q[p][e] + w_q[e] * steer_i[p][e];
+      weight_norm += w_i[e] * w_i[e] + w_q[e] * w_q[e];
+      steer_norm += steer_i[p][e] * steer_i[p][e] + steer_q[p][e] * steer_q[p][e];
+    end
+    match = (weight_norm > 0.0) ? $sqrt(dot_i * dot_i + dot_q * dot_q) / $sqrt(weight_norm * steer_norm) : 0.0;
+    angle = $atan2(dot_q, dot_i) * 180.0 / 3.14159265;
+    $display("partition %0d %s: match %0.4f, combined pilot angle %0.1f deg, w0 (%0d, %0d)", p, what, match, angle,
+             w_i[0], w_q[0]);
+    if (match < minimum)
+      fail($sformatf("partition %0d %s: weights match conj(steering) only %0.3f", p, what, match));
+    if (angle > 10.0 || angle < -10.0)
+      fail($sformatf("partition %0d %s: combined pilot not real positive (%0.1f deg)", p, what, angle));
+  endtask
+
+  // coherence of the four partial sums over a range of frames
+  task automatic check_coherence_body(input int first_frame, input int last_frame, input real minimum_ratio);
+    longint sum_i;
+    longint sum_q;
+    longint total_i;
+    longint total_q;
+    bit known;
+    real magnitude_sum;
+    real combined;
+    real ratio;
+    int block;
+    int counted;
+    ratio = 0.0;
+    counted = 0;
+    for (int f = first_frame; f <= last_frame; f++) begin
+      block = reference_block_of(FRAME * f);
+      total_i = 0;
+      total_q = 0;
+      magnitude_sum = 0.0;
+      for (int p = 0; p < 4; p++) begin
+        partial_sum(p, f - ref_offset[block][p], sum_i, sum_q, known);
+        if (!known)
+          return;
+        total_i += sum_i;
+        total_q += sum_q;
+        magnitude_sum += $sqrt(real'(sum_i) * real'(sum_i) + real'(sum_q) * real'(sum_q));
+      end
+      combined = $sqrt(real'(total_i) * real'(total_i) + real'(total_q) * real'(total_q));
+      if (magnitude_sum > 0.0) begin
+        ratio += 4.0 * combined / magnitude_sum;
+        counted++;
+      end
+    end
+    if (counted == 0) begin
+      fail("coherence: no frame with known weights");
+      return;
+    end
+    ratio = ratio / counted;
+    $display("combined amplitude %0.3f times the mean partition over %0d frames", ratio, counted);
+    if (ratio < minimum_ratio)
+      fail($sformatf("partial sums do not add coherently: ratio %0.3f", ratio));
+  endtask
+
+
+  // checks run in one process, so that each call site stays small
+  localparam int CHECK_FRAMES = 0;
+  localparam int LEARN_WEIGHTS = 1;
+  localparam int FE_ERRORS = 2;
+  localparam int READ = 3;
+  localparam int DIRECTION = 4;
+  localparam int COHERENCE = 5;
+  localparam int SETTLE = 6;
+
+  bit check_request = 1'b0;
+  int check_kind;
+  int check_first;
+  int check_last;
+  logic [31:0] check_expected;
+  real check_minimum;
+  string check_text;
+
+  task automatic run_check(input int kind, input int first, input int last, input logic [31:0] expected,
+                           input real minimum, input string text);
+    wait (!check_request);
+    check_kind = kind;
+    check_first = first;
+    check_last = last;
+    check_expected = expected;
+    check_minimum = minimum;
+    check_text = text;
+    check_request = 1'b1;
+    wait (!check_request);
+  endtask
+
+  initial begin
+    forever begin
+      wait (check_request);
+      case (check_kind)
+        CHECK_FRAMES: check_frames_body(check_first, check_last);
+        LEARN_WEIGHTS: learn_weights_body();
+        FE_ERRORS: check_fe_errors_body();
+        READ: check_read_body(12'(check_first), check_expected, check_text);
+        DIRECTION: check_direction_body(check_first, check_minimum, check_text);
+        COHERENCE: check_coherence_body(check_first, check_last, check_minimum);
+        SETTLE: settle_core_registers_body();
+        default: fail("unknown check");
+      endcase
+      check_request = 1'b0;
+    end
+  end
+
+  task automatic check_frames(input int first_frame, input int last_frame);
+    run_check(CHECK_FRAMES, first_frame, last_frame, 32'h0, 0.0, "");
+  endtask
+
+  task automatic learn_weights();
+    run_check(LEARN_WEIGHTS, 0, 0, 32'h0, 0.0, "");
+  endtask
+
+  task automatic check_fe_errors();
+    run_check(FE_ERRORS, 0, 0, 32'h0, 0.0, "");
+  endtask
+
+  task automatic check_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    run_check(READ, int'(address), 0, expected, 0.0, what);
+  endtask
+
+  task automatic check_direction(input int p, input real minimum, input string what);
+    run_check(DIRECTION, p, 0, 32'h0, minimum, what);
+  endtask
+
+  task automatic check_coherence(input int first_frame, input int last_frame, input real minimum_ratio);
+    run_check(COHERENCE, first_frame, last_frame, 32'h0, minimum_ratio, "");
+  endtask
+
+  task automatic settle_core_registers();
+    run_check(SETTLE, 0, 0, 32'h0, 0.0, "");
+  endtask
+
+  // one block of steady traffic
+  int frames_done = 0;
+
+  task automatic steady_block_body(input int block, input bit strobe, input int strobe_phase);
+    int counter_phase;
+    int most_written;
+    wait_phase(block, 300);
+    learn_weights();
+    if (strobe) begin
+      wait_phase(block, strobe_phase);
+      strobe_request = 1'b1;
+      wait_slots(2);
+    end
+    most_written = 0;
+    for (int p = 0; p < 4; p++)
+      if (written_m[p] > most_written)
+        most_written = written_m[p];
+    counter_phase = 256 + 32 * ((most_written < 64) ? most_written : 64) + 15 + 24;
+    if (counter_phase < strobe_phase + 40)
+      counter_phase = strobe_phase + 40;
+    wait_phase(block, counter_phase);
+    for (int p = 0; p < 4; p++)
+      check_partition_counters(p);
+    check_top_counters();
+    check_last_diff();
+    check_frames(frames_done, dm_count - 1);
+    frames_done = dm_count;
+  endtask
+
+  bit block_request = 1'b0;
+  int block_request_index;
+  bit block_request_strobe;
+  int block_request_phase;
+
+  task automatic steady_block(input int block, input bit strobe, input int strobe_phase);
+    block_request_index = block;
+    block_request_strobe = strobe;
+    block_request_phase = strobe_phase;
+    block_request = 1'b1;
+    wait (!block_request);
+  endtask
+
+  initial begin
+    forever begin
+      wait (block_request);
+      steady_block_body(block_request_index, block_request_strobe, block_request_phase);
+      block_request = 1'b0;
+    end
+  end
+
+  // the resets start high so that they fall once: flops on gated clocks only see the falling edge
+  task automatic power_up();
+    rst_core_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    #(40.0);
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    #(100.0);
+    checks_armed = 1'b1;
+    rst_core_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    repeat (10) @(posedge clk_fabric);
+  endtask
+
+  task automatic stop_stream();
+    @(negedge clk_core);
+    for (int p = 0; p < 4; p++)
+      stream_on[p] = 1'b0;
+  endtask
+
+  task automatic new_epoch();
+    frames_done = 0;
+  endtask
+
+  function automatic void pilot_all(input real amplitude, input real phase_step, input int noise);
+    for (int p = 0; p < 4; p++) begin
+      mode[p] = MODE_PILOT;
+      expect_update[p] = 1'b1;
+      set_steering(p, amplitude, phase_step, 0.4 * p, 0.0);
+    end
+    noise_amp = noise;
+  endfunction
+
+  function automatic void random_all();
+    for (int p = 0; p < 4; p++) begin
+      mode[p] = MODE_RANDOM;
+      expect_update[p] = 1'b1;
+    end
+  endfunction
+
+  task automatic report_figures();
+    real msps;
+    msps = 0.0;
+    if (dm_total > 1 && last_dm_slot > first_dm_slot)
+      msps = real'(dm_total - 1) * 1000.0 / (real'(last_dm_slot - first_dm_slot) * core_period);
+    $display("FIGURE combined_msps %0.3f", msps);
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (msps < 17.0 * 7.352 / core_period - 0.01)
+      fail($sformatf("combined rate %0.3f Msps below one sample per frame", msps));
+    if (worst_latency != 8)
+      fail($sformatf("worst latency %0d cycles, the specification gives 8", worst_latency));
+  endtask
+
+  // sustained streaming on all four ports with weight updates
+  task automatic test_workload();
+    int blocks;
+    blocks = (blocks_arg > 0) ? blocks_arg : 5;
+    pilot_all(50.0, 0.7, 60);
+    power_up();
+    start_stream();
+    wait_lock();
+    for (int b = 0; b < blocks; b++)
+      steady_block(b, 1'b1, 1200);
+    wait_phase(blocks, 300);
+    learn_weights();
+    check_frames(frames_done, dm_count - 1);
+    for (int p = 0; p < 4; p++)
+      check_direction(p, 0.95, "workload");
+    report_figures();
+  endtask
+
+  // latency and alignment with impulses, reset weights
+  task automatic test_latency();
+    logic [15:0] settings [4];
+    int true_frames [8];
+    settings[0] = 16'h0000;
+    settings[1] = 16'h4321;
+    settings[2] = 16'h7777;
+    settings[3] = 16'h5232;
+    true_frames = '{20, 45, 300, 511, 600, 700, 900, 1000};
+    power_up();
+    for (int s = 0; s < 4; s++) begin
+      stop_stream();
+      apply_core_reset(100.0);
+      repeat (6) @(posedge clk_fabric);
+      write_align(settings[s]);
+      take_offsets(settings[s]);
+      for (int p = 0; p < 4; p++) begin
+        mode[p] = MODE_IMPULSE;
+        expect_update[p] = 1'b1;
+        impulse_i[p] = 10 << p;
+        impulse_q[p] = (p % 2 == 0) ? -(3 + 4 * p) : (3 + 4 * p);
+        for (int k = 0; k < 8; k++)
+          impulse_frame[p][k] = true_frames[k] + p * (k % 2) - offset_m[p];
+      end
+      random_other_elements = 1'b1;
+      new_epoch();
+      start_stream();
+      wait_lock();
+      wait_position(FRAME * 1030);
+      check_frames(0, 1023);
+      check_read(ALIGN_ACTIVE_ADDR, {16'h0, settings[s]}, "ALIGN_ACTIVE");
+      $display("settings %04h: worst latency %0d cycles, %0d frames checked", settings[s], worst_latency,
+               frames_checked);
+    end
+    report_figures();
+  endtask
+
+  // each reset alone and together, in traffic and at minimum length
+  task automatic first_access_after(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                    output bit error, output logic [31:0] data);
+    bit aborted;
+    // the fabric reset ends when its synchronizer releases, two edges after the port
+    repeat (2) @(posedge clk_fabric);
+    #(0.1);
+    ahb_request_now = 1'b1;
+    ahb_access(write, address, value, 3'd2, data, error, aborted);
+    if (aborted)
+      fail("first access after reset aborted");
+  endtask
+
+  task automatic settle_core_registers_body();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int tries;
+    tries = 0;
+    do begin
+      repeat (3) @(posedge clk_fabric);
+      ahb_access(1'b0, ID_ADDR, 32'h0, 3'd2, data, error, aborted);
+      tries++;
+    end while (error && tries < 20);
+    if (error)
+      fail("ERROR responses go on after the core reset ended");
+    else if (data !== CORE_ID)
+      fail($sformatf("ID after reset: 0x%08h", data));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    random_all();
+    power_up();
+    start_stream();
+    wait_lock();
+    write_out_shift(5);
+    wait_position(FRAME * 200);
+    check_frames(0, dm_count - 1);
+
+    // core reset alone in traffic
+    fork
+      core_reset_in_stream(300.0);
+      begin
+        #(100.0);
+        @(posedge clk_fabric);
+        ahb_access(1'b1, CONTROL_ADDR, 32'h3, 3'd2, data, error, aborted);
+        if (!error)
+          fail("write while the core is in reset: OKAY, expected ERROR");
+        ahb_access(1'b0, ID_ADDR, 32'h0, 3'd2, data, error, aborted);
+        if (!error)
+          fail("read while the core is in reset: OKAY, expected ERROR");
+      end
+    join
+    first_access_after(1'b0, CONTROL_ADDR, 32'h0, error, data);
+    if (!error && data !== 32'h6)
+      fail($sformatf("first read after the core reset: OKAY with 0x%08h, expected 6 or ERROR", data));
+    settle_core_registers();
+    new_epoch();
+    wait_lock();
+    check_read(CONTROL_ADDR, 32'h6, "CONTROL after core reset");
+    check_read(ALIGN_ADDR, 32'h0, "ALIGN after core reset");
+    check_read(MOVES_ADDR, 32'h0, "MOVES after core reset");
+    check_read(LAST_DIFF_ADDR, 32'h0, "LAST_DIFF after core reset");
+    wait_position(FRAME * 300);
+    check_frames(0, dm_count - 1);
+    for (int p = 0; p < 4; p++)
+      check_partition_counters(p);
+
+    // fabric reset alone in traffic, cutting a write
+    write_out_shift(5);
+    dm_check_enable = 1'b0;
+    fork
+      begin
+        @(posedge clk_fabric);
+        ahb_access(1'b1, CONTROL_ADDR, 32'h4, 3'd2, data, error, aborted);
+      end
+      begin
+        @(posedge clk_fabric);
+        #(12.0);
+        apply_fabric_reset(300.0);
+      end
+    join
+    first_access_after(1'b1, CONTROL_ADDR, 32'h3, error, data);
+    ahb_read(CONTROL_ADDR, data);
+    if (!error && data !== 32'h3)
+      fail($sformatf("first write after the fabric reset: OKAY but CONTROL reads %0d", data));
+    if (error && data !== 32'h4 && data !== 32'h5)
+      fail($sformatf("CONTROL after a cut write: %0d, expected 5 or 4", data));
+    out_shift_m = int'(data[2:0]);
+    wait_slots(20);
+    dm_check_enable = 1'b1;
+    wait_position(FRAME * 900);
+    check_frames(0, dm_count - 1);
+
+    // minimum length, core alone
+    write_out_shift(2);
+    core_reset_in_stream(real'(MIN_RESET_NS));
+    first_access_after(1'b0, CONTROL_ADDR, 32'h0, error, data);
+    if (!error && data !== 32'h6)
+      fail($sformatf("first read after a minimum core reset: 0x%08h", data));
+    settle_core_registers();
+    check_read(CONTROL_ADDR, 32'h6, "CONTROL after a minimum core reset");
+    new_epoch();
+    wait_lock();
+    wait_position(FRAME * 200);
+    check_frames(0, dm_count - 1);
+
+    // minimum length, fabric alone
+    write_out_shift(2);
+    @(posedge clk_fabric);
+    #(3.0);
+    apply_fabric_reset(real'(MIN_RESET_NS));
+    first_access_after(1'b0, CONTROL_ADDR, 32'h0, error, data);
+    if (!error && data !== 32'h2)
+      fail($sformatf("first read after a minimum fabric reset: 0x%08h, expected 2", data));
+    check_read(CONTROL_ADDR, 32'h2, "CONTROL kept through a fabric reset");
+    wait_position(FRAME * 500);
+    check_frames(0, dm_count - 1);
+
+    // minimum length, both together
+    begin
+      int cycles;
+      cycles = int'($ceil(real'(MIN_RESET_NS) / core_period));
+      @(negedge clk_core);
+      while (modulo(slot - stream_origin, FRAME) != modulo(3 - cycles, FRAME))
+        @(negedge clk_core);
+      apply_both_resets(real'(MIN_RESET_NS));
+    end
+    first_access_after(1'b0, ID_ADDR, 32'h0, error, data);
+    if (!error && data !== CORE_ID)
+      fail($sformatf("first read after both resets: 0x%08h", data));
+    #(100.0);
+    check_read(ID_ADDR, CORE_ID, "first transfer after both resets");
+    check_read(CONTROL_ADDR, 32'h6, "CONTROL after both resets");
+    new_epoch();
+    wait_lock();
+    wait_position(FRAME * 200);
+    check_frames(0, dm_count - 1);
+    check_fe_errors();
+  endtask
+
+  // resets of either domain in every core cycle of a transfer
+  task automatic test_reset_transfer();
+    logic [31:0] data;
+    logic [31:0] align_value;
+    logic [31:0] expected_align;
+    bit error;
+    bit aborted;
+    int span;
+    real offsets [4];
+    real assert_time;
+    offsets = '{0.25, 1.9, 3.7, 5.5};
+    power_up();
+
+    // length of a transfer in core cycles
+    @(posedge clk_fabric);
+    ahb_access(1'b1, CONTROL_ADDR, 32'h1, 3'd2, data, error, aborted);
+    span = ahb_end_slot - ahb_start_slot + 2;
+    $display("a write takes %0d core cycles", span - 2);
+    ahb_write(CONTROL_ADDR, 32'h6);
+
+    // core reset
+    for (int o = 0; o < 4; o++) begin
+      for (int j = 0; j <= span; j++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          @(posedge clk_fabric);
+          fork
+            ahb_access(kind == 0, (kind == 0) ? CONTROL_ADDR : ID_ADDR, 32'(1 + (j % 5)), 3'd2, data, error,
+                       aborted);
+            begin
+              @(posedge clk_fabric);
+              #(1.0 + offsets[o] + j * core_period);
+              assert_time = $realtime;
+              apply_core_reset(real'(MIN_RESET_NS));
+            end
+          join
+          if (aborted)
+            fail("transfer aborted without a fabric reset");
+          if (!error && ahb_end_time > assert_time + 50.0)
+            fail($sformatf("offset %0.1f cycle %0d: OKAY %0.1f ns after the core reset", offsets[o], j,
+                           ahb_end_time - assert_time));
+          if (kind == 1 && !error && data !== CORE_ID)
+            fail($sformatf("offset %0.1f cycle %0d: read of ID OKAY with 0x%08h, %0.1f ns after the core reset",
+                           offsets[o], j, data, ahb_end_time - assert_time));
+          settle_core_registers();
+          wait_slots(4);
+          check_read(CONTROL_ADDR, 32'h6, $sformatf("CONTROL after core reset at cycle %0d", j));
+          check_read(ALIGN_ADDR, 32'h0, $sformatf("ALIGN after core reset at cycle %0d", j));
+        end
+      end
+    end
+
+    // fabric reset
+    expected_align = 32'h0;
+    for (int o = 0; o < 4; o++) begin
+      for (int j = 0; j <= span; j++) begin
+        align_value = 32'(((o * 40 + j * 3 + 1) * 32'h1357) & 32'h7777);
+        @(posedge clk_fabric);
+        fork
+          ahb_access(1'b1, ALIGN_ADDR, align_value, 3'd2, data, error, aborted);
+          begin
+            @(posedge clk_fabric);
+            #(1.0 + offsets[o] + j * core_period);
+            apply_fabric_reset(real'(MIN_RESET_NS));
+          end
+        join
+        repeat (3) @(posedge clk_fabric);
+        ahb_read(ALIGN_ADDR, data);
+        if (data !== expected_align && data !== align_value)
+          fail($sformatf("offset %0.1f cycle %0d: ALIGN 0x%04h, expected old 0x%04h or new 0x%04h", offsets[o], j,
+                         data, expected_align, align_value));
+        check_read(CONTROL_ADDR, 32'h6, "CONTROL untouched by a cut ALIGN write");
+        expected_align = data;
+        align_value = ~align_value & 32'h7777;
+        ahb_write(ALIGN_ADDR, align_value);
+        check_read(ALIGN_ADDR, align_value, "ALIGN written after a fabric reset");
+        expected_align = align_value;
+      end
+    end
+  endtask
+
+  // random start state
+  task automatic test_random_start();
+    rst_core_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    random_inputs = 1'b1;
+    for (int p = 0; p < 4; p++)
+      mode[p] = MODE_RANDOM;
+    repeat (40) begin
+      @(posedge clk_fabric);
+      #(1.0);
+      ahb_hsel = 1'($urandom);
+      ahb_htrans = 2'($urandom);
+      ahb_haddr = 12'($urandom);
+      ahb_hwrite = 1'($urandom);
+      ahb_hsize = 3'($urandom);
+      ahb_hwdata = $urandom;
+    end
+    @(negedge clk_core);
+    #(1.3);
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    checks_armed = 1'b1;
+    random_inputs = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    #(real'(MIN_RESET_NS));
+    rst_core_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    #(100.0);
+    check_read(ID_ADDR, CORE_ID, "ID");
+    check_read(CONTROL_ADDR, 32'h6, "CONTROL");
+    check_read(ALIGN_ADDR, 32'h0, "ALIGN");
+    check_read(ALIGN_ACTIVE_ADDR, 32'h0, "ALIGN_ACTIVE");
+    check_read(STATUS_ADDR, 32'h0, "STATUS");
+    check_read(MOVES_ADDR, 32'h0, "MOVES");
+    check_read(LAST_DIFF_ADDR, 32'h0, "LAST_DIFF");
+    check_read(BLOCKS_ADDR, 32'h0, "BLOCKS");
+    for (int p = 0; p < 4; p++) begin
+      check_read(part_address(p, 0), 32'h7F, "WEIGHT0");
+      for (int k = 1; k < 13; k++)
+        check_read(part_address(p, k), 32'h0, $sformatf("partition %0d word %0d", p, k));
+    end
+    random_all();
+    start_stream();
+    wait_lock();
+    wait_position(FRAME * 1030);
+    check_frames(0, 1023);
+    check_fe_errors();
+    report_figures();
+  endtask
+
+  // one timeline for all partitions
+  task automatic timeline_events();
+    int base;
+    base = lock_slot + FRAME;
+    early_from[1] = base + FRAME * 900;
+    early_to[1] = base + FRAME * 904 - 1;
+    drop_slot[1] = base + FRAME * 950;
+    pause_slot[1] = base + FRAME * 1000 + 3;
+    wait_position(FRAME * 906);
+    check_fe_errors();
+    clear_fe_error(1);
+    check_fe_errors();
+    wait_position(FRAME * 960);
+    check_fe_errors();
+    wait_position(FRAME * 1026);
+    check_frames(0, 1023);
+    check_fe_errors();
+    early_from[1] = -1;
+    early_to[1] = -1;
+    drop_slot[1] = -1;
+    pause_slot[1] = -1;
+  endtask
+
+  task automatic test_timeline();
+    random_all();
+    power_up();
+    start_stream();
+    wait_lock();
+    timeline_events();
+    fork
+      core_reset_in_stream(200.0);
+      begin
+        wait (!rst_core_n);
+        stream_shift[1] = 0;
+      end
+    join
+    settle_core_registers();
+    new_epoch();
+    wait_lock();
+    timeline_events();
+  endtask
+
+  // strobes within one frame never move a block
+  task automatic test_strobes();
+    int blocks;
+    blocks = (blocks_arg > 0) ? blocks_arg : 70;
+    pilot_all(60.0, 1.1, 20);
+    power_up();
+    start_stream();
+    wait_lock();
+    for (int b = 0; b < blocks; b++) begin
+      strobe_jitter = b % 2;
+      steady_block(b, 1'b1, 1000);
+    end
+    for (int p = 0; p < 4; p++) begin
+      expect_equal($sformatf("partition %0d blocks written", p), written_m[p], blocks - 1);
+      expect_equal($sformatf("partition %0d updates", p), updates_m[p], blocks - 1);
+    end
+    expect_equal("moves", moves_m, 0);
+  endtask
+
+  // moves of the block timeline and alignment changes
+  task automatic move_and_settle(input int block, input int origin);
+    demod_origin = origin;
+    steady_block(block, 1'b1, 1000);
+    steady_block(block + 1, 1'b0, 1000);
+    steady_block(block + 2, 1'b1, 1000);
+  endtask
+
+  task automatic test_moves();
+    logic [31:0] data;
+    int moves_before;
+    int block;
+    int write_start;
+    pilot_all(60.0, 0.5, 10);
+    power_up();
+    start_stream();
+    wait_lock();
+    steady_block(0, 1'b1, 1000);
+    steady_block(1, 1'b1, 1000);
+
+    // one move of 25 frames
+    demod_origin = -200;
+    wait_phase(2, 300);
+    learn_weights();
+    wait_phase(2, 1000);
+    strobe_request = 1'b1;
+    wait_slots(3);
+    ahb_read(STATUS_ADDR, data);
+    expect_equal("STATUS move scheduled", data[1], 1);
+    steady_block(3, 1'b0, 1000);
+    steady_block(4, 1'b1, 1000);
+    expect_equal("moves after 25 frames", moves_m, 1);
+    expect_equal("length of the moved block", ref_length[3], BLOCK - 200);
+    block = 5;
+
+    // one frame and one cycle: corrected to one cycle
+    move_and_settle(block, -209);
+    expect_equal("residual after one frame and one cycle", last_diff_m, -1);
+    block += 3;
+
+    // two strobes one block apart for one error
+    moves_before = moves_m;
+    demod_origin = -249;
+    steady_block(block, 1'b1, 1000);
+    steady_block(block + 1, 1'b1, 1000);
+    steady_block(block + 2, 1'b1, 1000);
+    expect_equal("moves for one error strobed twice", moves_m, moves_before + 1);
+    block += 3;
+
+    // 200 frames back: shortened, 250 frames back: lengthened, 400 frames forward
+    move_and_settle(block, demod_origin - 1600);
+    block += 3;
+    move_and_settle(block, demod_origin - 2000);
+    block += 3;
+    move_and_settle(block, demod_origin + 3200);
+    block += 3;
+
+    // alignment change landing at phase 4080
+    wait_phase(block, 300);
+    learn_weights();
+    write_start = 4080 - (ahb_end_slot - ahb_start_slot) - 8;
+    wait_phase(block, write_start);
+    write_align(16'h0300);
+    if (ahb_end_slot >= lock_slot + FRAME + ref_start[block] + ref_length[block])
+      fail("bench: ALIGN write did not complete before the block start");
+    $display("ALIGN write ended at block phase %0d", ahb_end_slot - (lock_slot + FRAME + ref_start[block]));
+    steady_block(block + 1, 1'b0, 1000);
+    steady_block(block + 2, 1'b0, 1000);
+    steady_block(block + 3, 1'b0, 1000);
+    block += 4;
+
+    // alignment change at phase 3
+    wait_phase(block, 3);
+    write_align(16'h0000);
+    check_read(ALIGN_ACTIVE_ADDR, 32'h0300, "ALIGN_ACTIVE in the block of the write");
+    steady_block(block, 1'b0, 1000);
+    steady_block(block + 1, 1'b0, 1000);
+    steady_block(block + 2, 1'b1, 1000);
+    steady_block(block + 3, 1'b1, 1000);
+  endtask
+
+  // beam forming from the pilot
+  task automatic converge_and_check(input int blocks, input string what);
+    for (int b = 0; b < blocks; b++)
+      steady_block(b, 1'b1, 1000);
+    for (int p = 0; p < 4; p++)
+      check_direction(p, 0.98, what);
+    check_coherence(frames_done - 400, frames_done - 1, 3.9);
+  endtask
+
+  task automatic test_beam();
+    int blocks;
+    blocks = (blocks_arg > 0) ? blocks_arg : 4;
+
+    // opposite carrier phase on partitions 1 and 3
+    pilot_all(70.0, 0.9, 8);
+    for (int p = 0; p < 4; p++)
+      set_steering(p, 70.0, 0.9, (p % 2 == 1) ? 3.14159265 : 0.0, 0.0);
+    power_up();
+    start_stream();
+    wait_lock();
+    converge_and_check(blocks, "opposite carrier phase");
+
+    // element phases 0, 90, 180 and 270 degrees exactly
+    stop_stream();
+    apply_core_reset(100.0);
+    settle_core_registers();
+    for (int p = 0; p < 4; p++)
+      set_steering(p, 60.0, 3.14159265 / 2.0, 0.0, 0.0);
+    noise_amp = 0;
+    new_epoch();
+    start_stream();
+    wait_lock();
+    converge_and_check(blocks, "quadrature phases");
+  endtask
+
+  // long idle input, then the pilot
+  task automatic test_beam_idle();
+    int idle_blocks;
+    int blocks;
+    idle_blocks = (blocks_arg > 0) ? blocks_arg : 70;
+    pilot_all(70.0, 1.3, 8);
+    for (int p = 0; p < 4; p++) begin
+      valid_low[p] = 1'b1;
+      expect_update[p] = 1'b0;
+    end
+    power_up();
+    start_stream();
+    wait_lock();
+    for (int b = 0; b < idle_blocks; b++)
+      steady_block(b, 1'b1, 1000);
+    wait_phase(idle_blocks, 1500);
+    for (int p = 0; p < 4; p++) begin
+      valid_low[p] = 1'b0;
+      expect_update[p] = 1'b1;
+    end
+    blocks = idle_blocks + 4;
+    for (int b = idle_blocks + 1; b < blocks; b++)
+      steady_block(b, 1'b1, 1000);
+    for (int p = 0; p < 4; p++)
+      check_direction(p, 0.98, "after idle blocks");
+  endtask
+
+  // register map
+  task automatic test_registers();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    logic [11:0] unmapped [6];
+    random_all();
+    power_up();
+    check_read(ID_ADDR, CORE_ID, "ID");
+    check_read(CONTROL_ADDR, 32'h6, "CONTROL reset");
+    check_read(ALIGN_ADDR, 32'h0, "ALIGN reset");
+    check_read(ALIGN_ACTIVE_ADDR, 32'h0, "ALIGN_ACTIVE reset");
+    check_read(STATUS_ADDR, 32'h0, "STATUS reset");
+    check_read(MOVES_ADDR, 32'h0, "MOVES reset");
+    check_read(LAST_DIFF_ADDR, 32'h0, "LAST_DIFF reset");
+    check_read(BLOCKS_ADDR, 32'h0, "BLOCKS reset");
+
+    // read-write fields
+    ahb_write(CONTROL_ADDR, 32'hFFFF_FFFF);
+    check_read(CONTROL_ADDR, 32'h7, "CONTROL all ones");
+    ahb_write(CONTROL_ADDR, 32'h0);
+    check_read(CONTROL_ADDR, 32'h0, "CONTROL zero");
+    ahb_write(CONTROL_ADDR, 32'h6);
+    ahb_write(ALIGN_ADDR, 32'hFFFF_FFFF);
+    check_read(ALIGN_ADDR, 32'h7777, "ALIGN all ones");
+    check_read(ALIGN_ACTIVE_ADDR, 32'h0, "ALIGN_ACTIVE before lock");
+    ahb_write(ALIGN_ADDR, 32'h0);
+    check_read(ALIGN_ADDR, 32'h0, "ALIGN zero");
+
+    // read-only registers ignore writes
+    ahb_write(ID_ADDR, 32'h0);
+    ahb_write(ALIGN_ACTIVE_ADDR, 32'hFFFF_FFFF);
+    ahb_write(STATUS_ADDR, 32'hFFFF_FFFF);
+    ahb_write(MOVES_ADDR, 32'hFFFF_FFFF);
+    ahb_write(LAST_DIFF_ADDR, 32'hFFFF_FFFF);
+    ahb_write(BLOCKS_ADDR, 32'hFFFF_FFFF);
+    check_read(ID_ADDR, CORE_ID, "ID after write");
+    check_read(ALIGN_ACTIVE_ADDR, 32'h0, "ALIGN_ACTIVE after write");
+    check_read(STATUS_ADDR, 32'h0, "STATUS after write");
+    check_read(MOVES_ADDR, 32'h0, "MOVES after write");
+    check_read(LAST_DIFF_ADDR, 32'h0, "LAST_DIFF after write");
+    check_read(BLOCKS_ADDR, 32'h0, "BLOCKS after write");
+
+    // unmapped addresses
+    unmapped = '{12'h020, 12'h0FC, 12'h080, 12'h500, 12'h7F0, 12'hFFC};
+    foreach (unmapped[i]) begin
+      ahb_write(unmapped[i], 32'hDEAD_BEEF);
+      check_read(unmapped[i], 32'h0, "unmapped address");
+    end
+    check_read(CONTROL_ADDR, 32'h6, "CONTROL after unmapped writes");
+    check_read(ALIGN_ADDR, 32'h0, "ALIGN after unmapped writes");
+
+    // transfers other than a word
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      @(posedge clk_fabric);
+      ahb_access(1'b1, CONTROL_ADDR, 32'h1, 3'(size), data, error, aborted);
+      if (!error)
+        fail($sformatf("write with HSIZE %0d: OKAY, expected ERROR", size));
+      ahb_access(1'b0, ID_ADDR, 32'h0, 3'(size), data, error, aborted);
+      if (!error)
+        fail($sformatf("read with HSIZE %0d: OKAY, expected ERROR", size));
+    end
+    check_read(CONTROL_ADDR, 32'h6, "CONTROL after refused writes");
+
+    // idle and busy transfers are not transfers
+    @(posedge clk_fabric);
+    #(1.0);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b00;
+    ahb_haddr = CONTROL_ADDR;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(posedge clk_fabric);
+    #(1.0);
+    ahb_htrans = 2'b01;
+    ahb_hwdata = 32'h1;
+    @(posedge clk_fabric);
+    #(1.0);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h1;
+    @(posedge clk_fabric);
+    if (!ahb_hreadyout || ahb_hresp)
+      fail("IDLE or BUSY transfer was answered with a wait or an ERROR");
+    check_read(CONTROL_ADDR, 32'h6, "CONTROL after IDLE and BUSY");
+
+    // partition words
+    for (int p = 0; p < 4; p++) begin
+      check_read(part_address(p, 0), 32'h7F, $sformatf("partition %0d WEIGHT0", p));
+      for (int k = 1; k < 13; k++)
+        check_read(part_address(p, k), 32'h0, $sformatf("partition %0d word %0d", p, k));
+      check_read(part_address(p, 13), 32'h0, "partition word 13");
+      check_read(part_address(p, 63), 32'h0, "partition word 63");
+      ahb_write(part_address(p, 0), 32'h0);
+      ahb_write(part_address(p, 8), 32'hFFFF);
+      ahb_write(part_address(p, 13), 32'hFFFF);
+      check_read(part_address(p, 0), 32'h7F, "WEIGHT0 after write");
+      check_read(part_address(p, 8), 32'h0, "UPDATES after write");
+      check_read(part_address(p, 13), 32'h0, "partition word 13 after write");
+    end
+
+    // in traffic
+    start_stream();
+    wait_lock();
+    wait_position(100);
+    ahb_read(STATUS_ADDR, data);
+    expect_equal("STATUS locked", data[0], 1);
+    check_read(BLOCKS_ADDR, 32'h1, "BLOCKS in block 0");
+    check_fe_errors();
+
+    // sticky fe_first_error, write 1 to clear, hardware set wins
+    wait_slots(1);
+    wrong_first[2] = 1'b1;
+    wait_slots(40);
+    check_fe_errors();
+    ahb_write(part_address(2, PART_STATUS_WORD), 32'h1);
+    check_read(part_address(2, PART_STATUS_WORD), 32'h3, "STATUS with errors going on after clear");
+    wrong_first[2] = 1'b0;
+    wait_slots(4);
+    ahb_write(part_address(2, PART_STATUS_WORD), 32'h0);
+    check_read(part_address(2, PART_STATUS_WORD), 32'h3, "STATUS after writing 0");
+    ahb_write(part_address(2, PART_STATUS_WORD), 32'h2);
+    check_read(part_address(2, PART_STATUS_WORD), 32'h3, "STATUS after writing the started bit");
+    clear_fe_error(2);
+    check_fe_errors();
+
+    // out_shift on the combined sum
+    write_out_shift(0);
+    wait_position(FRAME * 300);
+    write_out_shift(7);
+    wait_position(FRAME * 500);
+    write_out_shift(3);
+    wait_position(FRAME * 800);
+    check_frames(0, dm_count - 1);
+  endtask
+
+  // watchdog
+  initial begin
+    #(30_000_000.0);
+    $display("ERROR watchdog: test %s did not finish", test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    rst_core_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = '0;
+    dm_block_strobe = 1'b0;
+    dm_code_phase = '0;
+    for (int p = 0; p < 4; p++) begin
+      fe_valid[p] = 1'b0;
+      fe_first[p] = 1'b0;
+      fe_data[p] = '0;
+      stream_on[p] = 1'b0;
+      valid_low[p] = 1'b0;
+      stream_shift[p] = 0;
+      pause_slot[p] = -1;
+      drop_slot[p] = -1;
+      early_from[p] = -1;
+      early_to[p] = -1;
+      wrong_first[p] = 1'b0;
+      mode[p] = MODE_RANDOM;
+      expect_update[p] = 1'b1;
+    end
+    reset_model();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("blocks=%d", blocks_arg));
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "resets": test_resets();
+      "reset_transfer": test_reset_transfer();
+      "random_start": test_random_start();
+      "timeline": test_timeline();
+      "strobes": test_strobes();
+      "moves": test_moves();
+      "beam": test_beam();
+      "beam_idle": test_beam_idle();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", slot);
+    $display("%0d frames compared with the model, %0d strobes evaluated", frames_checked, strobes_evaluated);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
