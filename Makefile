@@ -48,7 +48,7 @@ synth-rx_core: build/rx_core/synth.v
 synth: synth-subarray synth-rx_core
 
 # constraints before layout
-early-subarray early-rx_core: early-%: build/%/synth.v
+early-subarray early-rx_core: early-%: build/%/placed.def
 	signoff run signoff/$*.toml --early $< --out build/signoff/$*.early -j 4
 
 early: early-subarray early-rx_core

@@ -78,17 +78,17 @@ The width follows from the area:
 ================================= ==================
 quantity                          value
 ================================= ==================
-scan-inserted cell area           423,597 um2
-free area at 53%                  799,240 um2
+scan-inserted cell area           430,401 um2
+free area at 53%                  812,077 um2
 macro footprints, 4 x 96,267      385,067 um2
-core area                         1,184,307 um2
-core width, 1,184,307 / 824.04    1,437.2 um, 2,995 sites = 1,437.60 um
-core                              1,437.60 x 824.04 um
-die                               1,452.96 x 839.16 um
+core area                         1,197,144 um2
+core width, 1,197,144 / 824.04    1,452.8 um, 3,027 sites = 1,452.96 um
+core                              1,452.96 x 824.04 um
+die                               1,468.32 x 839.16 um
 ================================= ==================
 
-The standard-cell column east of the macros is 1,437.60 - 702.83 - 5 =
-729.8 um wide and holds the tracker next to the two channel mouths, the
+The standard-cell column east of the macros is 1,452.96 - 702.83 - 5 =
+745.1 um wide and holds the tracker next to the two channel mouths, the
 combiner, the correlators and the register bus toward the pin edge.
 
 .. figure:: figures/subarray_placement.png
@@ -112,13 +112,13 @@ mirrored, the inner end also faces the plain channel.
 ============= ===== ==========================================================
 group         pins  x (um)
 ============= ===== ==========================================================
-scan          18    735.6 to 792.7 (``scan_en``, ``scan_in``, ``scan_mode``,
+scan          22    735.6 to 806.2 (``scan_en``, ``scan_in``, ``scan_mode``,
                     ``scan_out``)
-cfg           72    805.7 to 1,044.2
-pilot         5     1,057.2 to 1,070.6
-fe            34    1,083.6 to 1,194.5
-ps            43    1,207.4 to 1,348.6
-reset, clock  2     1,361.5 (``rst_n``) and 1,364.9 (``clk_core``)
+cfg           72    819.1 to 1,057.7
+pilot         5     1,070.6 to 1,084.1
+fe            34    1,097.0 to 1,207.9
+ps            43    1,220.9 to 1,362.0
+reset, clock  2     1,375.0 (``rst_n``) and 1,378.3 (``clk_core``)
 ============= ===== ==========================================================
 
 Power grid
@@ -154,13 +154,13 @@ rows.
 ============================================== ==================
 quantity                                       value
 ============================================== ==================
-partition width, 3,027 sites                   1,452.96 um
+partition width, 3,059 sites                   1,468.32 um
 plain channel, 62 sites                        29.76 um
-core width, 2 x 1,452.96 + 29.76               2,935.68 um
-die width, with two margins of 7.68            2,951.04 um
-core height, 516 rows                          1,950.48 um
-die height                                     1,965.60 um (ratio 1.501)
-strip, 1,950.48 - 2 x 839.16                   272.16 um
+core width, 2 x 1,468.32 + 29.76               2,966.40 um
+die width, with two margins of 7.68            2,981.76 um
+core height, 522 rows                          1,973.16 um
+die height                                     1,988.28 um (ratio 1.500)
+strip, 1,973.16 - 2 x 839.16                   294.84 um
 ============================================== ==================
 
 The partitions' pin edges face the strip, and their macro columns lie along
@@ -182,7 +182,7 @@ partition  position     orientation pin edge
 
 Over a partition the top can route only upright, on TopMetal1 between the
 partition's straps, so every east-west signal of the top runs in the strip.
-The strip and the plain channel hold 18% starting utilization; the top's cells
+The strip and the plain channel hold 16.8% starting utilization; the top's cells
 are not sized against a target.
 
 Pins
@@ -228,14 +228,14 @@ buffer tree of ``scan_en``.
 ======== ============================================ ===================
 level    chains                                       flops per chain
 ======== ============================================ ===================
-subarray one for each ``scan_in`` pin                 4,273 / chains
-rx_core  after the partitions' chains: five on        371 to 372 and 97
-         ``clk_core``, the last one on ``clk_fabric``
+subarray 10, one for each ``scan_in`` pin             434
+rx_core  chains 0 to 39 pass through the partitions;  371 to 372, and 97
+         40 to 44 on ``clk_core``, 45 on
+         ``clk_fabric``
 ======== ============================================ ===================
 
-With 8 partition chains each holds 534 flops, over the limit of 500; the
-partition needs 10 chains (427 each). The flow follows the number of scan pins
-in the netlist.
+The flow takes the number of chains from the scan pins of the netlist and of
+the partition's abstract.
 
 Checks
 ------

@@ -41,6 +41,13 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 4.631]
 
+# scan pins in functional mode, half a core cycle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.676]
+output_ns = [0.0, 3.676]
+
 # every pin in shift, a quarter of the 40 ns cycle
 [[timing.port]]
 name = "*"

@@ -1,0 +1,151 @@
+set flow [file dirname [file dirname [file normalize [info script]]]]
+source $flow/common/setup.tcl
+source $flow/common/scan.tcl
+
+read_verilog $::env(NETLIST)
+link_design subarray
+source $flow/common/timing.tcl
+
+set block [ord::get_db_block]
+set sram [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
+set sram_width [ord::dbu_to_microns [$sram getWidth]]
+set sram_height [ord::dbu_to_microns [$sram getHeight]]
+set banks {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $sram} {
+        if {![regexp {u_history_memory\W+banks\W+(\d)} [$inst getName] -> bank]} {
+            error "floorplan: [$inst getName] is no history bank"
+        }
+        dict set banks $bank $inst
+    }
+}
+if {[lsort [dict keys $banks]] ne {0 1 2 3}} {
+    error "floorplan: history banks found: [dict keys $banks]"
+}
+
+# core size
+# the macro column is fixed by the two pin channels, the band above it holds
+# the pin-edge logic, and the width gives 53% starting utilization
+set site_width 0.48
+set row_height 3.78
+set halo 5.0
+set channel 80.0
+set band 100.0
+set utilization 0.53
+set column_height [expr {4 * $sram_height + 2 * $channel + 2 * $halo}]
+set rows [expr {int(ceil(($column_height + $halo + $band) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set cell_area [scan_cell_area]
+set free_area [expr {$cell_area / $utilization}]
+set core_width [expr {($free_area + 4 * $sram_width * $sram_height) / $core_height}]
+set sites [expr {int(ceil($core_width / $site_width))}]
+# the pins need about 300 um of the north edge beyond the macro column
+set least_sites [expr {int(ceil(($sram_width + 2 * $halo + 300.0) / $site_width))}]
+if {$sites < $least_sites} {
+    puts "floorplan: the netlist's [format %.0f $cell_area] um2 of cells need less than the macro column, core widened"
+    set sites $least_sites
+}
+set core_width [expr {$sites * $site_width}]
+
+# margins of whole sites and rows, so the rows start on the die's grid
+set margin_x [expr {16 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $flow/common/tracks.tcl
+puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, starting utilization %.1f%%" \
+    $core_width $core_height $cell_area \
+    [expr {100.0 * $cell_area / ($core_width * $core_height - 4 * $sram_width * $sram_height)}]]
+
+# macro column
+# from south to north: bank 3 and bank 1 face each other across channel B,
+# bank 2 and bank 0 across channel A, and the pairs stand back to back;
+# MX turns the pins of banks 3 and 2 to the north
+set x $margin_x
+set y $margin_y
+foreach {bank orientation gap} [list 3 MX $channel 1 R0 [expr {2 * $halo}] 2 MX $channel 0 R0 0] {
+    place_macro -macro_name [[dict get $banks $bank] getName] -location [list $x $y] -orientation $orientation -exact
+    [dict get $banks $bank] setPlacementStatus FIRM
+    set y [expr {$y + $sram_height + $gap}]
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# pin channels
+# the placer does not see that nothing crosses the banks below Metal5, so
+# each channel's registers are held in their own channel and the channel
+# select registers at its mouth; the final select then lands between the
+# two mouths. The banks join their own channel's region too: without them
+# the placer left channel A to other logic, and it overflowed.
+set mouth 60.0
+set column_right [expr {$margin_x + $sram_width}]
+set members {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_history_memory\.(\w+)\\?\[(\d)} [$inst getName] -> field index]} {
+        continue
+    }
+    switch -- $field {
+        banks {dict lappend members channel_[expr {$index % 2}] $inst}
+        lane_writes - channel_addresses {dict lappend members channel_$index $inst}
+        channels {dict lappend members mouth_$index $inst}
+    }
+}
+foreach {channel south north} {0 2 0 1 3 1} {
+    set bottom [ord::dbu_to_microns [[[dict get $banks $south] getBBox] yMax]]
+    set top [ord::dbu_to_microns [[[dict get $banks $north] getBBox] yMin]]
+    foreach {part left right} [list channel $margin_x [expr {$column_right - $mouth}] \
+        mouth [expr {$column_right - $mouth}] [expr {$column_right + $mouth}]] {
+        if {![dict exists $members ${part}_$channel]} {
+            continue
+        }
+        set region [odb::dbRegion_create $block ${part}_$channel]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+            [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+        foreach inst [dict get $members ${part}_$channel] {
+            $region addInst $inst
+        }
+    }
+}
+
+# pins
+# all on the north edge over the standard-cell column, outer groups first;
+# the clock and reset stand at the inner end, nearest the top's clock root
+set pin_groups {{} {} {} {} {} {rst_n clk_core}}
+foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+    switch -glob -- $port {
+        scan_* {lset pin_groups 0 end+1 $port}
+        cfg_* {lset pin_groups 1 end+1 $port}
+        pilot_* {lset pin_groups 2 end+1 $port}
+        fe_* {lset pin_groups 3 end+1 $port}
+        ps_* {lset pin_groups 4 end+1 $port}
+    }
+}
+set pin_count [llength [concat {*}$pin_groups]]
+if {$pin_count != [llength [$block getBTerms]]} {
+    error "floorplan: $pin_count of [llength [$block getBTerms]] ports have a place"
+}
+set group_gap 10.0
+set pin_first [expr {$margin_x + $sram_width + $halo + 20.0}]
+set pin_last [expr {$margin_x + $core_width - 20.0}]
+set tracks [expr {int(($pin_last - $pin_first - 5 * $group_gap) / $site_width / $pin_count)}]
+set pitch [expr {$tracks * $site_width}]
+set x [expr {$pin_first - fmod($pin_first, $site_width) + 0.24}]
+foreach group $pin_groups {
+    foreach port $group {
+        place_pin -pin_name $port -layer Metal4 -location [list $x [expr {$die_height - 0.5}]] -pin_size {0.2 1.0} -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+    }
+    set x [expr {$x + $group_gap - fmod($group_gap, $site_width)}]
+}
+puts [format "floorplan: %d pins at %.2f um" $pin_count $pitch]
+
+# scan flops
+puts "floorplan: [swap_scan_flops scan_en] flops swapped to scan flops"
+
+source $flow/subarray/power.tcl
+
+write_db $::env(OUT)/floorplan.odb
+write_def $::env(OUT)/floorplan.def
