@@ -10,3 +10,6 @@ build/tech/withdrawn.log: build/tech/tech.mk flow/tech/withdrawn_probe.sv
 	! $(SYNTHESIS) --top withdrawn_probe $$(sed 's/^/--lib /' build/tech/lib_slow.list) -o build/tech/withdrawn_probe.v flow/tech/withdrawn_probe.sv > $@.run 2>&1
 	grep "SV-001.*RM_IHPSG13_2P_512x32_c2_bm_bist" $@.run
 	mv $@.run $@
+
+# placement and routing; every layout script in flow/ runs through it
+PNR = laypnr -exit
