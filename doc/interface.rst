@@ -42,7 +42,9 @@ scan_out              out   46    south  as scan_in
 ===================== ===== ===== ====== ========================================
 
 fe_data, fe_valid, fe_first, dm_block_strobe and dm_code_phase are read only
-while the core is out of reset.
+while the core is out of reset. ahb_hrdata changes only when a transfer
+completes, and is 0 from a fabric reset until the first transfer completes.
+dm_data is 0 from a core reset until the first dm_valid.
 
 subarray ports
 --------------

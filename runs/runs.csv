@@ -7,3 +7,5 @@ subarray_channels run 5,subarray,global route,-0.581,-9.729,-0.542,11217,,459337
 subarray_channels final,subarray,global route,0.506,0.000,-0.546,0,,455852
 first_placement,subarray,global route,0.279,0.000,-0.432,0,,463351
 first_placement,rx_core,placement,0.023,0.000,0.425,,,174560
+first_synthesis,subarray,synthesis,-0.749,-30.250,,,,359534
+first_synthesis,rx_core,synthesis,-0.422,-13.670,,,,126387
