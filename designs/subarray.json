@@ -30,14 +30,18 @@
   "bench": {
     "top": "subarray_tb",
     "files": [
+      "tb/rx_stimulus_pkg.sv",
       "tb/subarray_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=blocks"
+      "+test=blocks",
+      "+test=trace"
     ]
   },
   "spec": "doc/spec.rst",

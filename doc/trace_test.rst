@@ -132,6 +132,73 @@ trace_updates.txt       every weight update of the model as text: partition,
                         WEIGHT words that the update writes
 ======================= =====================================================
 
+Partition trace
+---------------
+
+The ``trace`` run of ``subarray_tb`` holds one partition to the model's
+``PartitionModel`` at its own pins. It drives the pilot pins as the top
+does (``pilot_beat``, ``pilot_chip`` and ``pilot_block_start`` in the cycle
+of the beat, the chip register restarted at every block start), compares
+``ps_data`` of every frame and reads words 0 to 12 (WEIGHT0 to WEIGHT7,
+UPDATES, LAST_WRITE, STATUS, WRITTEN, DROPPED) once per block from block
+phase 2,400 on, with the read data taken two cycles after ``cfg_sel``. Unlike
+the top's trace it reaches the tracker's low-order arithmetic and the restart
+from the start vector.
+
+The run has two epochs, each started by a reset of the partition. Position 0
+is the first cycle of the epoch's stream and the first block starts at
+position 32. Beat b of frame G (G = floor(position / 8)) carries element
+e = 2b + l on lane l with
+
+=============== =============================================================
+part            definition
+=============== =============================================================
+noise           two xorshift32 generators, seeds 3C6EF372 (lane 0) and
+                A54FF53A (lane 1), restarted at each epoch and advanced once
+                a cycle before the word is formed
+phase           ``(CAL[e] + (3 + D) * (e mod 4) + (5 + 2D) * floor(e / 4))
+                mod 32`` with D = ``G >>> 13``
+chip            the pilot code from the block start, ``c[G - G_start]``,
+                which is also driven on ``pilot_chip``; 0 before the first
+                block start
+strong sample   ``48 * cos(phase) >>> 7`` (Q from ``phase - 8``), negated for
+                chip 1, plus ``x[5:0] - 32`` and ``x[13:8] - 32``
+faint sample    ``cos(phase) >>> 6`` only in frames with G mod 32 = 0, else
+                0, negated for chip 1, plus ``x[1:0] - 1`` and
+                ``x[9:8] - 1``
+fe_valid        1 before the first block start, 0 in block 0, then 0 in the
+                cycles where ``x[28:24]`` of lane 0 is 0 (one in 32)
+fe_first        1 in beat 0 of every frame
+=============== =============================================================
+
+============ ====== ============ ======================================================
+epoch        blocks faint blocks content
+============ ====== ============ ======================================================
+0            4      none         zero history in block 0, so the pass at block 1 is
+                                 skipped and restarts from the start vector; the pass
+                                 at block 2 starts from that vector on a strong block
+1            80     1 to 11      skipped pass at block 1, then history words of a few
+                                 LSB in a window of up to 11 blocks, so errors in the
+                                 lowest bits of the correlator, despreader, history
+                                 and accumulators reach the weights; block 40 lasts
+                                 4,160 cycles and is dropped; 77 updates wrap the
+                                 64-slot window
+============ ====== ============ ======================================================
+
+``make_cases.py`` stops with an error unless every epoch has exactly one
+skipped pass and an update in every later block, unless epoch 1 drops exactly
+one block, or if a register changes inside its read window.
+
+======================== ======================================================
+file                     contents
+======================== ======================================================
+partition_registers.hex  13 words per block, epoch 0 then epoch 1 (84 blocks)
+partition_sums.hex       ``ps_data`` ({Q21, I21}, 11 hex digits a line) of every
+                         frame from the first block start to the end of each
+                         epoch's stream, epoch 0 then epoch 1; the first line
+                         after the header is the count
+======================== ======================================================
+
 Running
 -------
 

@@ -36,11 +36,13 @@ Every ``dm_valid`` is checked for its cycle (8 cycles after the frame's last
 beat), every other cycle for ``dm_valid`` low and ``dm_data`` unchanged.
 Counters are read away from block starts and compared with the model.
 
-The tracker's arithmetic is not modelled bit for bit. After convergence the
-read weights are compared with the conjugate of the pilot's steering vector
-(normalized match of at least 0.98) and the combined pilot of each partition
-must be real and positive within 10 degrees. The trace test against the
-reference model covers the bit-exact values.
+The tracker's arithmetic is not modelled bit for bit in the benches. After
+convergence the read weights are compared with the conjugate of the pilot's
+steering vector (normalized match of at least 0.98) and the combined pilot of
+each partition must be real and positive within 10 degrees. The trace tests
+against the reference model cover the bit-exact values, for the top in
+``rx_trace_tb`` and for one partition in the ``trace`` run of
+``subarray_tb``.
 
 rx_core runs
 ------------
@@ -55,9 +57,14 @@ latency         impulses per partition with alignment settings {0,0,0,0},    DR-
                 {1,2,3,4}, {7,7,7,7} and {2,3,2,5}; 1,024 frames each against
                 the model with reset weights, latency of every frame
 resets          each reset alone in traffic, an access in the first fabric   DR-5
-                cycle after each reset ends (synchronizer release), resets of 40 ns alone and together,
-                ERROR while the core is in reset, fe and strobe ignored in
-                reset, relock and output after release
+                cycle after each reset ends (synchronizer release), resets
+                of 40 ns alone and together, ERROR while the core is in
+                reset, fe and strobe ignored in reset, relock and output
+                after release; ahb_hrdata 0 from a fabric reset until the
+                first transfer; a write whose address phase falls on the
+                second fabric edge after the port rises has no effect; a
+                core reset with the streams stopped, then ALIGN 0x0700 in
+                force from the relock and the output from its first frame
 reset_transfer  a 40 ns core reset in every core cycle of a write and of a   DR-5, second
                 read, at four phase offsets: ERROR or OKAY before the reset,  review case 5
                 never OKAY later, read data correct, registers back at reset;
@@ -84,7 +91,8 @@ beam_idle       fe_valid low for 70 blocks (no update, reset weights), then  DR-
 registers       register map, reset values, masks, read-only words, unused   DR-7
                 words read 0, HSIZE other than word gives ERROR, IDLE and
                 BUSY ignored, partition words, STATUS write-1-to-clear with
-                the hardware set winning, out_shift on the output
+                the hardware set winning in every partition, out_shift on
+                the output
 =============== ============================================================ ==============
 
 subarray runs
@@ -101,36 +109,52 @@ blocks   blocks of 4,096, 4,104 and 3,896 cycles (written, dropped), 3% of
          cfg_sel, no fe_first check before the first block start, STATUS
          write-1-to-clear, reset values and read-only words, a reset in
          mid-block
+trace    two epochs from a reset against the reference model (see Trace test):
+         84 blocks, a skipped pass and the restart from the start vector in
+         each, eleven blocks of faint pilot, a dropped block of 4,160 cycles,
+         fe_valid low in block 0 and in one beat of 32, 80 blocks in epoch 1
+         so the window wraps; ps_data of every frame and words 0 to 12 of
+         every block compared bit for bit
 ======== ======================================================================
 
 Run times
 ---------
 
-Measured on the RTL with the functional SRAM model, one thread each.
+Measured on the RTL with the functional SRAM model, one thread each, on a
+loaded machine.
 
 ============== ======= =======
-run            cycles  seconds
+rx_core run    cycles  seconds
 ============== ======= =======
-workload       21,807  0.4
-latency        33,234  0.7
-resets         14,647  0.3
-reset_transfer 16,112  0.3
+workload       21,807  0.8
+latency        33,234  0.8
+resets         15,553  0.4
+reset_transfer 16,112  0.5
 random_start   9,311   0.2
-timeline       16,622  0.3
-strobes        285,333 5.5
-moves          111,349 1.9
-beam           28,373  0.6
-beam_idle      302,210 4.6
-registers      8,538   0.2
+timeline       16,622  0.5
+strobes        285,333 6.9
+moves          111,349 2.9
+beam           28,373  0.7
+beam_idle      302,210 7.8
+registers      8,538   0.4
 ============== ======= =======
 
-The eleven runs take about 15 seconds together.
+The eleven runs take about 22 seconds together, and ``rx_trace_tb`` another
+6 seconds.
+
+============== ======= =======
+subarray run   cycles  seconds
+============== ======= =======
+workload       17,461  0.1
+blocks         31,175  0.1
+trace          341,020 1.3
+============== ======= =======
 
 Not covered
 -----------
 
-- Bit-exact tracker values. The weights are checked for direction and
-  rotation only, and the trace test against the reference model stands for
+- Bit-exact tracker values in the benches of the top. Its runs check the
+  weights for direction and rotation only, and the two trace tests stand for
   the rest (DR-6, DR-7).
 - ALIGN written in the very cycle of a reference block start. The bench
   keeps its writes clear of block starts because the bridge latency is not

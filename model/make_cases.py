@@ -3,6 +3,8 @@ import argparse
 import pathlib
 import sys
 
+import numpy as np
+
 import rx_model
 import rx_stimulus
 
@@ -53,6 +55,71 @@ def update_lines(model):
     return lines
 
 
+def partition_model(stimulus):
+    frames = stimulus["cycles"] // rx_model.BEATS
+    words = stimulus["data"].astype(np.int64)
+    gate = stimulus["valid"].astype(np.int64)
+    samples_re = np.zeros((frames, rx_model.ELEMENTS), dtype=np.int64)
+    samples_im = np.zeros((frames, rx_model.ELEMENTS), dtype=np.int64)
+    for lane in range(rx_model.LANES):
+        real = (((words >> (16 * lane)) & 0xFF) ^ 0x80) - 0x80
+        imag = (((words >> (16 * lane + 8)) & 0xFF) ^ 0x80) - 0x80
+        for beat in range(rx_model.BEATS):
+            samples_re[:, rx_model.LANES * beat + lane] = (real * gate)[beat::rx_model.BEATS]
+            samples_im[:, rx_model.LANES * beat + lane] = (imag * gate)[beat::rx_model.BEATS]
+    first_frame = stimulus["starts"][0] // rx_model.BEATS
+    samples_re[:first_frame] = 0
+    samples_im[:first_frame] = 0
+    starts = [start // rx_model.BEATS for start in stimulus["starts"]]
+    partition = rx_model.PartitionModel(samples_re, samples_im, starts)
+    partition.run()
+    return partition
+
+
+def partition_registers(partition, first_start, position):
+    words = rx_model.weight_words(partition.weights_at(position))
+    done = [u for u in partition.updates if u["position"] <= position]
+    words.append(len(done) & 0xFFFF)
+    words.append(done[-1]["phase"] & 0x1FFF if done else 0)
+    words.append(int(first_start <= position) << 1)
+    words.append(sum(1 for w in partition.writes if w <= position) & 0xFFFF)
+    words.append(sum(1 for d in partition.drops if d <= position) & 0xFFFF)
+    return words
+
+
+def write_partition_cases(out):
+    registers = []
+    sums = []
+    mask = (1 << 21) - 1
+    for epoch in range(len(rx_stimulus.PARTITION_EPOCHS)):
+        stimulus = rx_stimulus.partition_stimulus(epoch)
+        partition = partition_model(stimulus)
+        starts = stimulus["starts"]
+        if len(partition.skips) != 1 or len(partition.updates) < len(starts) - 3:
+            raise SystemExit(f"partition epoch {epoch}: one skip and an update in every later block expected")
+        if rx_stimulus.PARTITION_EPOCHS[epoch][2] >= 0 and len(partition.drops) != 1:
+            raise SystemExit(f"partition epoch {epoch}: one dropped block expected")
+
+        for start in starts:
+            early = partition_registers(partition, starts[0], start + rx_stimulus.READ_PHASE - 16)
+            late = partition_registers(partition, starts[0], start + rx_stimulus.READ_PHASE + 200)
+            if early != late:
+                raise SystemExit(f"registers change inside the read window of the block at {start}")
+            registers.extend(early)
+
+        first_frame = starts[0] // rx_model.BEATS
+        sums.extend((int(r) & mask) | ((int(i) & mask) << 21)
+                    for r, i in zip(partition.partial_re[first_frame:], partition.partial_im[first_frame:]))
+        print(f"partition epoch {epoch}: {len(partition.updates)} updates, skips at {partition.skips}, "
+              f"drops at {partition.drops}")
+    write_hex(out / "partition_registers.hex", registers)
+
+    lines = [f"// {BANNER}", f"{len(sums):011x}"]
+    lines.extend(f"{word:011x}" for word in sums)
+    (out / "partition_sums.hex").write_text("\n".join(lines) + "\n")
+    print(f"partition trace: {len(registers)} register words, {len(sums)} partial sums")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -74,6 +141,7 @@ def main():
     write_hex(out / "trace_registers.hex", registers)
 
     (out / "trace_updates.txt").write_text("\n".join(update_lines(model)) + "\n")
+    write_partition_cases(out)
     print(f"lock at cycle {model.lock}, {FRAMES} dm samples, {len(registers)} register words")
     return 0
 

@@ -132,3 +132,100 @@ def trace_stimulus():
         "out_shift": 6,
         "cycles": cycles,
     }
+
+
+# partition trace scenario
+# epochs from a reset each: blocks, faint blocks, dropped block (-1 for none)
+PARTITION_EPOCHS = ((4, 0, -1), (80, 12, 40))
+PARTITION_FIRST_FRAME = 4
+PARTITION_DROP_CYCLES = BLOCK_CYCLES + 64
+PARTITION_TAIL = 2600
+PARTITION_SEEDS = (0x3C6EF372, 0xA54FF53A)
+PARTITION_CHIPS = pilot_chips(2048)
+
+
+def partition_block_starts(epoch):
+    blocks, _, drop_block = PARTITION_EPOCHS[epoch]
+    starts = [BEATS * PARTITION_FIRST_FRAME]
+    for block in range(1, blocks):
+        length = PARTITION_DROP_CYCLES if block - 1 == drop_block else BLOCK_CYCLES
+        starts.append(starts[-1] + length)
+    return starts
+
+
+def partition_cycles(epoch):
+    return partition_block_starts(epoch)[-1] + PARTITION_TAIL
+
+
+def partition_sample(element, frame, chip, faint, noise):
+    drift = frame >> 13
+    column = element & 3
+    row = element >> 2
+    phase = (CALIBRATION[element] + (3 + drift) * column + (5 + 2 * drift) * row) & 31
+    if faint:
+        real = 0
+        imag = 0
+        if frame & 31 == 0:
+            real = COSINE[phase] >> 6
+            imag = COSINE[(phase - 8) & 31] >> 6
+        real_noise = (noise & 3) - 1
+        imag_noise = ((noise >> 8) & 3) - 1
+    else:
+        real = (AMPLITUDE * COSINE[phase]) >> 7
+        imag = (AMPLITUDE * COSINE[(phase - 8) & 31]) >> 7
+        real_noise = (noise & 63) - 32
+        imag_noise = ((noise >> 8) & 63) - 32
+    if chip:
+        real = -real
+        imag = -imag
+    return real + real_noise, imag + imag_noise
+
+
+# one row per cycle of the stream: valid, first, data, chip, block start, beat
+def partition_stimulus(epoch):
+    cycles = partition_cycles(epoch)
+    starts = partition_block_starts(epoch)
+    faint_blocks = PARTITION_EPOCHS[epoch][1]
+    valid = np.zeros(cycles, dtype=np.uint8)
+    first = np.zeros(cycles, dtype=np.uint8)
+    data = np.zeros(cycles, dtype=np.uint32)
+    chips = np.zeros(cycles, dtype=np.uint8)
+    block_start = np.zeros(cycles, dtype=np.uint8)
+    noise = list(PARTITION_SEEDS)
+    block = -1
+    chip_index = 0
+    for position in range(cycles):
+        frame = position >> 3
+        beat = position & 7
+        for lane in range(LANES):
+            noise[lane] = xorshift(noise[lane])
+        if block + 1 < len(starts) and position == starts[block + 1]:
+            block += 1
+            block_start[position] = 1
+            chip_index = 0
+        elif beat == 0 and block >= 0:
+            chip_index += 1
+        chip = PARTITION_CHIPS[chip_index] if block >= 0 else 0
+        faint = 0 <= block < faint_blocks
+        word = 0
+        for lane in range(LANES):
+            real, imag = partition_sample(LANES * beat + lane, frame, chip, faint, noise[lane])
+            word |= ((real & 0xFF) | ((imag & 0xFF) << 8)) << (16 * lane)
+        if block == 0:
+            valid[position] = 0
+        elif block > 0:
+            valid[position] = 1 if (noise[0] >> 24) & 31 else 0
+        else:
+            valid[position] = 1
+        first[position] = 1 if beat == 0 else 0
+        data[position] = word
+        chips[position] = chip
+    return {
+        "valid": valid,
+        "first": first,
+        "data": data,
+        "chips": chips,
+        "block_start": block_start,
+        "starts": starts,
+        "cycles": cycles,
+    }

@@ -1472,6 +1472,47 @@ module rx_core_tb;
     wait_position(FRAME * 200);
     check_frames(0, dm_count - 1);
     check_fe_errors();
+
+    // read data cleared by a fabric reset, and a write in the cycle of the second edge ignored
+    check_read(ID_ADDR, CORE_ID, "ID before a fabric reset");
+    @(posedge clk_fabric);
+    #(3.0);
+    rst_fabric_n = 1'b0;
+    #(1.0);
+    if (ahb_hrdata !== 32'h0)
+      fail($sformatf("ahb_hrdata in a fabric reset: 0x%08h", ahb_hrdata));
+    #(real'(MIN_RESET_NS) - 1.0);
+    rst_fabric_n = 1'b1;
+    @(posedge clk_fabric);
+    #(1.0);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = CONTROL_ADDR;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(posedge clk_fabric);
+    #(1.0);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h1;
+    repeat (6) begin
+      if (ahb_hrdata !== 32'h0)
+        fail($sformatf("ahb_hrdata after a fabric reset, before any transfer: 0x%08h", ahb_hrdata));
+      @(posedge clk_fabric);
+      #(1.0);
+    end
+    check_read(CONTROL_ADDR, 32'h6, "CONTROL after a write in the second cycle of the release");
+
+    // alignment line cleared by a core reset, with offsets in force from the relock
+    stop_stream();
+    core_reset_in_stream(real'(MIN_RESET_NS));
+    settle_core_registers();
+    new_epoch();
+    write_align(16'h0700);
+    start_stream();
+    wait_lock();
+    wait_position(FRAME * 100);
+    check_frames(0, dm_count - 1);
   endtask
 
   // resets of either domain in every core cycle of a transfer
@@ -1922,20 +1963,24 @@ module rx_core_tb;
     check_fe_errors();
 
     // sticky fe_first_error, write 1 to clear, hardware set wins
-    wait_slots(1);
-    wrong_first[2] = 1'b1;
-    wait_slots(40);
-    check_fe_errors();
-    ahb_write(part_address(2, PART_STATUS_WORD), 32'h1);
-    check_read(part_address(2, PART_STATUS_WORD), 32'h3, "STATUS with errors going on after clear");
-    wrong_first[2] = 1'b0;
-    wait_slots(4);
-    ahb_write(part_address(2, PART_STATUS_WORD), 32'h0);
-    check_read(part_address(2, PART_STATUS_WORD), 32'h3, "STATUS after writing 0");
-    ahb_write(part_address(2, PART_STATUS_WORD), 32'h2);
-    check_read(part_address(2, PART_STATUS_WORD), 32'h3, "STATUS after writing the started bit");
-    clear_fe_error(2);
-    check_fe_errors();
+    for (int p = 0; p < 4; p++) begin
+      wait_slots(1);
+      wrong_first[p] = 1'b1;
+      wait_slots(40);
+      check_fe_errors();
+      ahb_write(part_address(p, PART_STATUS_WORD), 32'h1);
+      check_read(part_address(p, PART_STATUS_WORD), 32'h3,
+                 $sformatf("partition %0d STATUS with errors going on after clear", p));
+      wrong_first[p] = 1'b0;
+      wait_slots(4);
+      ahb_write(part_address(p, PART_STATUS_WORD), 32'h0);
+      check_read(part_address(p, PART_STATUS_WORD), 32'h3, $sformatf("partition %0d STATUS after writing 0", p));
+      ahb_write(part_address(p, PART_STATUS_WORD), 32'h2);
+      check_read(part_address(p, PART_STATUS_WORD), 32'h3,
+                 $sformatf("partition %0d STATUS after writing the started bit", p));
+      clear_fe_error(p);
+      check_fe_errors();
+    end
 
     // out_shift on the combined sum
     write_out_shift(0);

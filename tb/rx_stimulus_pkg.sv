@@ -104,4 +104,83 @@ package rx_stimulus_pkg;
     return word;
   endfunction
 
+  // partition trace scenario
+  localparam int PARTITION_EPOCHS = 2;
+  localparam int EPOCH_BLOCKS [PARTITION_EPOCHS] = '{4, 80};
+  localparam int EPOCH_FAINT_BLOCKS [PARTITION_EPOCHS] = '{0, 12};
+  localparam int EPOCH_DROP_BLOCK [PARTITION_EPOCHS] = '{-1, 40};
+  localparam int PARTITION_FIRST_FRAME = 4;
+  localparam int PARTITION_DROP_CYCLES = BLOCK_CYCLES + 64;
+  localparam int PARTITION_TAIL = 2600;
+  localparam int PARTITION_REGISTERS = 13;
+  localparam logic [31:0] PARTITION_SEEDS [LANES] = '{32'h3C6E_F372, 32'hA54F_F53A};
+
+  function automatic int partition_block_start(input int epoch, input int block);
+    int start;
+    start = BEATS * PARTITION_FIRST_FRAME + BLOCK_CYCLES * block;
+    if (EPOCH_DROP_BLOCK[epoch] >= 0 && block > EPOCH_DROP_BLOCK[epoch]) begin
+      start += PARTITION_DROP_CYCLES - BLOCK_CYCLES;
+    end
+    return start;
+  endfunction
+
+  function automatic int epoch_sums(input int epoch);
+    return (partition_block_start(epoch, EPOCH_BLOCKS[epoch] - 1) + PARTITION_TAIL) / BEATS - PARTITION_FIRST_FRAME;
+  endfunction
+
+  function automatic int total_sums();
+    int total;
+    total = 0;
+    for (int epoch = 0; epoch < PARTITION_EPOCHS; epoch++) begin
+      total += epoch_sums(epoch);
+    end
+    return total;
+  endfunction
+
+  function automatic int total_blocks();
+    int total;
+    total = 0;
+    for (int epoch = 0; epoch < PARTITION_EPOCHS; epoch++) begin
+      total += EPOCH_BLOCKS[epoch];
+    end
+    return total;
+  endfunction
+
+  localparam int PARTITION_SUMS = total_sums();
+  localparam int PARTITION_BLOCKS = total_blocks();
+
+  // one lane of a partition beat, {Q, I}
+  function automatic logic [15:0] partition_sample(input int element, input int frame, input logic chip,
+                                                   input bit faint, input logic [31:0] noise);
+    int drift;
+    int phase;
+    int real_part;
+    int imag_part;
+    drift = frame >>> 13;
+    phase = (CALIBRATION[element] + (3 + drift) * (element & 3) + (5 + 2 * drift) * (element >> 2)) & 31;
+    if (faint) begin
+      real_part = 0;
+      imag_part = 0;
+      if ((frame & 31) == 0) begin
+        real_part = COSINE[phase] >>> 6;
+        imag_part = COSINE[(phase - 8) & 31] >>> 6;
+      end
+    end else begin
+      real_part = (AMPLITUDE * COSINE[phase]) >>> 7;
+      imag_part = (AMPLITUDE * COSINE[(phase - 8) & 31]) >>> 7;
+    end
+    if (chip) begin
+      real_part = -real_part;
+      imag_part = -imag_part;
+    end
+    if (faint) begin
+      real_part = real_part + int'(noise & 32'd3) - 1;
+      imag_part = imag_part + int'((noise >> 8) & 32'd3) - 1;
+    end else begin
+      real_part = real_part + int'(noise & 32'd63) - 32;
+      imag_part = imag_part + int'((noise >> 8) & 32'd63) - 32;
+    end
+    return {8'(imag_part), 8'(real_part)};
+  endfunction
+
 endpackage

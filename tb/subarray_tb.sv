@@ -1,5 +1,8 @@
 module subarray_tb;
 
+  import rx_pkg::*;
+  import rx_stimulus_pkg::*;
+
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -185,6 +188,71 @@ module subarray_tb;
     end
   endfunction
 
+  // partition trace
+  bit tracing = 1'b0;
+  int trace_epoch = 0;
+  int trace_block = -1;
+  int trace_sum_base = 0;
+  int trace_sums_checked = 0;
+  logic [9:0] trace_lfsr = 10'h3FF;
+  logic [31:0] trace_noise [LANES];
+  logic [31:0] trace_registers [PARTITION_BLOCKS * PARTITION_REGISTERS + 1];
+  logic [41:0] trace_sums [PARTITION_SUMS + 1];
+
+  function automatic void trace_beat(output logic valid, output logic [31:0] data, output logic chip,
+                                     output bit block_start);
+    int frame;
+    int beat;
+    bit faint;
+    frame = position / FRAME;
+    beat = position % FRAME;
+    for (int l = 0; l < LANES; l++)
+      trace_noise[l] = xorshift(trace_noise[l]);
+    block_start = (trace_block + 1 < EPOCH_BLOCKS[trace_epoch] &&
+                   position == partition_block_start(trace_epoch, trace_block + 1));
+    if (block_start) begin
+      trace_block++;
+      trace_lfsr = 10'h3FF;
+    end else if (beat == 0 && trace_block >= 0) begin
+      trace_lfsr = {trace_lfsr[8:0], trace_lfsr[9] ^ trace_lfsr[6]};
+    end
+    chip = (trace_block >= 0) ? trace_lfsr[0] : 1'b0;
+    faint = (trace_block >= 0 && trace_block < EPOCH_FAINT_BLOCKS[trace_epoch]);
+    for (int l = 0; l < LANES; l++)
+      data[16*l +: 16] = partition_sample(LANES * beat + l, frame, chip, faint, trace_noise[l]);
+    if (trace_block == 0)
+      valid = 1'b0;
+    else if (trace_block > 0)
+      valid = (((trace_noise[0] >> 24) & 32'd31) != 0);
+    else
+      valid = 1'b1;
+  endfunction
+
+  function automatic void trace_observe();
+    int relative;
+    int index;
+    if (!streaming)
+      return;
+    relative = slot - origin - 12;
+    index = relative / FRAME - PARTITION_FIRST_FRAME;
+    if (!(relative >= 0 && relative % FRAME == 0 && index >= 0)) begin
+      if (ps_valid === 1'b1)
+        fail("ps_valid outside its cycle");
+      return;
+    end
+    if (index >= epoch_sums(trace_epoch))
+      return;
+    if (ps_valid !== 1'b1) begin
+      fail($sformatf("ps_valid missing for trace frame %0d of epoch %0d", index, trace_epoch));
+      return;
+    end
+    trace_sums_checked++;
+    index += trace_sum_base + 1;
+    if (ps_data !== trace_sums[index])
+      fail($sformatf("ps_data of trace frame %0d: expected 0x%011h, seen 0x%011h", index - 1, trace_sums[index],
+                     ps_data));
+  endfunction
+
   function automatic logic [31:0] beat_value(int beat);
     logic [31:0] word;
     int sample_i;
@@ -216,6 +284,7 @@ module subarray_tb;
     int beat;
     logic valid;
     logic [31:0] data;
+    logic chip;
     bit block_start;
     pilot_block_start <= 1'b0;
     pilot_chip <= 1'b0;
@@ -223,7 +292,15 @@ module subarray_tb;
     valid = 1'b0;
     data = $urandom;
     fe_first <= 1'b0;
-    if (streaming) begin
+    if (streaming && tracing) begin
+      position = slot - origin;
+      beat = modulo(position, FRAME);
+      trace_beat(valid, data, chip, block_start);
+      fe_first <= (beat == 0);
+      pilot_chip <= chip;
+      pilot_block_start <= block_start;
+      pilot_beat <= 3'(beat);
+    end else if (streaming) begin
       position = slot - origin;
       beat = modulo(position, FRAME);
       block_start = (plan_next < plan_blocks && position == plan_start[plan_next]);
@@ -285,6 +362,10 @@ module subarray_tb;
     int x_q;
     if (!checks_armed || !rst_n)
       return;
+    if (tracing) begin
+      trace_observe();
+      return;
+    end
     relative = slot - origin - 12;
     frame = relative / FRAME;
     if (!(streaming && started && relative >= 0 && relative % FRAME == 0 && frame >= start_frame)) begin
@@ -521,6 +602,47 @@ module subarray_tb;
     expect_equal("WRITTEN after the second start", data, 1);
   endtask
 
+  task automatic test_trace();
+    logic [31:0] data;
+    int expected;
+    int register_base;
+    $readmemh("tests/cases/partition_registers.hex", trace_registers);
+    $readmemh("tests/cases/partition_sums.hex", trace_sums);
+    if (trace_registers[0] !== 32'(PARTITION_BLOCKS * PARTITION_REGISTERS) || trace_sums[0] !== 42'(PARTITION_SUMS))
+      fail("trace files do not match the scenario");
+    tracing = 1'b1;
+    register_base = 0;
+    for (int epoch = 0; epoch < PARTITION_EPOCHS; epoch++) begin
+      trace_epoch = epoch;
+      trace_block = -1;
+      for (int l = 0; l < LANES; l++)
+        trace_noise[l] = PARTITION_SEEDS[l];
+      power_up();
+      start_stream(0);
+
+      // registers of every block
+      for (int b = 0; b < EPOCH_BLOCKS[epoch]; b++) begin
+        @(negedge clk_core);
+        while (position < partition_block_start(epoch, b) + READ_PHASE)
+          @(negedge clk_core);
+        for (int k = 0; k < PARTITION_REGISTERS; k++) begin
+          cfg_read(k, data);
+          expected = register_base + b * PARTITION_REGISTERS + k + 1;
+          if (data !== trace_registers[expected])
+            fail($sformatf("trace epoch %0d block %0d word %0d: expected 0x%08h, seen 0x%08h", epoch, b, k,
+                           trace_registers[expected], data));
+        end
+      end
+      @(negedge clk_core);
+      streaming = 1'b0;
+      register_base += EPOCH_BLOCKS[epoch] * PARTITION_REGISTERS;
+      trace_sum_base += epoch_sums(epoch);
+    end
+    $display("%0d trace partial sums compared with the model", trace_sums_checked);
+    if (trace_sums_checked < PARTITION_SUMS - 400)
+      fail("too few trace partial sums compared");
+  endtask
+
   initial begin
     #(20_000_000.0);
     $display("ERROR watchdog");
@@ -546,10 +668,12 @@ module subarray_tb;
     case (test_name)
       "workload": test_workload();
       "blocks": test_blocks();
+      "trace": test_trace();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", slot);
-    $display("%0d partial sums compared with the model", partial_sums_checked);
+    if (!tracing)
+      $display("%0d partial sums compared with the model", partial_sums_checked);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
