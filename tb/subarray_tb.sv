@@ -37,8 +37,8 @@ module subarray_tb;
   logic [31:0] cfg_rdata;
   logic scan_en;
   logic scan_mode;
-  logic [7:0] scan_in;
-  logic [7:0] scan_out;
+  logic [rx_pkg::PART_CHAINS-1:0] scan_in;
+  logic [rx_pkg::PART_CHAINS-1:0] scan_out;
 
   subarray dut (
     .clk_core(clk_core),
