@@ -13,3 +13,66 @@ build/tech/withdrawn.log: build/tech/tech.mk flow/tech/withdrawn_probe.sv
 
 # placement and routing; every layout script in flow/ runs through it
 PNR = laypnr -exit
+
+# the tree builder spends skew on setup unless it is bounded
+export CLOCK_TREE_OPTIONS = -max_skew 0.15
+
+# placed netlist, where the placement run did not leave one
+build/%/placed.v: build/%/placed.odb
+	DATABASE=$< NETLIST=$@ $(PNR) flow/common/netlist.tcl > build/$*/netlist.log 2>&1 || { tail -20 build/$*/netlist.log; false; }
+
+# equivalence with the RTL; only a proof passes
+.PHONY: equiv equiv-subarray equiv-rx_core xcheck scan-shift
+
+define equivalence
+build/%/equivalence_$(1).log: build/%/$(1).v tools/equivalence.sh build/tech/lib_slow.list designs/%.json
+	tools/equivalence.sh $$* $$< build/$$*/equivalence/$(1) "$$(BLACKBOX_$$*)" > $$@.run 2>&1 || { tail -5 $$@.run; false; }
+	mv $$@.run $$@
+	@grep -ho "Verdict: [A-Z]* (exit [0-9])" $$@
+endef
+
+$(foreach stage,synth placed final,$(eval $(call equivalence,$(stage))))
+
+equiv-subarray: build/subarray/equivalence_placed.log
+equiv-rx_core: build/rx_core/equivalence_synth.log build/rx_core/equivalence_placed.log
+equiv: equiv-subarray equiv-rx_core
+
+# four-state simulation with the kit's cell and memory models
+SIMULATOR = poppy sim
+SRAM_MODELS = $(KIT)/sg13g2_sram/verilog
+SIM_MODELS = -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$$(sed 's/^/-v /' build/tech/model.list) \
+	-v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_ideal.v -v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	-DFUNCTIONAL -nospecify
+
+# control outputs known after reset
+build/xcheck/subarray_rtl.log: $(RTL_subarray) tests/xcheck/subarray_xcheck_tb.sv
+build/xcheck/subarray_synth.log: build/subarray/synth.v tests/xcheck/subarray_xcheck_tb.sv
+build/xcheck/rx_core_rtl.log: $(RTL_rx_core) tests/xcheck/rx_core_xcheck_tb.sv
+build/xcheck/rx_core_synth.log: build/rx_core/synth.v build/subarray/synth.v tests/xcheck/rx_core_xcheck_tb.sv
+
+build/xcheck/%.log: build/tech/model.list
+	@mkdir -p $(@D)
+	$(SIMULATOR) $(filter %.v %.sv,$^) $(SIM_MODELS) --top $(basename $(notdir $(filter tests/%,$^))) --seed 1 > $@.run 2>&1 || { grep -h "^XCHECK\|ERROR" $@.run | tail -12; false; }
+	mv $@.run $@
+	@grep -h "^XCHECK" $@ | tail -2
+
+xcheck: build/xcheck/subarray_rtl.log build/xcheck/subarray_synth.log build/xcheck/rx_core_rtl.log build/xcheck/rx_core_synth.log
+
+# scan shift through every chain of the placed netlists
+build/scan/subarray_chains.hex: build/subarray/placed.v
+build/scan/rx_core_chains.hex: build/rx_core/placed.v build/subarray/placed.v
+
+build/scan/%_chains.hex: tests/scan/chain_lengths.py
+	@mkdir -p $(@D)
+	python3 tests/scan/chain_lengths.py $* $@ $(filter %.v,$^)
+
+build/scan/subarray.log: build/subarray/placed.v
+build/scan/rx_core.log: build/rx_core/placed.v build/subarray/placed.v
+
+build/scan/%.log: build/scan/%_chains.hex tests/scan/scan_checker.sv tests/scan/%_scan_tb.sv build/tech/model.list
+	$(SIMULATOR) $(filter %.v,$^) tests/scan/scan_checker.sv tests/scan/$*_scan_tb.sv $(SIM_MODELS) --top $*_scan_tb --seed 1 +lengths=$< > $@.run 2>&1 || { grep -h "^SCAN\|ERROR" $@.run | tail -12; false; }
+	mv $@.run $@
+	@grep -h "^SCAN" $@ | tail -2
+
+scan-shift: build/scan/subarray.log build/scan/rx_core.log
