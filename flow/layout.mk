@@ -3,12 +3,13 @@
 # sign-off reads the platform's technology LEF, whose top via rules and
 # TopMetal1 pitch differ from the kit's, so the layout is built on it too
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-export TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES
+export TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES
 export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 OPENROAD = openroad -no_init -exit
 
-.PHONY: layout-subarray layout-rx_core views global-route pictures layout-check
-.SECONDARY: $(foreach level,subarray rx_core,$(foreach stage,floorplan placed,build/$(level)/$(stage).odb build/$(level)/$(stage).def))
+.PHONY: layout-subarray layout-rx_core views global-route pictures layout-check route gds flat-timing handoff signoff
+.SECONDARY: $(foreach level,subarray rx_core,$(foreach stage,floorplan placed clock_tree global_routing detailed_routing final,build/$(level)/$(stage).odb build/$(level)/$(stage).def))
 
 LAYOUT_COMMON := flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl flow/common/scan.tcl build/tech/tech.mk
 
@@ -19,6 +20,11 @@ build/subarray/%: export SDC_FILE = constraints/subarray_func.sdc
 build/subarray/%: export DRIVERS_SDC_FILE = constraints/subarray_drivers.sdc
 build/subarray/%: export BLOCK_LEFS =
 build/subarray/%: export BLOCK_LIBS =
+build/subarray/%: export SIGNAL_LAYERS = Metal2-Metal5
+build/subarray/%: export HOLD_MARGIN = 0.1
+build/subarray/%: export BLOCK_GDS =
+build/subarray/%: export BLOCK_FAST_LIBS =
+build/subarray/%: export ABSTRACT_BLOAT = 3
 
 build/rx_core/%: export NETLIST = build/rx_core/synth.v
 build/rx_core/%: export OUT = build/rx_core
@@ -26,10 +32,17 @@ build/rx_core/%: export SDC_FILE = constraints/rx_core_func.sdc
 build/rx_core/%: export DRIVERS_SDC_FILE = constraints/rx_core_drivers.sdc
 build/rx_core/%: export BLOCK_LEFS = build/subarray/subarray.lef
 build/rx_core/%: export BLOCK_LIBS = build/subarray/subarray_slow.lib
+build/rx_core/%: export SIGNAL_LAYERS = Metal2-TopMetal1
+build/rx_core/%: export HOLD_MARGIN = 0.1
+build/rx_core/%: export BLOCK_GDS = build/subarray/final.gds
+build/rx_core/%: export BLOCK_FAST_LIBS = build/subarray/subarray_fast.lib
+build/rx_core/%: export ABSTRACT_BLOAT = 10
 
-# the top is floorplanned on the partition's placed abstract until the
-# partition's own routed views exist
+# the top is floorplanned and routed on the routed partition's abstract and
+# timing views, and streamed with its GDS
 build/rx_core/floorplan.odb: build/subarray/subarray.lef build/subarray/subarray_slow.lib
+build/rx_core/clock_tree.odb: build/subarray/subarray_fast.lib
+build/rx_core/final.gds: build/subarray/final.gds
 
 # floorplan, power grid and scan flops
 build/%/floorplan.odb: build/%/synth.v flow/%/floorplan.tcl flow/%/power.tcl $(LAYOUT_COMMON) constraints/%_func.sdc
@@ -50,21 +63,110 @@ build/%/reports/summary.txt: build/%/placed.odb flow/common/report.tcl
 	@cat $@
 
 build/%/placed.def: build/%/placed.odb ;
-build/subarray/subarray.lef: build/subarray/placed.odb ;
 
-# timing views of the placed partition, one corner a session
-build/subarray/subarray_slow.lib: export VIEW_LIB_FILES = $(SLOW_LIB_FILES)
-build/subarray/subarray_typ.lib: export VIEW_LIB_FILES = $(LIB_FILES)
-build/subarray/subarray_fast.lib: export VIEW_LIB_FILES = $(FAST_LIB_FILES)
-build/subarray/subarray_%.lib: build/subarray/placed.odb flow/subarray/views.tcl
-	CORNER=$* $(PNR) flow/subarray/views.tcl > build/subarray/views_$*.log 2>&1 || { tail -20 build/subarray/views_$*.log; false; }
+# abstract and timing views of each routed level, one corner a session
+define views
+build/$(1)/$(1).lef: build/$(1)/final.odb flow/common/abstract.tcl
+	$$(PNR) flow/common/abstract.tcl > build/$(1)/abstract.log 2>&1 || { tail -20 build/$(1)/abstract.log; false; }
 
-views: build/subarray/subarray_slow.lib build/subarray/subarray_typ.lib build/subarray/subarray_fast.lib
+build/$(1)/$(1)_slow.lib: export VIEW_LIB_FILES = $$(SLOW_LIB_FILES)
+build/$(1)/$(1)_typ.lib: export VIEW_LIB_FILES = $$(LIB_FILES)
+build/$(1)/$(1)_fast.lib: export VIEW_LIB_FILES = $$(FAST_LIB_FILES)
+build/$(1)/$(1)_%.lib: build/$(1)/final.odb flow/common/views.tcl
+	CORNER=$$* VIEW_BLOCK_LIBS="$$(if $$(BLOCK_LEFS),build/subarray/subarray_$$*.lib)" \
+	    $$(PNR) flow/common/views.tcl > build/$(1)/views_$$*.log 2>&1 || { tail -20 build/$(1)/views_$$*.log; false; }
+endef
+$(foreach level,subarray rx_core,$(eval $(call views,$(level))))
 
-layout-subarray: build/subarray/placed.def build/subarray/reports/summary.txt views
+build/rx_core/rx_core_slow.lib: build/subarray/subarray_slow.lib
+build/rx_core/rx_core_typ.lib: build/subarray/subarray_typ.lib
+build/rx_core/rx_core_fast.lib: build/subarray/subarray_fast.lib
+
+views: build/subarray/subarray.lef build/subarray/subarray_slow.lib build/subarray/subarray_typ.lib build/subarray/subarray_fast.lib
+
+layout-subarray: build/subarray/placed.def build/subarray/reports/summary.txt
 layout-rx_core: build/rx_core/placed.def build/rx_core/reports/summary.txt
 floorplan: build/subarray/floorplan.def build/rx_core/floorplan.def
 place: layout-subarray layout-rx_core
+
+# clock tree, repair after it and detailed placement
+build/%/clock_tree.odb: build/%/placed.odb flow/common/clock_tree.tcl flow/common/corners.tcl
+	$(PNR) flow/common/clock_tree.tcl > build/$*/clock_tree.log 2>&1 || { tail -20 build/$*/clock_tree.log; false; }
+	@grep -h "^clock tree:" build/$*/clock_tree.log
+
+# global route, repair on its wires, antennas and fill
+build/%/global_routing.odb: build/%/clock_tree.odb flow/common/global_routing.tcl
+	$(PNR) flow/common/global_routing.tcl > build/$*/global_routing.log 2>&1 || { tail -20 build/$*/global_routing.log; false; }
+	@grep -h "^global routing:" build/$*/global_routing.log
+
+build/%/detailed_routing.odb: build/%/global_routing.odb flow/common/detailed_routing.tcl
+	$(PNR) flow/common/detailed_routing.tcl > build/$*/detailed_routing.log 2>&1 || { tail -20 build/$*/detailed_routing.log; false; }
+	@grep -h "^detailed routing:" build/$*/detailed_routing.log
+
+# final database, netlist and parasitics
+build/%/final.odb: build/%/detailed_routing.odb flow/common/finish.tcl
+	$(PNR) flow/common/finish.tcl > build/$*/finish.log 2>&1 || { tail -20 build/$*/finish.log; false; }
+	@grep -h "^final:" build/$*/finish.log
+
+build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
+
+# stream out, with the cells' and macros' own layouts; the reader takes a
+# relative LEF path from the DEF's folder, so every path is absolute
+build/%/final.gds: build/%/final.def flow/common/stream.py
+	klayout -zz -r flow/common/stream.py -rd design_def=$< -rd output_gds=$@ -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(BLOCK_LEFS))" \
+	    -rd layouts="$(abspath $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS) $(BLOCK_GDS))" \
+	    -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > build/$*/stream.log 2>&1 || { tail -20 build/$*/stream.log; false; }
+	@grep -h "^stream:" build/$*/stream.log
+
+route: build/subarray/final.def build/rx_core/final.def
+gds: build/subarray/final.gds build/rx_core/final.gds
+
+# flat timing across the hierarchy, on the sign-off runs' parasitics
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(mode):$(corner)))
+
+flat-timing: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timing.tcl
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    case $$corner in slow*) libs="$(SLOW_LIB_FILES)";; fast*) libs="$(FAST_LIB_FILES)";; esac; \
+	    MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" REPORTS=build/rx_core/reports \
+	    PARTITION_NETLIST=build/subarray/final.v TOP_NETLIST=build/rx_core/final.v \
+	    PARTITION_SPEF=build/signoff/subarray/parasitics/$$corner.spef TOP_SPEF=build/signoff/rx_core/parasitics/$$corner.spef \
+	        sta -no_init -exit flow/checks/flat_timing.tcl > build/rx_core/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -h "^flat timing:" build/rx_core/flat_$${mode}_$$corner.log || tail -3 build/rx_core/flat_$${mode}_$$corner.log; \
+	done; \
+	exit $$failed
+
+# hand-off views of both levels
+HANDOFF := build/handoff
+HANDOFF_VIEWS := $(foreach level,subarray rx_core,$(foreach view,.lef _slow.lib _typ.lib _fast.lib,build/$(level)/$(level)$(view)))
+
+handoff: gds $(HANDOFF_VIEWS)
+	mkdir -p $(HANDOFF)
+	for level in subarray rx_core; do \
+	    for file in gds v spef def; do cp build/$$level/final.$$file $(HANDOFF)/$$level.$$file; done; \
+	    cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/$${level}_drivers.sdc $(HANDOFF)/; \
+	done
+	cp $(HANDOFF_VIEWS) $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# routed pictures
+build/%/routed.png: build/%/final.def flow/common/picture.tcl
+	DEF=$< IMAGE=$@ VIEW=routing RESOLUTION=$(if $(filter rx_core,$*),8,4) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl > build/$*/routed_picture.log 2>&1
+
+# every level from the checkout to GDS, its sign-off, then the project's checks
+SIGNOFF_JOBS = 6
+PROJECT_CHECKS := flat-timing layout-check $(filter equiv-subarray xcheck scan-shift,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' tools/tools.mk))
+
+signoff: gds views
+	@set -o pipefail; failed=0; \
+	for level in subarray rx_core; do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level | tail -1 || failed=1; \
+	done; \
+	for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # global route of the partition, for the channels
 build/subarray/reports/global_route.txt: build/subarray/placed.odb flow/subarray/global_route.tcl

@@ -9,3 +9,33 @@ first_placement,subarray,global route,0.279,0.000,-0.432,0,,463351
 first_placement,rx_core,placement,0.023,0.000,0.425,,,174560
 first_synthesis,subarray,synthesis,-0.749,-30.250,,,,359534
 first_synthesis,rx_core,synthesis,-0.422,-13.670,,,,126387
+first_full_pass 1,subarray,clock tree,0.062,0.000,0.100,,,
+first_full_pass 1,subarray,global routing,0.117,0.000,0.075,6,,
+first_full_pass 1,subarray,detailed routing,,,,,0,
+first_full_pass 1,subarray,final,0.148,0.000,0.023,,0,484419
+first_full_pass 1,subarray,sign-off,0.127,0.000,0.041,,0,484412
+first_full_pass 1,rx_core,clock tree,0.673,0.000,0.054,,,
+first_full_pass 1,rx_core,global routing,0.854,0.000,0.051,,,
+first_full_pass 1,rx_core,detailed routing,,,,,0,
+first_full_pass 1,rx_core,final,0.514,0.000,0.004,,0,183004
+first_full_pass 2,subarray,clock tree,0.166,0.000,0.093,,,483142
+first_full_pass 2,subarray,global routing,0.216,0.000,0.100,10,,483202
+first_full_pass 2,subarray,detailed routing,,,,,0,483202
+first_full_pass 2,subarray,final,0.057,0.000,0.084,,0,483202
+first_full_pass 2,subarray,sign-off,0.065,0.000,0.083,,0,483202
+first_full_pass 2,rx_core,clock tree,0.620,0.000,0.072,,,176011
+first_full_pass 2,rx_core,global routing,0.485,0.000,0.055,1,,184176
+first_full_pass 2,rx_core,detailed routing,,,,,0,184263
+first_full_pass 2,rx_core,final,0.461,0.000,0.036,,0,184263
+first_full_pass 3,subarray,clock tree,0.166,0.000,0.030,,,483142
+first_full_pass 3,subarray,global routing,0.214,0.000,0.100,4,,484477
+first_full_pass 3,subarray,detailed routing,,,,,0,484477
+first_full_pass 3,subarray,final,0.117,0.000,0.082,,0,484477
+first_full_pass 3,subarray,sign-off,0.039,0.000,0.098,,0,484477
+first_full_pass 3,rx_core,clock tree,0.713,0.000,0.100,,,177779
+first_full_pass 3,rx_core,global routing,0.660,0.000,0.100,0,,186185
+first_full_pass 3,rx_core,detailed routing,,,,,0,186241
+first_full_pass 3,rx_core,final,0.685,0.000,0.062,,0,186241
+first_full_pass 3,rx_core,sign-off,0.787,0.000,0.088,,0,186206
+first_full_pass 2,rx_core,flat timing,-0.059,,-0.024,,,
+first_full_pass 3,rx_core,flat timing,0.016,,0.005,,,

@@ -32,6 +32,3 @@ check_placement -verbose
 write_db $::env(OUT)/placed.odb
 write_def $::env(OUT)/placed.def
 write_verilog $::env(OUT)/placed.v
-
-# abstract for the top
-write_abstract_lef $::env(OUT)/subarray.lef

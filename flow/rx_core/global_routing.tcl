@@ -1,0 +1,44 @@
+# partition antennas
+# the partition's abstract states no antenna areas, so the router cannot see
+# the gate behind each of its inputs, nor the gates that its outputs drive
+# through the top's wires. A diode is put beside every partition input and
+# beside every gate that a partition output drives, before the routes exist.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set partition [[ord::get_db] findMaster subarray]
+set count 0
+
+proc add_diode {net x y} {
+    global block diode count
+    set inst [odb::dbInst_create $block $diode "partition_antenna_$count"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr count
+}
+
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $partition} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk_core"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            add_diode $net [$box xMin] [$box yMin]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [[$load getInst] getMaster] ne $partition} {
+                    set box [[$load getInst] getBBox]
+                    add_diode $net [$box xMin] [$box yMin]
+                }
+            }
+        }
+    }
+}
+puts "global routing: $count diodes beside partition pins"
+global_connect
+detailed_placement
