@@ -13,6 +13,10 @@ The process is IHP SG13G2. Each partition keeps its pilot history in four
 The withdrawn 512x32 two-port macro is not used and is removed from the
 technology set-up, so any reference to it fails at link.
 
+The RTL is frozen at commit 7e89ad9, the last change that the first full
+pass called for. A later change to the RTL needs a reason from a report, a
+review or a failing test.
+
 This document is the specification. The ports and registers are listed in
 the interface description, the floorplan and its sizes in the floorplan
 description, and the verification plan in the verification description.
@@ -40,6 +44,17 @@ package constant shared by the RTL and the reference model. The accepted value
 Clocks are ``clk_core`` (7.352 ns, 136.02 MHz) for everything but the AHB
 side, and ``clk_fabric`` (10.0 ns) for the AHB slave and the fabric half of
 the bridge. The two are asynchronous. In shift mode both run at 25 MHz.
+
+Size
+----
+
+The plan estimated 18,000 cells a partition and 11,000 for the top's own
+logic, about 83,000 placed in all. The first synthesis at LANES = 2 gave
+19,550 cells a partition and 5,119 for the top, 83,319 in all, so LANES
+stays at 2 and the planned size is corrected to these figures. The top needs
+fewer cells than planned because its largest part, the alignment delay lines,
+is registers alone. After scan, the clock trees and repair the routed
+partition holds about 25,300 cells and the top about 8,500.
 
 Numeric formats
 ---------------
