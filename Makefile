@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all tech synth synth-subarray synth-rx_core early early-subarray early-rx_core floorplan place route FORCE
+.PHONY: all tech synth synth-subarray synth-rx_core early early-subarray early-rx_core early-rx_core-synth floorplan place route FORCE
 
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -52,6 +52,10 @@ early-subarray early-rx_core: early-%: build/%/placed.def
 	signoff run signoff/$*.toml --early $< --out build/signoff/$*.early -j 4
 
 early: early-subarray early-rx_core
+
+# the top before its own layout, as ci runs it
+early-rx_core-synth: build/rx_core/synth.v
+	signoff run signoff/rx_core.toml --early $< --out build/signoff/rx_core.early -j 4
 
 include tools/tools.mk
 

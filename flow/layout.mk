@@ -8,7 +8,7 @@ export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 OPENROAD = openroad -no_init -exit
 
-.PHONY: layout-subarray layout-rx_core views global-route pictures layout-check route gds flat-timing handoff signoff
+.PHONY: layout-subarray layout-rx_core views global-route pictures layout-check layout-check-subarray route gds flat-timing handoff signoff
 .SECONDARY: $(foreach level,subarray rx_core,$(foreach stage,floorplan placed clock_tree global_routing detailed_routing final,build/$(level)/$(stage).odb build/$(level)/$(stage).def))
 
 LAYOUT_COMMON := flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl flow/common/scan.tcl build/tech/tech.mk
@@ -184,10 +184,13 @@ build/subarray/congestion.png: build/subarray/placed.def flow/common/picture.tcl
 
 pictures: build/subarray/placement.png build/rx_core/placement.png build/subarray/congestion.png
 
-# floorplan and scan targets
-CHECKS := subarray:floorplan subarray:placed rx_core:floorplan rx_core:placed
+# floorplan and scan targets; ci checks the partition alone
+layout-check: CHECKS := subarray:floorplan subarray:placed rx_core:floorplan rx_core:placed
+layout-check-subarray: CHECKS := subarray:floorplan subarray:placed
 
+layout-check-subarray: build/subarray/placed.def flow/checks/floorplan_check.tcl
 layout-check: build/subarray/placed.def build/rx_core/placed.def flow/checks/floorplan_check.tcl
+layout-check layout-check-subarray:
 	@failed=0; \
 	for check in $(CHECKS); do \
 	    level=$${check%:*}; stage=$${check#*:}; \
