@@ -13,18 +13,18 @@ First review of the plan
 ====== ======================================== ======== ======================================== =================================
 id     failing case                             severity fix                                      covered by
 ====== ======================================== ======== ======================================== =================================
-DR-1   After reset the window is empty, the     high     Reset weights (w0 = 127) and a start     ``beam`` run: pilot from block 0,
-       first pass returns a zero vector and              vector on element 0. An update           and fe_valid low for many blocks
-       every later pass stays zero, so the               is skipped when the window is empty or   then pilot; weights converge
-       output is zero until the next reset.              the result is zero, and the next pass
+DR-1   After reset the window is empty, the     high     Reset weights (w0 = 127) and a start     ``beam`` and ``beam_idle`` runs:
+       first pass returns a zero vector and              vector on element 0. An update is        pilot from block 0; fe_valid low
+       every later pass stays zero, so the               skipped when the window is empty or the  70 blocks, then pilot; converged
+       output is zero until the next reset.              result is zero, and the next pass
                                                          restarts from the start vector.
-DR-2   Partitions framed beats by their own     high     One timeline kept by the top.            ``timeline`` run, against the
-       fe_first; one paused beat on fe1 left             Partitions place beats by the beat       specification, and again after a
-       partition 1 a frame off for good.                 index sent with the pilot chip. A        core reset alone in mid-stream
-                                                         missing beat enters as zero; fe_first
-                                                         only sets a sticky status bit.
+DR-2   Partitions framed beats by their own     high     One timeline kept by the top. Partitions ``timeline`` run, against the
+       fe_first; one paused beat on fe1 left             place beats by the beat index sent with  specification, and again after a
+       partition 1 a frame off for good.                 the pilot chip. A missing beat enters as core reset alone in mid-stream
+                                                         zero; fe_first only sets a sticky status
+                                                         bit.
 DR-3   A code phase alternating 0 and 1 made    high     Differences that round to zero frames    ``strobes`` run: 70 blocks of
-       every strobe a move, every block was              are ignored. A move is applied to the    alternating strobes, one move of
+       every strobe a move, every block was              are ignored. A move is applied to the    alternating strobes; ``moves``:
        dropped and the weights froze.                    next block, which alone is dropped.      25 frames, alignment changes at
                                                          Alignment changes are shadowed and       phase 4,080 and 3
                                                          handled as moves.
@@ -32,26 +32,27 @@ DR-4   150 signals at the mouth of one 40 um    high     80 um pin channels; ban
        channel; IHP SRAM stacks with 40 um               channel A, 1 and 3 on channel B; the     partition with zero overflow in
        channels failed global route.                     pairwise read select in the channel,     the channels, congestion map in
                                                          about 86 signals a mouth.                runs/
-DR-5   A core reset one cycle after the write   medium   The fabric half ends a pending transfer  ``resets`` run: core reset at
-       cut the acknowledge short and the write           with ERROR when its copy of the core     minimum length in each core cycle
-       was replayed after release.                       reset is set; after a core reset the     of a transfer, at several phase
-                                                         core half waits for the request low.     offsets, and an access in the
-                                                                                                  first cycle after release
-DR-6   A 12-block trace from reset never        medium   The trace runs at least 76 blocks and    ``trace``: 76 blocks, acceptance
-       wraps the window and never toggles                compares blocks 64 to 75.                set 64 to 75; catches row bit 7
-       row bits 7 and 6.                                                                          tied to 0
+DR-5   A core reset one cycle after the write   medium   The fabric half ends a pending transfer  ``reset_transfer`` run: core
+       cut the acknowledge short and the write           with ERROR when its copy of the core     reset at minimum length in each
+       was replayed after release.                       reset is set; after a core reset the     core cycle of a transfer, at four
+                                                         core half waits for the request low.     phase offsets; ``resets``: an
+                                                                                                  access in the first cycle after
+                                                                                                  release
+DR-6   A 12-block trace from reset never wraps  medium   The trace runs at least 76 blocks and    ``trace``: 76 blocks, acceptance
+       the window and never toggles row bits 7           compares blocks 64 to 75.                set 64 to 75; catches row bit 7
+       and 6.                                                                                     tied to 0
 DR-7   Weight writes into the shadow registers  medium   Active weights, an update count and the  ``trace`` reads UPDATES,
-       had no effect at any port for 1,500               block phase of the last shadow write     LAST_WRITE and WEIGHT0-7 once a
-       cycles, so a one-cycle delay passed.              are readable in each partition.          block; a one-cycle delay changes
+       had no effect at any port for 1,500               block phase of the last shadow write are LAST_WRITE and WEIGHT0-7 once a
+       cycles, so a one-cycle delay passed.              readable in each partition.              block; a one-cycle delay changes
                                                                                                   LAST_WRITE
-DR-8   A wire stage added on one ps path        medium   The latency of 8 cycles is a number of   ``latency`` run checks dm_valid
-       mis-sums that partition; one on all               the specification shared by the model,   exactly 8 cycles after each
-       four moves dm_valid to cycle 9.                   the RTL and the timebase.                frame's last beat
+DR-8   A wire stage added on one ps path mis-   medium   The latency of 8 cycles is a number of   ``latency`` run checks dm_valid
+       sums that partition; one on all four              the specification shared by the model,   exactly 8 cycles after each
+       moves dm_valid to cycle 9.                        the RTL and the timebase.                frame's last beat
 DR-9   Settings {1,1,1,1} gave 16 cycles of     medium   The top subtracts the smallest setting.  ``latency`` run with settings
        latency and {2,3,2,5} gave 24.                                                             {1,2,3,4} and {7,7,7,7}
-DR-10  LANES = 3 gives 5.33 beats a frame; at   medium   LANES is 2 or 4 only; the block is       elaboration check in       
-       LANES = 4 a 512-frame block is 2,048              4,096 cycles at either.                  subarray; first synthesis  
-       cycles.                                                                                    count in runs/
+DR-10  LANES = 3 gives 5.33 beats a frame; at   medium   LANES is 2 or 4 only; the block is 4,096 elaboration check in subarray;
+       LANES = 4 a 512-frame block is 2,048              cycles at either.                        first synthesis count in runs/
+       cycles.
 DR-11  The dm budget took the uncertainty off   low      2.35 ns inside the core after the 3%     sign-off sdc check against the
        twice, 0.22 ns too tight.                         uncertainty.                             4.78 ns output delay
 ====== ======================================== ======== ======================================== =================================
@@ -63,28 +64,28 @@ Second review of the plan
 case   failing case                             severity fix                                      covered by
 ====== ======================================== ======== ======================================== =================================
 2-1    Partitions 1 and 3 see the wavefront     high     After each pass the tracker turns its    ``beam`` run: opposite carrier
-       with the opposite carrier phase of 0              vector so that the combined pilot of     phase on partitions 1 and 3 adds
-       and 2; power iteration cannot see the             the newest block is real and positive.   coherently
-       sign and the four partial sums cancel.            Every partition then answers the common
-                                                         pilot with one phase, so no value has
-                                                         to pass between partitions.
-2-2    A move applied while the strobe still    high     Once a move is scheduled, strobes are    ``strobes`` run: two strobes for
+       with the opposite carrier phase of 0 and          vector so that the combined pilot of the phase on partitions 1 and 3 adds
+       2; power iteration cannot see the sign            newest block is real and positive. Every coherently
+       and the four partial sums cancel.                 partition then answers the common pilot
+                                                         with one phase, so no value has to pass
+                                                         between partitions.
+2-2    A move applied while the strobe still    high     Once a move is scheduled, strobes are    ``moves`` run: two strobes for
        shows the old error is applied twice,             ignored until the output timeline has    one error give one move
        and the start error oscillates for ever.          started the block after the moved one.
-2-3    Neither unit conjugates: element phases  high     The tracker writes the conjugate of its  ``beam`` run: element phases
-       0, 90, 180, 270 give a combined sum of 0.         vector as weights; the combiner          0, 90, 180, 270 give the matched
-                                                         multiplies without conjugation.          gain
-2-4    A one-frame error seen one cycle off     medium   The difference is rounded to the         ``strobes`` run: an error of one
-       reads 7 cycles, is ignored, and leaves            nearest frame and ignored only when it   frame plus one cycle is corrected
-       the code one frame off for good.                  rounds to zero (at most 3 cycles).
-2-5    A fabric reset during a transfer clears  medium   The bridge's address, data and           ``resets`` run: fabric reset in
-       the holding registers while the core              direction holding registers have no      each cycle of a write; the
-       half captures them, so a wrong register           reset and load only when a request       register is written with its own
-       can be written.                                   starts.                                  value or not at all
-2-6    A strobe 400 frames off may shorten the  medium   A block is shortened only if it keeps    ``strobes`` run: a difference of
-       next block to 896 cycles, too short for           at least 2,400 cycles, otherwise it is   400 frames; the pass in the moved
-       the tracker's pass.                               lengthened. The pass in the moved block  block completes and the next block
-                                                         completes; the next block makes none.    makes none
+2-3    Neither unit conjugates: element phases  high     The tracker writes the conjugate of its  ``beam`` run: element phases 0,
+       0, 90, 180, 270 give a combined sum of            vector as weights; the combiner          90, 180, 270 give the matched
+       0.                                                multiplies without conjugation.          gain
+2-4    A one-frame error seen one cycle off     medium   The difference is rounded to the nearest ``moves`` run: an error of one
+       reads 7 cycles, is ignored, and leaves            frame and ignored only when it rounds to frame plus one cycle is corrected
+       the code one frame off for good.                  zero (at most 3 cycles).
+2-5    A fabric reset during a transfer clears  medium   The bridge's address, data and direction ``reset_transfer`` run: fabric
+       the holding registers while the core              holding registers have no reset and load reset in each cycle of a write;
+       half captures them, so a wrong register           only when a request starts.              the register takes its own value
+       can be written.                                                                            or keeps the old one
+2-6    A strobe 400 frames off may shorten the  medium   A block is shortened only if it keeps at ``moves`` run: -200 frames
+       next block to 896 cycles, too short for           least 2,400 cycles, otherwise it is      shortened, -250 frames
+       the tracker's pass.                               lengthened. The pass in the moved block  lengthened; counters and output
+                                                         completes; the next block makes none.    every block
 ====== ======================================== ======== ======================================== =================================
 
 Changes made after the reviews

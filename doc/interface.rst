@@ -15,9 +15,9 @@ clk_core              in    1     south  core clock, 136.02 MHz
 clk_fabric            in    1     south  fabric clock, 100 MHz, asynchronous
 rst_core_n            in    1     south  core reset, asynchronous assertion
 rst_fabric_n          in    1     south  fabric reset, asynchronous assertion
-fe0_valid .. fe3_valid in   1     west   beat valid; a beat with valid 0 is 0
-fe0_first .. fe3_first in   1     west   beat 0 of a frame
-fe0_data .. fe3_data  in    32    west   lane l: I [16l+7:16l], Q [16l+15:16l+8]
+feN_valid, N = 0..3   in    1     west   beat valid; a beat with valid 0 is 0
+feN_first, N = 0..3   in    1     west   beat 0 of a frame
+feN_data, N = 0..3    in    32    west   lane l: I [16l+7:16l], Q [16l+15:16l+8]
 dm_valid              out   1     east   one combined sample per frame
 dm_data               out   32    east   I [15:0], Q [31:16]
 dm_block_strobe       in    1     east   block strobe from the demodulator

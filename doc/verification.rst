@@ -47,53 +47,53 @@ against the reference model cover the bit-exact values, for the top in
 rx_core runs
 ------------
 
-=============== ============================================================ ==============
-run             checks                                                       findings
-=============== ============================================================ ==============
-workload        pilot and noise on all four streams for 5 blocks, weights    DR-1, DR-8
-                read every block, every frame against the model, counters;
-                prints ``FIGURE combined_msps`` and ``FIGURE latency_cycles``
-latency         impulses per partition with alignment settings {0,0,0,0},    DR-8, DR-9
+=============== ============================================================== ====================
+run             checks                                                         findings
+=============== ============================================================== ====================
+workload        pilot and noise on all four streams for 5 blocks, weights read DR-1, DR-8
+                every block, every frame against the model, counters; prints
+                ``FIGURE combined_msps`` and ``FIGURE latency_cycles``
+latency         impulses per partition with alignment settings {0,0,0,0},      DR-8, DR-9
                 {1,2,3,4}, {7,7,7,7} and {2,3,2,5}; 1,024 frames each against
                 the model with reset weights, latency of every frame
-resets          each reset alone in traffic, an access in the first fabric   DR-5
-                cycle after each reset ends (synchronizer release), resets
-                of 40 ns alone and together, ERROR while the core is in
-                reset, fe and strobe ignored in reset, relock and output
-                after release; ahb_hrdata 0 from a fabric reset until the
-                first transfer; a write whose address phase falls on the
-                second fabric edge after the port rises has no effect; a
-                core reset with the streams stopped, then ALIGN 0x0700 in
-                force from the relock and the output from its first frame
-reset_transfer  a 40 ns core reset in every core cycle of a write and of a   DR-5, second
-                read, at four phase offsets: ERROR or OKAY before the reset,  review case 5
+resets          each reset alone in traffic, an access in the first fabric     DR-5
+                cycle after each reset ends (synchronizer release), resets of
+                40 ns alone and together, ERROR while the core is in reset, fe
+                and strobe ignored in reset, relock and output after release;
+                ahb_hrdata 0 from a fabric reset until the first transfer; a
+                write whose address phase falls on the second fabric edge
+                after the port rises has no effect; a core reset with the
+                streams stopped, then ALIGN 0x0700 in force from the relock
+                and the output from its first frame
+reset_transfer  a 40 ns core reset in every core cycle of a write and of a     DR-5, second review
+                read, at four phase offsets: ERROR or OKAY before the reset,   case 5
                 never OKAY later, read data correct, registers back at reset;
                 a 40 ns fabric reset in every cycle of an ALIGN write: old or
                 new value only, no other register written
-random_start    random inputs with the resets high, then both resets at 40   DR-5
-                ns: reset values, quiet dm port, one block of output
-timeline        on fe1: fe_first two beats early, a dropped beat, a pause of  DR-2
+random_start    random inputs with the resets high, then both resets at 40 ns: DR-5
+                reset values, quiet dm port, one block of output
+timeline        on fe1: fe_first two beats early, a dropped beat, a pause of   DR-2
                 one cycle at beat 3 of frame 1000; status bits and output
                 against the model; all again after a core reset alone
-strobes         70 blocks with code phase 0 and 1 against the true phase:    DR-3
+strobes         70 blocks with code phase 0 and 1 against the true phase:      DR-3
                 every block written and updated, LAST_DIFF, no move
-moves           moves of 25 frames, of one frame and one cycle (residual     DR-3
-                one cycle), one error strobed twice a block apart (one move),
-                -200 frames (shortened), -250 frames (lengthened to 6,192
-                cycles), +400 frames; ALIGN changed at block phase 4,080 and
-                at phase 3; counters, LAST_DIFF and output every block
-beam            pilot from block 0 with partitions 1 and 3 at opposite       DR-1, second
-                carrier phase: weights and coherent sum (4 times one          review cases
-                partition); element phases exactly 0, 90, 180, 270 degrees:   1 and 3
-                matched weights and coherent sum
-beam_idle       fe_valid low for 70 blocks (no update, reset weights), then  DR-1
+moves           moves of 25 frames, of one frame and one cycle (residual one   DR-3
+                cycle), one error strobed twice a block apart (one move), -200
+                frames (shortened), -250 frames (lengthened to 6,192 cycles),
+                +400 frames; ALIGN changed at block phase 4,080 and at phase
+                3; counters, LAST_DIFF and output every block
+beam            pilot from block 0 with partitions 1 and 3 at opposite carrier DR-1, second review
+                phase: weights and coherent sum (4 times one partition);       cases 1 and 3
+                element phases exactly 0, 90, 180, 270 degrees: matched
+                weights and coherent sum
+beam_idle       fe_valid low for 70 blocks (no update, reset weights), then    DR-1
                 the pilot: weights converge
-registers       register map, reset values, masks, read-only words, unused   DR-7
-                words read 0, HSIZE other than word gives ERROR, IDLE and
-                BUSY ignored, partition words, STATUS write-1-to-clear with
-                the hardware set winning in every partition, out_shift on
-                the output
-=============== ============================================================ ==============
+registers       register map, reset values, masks, read-only words, unused     DR-7
+                words read 0, HSIZE other than word gives ERROR, IDLE and BUSY
+                ignored, partition words, STATUS write-1-to-clear with the
+                hardware set winning in every partition, out_shift on the
+                output
+=============== ============================================================== ====================
 
 subarray runs
 -------------
