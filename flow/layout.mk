@@ -9,7 +9,7 @@ export EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 OPENROAD = openroad -no_init -exit
 
 .PHONY: layout-subarray layout-rx_core views global-route pictures layout-check layout-check-subarray route gds flat-timing handoff signoff
-.SECONDARY: $(foreach level,subarray rx_core,$(foreach stage,floorplan placed clock_tree global_routing detailed_routing final,build/$(level)/$(stage).odb build/$(level)/$(stage).def))
+.SECONDARY: $(foreach level,subarray rx_core,$(foreach stage,floorplan placed clock_tree global_routing detailed_routing eco final,build/$(level)/$(stage).odb build/$(level)/$(stage).def))
 
 LAYOUT_COMMON := flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl flow/common/scan.tcl build/tech/tech.mk
 
@@ -25,6 +25,7 @@ build/subarray/%: export HOLD_MARGIN = 0.1
 build/subarray/%: export BLOCK_GDS =
 build/subarray/%: export BLOCK_FAST_LIBS =
 build/subarray/%: export ABSTRACT_BLOAT = 3
+build/subarray/%: export ROUTED = eco
 
 build/rx_core/%: export NETLIST = build/rx_core/synth.v
 build/rx_core/%: export OUT = build/rx_core
@@ -37,6 +38,7 @@ build/rx_core/%: export HOLD_MARGIN = 0.1
 build/rx_core/%: export BLOCK_GDS = build/subarray/final.gds
 build/rx_core/%: export BLOCK_FAST_LIBS = build/subarray/subarray_fast.lib
 build/rx_core/%: export ABSTRACT_BLOAT = 10
+build/rx_core/%: export ROUTED = detailed_routing
 
 # the top is floorplanned and routed on the routed partition's abstract and
 # timing views, and streamed with its GDS
@@ -102,6 +104,15 @@ build/%/global_routing.odb: build/%/clock_tree.odb flow/common/global_routing.tc
 build/%/detailed_routing.odb: build/%/global_routing.odb flow/common/detailed_routing.tcl
 	$(PNR) flow/common/detailed_routing.tcl > build/$*/detailed_routing.log 2>&1 || { tail -20 build/$*/detailed_routing.log; false; }
 	@grep -h "^detailed routing:" build/$*/detailed_routing.log
+
+# repair of limits on the partition's extracted wires
+build/%/eco.odb: build/%/detailed_routing.odb flow/common/eco.tcl
+	$(PNR) flow/common/eco.tcl > build/$*/eco.log 2>&1 || { tail -20 build/$*/eco.log; false; }
+	@grep -h "^eco:" build/$*/eco.log
+
+build/%/eco.def: build/%/eco.odb ;
+
+build/subarray/final.odb: build/subarray/eco.odb
 
 # final database, netlist and parasitics
 build/%/final.odb: build/%/detailed_routing.odb flow/common/finish.tcl

@@ -1,7 +1,7 @@
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common/corners.tcl
 
-read_db $::env(OUT)/detailed_routing.odb
+read_db $::env(OUT)/$::env(ROUTED).odb
 set ::clock_tree_built 1
 source $flow/common/timing.tcl
 set reports $::env(OUT)/reports

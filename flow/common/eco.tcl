@@ -1,0 +1,113 @@
+set flow [file dirname [file dirname [file normalize [info script]]]]
+source $flow/common/corners.tcl
+
+read_db $::env(OUT)/detailed_routing.odb
+set ::clock_tree_built 1
+source $flow/common/timing.tcl
+set reports $::env(OUT)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $names]
+}
+
+# limits on the extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+report_check_types -max_slew -max_capacitance -violators -digits 4 > $reports/eco_before.rpt
+report_stage "eco, before repair"
+
+# cells and connections as routed
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set routed [dict create]
+foreach net [$block getNets] {
+    dict set routed [$net getName] [net_pins $net]
+}
+
+# sign-off's extraction gave a long write net 13% more load than this one,
+# so repair keeps a fifth of each capacitance limit in hand
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin 20 -slew_margin 10
+
+# only new and resized cells move
+set held {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    } else {
+        lappend changed $name
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# new wires for every net whose pins changed or moved
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set pins [net_pins $net]
+    set moved [expr {![dict exists $routed $name] || [dict get $routed $name] ne $pins}]
+    foreach pin $pins {
+        if {[file dirname $pin] in $changed} {
+            set moved 1
+        }
+    }
+    if {$moved} {
+        lappend touched $name
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental -allow_congestion
+puts "eco: [llength $changed] cells new or resized, [llength $touched] nets routed again"
+
+# fill, supplies and the router
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set_thread_count 6
+lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+}
+puts "eco: [check_antennas] antenna nets"
+
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+    set report [open $reports/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+}
+puts "eco: $markers markers"
+
+# saved ahead of extraction, which drops the router's patches
+write_db $::env(OUT)/eco.odb
+write_def $::env(OUT)/eco.def
+
+extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+report_check_types -max_slew -max_capacitance -violators -digits 4 > $reports/eco_after.rpt
+report_stage "eco"
