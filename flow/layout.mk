@@ -34,7 +34,9 @@ build/rx_core/%: export DRIVERS_SDC_FILE = constraints/rx_core_drivers.sdc
 build/rx_core/%: export BLOCK_LEFS = build/subarray/subarray.lef
 build/rx_core/%: export BLOCK_LIBS = build/subarray/subarray_slow.lib
 build/rx_core/%: export SIGNAL_LAYERS = Metal2-TopMetal1
-build/rx_core/%: export HOLD_MARGIN = 0.1
+# flat timing puts the ports' clock reference earlier than the top's own
+# registers, and at 0.1 it missed hold on dm_code_phase[1:0] at the fast corner
+build/rx_core/%: export HOLD_MARGIN = 0.16
 build/rx_core/%: export BLOCK_GDS = build/subarray/final.gds
 build/rx_core/%: export BLOCK_FAST_LIBS = build/subarray/subarray_fast.lib
 build/rx_core/%: export ABSTRACT_BLOAT = 10

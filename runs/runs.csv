@@ -39,3 +39,19 @@ first_full_pass 3,rx_core,final,0.685,0.000,0.062,,0,186241
 first_full_pass 3,rx_core,sign-off,0.787,0.000,0.088,,0,186206
 first_full_pass 2,rx_core,flat timing,-0.059,,-0.024,,,
 first_full_pass 3,rx_core,flat timing,0.016,,0.005,,,
+closure_eco,subarray,eco,0.116,0.000,0.083,,0,484555
+closure_eco,subarray,final,0.116,0.000,0.083,,0,484555
+closure_eco 1,subarray,sign-off,0.038,0.000,0.098,,0,484555
+closure_eco 2,subarray,sign-off,0.038,0.000,0.098,,0,484555
+closure_eco 1,rx_core,clock tree,0.569,0.000,0.100,,,176986
+closure_eco 1,rx_core,global routing,0.819,0.000,0.092,,,186589
+closure_eco 1,rx_core,detailed routing,,,,,0,187163
+closure_eco 1,rx_core,final,0.795,0.000,0.049,,0,187163
+closure_eco 1,rx_core,sign-off,0.747,0.000,0.086,,0,187079
+closure_eco 1,rx_core,flat timing,0.014,,-0.025,,,
+closure_eco 2,rx_core,clock tree,0.569,0.000,0.160,,,183398
+closure_eco 2,rx_core,global routing,0.650,0.000,0.155,,,191595
+closure_eco 2,rx_core,detailed routing,,,,,0,192027
+closure_eco 2,rx_core,final,0.487,0.000,0.121,,0,192027
+closure_eco 2,rx_core,sign-off,0.521,0.000,0.132,,0,192020
+closure_eco 2,rx_core,flat timing,0.014,,0.068,,,
