@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all tech synth synth-subarray synth-rx_core early early-subarray early-rx_core early-rx_core-synth floorplan place route FORCE
+.PHONY: all cases trace tech synth synth-subarray synth-rx_core early early-subarray early-rx_core early-rx_core-synth floorplan place route FORCE
 
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -67,3 +67,25 @@ floorplan place route:
 	@echo "$@: flow/layout.mk is not in the checkout yet" >&2
 	@false
 endif
+
+# trace files from the reference model
+cases:
+	python3 model/make_cases.py
+
+# rebank trace test against the model, and the partition's trace run
+KIT_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4
+
+build/trace/Vrx_trace_tb: $(RTL_rx_core) tb/rx_stimulus_pkg.sv tb/rx_trace_tb.sv
+	$(VERILATOR_BENCH) --top-module rx_trace_tb -Mdir build/trace $(KIT_MODELS) $^ > build/trace.log 2>&1 || { tail -20 build/trace.log; false; }
+
+build/trace_subarray/Vsubarray_tb: $(RTL_subarray) tb/rx_stimulus_pkg.sv tb/subarray_tb.sv
+	$(VERILATOR_BENCH) --top-module subarray_tb -Mdir build/trace_subarray $(KIT_MODELS) $^ > build/trace_subarray.log 2>&1 || { tail -20 build/trace_subarray.log; false; }
+
+trace: build/trace/Vrx_trace_tb build/trace_subarray/Vsubarray_tb
+	build/trace/Vrx_trace_tb +period_ns=7.352 > build/trace/run.log
+	grep -x "BENCH PASS" build/trace/run.log
+	build/trace_subarray/Vsubarray_tb +test=trace +period_ns=7.352 > build/trace_subarray/run.log
+	grep -x "BENCH PASS" build/trace_subarray/run.log

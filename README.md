@@ -8,55 +8,43 @@ combine their elements with 8-bit complex weights. The top (`rx_core`) keeps
 the common frame timeline, generates the pilot code, aligns and adds the four
 partial sums and carries a 32-bit AHB-Lite slave on the fabric clock.
 
-![placed partition](doc/figures/subarray_placed.png)
+![routed core](doc/figures/rx_core_routed.png)
 
-FIGURE_NOTE
+The routed core: four partitions with their SRAM columns on the outer edges
+around the top's strip (first full pass, third pass, commit 0067da9).
 
-The design is **not signed off**. The tables below say what is closed and
-what is open.
+Both levels pass the sign-off command, `SIGNOFF PASS`, in whole runs with
+`--record` (runs/closure_eco.rst, commit f12bcb5), and flat timing across the
+hierarchy meets. What remains open is listed at the end of this page.
 
 ## Targets and results
 
-Figures are from the third pass of the first full pass (runs/first_full_pass.rst,
-commit 0067da9) unless another run is named. Timing is extracted, with 5% OCV
-and the 3% setup uncertainty.
+Timing is extracted, with 5% OCV and the 3% setup uncertainty. Runs are the
+records in `runs/`.
 
 | target | limit | subarray | rx_core | run |
 | --- | --- | --- | --- | --- |
-| setup slack, slow corner, func | >= 0 ns | +0.039 ns | +0.787 ns | first_full_pass |
-| hold slack, fast corner | >= 0 ns | +0.098 ns | +0.088 ns | first_full_pass |
-| flat timing across the hierarchy | >= 0 ns | | setup +0.016 ns, hold +0.005 ns | first_full_pass |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | closure_eco |
+| setup slack, slow corner | >= 0 ns | +0.038 ns | +0.521 ns | closure_eco |
+| hold slack, fast corner | >= 0 ns | +0.098 ns | +0.132 ns | closure_eco |
+| flat timing across the hierarchy | >= 0 ns | | setup +0.014 ns, hold +0.068 ns | closure_eco |
 | combined samples | >= 17.0 Msps | | 17.002 Msps | bench, workload |
 | latency, fe port to dm port | <= 12 cycles | | 8 cycles | bench, workload and latency |
 | rebank trace, blocks 64 to 75 | exact match | match (partition trace) | match | trace test |
-| static IR drop per rail | 2% / 1% | 0.058% (estimate) | 0.052% (estimate) | first_full_pass |
+| static IR drop per rail | 2% / 1% | 0.058% (estimate) | 0.039% (estimate) | closure_eco |
 | starting utilization | 53% | 53.0% | | first_placement |
 | plain channel, aspect | <= 30 um, 3:2 | | 29.76 um, 1.500 | first_placement |
 | pin channel overflow (DR-4) | 0 | 0 on Metal3 and Metal5 | | subarray_channels |
 | scan chain length | <= 500 | 10 x 434 | 371 to 372 core, 97 fabric | scan_shift |
-| synthesized cells | plan 18,000 / 11,000 | 19,550 | 5,119 | first_synthesis |
-| DRC, LVS, antenna | clean | clean | clean | first_full_pass |
-| line / branch coverage | >= 90% | 99.3% / 95.7% | 99.4% / 97.3% | first_full_pass |
-| mutants caught, all / control | >= 85% / 70% | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 | mutant runs |
-| equivalence, placed netlist | proved | proved | proved | equivalence |
-| sign-off verdict | SIGNOFF PASS | FAIL | FAIL | first_full_pass |
+| synthesized cells | plan 18,000 / 11,000 | 19,694 | 5,157 | closure_eco |
+| placed cells, all levels | about 83,000 | 25,177 | 9,038 own, 80,860 synthesized in all | closure_eco |
+| DRC, LVS, antenna | clean | clean | clean | closure_eco |
+| line / branch coverage | >= 90% | 99.6% / 97.0% | 99.4% / 97.3% | closure_eco |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 90% | 96.7% / 90% | closure_eco |
+| equivalence of the placed netlist | proved | proved | proved | equivalence |
 
 The IR figures are static and fed over every top-layer pin shape, so they are
-estimates. The partition fails one capacitance item and the top's levels check
-fails only because of it; both still lack their record rows. `signoff/pending`
-lists every open item with its figure.
-
-## Closed and open
-
-Closed: the full RTL of both levels with its specification, reference model,
-trace test and benches; RTL freeze at commit 7e89ad9; synthesis, floorplans,
-power grids, scan, placement, clock trees, routing, GDS and views of both
-levels; flat timing; the four-state and scan shift simulations; equivalence
-of the placed netlists.
-
-Open: the items in `signoff/pending`, so the design is not signed off. The
-top's IR drop is fed over all its pins, not from the package's bumps. CI took
-12 minutes on a clean clone (commit dbea4a6, 7 passed, 0 failed).
+estimates.
 
 ## Use
 
@@ -90,3 +78,25 @@ OpenROAD, Verilator, KLayout, Python 3 and jq, with the IHP SG13G2 kit under
 | [doc/trace_test.rst](doc/trace_test.rst) | the rebank trace test |
 | [doc/integration.rst](doc/integration.rst) | hand-off views and integration notes |
 | [runs/](runs/) | run table and records |
+
+## Closed and open
+
+Closed: the full RTL of both levels with its specification, reference model,
+trace tests and benches; RTL freeze at commit 7e89ad9; synthesis,
+floorplans, power grids, scan, placement, clock trees, routing, a closure ECO,
+GDS and views of both levels; whole sign-off runs that pass at both levels;
+flat timing; the four-state and scan shift simulations; equivalence of the
+placed netlists. CI took 12 minutes on a clean clone (commit dbea4a6, 7
+passed, 0 failed).
+
+Open:
+
+- `make signoff` was not run end to end from a clean checkout. The stages
+  and the sign-off runs were run by their own make targets.
+- The IR drop is fed over all pins, not from the package's bumps.
+- The stricter antenna deck was not run on the top's GDS.
+- The top's sign-off takes its port reference from its own registers,
+  while 152 of the 154 registers that the fe ports reach stand inside the
+  partitions and arrive up to 0.375 ns earlier at the slow corner. Flat timing
+  meets, but the fe budget signed off at the top is that much looser.
+- Mutant survivors listed in doc/verification.rst.
