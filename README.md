@@ -86,8 +86,8 @@ trace tests and benches; RTL freeze at commit 7e89ad9; synthesis,
 floorplans, power grids, scan, placement, clock trees, routing, a closure ECO,
 GDS and views of both levels; whole sign-off runs that pass at both levels;
 flat timing; the four-state and scan shift simulations; equivalence of the
-placed netlists. CI took 12 minutes on a clean clone (commit dbea4a6, 7
-passed, 0 failed).
+placed netlists. CI passed on a clean clone of commit 2d02495 with an empty
+HOME in under ten minutes (7 passed, 0 failed).
 
 Open:
 
