@@ -78,3 +78,9 @@ min = 17.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline at RTL freeze: 2,981.76 x 1,988.28 um die, two partition columns and
+# the plain channel wide, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 5928600

@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at RTL freeze: 1,468.32 x 839.16 um die from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1232200
