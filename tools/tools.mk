@@ -22,7 +22,7 @@ build/%/placed.v: build/%/placed.odb
 	DATABASE=$< NETLIST=$@ $(PNR) flow/common/netlist.tcl > build/$*/netlist.log 2>&1 || { tail -20 build/$*/netlist.log; false; }
 
 # equivalence with the RTL; only a proof passes
-.PHONY: equiv equiv-subarray equiv-rx_core xcheck scan-shift
+.PHONY: equiv equiv-subarray equiv-rx_core equiv-final xcheck xcheck-final scan-shift scan-shift-final
 
 define equivalence
 build/%/equivalence_$(1).log: build/%/$(1).v tools/equivalence.sh build/tech/lib_slow.list designs/%.json
@@ -35,6 +35,7 @@ $(foreach stage,synth placed final,$(eval $(call equivalence,$(stage))))
 
 equiv-subarray: build/subarray/equivalence_placed.log
 equiv-rx_core: build/rx_core/equivalence_synth.log build/rx_core/equivalence_placed.log
+equiv-final: build/subarray/equivalence_final.log build/rx_core/equivalence_final.log
 equiv: equiv-subarray equiv-rx_core
 
 # four-state simulation with the kit's cell and memory models
@@ -45,11 +46,14 @@ SIM_MODELS = -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT)/sg13g2_
 	-v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_ideal.v -v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	-DFUNCTIONAL -nospecify
 
-# control outputs known after reset
+# control outputs known after reset, on the RTL, the synthesized and the
+# routed netlists
 build/xcheck/subarray_rtl.log: $(RTL_subarray) tests/xcheck/subarray_xcheck_tb.sv
 build/xcheck/subarray_synth.log: build/subarray/synth.v tests/xcheck/subarray_xcheck_tb.sv
+build/xcheck/subarray_final.log: build/subarray/final.v tests/xcheck/subarray_xcheck_tb.sv
 build/xcheck/rx_core_rtl.log: $(RTL_rx_core) tests/xcheck/rx_core_xcheck_tb.sv
 build/xcheck/rx_core_synth.log: build/rx_core/synth.v build/subarray/synth.v tests/xcheck/rx_core_xcheck_tb.sv
+build/xcheck/rx_core_final.log: build/rx_core/final.v build/subarray/final.v tests/xcheck/rx_core_xcheck_tb.sv
 
 build/xcheck/%.log: build/tech/model.list
 	@mkdir -p $(@D)
@@ -58,21 +62,24 @@ build/xcheck/%.log: build/tech/model.list
 	@grep -h "^XCHECK" $@ | tail -2
 
 xcheck: build/xcheck/subarray_rtl.log build/xcheck/subarray_synth.log build/xcheck/rx_core_rtl.log build/xcheck/rx_core_synth.log
+xcheck-final: build/xcheck/subarray_final.log build/xcheck/rx_core_final.log
 
-# scan shift through every chain of the placed netlists
-build/scan/subarray_chains.hex: build/subarray/placed.v
-build/scan/rx_core_chains.hex: build/rx_core/placed.v build/subarray/placed.v
+# scan shift through every chain, on the placed and the routed netlists
+define scan_shift
+build/scan/$(1)/subarray_chains.hex build/scan/$(1)/subarray.log: build/subarray/$(1).v
+build/scan/$(1)/rx_core_chains.hex build/scan/$(1)/rx_core.log: build/rx_core/$(1).v build/subarray/$(1).v
 
-build/scan/%_chains.hex: tests/scan/chain_lengths.py
-	@mkdir -p $(@D)
-	python3 tests/scan/chain_lengths.py $* $@ $(filter %.v,$^)
+build/scan/$(1)/%_chains.hex: tests/scan/chain_lengths.py
+	@mkdir -p $$(@D)
+	python3 tests/scan/chain_lengths.py $$* $$@ $$(filter %.v,$$^)
 
-build/scan/subarray.log: build/subarray/placed.v
-build/scan/rx_core.log: build/rx_core/placed.v build/subarray/placed.v
+build/scan/$(1)/%.log: build/scan/$(1)/%_chains.hex tests/scan/scan_checker.sv tests/scan/%_scan_tb.sv build/tech/model.list
+	$$(SIMULATOR) $$(filter %.v,$$^) tests/scan/scan_checker.sv tests/scan/$$*_scan_tb.sv $$(SIM_MODELS) --top $$*_scan_tb --seed 1 +lengths=$$< > $$@.run 2>&1 || { grep -h "^SCAN\|ERROR" $$@.run | tail -12; false; }
+	mv $$@.run $$@
+	@grep -h "^SCAN" $$@ | tail -2
+endef
 
-build/scan/%.log: build/scan/%_chains.hex tests/scan/scan_checker.sv tests/scan/%_scan_tb.sv build/tech/model.list
-	$(SIMULATOR) $(filter %.v,$^) tests/scan/scan_checker.sv tests/scan/$*_scan_tb.sv $(SIM_MODELS) --top $*_scan_tb --seed 1 +lengths=$< > $@.run 2>&1 || { grep -h "^SCAN\|ERROR" $@.run | tail -12; false; }
-	mv $@.run $@
-	@grep -h "^SCAN" $@ | tail -2
+$(foreach stage,placed final,$(eval $(call scan_shift,$(stage))))
 
-scan-shift: build/scan/subarray.log build/scan/rx_core.log
+scan-shift: build/scan/placed/subarray.log build/scan/placed/rx_core.log
+scan-shift-final: build/scan/final/subarray.log build/scan/final/rx_core.log
