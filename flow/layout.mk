@@ -145,7 +145,7 @@ flat-timing: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timin
 	    MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" REPORTS=build/rx_core/reports \
 	    PARTITION_NETLIST=build/subarray/final.v TOP_NETLIST=build/rx_core/final.v \
 	    PARTITION_SPEF=build/signoff/subarray/parasitics/$$corner.spef TOP_SPEF=build/signoff/rx_core/parasitics/$$corner.spef \
-	        sta -no_init -exit flow/checks/flat_timing.tcl > build/rx_core/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	        $(PNR) flow/checks/flat_timing.tcl > build/rx_core/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
 	    grep -h "^flat timing:" build/rx_core/flat_$${mode}_$$corner.log || tail -3 build/rx_core/flat_$${mode}_$$corner.log; \
 	done; \
 	exit $$failed
@@ -169,7 +169,7 @@ build/%/routed.png: build/%/final.def flow/common/picture.tcl
 
 # every level from the checkout to GDS, its sign-off, then the project's checks
 SIGNOFF_JOBS = 6
-PROJECT_CHECKS := flat-timing layout-check $(filter equiv-subarray xcheck scan-shift,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' tools/tools.mk))
+PROJECT_CHECKS := flat-timing layout-check equiv-final xcheck xcheck-final scan-shift-final
 
 signoff: gds views
 	@set -o pipefail; failed=0; \
@@ -198,18 +198,18 @@ build/subarray/congestion.png: build/subarray/placed.def flow/common/picture.tcl
 pictures: build/subarray/placement.png build/rx_core/placement.png build/subarray/congestion.png
 
 # floorplan and scan targets; ci checks the partition alone
-layout-check: CHECKS := subarray:floorplan subarray:placed rx_core:floorplan rx_core:placed
+layout-check: CHECKS := subarray:floorplan subarray:placed subarray:final rx_core:floorplan rx_core:placed rx_core:final
 layout-check-subarray: CHECKS := subarray:floorplan subarray:placed
 
 layout-check-subarray: build/subarray/placed.def flow/checks/floorplan_check.tcl
-layout-check: build/subarray/placed.def build/rx_core/placed.def flow/checks/floorplan_check.tcl
+layout-check: build/subarray/final.def build/rx_core/final.def flow/checks/floorplan_check.tcl
 layout-check layout-check-subarray:
 	@failed=0; \
 	for check in $(CHECKS); do \
 	    level=$${check%:*}; stage=$${check#*:}; \
 	    blocks=$$([ $$level = rx_core ] && echo build/subarray/subarray.lef); \
 	    LEVEL=$$level STAGE=$$stage DEF=build/$$level/$$stage.def BLOCK_LEFS="$$blocks" \
-	        $(OPENROAD) flow/checks/floorplan_check.tcl > build/$$level/check_$$stage.log 2>&1 || failed=1; \
+	        $(PNR) flow/checks/floorplan_check.tcl > build/$$level/check_$$stage.log 2>&1 || failed=1; \
 	    grep -E "^(ok|FAIL|warn|info|floorplan check)" build/$$level/check_$$stage.log; \
 	done; \
 	exit $$failed

@@ -228,7 +228,7 @@ proc clock_root {net} {
 # repair may put buffers or pairs of inverters between a flop and the next
 proc next_flops {net {inverted 0} {depth 0}} {
     set found {}
-    if {$depth > 8} {
+    if {$depth > 16} {
         return $found
     }
     foreach iterm [$net getITerms] {
@@ -239,8 +239,8 @@ proc next_flops {net {inverted 0} {depth 0}} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SCD" && !$inverted} {
             lappend found $inst
-        } elseif {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
-            set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master -> kind]} {
+            set output [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
             if {$output ne "NULL"} {
                 lappend found {*}[next_flops $output [expr {$inverted ^ ($kind eq "inv")}] [expr {$depth + 1}]]
             }
@@ -250,7 +250,7 @@ proc next_flops {net {inverted 0} {depth 0}} {
 }
 
 proc reaches_port {net port {inverted 0} {depth 0}} {
-    if {$depth > 8} {
+    if {$depth > 16} {
         return 0
     }
     foreach bterm [$net getBTerms] {
@@ -260,10 +260,10 @@ proc reaches_port {net port {inverted 0} {depth 0}} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+        if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] -> kind]} {
             continue
         }
-        set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        set output [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
         if {$output ne "NULL" && [reaches_port $output $port [expr {$inverted ^ ($kind eq "inv")}] [expr {$depth + 1}]]} {
             return 1
         }
@@ -271,7 +271,7 @@ proc reaches_port {net port {inverted 0} {depth 0}} {
     return 0
 }
 
-if {$stage eq "placed"} {
+if {$stage in {placed final}} {
     set roots {}
     set scan_flops 0
     foreach inst $cells {
