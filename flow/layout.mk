@@ -8,7 +8,7 @@ export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 OPENROAD = openroad -no_init -exit
 
-.PHONY: layout-subarray layout-rx_core views global-route pictures layout-check layout-check-subarray route gds flat-timing handoff signoff
+.PHONY: antenna-strict antenna-probe layout-subarray layout-rx_core views global-route pictures layout-check layout-check-subarray route gds flat-timing handoff signoff
 .SECONDARY: $(foreach level,subarray rx_core,$(foreach stage,floorplan placed clock_tree global_routing detailed_routing eco final,build/$(level)/$(stage).odb build/$(level)/$(stage).def))
 
 LAYOUT_COMMON := flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl flow/common/scan.tcl build/tech/tech.mk
@@ -169,7 +169,7 @@ build/%/routed.png: build/%/final.def flow/common/picture.tcl
 
 # every level from the checkout to GDS, its sign-off, then the project's checks
 SIGNOFF_JOBS = 6
-PROJECT_CHECKS := flat-timing layout-check equiv-final xcheck xcheck-final scan-shift-final
+PROJECT_CHECKS := flat-timing layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final
 
 signoff: gds views
 	@set -o pipefail; failed=0; \
@@ -213,3 +213,36 @@ layout-check layout-check-subarray:
 	    grep -E "^(ok|FAIL|warn|info|floorplan check)" build/$$level/check_$$stage.log; \
 	done; \
 	exit $$failed
+
+# stricter antenna check of both GDS files
+# the kit's deck counts a net as protected when any diffusion joins it, even
+# one that only a higher metal reaches; this run-time copy of it counts only
+# a diode on the net, and flags every gate without one
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+build/tech/antenna_strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+
+build/%/antenna_strict.lyrdb: build/%/final.gds build/tech/antenna_strict.drc
+	rm -f $@
+	klayout -b -r build/tech/antenna_strict.drc -rd input=$(abspath $<) -rd topcell=$* -rd report=$(abspath $@) -rd threads=4 > build/$*/antenna_strict.log 2>&1 || { tail -5 build/$*/antenna_strict.log; false; }
+	@test -s $@ || { grep -m3 ERROR build/$*/antenna_strict.log; false; }
+
+antenna-strict: build/subarray/antenna_strict.lyrdb build/rx_core/antenna_strict.lyrdb flow/checks/antenna_count.py
+	@failed=0; \
+	for level in subarray rx_core; do \
+	    python3 flow/checks/antenna_count.py $$level build/$$level/antenna_strict.lyrdb || failed=1; \
+	done; \
+	exit $$failed
+
+# the check must fail on an inverter with a 300 um wire on its input
+build/antenna_probe/probe.lyrdb: tests/antenna/antenna_probe.py build/tech/antenna_strict.drc
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) tests/antenna/antenna_probe.py build/antenna_probe/probe.gds
+	rm -f $@
+	klayout -b -r build/tech/antenna_strict.drc -rd input=$(abspath build/antenna_probe/probe.gds) -rd topcell=antenna_probe -rd report=$(abspath $@) -rd threads=4 > build/antenna_probe/probe.log 2>&1
+	@test -s $@ || { grep -m3 ERROR build/antenna_probe/probe.log; false; }
+
+antenna-probe: build/antenna_probe/probe.lyrdb flow/checks/antenna_count.py
+	python3 flow/checks/antenna_count.py probe $<; test $$? -eq 1
