@@ -169,12 +169,14 @@ build/%/routed.png: build/%/final.def flow/common/picture.tcl
 
 # every level from the checkout to GDS, its sign-off, then the project's checks
 SIGNOFF_JOBS = 6
+# a release run records its figures: make signoff SIGNOFF_OPTIONS=--record
+SIGNOFF_OPTIONS =
 PROJECT_CHECKS := flat-timing layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final
 
 signoff: gds views
 	@set -o pipefail; failed=0; \
 	for level in subarray rx_core; do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level | tail -1 || failed=1; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$$level | tail -1 || failed=1; \
 	done; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; failed=1; }; \
