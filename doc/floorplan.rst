@@ -107,19 +107,8 @@ plain channel of the top), with about 10 um between groups. The clock and reset
 stand at the inner end, nearest the top's clock root at the strip's centre,
 and the partial sums next to them, toward the top's capture registers at the
 strip's east end. In the two partitions of the east column, which are
-mirrored, the inner end also faces the plain channel.
-
-============= ===== ==========================================================
-group         pins  x (um)
-============= ===== ==========================================================
-scan          22    735.6 to 806.2 (``scan_en``, ``scan_in``, ``scan_mode``,
-                    ``scan_out``)
-cfg           72    819.1 to 1,057.7
-pilot         5     1,070.6 to 1,084.1
-fe            34    1,097.0 to 1,207.9
-ps            43    1,220.9 to 1,362.0
-reset, clock  2     1,375.0 (``rst_n``) and 1,378.3 (``clk_core``)
-============= ===== ==========================================================
+mirrored, the inner end also faces the plain channel. The order of the pins
+is given in `Pin orders`_.
 
 Power grid
 ~~~~~~~~~~
@@ -188,20 +177,14 @@ are not sized against a target.
 Pins
 ~~~~
 
-=================================== ======= ========= ========================
-pins                                edge    layer     place
-=================================== ======= ========= ========================
-fe0 to fe3, 34 each                 west    Metal3    in the strip, fe0 to
-                                                      fe3 from south to north
-dm_block_strobe, dm_code_phase,     east    Metal3    in the strip
-dm_valid, dm_data
-clk_core, clk_fabric, rst_core_n,   south   Metal4    in the plain channel
-rst_fabric_n
-scan_en, scan_mode, chains of       south   TopMetal1 below partition 0,
-partitions 0 and 1                                    between its straps
-chains of partitions 2 and 3, the   south   TopMetal1 below partition 2,
-top's chains, ahb-lite                                between its straps
-=================================== ======= ========= ========================
+The front-end streams enter on the west edge and the demodulator pins leave
+on the east edge, both on Metal3 within the strip, with fe0 to fe3 from south
+to north. The clocks and resets come up the plain channel on Metal4. The scan
+pins and the AHB-Lite port stand on the south edge on TopMetal1, between the
+supply straps of the partition above them: ``scan_en``, ``scan_mode`` and the
+chains of partitions 0 and 1 below partition 0, and the chains of partitions 2
+and 3, the top's own chains and the AHB-Lite port below partition 2. The
+order of the pins is given in `Pin orders`_.
 
 Power grid
 ~~~~~~~~~~
@@ -212,6 +195,27 @@ they are joined to them; there the partitions' straps are the only TopMetal1
 supply. In the strip and the plain channel the top has its own TopMetal1
 straps at the partitions' pitch and Metal1 rails. Signals route on Metal2 to
 TopMetal1.
+
+Pin orders
+----------
+
+The tables below are written by ``make pin-orders`` from the floorplan DEF
+of each level, and ``doc/pins/subarray_pins.csv`` and
+``doc/pins/rx_core_pins.csv`` hold the same pins one a line. A position is
+the pin's centre in micrometres along its edge, counted from the die's
+south-west corner, in the level's own orientation. A bus takes one row, and
+its order gives the place of each bit within its group, counted from the
+lowest position. Routing moves no pin, so the routed layouts have the same
+positions. The supply pins are not listed, because they are the straps of
+each level's grid (TopMetal1 in the partition, TopMetal2 in the top).
+
+The partition, whose pins all stand on the north edge:
+
+.. include:: pins/subarray_pins.rst
+
+The top:
+
+.. include:: pins/rx_core_pins.rst
 
 Scan
 ----

@@ -76,17 +76,20 @@ build/$(1)/$(1).lef: build/$(1)/final.odb flow/common/abstract.tcl
 build/$(1)/$(1)_slow.lib: export VIEW_LIB_FILES = $$(SLOW_LIB_FILES)
 build/$(1)/$(1)_typ.lib: export VIEW_LIB_FILES = $$(LIB_FILES)
 build/$(1)/$(1)_fast.lib: export VIEW_LIB_FILES = $$(FAST_LIB_FILES)
-build/$(1)/$(1)_%.lib: build/$(1)/final.odb flow/common/views.tcl
+build/$(1)/$(1)_%.lib: build/$(1)/final.odb flow/common/views.tcl constraints/$(1)_func.sdc
+	@if grep -n set_driving_cell $$(SDC_FILE); then echo "$$@: $$(SDC_FILE) sets driving cells" >&2; false; fi
 	CORNER=$$* VIEW_BLOCK_LIBS="$$(if $$(BLOCK_LEFS),build/subarray/subarray_$$*.lib)" \
 	    $$(PNR) flow/common/views.tcl > build/$(1)/views_$$*.log 2>&1 || { tail -20 build/$(1)/views_$$*.log; false; }
 endef
 $(foreach level,subarray rx_core,$(eval $(call views,$(level))))
 
+# the top's view of a corner is written on the partition's view of that corner
 build/rx_core/rx_core_slow.lib: build/subarray/subarray_slow.lib
 build/rx_core/rx_core_typ.lib: build/subarray/subarray_typ.lib
 build/rx_core/rx_core_fast.lib: build/subarray/subarray_fast.lib
 
-views: build/subarray/subarray.lef build/subarray/subarray_slow.lib build/subarray/subarray_typ.lib build/subarray/subarray_fast.lib
+VIEWS := $(foreach level,subarray rx_core,build/$(level)/$(level).lef $(foreach corner,slow typ fast,build/$(level)/$(level)_$(corner).lib))
+views: $(VIEWS)
 
 layout-subarray: build/subarray/placed.def build/subarray/reports/summary.txt
 layout-rx_core: build/rx_core/placed.def build/rx_core/reports/summary.txt
@@ -150,18 +153,62 @@ flat-timing: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timin
 	done; \
 	exit $$failed
 
-# hand-off views of both levels
-HANDOFF := build/handoff
-HANDOFF_VIEWS := $(foreach level,subarray rx_core,$(foreach view,.lef _slow.lib _typ.lib _fast.lib,build/$(level)/$(level)$(view)))
+# routed netlist with supply pins, every cell kept, as the GDS has them
+build/%/final_power.v: build/%/final.odb flow/common/handoff_netlist.tcl
+	DATABASE=$< NETLIST=$@ $(PNR) flow/common/handoff_netlist.tcl > build/$*/handoff_netlist.log 2>&1 || { tail -20 build/$*/handoff_netlist.log; false; }
 
-handoff: gds $(HANDOFF_VIEWS)
-	mkdir -p $(HANDOFF)
-	for level in subarray rx_core; do \
-	    for file in gds v spef def; do cp build/$$level/final.$$file $(HANDOFF)/$$level.$$file; done; \
-	    cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/$${level}_drivers.sdc $(HANDOFF)/; \
+# hand-off of both levels
+# the parasitics are sign-off's own extraction, and every input of each
+# level's sign-off run must be unchanged, so that the parasitics and the
+# partition's views are those that were signed off
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_SIGNOFF := $(foreach level,subarray rx_core,build/signoff/$(level)/report.json \
+	$(foreach corner,$(HANDOFF_CORNERS),build/signoff/$(level)/parasitics/$(lastword $(subst :, ,$(corner))).spef))
+
+$(HANDOFF_SIGNOFF):
+	@echo "$@ is missing: make signoff first" >&2
+	@false
+
+handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final_power.v)
+	@for level in subarray rx_core; do \
+	    jq -r '.inputs | to_entries[] | "\(.value)  \(.key)"' build/signoff/$$level/report.json | sha256sum --quiet -c - \
+	        || { echo "handoff: $$level changed after its sign-off run" >&2; exit 1; }; \
 	done
-	cp $(HANDOFF_VIEWS) $(HANDOFF)/
-	@ls $(HANDOFF)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	@set -e; commit=$$(git rev-parse HEAD); \
+	if [ -n "$$(git status --porcelain)" ]; then commit="$$commit dirty"; fi; \
+	echo "file,level,kind,corner or mode,commit,sha256" > $(HANDOFF)/MANIFEST; \
+	add() { cp $$1 $(HANDOFF)/$$2; echo "$$2,$$3,$$4,$$5,$$commit,$$(sha256sum $(HANDOFF)/$$2 | cut -d' ' -f1)" >> $(HANDOFF)/MANIFEST; }; \
+	for level in subarray rx_core; do \
+	    add build/$$level/final.gds $$level.gds $$level gds ""; \
+	    add build/$$level/$$level.lef $$level.lef $$level "lef abstract" ""; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        add build/$$level/$${level}_$${corner%:*}.lib $${level}_$${corner%:*}.lib $$level "liberty in func mode" $${corner#*:}; \
+	    done; \
+	    add build/$$level/final.v $$level.v $$level netlist ""; \
+	    add build/$$level/final_power.v $${level}_power.v $$level "netlist with supply pins" ""; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        add build/signoff/$$level/parasitics/$${corner#*:}.spef $${level}_$${corner#*:}.spef $$level "spef of the sign-off extraction" $${corner#*:}; \
+	    done; \
+	    add constraints/$${level}_func.sdc $${level}_func.sdc $$level sdc func; \
+	    add constraints/$${level}_shift.sdc $${level}_shift.sdc $$level sdc shift; \
+	    add constraints/$${level}_drivers.sdc $${level}_drivers.sdc $$level "sdc of the input drivers" "func and shift"; \
+	    add build/signoff/$$level/report.json $${level}_signoff.json $$level "sign-off report $$(jq -r .verdict build/signoff/$$level/report.json)" ""; \
+	done
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 1)) files in $(HANDOFF), commit $$(cut -d, -f5 $(HANDOFF)/MANIFEST | sed -n 2p)"
+
+# pin orders of both levels for the documents, from the floorplans
+.PHONY: pin-orders cell-classes
+doc/pins/%_pins.csv doc/pins/%_pins.rst: build/%/floorplan.def flow/checks/pin_order.py
+	python3 flow/checks/pin_order.py $*
+
+pin-orders: $(foreach level,subarray rx_core,doc/pins/$(level)_pins.csv doc/pins/$(level)_pins.rst)
+
+# cells and area by class, synthesized against routed
+cell-classes: $(foreach level,subarray rx_core,build/$(level)/synth.v build/$(level)/final.def) build/subarray/subarray.lef flow/checks/cell_classes.py
+	@python3 flow/checks/cell_classes.py $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS) build/subarray/subarray.lef,--lef $(lef)) subarray rx_core
 
 # routed pictures
 build/%/routed.png: build/%/final.def flow/common/picture.tcl
