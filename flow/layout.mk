@@ -157,6 +157,15 @@ flat-timing: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timin
 build/%/final_power.v: build/%/final.odb flow/common/handoff_netlist.tcl
 	DATABASE=$< NETLIST=$@ $(PNR) flow/common/handoff_netlist.tcl > build/$*/handoff_netlist.log 2>&1 || { tail -20 build/$*/handoff_netlist.log; false; }
 
+# each mode's constraints written out by the router, for the hand-off
+define handoff_sdc
+build/$(1)/handoff_$(2).sdc: build/$(1)/final.odb flow/common/handoff_sdc.tcl constraints/$(1)_$(2).sdc constraints/$(1)_drivers.sdc
+	MODE_SDC_FILES="constraints/$(1)_$(2).sdc constraints/$(1)_drivers.sdc" SDC_OUT=$$@ \
+	VIEW_BLOCK_LIBS="$$(if $$(BLOCK_LEFS),build/subarray/subarray_slow.lib)" \
+	    $$(PNR) flow/common/handoff_sdc.tcl > build/$(1)/handoff_$(2)_sdc.log 2>&1 || { tail -20 build/$(1)/handoff_$(2)_sdc.log; false; }
+endef
+$(foreach level,subarray rx_core,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
+
 # hand-off of both levels
 # the parasitics are sign-off's own extraction, and every input of each
 # level's sign-off run must be unchanged, so that the parasitics and the
@@ -170,7 +179,7 @@ $(HANDOFF_SIGNOFF):
 	@echo "$@ is missing: make signoff first" >&2
 	@false
 
-handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final_power.v)
+handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final_power.v build/$(level)/handoff_func.sdc build/$(level)/handoff_shift.sdc)
 	@for level in subarray rx_core; do \
 	    jq -r '.inputs | to_entries[] | "\(.value)  \(.key)"' build/signoff/$$level/report.json | sha256sum --quiet -c - \
 	        || { echo "handoff: $$level changed after its sign-off run" >&2; exit 1; }; \
@@ -192,9 +201,8 @@ handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(le
 	    for corner in $(HANDOFF_CORNERS); do \
 	        add build/signoff/$$level/parasitics/$${corner#*:}.spef $${level}_$${corner#*:}.spef $$level "spef of the sign-off extraction" $${corner#*:}; \
 	    done; \
-	    add constraints/$${level}_func.sdc $${level}_func.sdc $$level sdc func; \
-	    add constraints/$${level}_shift.sdc $${level}_shift.sdc $$level sdc shift; \
-	    add constraints/$${level}_drivers.sdc $${level}_drivers.sdc $$level "sdc of the input drivers" "func and shift"; \
+	    add build/$$level/handoff_func.sdc $${level}_func.sdc $$level "sdc with its input drivers, written out" func; \
+	    add build/$$level/handoff_shift.sdc $${level}_shift.sdc $$level "sdc with its input drivers, written out" shift; \
 	    add build/signoff/$$level/report.json $${level}_signoff.json $$level "sign-off report $$(jq -r .verdict build/signoff/$$level/report.json)" ""; \
 	done
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 1)) files in $(HANDOFF), commit $$(cut -d, -f5 $(HANDOFF)/MANIFEST | sed -n 2p)"
