@@ -1,63 +1,231 @@
 Integration notes
 =================
 
-The core is delivered as the top ``rx_core`` with four placed copies of the
-hardened partition ``subarray``. Chip integration sees only ``rx_core``.
+The core is delivered as the hard block ``rx_core``, 2,981.76 x 1,988.28 um,
+which holds four placed copies of the hardened partition ``subarray``. Chip
+integration places and times ``rx_core`` alone. The partition's views are
+delivered as well, for checks across the hierarchy. Pin positions are listed
+in the floorplan description (Pin orders).
 
-Hand-off views
---------------
+Every figure below comes from the closure_eco layouts of commit f12bcb5: the
+whole sign-off runs of both levels and the flat timing that followed them
+(run records closure_eco and final_checks). They are replaced after each new
+run.
 
-=================== ====================================== ===================
-view                subarray                               rx_core
-=================== ====================================== ===================
-GDS                 build/subarray/final.gds               build/rx_core/final.gds
-LEF                 build/subarray/subarray.lef            build/rx_core/rx_core.lef
-Liberty             one file for each corner, each         one file for each
-                    written in a session of its own        corner
-netlist             build/subarray/final.v                 build/rx_core/final.v
-SPEF                build/subarray/CORNER.spef             build/rx_core/CORNER.spef
-SDC                 constraints/subarray.func.sdc,         constraints/rx_core.func.sdc,
-                    constraints/subarray.shift.sdc         constraints/rx_core.shift.sdc
-=================== ====================================== ===================
+Clocks
+------
 
-``make handoff`` builds them. The partition's timing views are written from
-an SDC without the set_driving_cell lines, one corner a session, because a
-session with several corners loaded gives every view the slow clock-to-output
-and hides hold misses at the top.
+Both clock ports enter on the south edge in the plain channel between the
+partition columns. The tree roots (``clkbuf_0_clk_core``,
+``clkbuf_0_clk_fabric``) stand in the plain channel below the strip.
+``clk_core`` feeds the top's registers and the four partition clock pins.
+``clk_fabric`` feeds only the AHB slave, the fabric half of the bridge and the
+fabric reset synchronizer. The two clocks are asynchronous.
 
-Clocks and resets
------------------
+Insertion delay is the mean over a clock's registers of the arrival midway
+between early and late, from sign-off's extracted timing. The range follows
+in parentheses. Memories and clock gates are not counted as sinks.
 
-``clk_core`` enters on the south edge and its root is at the centre of the
-top's strip. It feeds the four partition clock pins and the strip's
-registers. The top's tree balances its registers against the insertion delay
-that the partition views report. ``clk_fabric`` clocks only the AHB slave and
-the fabric half of the bridge, near the AHB pins.
+================== ========= ===================== ===================== =====================
+clock, sinks       period    slow (ns)             typical (ns)          fast (ns)
+================== ========= ===================== ===================== =====================
+``clk_core``, top  7.352 ns  2.347 (2.305, 2.374)  1.475 (1.441, 1.487)  0.979 (0.952, 0.991)
+1,859 registers
+``clk_fabric``,    10.0 ns   1.196 (1.158, 1.203)  0.750 (0.722, 0.756)  0.492 (0.470, 0.498)
+97 registers
+partition pin to   7.352 ns  1.644 (1.568, 1.885)  1.038 (0.995, 1.168)  0.699 (0.662, 0.757)
+its 4,340
+registers
+================== ========= ===================== ===================== =====================
 
-Both reset ports are asynchronous. Hold each low for at least 40 ns. The
-partitions receive the released core reset as ``rst_n``.
+Skew is 0.069 ns at the top and 0.317 ns in the partition. In the flat
+design (latest arrival) ``clk_core`` reaches the four partition clock pins at
+0.610 to 0.615 ns at the slow corner and 0.260 to 0.267 ns at the fast
+corner. In shift mode both clocks run at 25 MHz.
 
-Pins
-----
+Resets
+------
 
-Front-end streams enter on the west edge in partition order, the demodulator
-interface on the east edge at the end of the strip, and the AHB-Lite port,
-clocks, resets and scan on the south edge. A front-end stream must reach the
-partition input registers within its 3.3 ns external budget, and the
-demodulator outputs leave 4.78 ns outside the core.
+================ ============== ============ ======================================= ===========
+port             clock          assertion    release                                 minimum low
+================ ============== ============ ======================================= ===========
+``rst_core_n``   ``clk_core``   asynchronous second rising edge after the port rises 40 ns
+``rst_fabric_n`` ``clk_fabric`` asynchronous second rising edge after the port rises 40 ns
+================ ============== ============ ======================================= ===========
+
+The partitions receive the released core reset as ``rst_n``. The fe and dm
+inputs are read from the first core cycle after the core reset ends. While
+the fabric reset holds, the AHB slave drives HREADYOUT = 1 and OKAY, so the
+master must start its first transfer no earlier than the cycle after the
+release. The slave answers ERROR from a core reset until its copy of the
+released core reset clears, two fabric edges after the core release. With
+``scan_mode`` = 1 the synchronizers are bypassed and the ports drive the
+resets directly. Each reset pin is timed to its synchronizer within one cycle
+of its clock, without a hold check.
+
+Port budgets
+------------
+
+A budget is the delay outside the core. It counts from the clock edge at the
+top's reference register, the one nearest the mean ``clk_core`` or
+``clk_fabric`` arrival at the top's own registers, not from the clock port.
+Inputs are driven by ``sg13g2_buf_4``. The slacks are the sign-off's worst,
+setup at the slow corner and hold at the fast corner.
+
+====================================== ============== ========== ========== ======= ======= =======
+ports                                  clock          input max  output max load    setup   hold
+====================================== ============== ========== ========== ======= ======= =======
+``fe*_valid``, ``fe*_first``,          ``clk_core``   3.3 ns                        +0.889  +0.251
+``fe*_data``
+``dm_block_strobe``, ``dm_code_phase`` ``clk_core``   4.78 ns                       +0.521  +0.197
+``dm_valid``, ``dm_data``              ``clk_core``              4.78 ns    50 fF   +1.049  +0.286
+AHB-Lite inputs                        ``clk_fabric`` 5.0 ns                        +2.158  +0.132
+``ahb_hreadyout``, ``ahb_hresp``,      ``clk_fabric``            5.0 ns     20 fF   +2.811  +0.324
+``ahb_hrdata``
+``scan_en``, ``scan_mode``,            ``clk_core``   3.676 ns   3.676 ns   20 fF   +0.848  +0.240
+``scan_in``, ``scan_out`` 0 to 44
+``scan_in``, ``scan_out`` 45           ``clk_fabric`` 5.0 ns     5.0 ns     20 fF   +2.874  +0.167
+====================================== ============== ========== ========== ======= ======= =======
+
+Every minimum delay is 0. In shift mode every port has 10 ns each side on its
+own clock.
+
+The top's sign-off times the partitions through their Liberty views, which
+carry each partition's clock latency. In the flat design 152 of the 154
+registers that the fe ports reach stand inside the partitions, and their
+clock arrives 0.033 to 0.375 ns before the top's mean at the slow corner
+(0.019 to 0.117 ns at the fast corner). The 46 registers of the dm ports are
+the top's own, 0.002 to 0.028 ns before the mean. Flat timing reads the
+same constraints on the flat netlist and meets in both modes, setup
++0.014 ns at the slow corner and hold +0.068 ns at the fast corner. Chip
+timing should use the Liberty views of ``rx_core``, which count from the
+clock port.
+
+Keep-outs and routing
+---------------------
+
+The core's abstract obstructs TopMetal2 over 7.68 to 2,974.08 um by 25.06 to
+1,960.06 um, and Metal1 to TopMetal1 wherever the core has shapes. No chip
+wire over the core was present in any of its checks.
+
+Inside the core each partition is a block in the top, with its own routing
+up to Metal5 and its supply pins on TopMetal1. Its abstract obstructs its
+shapes on Metal1 to Metal5 and TopMetal1, slightly grown, and leaves gaps
+between them.
+
+========= ========================================= =========================================
+layer     partition                                 the top over a partition
+========= ========================================= =========================================
+Metal1    rails on every row                        nothing
+Metal2 to signals, and the memories block all three signals only in the gaps of the abstract
+Metal4    over their footprints
+Metal5    signals, and supply straps over the banks signals only in the gaps of the abstract
+TopMetal1 supply straps, upright, 4 um wide, a pair upright signals between the straps
+          every 75 um
+TopMetal2 nothing                                   supply straps, 5 um wide, a pair every
+                                                    60 um, joined to the partition's straps
+========= ========================================= =========================================
+
+The top's east-west signals run in the strip. The scan and AHB-Lite pins on
+the south edge cross partitions 0 and 2, mostly upright on TopMetal1 between
+their straps. In the routed top the router also used the abstract's gaps on
+Metal3 to Metal5 over these two partitions. The partitions' sign-off did not
+see these wires.
 
 Power
 -----
 
-The top's grid is on TopMetal2 and joins each partition's TopMetal1 supply
-pins. The static drop budget of 3% per rail is split as 2% inside a partition
-and 1% in the top, because the drops of the two levels add.
+The core has one supply, ``VDD`` and ``VSS``, on TopMetal2 straps that cross
+the die from west to east, 5 um wide and 5 um apart, a pair every 60 um. The
+partition's supply pins, on which the top's straps land, are TopMetal1
+straps. The memories' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD``.
+
+The static drop budget of 3% per rail is split as 2% inside a partition and
+1% in the top, because the drops of the two levels add.
+
+========== ============================ ========================= ===========================
+level      power, typical corner        workload                  static IR drop
+========== ============================ ========================= ===========================
+subarray   13.04 mW (internal 9.09,     ``subarray_tb`` workload, 0.058% (0.697 mV, VSS)
+           switching 3.95, clock 3.14)  128.4 us
+rx_core    58.90 mW, the top's own 6.73 ``rx_core_tb`` workload,  0.039% (0.468 mV, VDD)
+           (clock 1.89) and 4 x 13.04   160.3 us, 9,444 nJ
+========== ============================ ========================= ===========================
+
+Leakage is below 0.01 mW at each level. The drop is computed with ideal
+supplies on every pin shape of the level's top supply layer (19 TopMetal1
+shapes a rail in the partition, 33 TopMetal2 shapes at the top).
 
 Scan
 ----
 
-The core has 46 chains on ``scan_in`` and ``scan_out``. Chains 0 to 39 lie in
-the partitions (partition p holds chains 10p to 10p + 9), chains 40 to 44 hold
-the top's core flops and chain 45 its fabric flops. No chain is longer than
-500 flops or crosses a clock domain or a level. In shift mode ``scan_en`` and
-``scan_mode`` are 1 and both clocks run at 25 MHz.
+The core has 46 chains between ``scan_in[i]`` and ``scan_out[i]``. Each
+holds flops of one clock domain and one level, so no chain needs a lockup
+latch.
+
+========= ============== =================================== ==============================
+chains    clock          flops                               place
+========= ============== =================================== ==============================
+0 to 39   ``clk_core``   434 each                            chain 10p + j is chain j of
+                                                             partition p
+40 to 44  ``clk_core``   371, 372, 372, 372, 372             top
+45        ``clk_fabric`` 97                                  top
+========= ============== =================================== ==============================
+
+The chains are stitched by location after the first placement, so the order
+of the flops in each chain is that of the routed netlist. No scan DEF is
+written.
+
+To shift, hold ``scan_mode`` and ``scan_en`` at 1 and both resets high, and
+run both clocks at 25 MHz. Their relative phase is free. A bit reaches
+``scan_out[i]`` one chain length after it entered ``scan_in[i]``. For
+capture, drop ``scan_en`` to 0 and keep ``scan_mode`` at 1, so that the reset
+ports drive the flops' resets directly. Capture has not been simulated.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of both levels into ``build/handoff/``
+from the layouts that ``make signoff`` built, and stops if any input of
+either sign-off run has changed since. Nothing of it is committed. LEVEL is
+``subarray`` or ``rx_core``.
+
+================================ ================================================================
+file                             contents
+================================ ================================================================
+LEVEL.gds                        routed layout, the top's with the partitions and memories
+LEVEL.lef                        abstract
+LEVEL_slow.lib, LEVEL_typ.lib,   timing views in func mode, each corner written in a session of
+LEVEL_fast.lib                   its own from the func constraints without ``set_driving_cell``,
+                                 the top's on the partition's view of the same corner
+LEVEL.v, LEVEL_power.v           routed netlist, without and with supply pins
+LEVEL_CORNER.spef                sign-off's extraction at each of the three corners
+LEVEL_func.sdc, LEVEL_shift.sdc  each mode's constraints with the input drivers, written out so
+                                 that they read without the sign-off's SDC procedures
+LEVEL_signoff.json               the sign-off report of the level
+MANIFEST                         every file with its level, kind, corner or mode, the commit it
+                                 was built from (marked when the tree is dirty) and its sha256
+================================ ================================================================
+
+Views are written one corner a session because a session with several
+corners loaded gives every view the slow clock-to-output, which hides hold
+misses at the top. The driving cells stay out of the views, whose arcs would
+otherwise include the driver's delay.
+
+Estimates
+---------
+
+These figures are estimates:
+
+- The static IR drop, fed with ideal supplies over every top-layer pin shape
+  rather than from the package's bumps.
+- The power, from the typical corner only and from a run without cell
+  delays, so glitch power is left out. The top counts each partition with
+  its own run's 13.04 mW. The four memories of a partition count 4.7 uW in
+  it, which is not confirmed to include their read and write energy.
+- The top's own sign-off timing of the partitions, which reads their
+  abstracts and Liberty views. Flat timing checks the hierarchy.
+- The slow and fast RC corners, which are the nominal extraction rules with
+  the capacitance scaled by 1.12 and 0.88.
+- The Liberty views of every corner, which take their wires from the layout
+  flow's own extraction, not from sign-off's.
