@@ -171,6 +171,11 @@ partition  position     orientation pin edge
 
 Over a partition the top can route only upright, on TopMetal1 between the
 partition's straps, so every east-west signal of the top runs in the strip.
+The partition's abstract leaves gaps between its grown shapes, so the top's
+floorplan closes Metal1 to Metal5 over each partition with obstructions, all
+but a 3 um ring at its edge that keeps the pins open. Without them the router
+ran about 114 mm of the top's scan and AHB-Lite wires through the gaps on
+Metal3 to Metal5 over partitions 0 and 2, beside the partition's own nets.
 The strip and the plain channel hold 16.8% starting utilization; the top's cells
 are not sized against a target.
 

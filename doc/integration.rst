@@ -104,22 +104,23 @@ clock port.
 Keep-outs and routing
 ---------------------
 
-The core's abstract obstructs TopMetal2 over 7.68 to 2,974.08 um by 25.06 to
-1,960.06 um, and Metal1 to TopMetal1 wherever the core has shapes. No chip
-wire over the core was present in any of its checks.
+The core's abstract is a full keep-out: it obstructs every layer from Metal1
+to TopMetal2 over the whole die, and the chip routes no wire over the core.
+The pins stand on the die's edges.
 
 Inside the core each partition is a block in the top, with its own routing
 up to Metal5 and its supply pins on TopMetal1. Its abstract obstructs its
-shapes on Metal1 to Metal5 and TopMetal1, slightly grown, and leaves gaps
-between them.
+shapes on Metal1 to Metal5 and TopMetal1, slightly grown, and the top's
+floorplan closes Metal1 to Metal5 over each partition, all but a 3 um ring at
+its edge, so that the top reaches the partition's pins and nothing else.
 
 ========= ========================================= =========================================
 layer     partition                                 the top over a partition
 ========= ========================================= =========================================
 Metal1    rails on every row                        nothing
-Metal2 to signals, and the memories block all three signals only in the gaps of the abstract
+Metal2 to signals, and the memories block all three nothing
 Metal4    over their footprints
-Metal5    signals, and supply straps over the banks signals only in the gaps of the abstract
+Metal5    signals, and supply straps over the banks nothing
 TopMetal1 supply straps, upright, 4 um wide, a pair upright signals between the straps
           every 75 um
 TopMetal2 nothing                                   supply straps, 5 um wide, a pair every
@@ -127,10 +128,8 @@ TopMetal2 nothing                                   supply straps, 5 um wide, a 
 ========= ========================================= =========================================
 
 The top's east-west signals run in the strip. The scan and AHB-Lite pins on
-the south edge cross partitions 0 and 2, mostly upright on TopMetal1 between
-their straps. In the routed top the router also used the abstract's gaps on
-Metal3 to Metal5 over these two partitions. The partitions' sign-off did not
-see these wires.
+the south edge cross partitions 0 and 2 upright on TopMetal1 between their
+straps.
 
 Power
 -----

@@ -24,7 +24,7 @@ build/subarray/%: export SIGNAL_LAYERS = Metal2-Metal5
 build/subarray/%: export HOLD_MARGIN = 0.1
 build/subarray/%: export BLOCK_GDS =
 build/subarray/%: export BLOCK_FAST_LIBS =
-build/subarray/%: export ABSTRACT_BLOAT = 3
+build/subarray/%: export ABSTRACT_OPTIONS = -bloat_factor 3
 build/subarray/%: export ROUTED = eco
 
 build/rx_core/%: export NETLIST = build/rx_core/synth.v
@@ -39,7 +39,7 @@ build/rx_core/%: export SIGNAL_LAYERS = Metal2-TopMetal1
 build/rx_core/%: export HOLD_MARGIN = 0.16
 build/rx_core/%: export BLOCK_GDS = build/subarray/final.gds
 build/rx_core/%: export BLOCK_FAST_LIBS = build/subarray/subarray_fast.lib
-build/rx_core/%: export ABSTRACT_BLOAT = 10
+build/rx_core/%: export ABSTRACT_OPTIONS = -bloat_occupied_layers
 build/rx_core/%: export ROUTED = detailed_routing
 
 # the top is floorplanned and routed on the routed partition's abstract and

@@ -169,6 +169,28 @@ foreach row [$block getRows] {
 }
 check [expr {$rows_in_halo == 0}] "no row within $halo um of a macro ($rows_in_halo)"
 
+# routing keep-out over each partition, Metal1 to Metal5, all but a ring of
+# at most 3 um at its edge
+if {$level ne "subarray"} {
+    set inset [ord::microns_to_dbu 3.0]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set closed {}
+        foreach obstruction [$block getObstructions] {
+            set shape [$obstruction getBBox]
+            if {[$shape xMin] <= [$box xMin] + $inset && [$shape yMin] <= [$box yMin] + $inset &&
+                [$shape xMax] >= [$box xMax] - $inset && [$shape yMax] >= [$box yMax] - $inset} {
+                lappend closed [[$shape getTechLayer] getName]
+            }
+        }
+        set open [lmap layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+            if {$layer in $closed} continue
+            set layer
+        }]
+        check [expr {[llength $open] == 0}] "[$inst getName] closed to the top's wires on Metal1 to Metal5 (open: $open)"
+    }
+}
+
 # starting utilization
 if {$stage eq "floorplan"} {
     set cell_area 0.0

@@ -10,5 +10,6 @@ read_db $::env(OUT)/final.odb
 # the partition's shapes are grown only a little: at the default growth they
 # left slivers beside the pins, which the top's wires to them broke spacing,
 # and as drawn they made a 56 MB abstract on which the sign-off's route check
-# of the top ran for over 20 minutes
-write_abstract_lef -bloat_factor $::env(ABSTRACT_BLOAT) $::env(OUT)/[[ord::get_db_block] getName].lef
+# of the top ran for over 20 minutes. The top's floorplan closes the gaps
+# between them. The top hands off a full keep-out on every layer it uses.
+write_abstract_lef {*}$::env(ABSTRACT_OPTIONS) $::env(OUT)/[[ord::get_db_block] getName].lef

@@ -68,6 +68,21 @@ foreach {index x y orientation} [list 0 $west $south R0 1 $west $north MX 2 $eas
     [dict get $partitions $index] setPlacementStatus FIRM
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# keep-out over the partitions
+# the abstract leaves gaps between its grown shapes, and the top's wires ran
+# through them on Metal3 to Metal5 beside the partition's own nets; the top
+# crosses a partition only on TopMetal1, and the edge ring stays open for
+# the pins
+set keep_out_inset [ord::microns_to_dbu 3.0]
+foreach index {0 1 2 3} {
+    set box [[dict get $partitions $index] getBBox]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [expr {[$box xMin] + $keep_out_inset}] [expr {[$box yMin] + $keep_out_inset}] \
+            [expr {[$box xMax] - $keep_out_inset}] [expr {[$box yMax] - $keep_out_inset}]
+    }
+}
 set strip_bottom [expr {$south + $partition_height}]
 set strip_top $north
 
