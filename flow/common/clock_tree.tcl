@@ -10,10 +10,95 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 detailed_placement
 
+# memories
+# the partition's banks obstruct the layers up to Metal4, and the top's
+# partitions every layer
+set block [ord::get_db_block]
+set macro_layer ""
+set macro_level 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach shape [[$inst getMaster] getObstructions] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $macro_level} {
+            set macro_level [$layer getRoutingLevel]
+            set macro_layer [$layer getName]
+        }
+    }
+}
+lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+set memories [expr {$macro_level > 0 && $macro_level < [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]}]
+
+# clock gates at their registers
+# the placer does not see the clock nets and left gates up to 450 um from
+# the registers they drive (the memory channels' gates in their regions,
+# with the registers outside), and those branches came last in the tree; a
+# gate more than 50 um from the centre of its registers moves there. At the
+# top the same move doubled the skew of clk_fabric and shifted the mean
+# arrival of clk_core, against which its hold margin was set, so the top
+# keeps its gates.
+if {$memories} {
+    set moved_gates 0
+    foreach gate [$block getInsts] {
+        set output [$gate findITerm GCLK]
+        if {![regexp {lgcp} [[$gate getMaster] getName]] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            continue
+        }
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        lassign [$gate getLocation] gate_x gate_y
+        if {abs($x - $gate_x) + abs($y - $gate_y) < [ord::microns_to_dbu 50.0]} {
+            continue
+        }
+        set region [$gate getRegion]
+        if {$region ne "NULL"} {
+            set inside 0
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                $region removeInst $gate
+            }
+        }
+        $gate setLocation $x $y
+        incr moved_gates
+    }
+    detailed_placement
+    puts "clock tree: $moved_gates clock gates placed at their registers"
+}
+
+# tree layers
+# over the banks only Metal5 is open, and it runs east to west, so no clock
+# wire crosses the bank column from north to south; branches that the tree
+# drew across it came 0.1 to 0.4 ns late at global route. Estimated on the
+# layers that the banks obstruct, its wires lead round the column.
+if {$memories} {
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $bottom_layer-$macro_layer
+}
+
 # clock tree
 # the kit's fanout limit of 8 binds the tree too, so no leaf cluster is
-# larger; the clock gates of the netlist stay where they are
+# larger
 clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CLOCK_TREE_OPTIONS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
