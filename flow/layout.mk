@@ -97,7 +97,7 @@ floorplan: build/subarray/floorplan.def build/rx_core/floorplan.def
 place: layout-subarray layout-rx_core
 
 # clock tree, repair after it and detailed placement
-build/%/clock_tree.odb: build/%/placed.odb flow/common/clock_tree.tcl flow/common/corners.tcl
+build/%/clock_tree.odb: build/%/placed.odb flow/common/clock_tree.tcl flow/common/corners.tcl flow/common/reset_tree.tcl
 	$(PNR) flow/common/clock_tree.tcl > build/$*/clock_tree.log 2>&1 || { tail -20 build/$*/clock_tree.log; false; }
 	@grep -h "^clock tree:" build/$*/clock_tree.log
 

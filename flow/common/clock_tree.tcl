@@ -106,6 +106,9 @@ source $flow/common/timing.tcl
 estimate_parasitics -placement
 report_clock_skew -digits 3
 
+# the released reset gets a planned tree before repair strings chains on it
+source $flow/common/reset_tree.tcl
+
 # repair after the tree
 # the scan enable is freed again, so that its buffer tree follows the moves
 unset_case_analysis [get_ports scan_en]
