@@ -114,7 +114,9 @@ source $flow/common/reset_tree.tcl
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05
+# a fifth of a nanosecond in hand, since routing and sign-off's extraction
+# moved the partition's slack by up to 0.12 ns either way between runs
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "clock tree: [hold_macro_drivers] memory drivers held in their channels"
 detailed_placement

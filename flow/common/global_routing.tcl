@@ -29,7 +29,7 @@ report_stage "global routing, before repair"
 # slew limit at the fast corner, so repair keeps that much in hand
 global_route -start_incremental
 repair_design -slew_margin 30
-repair_timing -setup -setup_margin 0.02
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "global routing: [hold_macro_drivers] memory drivers held in their channels"
 
