@@ -63,9 +63,64 @@ proc swap_scan_flops {enable_port} {
             }
         }
         [$scan findITerm SCE] connect $enable
+
+        # a new instance belongs to no region
+        set region [$inst getRegion]
         odb::dbInst_destroy $inst
+        if {$region ne "NULL"} {
+            $region addInst $scan
+        }
         $scan rename $name
         incr count
+    }
+    return $count
+}
+
+# the region that holds every load of an instance's outputs, or NULL
+proc load_region {inst} {
+    set region NULL
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+            return NULL
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set load_region [[$load getInst] getRegion]
+            if {$load_region eq "NULL" || ($region ne "NULL" && $load_region ne $region)} {
+                return NULL
+            }
+            set region $load_region
+        }
+    }
+    return $region
+}
+
+# logic and buffers whose loads all stand in one region join it; the placer
+# and repair estimate wires straight across the banks, and put such cells in
+# the rows beyond a bank, so that the router has to go round it
+proc pull_into_regions {} {
+    set count 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [$inst getMaster]
+            if {[$inst getRegion] ne "NULL" || [$master isSequential] || ![is_core_cell $inst]} {
+                continue
+            }
+            set region [load_region $inst]
+            if {$region ne "NULL"} {
+                $region addInst $inst
+                incr count
+                set found 1
+            }
+        }
     }
     return $count
 }

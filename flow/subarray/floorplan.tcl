@@ -74,12 +74,20 @@ foreach {bank orientation gap} [list 3 MX $channel 1 R0 [expr {2 * $halo}] 2 MX 
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # pin channels
-# the placer does not see that nothing crosses the banks below Metal5, so
-# each channel's registers are held in their own channel and the channel
-# select registers at its mouth; the final select then lands between the
-# two mouths. The banks join their own channel's region too: without them
-# the placer left channel A to other logic, and it overflowed.
+# The placer does not see that nothing crosses the banks below Metal5. Each
+# bank's capture registers are held in its channel, along its pins, and the
+# registers that meet logic outside the channel (write data and rows, read
+# rows, channel selects) at the channel's mouth, so that every wire into a
+# channel enters at the mouth. The final select then lands between the two
+# mouths. The banks join their own channel's region too: without them the
+# placer left channel A to other logic, and it overflowed.
+#
+# A region keeps every other cell out. Four rows along the middle of each
+# channel are left out of the regions for the tree and hold buffers of the
+# later stages, which otherwise stood beyond bank 0; a blockage keeps the
+# placer's spreading out of these lanes until placement ends.
 set mouth 60.0
+set lane_rows 4
 set column_right [expr {$margin_x + $sram_width}]
 set members {}
 foreach inst [$block getInsts] {
@@ -88,13 +96,15 @@ foreach inst [$block getInsts] {
     }
     switch -- $field {
         banks {dict lappend members channel_[expr {$index % 2}] $inst}
-        lane_writes - channel_addresses {dict lappend members channel_$index $inst}
-        channels {dict lappend members mouth_$index $inst}
+        lane_writes - channel_addresses - channels {dict lappend members mouth_$index $inst}
     }
 }
 foreach {channel south north} {0 2 0 1 3 1} {
     set bottom [ord::dbu_to_microns [[[dict get $banks $south] getBBox] yMax]]
     set top [ord::dbu_to_microns [[[dict get $banks $north] getBBox] yMin]]
+    set middle_row [expr {round(($bottom + $top) / 2.0 / $row_height - $margin_y / $row_height)}]
+    set lane_bottom [expr {$margin_y + ($middle_row - $lane_rows / 2) * $row_height}]
+    set lane_top [expr {$lane_bottom + $lane_rows * $row_height}]
     foreach {part left right} [list channel $margin_x [expr {$column_right - $mouth}] \
         mouth [expr {$column_right - $mouth}] [expr {$column_right + $mouth}]] {
         if {![dict exists $members ${part}_$channel]} {
@@ -102,13 +112,18 @@ foreach {channel south north} {0 2 0 1 3 1} {
         }
         set region [odb::dbRegion_create $block ${part}_$channel]
         $region setRegionType INCLUSIVE
-        odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
-            [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+        foreach {low high} [list $bottom $lane_bottom $lane_top $top] {
+            odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $low] \
+                [ord::microns_to_dbu $right] [ord::microns_to_dbu $high]
+        }
         foreach inst [dict get $members ${part}_$channel] {
             $region addInst $inst
         }
     }
+    odb::dbBlockage_create $block [ord::microns_to_dbu $margin_x] [ord::microns_to_dbu $lane_bottom] \
+        [ord::microns_to_dbu [expr {$column_right + $mouth}]] [ord::microns_to_dbu $lane_top]
 }
+puts "floorplan: [pull_into_regions] cells join the regions of their loads"
 
 # pins
 # all on the north edge over the standard-cell column, outer groups first;
