@@ -47,6 +47,7 @@ build/rx_core/%: export ROUTED = detailed_routing
 build/rx_core/floorplan.odb: build/subarray/subarray.lef build/subarray/subarray_slow.lib
 build/rx_core/clock_tree.odb: build/subarray/subarray_fast.lib
 build/rx_core/final.gds: build/subarray/final.gds
+build/rx_core/clock_tree.odb build/rx_core/global_routing.odb: flow/rx_core/port_buffers.tcl
 
 # floorplan, power grid and scan flops
 build/%/floorplan.odb: build/%/synth.v flow/%/floorplan.tcl flow/%/power.tcl $(LAYOUT_COMMON) constraints/%_func.sdc

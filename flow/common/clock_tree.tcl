@@ -9,6 +9,10 @@ estimate_parasitics -placement
 # a buffer at every port, so that no port meets logic directly
 buffer_ports -inputs -outputs
 detailed_placement
+set port_script $flow/[[ord::get_db_block] getName]/port_buffers.tcl
+if {[file exists $port_script]} {
+    source $port_script
+}
 
 # memories
 # the partition's banks obstruct the layers up to Metal4, and the top's

@@ -37,6 +37,10 @@ puts "global routing: [hold_macro_drivers] memory drivers held in their channels
 # are left alone, since their buffers are not seen and would be doubled
 buffer_ports -inputs
 detailed_placement
+set port_script $flow/[[ord::get_db_block] getName]/port_buffers.tcl
+if {[file exists $port_script]} {
+    source $port_script
+}
 global_route -end_incremental -congestion_report_file $reports/congestion_routing.rpt -allow_congestion
 
 # antennas, then fill cells alone, since decap cells break M1.b

@@ -1,0 +1,38 @@
+# port buffers above their pins
+# the scan and ahb-lite pins stand on the south edge under partitions 0 and
+# 2, which the top crosses only on TopMetal1; buffer_ports puts their buffers
+# in the nearest rows, at the foot of the plain channel, and their wires then
+# ran along the die's edge. Each such buffer stands in the strip's first row
+# straight above its pin instead.
+set block [ord::get_db_block]
+set halo [ord::microns_to_dbu 5.0]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set above NULL
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock] && $x > [$box xMin] && $x < [$box xMax] && [$pin yMax] <= [$box yMin] &&
+            ($above eq "NULL" || [$box yMin] < [[$above getBBox] yMin])} {
+            set above $inst
+        }
+    }
+    if {$above eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
+            continue
+        }
+        $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {[[$above getBBox] yMax] + $halo}]
+        incr moved
+    }
+}
+detailed_placement
+puts "[[ord::get_db_block] getName]: $moved port buffers above their pins"
