@@ -38,6 +38,11 @@ remove_fillers
 global_route -start_incremental
 repair_design -cap_margin 20 -slew_margin 10
 
+# hold on the routed wires; detailed routing took up to 0.07 ns of the hold
+# margin from the write data into the banks, whose registers stand at the
+# channel mouths
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
 # only new and resized cells move
 set held {}
 set changed {}
