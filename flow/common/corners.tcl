@@ -35,6 +35,10 @@ proc hold_macro_drivers {} {
                 continue
             }
             set net [$iterm getNet]
+            # the clock pins' drivers belong to the tree
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                continue
+            }
             while {$net ne "NULL"} {
                 set source NULL
                 foreach driver [$net getITerms] {
