@@ -31,8 +31,9 @@ foreach net [$block getNets] {
     dict set routed [$net getName] [net_pins $net]
 }
 
-# sign-off's extraction gave a long write net 13% more load than this one,
-# so repair keeps a fifth of each capacitance limit in hand
+# sign-off's slow extraction reads up to 1.19 times this one's wire load
+# (its 1.12 capacitance scale and 6% from the rules), which needs 16% of a
+# limit in hand; repair keeps a fifth
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 remove_fillers
 global_route -start_incremental
