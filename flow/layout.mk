@@ -284,7 +284,7 @@ build/tech/antenna_strict.drc: $(ANTENNA_DECKS)/antenna.drc
 
 build/%/antenna_strict.lyrdb: build/%/final.gds build/tech/antenna_strict.drc
 	rm -f $@
-	klayout -b -r build/tech/antenna_strict.drc -rd input=$(abspath $<) -rd topcell=$* -rd report=$(abspath $@) -rd threads=4 > build/$*/antenna_strict.log 2>&1 || { tail -5 build/$*/antenna_strict.log; false; }
+	klayout -b -r build/tech/antenna_strict.drc -rd input=$(abspath $<) -rd topcell=$* -rd report=$(abspath $@) -rd threads=8 > build/$*/antenna_strict.log 2>&1 || { tail -5 build/$*/antenna_strict.log; false; }
 	@test -s $@ || { grep -m3 ERROR build/$*/antenna_strict.log; false; }
 
 antenna-strict: build/subarray/antenna_strict.lyrdb build/rx_core/antenna_strict.lyrdb flow/checks/antenna_count.py
@@ -299,7 +299,7 @@ build/antenna_probe/probe.lyrdb: tests/antenna/antenna_probe.py build/tech/anten
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) tests/antenna/antenna_probe.py build/antenna_probe/probe.gds
 	rm -f $@
-	klayout -b -r build/tech/antenna_strict.drc -rd input=$(abspath build/antenna_probe/probe.gds) -rd topcell=antenna_probe -rd report=$(abspath $@) -rd threads=4 > build/antenna_probe/probe.log 2>&1
+	klayout -b -r build/tech/antenna_strict.drc -rd input=$(abspath build/antenna_probe/probe.gds) -rd topcell=antenna_probe -rd report=$(abspath $@) -rd threads=8 > build/antenna_probe/probe.log 2>&1
 	@test -s $@ || { grep -m3 ERROR build/antenna_probe/probe.log; false; }
 
 antenna-probe: build/antenna_probe/probe.lyrdb flow/checks/antenna_count.py

@@ -30,6 +30,12 @@ foreach bterm [$block getBTerms] {
         if {![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
             continue
         }
+        # an output's buffer drives the 0.85 mm TopMetal1 wire to its pin,
+        # which the slow extraction put at up to 310 fF against a buf_1's
+        # limit of 300
+        if {[$iterm isOutputSignal] && [[$buffer getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+            $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+        }
         $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {[[$above getBBox] yMax] + $halo}]
         incr moved
     }
