@@ -16,6 +16,7 @@ CLASSES = [
     "memories",
     "partitions",
     "clock tree buffers and inverters",
+    "reset and scan enable trees",
     "repair buffers",
     "logic restructured by repair",
     "hold buffers",
@@ -34,6 +35,7 @@ ANTENNA = re.compile(r"sg13g2_antenna")
 TIE = re.compile(r"sg13g2_tie(hi|lo)")
 DELAY = re.compile(r"sg13g2_dlygate")
 CLOCK_TREE = re.compile(r"(clkbuf|clkload|clkinv)")
+PLANNED_TREE = re.compile(r"(reset_buffer_|mouth_\d_|rst_n_\d|scan_en_\d|mouth_\d+_(rst_n|scan_en)_)")
 HOLD = re.compile(r"hold")
 REPAIR = re.compile(r"(rebuffer|split|load_slew|fanout|max_cap|max_length|wire|input|output)\d")
 RESTRUCTURED = re.compile(r"(remap|clone)\d")
@@ -83,6 +85,8 @@ def classify(name, master, blocks, synthesized):
         return "flops"
     if CLOCK_TREE.match(name):
         return "clock tree buffers and inverters"
+    if PLANNED_TREE.match(name):
+        return "reset and scan enable trees"
     # port and repair buffers that hold repair turned into delay cells now serve hold
     if HOLD.match(name) or DELAY.match(master):
         return "hold buffers"
