@@ -116,3 +116,29 @@ The first synthesis gave a partition 4,272 flops, so 8 chains would hold 534
 each, over the limit of 500. The partition now has 10 chains of at most 428
 and the top 46 (40 through the partitions, 5 core and 1 fabric). The chain
 check of the layout flow covers it.
+
+Layout changes at closure
+-------------------------
+
+The closure of both levels changed the physical plan, and each change was
+checked against the same kind of failing case. The run records in ``runs/``
+carry the figures.
+
+====== ======================================== ======== ======================================== =================================
+id     failing case                             severity fix                                      covered by
+====== ======================================== ======== ======================================== =================================
+L-1    Scan flops lost their channel regions,   medium   Regions carried through the scan swap;   layout check; sign-off
+       so lane write registers stood above bank          write and address registers at the       capacitance and setup of the
+       0 and their nets crossed it (303.7 fF             channel mouths; reset and scan enable    partition
+       against 300).                                     fed at each mouth.
+L-2    Clock gates stood up to 450 um from      low      Gates placed at their registers before   sign-off clock skew and hold
+       their registers and the tree crossed              the tree; the tree estimated round the
+       the bank column: skew 0.317 ns.                   column.
+L-3    Repair strung 19 buffers on the          low      A planned reset tree at both levels,     sign-off recovery and removal;
+       released reset; its slew reached 0.58             held from repair.                        flat timing
+       ns at RESET_B.
+L-4    The top routed scan and AHB-Lite wires   medium   Obstructions on Metal1 to Metal5 over    layout check of the top, which
+       through gaps of the partition's                   each partition; port buffers above their fails an open partition
+       abstract, beside the partition's nets             south-edge pins; the top's abstract a
+       that neither extraction couples.                  full keep-out.
+====== ======================================== ======== ======================================== =================================
