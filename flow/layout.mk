@@ -188,7 +188,7 @@ handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(le
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	@set -e; commit=$$(git rev-parse HEAD); \
-	if [ -n "$$(git status --porcelain)" ]; then commit="$$commit dirty"; fi; \
+	if [ -n "$$(git status --porcelain --untracked-files=no -- . ':!runs/signoff.csv')" ]; then commit="$$commit dirty"; fi; \
 	echo "file,level,kind,corner or mode,commit,sha256" > $(HANDOFF)/MANIFEST; \
 	add() { cp $$1 $(HANDOFF)/$$2; echo "$$2,$$3,$$4,$$5,$$commit,$$(sha256sum $(HANDOFF)/$$2 | cut -d' ' -f1)" >> $(HANDOFF)/MANIFEST; }; \
 	for level in subarray rx_core; do \
@@ -202,8 +202,8 @@ handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(le
 	    for corner in $(HANDOFF_CORNERS); do \
 	        add build/signoff/$$level/parasitics/$${corner#*:}.spef $${level}_$${corner#*:}.spef $$level "spef of the sign-off extraction" $${corner#*:}; \
 	    done; \
-	    add build/$$level/handoff_func.sdc $${level}_func.sdc $$level "sdc with its input drivers, written out" func; \
-	    add build/$$level/handoff_shift.sdc $${level}_shift.sdc $$level "sdc with its input drivers, written out" shift; \
+	    add build/$$level/handoff_func.sdc $${level}_func.sdc $$level "sdc with its input drivers written out" func; \
+	    add build/$$level/handoff_shift.sdc $${level}_shift.sdc $$level "sdc with its input drivers written out" shift; \
 	    add build/signoff/$$level/report.json $${level}_signoff.json $$level "sign-off report $$(jq -r .verdict build/signoff/$$level/report.json)" ""; \
 	done
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 1)) files in $(HANDOFF), commit $$(cut -d, -f5 $(HANDOFF)/MANIFEST | sed -n 2p)"
