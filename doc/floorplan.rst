@@ -95,7 +95,7 @@ combiner, the correlators and the register bus toward the pin edge.
    :width: 60%
 
    The placed partition, with the macro column on the west and the pins on
-   the north edge.
+   the north edge (release run, commit 253f92d).
 
 Pins
 ~~~~
@@ -167,7 +167,8 @@ partition  position     orientation pin edge
 .. figure:: figures/rx_core_placement.png
    :width: 80%
 
-   The placed top, with the strip between the two rows of partitions.
+   The placed top, with the strip between the two rows of partitions
+   (release run, commit 253f92d).
 
 Over a partition the top can route only upright, on TopMetal1 between the
 partition's straps, so every east-west signal of the top runs in the strip.

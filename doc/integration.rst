@@ -7,9 +7,9 @@ integration places and times ``rx_core`` alone. The partition's views are
 delivered as well, for checks across the hierarchy. Pin positions are listed
 in the floorplan description (Pin orders).
 
-Every figure below comes from the closure_eco layouts of commit f12bcb5: the
-whole sign-off runs of both levels and the flat timing that followed them
-(run records closure_eco and final_checks). They are replaced after each new
+Every figure below comes from the release run, commit 253f92d: the whole
+sign-off runs of both levels and the project checks of ``make signoff`` that
+followed them (the make_signoff run record). They are replaced after each new
 run.
 
 Clocks
@@ -29,19 +29,19 @@ in parentheses. Memories and clock gates are not counted as sinks.
 ================== ========= ===================== ===================== =====================
 clock, sinks       period    slow (ns)             typical (ns)          fast (ns)
 ================== ========= ===================== ===================== =====================
-``clk_core``, top  7.352 ns  2.347 (2.305, 2.374)  1.475 (1.441, 1.487)  0.979 (0.952, 0.991)
+``clk_core``, top  7.352 ns  1.833 (1.798, 1.894)  1.147 (1.118, 1.181)  0.758 (0.735, 0.785)
 1,859 registers
-``clk_fabric``,    10.0 ns   1.196 (1.158, 1.203)  0.750 (0.722, 0.756)  0.492 (0.470, 0.498)
+``clk_fabric``,    10.0 ns   1.061 (1.035, 1.072)  0.674 (0.654, 0.680)  0.448 (0.435, 0.459)
 97 registers
-partition pin to   7.352 ns  1.644 (1.568, 1.885)  1.038 (0.995, 1.168)  0.699 (0.662, 0.757)
+partition pin to   7.352 ns  1.305 (1.246, 1.359)  0.840 (0.802, 0.873)  0.580 (0.551, 0.604)
 its 4,340
 registers
 ================== ========= ===================== ===================== =====================
 
-Skew is 0.069 ns at the top and 0.317 ns in the partition. In the flat
-design (latest arrival) ``clk_core`` reaches the four partition clock pins at
-0.610 to 0.615 ns at the slow corner and 0.260 to 0.267 ns at the fast
-corner. In shift mode both clocks run at 25 MHz.
+At the slow corner the skew is 0.096 ns at the top and 0.113 ns in the
+partition. In the flat design (latest arrival) ``clk_core`` reaches the four
+partition clock pins at 0.511 to 0.513 ns at the slow corner and 0.215 to
+0.216 ns at the fast corner. In shift mode both clocks run at 25 MHz.
 
 Resets
 ------
@@ -63,29 +63,42 @@ released core reset clears, two fabric edges after the core release. With
 resets directly. Each reset pin is timed to its synchronizer within one cycle
 of its clock, without a hold check.
 
+The released core reset is carried by a planned buffer tree at both levels,
+built in the clock tree stage and left alone by repair. At the top it runs
+from the scan bypass mux through 267 buffers in four levels, with one buffer
+beside each partition's ``rst_n`` pin. In the partition it runs from ``rst_n``
+through 623 buffers in five levels to the 4,340 flops. Each buffer grows one
+size at a time toward at most 0.12 ns of slew at the pins that it drives at
+the slow corner, because a flop's recovery time grows with the slew at its
+reset pin. At sign-off the worst recovery slack (slow corner) and removal
+slack (fast corner) are +0.812 and +0.273 ns in the partition and +4.613 and
++0.295 ns at the top.
+
 Port budgets
 ------------
 
 A budget is the delay outside the core. It counts from the clock edge at the
 top's reference register, the one nearest the mean ``clk_core`` or
 ``clk_fabric`` arrival at the top's own registers, not from the clock port.
-Inputs are driven by ``sg13g2_buf_4``. The slacks are the sign-off's worst,
-setup at the slow corner and hold at the fast corner.
+Inputs are driven by ``sg13g2_buf_4``. The slacks (ns) are the sign-off's
+worst in func mode, setup at the slow corner and hold at the fast corner.
+Where a group enters the partitions, the top's figure comes first and the
+partition's own sign-off at its pins second.
 
-====================================== ============== ========== ========== ======= ======= =======
-ports                                  clock          input max  output max load    setup   hold
-====================================== ============== ========== ========== ======= ======= =======
-``fe*_valid``, ``fe*_first``,          ``clk_core``   3.3 ns                        +0.889  +0.251
+====================================== ============== ========== ========== ===== =============== ===============
+ports                                  clock          input max  output max load  setup           hold
+====================================== ============== ========== ========== ===== =============== ===============
+``fe*_valid``, ``fe*_first``,          ``clk_core``   3.3 ns                      +1.071 / +0.296 +0.280 / +0.160
 ``fe*_data``
-``dm_block_strobe``, ``dm_code_phase`` ``clk_core``   4.78 ns                       +0.521  +0.197
-``dm_valid``, ``dm_data``              ``clk_core``              4.78 ns    50 fF   +1.049  +0.286
-AHB-Lite inputs                        ``clk_fabric`` 5.0 ns                        +2.158  +0.132
-``ahb_hreadyout``, ``ahb_hresp``,      ``clk_fabric``            5.0 ns     20 fF   +2.811  +0.324
+``dm_block_strobe``, ``dm_code_phase`` ``clk_core``   4.78 ns                     +0.916          +0.117
+``dm_valid``, ``dm_data``              ``clk_core``              4.78 ns    50 fF +1.191          +0.260
+AHB-Lite inputs                        ``clk_fabric`` 5.0 ns                      +1.140          +0.108
+``ahb_hreadyout``, ``ahb_hresp``,      ``clk_fabric``            5.0 ns     20 fF +2.144          +0.224
 ``ahb_hrdata``
-``scan_en``, ``scan_mode``,            ``clk_core``   3.676 ns   3.676 ns   20 fF   +0.848  +0.240
+``scan_en``, ``scan_mode``,            ``clk_core``   3.676 ns   3.676 ns   20 fF +0.836 / +1.577 +0.244 / +0.163
 ``scan_in``, ``scan_out`` 0 to 44
-``scan_in``, ``scan_out`` 45           ``clk_fabric`` 5.0 ns     5.0 ns     20 fF   +2.874  +0.167
-====================================== ============== ========== ========== ======= ======= =======
+``scan_in``, ``scan_out`` 45           ``clk_fabric`` 5.0 ns     5.0 ns     20 fF +3.187          +0.275
+====================================== ============== ========== ========== ===== =============== ===============
 
 Every minimum delay is 0. In shift mode every port has 10 ns each side on its
 own clock.
@@ -93,13 +106,14 @@ own clock.
 The top's sign-off times the partitions through their Liberty views, which
 carry each partition's clock latency. In the flat design 152 of the 154
 registers that the fe ports reach stand inside the partitions, and their
-clock arrives 0.033 to 0.375 ns before the top's mean at the slow corner
-(0.019 to 0.117 ns at the fast corner). The 46 registers of the dm ports are
-the top's own, 0.002 to 0.028 ns before the mean. Flat timing reads the
-same constraints on the flat netlist and meets in both modes, setup
-+0.014 ns at the slow corner and hold +0.068 ns at the fast corner. Chip
-timing should use the Liberty views of ``rx_core``, which count from the
-clock port.
+clock arrives from 0.091 ns before to 0.017 ns after the top's mean at the
+slow corner (0.011 ns before to 0.037 ns after at the fast corner). The 46
+registers of the dm ports are the top's own, from 0.025 ns before to
+0.042 ns after the mean (0.004 ns before to 0.007 ns after at the fast
+corner). Flat timing reads the same constraints on the flat netlist and meets
+in both modes, setup +0.100 ns at the slow corner and hold +0.073 ns at the
+fast corner. Chip timing should use the Liberty views of ``rx_core``, which
+count from the clock port.
 
 Keep-outs and routing
 ---------------------
@@ -142,18 +156,19 @@ straps. The memories' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD``.
 The static drop budget of 3% per rail is split as 2% inside a partition and
 1% in the top, because the drops of the two levels add.
 
-========== ============================ ========================= ===========================
+========== ============================ ========================= ===============================
 level      power, typical corner        workload                  static IR drop
-========== ============================ ========================= ===========================
-subarray   13.04 mW (internal 9.09,     ``subarray_tb`` workload, 0.058% (0.697 mV, VSS)
-           switching 3.95, clock 3.14)  128.4 us
-rx_core    58.90 mW, the top's own 6.73 ``rx_core_tb`` workload,  0.039% (0.468 mV, VDD)
-           (clock 1.89) and 4 x 13.04   160.3 us, 9,444 nJ
-========== ============================ ========================= ===========================
+========== ============================ ========================= ===============================
+subarray   13.00 mW (internal 8.99,     ``subarray_tb`` workload, VDD 0.066% and VSS 0.053% of 2%
+           switching 4.00, clock 2.96)  128.4 us                  (0.788 and 0.632 mV)
+rx_core    58.01 mW, the top's own 6.02 ``rx_core_tb`` workload,  VDD 0.031% and VSS 0.032% of 1%
+           (clock 1.47) and 4 x 13.00   160.3 us, 9,300 nJ        (0.368 and 0.387 mV)
+========== ============================ ========================= ===============================
 
-Leakage is below 0.01 mW at each level. The drop is computed with ideal
-supplies on every pin shape of the level's top supply layer (19 TopMetal1
-shapes a rail in the partition, 33 TopMetal2 shapes at the top).
+Leakage is below 0.01 mW at each level. The drop is a static estimate,
+computed with ideal supplies on every pin shape of the level's top supply
+layer (19 TopMetal1 shapes a rail in the partition, 33 TopMetal2 shapes at
+the top).
 
 Scan
 ----
@@ -220,7 +235,7 @@ These figures are estimates:
   rather than from the package's bumps.
 - The power, from the typical corner only and from a run without cell
   delays, so glitch power is left out. The top counts each partition with
-  its own run's 13.04 mW. The four memories of a partition count 4.7 uW in
+  its own run's 13.00 mW. The four memories of a partition count 4.6 uW in
   it, which is not confirmed to include their read and write energy.
 - The top's own sign-off timing of the partitions, which reads their
   abstracts and Liberty views. Flat timing checks the hierarchy.

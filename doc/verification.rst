@@ -51,20 +51,21 @@ Bench runs
 ----------
 
 Cycles are ``clk_core`` cycles. Times are the wall times of sign-off's RTL
-runs at 7.352 ns (closure_eco, commit f12bcb5), one thread each, and for
-``rx_trace_tb`` that of ``make trace`` on the same commit.
+runs at 7.352 ns in the release run (commit 253f92d), one thread each. For
+``rx_trace_tb`` the time is that of sign-off's line coverage run of it in the
+same run, so it includes the coverage counters.
 
 ================== ============================================================== ======== ====== ==================
 run                checks                                                         cycles   time   findings
 ================== ============================================================== ======== ====== ==================
 ``rx_core_tb``
-workload           pilot and noise on all four streams for 5 blocks, weights read 21,807   0.3 s  DR-1, DR-8
+workload           pilot and noise on all four streams for 5 blocks, weights read 21,807   0.4 s  DR-1, DR-8
                    every block, every frame against the model, counters; prints
                    ``FIGURE combined_msps`` and ``FIGURE latency_cycles``
 latency            impulses per partition with alignment settings {0,0,0,0},      33,234   0.6 s  DR-8, DR-9
                    {1,2,3,4}, {7,7,7,7} and {2,3,2,5}; 1,024 frames each against
                    the model with reset weights, latency of every frame
-resets             each reset alone in traffic, an access in the first fabric     15,553   0.2 s  DR-5
+resets             each reset alone in traffic, an access in the first fabric     15,553   0.3 s  DR-5
                    cycle after each reset ends, resets of 40 ns alone and
                    together, ERROR while the core is in reset, fe and strobe
                    ignored in reset, relock and output after release;
@@ -73,30 +74,30 @@ resets             each reset alone in traffic, an access in the first fabric   
                    fabric edge after the port rises has no effect; a core reset
                    with the streams stopped, then ALIGN 0x0700 in force from the
                    relock and the output from its first frame
-reset_transfer     a 40 ns core reset in every core cycle of a write and of a     16,112   0.2 s  DR-5, second review
+reset_transfer     a 40 ns core reset in every core cycle of a write and of a     16,112   0.3 s  DR-5, second review
                    read, at four phase offsets: ERROR or OKAY before the reset,                   case 5
                    never OKAY later, read data correct, registers back at reset;
                    a 40 ns fabric reset in every cycle of an ALIGN write: old or
                    new value only, no other register written
-random_start       random inputs with the resets high, then both resets at 40 ns: 9,311    0.1 s  DR-5
+random_start       random inputs with the resets high, then both resets at 40 ns: 9,311    0.2 s  DR-5
                    reset values, quiet dm port, one block of output
-timeline           on fe1: fe_first two beats early, a dropped beat, a pause of   16,622   0.2 s  DR-2
+timeline           on fe1: fe_first two beats early, a dropped beat, a pause of   16,622   0.3 s  DR-2
                    one cycle at beat 3 of frame 1000; status bits and output
                    against the model; all again after a core reset alone
-strobes            70 blocks with code phase 0 and 1 against the true phase:      285,333  4.0 s  DR-3
+strobes            70 blocks with code phase 0 and 1 against the true phase:      285,333  5.8 s  DR-3
                    every block written and updated, LAST_DIFF, no move
-moves              moves of 25 frames, of one frame and one cycle (residual one   111,349  1.5 s  DR-3
+moves              moves of 25 frames, of one frame and one cycle (residual one   111,349  1.9 s  DR-3
                    cycle), one error strobed twice a block apart (one move), -200
                    frames (shortened), -250 frames (lengthened to 6,192 cycles),
                    +400 frames; ALIGN changed at block phase 4,080 and at phase
                    3; counters, LAST_DIFF and output every block
-beam               pilot from block 0 with partitions 1 and 3 at opposite carrier 28,373   0.4 s  DR-1, second review
+beam               pilot from block 0 with partitions 1 and 3 at opposite carrier 28,373   0.6 s  DR-1, second review
                    phase: weights and coherent sum (4 times one partition);                       cases 1 and 3
                    element phases exactly 0, 90, 180, 270 degrees: matched
                    weights and coherent sum
-beam_idle          fe_valid low for 70 blocks (no update, reset weights), then    302,210  4.1 s  DR-1
+beam_idle          fe_valid low for 70 blocks (no update, reset weights), then    302,210  6.0 s  DR-1
                    the pilot: weights converge
-registers          register map, reset values, masks, read-only words, unused     8,538    0.1 s  DR-7
+registers          register map, reset values, masks, read-only words, unused     8,538    0.2 s  DR-7
                    words read 0, HSIZE other than word gives ERROR, IDLE and BUSY
                    ignored, partition words, STATUS write-1-to-clear with the
                    hardware set winning in every partition, out_shift on the
@@ -111,61 +112,63 @@ blocks             blocks of 4,096, 4,104 and 3,896 cycles (written, dropped), 3
                    cycle after cfg_sel, no fe_first check before the first block
                    start, STATUS write-1-to-clear, reset values and read-only
                    words, a reset in mid-block
-trace              two epochs from a reset against the reference model's          341,020  1.0 s
+trace              two epochs from a reset against the reference model's          341,020  1.2 s
                    partition (partition trace): 84 blocks, a skipped pass and the
                    restart from the start vector in each, eleven blocks of faint
                    pilot, a dropped block of 4,160 cycles; ps_data of every frame
                    and words 0 to 12 of every block compared bit for bit
 ``rx_trace_tb``
-(one run)          the rebank trace: 77 blocks, 39,424 dm samples and 57          77       5.2 s  DR-6, DR-7
+(one run)          the rebank trace: 77 blocks, 39,424 dm samples and 57          77       4.6 s  DR-6, DR-7
                    register words a block against the reference model;            blocks
                    acceptance set blocks 64 to 75
 ================== ============================================================== ======== ====== ==================
 
 ``make trace`` runs ``rx_trace_tb`` and the ``trace`` run of ``subarray_tb``.
-Sign-off's gate-level runs of every run above take 209 s for ``rx_core`` and
-180 s for ``subarray`` on the synthesized and routed netlists together.
+Sign-off's gate-level runs of every run above take 254 s for ``rx_core`` and
+177 s for ``subarray`` on the synthesized and routed netlists together.
 
 Project checks
 --------------
 
 ``make signoff`` runs these after the sign-off command of both levels. The
-benches are in ``tests/xcheck``, ``tests/scan`` and ``tests/antenna``.
+benches are in ``tests/xcheck``, ``tests/scan`` and ``tests/antenna``. In the
+release run both sign-off runs passed and every check below passed, so
+``make signoff`` ended without a failure (the make_signoff run record).
 
-=================== ========================= ======================================================= ============================
-check               target                    what it checks                                          result at f12bcb5
-=================== ========================= ======================================================= ============================
-flat timing         ``flat-timing``           the routed top with four routed partition netlists and  setup +0.014 ns, hold
-                                              sign-off's parasitics, func and shift, slow and fast:   +0.068 ns; about 30 s a run
-                                              no negative setup or hold slack
-layout check        ``layout-check``          floorplan, placed and routed design of both levels      floorplan and placed passed;
-                                              against the floorplan description: utilization, halos,  routed not run yet
+=================== ========================= ======================================================= ==============================
+check               target                    what it checks                                          result in the release run
+=================== ========================= ======================================================= ==============================
+flat timing         ``flat-timing``           the routed top with four routed partition netlists and  passed: setup +0.100 ns (func,
+                                              sign-off's parasitics, func and shift, slow and fast:   slow), hold +0.073 ns (fast);
+                                              no negative setup or hold slack                         about 5 s a run
+layout check        ``layout-check``          floorplan, placed and routed design of both levels      passed, all three stages of
+                                              against the floorplan description: utilization, halos,  both levels
                                               pin sides, orientations, channel, outline, scan chains
                                               traced pin to pin, routing and supply layers
-stricter antenna    ``antenna-strict``        both GDS files against the kit's antenna deck changed   not run yet
-                                              to count only a diode on the net as protection. The
-                                              deck must flag a probe inverter with a 300 um input
-                                              wire (``antenna-probe``)
+stricter antenna    ``antenna-strict``        both GDS files against the kit's antenna deck changed   passed, 0 markers at both
+                                              to count only a diode on the net as protection. The     levels. The probe is not part
+                                              deck must flag a probe inverter with a 300 um input     of ``make signoff`` and was
+                                              wire (``antenna-probe``)                                not run
 equivalence         ``equiv-final``           routed netlists against the RTL with ``scan_en`` at 0,  both proved equivalent
                                               the memories (partition) and the partitions (top) as
                                               boxes compared at their pins
-four-state          ``xcheck``,               600 core cycles from reset with every register and      RTL and synthesized passed
-                    ``xcheck-final``          memory unknown: no unknown control output after the     (0.1 to 0.4 s); routed not
-                                              release (``ps_valid``, ``cfg_rdata``, ``dm_valid``,     run yet
-                                              ``ahb_hreadyout``, ``ahb_hresp``)
-scan shift          ``scan-shift-final``      every chain traced in the netlist, then shifted for     placed passed (10 and 46
-                                              498 cycles at 25 MHz; each output bit equals the bit    chains, 0.2 and 0.3 s);
-                                              sent one chain length earlier                           routed not run yet
-=================== ========================= ======================================================= ============================
+four-state          ``xcheck``,               600 core cycles from reset with every register and      RTL, synthesized and routed
+                    ``xcheck-final``          memory unknown: no unknown control output after the     passed at both levels (600
+                                              release (``ps_valid``, ``cfg_rdata``, ``dm_valid``,     cycles in the partition, 599
+                                              ``ahb_hreadyout``, ``ahb_hresp``)                       at the top), about 1 s each
+scan shift          ``scan-shift-final``      every chain traced in the netlist, then shifted for     routed passed (10 and 46
+                                              498 cycles at 25 MHz; each output bit equals the bit    chains, 0 failed), about 1 s
+                                              sent one chain length earlier                           each
+=================== ========================= ======================================================= ==============================
 
 Mutants
 -------
 
 Sign-off draws 30 mutants from all of the RTL and 20 from its control logic
-at each level, and caught 29 of 30 and 18 of 20 at both. Without
-``rx_trace_tb`` the top's benches catch 28 of 30. Mutants proved equivalent,
-or set aside because they change only a memory's idle pins, unused reads, the
-order of words or scan mode, are redrawn. These survive:
+at each level, and in the release run caught 29 of 30 and 18 of 20 at both.
+Without ``rx_trace_tb`` the top's benches catch 28 of 30. Mutants proved
+equivalent, or set aside because they change only a memory's idle pins,
+unused reads, the order of words or scan mode, are redrawn. These survive:
 
 ======== ====== ======= ======================================= ==============================================
 level    number draw    change                                  why it survives
