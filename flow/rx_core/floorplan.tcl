@@ -84,6 +84,15 @@ foreach index {0 1 2 3} {
     }
 }
 set strip_bottom [expr {$south + $partition_height}]
+
+# the plain channel below the strip carries the clocks, resets and the
+# wires of partitions 0 and 2 upright; the placer's logic there left its
+# Metal2 and Metal4 over capacity, so it holds cells at a fraction of its
+# area
+set channel_blockage [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu [expr {$west + $partition_width}]] [ord::microns_to_dbu $south] \
+    [ord::microns_to_dbu $east] [ord::microns_to_dbu $strip_bottom]]
+$channel_blockage setMaxDensity 30
 set strip_top $north
 
 # pins
