@@ -55,3 +55,20 @@ closure_eco 2,rx_core,detailed routing,,,,,0,192027
 closure_eco 2,rx_core,final,0.487,0.000,0.121,,0,192027
 closure_eco 2,rx_core,sign-off,0.521,0.000,0.132,,0,192020
 closure_eco 2,rx_core,flat timing,0.014,,0.068,,,
+make_signoff 1,subarray,sign-off,0.038,0.000,0.098,,0,484555
+make_signoff 1,rx_core,sign-off,0.521,0.000,0.132,,0,192020
+make_signoff 1,rx_core,flat timing,0.012,,0.070,,,
+make_signoff 3,subarray,global routing,0.250,0.000,0.100,0,,
+make_signoff 3,subarray,sign-off,0.262,0.000,0.112,,0,488732
+make_signoff 3,rx_core,global routing,0.726,0.000,0.083,,,
+make_signoff 3,rx_core,sign-off,0.239,0.000,0.090,,0,186733
+make_signoff 3,rx_core,flat timing,0.105,,0.074,,,
+make_signoff 4,subarray,clock tree,0.204,0.000,0.100,,,
+make_signoff 4,subarray,global routing,0.242,0.000,0.100,0,,
+make_signoff 4,subarray,final,0.137,0.000,0.117,,0,488632
+make_signoff 4,subarray,sign-off,0.256,0.000,0.126,,0,488632
+make_signoff 4,rx_core,clock tree,0.747,0.000,0.160,,,
+make_signoff 4,rx_core,global routing,0.718,0.000,0.065,190,,
+make_signoff 4,rx_core,final,0.563,0.000,0.085,,0,184470
+make_signoff 4,rx_core,sign-off,0.789,0.000,0.108,,0,184470
+make_signoff 4,rx_core,flat timing,0.100,,0.073,,,
