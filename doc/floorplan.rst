@@ -95,7 +95,7 @@ combiner, the correlators and the register bus toward the pin edge.
    :width: 60%
 
    The placed partition, with the macro column on the west and the pins on
-   the north edge (release run, commit 253f92d).
+   the north edge (release run, commit 0951b95).
 
 Pins
 ~~~~
@@ -104,7 +104,8 @@ Every signal pin stands on the north edge, which faces the top's strip, on
 Metal4 at a pitch of 3.36 um over the standard-cell column. The groups run from
 the outer end (over the macro column's east end) to the inner end (over the
 plain channel of the top), with about 10 um between groups. The clock and reset
-stand at the inner end, nearest the top's clock root at the strip's centre,
+stand at the inner end, nearest the top's clock root, which stands at the
+south edge of the strip above the plain channel,
 and the partial sums next to them, toward the top's capture registers at the
 strip's east end. In the two partitions of the east column, which are
 mirrored, the inner end also faces the plain channel. The order of the pins
@@ -168,7 +169,7 @@ partition  position     orientation pin edge
    :width: 80%
 
    The placed top, with the strip between the two rows of partitions
-   (release run, commit 253f92d).
+   (release run, commit 0951b95).
 
 Over a partition the top can route only upright, on TopMetal1 between the
 partition's straps, so every east-west signal of the top runs in the strip.

@@ -7,7 +7,7 @@ integration places and times ``rx_core`` alone. The partition's views are
 delivered as well, for checks across the hierarchy. Pin positions are listed
 in the floorplan description (Pin orders).
 
-Every figure below comes from the release run, commit 253f92d: the whole
+Every figure below comes from the release run, commit 0951b95: the whole
 sign-off runs of both levels and the project checks of ``make signoff`` that
 followed them (the make_signoff run record). They are replaced after each new
 run.
@@ -17,10 +17,10 @@ Clocks
 
 Both clock ports enter on the south edge in the plain channel between the
 partition columns. The tree roots (``clkbuf_0_clk_core``,
-``clkbuf_0_clk_fabric``) stand in the plain channel below the strip.
-``clk_core`` feeds the top's registers and the four partition clock pins.
-``clk_fabric`` feeds only the AHB slave, the fabric half of the bridge and the
-fabric reset synchronizer. The two clocks are asynchronous.
+``clkbuf_0_clk_fabric``) stand at the south edge of the strip, just above the
+plain channel. ``clk_core`` feeds the top's registers and the four partition
+clock pins. ``clk_fabric`` feeds only the AHB slave, the fabric half of the
+bridge and the fabric reset synchronizer. The two clocks are asynchronous.
 
 Insertion delay is the mean over a clock's registers of the arrival midway
 between early and late, from sign-off's extracted timing. The range follows
@@ -29,19 +29,19 @@ in parentheses. Memories and clock gates are not counted as sinks.
 ================== ========= ===================== ===================== =====================
 clock, sinks       period    slow (ns)             typical (ns)          fast (ns)
 ================== ========= ===================== ===================== =====================
-``clk_core``, top  7.352 ns  1.833 (1.798, 1.894)  1.147 (1.118, 1.181)  0.758 (0.735, 0.785)
+``clk_core``, top  7.352 ns  1.884 (1.842, 1.940)  1.171 (1.136, 1.200)  0.767 (0.738, 0.786)
 1,859 registers
-``clk_fabric``,    10.0 ns   1.061 (1.035, 1.072)  0.674 (0.654, 0.680)  0.448 (0.435, 0.459)
+``clk_fabric``,    10.0 ns   1.170 (1.155, 1.192)  0.722 (0.714, 0.731)  0.462 (0.459, 0.466)
 97 registers
 partition pin to   7.352 ns  1.305 (1.246, 1.359)  0.840 (0.802, 0.873)  0.580 (0.551, 0.604)
 its 4,340
 registers
 ================== ========= ===================== ===================== =====================
 
-At the slow corner the skew is 0.096 ns at the top and 0.113 ns in the
-partition. In the flat design (latest arrival) ``clk_core`` reaches the four
-partition clock pins at 0.511 to 0.513 ns at the slow corner and 0.215 to
-0.216 ns at the fast corner. In shift mode both clocks run at 25 MHz.
+At the slow corner the skew is 0.098 ns at the top and 0.113 ns in the
+partition. In the flat design (latest arrival) ``clk_core`` reaches each of
+the four partition clock pins at 0.633 ns at the slow corner and 0.257 ns at
+the fast corner. In shift mode both clocks run at 25 MHz.
 
 Resets
 ------
@@ -71,8 +71,8 @@ through 623 buffers in five levels to the 4,340 flops. Each buffer grows one
 size at a time toward at most 0.12 ns of slew at the pins that it drives at
 the slow corner, because a flop's recovery time grows with the slew at its
 reset pin. At sign-off the worst recovery slack (slow corner) and removal
-slack (fast corner) are +0.812 and +0.273 ns in the partition and +4.613 and
-+0.295 ns at the top.
+slack (fast corner) are +0.812 and +0.273 ns in the partition and +5.183 and
++0.510 ns at the top.
 
 Port budgets
 ------------
@@ -88,16 +88,16 @@ partition's own sign-off at its pins second.
 ====================================== ============== ========== ========== ===== =============== ===============
 ports                                  clock          input max  output max load  setup           hold
 ====================================== ============== ========== ========== ===== =============== ===============
-``fe*_valid``, ``fe*_first``,          ``clk_core``   3.3 ns                      +1.071 / +0.296 +0.280 / +0.160
+``fe*_valid``, ``fe*_first``,          ``clk_core``   3.3 ns                      +0.968 / +0.296 +0.327 / +0.160
 ``fe*_data``
-``dm_block_strobe``, ``dm_code_phase`` ``clk_core``   4.78 ns                     +0.916          +0.117
-``dm_valid``, ``dm_data``              ``clk_core``              4.78 ns    50 fF +1.191          +0.260
-AHB-Lite inputs                        ``clk_fabric`` 5.0 ns                      +1.140          +0.108
-``ahb_hreadyout``, ``ahb_hresp``,      ``clk_fabric``            5.0 ns     20 fF +2.144          +0.224
+``dm_block_strobe``, ``dm_code_phase`` ``clk_core``   4.78 ns                     +1.179          +0.115
+``dm_valid``, ``dm_data``              ``clk_core``              4.78 ns    50 fF +1.126          +0.264
+AHB-Lite inputs                        ``clk_fabric`` 5.0 ns                      +1.766          +0.100
+``ahb_hreadyout``, ``ahb_hresp``,      ``clk_fabric``            5.0 ns     20 fF +2.966          +0.214
 ``ahb_hrdata``
-``scan_en``, ``scan_mode``,            ``clk_core``   3.676 ns   3.676 ns   20 fF +0.836 / +1.577 +0.244 / +0.163
+``scan_en``, ``scan_mode``,            ``clk_core``   3.676 ns   3.676 ns   20 fF +0.727 / +1.577 +0.266 / +0.163
 ``scan_in``, ``scan_out`` 0 to 44
-``scan_in``, ``scan_out`` 45           ``clk_fabric`` 5.0 ns     5.0 ns     20 fF +3.187          +0.275
+``scan_in``, ``scan_out`` 45           ``clk_fabric`` 5.0 ns     5.0 ns     20 fF +3.219          +0.197
 ====================================== ============== ========== ========== ===== =============== ===============
 
 Every minimum delay is 0. In shift mode every port has 10 ns each side on its
@@ -106,14 +106,14 @@ own clock.
 The top's sign-off times the partitions through their Liberty views, which
 carry each partition's clock latency. In the flat design 152 of the 154
 registers that the fe ports reach stand inside the partitions, and their
-clock arrives from 0.091 ns before to 0.017 ns after the top's mean at the
-slow corner (0.011 ns before to 0.037 ns after at the fast corner). The 46
-registers of the dm ports are the top's own, from 0.025 ns before to
-0.042 ns after the mean (0.004 ns before to 0.007 ns after at the fast
-corner). Flat timing reads the same constraints on the flat netlist and meets
-in both modes, setup +0.100 ns at the slow corner and hold +0.073 ns at the
-fast corner. Chip timing should use the Liberty views of ``rx_core``, which
-count from the clock port.
+clock arrives from 0.039 to 0.005 ns before the top's mean at the slow corner
+(0.024 ns before to 0.065 ns after at the fast corner). The 46 registers of
+the dm ports are the top's own, from 0.049 ns before to 0.001 ns after the
+mean (0.030 to 0.011 ns before at the fast corner). Flat timing reads the
+same constraints on the flat netlist and meets in both modes, with setup slack
++0.100 ns at the slow corner and hold slack +0.087 ns at the fast corner. Chip
+timing should use the Liberty views of ``rx_core``, which count from the clock
+port.
 
 Keep-outs and routing
 ---------------------
@@ -161,8 +161,8 @@ level      power, typical corner        workload                  static IR drop
 ========== ============================ ========================= ===============================
 subarray   13.00 mW (internal 8.99,     ``subarray_tb`` workload, VDD 0.066% and VSS 0.053% of 2%
            switching 4.00, clock 2.96)  128.4 us                  (0.788 and 0.632 mV)
-rx_core    58.01 mW, the top's own 6.02 ``rx_core_tb`` workload,  VDD 0.031% and VSS 0.032% of 1%
-           (clock 1.47) and 4 x 13.00   160.3 us, 9,300 nJ        (0.368 and 0.387 mV)
+rx_core    57.80 mW, the top's own 5.82 ``rx_core_tb`` workload,  VDD 0.028% and VSS 0.030% of 1%
+           (clock 1.30) and 4 x 13.00   160.3 us, 9,267 nJ        (0.336 and 0.355 mV)
 ========== ============================ ========================= ===============================
 
 Leakage is below 0.01 mW at each level. The drop is a static estimate,

@@ -15,7 +15,8 @@ clock. The fabric clock is 10 ns. A run passes when its last line is
 The sign-off command runs every run of ``rx_core_tb`` and ``subarray_tb`` on
 the RTL, and again on the synthesized and the routed netlists from four
 initial states (three random seeds and all ones). ``rx_trace_tb`` joins them
-for coverage and mutants. The project's own checks follow in
+for coverage and mutants, except in a release run (``--release``), which
+counts each level's own testbench alone. The project's own checks follow in
 ``make signoff``.
 
 Reference behaviour
@@ -51,9 +52,9 @@ Bench runs
 ----------
 
 Cycles are ``clk_core`` cycles. Times are the wall times of sign-off's RTL
-runs at 7.352 ns in the release run (commit 253f92d), one thread each. For
-``rx_trace_tb`` the time is that of sign-off's line coverage run of it in the
-same run, so it includes the coverage counters.
+runs at 7.352 ns in the release run (commit 0951b95), one thread each. The
+release run leaves ``rx_trace_tb`` out of sign-off, so its time is that of
+``make trace`` after the same run.
 
 ================== ============================================================== ======== ====== ==================
 run                checks                                                         cycles   time   findings
@@ -84,9 +85,9 @@ random_start       random inputs with the resets high, then both resets at 40 ns
 timeline           on fe1: fe_first two beats early, a dropped beat, a pause of   16,622   0.3 s  DR-2
                    one cycle at beat 3 of frame 1000; status bits and output
                    against the model; all again after a core reset alone
-strobes            70 blocks with code phase 0 and 1 against the true phase:      285,333  5.8 s  DR-3
+strobes            70 blocks with code phase 0 and 1 against the true phase:      285,333  5.2 s  DR-3
                    every block written and updated, LAST_DIFF, no move
-moves              moves of 25 frames, of one frame and one cycle (residual one   111,349  1.9 s  DR-3
+moves              moves of 25 frames, of one frame and one cycle (residual one   111,349  2.2 s  DR-3
                    cycle), one error strobed twice a block apart (one move), -200
                    frames (shortened), -250 frames (lengthened to 6,192 cycles),
                    +400 frames; ALIGN changed at block phase 4,080 and at phase
@@ -95,7 +96,7 @@ beam               pilot from block 0 with partitions 1 and 3 at opposite carrie
                    phase: weights and coherent sum (4 times one partition);                       cases 1 and 3
                    element phases exactly 0, 90, 180, 270 degrees: matched
                    weights and coherent sum
-beam_idle          fe_valid low for 70 blocks (no update, reset weights), then    302,210  6.0 s  DR-1
+beam_idle          fe_valid low for 70 blocks (no update, reset weights), then    302,210  6.7 s  DR-1
                    the pilot: weights converge
 registers          register map, reset values, masks, read-only words, unused     8,538    0.2 s  DR-7
                    words read 0, HSIZE other than word gives ERROR, IDLE and BUSY
@@ -112,50 +113,56 @@ blocks             blocks of 4,096, 4,104 and 3,896 cycles (written, dropped), 3
                    cycle after cfg_sel, no fe_first check before the first block
                    start, STATUS write-1-to-clear, reset values and read-only
                    words, a reset in mid-block
-trace              two epochs from a reset against the reference model's          341,020  1.2 s
+trace              two epochs from a reset against the reference model's          341,020  1.1 s
                    partition (partition trace): 84 blocks, a skipped pass and the
                    restart from the start vector in each, eleven blocks of faint
                    pilot, a dropped block of 4,160 cycles; ps_data of every frame
                    and words 0 to 12 of every block compared bit for bit
 ``rx_trace_tb``
-(one run)          the rebank trace: 77 blocks, 39,424 dm samples and 57          77       4.6 s  DR-6, DR-7
+(one run)          the rebank trace: 77 blocks, 39,424 dm samples and 57          77       9.2 s  DR-6, DR-7
                    register words a block against the reference model;            blocks
                    acceptance set blocks 64 to 75
 ================== ============================================================== ======== ====== ==================
 
 ``make trace`` runs ``rx_trace_tb`` and the ``trace`` run of ``subarray_tb``.
-Sign-off's gate-level runs of every run above take 254 s for ``rx_core`` and
-177 s for ``subarray`` on the synthesized and routed netlists together.
+Sign-off's gate-level runs of every run above take 294 s for ``rx_core`` and
+229 s for ``subarray`` on the synthesized and routed netlists together.
 
 Project checks
 --------------
 
 ``make signoff`` runs these after the sign-off command of both levels. The
-benches are in ``tests/xcheck``, ``tests/scan`` and ``tests/antenna``. In the
-release run both sign-off runs passed and every check below passed, so
-``make signoff`` ended without a failure (the make_signoff run record).
+benches are in ``tests/xcheck``, ``tests/scan`` and ``tests/antenna``. The
+release run was made from a clean checkout with
+``make signoff SIGNOFF_OPTIONS=--release``. Both sign-off runs were judged
+against the release bars and passed, the record check included, which compares
+each level's figures with those recorded in ``runs/signoff.csv``. Every check
+below passed, so ``make signoff`` ended without a failure after 33 min (the
+make_signoff run record).
 
 =================== ========================= ======================================================= ==============================
 check               target                    what it checks                                          result in the release run
 =================== ========================= ======================================================= ==============================
 flat timing         ``flat-timing``           the routed top with four routed partition netlists and  passed: setup +0.100 ns (func,
-                                              sign-off's parasitics, func and shift, slow and fast:   slow), hold +0.073 ns (fast);
+                                              sign-off's parasitics, func and shift, slow and fast:   slow), hold +0.087 ns (fast);
                                               no negative setup or hold slack                         about 5 s a run
 layout check        ``layout-check``          floorplan, placed and routed design of both levels      passed, all three stages of
                                               against the floorplan description: utilization, halos,  both levels
                                               pin sides, orientations, channel, outline, scan chains
                                               traced pin to pin, routing and supply layers
 stricter antenna    ``antenna-strict``        both GDS files against the kit's antenna deck changed   passed, 0 markers at both
-                                              to count only a diode on the net as protection. The     levels. The probe is not part
-                                              deck must flag a probe inverter with a 300 um input     of ``make signoff`` and was
-                                              wire (``antenna-probe``)                                not run
-equivalence         ``equiv-final``           routed netlists against the RTL with ``scan_en`` at 0,  both proved equivalent
-                                              the memories (partition) and the partitions (top) as
-                                              boxes compared at their pins
+                                              to count only a diode on the net as protection. The     levels, in 5 min (partition)
+                                              deck must flag a probe inverter with a 300 um input     and 10 min (top). The probe
+                                              wire (``antenna-probe``)                                is not part of
+                                                                                                      ``make signoff`` and was not
+                                                                                                      run
+equivalence         ``equiv-final``           routed netlists against the RTL with ``scan_en`` at 0,  both proved equivalent, in
+                                              the memories (partition) and the partitions (top) as    55 s (partition) and 1 s
+                                              boxes compared at their pins                            (top)
 four-state          ``xcheck``,               600 core cycles from reset with every register and      RTL, synthesized and routed
                     ``xcheck-final``          memory unknown: no unknown control output after the     passed at both levels (600
                                               release (``ps_valid``, ``cfg_rdata``, ``dm_valid``,     cycles in the partition, 599
-                                              ``ahb_hreadyout``, ``ahb_hresp``)                       at the top), about 1 s each
+                                              ``ahb_hreadyout``, ``ahb_hresp``)                       at the top), under 1 s each
 scan shift          ``scan-shift-final``      every chain traced in the netlist, then shifted for     routed passed (10 and 46
                                               498 cycles at 25 MHz; each output bit equals the bit    chains, 0 failed), about 1 s
                                               sent one chain length earlier                           each
@@ -165,10 +172,12 @@ Mutants
 -------
 
 Sign-off draws 30 mutants from all of the RTL and 20 from its control logic
-at each level, and in the release run caught 29 of 30 and 18 of 20 at both.
-Without ``rx_trace_tb`` the top's benches catch 28 of 30. Mutants proved
-equivalent, or set aside because they change only a memory's idle pins,
-unused reads, the order of words or scan mode, are redrawn. These survive:
+at each level. In the release run the benches caught 29 of 30 and 18 of 20 in
+the partition and 28 of 30 and 18 of 20 at the top. A release run counts each
+level's own testbench alone, so the top's mutant 10, which ``rx_trace_tb``
+catches, stays among the survivors. Mutants proved equivalent, or set aside
+because they change only a memory's idle pins, unused reads, the order of
+words or scan mode, are redrawn. These survive:
 
 ======== ====== ======= ======================================= ==============================================
 level    number draw    change                                  why it survives
@@ -194,6 +203,13 @@ rx_core  3      all     ``complex_mac.sv:137``, bit 3 of the    its error, at mo
                         the doubled term of the imaginary by    pilots of the top's runs. The partition trace,
                         imaginary product, partition 3          which reaches the low-order bits, runs only at
                                                                 the partition level
+rx_core  10     all     ``despreader.sv:29``, bit 1 of          an error of 2 in the in-phase part of one
+                        ``-sample_i`` inverted in               lane's negated samples moves the pilot
+                        ``chip ? -sample_i : sample_i``,        correlations of partition 3 a little. Its
+                        partition 3                             weights still match the pilot within the
+                                                                bench's tolerance, and the output is checked
+                                                                with the weights read back. ``rx_trace_tb``
+                                                                catches it
 rx_core  107    control ``history_memory.sv:126``, the bank     bank 3 also takes lane 1's word for bank 1 at
                         test stuck at 1 in bank 3's write       the same row, one cycle before the bank 3 word
                         enable, partition 2                     of that row overwrites it
@@ -207,11 +223,12 @@ rx_core  108    control ``history_memory.sv:126``,              after a block's 
 Coverage
 --------
 
-Line coverage is 99.6% (partition) and 99.4% (top), branch coverage 97.0% and
-97.3%. No ``[[coverage.exclude]]`` entry stands in the sign-off
-configurations and no pragma switches coverage off. Sign-off leaves out
-points in constant functions or in code that constants switch off (1 in the
-partition, 2 in the top). The points that no run reaches are:
+In the release run line coverage is 99.6% (partition) and 99.4% (top), and
+branch coverage 97.0% and 97.3%, from each level's own testbench. No
+``[[coverage.exclude]]`` entry stands in the sign-off configurations and no
+pragma switches coverage off. Sign-off leaves out points in constant
+functions or in code that constants switch off (1 in the partition, 2 in the
+top). The points that no run reaches are:
 
 =========================== ============ =============================================== ==============================================
 point                       level        branch or line                                  reason

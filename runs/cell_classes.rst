@@ -3,7 +3,7 @@ Cells by class
 
 The cells of each level were sorted by class with ``make cell-classes``
 (``flow/checks/cell_classes.py``), from the synthesized netlist and the routed
-DEF of the release run (``make signoff`` of commit 253f92d, runs/make_signoff
+DEF of the release run (``make signoff`` of commit 0951b95, runs/make_signoff
 record). A cell's class is decided by its master and its name prefix. Flops,
 clock gates, memories, partitions, tie cells, antenna diodes and fill cells
 are known by their master, and the buffers that the flow adds by the prefixes
@@ -69,30 +69,30 @@ Top
 ================================ =========== ========== ====== ==========
 class                            synthesized area (um2) placed area (um2)
 ================================ =========== ========== ====== ==========
-logic                                  3,182     30,509  3,058     29,734
-flops                                  1,956     95,844  1,956    124,299
+logic                                  3,182     30,509  3,030     29,462
+flops                                  1,956     95,844  1,956    124,308
 clock gates                               17        524     17        524
 memories                                   0          0      0          0
 partitions                                 4  4,928,622      4  4,928,622
-clock tree buffers and inverters           0          0    365      5,503
-reset and scan enable trees                0          0    267      4,329
-repair buffers                             0          0  1,224     10,489
-logic restructured by repair               0          0      4         40
-hold buffers                               0          0    614      4,850
-antenna diodes                             0          0    861      4,687
+clock tree buffers and inverters           0          0    384      5,307
+reset and scan enable trees                0          0    267      4,311
+repair buffers                             0          0  1,290     11,148
+logic restructured by repair               0          0     12        120
+hold buffers                               0          0    593      4,532
+antenna diodes                             0          0    852      4,638
 tie cells                                  2         15      2         15
-fill, decap and tap cells                  0          0 50,720    677,805
+fill, decap and tap cells                  0          0 49,550    661,799
 other                                      0          0      0          0
-cells, without macros and fill         5,157    126,892  8,368    184,470
+cells, without macros and fill         5,157    126,892  8,403    184,365
 ================================ =========== ========== ====== ==========
 
 ::
 
-    rx_core: 124 synthesized cells removed, 2,091 kept with another master
+    rx_core: 152 synthesized cells removed, 2,101 kept with another master
 
-The top's own cells grow from 5,157 to 8,368. Beside the repair buffers and
-the clock tree, it holds 614 hold buffers, from its hold margin of 0.16 ns,
-267 buffers of the reset tree and 861 antenna diodes, most of them beside the
+The top's own cells grow from 5,157 to 8,403. Beside the repair buffers and
+the clock tree, it holds 593 hold buffers, from its hold margin of 0.16 ns,
+267 buffers of the reset tree and 852 antenna diodes, most of them beside the
 partitions' inputs and the gates that the partitions drive
 (``partition_antenna_*``), the rest from antenna repair.
 
@@ -106,8 +106,8 @@ partitions and fill:
 level              synthesized area (um2) placed  area (um2)
 ================== =========== ========== ======= ==========
 subarray, 4 copies      78,776  1,469,620 101,100  1,954,530
-rx_core, own cells       5,157    126,892   8,368    184,470
-core                    83,933  1,596,512 109,468  2,139,000
+rx_core, own cells       5,157    126,892   8,403    184,365
+core                    83,933  1,596,512 109,503  2,138,895
 ================== =========== ========== ======= ==========
 
 The 83,933 synthesized cells are the figure that the plan's "about 83,000

@@ -1,0 +1,152 @@
+Sign-off from a clean checkout
+==============================
+
+Each run below cloned the repository at one commit into a new folder, with
+an empty build folder, and ran ``make signoff``: synthesis, floorplan, scan,
+placement, clock and reset trees, routing, the partition's ECO, GDS and
+views of both levels, the sign-off command at both levels, and then the
+project's checks (flat timing at the slow and fast corners in both modes,
+the layout check of every stage of both levels, the stricter antenna check
+of both GDS files, equivalence of both routed netlists, the four-state check
+on the RTL, synthesized and routed netlists, and the scan shift through
+every chain of the routed netlists). Run 4 recorded its figures
+(``--record``), and run 6, the release run, ran with ``--release``, which
+compares every figure with runs/signoff.csv and allows nothing open. Wall times are on 15
+cores, with the router at 4 threads (6 in detailed routing) and sign-off at
+``-j 6``.
+
+Runs
+----
+
+===== ======== ======================== ======================== ============ ==========
+run   commit   subarray                 rx_core                  project      wall time
+                                                                 checks
+===== ======== ======================== ======================== ============ ==========
+1     f8dada8  PASS                     PASS                     pass         1,088 s
+2     5dbb471  PASS                     stopped                  not run
+3     8001502  FAIL (record)            FAIL (electrical,        pass
+                                        levels, record)
+4     253f92d  PASS                     PASS                     pass         1,968 s
+5     e228426  refused                  refused                  not run
+6     0951b95  PASS                     PASS                     pass         1,960 s
+===== ======== ======================== ======================== ============ ==========
+
+Run 1 rebuilt the closure_eco layouts exactly (the flow repeats at a fixed
+thread count) and passed. The stricter antenna check was added after it and
+ran on the same GDS files: 0 markers at both levels. Runs 2 to 5 carry the
+fixes of the run records clock_skew, reset_tree, scan_regions and
+top_keepout, and the setup repair margin of 0.2 ns.
+
+Run 2 had the partition's new clock tree and the top's keep-out. The
+partition signed off. The top's flow ended at -0.465 ns on the scan outputs
+of partition 3, whose port buffers stood at the foot of the plain channel
+(top_keepout record), and the run was stopped.
+
+Run 3 had every fix but the sizing of the top's output port buffers. Both
+levels failed ``record``, as expected, since the figures had moved from
+runs/signoff.csv (partition setup +0.038 to +0.262 ns) and the run did not
+record. The top also failed two capacitance limits, on two output port
+buffers that drive a wire across partition 2:
+
+::
+
+    capacitance/func/slow_1p08V_125C: 2 pins over; worst output2684/X 309.5 fF (at most 300), output2668/X 304.8 fF (at most 300)
+
+Those buffers are now a ``buf_4``. Flat timing (+0.105 ns setup, +0.074 ns
+hold), the layout check, equivalence, the four-state check and the scan
+shift passed on run 3's layouts.
+
+Run 4 passed at both levels with every project check. Its top was left
+with 66 gcells of vertical congestion after global route, by 2 or 3 tracks,
+in the plain channel below the strip, where the placer had put AHB-Lite and
+fabric logic beside the upright wires of partitions 0 and 2; the detailed
+router cleared them. Commit e228426 holds cells there at 30% of the area,
+which left 5 tracks of overflow in the first route and one gcell, one track
+over, after the incremental route.
+
+Run 5 asked for ``--record`` and ``--release`` together, which the sign-off
+command refuses:
+
+::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The run was stopped, and the sign-off command recorded the figures of its
+layouts in runs of their own (both PASS, 1,141 s for the two). Commit
+0951b95 adds that record and nothing else that the flow reads, so run 6
+rebuilt the same layouts from a clean checkout. Run 6 is the release run.
+
+Figures
+-------
+
+Sign-off's figures (setup at the slow corner, hold at the fast corner, both
+modes), and flat timing from the project's check:
+
+================================= ============== ============== =====================
+figure                            subarray       rx_core        run 1 (sub / top)
+================================= ============== ============== =====================
+setup, func, slow                 +0.256 ns      +0.681 ns      +0.038 / +0.521 ns
+hold, func, fast                  +0.126 ns      +0.100 ns      +0.098 / +0.132 ns
+clock skew, slow                  0.113 ns       0.098 ns       0.317 / 0.069 ns
+clock latency, slow               1.305 ns       1.884 ns       1.644 / 2.347 ns
+overflow after global route       0              1 gcell        0 / 0
+DRC markers, LVS, antennas        clean          clean          clean
+stricter antenna deck             0 markers      0 markers      0 / 0 markers
+IR drop, worst rail (estimate)    0.066%         0.030%         0.058 / 0.039%
+power, workload, typical          13.00 mW       57.80 mW       13.04 / 58.90 mW
+standard-cell area                488,632 um2    184,365 um2    484,555 / 192,020 um2
+placed cells                      25,275         8,403          25,177 / 9,038
+flat setup, slow                                 +0.100 ns      +0.012 ns
+flat hold, fast                                  +0.087 ns      +0.070 ns
+================================= ============== ============== =====================
+
+The partition's worst setup path is now the ``ps_valid`` output
+(+0.256 ns), its worst register path ``fe_valid`` into
+``u_lane_input.beat_accepted`` (+0.296 ns); the flat design's is the
+partition's multiply-accumulate (``operand_a_real[7]`` to
+``product_real_imag[30]``, +0.100 ns), which the partition's own run sees
+with more slack. In flat timing the 152 partition registers that the fe
+ports reach arrive 0.005 to 0.039 ns before the top's mean at the slow
+corner, against up to 0.375 ns in run 1.
+
+Log excerpt of run 6
+--------------------
+
+::
+
+    SIGNOFF PASS subarray: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rx_core: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    flat timing: func slow_1p08V_125C setup 0.100 ns, hold 0.319 ns
+    flat timing: func fast_1p32V_m40C setup 1.824 ns, hold 0.087 ns
+    flat timing: shift slow_1p08V_125C setup 25.757 ns, hold 0.319 ns
+    flat timing: shift fast_1p32V_m40C setup 27.660 ns, hold 0.087 ns
+    floorplan check: subarray floorplan passed
+    floorplan check: subarray placed passed
+    floorplan check: subarray final passed
+    floorplan check: rx_core floorplan passed
+    floorplan check: rx_core placed passed
+    floorplan check: rx_core final passed
+    antenna: subarray stricter deck, 0 markers
+    antenna: rx_core stricter deck, 0 markers
+    Verdict: EQUIVALENT (exit 0)
+    Verdict: EQUIVALENT (exit 0)
+    XCHECK subarray: 600 cycles checked, 0 with an unknown control output
+    XCHECK subarray: 600 cycles checked, 0 with an unknown control output
+    XCHECK rx_core: 599 core cycles checked, 0 unknown control outputs
+    XCHECK rx_core: 599 core cycles checked, 0 unknown control outputs
+    XCHECK subarray: 600 cycles checked, 0 with an unknown control output
+    XCHECK rx_core: 599 core cycles checked, 0 unknown control outputs
+    SCAN 10 chains shifted for 498 cycles, 0 failed
+    SCAN 46 chains shifted for 498 cycles, 0 failed
+    handoff: 26 files in build/handoff, commit 0951b951ff7eb825aa35bc13fbc02348a47a548c
+
+Not run
+-------
+
+The antenna probe (``make antenna-probe``), which shows that the stricter
+check flags an inverter with a 300 um wire on its input (14 markers, ratio
+410), is not part of ``make signoff``; it was run once on the commit that
+added it. IR drop is static and fed over every top-layer pin shape, so its
+figures are estimates. After run 6, ``make handoff`` wrote the 26 hand-off files of both levels
+with their manifest, and ``make trace`` passed the rebank trace test at both
+levels on the same checkout.
