@@ -72,3 +72,12 @@ make_signoff 4,rx_core,global routing,0.718,0.000,0.065,190,,
 make_signoff 4,rx_core,final,0.563,0.000,0.085,,0,184470
 make_signoff 4,rx_core,sign-off,0.789,0.000,0.108,,0,184470
 make_signoff 4,rx_core,flat timing,0.100,,0.073,,,
+make_signoff 6,subarray,clock tree,0.204,0.000,0.100,,,
+make_signoff 6,subarray,global routing,0.242,0.000,0.100,0,,
+make_signoff 6,subarray,final,0.137,0.000,0.117,,0,488632
+make_signoff 6,subarray,sign-off,0.256,0.000,0.126,,0,488632
+make_signoff 6,rx_core,clock tree,0.698,0.000,0.160,,,
+make_signoff 6,rx_core,global routing,0.572,0.000,0.076,5,,
+make_signoff 6,rx_core,final,0.434,0.000,0.088,,0,184365
+make_signoff 6,rx_core,sign-off,0.681,0.000,0.100,,0,184365
+make_signoff 6,rx_core,flat timing,0.100,,0.087,,,

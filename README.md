@@ -10,41 +10,49 @@ partial sums and carries a 32-bit AHB-Lite slave on the fabric clock.
 
 ![routed core](doc/figures/rx_core_routed.png)
 
-The routed core: four partitions with their SRAM columns on the outer edges
-around the top's strip (first full pass, third pass, commit 0067da9).
+The routed core: four partitions with their memory columns on the outer
+edges around the top's strip (release run, commit 0951b95).
 
-Both levels pass the sign-off command, `SIGNOFF PASS`, in whole runs with
-`--record` (runs/closure_eco.rst, commit f12bcb5), and flat timing across the
-hierarchy meets. What remains open is listed at the end of this page.
+Release 1.0 is commit 0951b95. `make signoff` from a clean checkout of
+it, with an empty build folder, rebuilt both levels from synthesis to GDS and
+gave `SIGNOFF PASS` at both levels, and every project check passed
+(runs/make_signoff.rst). The design is signed off. What remains open is
+listed at the end of this page.
 
 ## Targets and results
 
-Timing is extracted, with 5% OCV and the 3% setup uncertainty. Runs are the
-records in `runs/`.
+Figures of the release run. Timing is extracted, with 5% OCV and the 3% setup
+uncertainty. Setup is at the slow corner and hold at the fast corner, in both
+modes.
 
-| target | limit | subarray | rx_core | run |
-| --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | closure_eco |
-| setup slack, slow corner | >= 0 ns | +0.038 ns | +0.521 ns | closure_eco |
-| hold slack, fast corner | >= 0 ns | +0.098 ns | +0.132 ns | closure_eco |
-| flat timing across the hierarchy | >= 0 ns | | setup +0.014 ns, hold +0.068 ns | closure_eco |
-| combined samples | >= 17.0 Msps | | 17.002 Msps | bench, workload |
-| latency, fe port to dm port | <= 12 cycles | | 8 cycles | bench, workload and latency |
-| rebank trace, blocks 64 to 75 | exact match | match (partition trace) | match | trace test |
-| static IR drop per rail | 2% / 1% | 0.058% (estimate) | 0.039% (estimate) | closure_eco |
-| starting utilization | 53% | 53.0% | | first_placement |
-| plain channel, aspect | <= 30 um, 3:2 | | 29.76 um, 1.500 | first_placement |
-| pin channel overflow (DR-4) | 0 | 0 on Metal3 and Metal5 | | subarray_channels |
-| scan chain length | <= 500 | 10 x 434 | 371 to 372 core, 97 fabric | scan_shift |
-| synthesized cells | plan 18,000 / 11,000 | 19,694 | 5,157 | closure_eco |
-| placed cells, all levels | about 83,000 | 25,177 | 9,038 own, 80,860 synthesized in all | closure_eco |
-| DRC, LVS, antenna | clean | clean | clean | closure_eco |
-| line / branch coverage | >= 90% | 99.6% / 97.0% | 99.4% / 97.3% | closure_eco |
-| mutants caught, all / control | >= 85% / 70% | 96.7% / 90% | 96.7% / 90% | closure_eco |
-| equivalence of the placed netlist | proved | proved | proved | equivalence |
+| target | limit | subarray | rx_core |
+| --- | --- | --- | --- |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS |
+| setup slack | >= 0 ns | +0.256 ns | +0.681 ns |
+| hold slack | >= 0 ns | +0.126 ns | +0.100 ns |
+| flat timing across the hierarchy | >= 0 ns | | setup +0.100 ns, hold +0.087 ns |
+| clock skew, slow corner | | 0.113 ns | 0.098 ns |
+| combined samples | >= 17.0 Msps | | 17.002 Msps |
+| latency, fe port to dm port | <= 12 cycles | | 8 cycles |
+| rebank trace, blocks 64 to 75 | exact match | match | match |
+| static IR drop per rail | 2% / 1% | 0.066% (estimate) | 0.030% (estimate) |
+| die area | 1,232,200 / 5,928,600 um2 | 1,232,155 um2 | 5,928,574 um2 |
+| starting utilization | 53% | 53.0% | |
+| plain channel, aspect | <= 30 um, 3:2 | | 29.76 um, 1.500 |
+| overflow after global route | 0 | 0 | 1 gcell, 1 track over (detailed route clean) |
+| scan chain length | <= 500 | 10 x 434 | 371 to 372 core, 97 fabric |
+| cells, synthesized / placed | plan 18,000 / 11,000 | 19,694 / 25,275 | 5,157 / 8,403 |
+| cells of all levels, synthesized / placed | about 83,000 | | 83,933 / 109,503 |
+| DRC, LVS, antenna, stricter antenna deck | clean | clean | clean |
+| line / branch coverage | >= 90% | 99.6% / 97.0% | 99.4% / 97.3% |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 90% | 93.3% / 90% |
+| equivalence of the routed netlist | proved | proved | proved |
+| power, workload, typical corner | | 13.00 mW | 57.80 mW |
 
 The IR figures are static and fed over every top-layer pin shape, so they are
-estimates.
+estimates. Cells by class are in runs/cell_classes.rst: the placed count adds
+clock, reset and scan enable trees, repair and hold buffers and one tie cell
+for each tied memory pin.
 
 ## Use
 
@@ -55,7 +63,10 @@ estimates.
 | `make place` | floorplan, power grid, scan and placement of both levels |
 | `make trace` | the rebank trace test against the reference model |
 | `make cases` | regenerates the trace files in `tests/cases/` from the model |
-| `make signoff` | every level from a clean checkout, then the sign-off command |
+| `make signoff` | every level to GDS, the sign-off command at both levels, then the project's checks (flat timing, layout check, stricter antenna check, equivalence, four-state check and scan shift on the routed netlists) |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of both levels with a manifest in `build/handoff/` |
+| `make pin-orders` | regenerates the pin order tables in `doc/pins/` from the floorplans |
+| `make cell-classes` | cells and area by class, synthesized against routed |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files and the installed tools.
@@ -82,21 +93,25 @@ OpenROAD, Verilator, KLayout, Python 3 and jq, with the IHP SG13G2 kit under
 ## Closed and open
 
 Closed: the full RTL of both levels with its specification, reference model,
-trace tests and benches; RTL freeze at commit 7e89ad9; synthesis,
-floorplans, power grids, scan, placement, clock trees, routing, a closure ECO,
-GDS and views of both levels; whole sign-off runs that pass at both levels;
-flat timing; the four-state and scan shift simulations; equivalence of the
-placed netlists. CI passed on a clean clone of commit 2d02495 with an empty
-HOME in under ten minutes (7 passed, 0 failed).
+trace tests and benches (RTL freeze at commit 7e89ad9); synthesis,
+floorplans, power grids, scan, placement, clock and reset trees, routing, the
+partition's ECO stage, GDS and views of both levels; one `make signoff` from
+a clean checkout at `SIGNOFF PASS` at both levels with every project check
+passing; the hand-off views; the pin orders and the bank map. CI passed on a
+clean clone of commit e228426 with an empty HOME in 326 s (7 passed, 0
+failed).
 
 Open:
 
-- `make signoff` was not run end to end from a clean checkout. The stages
-  and the sign-off runs were run by their own make targets.
-- The IR drop is fed over all pins, not from the package's bumps.
-- The stricter antenna deck was not run on the top's GDS.
-- The top's sign-off takes its port reference from its own registers,
-  while 152 of the 154 registers that the fe ports reach stand inside the
-  partitions and arrive up to 0.375 ns earlier at the slow corner. Flat timing
-  meets, but the fe budget signed off at the top is that much looser.
-- Mutant survivors listed in doc/verification.rst.
+- The IR drop is static and fed over every top-layer pin shape, not from the
+  package's bumps, so its figures are estimates.
+- The memories' access energy does not appear in the power figures (4.6 uW
+  for four banks), so the partition's power is low by that much.
+- The Liberty views are written on the flow's own extraction, while the
+  hand-off SPEF files are sign-off's, which reads 12% more wire capacitance
+  at the slow corner. No shift-mode views are written.
+- The partition's multiply-accumulate path is the flat design's limit
+  (+0.100 ns). Its slack moved by up to 0.12 ns between layouts that did
+  not touch it.
+- Mutant survivors are listed in doc/verification.rst, with the reason each
+  survives.
