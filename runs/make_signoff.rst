@@ -11,8 +11,8 @@ of both GDS files, equivalence of both routed netlists, the four-state check
 on the RTL, synthesized and routed netlists, and the scan shift through
 every chain of the routed netlists). Run 4 recorded its figures
 (``--record``), and run 6, the release run, ran with ``--release``, which
-compares every figure with runs/signoff.csv and allows nothing open. Wall times are on 15
-cores, with the router at 4 threads (6 in detailed routing) and sign-off at
+compares every figure with runs/signoff.csv and allows nothing open. Wall
+times are on 15 cores, with the router at 4 threads (6 in detailed routing) and sign-off at
 ``-j 6``.
 
 Runs
@@ -24,8 +24,10 @@ run   commit   subarray                 rx_core                  project      wa
 ===== ======== ======================== ======================== ============ ==========
 1     f8dada8  PASS                     PASS                     pass         1,088 s
 2     5dbb471  PASS                     stopped                  not run
-3     8001502  FAIL (record)            FAIL (electrical,        pass
-                                        levels, record)
+3     8001502  FAIL (record)            FAIL (electrical,        pass, top's
+                                        levels, record)          stricter
+                                                                 antenna not
+                                                                 run
 4     253f92d  PASS                     PASS                     pass         1,968 s
 5     e228426  refused                  refused                  not run
 6     0951b95  PASS                     PASS                     pass         1,960 s
@@ -33,9 +35,9 @@ run   commit   subarray                 rx_core                  project      wa
 
 Run 1 rebuilt the closure_eco layouts exactly (the flow repeats at a fixed
 thread count) and passed. The stricter antenna check was added after it and
-ran on the same GDS files: 0 markers at both levels. Runs 2 to 5 carry the
-fixes of the run records clock_skew, reset_tree, scan_regions and
-top_keepout, and the setup repair margin of 0.2 ns.
+ran on the same GDS files: 0 markers at both levels. Runs 2 to 6 carry, in
+turn, the fixes of the run records clock_skew, top_keepout, reset_tree and
+scan_regions, and the setup repair margin of 0.2 ns.
 
 Run 2 had the partition's new clock tree and the top's keep-out. The
 partition signed off. The top's flow ended at -0.465 ns on the scan outputs
@@ -54,7 +56,8 @@ buffers that drive a wire across partition 2:
 
 Those buffers are now a ``buf_4``. Flat timing (+0.105 ns setup, +0.074 ns
 hold), the layout check, equivalence, the four-state check and the scan
-shift passed on run 3's layouts.
+shift passed on run 3's layouts, and the stricter antenna check of the
+partition found 0 markers; the run was stopped before that of the top.
 
 Run 4 passed at both levels with every project check. Its top was left
 with 66 gcells of vertical congestion after global route, by 2 or 3 tracks,
@@ -108,6 +111,11 @@ partition's multiply-accumulate (``operand_a_real[7]`` to
 with more slack. In flat timing the 152 partition registers that the fe
 ports reach arrive 0.005 to 0.039 ns before the top's mean at the slow
 corner, against up to 0.375 ns in run 1.
+
+With ``--release`` each level's mutants and coverage count only its own
+testbench, without the trace bench, so the top caught 28 of 30 mutants
+(93.3%, control 90%) against 29 of 30 in run 4. The survivors are listed in
+the verification description.
 
 Log excerpt of run 6
 --------------------
