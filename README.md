@@ -98,7 +98,7 @@ floorplans, power grids, scan, placement, clock and reset trees, routing, the
 partition's ECO stage, GDS and views of both levels; one `make signoff` from
 a clean checkout at `SIGNOFF PASS` at both levels with every project check
 passing; the hand-off views; the pin orders and the bank map. CI passed on a
-clean clone of commit e228426 with an empty HOME in 326 s (7 passed, 0
+clean clone of commit 76e6ba0 with an empty HOME in 365 s (7 passed, 0
 failed).
 
 Open:
