@@ -77,3 +77,20 @@ reason = "four-phase request and acknowledge, and the released core reset read b
 scheme = "qualified"
 from = ["u_cdc_bridge.hold_address", "u_cdc_bridge.hold_write", "u_cdc_bridge.hold_write_data", "u_cdc_bridge.read_data"]
 reason = "held stable from before the request until after the acknowledge, and loaded behind clock gates enabled from the synchronized handshake"
+
+# the kit's own cell timing at every corner, as synthesis, layout, views and
+# flat timing read it
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
