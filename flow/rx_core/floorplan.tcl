@@ -231,5 +231,29 @@ puts "floorplan: [swap_scan_flops scan_en] flops swapped to scan flops"
 
 source $flow/rx_core/power.tcl
 
+# cells under the supply straps
+# every TopMetal1 strap takes a via stack down to the rails through Metal2 to
+# Metal5, which leaves its gcells few upright tracks. Where the placer packed
+# the strip's registers beneath one, global routing ran a track over, so
+# cells there are held to a fraction of the area.
+set strap_layer [[ord::get_db_tech] findLayer TopMetal1]
+set strap_density 30
+set strap_margin [ord::microns_to_dbu 1.0]
+set strap_blockages 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $strap_layer || [$wire getDX] > [$wire getDY]} {
+                continue
+            }
+            set blockage [odb::dbBlockage_create $block [expr {[$wire xMin] - $strap_margin}] [$wire yMin] \
+                [expr {[$wire xMax] + $strap_margin}] [$wire yMax]]
+            $blockage setMaxDensity $strap_density
+            incr strap_blockages
+        }
+    }
+}
+puts "floorplan: $strap_blockages supply straps with cells held to $strap_density% beneath"
+
 write_db $::env(OUT)/floorplan.odb
 write_def $::env(OUT)/floorplan.def
