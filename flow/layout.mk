@@ -8,7 +8,7 @@ export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 OPENROAD = openroad -no_init -exit
 
-.PHONY: antenna-strict antenna-probe layout-subarray layout-rx_core views global-route pictures layout-check layout-check-subarray route gds flat-timing handoff signoff
+.PHONY: view-check view-probe antenna-strict antenna-probe layout-subarray layout-rx_core views global-route pictures layout-check layout-check-subarray route gds flat-timing handoff signoff
 .SECONDARY: $(foreach level,subarray rx_core,$(foreach stage,floorplan placed clock_tree global_routing detailed_routing eco final,build/$(level)/$(stage).odb build/$(level)/$(stage).def))
 
 LAYOUT_COMMON := flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl flow/common/scan.tcl build/tech/tech.mk
@@ -69,27 +69,40 @@ build/%/reports/summary.txt: build/%/placed.odb flow/common/report.tcl
 
 build/%/placed.def: build/%/placed.odb ;
 
-# abstract and timing views of each routed level, one corner a session
-define views
+# sign-off's extraction of each routed level, on which its views are written
+VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+slow_VIEW_LIBS = $(SLOW_LIB_FILES)
+typ_VIEW_LIBS = $(LIB_FILES)
+fast_VIEW_LIBS = $(FAST_LIB_FILES)
+
+build/signoff/%.rc/report.json: build/%/final.def
+	@set -o pipefail; signoff run signoff/$*.toml --only parasitics -j $(SIGNOFF_JOBS) --out build/signoff/$*.rc | tail -1
+
+# abstract and timing views of each routed level, one corner and mode a session
+define abstract
 build/$(1)/$(1).lef: build/$(1)/final.odb flow/common/abstract.tcl
 	$$(PNR) flow/common/abstract.tcl > build/$(1)/abstract.log 2>&1 || { tail -20 build/$(1)/abstract.log; false; }
-
-build/$(1)/$(1)_slow.lib: export VIEW_LIB_FILES = $$(SLOW_LIB_FILES)
-build/$(1)/$(1)_typ.lib: export VIEW_LIB_FILES = $$(LIB_FILES)
-build/$(1)/$(1)_fast.lib: export VIEW_LIB_FILES = $$(FAST_LIB_FILES)
-build/$(1)/$(1)_%.lib: build/$(1)/final.odb flow/common/views.tcl constraints/$(1)_func.sdc
-	@if grep -n set_driving_cell $$(SDC_FILE); then echo "$$@: $$(SDC_FILE) sets driving cells" >&2; false; fi
-	CORNER=$$* VIEW_BLOCK_LIBS="$$(if $$(BLOCK_LEFS),build/subarray/subarray_$$*.lib)" \
-	    $$(PNR) flow/common/views.tcl > build/$(1)/views_$$*.log 2>&1 || { tail -20 build/$(1)/views_$$*.log; false; }
 endef
-$(foreach level,subarray rx_core,$(eval $(call views,$(level))))
+$(foreach level,subarray rx_core,$(eval $(call abstract,$(level))))
 
-# the top's view of a corner is written on the partition's view of that corner
-build/rx_core/rx_core_slow.lib: build/subarray/subarray_slow.lib
-build/rx_core/rx_core_typ.lib: build/subarray/subarray_typ.lib
-build/rx_core/rx_core_fast.lib: build/subarray/subarray_fast.lib
+view_name = $(1)$(if $(filter shift,$(2)),_shift)_$(3)
 
-VIEWS := $(foreach level,subarray rx_core,build/$(level)/$(level).lef $(foreach corner,slow typ fast,build/$(level)/$(level)_$(corner).lib))
+define view
+build/$(1)/$(call view_name,$(1),$(2),$(3)).lib: build/$(1)/final.odb build/signoff/$(1).rc/report.json flow/common/views.tcl constraints/$(1)_$(2).sdc
+	@if grep -n set_driving_cell constraints/$(1)_$(2).sdc; then echo "$$@: constraints/$(1)_$(2).sdc sets driving cells" >&2; false; fi
+	VIEW_LIB_FILES="$$($(3)_VIEW_LIBS)" VIEW_SDC=constraints/$(1)_$(2).sdc VIEW_SPEF=build/signoff/$(1).rc/parasitics/$(4).spef \
+	VIEW_NAME=$(call view_name,$(1),$(2),$(3)) VIEW=$$@ VIEW_BLOCK_LIBS="$(if $(filter rx_core,$(1)),build/subarray/$(call view_name,subarray,$(2),$(3)).lib)" \
+	    $$(PNR) flow/common/views.tcl > build/$(1)/views_$(2)_$(3).log 2>&1 || { tail -20 build/$(1)/views_$(2)_$(3).log; false; }
+endef
+$(foreach level,subarray rx_core,$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
+    $(eval $(call view,$(level),$(mode),$(firstword $(subst :, ,$(corner))),$(lastword $(subst :, ,$(corner))))))))
+
+# the top's view of a corner and mode is written on the partition's
+$(foreach mode,func shift,$(foreach corner,slow typ fast,\
+    $(eval build/rx_core/$(call view_name,rx_core,$(mode),$(corner)).lib: build/subarray/$(call view_name,subarray,$(mode),$(corner)).lib)))
+
+VIEWS := $(foreach level,subarray rx_core,build/$(level)/$(level).lef \
+    $(foreach mode,func shift,$(foreach corner,slow typ fast,build/$(level)/$(call view_name,$(level),$(mode),$(corner)).lib)))
 views: $(VIEWS)
 
 layout-subarray: build/subarray/placed.def build/subarray/reports/summary.txt
@@ -154,6 +167,50 @@ flat-timing: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timin
 	done; \
 	exit $$failed
 
+# the top timed through the partition's views against flat timing, pin by
+# pin on the partition's boundary, on sign-off's parasitics; the views must
+# be written on the same extraction as sign-off's
+VIEW_CHECK_RUNS := $(foreach mode,func shift,$(foreach corner,slow:slow_1p08V_125C fast:fast_1p32V_m40C,$(mode):$(corner)))
+VIEW_BOUND = 0.025
+
+view_check_run = \
+	LIB_FILES="$($(2)_VIEW_LIBS)" MODE=$(1) CORNER=$(3) PARTITION_NETLIST=build/subarray/final.v TOP_NETLIST=build/rx_core/final.v \
+	TOP_SPEF=build/signoff/rx_core/parasitics/$(3).spef PARTITION_SPEF=build/signoff/subarray/parasitics/$(3).spef \
+	PARTITION_VIEW=$(4) CONTEXT=$(5) RESULT=build/rx_core/view_check/$(5)_$(1)_$(2).tsv \
+	    $(PNR) flow/checks/view_check.tcl > build/rx_core/view_check/$(5)_$(1)_$(2).log 2>&1
+
+view-check: build/subarray/final.v build/rx_core/final.v flow/checks/view_check.tcl flow/checks/view_compare.py \
+    $(foreach mode,func shift,$(foreach corner,slow fast,build/subarray/$(call view_name,subarray,$(mode),$(corner)).lib))
+	@mkdir -p build/rx_core/view_check
+	@set -o pipefail; failed=0; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    cmp -s <(grep -v '^\*DATE' build/signoff/subarray.rc/parasitics/$$corner.spef) <(grep -v '^\*DATE' build/signoff/subarray/parasitics/$$corner.spef) \
+	        || { echo "view check: the views' extraction at $$corner is not sign-off's"; failed=1; }; \
+	done; \
+	$(foreach run,$(VIEW_CHECK_RUNS),$(call view_check_one,$(subst :, ,$(run)))) \
+	exit $$failed
+
+view_check_one = $(call view_check_pair,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)))
+view_check_pair = \
+	{ $(call view_check_run,$(1),$(2),$(3),,flat) && \
+	  $(call view_check_run,$(1),$(2),$(3),build/subarray/$(call view_name,subarray,$(1),$(2)).lib,views) && \
+	  python3 flow/checks/view_compare.py --flat build/rx_core/view_check/flat_$(1)_$(2).tsv --views build/rx_core/view_check/views_$(1)_$(2).tsv \
+	      --bound $(VIEW_BOUND) --label "$(1) $(3)" --table build/rx_core/view_check/difference_$(1)_$(2).tsv | grep -v " (ok)"; \
+	} || failed=1;
+
+# the check must fail on a view written on the flow's own extraction
+build/view_probe/subarray_slow.lib: build/subarray/final.odb flow/common/views.tcl constraints/subarray_func.sdc
+	@mkdir -p $(@D)
+	OUT=build/subarray BLOCK_LEFS= VIEW_LIB_FILES="$(SLOW_LIB_FILES)" VIEW_SDC=constraints/subarray_func.sdc VIEW_SPEF=build/subarray/final.spef \
+	VIEW_NAME=subarray_slow VIEW=$@ VIEW_BLOCK_LIBS= $(PNR) flow/common/views.tcl > build/view_probe/views.log 2>&1
+
+view-probe: build/view_probe/subarray_slow.lib build/rx_core/final.v flow/checks/view_check.tcl flow/checks/view_compare.py
+	@mkdir -p build/rx_core/view_check
+	$(call view_check_run,func,slow,slow_1p08V_125C,,flat)
+	$(call view_check_run,func,slow,slow_1p08V_125C,build/view_probe/subarray_slow.lib,probe)
+	python3 flow/checks/view_compare.py --flat build/rx_core/view_check/flat_func_slow.tsv --views build/rx_core/view_check/probe_func_slow.tsv \
+	    --bound $(VIEW_BOUND) --label "probe func slow_1p08V_125C" | grep -v FAIL; test $${PIPESTATUS[0]} -eq 1
+
 # routed netlist with supply pins, every cell kept, as the GDS has them
 build/%/final_power.v: build/%/final.odb flow/common/handoff_netlist.tcl
 	DATABASE=$< NETLIST=$@ $(PNR) flow/common/handoff_netlist.tcl > build/$*/handoff_netlist.log 2>&1 || { tail -20 build/$*/handoff_netlist.log; false; }
@@ -184,6 +241,10 @@ handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(le
 	@for level in subarray rx_core; do \
 	    jq -r '.inputs | to_entries[] | "\(.value)  \(.key)"' build/signoff/$$level/report.json | sha256sum --quiet -c - \
 	        || { echo "handoff: $$level changed after its sign-off run" >&2; exit 1; }; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        cmp -s <(grep -v '^\*DATE' build/signoff/$$level.rc/parasitics/$${corner#*:}.spef) <(grep -v '^\*DATE' build/signoff/$$level/parasitics/$${corner#*:}.spef) \
+	            || { echo "handoff: the views of $$level at $${corner#*:} are not on sign-off's extraction" >&2; exit 1; }; \
+	    done; \
 	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -195,7 +256,8 @@ handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(le
 	    add build/$$level/final.gds $$level.gds $$level gds ""; \
 	    add build/$$level/$$level.lef $$level.lef $$level "lef abstract" ""; \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        add build/$$level/$${level}_$${corner%:*}.lib $${level}_$${corner%:*}.lib $$level "liberty in func mode" $${corner#*:}; \
+	        add build/$$level/$${level}_$${corner%:*}.lib $${level}_$${corner%:*}.lib $$level "liberty in func mode, on sign-off's extraction" $${corner#*:}; \
+	        add build/$$level/$${level}_shift_$${corner%:*}.lib $${level}_shift_$${corner%:*}.lib $$level "liberty in shift mode, on sign-off's extraction" $${corner#*:}; \
 	    done; \
 	    add build/$$level/final.v $$level.v $$level netlist ""; \
 	    add build/$$level/final_power.v $${level}_power.v $$level "netlist with supply pins" ""; \
@@ -227,7 +289,7 @@ build/%/routed.png: build/%/final.def flow/common/picture.tcl
 SIGNOFF_JOBS = 6
 # a release run records its figures: make signoff SIGNOFF_OPTIONS=--record
 SIGNOFF_OPTIONS =
-PROJECT_CHECKS := flat-timing layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final
+PROJECT_CHECKS := flat-timing view-check layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final
 
 signoff: gds views
 	@set -o pipefail; failed=0; \

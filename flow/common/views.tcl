@@ -10,10 +10,9 @@ foreach lib [concat $::env(VIEW_LIB_FILES) $::env(VIEW_BLOCK_LIBS)] {
 }
 read_db $::env(OUT)/final.odb
 
-# one corner a session, and no driving cells, whose delay the view would
-# otherwise count into every arc
+# one corner and one mode a session, on sign-off's extraction of this corner,
+# and no driving cells, whose delay the view would otherwise count into every arc
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-read_spef $::env(OUT)/final.spef
-set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$::env(CORNER) $::env(OUT)/${design}_$::env(CORNER).lib
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(VIEW_SPEF)
+write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW)
