@@ -6,6 +6,13 @@ synth = "build/subarray/synth.v"
 def = "build/subarray/final.def"
 gds = "build/subarray/final.gds"
 
+# power over blocks 64 and 65, the first two with a full window; before
+# block 64 the tracker reads a partial window
+[power]
+workload = "test=workload"
+from_ns = "full_window_from_ns"
+to_ns = "full_window_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/subarray_func.sdc", "constraints/subarray_drivers.sdc"]

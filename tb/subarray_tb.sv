@@ -9,7 +9,8 @@ module subarray_tb;
   localparam int BLOCK = 4096;
   localparam int FRAME = 8;
   localparam int RING = 65536;
-  localparam int MAX_BLOCKS = 64;
+  localparam int MAX_BLOCKS = 72;
+  localparam int FULL_WINDOW_BLOCK = 64;
 
   localparam int UPDATES_WORD = 8;
   localparam int LAST_WRITE_WORD = 9;
@@ -530,15 +531,25 @@ module subarray_tb;
     end
   endfunction
 
+  // the window is full from block 64 on; power is taken over blocks 64 and 65
   task automatic test_workload();
     set_steering(70.0, 0.8);
     noise_amp = 50;
-    plan_blocks = 6;
+    plan_blocks = FULL_WINDOW_BLOCK + 4;
     for (int b = 0; b < plan_blocks; b++)
       block_length[b] = BLOCK;
     power_up();
     start_stream(3);
-    run_plan();
+    fork
+      run_plan();
+      begin
+        wait_block_phase(FULL_WINDOW_BLOCK, 0);
+        $display("FIGURE full_window_from_ns %0.3f", $realtime);
+        wait_block_phase(FULL_WINDOW_BLOCK + 2, 0);
+        $display("FIGURE full_window_to_ns %0.3f", $realtime);
+      end
+    join
+    expect_equal("blocks written at the end", written_m, FULL_WINDOW_BLOCK + 2);
     check_direction();
   endtask
 
