@@ -219,6 +219,24 @@ pin-orders: $(foreach level,subarray rx_core,doc/pins/$(level)_pins.csv doc/pins
 cell-classes: $(foreach level,subarray rx_core,build/$(level)/synth.v build/$(level)/final.def) build/subarray/subarray.lef flow/checks/cell_classes.py
 	@python3 flow/checks/cell_classes.py $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS) build/subarray/subarray.lef,--lef $(lef)) subarray rx_core
 
+# history bank power, which sign-off's power step cannot count
+.PHONY: memory-power memory-power-probe
+memory-power: build/signoff/subarray/activity/activity.tcl build/subarray/final.v flow/checks/memory_power.py
+	@python3 flow/checks/memory_power.py subarray 4
+
+# the count must refuse a Liberty without access energy and an activity
+# without the memory pins
+MEMORY_PROBE = build/memory_power_probe
+MEMORY_LIB = RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+memory-power-probe: build/signoff/subarray/activity/activity.tcl build/subarray/final.v flow/checks/memory_power.py
+	@mkdir -p $(MEMORY_PROBE)
+	sed 's/internal_power *(/unused_power(/' $$(grep /$(MEMORY_LIB) build/tech/lib_typ.list) > $(MEMORY_PROBE)/$(MEMORY_LIB)
+	{ grep stdcell build/tech/lib_typ.list; echo $(MEMORY_PROBE)/$(MEMORY_LIB); } > $(MEMORY_PROBE)/lib_typ.list
+	python3 flow/checks/memory_power.py subarray 4 --libs $(MEMORY_PROBE)/lib_typ.list; test $$? -eq 2
+	grep -v 'u_sram\.' $< > $(MEMORY_PROBE)/activity.tcl
+	python3 flow/checks/memory_power.py subarray 4 --activity $(MEMORY_PROBE)/activity.tcl; test $$? -eq 2
+
 # routed pictures
 build/%/routed.png: build/%/final.def flow/common/picture.tcl
 	DEF=$< IMAGE=$@ VIEW=routing RESOLUTION=$(if $(filter rx_core,$*),8,4) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl > build/$*/routed_picture.log 2>&1
@@ -227,7 +245,7 @@ build/%/routed.png: build/%/final.def flow/common/picture.tcl
 SIGNOFF_JOBS = 6
 # a release run records its figures: make signoff SIGNOFF_OPTIONS=--record
 SIGNOFF_OPTIONS =
-PROJECT_CHECKS := flat-timing layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final
+PROJECT_CHECKS := flat-timing layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final memory-power
 
 signoff: gds views
 	@set -o pipefail; failed=0; \
