@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all cases trace tech synth synth-subarray synth-rx_core early early-subarray early-rx_core early-rx_core-synth floorplan place route FORCE
+.PHONY: all cases trace tech synth synth-subarray synth-rx_core early early-subarray early-rx_core early-rx_core-synth floorplan place route scan-description FORCE
 
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -89,3 +89,22 @@ trace: build/trace/Vrx_trace_tb build/trace_subarray/Vsubarray_tb
 	grep -x "BENCH PASS" build/trace/run.log
 	build/trace_subarray/Vsubarray_tb +test=trace +period_ns=7.352 > build/trace_subarray/run.log
 	grep -x "BENCH PASS" build/trace_subarray/run.log
+
+# scan description of each level, traced from its placed or routed netlist,
+# and the map of its scan cells onto the RTL's registers for the capture run
+define scan_description
+build/scan/$(1)/subarray.stil build/scan/$(1)/subarray_cells.csv build/scan/$(1)/subarray_capture.svh: build/subarray/$(1).v
+build/scan/$(1)/rx_core.stil build/scan/$(1)/rx_core_cells.csv build/scan/$(1)/rx_core_capture.svh: build/rx_core/$(1).v build/subarray/$(1).v
+.SECONDARY: $(foreach level,subarray rx_core,build/scan/$(1)/$(level)_cells.csv build/scan/$(1)/$(level)_capture.svh)
+
+build/scan/$(1)/%.stil build/scan/$(1)/%_cells.csv: constraints/%_shift.sdc tests/scan/scan_description.py tests/scan/chain_lengths.py
+	@mkdir -p $$(@D)
+	python3 tests/scan/scan_description.py $$* $$< build/scan/$(1)/$$*.stil build/scan/$(1)/$$*_cells.csv $$(filter %.v,$$^)
+
+build/scan/$(1)/%_capture.svh: build/scan/$(1)/%_cells.csv tests/scan/capture_map.py
+	python3 tests/scan/capture_map.py $$* $$< $$@ $$(filter %.v,$$^)
+endef
+
+$(foreach stage,placed final,$(eval $(call scan_description,$(stage))))
+
+scan-description: build/scan/final/subarray.stil build/scan/final/rx_core.stil
