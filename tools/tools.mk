@@ -83,3 +83,30 @@ $(foreach stage,placed final,$(eval $(call scan_shift,$(stage))))
 
 scan-shift: build/scan/placed/subarray.log build/scan/placed/rx_core.log
 scan-shift-final: build/scan/final/subarray.log build/scan/final/rx_core.log
+
+# scan capture on the placed and the routed netlists: the RTL gives each
+# pattern's next state, the netlist loads, captures and unloads it
+.PHONY: scan-capture scan-capture-final
+
+define scan_capture
+build/scan/$(1)/subarray_capture_expected.txt: $(RTL_subarray)
+build/scan/$(1)/rx_core_capture_expected.txt: $(RTL_rx_core)
+build/scan/$(1)/subarray_capture.log: build/subarray/$(1).v
+build/scan/$(1)/rx_core_capture.log: build/rx_core/$(1).v build/subarray/$(1).v
+.SECONDARY: build/scan/$(1)/subarray_capture_expected.txt build/scan/$(1)/rx_core_capture_expected.txt
+
+build/scan/$(1)/%_capture_expected.txt: build/scan/$(1)/%_capture.svh tests/scan/capture_sequence.svh tests/scan/%_capture_tb.sv build/tech/model.list
+	$$(SIMULATOR) $$(RTL_$$*) tests/scan/$$*_capture_tb.sv $$(SIM_MODELS) -I tests/scan -I build/scan/$(1) -DCAPTURE_REFERENCE --top $$*_capture_tb --seed 1 +expected=$$@.run > build/scan/$(1)/$$*_capture_reference.log 2>&1 || { grep -h "^CAPTURE\|ERROR" build/scan/$(1)/$$*_capture_reference.log | tail -12; false; }
+	mv $$@.run $$@
+	@grep -h "^CAPTURE reference" build/scan/$(1)/$$*_capture_reference.log
+
+build/scan/$(1)/%_capture.log: build/scan/$(1)/%_capture_expected.txt build/scan/$(1)/%_capture.svh tests/scan/capture_sequence.svh tests/scan/%_capture_tb.sv build/tech/model.list
+	$$(SIMULATOR) $$(filter %.v,$$^) tests/scan/$$*_capture_tb.sv $$(SIM_MODELS) -I tests/scan -I build/scan/$(1) --top $$*_capture_tb --seed 1 +expected=$$< > $$@.run 2>&1 || { grep -h "^CAPTURE\|ERROR" $$@.run | tail -12; false; }
+	mv $$@.run $$@
+	@grep -h "^CAPTURE" $$@ | tail -2
+endef
+
+$(foreach stage,placed final,$(eval $(call scan_capture,$(stage))))
+
+scan-capture: build/scan/placed/subarray_capture.log build/scan/placed/rx_core_capture.log
+scan-capture-final: build/scan/final/subarray_capture.log build/scan/final/rx_core_capture.log
