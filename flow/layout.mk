@@ -237,7 +237,7 @@ $(HANDOFF_SIGNOFF):
 	@echo "$@ is missing: make signoff first" >&2
 	@false
 
-handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final_power.v build/$(level)/handoff_func.sdc build/$(level)/handoff_shift.sdc)
+handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final_power.v build/$(level)/handoff_func.sdc build/$(level)/handoff_shift.sdc build/scan/final/$(level).stil build/scan/final/$(level)_cells.csv)
 	@for level in subarray rx_core; do \
 	    jq -r '.inputs | to_entries[] | "\(.value)  \(.key)"' build/signoff/$$level/report.json | sha256sum --quiet -c - \
 	        || { echo "handoff: $$level changed after its sign-off run" >&2; exit 1; }; \
@@ -266,6 +266,8 @@ handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(le
 	    done; \
 	    add build/$$level/handoff_func.sdc $${level}_func.sdc $$level "sdc with its input drivers written out" func; \
 	    add build/$$level/handoff_shift.sdc $${level}_shift.sdc $$level "sdc with its input drivers written out" shift; \
+	    add build/scan/final/$$level.stil $$level.stil $$level "stil scan description" shift; \
+	    add build/scan/final/$${level}_cells.csv $${level}_scan_cells.csv $$level "scan cells in shift order" shift; \
 	    add build/signoff/$$level/report.json $${level}_signoff.json $$level "sign-off report $$(jq -r .verdict build/signoff/$$level/report.json)" ""; \
 	done
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 1)) files in $(HANDOFF), commit $$(cut -d, -f5 $(HANDOFF)/MANIFEST | sed -n 2p)"
@@ -307,7 +309,7 @@ build/%/routed.png: build/%/final.def flow/common/picture.tcl
 SIGNOFF_JOBS = 6
 # a release run records its figures: make signoff SIGNOFF_OPTIONS=--record
 SIGNOFF_OPTIONS =
-PROJECT_CHECKS := flat-timing view-check layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final memory-power
+PROJECT_CHECKS := flat-timing view-check layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final scan-capture-final memory-power
 
 signoff: gds views
 	@set -o pipefail; failed=0; \
