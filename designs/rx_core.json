@@ -70,7 +70,8 @@
       "+test=moves",
       "+test=beam",
       "+test=beam_idle",
-      "+test=registers"
+      "+test=registers",
+      "+test=tracker"
     ]
   },
   "spec": "doc/spec.rst",

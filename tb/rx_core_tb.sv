@@ -159,6 +159,7 @@ module rx_core_tb;
   int steer_i [4][16];
   int steer_q [4][16];
   int noise_amp = 0;
+  bit odd_block_turn = 1'b0;
   int impulse_frame [4][8];
   int impulse_i [4];
   int impulse_q [4];
@@ -193,7 +194,6 @@ module rx_core_tb;
   int part_blocks [4];
   int part_start_frame [4][MAX_BLOCKS];
   bit part_writeback [4][MAX_BLOCKS];
-  bit weight_known [4][MAX_BLOCKS];
   int weight_i [4][MAX_BLOCKS][16];
   int weight_q [4][MAX_BLOCKS][16];
   logic [9:0] lfsr [4];
@@ -202,9 +202,17 @@ module rx_core_tb;
   int updates_m [4];
   int last_write_m [4];
   int update_due [4];
-  bit expect_update [4];
   bit fe_error_m [4];
   bit pass_m [4];
+
+  // tracker model
+  int history_i [4][64][16];
+  int history_q [4][64][16];
+  int vector_i [4][16];
+  int vector_q [4][16];
+  int shadow_i [4][16];
+  int shadow_q [4][16];
+  int skips_m [4];
 
   // strobe requests
   bit strobe_request = 1'b0;
@@ -303,6 +311,11 @@ module rx_core_tb;
       update_due[p] = -1;
       fe_error_m[p] = 1'b0;
       pass_m[p] = 1'b0;
+      skips_m[p] = 0;
+      for (int e = 0; e < 16; e++) begin
+        vector_i[p][e] = (e == 0) ? 4096 : 0;
+        vector_q[p][e] = 0;
+      end
     end
   endfunction
 
@@ -310,12 +323,179 @@ module rx_core_tb;
     return {s[8:0], s[9] ^ s[6]};
   endfunction
 
+  // tracker arithmetic
+  function automatic longint shift_by(longint value, int amount);
+    if (amount >= 0)
+      return value >>> amount;
+    return value <<< -amount;
+  endfunction
+
+  function automatic int top_bit(longint merged);
+    for (int b = 62; b >= 0; b--)
+      if (merged[b])
+        return b;
+    return -1;
+  endfunction
+
+  function automatic longint ones(longint value);
+    return (value >= 0) ? value : ~value;
+  endfunction
+
+  // pilot correlation of the partition block that ends at the given frame, into a history slot
+  function automatic void correlate_block(int p, int first_frame, int end_frame, int slot);
+    logic [31:0] word;
+    int sum_i;
+    int sum_q;
+    int x_i;
+    int x_q;
+    bit chip;
+    for (int e = 0; e < 16; e++) begin
+      sum_i = 0;
+      sum_q = 0;
+      for (int f = first_frame; f < end_frame; f++) begin
+        word = beat_record[p][modulo(FRAME * f + e / 2, RING)];
+        x_i = sign_extend8(word[16 * (e % 2) +: 8]);
+        x_q = sign_extend8(word[16 * (e % 2) + 8 +: 8]);
+        chip = chip_ring[p][modulo(f, FRAME_RING)];
+        sum_i += chip ? -x_i : x_i;
+        sum_q += chip ? -x_q : x_q;
+      end
+      history_i[p][slot][e] = sum_i >>> 2;
+      history_q[p][slot][e] = sum_q >>> 2;
+    end
+  endfunction
+
+  // one power iteration over the window, by the specification's steps; 0 when the update is skipped
+  function automatic bit tracker_pass(int p, int slots, int newest);
+    longint y_i [16];
+    longint y_q [16];
+    longint normal_i [16];
+    longint normal_q [16];
+    longint turned_i [16];
+    longint turned_q [16];
+    longint s_i;
+    longint s_q;
+    longint z_i;
+    longint z_q;
+    longint rotation_i;
+    longint rotation_q;
+    longint merged;
+    longint h_i;
+    longint h_q;
+    int q_i;
+    int q_q;
+    int position;
+
+    // projection and accumulation
+    for (int e = 0; e < 16; e++) begin
+      y_i[e] = 0;
+      y_q[e] = 0;
+    end
+    for (int b = 0; b < slots; b++) begin
+      s_i = 0;
+      s_q = 0;
+      for (int e = 0; e < 16; e++) begin
+        h_i = history_i[p][b][e];
+        h_q = history_q[p][b][e];
+        s_i += h_i * vector_i[p][e] + h_q * vector_q[p][e];
+        s_q += h_i * vector_q[p][e] - h_q * vector_i[p][e];
+      end
+      q_i = sat16(s_i >>> 18);
+      q_q = sat16(s_q >>> 18);
+      for (int e = 0; e < 16; e++) begin
+        h_i = history_i[p][b][e];
+        h_q = history_q[p][b][e];
+        y_i[e] += h_i * q_i - h_q * q_q;
+        y_q[e] += h_i * q_q + h_q * q_i;
+      end
+    end
+
+    // normalization
+    merged = 0;
+    for (int e = 0; e < 16; e++)
+      merged |= ones(y_i[e]) | ones(y_q[e]);
+    position = top_bit(merged);
+    if (position < 0)
+      return 1'b0;
+    for (int e = 0; e < 16; e++) begin
+      normal_i[e] = shift_by(y_i[e], position - 13);
+      normal_q[e] = shift_by(y_q[e], position - 13);
+    end
+
+    // combined pilot of the newest block
+    z_i = 0;
+    z_q = 0;
+    for (int e = 0; e < 16; e++) begin
+      h_i = history_i[p][newest][e];
+      h_q = history_q[p][newest][e];
+      z_i += normal_i[e] * h_i + normal_q[e] * h_q;
+      z_q += normal_i[e] * h_q - normal_q[e] * h_i;
+    end
+    position = top_bit(ones(z_i) | ones(z_q));
+    if (position < 0)
+      return 1'b0;
+    rotation_i = shift_by(z_i, position - 13);
+    rotation_q = shift_by(z_q, position - 13);
+
+    // rotation, new vector and weights
+    merged = 0;
+    for (int e = 0; e < 16; e++) begin
+      turned_i[e] = normal_i[e] * rotation_i - normal_q[e] * rotation_q;
+      turned_q[e] = normal_i[e] * rotation_q + normal_q[e] * rotation_i;
+      merged |= ones(turned_i[e]) | ones(turned_q[e]);
+    end
+    position = top_bit(merged);
+    if (position < 0)
+      return 1'b0;
+    for (int e = 0; e < 16; e++) begin
+      vector_i[p][e] = int'(shift_by(turned_i[e], position - 13));
+      vector_q[p][e] = int'(shift_by(turned_q[e], position - 13));
+      shadow_i[p][e] = int'(shift_by(turned_i[e], position - 6));
+      shadow_q[p][e] = clamp8(int'(-shift_by(turned_q[e], position - 6)));
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void start_partition_block(int p, int position);
     int index;
+    int slot;
+    bit update;
+    update = 1'b0;
+    index = part_blocks[p];
+
+    // weights in force for this block
+    if (index == 0) begin
+      for (int e = 0; e < 16; e++) begin
+        weight_i[p][index][e] = (e == 0) ? 127 : 0;
+        weight_q[p][index][e] = 0;
+      end
+    end else if (!part_writeback[p][index - 1]) begin
+      for (int e = 0; e < 16; e++) begin
+        weight_i[p][index][e] = weight_i[p][index - 1][e];
+        weight_q[p][index][e] = weight_q[p][index - 1][e];
+      end
+    end else begin
+      for (int e = 0; e < 16; e++) begin
+        weight_i[p][index][e] = shadow_i[p][e];
+        weight_q[p][index][e] = shadow_q[p][e];
+      end
+    end
+
+    // history write and the pass of this block
     if (part_started[p]) begin
       if (position - part_start_position[p] == BLOCK) begin
+        slot = written_m[p] % 64;
+        correlate_block(p, part_start_position[p] / FRAME, position / FRAME, slot);
         written_m[p]++;
         pass_m[p] = 1'b1;
+        update = tracker_pass(p, (written_m[p] < 64) ? written_m[p] : 64, slot);
+        if (!update) begin
+          skips_m[p]++;
+          for (int e = 0; e < 16; e++) begin
+            vector_i[p][e] = (e == 0) ? 4096 : 0;
+            vector_q[p][e] = 0;
+          end
+        end
       end else begin
         dropped_m[p]++;
         pass_m[p] = 1'b0;
@@ -325,29 +505,11 @@ module rx_core_tb;
       pass_m[p] = 1'b0;
     end
     part_start_position[p] = position;
-    index = part_blocks[p];
     part_blocks[p]++;
     part_start_frame[p][index] = position / FRAME;
-    part_writeback[p][index] = pass_m[p] && expect_update[p];
-    if (pass_m[p] && expect_update[p])
+    part_writeback[p][index] = update;
+    if (update)
       update_due[p] = position + 256 + 32 * ((written_m[p] < 64) ? written_m[p] : 64) + 15;
-
-    // weights in force for this block
-    if (index == 0) begin
-      weight_known[p][index] = 1'b1;
-      for (int e = 0; e < 16; e++) begin
-        weight_i[p][index][e] = (e == 0) ? 127 : 0;
-        weight_q[p][index][e] = 0;
-      end
-    end else if (!part_writeback[p][index - 1]) begin
-      weight_known[p][index] = weight_known[p][index - 1];
-      for (int e = 0; e < 16; e++) begin
-        weight_i[p][index][e] = weight_i[p][index - 1][e];
-        weight_q[p][index][e] = weight_q[p][index - 1][e];
-      end
-    end else begin
-      weight_known[p][index] = 1'b0;
-    end
   endfunction
 
   function automatic void open_reference_block(int position);
@@ -461,6 +623,7 @@ module rx_core_tb;
     bit chip;
     int sample_i;
     int sample_q;
+    int turned;
     int e;
     word = $urandom;
     if (!locked_m)
@@ -492,6 +655,11 @@ module rx_core_tb;
       e = 2 * beat + l;
       sample_i = chip ? -steer_i[p][e] : steer_i[p][e];
       sample_q = chip ? -steer_q[p][e] : steer_q[p][e];
+      if (odd_block_turn && modulo(floor_div(frame, BLOCK / FRAME), 2) == 1) begin
+        turned = sample_i;
+        sample_i = -sample_q;
+        sample_q = turned;
+      end
       if (noise_amp > 0) begin
         sample_i += int'($urandom_range(2 * noise_amp, 0)) - noise_amp;
         sample_q += int'($urandom_range(2 * noise_amp, 0)) - noise_amp;
@@ -847,7 +1015,7 @@ module rx_core_tb;
   endtask
 
   // model of the combined output
-  function automatic void partial_sum(int p, int frame, output longint sum_i, output longint sum_q, output bit known);
+  function automatic void partial_sum(int p, int frame, output longint sum_i, output longint sum_q);
     int index;
     logic [31:0] word;
     int x_i;
@@ -856,16 +1024,11 @@ module rx_core_tb;
     int w_q;
     sum_i = 0;
     sum_q = 0;
-    known = 1'b1;
     if (frame < 0 || !part_started[p] || part_blocks[p] == 0 || frame < part_start_frame[p][0])
       return;
     index = part_blocks[p] - 1;
     while (index > 0 && part_start_frame[p][index] > frame)
       index--;
-    if (!weight_known[p][index]) begin
-      known = 1'b0;
-      return;
-    end
     for (int e = 0; e < 16; e++) begin
       word = beat_record[p][modulo(FRAME * frame + e / 2, RING)];
       x_i = sign_extend8(word[16 * (e % 2) +: 8]);
@@ -890,8 +1053,6 @@ module rx_core_tb;
     longint total_q;
     longint sum_i;
     longint sum_q;
-    bit known;
-    bit all_known;
     int block;
     int shift;
     int expected_i;
@@ -903,15 +1064,11 @@ module rx_core_tb;
       block = reference_block_of(FRAME * f);
       total_i = 0;
       total_q = 0;
-      all_known = 1'b1;
       for (int p = 0; p < 4; p++) begin
-        partial_sum(p, f - ref_offset[block][p], sum_i, sum_q, known);
-        all_known &= known;
+        partial_sum(p, f - ref_offset[block][p], sum_i, sum_q);
         total_i += sum_i;
         total_q += sum_q;
       end
-      if (!all_known)
-        continue;
       shift = dm_record_shift[modulo(f, FRAME_RING)];
       expected_i = sat16(total_i >>> shift);
       expected_q = sat16(total_q >>> shift);
@@ -935,7 +1092,7 @@ module rx_core_tb;
     end
   endtask
 
-  task automatic learn_weights_body();
+  task automatic check_weights_body();
     int w_i [16];
     int w_q [16];
     int index;
@@ -948,17 +1105,10 @@ module rx_core_tb;
         fail("weight read straddled a partition block start");
         continue;
       end
-      if (weight_known[p][index]) begin
-        for (int e = 0; e < 16; e++)
-          if (weight_i[p][index][e] != w_i[e] || weight_q[p][index][e] != w_q[e])
-            fail($sformatf("partition %0d block %0d element %0d: weight (%0d, %0d), expected (%0d, %0d)", p, index, e,
-                           w_i[e], w_q[e], weight_i[p][index][e], weight_q[p][index][e]));
-      end
-      weight_known[p][index] = 1'b1;
-      for (int e = 0; e < 16; e++) begin
-        weight_i[p][index][e] = w_i[e];
-        weight_q[p][index][e] = w_q[e];
-      end
+      for (int e = 0; e < 16; e++)
+        if (weight_i[p][index][e] != w_i[e] || weight_q[p][index][e] != w_q[e])
+          fail($sformatf("partition %0d block %0d element %0d: weight (%0d, %0d), expected (%0d, %0d)", p, index, e,
+                         w_i[e], w_q[e], weight_i[p][index][e], weight_q[p][index][e]));
     end
   endtask
 
@@ -1059,7 +1209,6 @@ module rx_core_tb;
     longint sum_q;
     longint total_i;
     longint total_q;
-    bit known;
     real magnitude_sum;
     real combined;
     real ratio;
@@ -1073,9 +1222,7 @@ module rx_core_tb;
       total_q = 0;
       magnitude_sum = 0.0;
       for (int p = 0; p < 4; p++) begin
-        partial_sum(p, f - ref_offset[block][p], sum_i, sum_q, known);
-        if (!known)
-          return;
+        partial_sum(p, f - ref_offset[block][p], sum_i, sum_q);
         total_i += sum_i;
         total_q += sum_q;
         magnitude_sum += $sqrt(real'(sum_i) * real'(sum_i) + real'(sum_q) * real'(sum_q));
@@ -1087,7 +1234,7 @@ module rx_core_tb;
       end
     end
     if (counted == 0) begin
-      fail("coherence: no frame with known weights");
+      fail("coherence: no frame with a combined sample");
       return;
     end
     ratio = ratio / counted;
@@ -1099,7 +1246,7 @@ module rx_core_tb;
 
   // checks run in one process, so that each call site stays small
   localparam int CHECK_FRAMES = 0;
-  localparam int LEARN_WEIGHTS = 1;
+  localparam int CHECK_WEIGHTS = 1;
   localparam int FE_ERRORS = 2;
   localparam int READ = 3;
   localparam int DIRECTION = 4;
@@ -1132,7 +1279,7 @@ module rx_core_tb;
       wait (check_request);
       case (check_kind)
         CHECK_FRAMES: check_frames_body(check_first, check_last);
-        LEARN_WEIGHTS: learn_weights_body();
+        CHECK_WEIGHTS: check_weights_body();
         FE_ERRORS: check_fe_errors_body();
         READ: check_read_body(12'(check_first), check_expected, check_text);
         DIRECTION: check_direction_body(check_first, check_minimum, check_text);
@@ -1148,8 +1295,8 @@ module rx_core_tb;
     run_check(CHECK_FRAMES, first_frame, last_frame, 32'h0, 0.0, "");
   endtask
 
-  task automatic learn_weights();
-    run_check(LEARN_WEIGHTS, 0, 0, 32'h0, 0.0, "");
+  task automatic check_weights();
+    run_check(CHECK_WEIGHTS, 0, 0, 32'h0, 0.0, "");
   endtask
 
   task automatic check_fe_errors();
@@ -1179,7 +1326,7 @@ module rx_core_tb;
     int counter_phase;
     int most_written;
     wait_phase(block, 300);
-    learn_weights();
+    check_weights();
     if (strobe) begin
       wait_phase(block, strobe_phase);
       strobe_request = 1'b1;
@@ -1249,17 +1396,14 @@ module rx_core_tb;
   function automatic void pilot_all(input real amplitude, input real phase_step, input int noise);
     for (int p = 0; p < 4; p++) begin
       mode[p] = MODE_PILOT;
-      expect_update[p] = 1'b1;
       set_steering(p, amplitude, phase_step, 0.4 * p, 0.0);
     end
     noise_amp = noise;
   endfunction
 
   function automatic void random_all();
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < 4; p++)
       mode[p] = MODE_RANDOM;
-      expect_update[p] = 1'b1;
-    end
   endfunction
 
   task automatic report_figures();
@@ -1286,7 +1430,7 @@ module rx_core_tb;
     for (int b = 0; b < blocks; b++)
       steady_block(b, 1'b1, 1200);
     wait_phase(blocks, 300);
-    learn_weights();
+    check_weights();
     check_frames(frames_done, dm_count - 1);
     for (int p = 0; p < 4; p++)
       check_direction(p, 0.95, "workload");
@@ -1311,7 +1455,6 @@ module rx_core_tb;
       take_offsets(settings[s]);
       for (int p = 0; p < 4; p++) begin
         mode[p] = MODE_IMPULSE;
-        expect_update[p] = 1'b1;
         impulse_i[p] = 10 << p;
         impulse_q[p] = (p % 2 == 0) ? -(3 + 4 * p) : (3 + 4 * p);
         for (int k = 0; k < 8; k++)
@@ -1730,7 +1873,7 @@ module rx_core_tb;
     // one move of 25 frames
     demod_origin = -200;
     wait_phase(2, 300);
-    learn_weights();
+    check_weights();
     wait_phase(2, 1000);
     strobe_request = 1'b1;
     wait_slots(3);
@@ -1766,7 +1909,7 @@ module rx_core_tb;
 
     // alignment change landing at phase 4080
     wait_phase(block, 300);
-    learn_weights();
+    check_weights();
     write_start = 4080 - (ahb_end_slot - ahb_start_slot) - 8;
     wait_phase(block, write_start);
     write_align(16'h0300);
@@ -1829,10 +1972,8 @@ module rx_core_tb;
     int blocks;
     idle_blocks = (blocks_arg > 0) ? blocks_arg : 70;
     pilot_all(70.0, 1.3, 8);
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < 4; p++)
       valid_low[p] = 1'b1;
-      expect_update[p] = 1'b0;
-    end
     power_up();
     start_stream();
     wait_lock();
@@ -1840,14 +1981,58 @@ module rx_core_tb;
       steady_block(b, 1'b1, 1000);
     wait_phase(idle_blocks, 1500);
     for (int p = 0; p < 4; p++) begin
+      expect_equal($sformatf("partition %0d updates after idle blocks", p), updates_m[p], 0);
       valid_low[p] = 1'b0;
-      expect_update[p] = 1'b1;
     end
     blocks = idle_blocks + 4;
     for (int b = idle_blocks + 1; b < blocks; b++)
       steady_block(b, 1'b1, 1000);
     for (int p = 0; p < 4; p++)
       check_direction(p, 0.98, "after idle blocks");
+  endtask
+
+  // tracker against its model at full scale, and a pass whose newest block is empty
+  task automatic test_tracker();
+    int blocks;
+    int empty_block;
+    blocks = (blocks_arg > 0) ? blocks_arg : 16;
+
+    // Every sample is (+-127, +-127) and the carrier turns a quarter in odd blocks. The older
+    // blocks then project onto v almost purely imaginary and near 2^15, the widest coefficients
+    // that the accumulation can take.
+    pilot_all(179.6, 3.14159265 / 2.0, 1);
+    for (int p = 0; p < 4; p++)
+      set_steering(p, 179.6, 3.14159265 / 2.0, 3.14159265 / 4.0, 0.0);
+    odd_block_turn = 1'b1;
+    power_up();
+
+    // no stream for longer than the partitions' block phase can count
+    wait_slots(16500);
+    start_stream();
+    wait_lock();
+    for (int b = 0; b < blocks; b++)
+      steady_block(b, 1'b1, 1000);
+
+    // every partition drives no valid beat for exactly one block
+    empty_block = blocks;
+    wait_phase(empty_block - 1, BLOCK - 1);
+    for (int p = 0; p < 4; p++)
+      valid_low[p] = 1'b1;
+    wait_phase(empty_block, BLOCK - 1);
+    for (int p = 0; p < 4; p++)
+      valid_low[p] = 1'b0;
+    steady_block(empty_block + 1, 1'b1, 1000);
+    for (int p = 0; p < 4; p++)
+      expect_equal($sformatf("partition %0d skipped passes", p), skips_m[p], 1);
+
+    // restart from the start vector
+    for (int b = empty_block + 2; b < empty_block + 5; b++)
+      steady_block(b, 1'b1, 1000);
+    wait_phase(empty_block + 5, 300);
+    for (int p = 0; p < 4; p++)
+      expect_equal($sformatf("partition %0d updates", p), updates_m[p], blocks + 3);
+    check_weights();
+    check_frames(frames_done, dm_count - 1);
   endtask
 
   // register map
@@ -2029,7 +2214,6 @@ module rx_core_tb;
       early_to[p] = -1;
       wrong_first[p] = 1'b0;
       mode[p] = MODE_RANDOM;
-      expect_update[p] = 1'b1;
     end
     reset_model();
     void'($value$plusargs("test=%s", test_name));
@@ -2047,6 +2231,7 @@ module rx_core_tb;
       "beam": test_beam();
       "beam_idle": test_beam_idle();
       "registers": test_registers();
+      "tracker": test_tracker();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
