@@ -702,7 +702,7 @@ module rx_core_tb;
       end
 
       // lock on the first fe0_first after release
-      if (p == 0 && !locked_m && !core_in_reset && slot >= release_slot + 4 && valid && first) begin
+      if (p == 0 && !locked_m && !core_in_reset && (scan_mode || slot >= release_slot + 4) && valid && first) begin
         locked_m = 1'b1;
         lock_slot = slot;
         align_active_m = align_shadow_m;
@@ -788,6 +788,14 @@ module rx_core_tb;
       core_in_reset = 1'b0;
       release_slot = slot;
       reset_model();
+
+      // with the synchronizers bypassed the edge that ends the reset already samples the stream
+      if (scan_mode && fe_valid[0] && fe_first[0]) begin
+        locked_m = 1'b1;
+        lock_slot = slot - 1;
+        align_active_m = align_shadow_m;
+        take_offsets(align_active_m);
+      end
     end
     advance_model();
     drive_inputs();
@@ -1656,6 +1664,34 @@ module rx_core_tb;
     wait_lock();
     wait_position(FRAME * 100);
     check_frames(0, dm_count - 1);
+
+    // scan mode: a fabric reset ends as its port rises, so a write in the first fabric cycle counts
+    scan_mode = 1'b1;
+    @(posedge clk_fabric);
+    #(3.0);
+    apply_fabric_reset(real'(MIN_RESET_NS));
+    #(0.5);
+    ahb_request_now = 1'b1;
+    ahb_access(1'b1, CONTROL_ADDR, 32'h3, 3'd2, data, error, aborted);
+    if (error || aborted)
+      fail("scan mode: write in the first fabric cycle after a fabric reset refused");
+    check_read(CONTROL_ADDR, 32'h3, "CONTROL written in the first fabric cycle after a fabric reset in scan mode");
+
+    // scan mode: a core reset ends as its port rises, so the lock takes the fe0_first of that edge
+    @(negedge clk_core);
+    while (modulo(slot - stream_origin, FRAME) != 0)
+      @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (FRAME) @(negedge clk_core);
+    #(0.5);
+    rst_core_n = 1'b1;
+    settle_core_registers();
+    new_epoch();
+    wait_lock();
+    expect_equal("scan mode: lock cycle after the core reset", lock_slot, release_slot - 1);
+    wait_position(FRAME * 100);
+    check_frames(0, dm_count - 1);
+    scan_mode = 1'b0;
   endtask
 
   // resets of either domain in every core cycle of a transfer
@@ -1707,6 +1743,25 @@ module rx_core_tb;
           check_read(ALIGN_ADDR, 32'h0, $sformatf("ALIGN after core reset at cycle %0d", j));
         end
       end
+    end
+
+    // core reset falling one to two fabric cycles before the address phase, so that the fabric half
+    // sees it in the data phase
+    for (int step = 0; step < 12; step++) begin
+      @(posedge clk_fabric);
+      fork
+        ahb_access(1'b1, CONTROL_ADDR, 32'h2, 3'd2, data, error, aborted);
+        begin
+          #(0.5 + step * 1.25);
+          apply_core_reset(real'(MIN_RESET_NS));
+        end
+      join
+      if (aborted || !error)
+        fail($sformatf("write after a core reset %0.2f ns before its address phase: no ERROR response",
+                       19.5 - step * 1.25));
+      settle_core_registers();
+      wait_slots(4);
+      check_read(CONTROL_ADDR, 32'h6, "CONTROL after a core reset before the write");
     end
 
     // fabric reset
@@ -1861,6 +1916,7 @@ module rx_core_tb;
   task automatic test_moves();
     logic [31:0] data;
     int moves_before;
+    int residual;
     int block;
     int write_start;
     pilot_all(60.0, 0.5, 10);
@@ -1929,6 +1985,23 @@ module rx_core_tb;
     steady_block(block + 1, 1'b0, 1000);
     steady_block(block + 2, 1'b1, 1000);
     steady_block(block + 3, 1'b1, 1000);
+    block += 4;
+
+    // one frame early, strobed five to two cycles before a reference block start
+    residual = last_diff_m;
+    for (int lead = 5; lead >= 2; lead--) begin
+      demod_origin -= FRAME;
+      wait_phase(block, 300);
+      check_weights();
+      wait_phase(block, ref_length[block] - lead - 1);
+      strobe_request = 1'b1;
+      wait_slots(2);
+      steady_block(block + 1, 1'b0, 1000);
+      steady_block(block + 2, 1'b0, 1000);
+      block += 3;
+    end
+    steady_block(block, 1'b1, 1000);
+    expect_equal("residual after the strobes before a block start", last_diff_m, residual);
   endtask
 
   // beam forming from the pilot
