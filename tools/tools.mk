@@ -83,3 +83,14 @@ $(foreach stage,placed final,$(eval $(call scan_shift,$(stage))))
 
 scan-shift: build/scan/placed/subarray.log build/scan/placed/rx_core.log
 scan-shift-final: build/scan/final/subarray.log build/scan/final/rx_core.log
+
+# a mutant that no port can see, proved equal to the design with the memories as state
+.PHONY: mutant-proofs
+
+build/mutants/108.log: tools/mutant_proof.sh tests/mutants/sram_model.v $(RTL_subarray) build/tech/lib_slow.list
+	@mkdir -p $(@D)
+	tools/mutant_proof.sh 108 history_memory build/mutants/108 > $@.run 2>&1 || { tail -5 $@.run; false; }
+	mv $@.run $@
+	@grep -ho "Verdict: [A-Z-]* (exit [0-9])" $@
+
+mutant-proofs: build/mutants/108.log
