@@ -110,3 +110,14 @@ $(foreach stage,placed final,$(eval $(call scan_capture,$(stage))))
 
 scan-capture: build/scan/placed/subarray_capture.log build/scan/placed/rx_core_capture.log
 scan-capture-final: build/scan/final/subarray_capture.log build/scan/final/rx_core_capture.log
+
+# a mutant that no port can see, proved equal to the design with the memories as state
+.PHONY: mutant-proofs
+
+build/mutants/108.log: tools/mutant_proof.sh tests/mutants/sram_model.v $(RTL_subarray) build/tech/lib_slow.list
+	@mkdir -p $(@D)
+	tools/mutant_proof.sh 108 history_memory build/mutants/108 > $@.run 2>&1 || { tail -5 $@.run; false; }
+	mv $@.run $@
+	@grep -ho "Verdict: [A-Z-]* (exit [0-9])" $@
+
+mutant-proofs: build/mutants/108.log
