@@ -41,7 +41,9 @@
     "plusargs": [
       "+test=workload",
       "+test=blocks",
-      "+test=trace"
+      "+test=trace",
+      "+test=tracker",
+      "+test=saturate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -114,6 +114,9 @@ module subarray_tb;
   int noise_amp = 10;
   int drop_percent = 0;
   bit wrong_first = 1'b0;
+  bit chip_held = 1'b0;
+  typedef enum {PILOT, FIRST_ELEMENT_SILENT, SILENT, FULL_SCALE} block_kind_t;
+  block_kind_t block_kind [MAX_BLOCKS];
   int steer_i [16];
   int steer_q [16];
   logic [31:0] beat_record [RING];
@@ -138,6 +141,19 @@ module subarray_tb;
   bit fe_error_m = 1'b0;
   int partial_sums_checked = 0;
 
+  // tracker model
+  localparam int SLOTS = 64;
+  localparam int START_VECTOR = 4096;
+  int history_i [SLOTS][16];
+  int history_q [SLOTS][16];
+  int vector_i [16];
+  int vector_q [16];
+  int pass_weight_i [16];
+  int pass_weight_q [16];
+  int passes_m = 0;
+  int skips_m = 0;
+  int saturations_m = 0;
+
   function automatic void reset_partition_model();
     started = 1'b0;
     blocks_seen = 0;
@@ -147,45 +163,213 @@ module subarray_tb;
     last_write_m = 0;
     update_due = -1;
     fe_error_m = 1'b0;
+    restart_vector();
+  endfunction
+
+  function automatic void restart_vector();
+    for (int e = 0; e < 16; e++) begin
+      vector_i[e] = (e == 0) ? START_VECTOR : 0;
+      vector_q[e] = 0;
+    end
+  endfunction
+
+  function automatic longint ones_magnitude(longint value);
+    return (value < 0) ? ~value : value;
+  endfunction
+
+  function automatic int top_position(longint merged);
+    int position;
+    position = -1;
+    for (int i = 0; i < 63; i++)
+      if (merged[i])
+        position = i;
+    return position;
+  endfunction
+
+  function automatic longint shift_right(longint value, int amount);
+    if (amount >= 0)
+      return value >>> amount;
+    return value <<< -amount;
+  endfunction
+
+  function automatic longint saturate(longint value, int bits);
+    longint high;
+    high = (longint'(1) <<< (bits - 1)) - 1;
+    if (value > high)
+      return high;
+    if (value < -high - 1)
+      return -high - 1;
+    return value;
+  endfunction
+
+  // history word of the block that ends at this start, 20-bit sums scaled by 4
+  function automatic void correlate_block(int first_frame, int frames, int slot);
+    int sum_i [16];
+    int sum_q [16];
+    logic [31:0] word;
+    int x_i;
+    int x_q;
+    int e;
+    for (int k = 0; k < 16; k++) begin
+      sum_i[k] = 0;
+      sum_q[k] = 0;
+    end
+    for (int f = first_frame; f < first_frame + frames; f++) begin
+      for (int b = 0; b < FRAME; b++) begin
+        word = beat_record[modulo(FRAME * f + b, RING)];
+        for (int l = 0; l < 2; l++) begin
+          e = 2 * b + l;
+          x_i = sign_extend8(word[16*l +: 8]);
+          x_q = sign_extend8(word[16*l+8 +: 8]);
+          sum_i[e] += frame_chip[modulo(f, RING / FRAME)] ? -x_i : x_i;
+          sum_q[e] += frame_chip[modulo(f, RING / FRAME)] ? -x_q : x_q;
+        end
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      history_i[slot][k] = int'(signed'(16'(sum_i[k] >>> 2)));
+      history_q[slot][k] = int'(signed'(16'(sum_q[k] >>> 2)));
+    end
+  endfunction
+
+  // one power iteration over the window, newest slot first
+  function automatic bit tracker_pass(int newest, int window);
+    longint sum_i [16];
+    longint sum_q [16];
+    longint normal_i [16];
+    longint normal_q [16];
+    longint turned_i [16];
+    longint turned_q [16];
+    longint projection_i;
+    longint projection_q;
+    longint q_i;
+    longint q_q;
+    longint pilot_i;
+    longint pilot_q;
+    longint rotation_i;
+    longint rotation_q;
+    longint merged;
+    int position;
+    int slot;
+    passes_m++;
+    for (int e = 0; e < 16; e++) begin
+      sum_i[e] = 0;
+      sum_q[e] = 0;
+    end
+
+    // projection and accumulation
+    for (int b = 0; b < window; b++) begin
+      slot = modulo(newest - b, SLOTS);
+      projection_i = 0;
+      projection_q = 0;
+      for (int e = 0; e < 16; e++) begin
+        projection_i += longint'(history_i[slot][e]) * vector_i[e] + longint'(history_q[slot][e]) * vector_q[e];
+        projection_q += longint'(history_i[slot][e]) * vector_q[e] - longint'(history_q[slot][e]) * vector_i[e];
+      end
+      q_i = saturate(projection_i >>> 18, 16);
+      q_q = saturate(projection_q >>> 18, 16);
+      if (q_i != projection_i >>> 18 || q_q != projection_q >>> 18)
+        saturations_m++;
+      for (int e = 0; e < 16; e++) begin
+        sum_i[e] += history_i[slot][e] * q_i - history_q[slot][e] * q_q;
+        sum_q[e] += history_i[slot][e] * q_q + history_q[slot][e] * q_i;
+      end
+    end
+
+    // normalization
+    merged = 0;
+    for (int e = 0; e < 16; e++)
+      merged |= ones_magnitude(sum_i[e]) | ones_magnitude(sum_q[e]);
+    if (merged == 0)
+      return 1'b0;
+    position = top_position(merged);
+    for (int e = 0; e < 16; e++) begin
+      normal_i[e] = shift_right(sum_i[e], position - 13);
+      normal_q[e] = shift_right(sum_q[e], position - 13);
+    end
+
+    // combined pilot of the newest block
+    pilot_i = 0;
+    pilot_q = 0;
+    for (int e = 0; e < 16; e++) begin
+      pilot_i += normal_i[e] * history_i[newest][e] + normal_q[e] * history_q[newest][e];
+      pilot_q += normal_i[e] * history_q[newest][e] - normal_q[e] * history_i[newest][e];
+    end
+    merged = ones_magnitude(pilot_i) | ones_magnitude(pilot_q);
+    if (merged == 0)
+      return 1'b0;
+    position = top_position(merged);
+    rotation_i = shift_right(pilot_i, position - 13);
+    rotation_q = shift_right(pilot_q, position - 13);
+
+    // rotation, new vector and weights
+    merged = 0;
+    for (int e = 0; e < 16; e++) begin
+      turned_i[e] = normal_i[e] * rotation_i - normal_q[e] * rotation_q;
+      turned_q[e] = normal_i[e] * rotation_q + normal_q[e] * rotation_i;
+      merged |= ones_magnitude(turned_i[e]) | ones_magnitude(turned_q[e]);
+    end
+    if (merged == 0)
+      return 1'b0;
+    position = top_position(merged);
+    for (int e = 0; e < 16; e++) begin
+      vector_i[e] = int'(shift_right(turned_i[e], position - 13));
+      vector_q[e] = int'(shift_right(turned_q[e], position - 13));
+      pass_weight_i[e] = int'(shift_right(turned_i[e], position - 6));
+      pass_weight_q[e] = int'(saturate(-shift_right(turned_q[e], position - 6), 8));
+    end
+    return 1'b1;
   endfunction
 
   function automatic void start_block();
-    bit pass;
+    bit written;
+    bit updated;
     int index;
-    pass = 1'b0;
-    if (started) begin
-      if (position - current_start == BLOCK) begin
-        written_m++;
-        pass = 1'b1;
-      end else begin
-        dropped_m++;
-      end
+    int window;
+    written = 1'b0;
+    if (started && position - current_start == BLOCK) begin
+      written = 1'b1;
+      written_m++;
+    end else if (started) begin
+      dropped_m++;
     end else begin
       started = 1'b1;
       start_frame = position / FRAME;
     end
-    current_start = position;
     index = blocks_seen;
     blocks_seen++;
     block_frame[index] = position / FRAME;
-    writeback[index] = pass && pilot_mode;
-    if (writeback[index])
-      update_due = position + 256 + 32 * ((written_m < 64) ? written_m : 64) + 15;
-    if (index == 0) begin
-      weight_known[index] = 1'b1;
-      for (int e = 0; e < 16; e++) begin
+
+    // active weights, copied from the shadow after a complete write-back
+    weight_known[index] = 1'b1;
+    for (int e = 0; e < 16; e++) begin
+      if (index == 0) begin
         weight_i[index][e] = (e == 0) ? 127 : 0;
         weight_q[index][e] = 0;
-      end
-    end else if (!writeback[index - 1]) begin
-      weight_known[index] = weight_known[index - 1];
-      for (int e = 0; e < 16; e++) begin
+      end else if (!writeback[index - 1]) begin
         weight_i[index][e] = weight_i[index - 1][e];
         weight_q[index][e] = weight_q[index - 1][e];
+      end else begin
+        weight_i[index][e] = pass_weight_i[e];
+        weight_q[index][e] = pass_weight_q[e];
       end
-    end else begin
-      weight_known[index] = 1'b0;
     end
+
+    // history write and the pass of this block
+    updated = 1'b0;
+    if (written) begin
+      correlate_block(current_start / FRAME, BLOCK / FRAME, modulo(written_m - 1, SLOTS));
+      window = (written_m < SLOTS) ? written_m : SLOTS;
+      updated = tracker_pass(modulo(written_m - 1, SLOTS), window);
+      if (updated) begin
+        update_due = position + 256 + 32 * window + 15;
+      end else begin
+        skips_m++;
+        restart_vector();
+      end
+    end
+    writeback[index] = updated;
+    current_start = position;
   endfunction
 
   // partition trace
@@ -315,7 +499,7 @@ module subarray_tb;
           lfsr = 10'h3FF;
         else if (started)
           lfsr = {lfsr[8:0], lfsr[9] ^ lfsr[6]};
-        frame_chip[modulo(position / FRAME, RING / FRAME)] = started ? lfsr[0] : 1'b0;
+        frame_chip[modulo(position / FRAME, RING / FRAME)] = started && !chip_held && lfsr[0];
       end
       if (started && update_due == position) begin
         updates_m++;
@@ -324,11 +508,21 @@ module subarray_tb;
       end
       valid = (int'($urandom_range(99, 0)) >= drop_percent);
       data = beat_value(beat);
+      if (plan_next > 0) begin
+        case (block_kind[plan_next - 1])
+          FIRST_ELEMENT_SILENT: if (beat == 0) data[15:0] = 16'h0;
+          SILENT: valid = 1'b0;
+          FULL_SCALE: begin
+            valid = 1'b1;
+            data = 32'h8080_8080;
+          end
+          default: ;
+        endcase
+      end
       fe_first <= wrong_first ? (beat == 3) : (beat == 0);
       if (started && valid && (wrong_first ? (beat == 3) : (beat == 0)) != (beat == 0))
         fe_error_m = 1'b1;
-      if (started)
-        pilot_chip <= lfsr[0];
+      pilot_chip <= started && !chip_held && lfsr[0];
       pilot_block_start <= block_start;
       pilot_beat <= 3'(beat);
       beat_record[modulo(position, RING)] = valid ? data : 32'h0;
@@ -447,7 +641,7 @@ module subarray_tb;
     expect_word(STATUS_WORD, {30'h0, started, fe_error_m}, "STATUS");
   endtask
 
-  task automatic learn_weights();
+  task automatic check_weights();
     logic [31:0] data;
     int index;
     index = blocks_seen - 1;
@@ -517,9 +711,21 @@ module subarray_tb;
   task automatic run_plan();
     for (int b = 0; b < plan_blocks - 1; b++) begin
       wait_block_phase(b, 300);
-      learn_weights();
+      check_weights();
       wait_block_phase(b, 1000);
       check_counters();
+      if (block_length[b] > 16384) begin
+        wait_block_phase(b, block_length[b] - 200);
+        check_counters();
+      end
+    end
+  endtask
+
+  task automatic plain_plan(input int blocks);
+    plan_blocks = blocks;
+    for (int b = 0; b < MAX_BLOCKS; b++) begin
+      block_length[b] = BLOCK;
+      block_kind[b] = PILOT;
     end
   endtask
 
@@ -602,6 +808,37 @@ module subarray_tb;
     expect_equal("WRITTEN after the second start", data, 1);
   endtask
 
+  // A block with element 0 silent empties y_0 after the newest slot in the next pass, a silent block
+  // gives a zero combined pilot, and a block of 16,896 cycles holds the block phase at its end.
+  task automatic test_tracker();
+    set_steering(70.0, 0.8);
+    noise_amp = 20;
+    plain_plan(12);
+    block_kind[3] = FIRST_ELEMENT_SILENT;
+    block_kind[5] = SILENT;
+    block_length[7] = 4 * BLOCK + 512;
+    power_up();
+    start_stream(3);
+    run_plan();
+    expect_equal("passes of the model", passes_m, 9);
+    expect_equal("skipped updates of the model", skips_m, 1);
+    check_direction();
+  endtask
+
+  // Every sample at -128 with the chip held at +1 gives history words of -16384, so the second
+  // pass projects exactly 2^33 and q saturates.
+  task automatic test_saturate();
+    chip_held = 1'b1;
+    plain_plan(5);
+    for (int b = 0; b < MAX_BLOCKS; b++)
+      block_kind[b] = FULL_SCALE;
+    power_up();
+    start_stream(3);
+    run_plan();
+    if (saturations_m == 0)
+      fail("no projection saturated");
+  endtask
+
   task automatic test_trace();
     logic [31:0] data;
     int expected;
@@ -669,6 +906,8 @@ module subarray_tb;
       "workload": test_workload();
       "blocks": test_blocks();
       "trace": test_trace();
+      "tracker": test_tracker();
+      "saturate": test_saturate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", slot);
