@@ -70,7 +70,7 @@ last accumulation has been taken, and the next pass loads q from its first
 projection before its first accumulation. The accumulators, the magnitude
 and the pass's control use only results of issued operations.
 
-``tools/mutant_proof.sh NUMBER`` copies the RTL outside the repository,
+``tools/mutant_proof_partition.sh NUMBER`` copies the RTL outside the repository,
 makes the mutant's edit, synthesizes both designs and runs the equivalence
 checker from reset with registers matched freely:
 
