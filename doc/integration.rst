@@ -7,10 +7,13 @@ integration places and times ``rx_core`` alone. The partition's views are
 delivered as well, for checks across the hierarchy. Pin positions are listed
 in the floorplan description (Pin orders).
 
-Every figure below comes from the release run, commit 0951b95: the whole
+The figures below come from the release 1.1 run, commit 7820f66: the whole
 sign-off runs of both levels and the project checks of ``make signoff`` that
-followed them (the make_signoff run record). They are replaced after each new
-run.
+followed them (run 9 of the make_signoff run record). Two tables were not
+regenerated and are those of release 1.0 (commit 0951b95): the insertion
+delays and the port budget slacks. The partition's layout is unchanged since
+then; the top's has moved, and its own latency at the slow corner is now
+2.024 ns and its skew 0.084 ns.
 
 Clocks
 ------
@@ -38,10 +41,10 @@ its 4,340
 registers
 ================== ========= ===================== ===================== =====================
 
-At the slow corner the skew is 0.098 ns at the top and 0.113 ns in the
-partition. In the flat design (latest arrival) ``clk_core`` reaches each of
-the four partition clock pins at 0.633 ns at the slow corner and 0.257 ns at
-the fast corner. In shift mode both clocks run at 25 MHz.
+At the slow corner the skew is 0.084 ns at the top and 0.114 ns in the
+partition. In the flat design (latest arrival) ``clk_core`` reaches the four
+partition clock pins at 0.620 to 0.626 ns at the slow corner and 0.248 to
+0.251 ns at the fast corner. In shift mode both clocks run at 25 MHz.
 
 Resets
 ------
@@ -106,12 +109,14 @@ own clock.
 The top's sign-off times the partitions through their Liberty views, which
 carry each partition's clock latency. In the flat design 152 of the 154
 registers that the fe ports reach stand inside the partitions, and their
-clock arrives from 0.039 to 0.005 ns before the top's mean at the slow corner
-(0.024 ns before to 0.065 ns after at the fast corner). The 46 registers of
-the dm ports are the top's own, from 0.049 ns before to 0.001 ns after the
-mean (0.030 to 0.011 ns before at the fast corner). Flat timing reads the
-same constraints on the flat netlist and meets in both modes, with setup slack
-+0.100 ns at the slow corner and hold slack +0.087 ns at the fast corner. Chip
+clock arrives from 0.179 to 0.031 ns before the top's mean at the slow corner
+(0.020 ns before to 0.020 ns after at the fast corner), so the fe budget that
+the top signs off is up to 0.179 ns looser than the flat design's. The 46
+registers of the dm ports are the top's own, from 0.018 ns before to 0.030 ns
+after the mean (0.016 ns before to 0.008 ns after at the fast corner). Flat
+timing reads the same constraints on the flat netlist and meets in both
+modes, with setup slack +0.100 ns at the slow corner and hold slack
++0.071 ns at the fast corner. Chip
 timing should use the Liberty views of ``rx_core``, which count from the clock
 port.
 
@@ -156,14 +161,26 @@ straps. The memories' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD``.
 The static drop budget of 3% per rail is split as 2% inside a partition and
 1% in the top, because the drops of the two levels add.
 
-========== ============================ ========================= ===============================
-level      power, typical corner        workload                  static IR drop
-========== ============================ ========================= ===============================
-subarray   13.00 mW (internal 8.99,     ``subarray_tb`` workload, VDD 0.066% and VSS 0.053% of 2%
-           switching 4.00, clock 2.96)  128.4 us                  (0.788 and 0.632 mV)
-rx_core    57.80 mW, the top's own 5.82 ``rx_core_tb`` workload,  VDD 0.028% and VSS 0.030% of 1%
-           (clock 1.30) and 4 x 13.00   160.3 us, 9,267 nJ        (0.336 and 0.355 mV)
-========== ============================ ========================= ===============================
+========== ======================== ======================== ========================= ================================
+level      sign-off power,          with the banks' hand     workload                  static IR drop
+           typical corner           count
+========== ======================== ======================== ========================= ================================
+subarray   22.60 mW, the banks      24.14 mW, the banks      ``subarray_tb`` workload, VDD 0.070% and VSS 0.070% of 2%
+           0.27 mW                  1.81 mW                  blocks 64 and 65 with a   (0.834 and 0.835 mV)
+                                                             full window, 60.2 us
+rx_core    96.37 mW, the top's own  102.54 mW                ``rx_core_tb`` workload,  VDD 0.042% and VSS 0.040% of 1%
+           5.97 and 4 x 22.60                                160.3 us                  (0.501 and 0.480 mV)
+========== ======================== ======================== ========================= ================================
+
+The banks' read and write energy is counted by ``make memory-power`` from
+the macro's typical Liberty (26.0 pJ a read, 33.4 pJ a write, 0.16 uW
+leakage a macro) and the workload's activity on the memory pins: 4 writes
+and 516 reads a bank in each block, 1.81 mW a partition and 7.24 mW for the
+16 banks. This count stands in for sign-off's figure of the banks, which is
+0.27 mW a partition. tool: sign-off's power step multiplies the duties of
+the enable pins of a memory access condition as if they were independent,
+while each port's enables carry one signal, so it counts a read of duty d as
+d squared (the memory_power run record, and a row in signoff/pending).
 
 Leakage is below 0.01 mW at each level. The drop is a static estimate,
 computed with ideal supplies on every pin shape of the level's top supply
@@ -186,15 +203,49 @@ chains    clock          flops                               place
 45        ``clk_fabric`` 97                                  top
 ========= ============== =================================== ==============================
 
-The chains are stitched by location after the first placement, so the order
-of the flops in each chain is that of the routed netlist. No scan DEF is
-written.
+The chains are stitched by location after the first placement.
+``LEVEL.stil`` in the hand-off describes them in IEEE 1450 form, generated
+from the routed netlist by ``tests/scan/scan_description.py``: the signals
+and their groups, every chain with its ports, length, clock and cells from
+the ``scan_in`` side, the waveform of one shift cycle, and the
+``test_setup``, ``load_unload`` and ``capture`` procedures. The top's file
+names a partition's cells under its instance, for example
+``g_partition[2].u_subarray/u_lane_input.beat[0]$_DFF_PN0_``.
+``LEVEL_scan_cells.csv`` lists the same cells in shift order with the RTL
+register that each holds. A cell marked ``inverted`` holds the complement
+of its register, because the scan flop resets to 0 and the register resets
+to 1. A partition has 16 such cells and the top's own logic 10. No chain
+inverts between its ports.
 
-To shift, hold ``scan_mode`` and ``scan_en`` at 1 and both resets high, and
-run both clocks at 25 MHz. Their relative phase is free. A bit reaches
-``scan_out[i]`` one chain length after it entered ``scan_in[i]``. For
-capture, drop ``scan_en`` to 0 and keep ``scan_mode`` at 1, so that the reset
-ports drive the flops' resets directly. Capture has not been simulated.
+========= ============= =========== ====== ==================================
+step      ``scan_mode`` ``scan_en`` resets clocks
+========= ============= =========== ====== ==================================
+setup     1             1           high   off
+shift     1             1           high   one pulse a cycle on both ports
+capture   1             0           high   one pulse on both ports together
+========= ============= =========== ====== ==================================
+
+A cycle is 40 ns. The inputs change at 0 ns, the outputs are strobed at
+15 ns, and the clocks rise at 20 ns and fall at 40 ns. In shift the two
+clocks' relative phase is free. A bit reaches ``scan_out[i]`` one chain
+length after it entered ``scan_in[i]``, and each load also unloads the
+previous capture. With ``scan_mode`` at 1 the reset ports drive the flops'
+resets directly, and with ``scan_en`` at 0 every clock gate follows its
+functional enable.
+
+The memories are not in the chains. Their enables come from flops that
+shift, so they are read and written at random during shift, and a pattern
+generator must take their read data at capture as unknown.
+
+Capture is simulated on the routed netlists of both levels in ``make
+signoff`` (``make scan-capture-final``). 32 pseudo-random patterns are
+loaded into every chain, captured once and unloaded, and each bit is
+compared with the RTL's next state from the same registers, inputs and
+memory read data. In the release run all 138,880 bits of the partition and
+618,112 bits of the top, partitions included, matched. The run has no
+delays, so the timing of capture rests on the shift-mode timing checks, and
+capture at the functional clock rate is not simulated. No pattern generator
+has read the description.
 
 Hand-off views
 --------------
@@ -210,12 +261,20 @@ file                             contents
 LEVEL.gds                        routed layout, the top's with the partitions and memories
 LEVEL.lef                        abstract
 LEVEL_slow.lib, LEVEL_typ.lib,   timing views in func mode, each corner written in a session of
-LEVEL_fast.lib                   its own from the func constraints without ``set_driving_cell``,
-                                 the top's on the partition's view of the same corner
+LEVEL_fast.lib                   its own on sign-off's extraction of that corner, from the func
+                                 constraints without ``set_driving_cell``, the top's on the
+                                 partition's view of the same corner
+LEVEL_shift_slow.lib,            the same in shift mode, from the shift constraints
+LEVEL_shift_typ.lib,
+LEVEL_shift_fast.lib
 LEVEL.v, LEVEL_power.v           routed netlist, without and with supply pins
 LEVEL_CORNER.spef                sign-off's extraction at each of the three corners
 LEVEL_func.sdc, LEVEL_shift.sdc  each mode's constraints with the input drivers, written out so
                                  that they read without the sign-off's SDC procedures
+LEVEL.stil                       scan description (IEEE 1450) of the routed netlist: chains,
+                                 cells in shift order, shift waveform and procedures
+LEVEL_scan_cells.csv             scan cells in shift order with their RTL register, polarity,
+                                 clock and inversions
 LEVEL_signoff.json               the sign-off report of the level
 MANIFEST                         every file with its level, kind, corner or mode, the commit it
                                  was built from (marked when the tree is dirty) and its sha256
@@ -224,7 +283,18 @@ MANIFEST                         every file with its level, kind, corner or mode
 Views are written one corner a session because a session with several
 corners loaded gives every view the slow clock-to-output, which hides hold
 misses at the top. The driving cells stay out of the views, whose arcs would
-otherwise include the driver's delay.
+otherwise include the driver's delay. Each level is extracted by sign-off in
+a run of its own, and ``make handoff`` stops unless that extraction equals
+the one of the level's sign-off run.
+
+``make view-check`` times the top with the partition's views against flat
+timing, both on sign-off's parasitics, at the slow and fast corners in both
+modes. At every boundary pin of the four partitions it compares the setup
+and hold slack of the worst path through an input and the latest and
+earliest arrival at the top's cells behind an output. It fails above a
+difference of 25 ps; the release run's worst was 3.6 ps. The top's
+sign-off times shift mode through the partition's func views, since a macro
+takes one view a corner.
 
 Estimates
 ---------
@@ -235,11 +305,9 @@ These figures are estimates:
   rather than from the package's bumps.
 - The power, from the typical corner only and from a run without cell
   delays, so glitch power is left out. The top counts each partition with
-  its own run's 13.00 mW. The four memories of a partition count 4.6 uW in
-  it, which is not confirmed to include their read and write energy.
+  its own run's figure. The banks' power is a hand count from the Liberty's
+  scalar energies, because sign-off cannot count them (Power).
 - The top's own sign-off timing of the partitions, which reads their
   abstracts and Liberty views. Flat timing checks the hierarchy.
 - The slow and fast RC corners, which are the nominal extraction rules with
   the capacitance scaled by 1.12 and 0.88.
-- The Liberty views of every corner, which take their wires from the layout
-  flow's own extraction, not from sign-off's.

@@ -35,26 +35,30 @@ at the ports:
   ``256 + 32*W + 15``;
 - the combined sample of every frame,
   ``sat_16((sum_p ps_p(F - d_p)) >>> out_shift)``, recomputed from the beats
-  that were driven and the weights in force. Weights are known at reset
-  (``w_0 = 127``), carried over when a block makes no write-back, and
-  otherwise read through the register port once a block.
+  that were driven and the weights in force;
+- the tracker, bit for bit: the correlator sum of every written block from
+  the driven beats and the predicted chips, the 64-slot history, the pass
+  with its normalizing shifts, skips and restarts from the start vector. The
+  weights of every partition block are predicted, read through the register
+  port once a block and compared exactly. ``subarray_tb`` carries the same
+  model.
 
 Every ``dm_valid`` is checked for its cycle (8 cycles after the frame's last
 beat), and every other cycle for ``dm_valid`` low and ``dm_data`` unchanged.
-Counters are read away from block starts and compared with the model. The
-tracker's arithmetic is not modelled bit for bit in ``rx_core_tb``. After
-convergence the read weights are compared with the conjugate of the pilot's
+Counters are read away from block starts and compared with the model. After
+convergence the read weights must also match the conjugate of the pilot's
 steering vector (normalized match of at least 0.98), and the combined pilot of
-each partition must be real and positive within 10 degrees. The trace tests
-cover the bit-exact values.
+each partition must be real and positive within 10 degrees.
 
 Bench runs
 ----------
 
 Cycles are ``clk_core`` cycles. Times are the wall times of sign-off's RTL
-runs at 7.352 ns in the release run (commit 0951b95), one thread each. The
-release run leaves ``rx_trace_tb`` out of sign-off, so its time is that of
-``make trace`` after the same run.
+runs at 7.352 ns, one thread each: those of release 1.0 (commit 0951b95) for
+the runs that release 1.1 left alone, and those of the bench runs that
+checked each change (the mutants run records) for the rest. A release run
+leaves ``rx_trace_tb`` out of sign-off, so its time is that of ``make
+trace``.
 
 ================== ============================================================== ======== ====== ==================
 run                checks                                                         cycles   time   findings
@@ -66,20 +70,24 @@ workload           pilot and noise on all four streams for 5 blocks, weights rea
 latency            impulses per partition with alignment settings {0,0,0,0},      33,234   0.6 s  DR-8, DR-9
                    {1,2,3,4}, {7,7,7,7} and {2,3,2,5}; 1,024 frames each against
                    the model with reset weights, latency of every frame
-resets             each reset alone in traffic, an access in the first fabric     15,553   0.3 s  DR-5
+resets             each reset alone in traffic, an access in the first fabric     16,409   0.3 s  DR-5
                    cycle after each reset ends, resets of 40 ns alone and
                    together, ERROR while the core is in reset, fe and strobe
-                   ignored in reset, relock and output after release;
-                   ``ahb_hrdata`` 0 from a fabric reset until the first
-                   transfer; a write whose address phase falls on the second
-                   fabric edge after the port rises has no effect; a core reset
-                   with the streams stopped, then ALIGN 0x0700 in force from the
-                   relock and the output from its first frame
-reset_transfer     a 40 ns core reset in every core cycle of a write and of a     16,112   0.3 s  DR-5, second review
-                   read, at four phase offsets: ERROR or OKAY before the reset,                   case 5
+                   ignored in reset, relock and output after release; ahb_hrdata
+                   0 from a fabric reset until the first transfer; a write whose
+                   address phase falls on the second fabric edge after the port
+                   rises has no effect; a core reset with the streams stopped,
+                   then ALIGN 0x0700 in force from the relock and the output from
+                   its first frame; in scan mode, a write in the first fabric
+                   cycle after a fabric reset takes effect and the lock takes the
+                   fe0_first of the edge that ends a core reset
+reset_transfer     a 40 ns core reset in every core cycle of a write and of a     16,666   0.3 s  DR-5, second review case 5
+                   read, at four phase offsets: ERROR or OKAY before the reset,
                    never OKAY later, read data correct, registers back at reset;
-                   a 40 ns fabric reset in every cycle of an ALIGN write: old or
-                   new value only, no other register written
+                   12 core resets falling one to two fabric cycles before the
+                   address phase of a write: ERROR; a 40 ns fabric reset in every
+                   cycle of an ALIGN write: old or new value only, no other
+                   register written
 random_start       random inputs with the resets high, then both resets at 40 ns: 9,311    0.2 s  DR-5
                    reset values, quiet dm port, one block of output
 timeline           on fe1: fe_first two beats early, a dropped beat, a pause of   16,622   0.3 s  DR-2
@@ -87,11 +95,13 @@ timeline           on fe1: fe_first two beats early, a dropped beat, a pause of 
                    against the model; all again after a core reset alone
 strobes            70 blocks with code phase 0 and 1 against the true phase:      285,333  5.2 s  DR-3
                    every block written and updated, LAST_DIFF, no move
-moves              moves of 25 frames, of one frame and one cycle (residual one   111,349  2.2 s  DR-3
+moves              moves of 25 frames, of one frame and one cycle (residual one   164,779  3.1 s  DR-3
                    cycle), one error strobed twice a block apart (one move), -200
                    frames (shortened), -250 frames (lengthened to 6,192 cycles),
-                   +400 frames; ALIGN changed at block phase 4,080 and at phase
-                   3; counters, LAST_DIFF and output every block
+                   +400 frames; one-frame errors strobed five to two cycles
+                   before a reference block start; ALIGN changed at block phase
+                   4,080 and at phase 3; counters, LAST_DIFF and output every
+                   block
 beam               pilot from block 0 with partitions 1 and 3 at opposite carrier 28,373   0.6 s  DR-1, second review
                    phase: weights and coherent sum (4 times one partition);                       cases 1 and 3
                    element phases exactly 0, 90, 180, 270 degrees: matched
@@ -103,11 +113,17 @@ registers          register map, reset values, masks, read-only words, unused   
                    ignored, partition words, STATUS write-1-to-clear with the
                    hardware set winning in every partition, out_shift on the
                    output
+tracker            no stream for 16,500 cycles after reset; every sample at       103,350  2.1 s
+                   (+-127, +-127) with the carrier a quarter turn ahead in odd
+                   blocks and noise of one step, 16 blocks with the weights of
+                   every block against the model; one block without a valid beat
+                   (the next pass is skipped); three blocks from the start vector
 ``subarray_tb``
-workload           pilot and noise for 6 blocks: ps_valid in the fifth cycle      17,461   0.1 s
-                   after each frame's last beat and never otherwise, ps_data
-                   against the model, WRITTEN, UPDATES, LAST_WRITE, weights
-                   against the pilot
+workload           pilot and noise for 68 blocks, so that the window is full from 271,413  0.8 s
+                   block 64: ps_valid in the fifth cycle after each frame's last
+                   beat and never otherwise, ps_data against the model, WRITTEN,
+                   UPDATES, LAST_WRITE, weights of every block against the model;
+                   power is taken over blocks 64 and 65
 blocks             blocks of 4,096, 4,104 and 3,896 cycles (written, dropped), 3% 31,175   0.1 s
                    of beats with fe_valid low, cfg read data from the second
                    cycle after cfg_sel, no fe_first check before the first block
@@ -118,6 +134,14 @@ trace              two epochs from a reset against the reference model's        
                    restart from the start vector in each, eleven blocks of faint
                    pilot, a dropped block of 4,160 cycles; ps_data of every frame
                    and words 0 to 12 of every block compared bit for bit
+tracker            12 blocks of pilot with noise: element 0 silent in block 3,    54,837   0.1 s
+                   fe_valid low through block 5 (zero combined pilot, update
+                   skipped, restart from the start vector), block 7 of 16,896
+                   cycles (phase held at 16,383, dropped); weights, counters and
+                   partial sums of every block against the model
+saturate           every sample at -128 and pilot_chip held at 0: history words   13,365   0.0 s
+                   of -16,384 and q saturated to 32,767 in the second pass;
+                   weights and partial sums against the model
 ``rx_trace_tb``
 (one run)          the rebank trace: 77 blocks, 39,424 dm samples and 57          77       9.2 s  DR-6, DR-7
                    register words a block against the reference model;            blocks
@@ -125,8 +149,9 @@ trace              two epochs from a reset against the reference model's        
 ================== ============================================================== ======== ====== ==================
 
 ``make trace`` runs ``rx_trace_tb`` and the ``trace`` run of ``subarray_tb``.
-Sign-off's gate-level runs of every run above take 294 s for ``rx_core`` and
-229 s for ``subarray`` on the synthesized and routed netlists together.
+Sign-off's gate-level runs of every run above take 295 s for ``rx_core`` and
+231 s for ``subarray`` on the synthesized and routed netlists together
+(record run of release 1.1).
 
 Project checks
 --------------
@@ -137,8 +162,8 @@ release run was made from a clean checkout with
 ``make signoff SIGNOFF_OPTIONS=--release``. Both sign-off runs were judged
 against the release bars and passed, the record check included, which compares
 each level's figures with those recorded in ``runs/signoff.csv``. Every check
-below passed, so ``make signoff`` ended without a failure after 33 min (the
-make_signoff run record).
+below passed, so ``make signoff`` ended without a failure after 36 min (run 9
+of the make_signoff run record, commit 7820f66).
 
 =================== ========================= ======================================================= ==============================
 check               target                    what it checks                                          result in the release run
@@ -166,102 +191,110 @@ four-state          ``xcheck``,               600 core cycles from reset with ev
 scan shift          ``scan-shift-final``      every chain traced in the netlist, then shifted for     routed passed (10 and 46
                                               498 cycles at 25 MHz; each output bit equals the bit    chains, 0 failed), about 1 s
                                               sent one chain length earlier                           each
+view check          ``view-check``            the top timed through the partition's views against     passed: worst difference
+                                              flat timing at every partition boundary pin, slow and   3.6 ps, 4,608 figures;
+                                              fast, func and shift, within 25 ps. It must fail on a   under 20 s. The probe was run
+                                              view written on the flow's own extraction               apart (0.178 ns, failed)
+                                              (``view-probe``)
+scan capture        ``scan-capture-final``    32 patterns loaded into every chain, one capture with   routed passed (138,880 and
+                                              ``scan_en`` low, unloaded; every bit equals the RTL's   618,112 bits, 0 mismatches),
+                                              next state from the same registers, inputs and memory   under 5 s a level
+                                              read data
+bank power          ``memory-power``          the history banks' power counted from the macro's       1.81 mW a partition
+                                              Liberty and the workload's activity on their pins       (sign-off: 0.27 mW); stands
+                                              (``memory-power-probe`` must fail on a Liberty without  in for sign-off's figure
+                                              access energy and on activity without the memory pins)
 =================== ========================= ======================================================= ==============================
 
 Mutants
 -------
 
 Sign-off draws 30 mutants from all of the RTL and 20 from its control logic
-at each level. In the release run the benches caught 29 of 30 and 18 of 20 in
-the partition and 28 of 30 and 18 of 20 at the top. A release run counts each
-level's own testbench alone, so the top's mutant 10, which ``rx_trace_tb``
-catches, stays among the survivors. Mutants proved equivalent, or set aside
-because they change only a memory's idle pins, unused reads, the order of
-words or scan mode, are redrawn. These survive:
+at each level. A release run counts each level's own testbench alone.
+Mutants proved equivalent by sign-off, or set aside because they change only
+a memory's idle pins, unused reads, the order of words or scan mode, are
+redrawn. With the tracker models of both benches the partition's bench
+catches 29 of 30 and 19 of 20, and the top's 30 of 30 and 18 of 20 (release
+run figures in the make_signoff run record). Mutant 105 of the partition is
+caught by its ``tracker`` run; mutants 3 and 10 of the top by the top's
+``tracker`` and ``workload`` runs. Each remaining survivor changes no port in
+any run, and each was given to the equivalence checker from reset (the
+mutants_subarray and mutants_rx_core run records; ``make mutant-proofs``):
 
 ======== ====== ======= ======================================= ==============================================
-level    number draw    change                                  why it survives
+level    number draw    change                                  why it survives, and the proof
 ======== ====== ======= ======================================= ==============================================
-subarray 5      all     ``lane_input.sv:64``, bit 12 of the     the block phase then stops at 12,287 instead
-                        constant in ``block_phase != '1``       of 16,383. No logic reads a phase above 4,094,
-                        inverted                                and the phase passes 12,287 only when no block
-                                                                start comes for that long
-subarray 105    control ``eigen_tracker.sv:491``,               v is then restarted whenever the magnitude
-                        ``scale_step`` inverted in              register is zero outside a scale step. That
-                        ``scale_step && magnitude_zero``        happens after reset and after a skipped
-                                                                update, when v holds, or a cycle later takes,
-                                                                the start vector anyway, and when the running
-                                                                sum of element 0 is exactly zero, which no run
-                                                                reaches
+subarray 5      all     ``lane_input.sv:64``, bit 12 of the     the phase then stops at 12,287. It is read only
+                        constant in ``block_phase != '1``       by comparisons with 8, 64, 4,094 and at most
+                        inverted                                4,319, and by LAST_WRITE at a write-back, when
+                                                                it is below 4,335. The proof gave no answer in
+                                                                10 min
 subarray 110    control ``eigen_tracker.sv:313``, the valid     the multiplier then also runs in idle cycles,
-                        bit of ``control_pipe[3]`` stuck at 1   which are issued as projections. Their only
-                                                                effect is a load of the pending projection q,
-                                                                which a real projection overwrites before the
-                                                                next accumulation takes it
-rx_core  3      all     ``complex_mac.sv:137``, bit 3 of the    its error, at most 2^18 in one product, is
-                        imaginary multiplicand stuck at 1 in    lost in the tracker's shifts for the strong
-                        the doubled term of the imaginary by    pilots of the top's runs. The partition trace,
-                        imaginary product, partition 3          which reaches the low-order bits, runs only at
-                                                                the partition level
-rx_core  10     all     ``despreader.sv:29``, bit 1 of          an error of 2 in the in-phase part of one
-                        ``-sample_i`` inverted in               lane's negated samples moves the pilot
-                        ``chip ? -sample_i : sample_i``,        correlations of partition 3 a little. Its
-                        partition 3                             weights still match the pilot within the
-                                                                bench's tolerance, and the output is checked
-                                                                with the weights read back. ``rx_trace_tb``
-                                                                catches it
-rx_core  107    control ``history_memory.sv:126``, the bank     bank 3 also takes lane 1's word for bank 1 at
-                        test stuck at 1 in bank 3's write       the same row, one cycle before the bank 3 word
-                        enable, partition 2                     of that row overwrites it
-rx_core  108    control ``history_memory.sv:126``,              after a block's last write the lane register
-                        ``write_pending[1]`` stuck at 1 in      still holds bank 3, row 4*slot + 3 and the
-                        bank 3's write enable, partition 0      same word, so the memory rewrites a word it
-                                                                already holds. The functional memory model
-                                                                reads that row correctly in the same cycle
+                        bit of ``control_pipe[3]`` stuck at 1   whose only effect is a load of the pending
+                                                                projection q after the last accumulation has
+                                                                taken it. The proof gave no answer in one hour
+rx_core  107    control ``history_memory.sv:126``, the bank     bank 3 also takes lane 1's bank 1 word for the
+                        test stuck at 1 in bank 3's write       same row, one cycle before that row's own word.
+                        enable, partition 2                     The claim needs the top's beat order; on the
+                                                                memory wrapper alone the checker finds a
+                                                                difference, and on the partition it gave no
+                                                                answer after 2,012 s
+rx_core  108    control ``history_memory.sv:126``,              proved equal to the design on the memory
+                        ``write_pending[1]`` stuck at 1 in      wrapper from reset, with the memories as state
+                        bank 3's write enable, partition 0      (``tests/mutants/sram_model.v``), in 7 min
 ======== ====== ======= ======================================= ==============================================
+
+Mutants 5, 110 and 107 stay open: an unanswered proof counts as failed. The
+proof scripts fail on a control mutant that the benches catch (partition
+mutant 101, a difference at ``cfg_rdata[0]`` in 6 s).
 
 Coverage
 --------
 
-In the release run line coverage is 99.6% (partition) and 99.4% (top), and
-branch coverage 97.0% and 97.3%, from each level's own testbench. No
+Line coverage is 99.6% (partition) and 99.8% (top), and branch coverage
+98.7% and 98.6%, from each level's own testbench. No
 ``[[coverage.exclude]]`` entry stands in the sign-off configurations and no
 pragma switches coverage off. Sign-off leaves out points in constant
 functions or in code that constants switch off (1 in the partition, 2 in the
-top). The points that no run reaches are:
+top). Directed runs reach the points that no run reached in release 1.0:
 
 =========================== ============ =============================================== ==============================================
-point                       level        branch or line                                  reason
+point                       level        branch or line                                  run
 =========================== ============ =============================================== ==============================================
-``eigen_tracker.sv:153``,   both         saturation of ``q = sat_16(s >>> 18)``          the projection stays within 2^33, so q
-``eigen_tracker.sv:156``                                                                 saturates only at that bound
-``eigen_tracker.sv:234``    both         skip when the combined pilot z is zero          needs z exactly zero after a nonzero pass
-``eigen_tracker.sv:255``    both         skip when the rotated vector u is zero          cannot occur: u = v' zq is nonzero when v'
-                                                                                         and zq are
-``eigen_tracker.sv:272``,   both         default of the state case                       unused state codes
-``eigen_tracker.sv:273``
-``lane_input.sv:64``        both         block phase held at 16,383                      needs 16,383 cycles without a block start
-``ahb_slave.sv:74`` to 76   rx_core      DATA state seeing the core reset                the synchronized core reset must rise in the
-                                                                                         single fabric cycle of DATA
-``reset_sync.sv:20``        rx_core      ``scan_mode`` = 1                               the benches run in functional mode, and
-                                                                                         scan shift runs on the netlists
-``timebase.sv:216``         rx_core      move decided two cycles before a reference      no run strobes in that cycle
-                                         block start
+``eigen_tracker.sv:234``    both         skip when the combined pilot z is zero          ``tracker`` (fe_valid low for a whole block)
+``lane_input.sv:64``        both         block phase held at 16,383                      ``tracker`` (subarray, a block of 16,896
+                                                                                         cycles) and ``tracker`` (rx_core)
+``eigen_tracker.sv:153``    subarray     positive saturation of q                        ``saturate`` (q at 2^33)
+``ahb_slave.sv:74`` to 76   rx_core      DATA state seeing the core reset                ``reset_transfer`` (core resets one to two
+                                                                                         fabric cycles before an address phase)
+``reset_sync.sv:20``        rx_core      ``scan_mode`` = 1                               ``resets`` (scan mode)
+``timebase.sv:216``         rx_core      move decided two cycles before a reference      ``moves`` (errors strobed five to two cycles
+                                         block start                                     before a block start)
 =========================== ============ =============================================== ==============================================
+
+These points cannot be reached:
+
+- ``eigen_tracker.sv:156``, the negative saturation of q. Every history word
+  lies in [-16,384, 16,384] and every vector part in [-16,384, 16,383], so
+  s is at least -2^33. At the top, where the pilot code never holds a chip,
+  the positive saturation (153) cannot be reached either: 240 of a block's
+  512 chips are -1, so no history part reaches -16,384.
+- ``eigen_tracker.sv:255``, the skip on a zero rotated vector u: u = v' zq
+  has a part of magnitude 8,192 or more.
+- ``eigen_tracker.sv:272`` and 273, the default of the state case: state
+  codes 14 and 15 are never assigned.
 
 Not covered
 -----------
 
-- Bit-exact tracker values in ``rx_core_tb``. Its runs check the weights for
-  direction and rotation only, and the two trace tests stand for the rest
-  (DR-6, DR-7).
 - ALIGN written in the very cycle of a reference block start. The bench keeps
   its writes clear of block starts because the bridge latency is not fixed at
   the ports.
 - Whether an ALIGN change counts in MOVES, and when STATUS bit 1 clears.
   Neither is stated, so only STATUS bit 1 set after a strobe is checked.
-- Scan capture, the pin channels and budgets (DR-4, DR-11) and LANES other
-  than 2 (DR-10).
+- Scan capture in the benches (it is simulated on the routed netlists by the
+  project check above), the pin channels and budgets (DR-4, DR-11) and LANES
+  other than 2 (DR-10).
 
 A run that fails on the current RTL stays in the set and is listed in
 ``tb/pending``. None is listed.

@@ -158,3 +158,58 @@ added it. IR drop is static and fed over every top-layer pin shape, so its
 figures are estimates. After run 6, ``make handoff`` wrote the 26 hand-off files of both levels
 with their manifest, and ``make trace`` passed the rebank trace test at both
 levels on the same checkout.
+
+Release 1.1
+-----------
+
+===== ======== ======================== ======================== ============ ==========
+run   commit   subarray                 rx_core                  project      wall time
+                                                                 checks
+===== ======== ======================== ======================== ============ ==========
+7     41a9cbc  FAIL (record)            FAIL (levels, record)    pass         1,980 s
+8     603b21b  PASS (--record)          PASS (--record)          pass         2,160 s
+9     7820f66  PASS (--release)         PASS (--release)         pass         2,166 s
+===== ======== ======================== ======================== ============ ==========
+
+Run 7 carried the kit's library in sign-off, the views on sign-off's
+extraction, the strap blockages, the bank power count and scan capture; its
+figures had moved from runs/signoff.csv (partition setup +0.256 to
++0.100 ns, power 13.00 to 22.60 mW), as expected. Run 8 added both benches'
+tracker models and recorded its figures. Commit 7820f66 adds that record
+alone, and run 9, the release run, rebuilt the same layouts from a clean
+checkout and passed every release bar and every project check.
+
+================================= ============== ==============
+figure (run 9)                    subarray       rx_core
+================================= ============== ==============
+setup, slow                       +0.100 ns      +0.312 ns
+hold, fast                        +0.105 ns      +0.071 ns
+clock skew / latency, slow        0.114 / 1.304  0.084 / 2.024 ns
+power, workload, typical          22.60 mW       96.37 mW
+banks' hand count                 1.81 mW        7.24 mW (16)
+IR drop, worst rail (estimate)    0.070%         0.042%
+placed cells                      25,275         8,324
+mutants, all / control            96.7% / 95%    100% / 90%
+line / branch coverage            99.6 / 98.7%   99.8 / 98.6%
+flat setup / hold                                +0.100 / +0.071 ns
+view check, worst difference                     3.6 ps (bound 25 ps)
+scan capture, bits compared       138,880        618,112, 0 mismatches
+================================= ============== ==============
+
+Log excerpt of run 9:
+
+::
+
+    SIGNOFF PASS subarray: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rx_core: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    flat timing: func slow_1p08V_125C setup 0.100 ns, hold 0.313 ns
+    flat timing: func fast_1p32V_m40C setup 1.583 ns, hold 0.071 ns
+    view check: func slow_1p08V_125C 1152 figures compared, worst difference 0.0036 ns, bound 0.025 ns
+    view check: shift fast_1p32V_m40C 1152 figures compared, worst difference 0.0021 ns, bound 0.025 ns
+    antenna: subarray stricter deck, 0 markers
+    antenna: rx_core stricter deck, 0 markers
+    CAPTURE 46 chains, 19316 flops, 16 memories, 32 patterns: 618112 bits compared, 0 mismatches
+    memory power: subarray, 4 banks, 1.8106 mW; 4 partitions 7.2424 mW
+
+Not run after run 9: ``make handoff`` and ``make trace``, and a new
+picture (the top's layout moved, so doc/figures still show release 1.0).
