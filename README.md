@@ -11,48 +11,45 @@ partial sums and carries a 32-bit AHB-Lite slave on the fabric clock.
 ![routed core](doc/figures/rx_core_routed.png)
 
 The routed core: four partitions with their memory columns on the outer
-edges around the top's strip (release run, commit 0951b95).
+edges around the top's strip (release 1.0 run, commit 0951b95; the top's
+layout has moved since and the picture was not redrawn).
 
-Release 1.0 is commit 0951b95. `make signoff` from a clean checkout of
-it, with an empty build folder, rebuilt both levels from synthesis to GDS and
-gave `SIGNOFF PASS` at both levels, and every project check passed
-(runs/make_signoff.rst). The design is signed off. What remains open is
-listed at the end of this page.
+Release 1.1 is commit 7820f66. `make signoff SIGNOFF_OPTIONS=--release` from
+a clean checkout of it, with an empty build folder, gave `SIGNOFF PASS` at
+both levels, and every project check passed, the view check and scan
+capture included (run 9 of runs/make_signoff.rst, 2,166 s). Release 1.0
+(commit 0951b95) stays buildable at its commit; 1.1 signs off with the kit's
+own cell library, writes every view on sign-off's extraction in both modes,
+checks them against flat timing, counts the memories' power by hand, adds
+scan descriptions and capture, and gives both benches a bit-exact tracker
+model. What remains open is listed at the end of this page.
 
 ## Targets and results
 
-Figures of the release run. Timing is extracted, with 5% OCV and the 3% setup
-uncertainty. Setup is at the slow corner and hold at the fast corner, in both
-modes.
+Figures of the release 1.1 run. Timing is extracted, with 5% OCV and the 3%
+setup uncertainty. Setup is at the slow corner and hold at the fast corner.
 
 | target | limit | subarray | rx_core |
 | --- | --- | --- | --- |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS |
-| setup slack | >= 0 ns | +0.256 ns | +0.681 ns |
-| hold slack | >= 0 ns | +0.126 ns | +0.100 ns |
-| flat timing across the hierarchy | >= 0 ns | | setup +0.100 ns, hold +0.087 ns |
-| clock skew, slow corner | | 0.113 ns | 0.098 ns |
+| setup slack | >= 0 ns | +0.100 ns | +0.312 ns |
+| hold slack | >= 0 ns | +0.105 ns | +0.071 ns |
+| flat timing across the hierarchy | >= 0 ns | | setup +0.100 ns, hold +0.071 ns |
+| top through the partition's views against flat | <= 25 ps | | 3.6 ps |
+| clock skew, slow corner | | 0.114 ns | 0.084 ns |
 | combined samples | >= 17.0 Msps | | 17.002 Msps |
 | latency, fe port to dm port | <= 12 cycles | | 8 cycles |
-| rebank trace, blocks 64 to 75 | exact match | match | match |
-| static IR drop per rail | 2% / 1% | 0.066% (estimate) | 0.030% (estimate) |
+| static IR drop per rail | 2% / 1% | 0.070% (estimate) | 0.042% (estimate) |
 | die area | 1,232,200 / 5,928,600 um2 | 1,232,155 um2 | 5,928,574 um2 |
-| starting utilization | 53% | 53.0% | |
-| plain channel, aspect | <= 30 um, 3:2 | | 29.76 um, 1.500 |
-| overflow after global route | 0 | 0 | 1 gcell, 1 track over (detailed route clean) |
+| overflow before detailed routing | 0 | 0 | 0 |
 | scan chain length | <= 500 | 10 x 434 | 371 to 372 core, 97 fabric |
-| cells, synthesized / placed | plan 18,000 / 11,000 | 19,694 / 25,275 | 5,157 / 8,403 |
-| cells of all levels, synthesized / placed | about 83,000 | | 83,933 / 109,503 |
+| scan capture on the routed netlists | no mismatch | 138,880 bits, 0 | 618,112 bits, 0 |
+| cells, synthesized / placed | plan 18,000 / 11,000 | 19,694 / 25,275 | 5,157 / 8,324 |
 | DRC, LVS, antenna, stricter antenna deck | clean | clean | clean |
-| line / branch coverage | >= 90% | 99.6% / 97.0% | 99.4% / 97.3% |
-| mutants caught, all / control | >= 85% / 70% | 96.7% / 90% | 93.3% / 90% |
+| line / branch coverage | >= 90% | 99.6% / 98.7% | 99.8% / 98.6% |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 100% / 90% |
 | equivalence of the routed netlist | proved | proved | proved |
-| power, workload, typical corner | | 13.00 mW | 57.80 mW |
-
-The IR figures are static and fed over every top-layer pin shape, so they are
-estimates. Cells by class are in runs/cell_classes.rst: the placed count adds
-clock, reset and scan enable trees, repair and hold buffers and one tie cell
-for each tied memory pin.
+| power, workload, typical corner | | 22.60 mW (24.14 with the banks' hand count) | 96.37 mW (102.54) |
 
 ## Use
 
@@ -92,26 +89,26 @@ OpenROAD, Verilator, KLayout, Python 3 and jq, with the IHP SG13G2 kit under
 
 ## Closed and open
 
-Closed: the full RTL of both levels with its specification, reference model,
-trace tests and benches (RTL freeze at commit 7e89ad9); synthesis,
-floorplans, power grids, scan, placement, clock and reset trees, routing, the
-partition's ECO stage, GDS and views of both levels; one `make signoff` from
-a clean checkout at `SIGNOFF PASS` at both levels with every project check
-passing; the hand-off views; the pin orders and the bank map. CI passed on a
-clean clone of commit 76e6ba0 with an empty HOME in 365 s (7 passed, 0
-failed).
+Closed: everything of release 1.0, and for release 1.1 the findings of its
+review (runs/flat_partition_path.rst, view_check.rst, memory_power.rst,
+scan_capture.rst, mutants_subarray.rst, mutants_rx_core.rst,
+top_strap_congestion.rst).
 
 Open:
 
-- The IR drop is static and fed over every top-layer pin shape, not from the
-  package's bumps, so its figures are estimates.
-- The memories' access energy does not appear in the power figures (4.6 uW
-  for four banks), so the partition's power is low by that much.
-- The Liberty views are written on the flow's own extraction, while the
-  hand-off SPEF files are sign-off's, which reads 12% more wire capacitance
-  at the slow corner. No shift-mode views are written.
-- The partition's multiply-accumulate path is the flat design's limit
-  (+0.100 ns). Its slack moved by up to 0.12 ns between layouts that did
-  not touch it.
-- Mutant survivors are listed in doc/verification.rst, with the reason each
-  survives.
+- The banks' power: tool: sign-off's power step multiplies the duties of
+  the enable pins of a memory access condition as if they were independent,
+  while each port's enables carry one signal, so it counts a read of duty d
+  as d squared (0.27 mW a partition). `make memory-power` counts them from
+  the Liberty (1.81 mW) and stands in; the row stands in signoff/pending.
+- Mutants without a kill or a proof: partition 5 and 110, top 107. The
+  equivalence checker gave no answer on them (doc/verification.rst).
+- The IR drop is static and fed over every top-layer pin shape, so its
+  figures are estimates.
+- The top's sign-off times shift mode through the partition's func views
+  (one view a corner), and the fe budget it signs off is up to 0.179 ns
+  looser than flat timing's, which meets.
+- The first global route of the top, before repair, ends 8 tracks over at
+  the mouth of the plain channel; the incremental route clears them.
+- Not run on release 1.1: `make handoff`, `make trace`, new pictures, CI of
+  the landing commit at the time of writing.
