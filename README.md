@@ -110,5 +110,7 @@ Open:
   looser than flat timing's, which meets.
 - The first global route of the top, before repair, ends 8 tracks over at
   the mouth of the plain channel; the incremental route clears them.
-- Not run on release 1.1: `make handoff`, `make trace`, new pictures, CI of
-  the landing commit at the time of writing.
+- Not run on release 1.1: `make handoff`, `make trace`, new pictures.
+
+CI (`bash .ci/run`, empty HOME) passed on a clean clone of commit 02fffd7 with the
+documents of release 1.1: 7 passed, 0 failed.
