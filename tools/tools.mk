@@ -2,7 +2,7 @@ SYNTHESIS = gatesyn
 
 # synthesis, slow corner
 build/%/synth.v: build/%/synth.sha256
-	$(SYNTHESIS) tools/synth.tcl $* build/$* "$(SDC_$*)" "$(RTL_$*)" "$(BLACKBOX_$*)" > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; false; }
+	$(SYNTHESIS) tools/synth.tcl $(or $(TOP_$*),$*) build/$* "$(SDC_$*)" "$(RTL_$*)" "$(BLACKBOX_$*)" > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; false; }
 	@grep -h "\[FLOW-040\]" build/$*/synth.log
 
 # the withdrawn memory must fail at link
