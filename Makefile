@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all cases trace tech synth synth-subarray synth-rx_core early early-subarray early-rx_core early-rx_core-synth floorplan place route scan-description FORCE
+.PHONY: all eco-sources synth-rx_core_eco cases trace tech synth synth-subarray synth-rx_core early early-subarray early-rx_core early-rx_core-synth floorplan place route scan-description FORCE
 
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -14,6 +14,12 @@ BLACKBOX_subarray :=
 RTL_rx_core := $(call design_files,rx_core)
 SDC_rx_core := constraints/rx_core_func.sdc constraints/rx_core_drivers.sdc
 BLACKBOX_rx_core := subarray
+
+# release 1.3: the frozen top's sources, patched in a copy
+RTL_rx_core_eco := $(addprefix build/eco/,$(RTL_rx_core))
+SDC_rx_core_eco := $(SDC_rx_core)
+BLACKBOX_rx_core_eco := subarray
+TOP_rx_core_eco := rx_core
 
 all: synth
 
@@ -43,8 +49,10 @@ SYNTH_COMMON := tools/synth.tcl tools/tools.mk build/tech/inputs.sha256 build/te
 $(eval $(call stamp,build/subarray/synth.sha256,$(RTL_subarray) $(SDC_subarray) $(SYNTH_COMMON)))
 $(eval $(call stamp,build/rx_core/synth.sha256,$(RTL_rx_core) $(SDC_rx_core) $(SYNTH_COMMON)))
 
+$(eval $(call stamp,build/rx_core_eco/synth.sha256,$(RTL_rx_core_eco) $(SDC_rx_core_eco) $(SYNTH_COMMON)))
 synth-subarray: build/subarray/synth.v
 synth-rx_core: build/rx_core/synth.v
+synth-rx_core_eco: build/rx_core_eco/synth.v
 synth: synth-subarray synth-rx_core
 
 # constraints before layout
@@ -67,6 +75,26 @@ floorplan place route:
 	@echo "$@: flow/layout.mk is not in the checkout yet" >&2
 	@false
 endif
+
+# the rounding change of release 1.3 applied to a copy of the frozen RTL,
+# model and benches, with the trace files made again by the patched model
+ECO_PATCH := eco/rounding.patch
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/*))
+$(eval $(call stamp,build/eco/sources.sha256,$(ECO_SOURCES) $(ECO_PATCH)))
+
+build/eco/applied: build/eco/sources.sha256
+	rm -rf build/eco/rtl build/eco/model build/eco/tb build/eco/tests $@
+	mkdir -p build/eco/tests
+	cp -r rtl model tb build/eco/
+	cp -r tests/cases build/eco/tests/
+	patch -p1 -d build/eco --batch --forward --fuzz 0 --no-backup-if-mismatch < $(ECO_PATCH) > build/eco/patch.log 2>&1 \
+	    || { cat build/eco/patch.log; echo "eco: $(ECO_PATCH) does not apply to the frozen sources" >&2; false; }
+	python3 build/eco/model/make_cases.py --out build/eco/tests/cases > build/eco/cases.log 2>&1 || { tail -5 build/eco/cases.log; false; }
+	touch $@
+
+$(RTL_rx_core_eco) build/eco/tb/rx_core_tb.sv build/eco/tb/rx_trace_tb.sv build/eco/tb/rx_stimulus_pkg.sv: build/eco/applied ;
+
+eco-sources: build/eco/applied
 
 # trace files from the reference model
 cases:
