@@ -84,8 +84,10 @@ read 0.
 ====== ============ ==== ======== ===============================================
 offset name         type reset    contents
 ====== ============ ==== ======== ===============================================
-0x000  ID           RO   52580002 core identifier; bits [7:0] are LANES
-0x004  CONTROL      RW   6        [2:0] out_shift of the final sum
+0x000  ID           RO   52580102 core identifier: 0x5258 in [31:16],
+                                  revision in [15:8], LANES in [7:0]
+0x004  CONTROL      RW   6        [2:0] out_shift, the scaling and rounding
+                                  of the final sum
 0x008  ALIGN        RW   0        shadow settings: a0 [2:0], a1 [6:4],
                                   a2 [10:8], a3 [14:12], in frames
 0x00C  ALIGN_ACTIVE RO   0        settings in force, same layout
@@ -101,6 +103,10 @@ offset name         type reset    contents
 ====== ============ ==== ======== ===============================================
 
 A partition word at ``0x100 * (p + 1) + 4 * a`` is cfg word a of partition p.
+
+The revision field of ID is 1 in release 1.3, whose combined samples are
+rounded, and 0 in release 1.2, which reads 0x52580002. The frame that a
+CONTROL write reaches is given in the specification.
 
 Partition registers
 -------------------

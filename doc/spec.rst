@@ -17,6 +17,12 @@ The RTL is frozen at commit 7e89ad9, the last change that the first full
 pass called for. A later change to the RTL needs a reason from a report, a
 review or a failing test.
 
+Release 1.3 rounds the combined samples to nearest and gives the ID register
+a revision field. It is made as a functional ECO on the routed top of release
+1.2, so the partition, the ports and the rest of the top are unchanged. Where
+the two releases differ, this document gives release 1.2's rule beside the
+new one.
+
 This document is the specification. The ports and registers are listed in
 the interface description, the floorplan and its sizes in the floorplan
 description, and the verification plan in the verification description.
@@ -78,7 +84,9 @@ tracker accumulator y_e          38       sum over up to 64 blocks
 weight w, I and Q                8        signed, 127 stands for 1
 partial sum, I and Q             21       I in ps_data[20:0], Q in [41:21]
 combined sum                     23       sum of four partial sums
-dm sample, I and Q               16       sat_16(sum >>> out_shift);
+dm sample, I and Q               16       sat_16((sum + r) >>> out_shift),
+                                          rounded as below (release 1.2:
+                                          sat_16(sum >>> out_shift));
                                           I in dm_data[15:0], Q in [31:16]
 ================================ ======== =====================================
 
@@ -236,20 +244,96 @@ cycle register                                                 level
 5     partial-sum output register, next to the ps pins         subarray
 6     capture register in the top, east end of the strip       rx_core
 7     alignment select and first adder level                   rx_core
-8     second adder level, scale, saturate; dm output register  rx_core
+8     second adder level with rounding, scale, saturate; dm    rx_core
+      output register
 ===== ======================================================= ==========
 
+In the top's beat count, the capture registers load at the end of beat 4, the
+pair registers of the first adder level at the end of beat 5 and dm_data at
+the end of beat 6, all in the frame after the summed one.
+
 ``ps_valid`` is 1 for one cycle in every frame after the partition has
-started, in the cycle in which ``ps_data`` first holds the frame's sum. The combined sample of
-reference frame F is
-``sat_16((sum_p ps_p(F - d_p)) >>> out_shift)``, where ``ps_p(G)`` is
+started, in the cycle in which ``ps_data`` first holds the frame's sum. The
+combined sample of reference frame F is
+``sat_16((sum_p ps_p(F - d_p) + r) >>> out_shift)``, where ``ps_p(G)`` is
 partition p's partial sum of input frame G (0 for frames before the
-partition's start or before lock). The offsets used for frame F are those in
-force during the reference block that holds F. ``dm_valid`` is 1 for one cycle
-for each reference frame F >= 0, and ``dm_data`` changes only in that cycle.
+partition's start or before lock) and r is the rounding operand below. In
+release 1.2 it is ``sat_16((sum_p ps_p(F - d_p)) >>> out_shift)``. The offsets
+used for frame F are those in force during the reference block that holds F.
+``dm_valid`` is 1 for one cycle for each reference frame F >= 0, and
+``dm_data`` changes only in that cycle.
 
 The combiner uses, for every frame of a partition block, the active weights
 copied at that block's start.
+
+Rounding of the combined sample
+-------------------------------
+
+Each part of the combined sum, I and Q, is rounded to nearest with ties upward
+before it is saturated. With s = out_shift (CONTROL[2:0], reset value 6), each
+part is ``dm = sat_16((sum + r) >>> s)``, where ``r = 2^(s-1)`` for s >= 1 and
+r = 0 for s = 0. Release 1.2 truncates, with ``dm = sat_16(sum >>> s)``, which
+rounds toward minus infinity.
+
+A partial sum is at most 522,240 in magnitude, so a total plus r still fits
+the 23-bit combined sum. Saturation follows the rounding, so a total that
+rounds past the 16-bit range saturates (at s = 1 a total of 65,535 gives
+32,767).
+
+The table gives the mean error of a dm sample, in LSB of the sample, for
+totals whose low s bits are evenly spread. Truncation gives
+``-(1 - 2^-s)/2`` and rounding ``+2^-(s+1)``, both 0 at s = 0.
+
+=== =========== ===========
+s   release 1.2 release 1.3
+=== =========== ===========
+0   0           0
+1   -0.2500     +0.2500
+2   -0.3750     +0.1250
+3   -0.4375     +0.0625
+4   -0.4688     +0.0313
+5   -0.4844     +0.0156
+6   -0.4922     +0.0078
+7   -0.4961     +0.0039
+=== =========== ===========
+
+Rounding reduces the error from s = 2 on. At s = 1 it only changes the sign.
+Ties are rounded upward because that costs one operand that is known early in
+the cycle, whereas convergent rounding would need the total's low bits on the
+long path. The benches measure the mean error at s = 1 and s = 6 in both
+releases (verification description).
+
+Where r enters. The operand is added in the second adder level, in the cycle
+in which dm_data loads. The low 12 bits of the carry-select sum take r as a
+third operand (r is at most 64), so the low part carries 0, 1 or 2 into the
+upper bits and the carry select holds three candidates for them. A third
+operand costs about one XOR level, so it is kept off the first adder level,
+which holds the top's worst path in release 1.2's sign-off (``select[10]`` to
+``pair_q[1][20]``, +0.199 ns). The cone into dm_data had +0.486 ns. No
+register is added, so the latency stays 8 cycles and the throughput one sample
+a frame.
+
+CONTROL writes. The core half of the bridge registers a CONTROL write at the
+core edge after the one at which its request synchronizer's output rises, and
+out_shift loads the new value at the next edge. The final sum takes out_shift,
+and r derived from it, in the cycle in which dm_data loads, so every sample is
+scaled and rounded with one setting. The request crosses from the fabric
+clock, so the beat in which a write from the AHB port lands is not fixed. The
+sample of reference frame F loads at the end of cycle R = 8F + 14 (beat 6). It
+holds the new setting if out_shift changed at the end of cycle 8F + 13 or
+earlier, and the old setting otherwise. If out_shift changes at the end of
+beat b of reference frame G:
+
+======= ================================ ================================
+b       last sample with the old setting first sample with the new setting
+======= ================================ ================================
+0 to 5  frame G - 2                      frame G - 1
+6       frame G - 1                      frame G
+7       frame G - 1                      frame G
+======= ================================ ================================
+
+The same rule holds in release 1.2, where only the shift depends on the
+setting.
 
 Eigen-beam tracker
 ------------------
@@ -431,6 +515,10 @@ alignment change in traffic              handled as a move of that partition's
 fe_first that disagrees with the         sets that partition's sticky
 timebase                                 fe_first_error bit only
 two strobes before one move              the second is ignored
+CONTROL written while a frame is summed  the sample holds the old or the new
+                                         setting whole, shift and rounding
+                                         together, as given under CONTROL
+                                         writes
 ======================================== ======================================
 
 Modes and scan
