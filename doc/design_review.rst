@@ -173,3 +173,53 @@ L-4    The top routed scan and AHB-Lite wires   medium   Obstructions on Metal1 
        abstract, beside the partition's nets             south-edge pins; the top's abstract a
        that neither extraction couples.                  full keep-out.
 ====== ======================================== ======== ======================================== =================================
+
+Review of the rounding ECO
+--------------------------
+
+Release 1.3 rounds the combined samples by a functional ECO on the routed top
+of release 1.2 (specification, Rounding of the combined sample). The plan was
+checked against the requirements and the released RTL, model, run records and
+sign-off configuration.
+
+====== ======================================== ======== ======================================== =================================
+id     failing case                             severity fix                                      covered by
+====== ======================================== ======== ======================================== =================================
+ER-1   The plan added r in the first adder      high     The operand r enters the low 12 bits of  sign-off of the ECO top; path
+       level. That level holds the top's worst           the second level's carry select, in the  table of both cones before and
+       path in release 1.2 (select[10] to                cycle in which dm_data loads, a cone     after (rounding ECO run record)
+       pair_q[1][20], +0.199 ns), a third                with +0.486 ns in release 1.2. The ECO's
+       operand costs about one XOR level (0.15           own target holds the top's setup slack
+       to 0.36 ns at the slow corner) and an             at +0.100 ns or more.
+       ECO that moves no cell cannot win it
+       back by placement.
+ER-2   The lock passed a configuration named    medium   The same limits are locked as            lock check of the ECO
+       rx_core_eco that included                         rx_core_eco.limits.toml, which the ECO   configuration in CI; probe:
+       rx_core.limits.toml, because no locked            configuration must include. The ECO's    rx_core_eco including the top's
+       file carried its name, so nothing held            own targets stay in its configuration.   limits fails with "fail limits: 1
+       the ECO configuration to the top's                                                         locked limits files of this name
+       limits.                                                                                    are not included:
+                                                                                                  signoff/rx_core_eco.limits.toml"
+ER-3   With r in the first level, a CONTROL     medium   The operand r is derived from out_shift  rx_core_tb writes CONTROL in each
+       write in beat 5 gives one frame the old           in the cycle of the shift, so a sample   of the eight beats, every frame
+       r and the new shift. out_shift 7 to 0             never mixes two settings. The            against the patched model
+       with a sum of 1,000 gives 1,064, where            specification states which frame a write
+       either setting alone gives 1,000 or 8.            reaches and what it holds.
+ER-4   Rounding with ties upward gives a mean   medium   The specification gives both figures for the benches' mean-error run:
+       error of +2^-(s+1) LSB against                    every s. Ties upward is kept because it  FIGURE lines at s = 1 and s = 6
+       truncation's -(1 - 2^-s)/2, so at                 costs one early operand, while           in release 1.2 and after the ECO
+       out_shift 1 the offset only changes sign          convergent rounding would need the
+       (-0.25 to +0.25).                                 total's low bits on the long path.
+ER-5   With the document changes in the patch,  medium   The specification and the interface      specification: Numeric formats,
+       which reaches only a copy under build/,           description are edited in place with     Partition pipeline and latency,
+       the committed documents would give ID             release 1.2's values beside the new      Rounding of the combined sample,
+       0x52580002 and truncation for a hand-off          ones. The patch holds only RTL, model    Outcomes where requests meet;
+       top that reads 0x52580102 and rounds.             and benches.                             interface description: Top
+                                                                                                  registers
+====== ======================================== ======== ======================================== =================================
+
+The same check found the rest of the plan sound. A total plus r fits the
+23-bit combined sum, saturation after rounding is right at out_shift 1, the
+overflow mask holds at out_shift 0 and 7, and the first dm sample after reset
+is 0 in both releases. ID bits [15:8] read 0 in release 1.2. No flop is added,
+so the scan chains and the clock tree's sinks stay as they are.
