@@ -109,9 +109,10 @@ OR-2   At every core width under 1,395.91 um    high     The pin script keeps 3.
                                                                                                   high are rejected
 OR-3,  Spare cells: tied-clock spare flops and  low      No spare cells in this release; a        placement report and sign-off's
 OR-4   clock gates are unclocked register pins,          functional fix is a new layout run.      constrained check on the release
-       which the placement report and sign-off's                                                  layouts
-       constrained check reject, and spares
-       serve no function until a fix uses them.
+       which the placement report and                                                             layouts
+       sign-off's constrained check reject, and
+       spares serve no function until a fix
+       uses them.
 OR-5   With the partition as a Liberty cell its medium   The hand-off is timed in two fresh       ``handoff-timing``: views and flat
        SPEF annotates nothing, so a session on           sessions: the top on the partition's     sessions in func and shift mode at
        the views alone cannot show the                   views, and flat with both netlists and   the slow and fast corners, against
