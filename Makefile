@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all eco-sources synth-rx_core_eco cases trace tech synth synth-subarray synth-rx_core early early-subarray early-rx_core early-rx_core-synth floorplan place route scan-description FORCE
+.PHONY: all eco-sources synth-rx_core_eco cases trace rounding rounding-probe tech synth synth-subarray synth-rx_core early early-subarray early-rx_core early-rx_core-synth floorplan place route scan-description FORCE
 
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -117,6 +117,30 @@ trace: build/trace/Vrx_trace_tb build/trace_subarray/Vsubarray_tb
 	grep -x "BENCH PASS" build/trace/run.log
 	build/trace_subarray/Vsubarray_tb +test=trace +period_ns=7.352 > build/trace_subarray/run.log
 	grep -x "BENCH PASS" build/trace_subarray/run.log
+
+# mean error of the dm samples at out_shift 1 and 6, on the frozen top and on the patched copy
+ROUNDING_BENCH := tests/rounding/rounding_tb.sv
+
+build/rounding/frozen/Vrounding_tb: $(RTL_rx_core) $(ROUNDING_BENCH)
+build/rounding/eco/Vrounding_tb: $(RTL_rx_core_eco) $(ROUNDING_BENCH)
+build/rounding/frozen/Vrounding_tb build/rounding/eco/Vrounding_tb:
+	@mkdir -p $(@D)
+	$(VERILATOR_BENCH) --top-module rounding_tb -Mdir $(@D) $(KIT_MODELS) $^ > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; false; }
+
+build/rounding/%/run.log: build/rounding/%/Vrounding_tb
+	$< +period_ns=7.352 > $@
+
+rounding: build/rounding/frozen/run.log build/rounding/eco/run.log
+	python3 tests/rounding/check_figures.py truncation build/rounding/frozen/run.log
+	python3 tests/rounding/check_figures.py rounding build/rounding/eco/run.log
+
+# the figure check must refuse the other release's formula and a missing figure
+rounding-probe: build/rounding/frozen/run.log build/rounding/eco/run.log
+	! python3 tests/rounding/check_figures.py rounding build/rounding/frozen/run.log
+	! python3 tests/rounding/check_figures.py truncation build/rounding/eco/run.log
+	grep -v mean_error_s6 build/rounding/eco/run.log > build/rounding/missing.log
+	! python3 tests/rounding/check_figures.py rounding build/rounding/missing.log
+	@echo "rounding-probe: the figure check failed on every bad input"
 
 # scan description of each level, traced from its placed or routed netlist,
 # and the map of its scan cells onto the RTL's registers for the capture run
