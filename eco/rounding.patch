@@ -122,7 +122,7 @@ diff -ruN a/rtl/final_sum.sv b/rtl/final_sum.sv
  
 diff -ruN a/tb/rx_core_tb.sv b/tb/rx_core_tb.sv
 --- a/tb/rx_core_tb.sv	2026-12-24 17:42:35.024714785 +0000
-+++ b/tb/rx_core_tb.sv	2026-12-24 17:50:30.076543747 +0000
++++ b/tb/rx_core_tb.sv	2026-12-24 18:51:11.419078585 +0000
 @@ -10,7 +10,8 @@
    localparam int MAX_BLOCKS = 1024;
    localparam int FABRIC_PERIOD_NS = 10;
@@ -472,13 +472,14 @@ diff -ruN a/tb/rx_core_tb.sv b/tb/rx_core_tb.sv
        seen = dm_record[modulo(f, FRAME_RING)];
        frames_checked++;
        if (seen[15:0] !== 16'(expected_i) || seen[31:16] !== 16'(expected_q))
-@@ -2037,6 +2284,42 @@
+@@ -2037,6 +2284,45 @@
      start_stream();
      wait_lock();
      converge_and_check(blocks, "quadrature phases");
 +
 +    // A beam near 45 degrees on every element gives both weight parts nearly full size, so the combined sum
-+    // reaches the saturation ends at out_shift 1 to 5. Each probe frame is steered to one total at an end.
++    // reaches the saturation ends at out_shift 1 to 5. Each probe frame is steered to one total at an end, or
++    // to a tie at 24000.5 of either sign, which saturates if the overflow test looks one bit too low.
 +    stop_stream();
 +    apply_core_reset(100.0);
 +    settle_core_registers();
@@ -495,16 +496,18 @@ diff -ruN a/tb/rx_core_tb.sv b/tb/rx_core_tb.sv
 +    for (int s = 1; s < 6; s++) begin
 +      write_out_shift(s);
 +      for (int part = 0; part < 2; part++) begin
-+        probe_target[6 * part] = (longint'(32768) <<< s) - half_step(s) - 1;
-+        probe_target[6 * part + 1] = (longint'(32768) <<< s) - half_step(s);
-+        probe_target[6 * part + 2] = (longint'(32768) <<< s) - 1;
-+        probe_target[6 * part + 3] = -(longint'(32768) <<< s) - 1;
-+        probe_target[6 * part + 4] = -(longint'(32768) <<< s) - half_step(s);
-+        probe_target[6 * part + 5] = -(longint'(32768) <<< s) - half_step(s) - 1;
-+        for (int k = 0; k < 6; k++)
-+          probe_part[6 * part + k] = part;
++        probe_target[8 * part] = (longint'(32768) <<< s) - half_step(s) - 1;
++        probe_target[8 * part + 1] = (longint'(32768) <<< s) - half_step(s);
++        probe_target[8 * part + 2] = (longint'(32768) <<< s) - 1;
++        probe_target[8 * part + 3] = -(longint'(32768) <<< s) - 1;
++        probe_target[8 * part + 4] = -(longint'(32768) <<< s) - half_step(s);
++        probe_target[8 * part + 5] = -(longint'(32768) <<< s) - half_step(s) - 1;
++        probe_target[8 * part + 6] = (longint'(24000) <<< s) + half_step(s);
++        probe_target[8 * part + 7] = -(longint'(24000) <<< s) - half_step(s);
++        for (int k = 0; k < 8; k++)
++          probe_part[8 * part + k] = part;
 +      end
-+      probe_count = 12;
++      probe_count = 16;
 +      probe_first_frame = floor_div(position_m, FRAME) + 2;
 +      wait_position(FRAME * (probe_first_frame + probe_count + 2));
 +      probe_count = 0;
@@ -515,7 +518,27 @@ diff -ruN a/tb/rx_core_tb.sv b/tb/rx_core_tb.sv
    endtask
  
    // long idle input, then the pilot
-@@ -2248,6 +2531,38 @@
+@@ -2240,6 +2526,19 @@
+       check_fe_errors();
+     end
+ 
++    // a clear reaches its own partition alone
++    for (int p = 0; p < 4; p++)
++      wrong_first[p] = 1'b1;
++    wait_slots(40);
++    for (int p = 0; p < 4; p++)
++      wrong_first[p] = 1'b0;
++    wait_slots(4);
++    check_fe_errors();
++    for (int p = 3; p >= 0; p--) begin
++      clear_fe_error(p);
++      check_fe_errors();
++    end
++
+     // out_shift on the combined sum
+     write_out_shift(0);
+     wait_position(FRAME * 300);
+@@ -2248,6 +2547,38 @@
      write_out_shift(3);
      wait_position(FRAME * 800);
      check_frames(0, dm_count - 1);
