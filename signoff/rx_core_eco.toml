@@ -70,6 +70,41 @@ output_ns = [0.0, 10.0]
 top = "rx_trace_tb"
 files = ["build/eco/tb/rx_stimulus_pkg.sv", "build/eco/tb/rx_trace_tb.sv"]
 
+# mutants on the patched modules and the top's own statements: the other
+# instances are release 1.2's, whose mutants the frozen top's sign-off draws,
+# and a kept instance holds its submodules too
+[[mutants.keep]]
+module = "clock_gate"
+reason = "unchanged from release 1.2, where the frozen top's draw covers it"
+
+[[mutants.keep]]
+module = "subarray"
+reason = "unchanged from release 1.2, where the frozen top's draw covers it"
+
+[[mutants.keep]]
+module = "reset_sync"
+reason = "unchanged from release 1.2, where the frozen top's draw covers it"
+
+[[mutants.keep]]
+module = "ahb_slave"
+reason = "unchanged from release 1.2, where the frozen top's draw covers it"
+
+[[mutants.keep]]
+module = "cdc_bridge"
+reason = "unchanged from release 1.2, where the frozen top's draw covers it"
+
+[[mutants.keep]]
+module = "timebase"
+reason = "unchanged from release 1.2, where the frozen top's draw covers it"
+
+[[mutants.keep]]
+module = "pilot_codegen"
+reason = "unchanged from release 1.2, where the frozen top's draw covers it"
+
+[[mutants.keep]]
+module = "subarray_align"
+reason = "unchanged from release 1.2, where the frozen top's draw covers it"
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
