@@ -4,7 +4,10 @@ localparam realtime STROBE = 15ns;
 localparam realtime RISE = 20ns;
 localparam realtime DEPOSIT = 5ns;
 localparam realtime COLLECT = 30ns;
-localparam int PATTERNS = 32;
+`ifndef CAPTURE_PATTERNS
+`define CAPTURE_PATTERNS 32
+`endif
+localparam int PATTERNS = `CAPTURE_PATTERNS;
 
 // pseudo-random bits, the same in the reference and the netlist runs
 int unsigned seed = 1;
