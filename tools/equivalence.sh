@@ -5,6 +5,7 @@ level=$1
 netlist=$2
 work=$3
 blackboxes=$4
+top=$(jq -r .top "designs/$level.json")
 
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -14,7 +15,7 @@ options=()
 for module in $blackboxes; do
     options+=(--blackbox "$module")
 done
-gatesyn ref --top "$level" $(sed 's/^/--lib /' build/tech/lib_slow.list) "${options[@]}" \
+gatesyn ref --top "$top" $(sed 's/^/--lib /' build/tech/lib_slow.list) "${options[@]}" \
     --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/reference.v" \
     $(jq -r '.files[]' "designs/$level.json")
 
@@ -27,8 +28,8 @@ clocks=$(jq -r '[.clocks[].port] | join(", ")' "designs/$level.json")
     echo "input_paths:"
     echo "  - ['in/reference.v', 'in/reference.v.boxes']"
     echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
-    echo "verilog_design1_top: '$level'"
-    echo "verilog_design2_top: '$level'"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
     echo "liberty_files: [$(paste -sd, build/tech/lib_slow.list)]"
     echo "mode: replace"
     echo "golden_x: free"
