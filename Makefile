@@ -20,6 +20,7 @@ RTL_rx_core_eco := $(addprefix build/eco/,$(RTL_rx_core))
 SDC_rx_core_eco := $(SDC_rx_core)
 BLACKBOX_rx_core_eco := subarray
 TOP_rx_core_eco := rx_core
+ECO_PROBE := build/eco_probe
 
 all: synth
 
@@ -66,6 +67,7 @@ early-rx_core-synth: build/rx_core/synth.v
 	signoff run signoff/rx_core.toml --early $< --out build/signoff/rx_core.early -j 4
 
 include tools/tools.mk
+include tools/eco_checks.mk
 
 # layout stages
 ifneq ($(wildcard flow/layout.mk),)
@@ -119,10 +121,11 @@ trace: build/trace/Vrx_trace_tb build/trace_subarray/Vsubarray_tb
 	grep -x "BENCH PASS" build/trace_subarray/run.log
 
 # scan description of each level, traced from its placed or routed netlist,
-# and the map of its scan cells onto the RTL's registers for the capture run
+# and the map of its scan cells onto the RTL's registers for the capture run;
+# the ECO top's are traced again from its own netlist
 define scan_description
-build/scan/$(1)/subarray.stil build/scan/$(1)/subarray_cells.csv build/scan/$(1)/subarray_capture.svh: build/subarray/$(1).v
-build/scan/$(1)/rx_core.stil build/scan/$(1)/rx_core_cells.csv build/scan/$(1)/rx_core_capture.svh: build/rx_core/$(1).v build/subarray/$(1).v
+build/scan/$(1)/subarray.stil build/scan/$(1)/subarray_cells.csv build/scan/$(1)/subarray_capture.svh: build/subarray/$(3).v
+build/scan/$(1)/rx_core.stil build/scan/$(1)/rx_core_cells.csv build/scan/$(1)/rx_core_capture.svh: build/$(2)/$(3).v build/subarray/$(3).v
 .SECONDARY: $(foreach level,subarray rx_core,build/scan/$(1)/$(level)_cells.csv build/scan/$(1)/$(level)_capture.svh)
 
 build/scan/$(1)/%.stil build/scan/$(1)/%_cells.csv: constraints/%_shift.sdc tests/scan/scan_description.py tests/scan/chain_lengths.py
@@ -133,6 +136,7 @@ build/scan/$(1)/%_capture.svh: build/scan/$(1)/%_cells.csv tests/scan/capture_ma
 	python3 tests/scan/capture_map.py $$* $$< $$@ $$(filter %.v,$$^)
 endef
 
-$(foreach stage,placed final,$(eval $(call scan_description,$(stage))))
+$(foreach stage,placed final,$(eval $(call scan_description,$(stage),rx_core,$(stage))))
+$(eval $(call scan_description,rx_core_eco,rx_core_eco,final))
 
 scan-description: build/scan/final/subarray.stil build/scan/final/rx_core.stil

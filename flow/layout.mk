@@ -9,6 +9,7 @@ export EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 OPENROAD = openroad -no_init -exit
 
 .PHONY: view-check view-probe antenna-strict antenna-probe layout-check-probe channel-paths layout-subarray layout-rx_core views global-route pictures layout-check layout-check-subarray route gds flat-timing handoff signoff
+.PHONY: views-eco flat-timing-eco view-check-eco layout-check-eco antenna-strict-eco eco-checks eco-layout-probe eco-checks-probe
 .SECONDARY: $(foreach level,subarray rx_core,$(foreach stage,floorplan placed clock_tree global_routing detailed_routing eco final,build/$(level)/$(stage).odb build/$(level)/$(stage).def))
 
 LAYOUT_COMMON := flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl flow/common/scan.tcl build/tech/tech.mk
@@ -41,6 +42,15 @@ build/rx_core/%: export BLOCK_GDS = build/subarray/final.gds
 build/rx_core/%: export BLOCK_FAST_LIBS = build/subarray/subarray_fast.lib
 build/rx_core/%: export ABSTRACT_OPTIONS = -bloat_occupied_layers
 build/rx_core/%: export ROUTED = detailed_routing
+
+# the ECO top's views and hand-off constraints are written from its own
+# database; its files keep the top's name
+build/rx_core_eco/rx_core%: export OUT = build/rx_core_eco
+build/rx_core_eco/rx_core%: export BLOCK_LEFS = build/subarray/subarray.lef
+build/rx_core_eco/rx_core%: export ABSTRACT_OPTIONS = -bloat_occupied_layers
+build/rx_core_eco/handoff_%: export OUT = build/rx_core_eco
+
+level_name = $(or $(TOP_$(1)),$(1))
 
 # the top is floorplanned and routed on the routed partition's abstract and
 # timing views, and streamed with its GDS
@@ -80,30 +90,33 @@ build/signoff/%.rc/report.json: build/%/final.def
 
 # abstract and timing views of each routed level, one corner and mode a session
 define abstract
-build/$(1)/$(1).lef: build/$(1)/final.odb flow/common/abstract.tcl
+build/$(1)/$(call level_name,$(1)).lef: build/$(1)/final.odb flow/common/abstract.tcl
 	$$(PNR) flow/common/abstract.tcl > build/$(1)/abstract.log 2>&1 || { tail -20 build/$(1)/abstract.log; false; }
 endef
-$(foreach level,subarray rx_core,$(eval $(call abstract,$(level))))
+$(foreach level,subarray rx_core rx_core_eco,$(eval $(call abstract,$(level))))
 
 view_name = $(1)$(if $(filter shift,$(2)),_shift)_$(3)
 
 define view
-build/$(1)/$(call view_name,$(1),$(2),$(3)).lib: build/$(1)/final.odb build/signoff/$(1).rc/report.json flow/common/views.tcl constraints/$(1)_$(2).sdc
-	@if grep -n set_driving_cell constraints/$(1)_$(2).sdc; then echo "$$@: constraints/$(1)_$(2).sdc sets driving cells" >&2; false; fi
-	VIEW_LIB_FILES="$$($(3)_VIEW_LIBS)" VIEW_SDC=constraints/$(1)_$(2).sdc VIEW_SPEF=build/signoff/$(1).rc/parasitics/$(4).spef \
-	VIEW_NAME=$(call view_name,$(1),$(2),$(3)) VIEW=$$@ VIEW_BLOCK_LIBS="$(if $(filter rx_core,$(1)),build/subarray/$(call view_name,subarray,$(2),$(3)).lib)" \
+build/$(1)/$(call view_name,$(5),$(2),$(3)).lib: build/$(1)/final.odb build/signoff/$(1).rc/report.json flow/common/views.tcl constraints/$(5)_$(2).sdc
+	@if grep -n set_driving_cell constraints/$(5)_$(2).sdc; then echo "$$@: constraints/$(5)_$(2).sdc sets driving cells" >&2; false; fi
+	VIEW_LIB_FILES="$$($(3)_VIEW_LIBS)" VIEW_SDC=constraints/$(5)_$(2).sdc VIEW_SPEF=build/signoff/$(1).rc/parasitics/$(4).spef \
+	VIEW_NAME=$(call view_name,$(5),$(2),$(3)) VIEW=$$@ VIEW_BLOCK_LIBS="$(if $(filter rx_core,$(5)),build/subarray/$(call view_name,subarray,$(2),$(3)).lib)" \
 	    $$(PNR) flow/common/views.tcl > build/$(1)/views_$(2)_$(3).log 2>&1 || { tail -20 build/$(1)/views_$(2)_$(3).log; false; }
 endef
-$(foreach level,subarray rx_core,$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
-    $(eval $(call view,$(level),$(mode),$(firstword $(subst :, ,$(corner))),$(lastword $(subst :, ,$(corner))))))))
+$(foreach level,subarray rx_core rx_core_eco,$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
+    $(eval $(call view,$(level),$(mode),$(firstword $(subst :, ,$(corner))),$(lastword $(subst :, ,$(corner))),$(call level_name,$(level)))))))
 
 # the top's view of a corner and mode is written on the partition's
-$(foreach mode,func shift,$(foreach corner,slow typ fast,\
-    $(eval build/rx_core/$(call view_name,rx_core,$(mode),$(corner)).lib: build/subarray/$(call view_name,subarray,$(mode),$(corner)).lib)))
+$(foreach level,rx_core rx_core_eco,$(foreach mode,func shift,$(foreach corner,slow typ fast,\
+    $(eval build/$(level)/$(call view_name,rx_core,$(mode),$(corner)).lib: build/subarray/$(call view_name,subarray,$(mode),$(corner)).lib))))
 
-VIEWS := $(foreach level,subarray rx_core,build/$(level)/$(level).lef \
-    $(foreach mode,func shift,$(foreach corner,slow typ fast,build/$(level)/$(call view_name,$(level),$(mode),$(corner)).lib)))
+level_views = build/$(1)/$(call level_name,$(1)).lef \
+    $(foreach mode,func shift,$(foreach corner,slow typ fast,build/$(1)/$(call view_name,$(call level_name,$(1)),$(mode),$(corner)).lib))
+VIEWS := $(foreach level,subarray rx_core,$(call level_views,$(level)))
+ECO_VIEWS := $(call level_views,rx_core_eco)
 views: $(VIEWS)
+views-eco: $(ECO_VIEWS)
 
 layout-subarray: build/subarray/placed.def build/subarray/reports/summary.txt
 layout-rx_core: build/rx_core/placed.def build/rx_core/reports/summary.txt
@@ -151,21 +164,35 @@ build/%/final.gds: build/%/final.def flow/common/stream.py
 route: build/subarray/final.def build/rx_core/final.def
 gds: build/subarray/final.gds build/rx_core/final.gds
 
+# sign-off's own outputs, which only make signoff writes
+SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+signoff_outputs = $(foreach level,$(1),build/signoff/$(level)/report.json $(foreach corner,$(SIGNOFF_CORNERS),build/signoff/$(level)/parasitics/$(corner).spef))
+
+$(call signoff_outputs,subarray rx_core rx_core_eco):
+	@echo "$@ is missing: make signoff first" >&2
+	@false
+
 # flat timing across the hierarchy, on the sign-off runs' parasitics
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(mode):$(corner)))
 
-flat-timing: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timing.tcl
-	@failed=0; \
+flat_timing = \
+	failed=0; \
 	for run in $(FLAT_RUNS); do \
-	    mode=$${run%:*}; corner=$${run#*:}; \
+	    mode=$${run%:*}; corner=$${run\#*:}; \
 	    case $$corner in slow*) libs="$(SLOW_LIB_FILES)";; fast*) libs="$(FAST_LIB_FILES)";; esac; \
-	    MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" REPORTS=build/rx_core/reports \
-	    PARTITION_NETLIST=build/subarray/final.v TOP_NETLIST=build/rx_core/final.v \
-	    PARTITION_SPEF=build/signoff/subarray/parasitics/$$corner.spef TOP_SPEF=build/signoff/rx_core/parasitics/$$corner.spef \
-	        $(PNR) flow/checks/flat_timing.tcl > build/rx_core/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
-	    grep -h "^flat timing:" build/rx_core/flat_$${mode}_$$corner.log || tail -3 build/rx_core/flat_$${mode}_$$corner.log; \
+	    MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" REPORTS=build/$(1)/reports \
+	    PARTITION_NETLIST=build/subarray/final.v TOP_NETLIST=build/$(1)/final.v \
+	    PARTITION_SPEF=build/signoff/subarray/parasitics/$$corner.spef TOP_SPEF=build/signoff/$(1)/parasitics/$$corner.spef \
+	        $(PNR) flow/checks/flat_timing.tcl > build/$(1)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -h "^flat timing:" build/$(1)/flat_$${mode}_$$corner.log || tail -3 build/$(1)/flat_$${mode}_$$corner.log; \
 	done; \
 	exit $$failed
+
+flat-timing: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timing.tcl
+	@$(call flat_timing,rx_core)
+
+flat-timing-eco: build/subarray/final.v build/rx_core_eco/final.v flow/checks/flat_timing.tcl $(call signoff_outputs,subarray rx_core_eco)
+	@$(call flat_timing,rx_core_eco)
 
 # the top timed through the partition's views against flat timing, pin by
 # pin on the partition's boundary, on sign-off's parasitics; the views must
@@ -174,29 +201,38 @@ VIEW_CHECK_RUNS := $(foreach mode,func shift,$(foreach corner,slow:slow_1p08V_12
 VIEW_BOUND = 0.025
 
 view_check_run = \
-	LIB_FILES="$($(2)_VIEW_LIBS)" MODE=$(1) CORNER=$(3) PARTITION_NETLIST=build/subarray/final.v TOP_NETLIST=build/rx_core/final.v \
-	TOP_SPEF=build/signoff/rx_core/parasitics/$(3).spef PARTITION_SPEF=build/signoff/subarray/parasitics/$(3).spef \
-	PARTITION_VIEW=$(4) CONTEXT=$(5) RESULT=build/rx_core/view_check/$(5)_$(1)_$(2).tsv \
-	    $(PNR) flow/checks/view_check.tcl > build/rx_core/view_check/$(5)_$(1)_$(2).log 2>&1
+	LIB_FILES="$($(2)_VIEW_LIBS)" MODE=$(1) CORNER=$(3) PARTITION_NETLIST=build/subarray/final.v TOP_NETLIST=build/$(6)/final.v \
+	TOP_SPEF=build/signoff/$(6)/parasitics/$(3).spef PARTITION_SPEF=build/signoff/subarray/parasitics/$(3).spef \
+	PARTITION_VIEW=$(4) CONTEXT=$(5) RESULT=build/$(6)/view_check/$(5)_$(1)_$(2).tsv \
+	    $(PNR) flow/checks/view_check.tcl > build/$(6)/view_check/$(5)_$(1)_$(2).log 2>&1
 
-view-check: build/subarray/final.v build/rx_core/final.v flow/checks/view_check.tcl flow/checks/view_compare.py \
-    $(foreach mode,func shift,$(foreach corner,slow fast,build/subarray/$(call view_name,subarray,$(mode),$(corner)).lib))
-	@mkdir -p build/rx_core/view_check
-	@set -o pipefail; failed=0; \
+view_check = \
+	set -o pipefail; failed=0; \
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	    cmp -s <(grep -v '^\*DATE' build/signoff/subarray.rc/parasitics/$$corner.spef) <(grep -v '^\*DATE' build/signoff/subarray/parasitics/$$corner.spef) \
 	        || { echo "view check: the views' extraction at $$corner is not sign-off's"; failed=1; }; \
 	done; \
-	$(foreach run,$(VIEW_CHECK_RUNS),$(call view_check_one,$(subst :, ,$(run)))) \
+	$(foreach run,$(VIEW_CHECK_RUNS),$(call view_check_one,$(subst :, ,$(run)),$(1))) \
 	exit $$failed
 
-view_check_one = $(call view_check_pair,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)))
+view_check_one = $(call view_check_pair,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(2))
 view_check_pair = \
-	{ $(call view_check_run,$(1),$(2),$(3),,flat) && \
-	  $(call view_check_run,$(1),$(2),$(3),build/subarray/$(call view_name,subarray,$(1),$(2)).lib,views) && \
-	  python3 flow/checks/view_compare.py --flat build/rx_core/view_check/flat_$(1)_$(2).tsv --views build/rx_core/view_check/views_$(1)_$(2).tsv \
-	      --bound $(VIEW_BOUND) --label "$(1) $(3)" --table build/rx_core/view_check/difference_$(1)_$(2).tsv | grep -v " (ok)"; \
+	{ $(call view_check_run,$(1),$(2),$(3),,flat,$(4)) && \
+	  $(call view_check_run,$(1),$(2),$(3),build/subarray/$(call view_name,subarray,$(1),$(2)).lib,views,$(4)) && \
+	  python3 flow/checks/view_compare.py --flat build/$(4)/view_check/flat_$(1)_$(2).tsv --views build/$(4)/view_check/views_$(1)_$(2).tsv \
+	      --bound $(VIEW_BOUND) --label "$(1) $(3)" --table build/$(4)/view_check/difference_$(1)_$(2).tsv | grep -v " (ok)"; \
 	} || failed=1;
+
+CHECK_VIEWS := $(foreach mode,func shift,$(foreach corner,slow fast,build/subarray/$(call view_name,subarray,$(mode),$(corner)).lib))
+
+view-check: build/subarray/final.v build/rx_core/final.v flow/checks/view_check.tcl flow/checks/view_compare.py $(CHECK_VIEWS)
+	@mkdir -p build/rx_core/view_check
+	@$(call view_check,rx_core)
+
+view-check-eco: build/subarray/final.v build/rx_core_eco/final.v flow/checks/view_check.tcl flow/checks/view_compare.py $(CHECK_VIEWS) \
+    $(call signoff_outputs,subarray rx_core_eco)
+	@mkdir -p build/rx_core_eco/view_check
+	@$(call view_check,rx_core_eco)
 
 # the check must fail on a view written on the flow's own extraction
 build/view_probe/subarray_slow.lib: build/subarray/final.odb flow/common/views.tcl constraints/subarray_func.sdc
@@ -206,8 +242,8 @@ build/view_probe/subarray_slow.lib: build/subarray/final.odb flow/common/views.t
 
 view-probe: build/view_probe/subarray_slow.lib build/rx_core/final.v flow/checks/view_check.tcl flow/checks/view_compare.py
 	@mkdir -p build/rx_core/view_check
-	$(call view_check_run,func,slow,slow_1p08V_125C,,flat)
-	$(call view_check_run,func,slow,slow_1p08V_125C,build/view_probe/subarray_slow.lib,probe)
+	$(call view_check_run,func,slow,slow_1p08V_125C,,flat,rx_core)
+	$(call view_check_run,func,slow,slow_1p08V_125C,build/view_probe/subarray_slow.lib,probe,rx_core)
 	python3 flow/checks/view_compare.py --flat build/rx_core/view_check/flat_func_slow.tsv --views build/rx_core/view_check/probe_func_slow.tsv \
 	    --bound $(VIEW_BOUND) --label "probe func slow_1p08V_125C" | grep -v FAIL; test $${PIPESTATUS[0]} -eq 1
 
@@ -260,13 +296,13 @@ build/%/final_power.v: build/%/final.odb flow/common/handoff_netlist.tcl
 
 # each mode's constraints written out by the router, for the hand-off
 define handoff_sdc
-build/$(1)/handoff_$(2).sdc: build/$(1)/final.odb flow/common/handoff_sdc.tcl constraints/$(1)_$(2).sdc constraints/$(1)_drivers.sdc \
-    build/signoff/$(1)/parasitics/slow_1p08V_125C.spef $(if $(filter rx_core,$(1)),build/subarray/subarray_slow.lib)
-	MODE_SDC_FILES="constraints/$(1)_$(2).sdc constraints/$(1)_drivers.sdc" SDC_OUT=$$@ SDC_SPEF=build/signoff/$(1)/parasitics/slow_1p08V_125C.spef \
-	VIEW_BLOCK_LIBS="$(if $(filter rx_core,$(1)),build/subarray/subarray_slow.lib)" \
+build/$(1)/handoff_$(2).sdc: build/$(1)/final.odb flow/common/handoff_sdc.tcl constraints/$(3)_$(2).sdc constraints/$(3)_drivers.sdc \
+    build/signoff/$(1)/parasitics/slow_1p08V_125C.spef $(if $(filter rx_core,$(3)),build/subarray/subarray_slow.lib)
+	MODE_SDC_FILES="constraints/$(3)_$(2).sdc constraints/$(3)_drivers.sdc" SDC_OUT=$$@ SDC_SPEF=build/signoff/$(1)/parasitics/slow_1p08V_125C.spef \
+	VIEW_BLOCK_LIBS="$(if $(filter rx_core,$(3)),build/subarray/subarray_slow.lib)" \
 	    $$(PNR) flow/common/handoff_sdc.tcl > build/$(1)/handoff_$(2)_sdc.log 2>&1 || { tail -20 build/$(1)/handoff_$(2)_sdc.log; false; }
 endef
-$(foreach level,subarray rx_core,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
+$(foreach level,subarray rx_core rx_core_eco,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode),$(call level_name,$(level))))))
 
 # hand-off of both levels
 # the parasitics are sign-off's own extraction, and every input of each
@@ -274,12 +310,7 @@ $(foreach level,subarray rx_core,$(foreach mode,func shift,$(eval $(call handoff
 # partition's views are those that were signed off
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-HANDOFF_SIGNOFF := $(foreach level,subarray rx_core,build/signoff/$(level)/report.json \
-	$(foreach corner,$(HANDOFF_CORNERS),build/signoff/$(level)/parasitics/$(lastword $(subst :, ,$(corner))).spef))
-
-$(HANDOFF_SIGNOFF):
-	@echo "$@ is missing: make signoff first" >&2
-	@false
+HANDOFF_SIGNOFF := $(call signoff_outputs,subarray rx_core)
 
 handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final_power.v build/$(level)/handoff_func.sdc build/$(level)/handoff_shift.sdc build/scan/final/$(level).stil build/scan/final/$(level)_cells.csv)
 	@for level in subarray rx_core; do \
@@ -412,6 +443,7 @@ SIGNOFF_JOBS = 6
 # a release run records its figures: make signoff SIGNOFF_OPTIONS=--record
 SIGNOFF_OPTIONS =
 PROJECT_CHECKS := flat-timing view-check layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final scan-capture-final memory-power
+ECO_CHECKS := flat-timing-eco view-check-eco layout-check-eco antenna-strict-eco equiv-eco xcheck-eco scan-shift-eco scan-capture-eco
 
 signoff: gds views
 	@set -o pipefail; failed=0; \
@@ -422,6 +454,16 @@ signoff: gds views
 	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; failed=1; }; \
 	done; \
 	exit $$failed
+
+# the ECO top's checks alone, after its sign-off run
+eco-checks:
+	@failed=0; \
+	for check in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; failed=1; }; \
+	done; \
+	exit $$failed
+
+eco-checks-probe: eco-equiv-probe eco-capture-probe eco-xcheck-probe eco-layout-probe
 
 # global route of the partition, for the channels
 build/subarray/reports/global_route.txt: build/subarray/placed.odb flow/subarray/global_route.tcl
@@ -512,6 +554,24 @@ channel-paths: build/subarray/final.odb build/signoff/subarray.rc/report.json fl
 	    || { tail -5 build/subarray/channel_paths.log; false; }
 	@grep " ns  " build/subarray/channel_paths.log
 
+# the ECO top keeps the frozen top's outline, pins, strip and chains
+layout-check-eco: build/rx_core_eco/final.def build/subarray/subarray.lef flow/checks/floorplan_check.tcl
+	@LEVEL=rx_core STAGE=final DEF=$< BLOCK_LEFS=build/subarray/subarray.lef \
+	    $(PNR) flow/checks/floorplan_check.tcl > build/rx_core_eco/check_final.log 2>&1; status=$$?; \
+	grep -E "^(ok|FAIL|warn|info|floorplan check)" build/rx_core_eco/check_final.log; \
+	exit $$status
+
+# and must fail on it with one cell taken out of its place
+$(ECO_PROBE)/unplaced.def: build/rx_core_eco/final.def
+	@mkdir -p $(@D)
+	awk '!done && / \+ PLACED \( / { sub(/\+ PLACED \( -?[0-9]+ -?[0-9]+ \) [A-Z0-9]+/, "+ UNPLACED"); done = 1 } 1' $< > $@
+	! cmp -s $< $@
+
+eco-layout-probe: $(ECO_PROBE)/unplaced.def build/subarray/subarray.lef flow/checks/floorplan_check.tcl
+	LEVEL=rx_core STAGE=final DEF=$< BLOCK_LEFS=build/subarray/subarray.lef \
+	    $(PNR) flow/checks/floorplan_check.tcl > $(ECO_PROBE)/unplaced.log 2>&1; test $$? -ne 0
+	grep "^FAIL.*every cell placed (1 not)" $(ECO_PROBE)/unplaced.log
+
 # the check must reject release 1.1's outline and a closed-up pin pitch
 build/layout_probe/rx_core_outline.def: build/rx_core/floorplan.def tests/layout/outline_probe.py
 build/layout_probe/rx_core_ratio.def: build/rx_core/floorplan.def tests/layout/outline_probe.py
@@ -540,11 +600,12 @@ layout-check-probe: build/layout_probe/rx_core_outline.def build/layout_probe/rx
 	    $(PNR) build/layout_probe/flow/subarray/floorplan.tcl > build/layout_probe/narrow.log 2>&1; test $$? -ne 0
 	grep "floorplan: 178 pins at 3.36 um need 658.72 um of the north edge" build/layout_probe/narrow.log
 
-# stricter antenna check of both GDS files
+# stricter antenna check of every GDS
 # the kit's deck counts a net as protected when any diffusion joins it, even
 # one that only a higher metal reaches; this run-time copy of it counts only
 # a diode on the net, and flags every gate without one
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS = 8
 
 build/tech/antenna_strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
@@ -552,7 +613,7 @@ build/tech/antenna_strict.drc: $(ANTENNA_DECKS)/antenna.drc
 
 build/%/antenna_strict.lyrdb: build/%/final.gds build/tech/antenna_strict.drc
 	rm -f $@
-	klayout -b -r build/tech/antenna_strict.drc -rd input=$(abspath $<) -rd topcell=$* -rd report=$(abspath $@) -rd threads=8 > build/$*/antenna_strict.log 2>&1 || { tail -5 build/$*/antenna_strict.log; false; }
+	klayout -b -r build/tech/antenna_strict.drc -rd input=$(abspath $<) -rd topcell=$(call level_name,$*) -rd report=$(abspath $@) -rd threads=$(ANTENNA_THREADS) > build/$*/antenna_strict.log 2>&1 || { tail -5 build/$*/antenna_strict.log; false; }
 	@test -s $@ || { grep -m3 ERROR build/$*/antenna_strict.log; false; }
 
 antenna-strict: build/subarray/antenna_strict.lyrdb build/rx_core/antenna_strict.lyrdb flow/checks/antenna_count.py
@@ -561,6 +622,9 @@ antenna-strict: build/subarray/antenna_strict.lyrdb build/rx_core/antenna_strict
 	    python3 flow/checks/antenna_count.py $$level build/$$level/antenna_strict.lyrdb || failed=1; \
 	done; \
 	exit $$failed
+
+antenna-strict-eco: build/rx_core_eco/antenna_strict.lyrdb flow/checks/antenna_count.py
+	@python3 flow/checks/antenna_count.py rx_core_eco $<
 
 # the check must fail on an inverter with a 300 um wire on its input
 build/antenna_probe/probe.lyrdb: tests/antenna/antenna_probe.py build/tech/antenna_strict.drc
