@@ -445,12 +445,12 @@ SIGNOFF_OPTIONS =
 PROJECT_CHECKS := flat-timing view-check layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final scan-capture-final memory-power
 ECO_CHECKS := flat-timing-eco view-check-eco layout-check-eco antenna-strict-eco equiv-eco xcheck-eco scan-shift-eco scan-capture-eco
 
-signoff: gds views
+signoff: gds views eco-sources build/rx_core_eco/synth.v build/rx_core_eco/final.gds views-eco
 	@set -o pipefail; failed=0; \
-	for level in subarray rx_core; do \
+	for level in subarray rx_core rx_core_eco; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$$level | tail -1 || failed=1; \
 	done; \
-	for check in $(PROJECT_CHECKS); do \
+	for check in $(PROJECT_CHECKS) $(ECO_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; failed=1; }; \
 	done; \
 	exit $$failed
