@@ -238,10 +238,13 @@ has read the description.
 Hand-off views
 --------------
 
-``make handoff`` copies the views of both levels into ``build/handoff/``
-from the layouts that ``make signoff`` built, and stops if any input of
-either sign-off run has changed since. Nothing of it is committed. LEVEL is
-``subarray`` or ``rx_core``.
+``make handoff`` copies the views of release 1.3 into ``build/handoff/``
+from the layouts that ``make signoff`` built: those of the partition and
+those of the top after the rounding ECO, which are written in
+``build/rx_core_eco/`` and keep the name ``rx_core``. It stops if any input
+of the partition's or the ECO top's sign-off run has changed since. The
+frozen top of release 1.2 is not handed off. Nothing of it is committed.
+LEVEL is ``subarray`` or ``rx_core``.
 
 ================================ ================================================================
 file                             contents
@@ -265,8 +268,9 @@ LEVEL.stil                       scan description (IEEE 1450) of the routed netl
 LEVEL_scan_cells.csv             scan cells in shift order with their RTL register, polarity,
                                  clock and inversions
 LEVEL_signoff.json               the sign-off report of the level
-MANIFEST                         every file with its level, kind, corner or mode, the commit it
-                                 was built from (marked when the tree is dirty) and its sha256
+MANIFEST                         every file with its level, kind, corner or mode, the release
+                                 (1.3), the commit it was built from (marked when the tree is
+                                 dirty) and its sha256
 ================================ ================================================================
 
 Views are written one corner a session because a session with several
@@ -283,15 +287,16 @@ and hold slack of the worst path through an input and the latest and
 earliest arrival at the top's cells behind an output. It fails above a
 difference of 25 ps; the release run's worst was 3.6 ps. The top's
 sign-off times shift mode through the partition's func views, since a macro
-takes one view a corner.
+takes one view a corner. ``make view-check-eco`` and ``make flat-timing-eco``
+do the same for the ECO top on its own sign-off run's parasitics.
 
-``make handoff-timing`` times the top as a user of the hand-off would, from
-``build/handoff/`` and the kit's cell and memory Liberty alone, in both
+``make handoff-timing`` times the ECO top as a user of the hand-off would,
+from ``build/handoff/`` and the kit's cell and memory Liberty alone, in both
 modes at the slow and fast corners: once on the partition's view of the mode
 and corner, once flat with the partition's SPEF under each instance. The
-boundary figures must equal the view check's within 5 ps. The worst setup
-and hold paths must agree with sign-off and with flat timing within 5 ps,
-or differ only by the clock arrival at the port's reference register
+boundary figures must equal the ECO top's view check within 5 ps. The worst
+setup and hold paths must agree with the ECO top's sign-off and flat timing
+within 5 ps, or differ only by the clock arrival at the port's reference register
 (hand-off timing run record). The SDC carries the slow corner's reference
 registers, while sign-off takes its reference at each corner anew, so at the
 fast corner port paths differ by a few picoseconds. Flat timing takes its

@@ -304,16 +304,23 @@ build/$(1)/handoff_$(2).sdc: build/$(1)/final.odb flow/common/handoff_sdc.tcl co
 endef
 $(foreach level,subarray rx_core rx_core_eco,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode),$(call level_name,$(level))))))
 
-# hand-off of both levels
+# hand-off of release 1.3: the partition and the ECO top, whose files keep
+# the top's name
 # the parasitics are sign-off's own extraction, and every input of each
 # level's sign-off run must be unchanged, so that the parasitics and the
 # partition's views are those that were signed off
 HANDOFF := build/handoff
+HANDOFF_RELEASE := 1.3
+# build folder, name in the hand-off and scan folder of each level
+HANDOFF_LEVELS := subarray:subarray:final rx_core_eco:rx_core:rx_core_eco
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-HANDOFF_SIGNOFF := $(call signoff_outputs,subarray rx_core)
+HANDOFF_SIGNOFF := $(call signoff_outputs,subarray rx_core_eco)
+HANDOFF_SCAN := build/scan/final/subarray.stil build/scan/final/subarray_cells.csv build/scan/rx_core_eco/rx_core.stil build/scan/rx_core_eco/rx_core_cells.csv
 
-handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final_power.v build/$(level)/handoff_func.sdc build/$(level)/handoff_shift.sdc build/scan/final/$(level).stil build/scan/final/$(level)_cells.csv)
-	@for level in subarray rx_core; do \
+handoff: $(call level_views,subarray) $(ECO_VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_SCAN) \
+    $(foreach level,subarray rx_core_eco,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final_power.v build/$(level)/handoff_func.sdc build/$(level)/handoff_shift.sdc)
+	@for entry in $(HANDOFF_LEVELS); do \
+	    level=$${entry%%:*}; \
 	    jq -r '.inputs | to_entries[] | "\(.value)  \(.key)"' build/signoff/$$level/report.json | sha256sum --quiet -c - \
 	        || { echo "handoff: $$level changed after its sign-off run" >&2; exit 1; }; \
 	    for corner in $(HANDOFF_CORNERS); do \
@@ -325,33 +332,35 @@ handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(le
 	mkdir -p $(HANDOFF)
 	@set -e; commit=$$(git rev-parse HEAD); \
 	if [ -n "$$(git status --porcelain --untracked-files=no -- . ':!runs/signoff.csv')" ]; then commit="$$commit dirty"; fi; \
-	echo "file,level,kind,corner or mode,commit,sha256" > $(HANDOFF)/MANIFEST; \
-	add() { cp $$1 $(HANDOFF)/$$2; echo "$$2,$$3,$$4,$$5,$$commit,$$(sha256sum $(HANDOFF)/$$2 | cut -d' ' -f1)" >> $(HANDOFF)/MANIFEST; }; \
-	for level in subarray rx_core; do \
-	    add build/$$level/final.gds $$level.gds $$level gds ""; \
-	    add build/$$level/$$level.lef $$level.lef $$level "lef abstract" ""; \
+	echo "file,level,kind,corner or mode,release,commit,sha256" > $(HANDOFF)/MANIFEST; \
+	add() { cp $$1 $(HANDOFF)/$$2; echo "$$2,$$3,$$4,$$5,$(HANDOFF_RELEASE),$$commit,$$(sha256sum $(HANDOFF)/$$2 | cut -d' ' -f1)" >> $(HANDOFF)/MANIFEST; }; \
+	for entry in $(HANDOFF_LEVELS); do \
+	    IFS=: read folder level scan <<< "$$entry"; \
+	    dir=build/$$folder; scan=build/scan/$$scan; signoff=build/signoff/$$folder; \
+	    add $$dir/final.gds $$level.gds $$level gds ""; \
+	    add $$dir/$$level.lef $$level.lef $$level "lef abstract" ""; \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        add build/$$level/$${level}_$${corner%:*}.lib $${level}_$${corner%:*}.lib $$level "liberty in func mode on sign-off's extraction" $${corner#*:}; \
-	        add build/$$level/$${level}_shift_$${corner%:*}.lib $${level}_shift_$${corner%:*}.lib $$level "liberty in shift mode on sign-off's extraction" $${corner#*:}; \
+	        add $$dir/$${level}_$${corner%:*}.lib $${level}_$${corner%:*}.lib $$level "liberty in func mode on sign-off's extraction" $${corner#*:}; \
+	        add $$dir/$${level}_shift_$${corner%:*}.lib $${level}_shift_$${corner%:*}.lib $$level "liberty in shift mode on sign-off's extraction" $${corner#*:}; \
 	    done; \
-	    add build/$$level/final.v $$level.v $$level netlist ""; \
-	    add build/$$level/final_power.v $${level}_power.v $$level "netlist with supply pins" ""; \
+	    add $$dir/final.v $$level.v $$level netlist ""; \
+	    add $$dir/final_power.v $${level}_power.v $$level "netlist with supply pins" ""; \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        add build/signoff/$$level/parasitics/$${corner#*:}.spef $${level}_$${corner#*:}.spef $$level "spef of the sign-off extraction" $${corner#*:}; \
+	        add $$signoff/parasitics/$${corner#*:}.spef $${level}_$${corner#*:}.spef $$level "spef of the sign-off extraction" $${corner#*:}; \
 	    done; \
-	    add build/$$level/handoff_func.sdc $${level}_func.sdc $$level "sdc with its input drivers written out" func; \
-	    add build/$$level/handoff_shift.sdc $${level}_shift.sdc $$level "sdc with its input drivers written out" shift; \
-	    add build/scan/final/$$level.stil $$level.stil $$level "stil scan description" shift; \
-	    add build/scan/final/$${level}_cells.csv $${level}_scan_cells.csv $$level "scan cells in shift order" shift; \
-	    add build/signoff/$$level/report.json $${level}_signoff.json $$level "sign-off report $$(jq -r .verdict build/signoff/$$level/report.json)" ""; \
+	    add $$dir/handoff_func.sdc $${level}_func.sdc $$level "sdc with its input drivers written out" func; \
+	    add $$dir/handoff_shift.sdc $${level}_shift.sdc $$level "sdc with its input drivers written out" shift; \
+	    add $$scan/$$level.stil $$level.stil $$level "stil scan description" shift; \
+	    add $$scan/$${level}_cells.csv $${level}_scan_cells.csv $$level "scan cells in shift order" shift; \
+	    add $$signoff/report.json $${level}_signoff.json $$level "sign-off report $$(jq -r .verdict $$signoff/report.json) of $$(jq -r .name $$signoff/report.json)" ""; \
 	done
-	@awk -F, 'NF != 6 { print "handoff: MANIFEST line " NR " has " NF " fields"; bad = 1 } END { exit bad }' $(HANDOFF)/MANIFEST
-	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 1)) files in $(HANDOFF), commit $$(cut -d, -f5 $(HANDOFF)/MANIFEST | sed -n 2p)"
+	@awk -F, 'NF != 7 { print "handoff: MANIFEST line " NR " has " NF " fields"; bad = 1 } END { exit bad }' $(HANDOFF)/MANIFEST
+	@echo "handoff: release $(HANDOFF_RELEASE), $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 1)) files in $(HANDOFF), commit $$(cut -d, -f6 $(HANDOFF)/MANIFEST | sed -n 2p)"
 
 # the top timed from the hand-off folder and the kit alone, as a new user
 # would: on the partition's views against the view check and sign-off, and
-# flat against flat timing; the sessions read the cell and memory Liberty that
-# sign-off read at the corner
+# flat against flat timing, all of the ECO top that the hand-off carries; the
+# sessions read the cell and memory Liberty that sign-off read at the corner
 HANDOFF_TIMING := build/handoff_timing
 HANDOFF_TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 slow_1p08V_125C_KIT_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -372,14 +381,14 @@ handoff_session = \
 
 handoff_run = $(call handoff_session,$(1),$(2),$(3),$(HANDOFF_TIMING),$(call handoff_view,$(if $(filter funcview,$(1)),func,$(2)),$(3)),$(HANDOFF)/subarray_$(3).spef)
 
-HANDOFF_COMPARE = python3 flow/checks/handoff_compare.py --signoff build/signoff/rx_core --flat build/rx_core/reports --flat-logs build/rx_core \
-	--view-check build/rx_core/view_check
+HANDOFF_COMPARE = python3 flow/checks/handoff_compare.py --signoff build/signoff/rx_core_eco --flat build/rx_core_eco/reports --flat-logs build/rx_core_eco \
+	--view-check build/rx_core_eco/view_check
 
 .PHONY: handoff-timing handoff-timing-probe handoff-inputs
 
 handoff-inputs:
 	@test -f $(HANDOFF)/MANIFEST || { echo "handoff timing: $(HANDOFF) has no MANIFEST, make handoff first" >&2; exit 1; }
-	@cd $(HANDOFF) && awk -F, 'NR > 1 { print $$6 "  " $$1 }' MANIFEST | sha256sum --quiet -c - \
+	@cd $(HANDOFF) && awk -F, 'NR > 1 { print $$7 "  " $$1 }' MANIFEST | sha256sum --quiet -c - \
 	    || { echo "handoff timing: $(HANDOFF) differs from its MANIFEST" >&2; exit 1; }
 	@$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(foreach lib,$($(corner)_KIT_LIBS),\
 	    grep -qF $(lib) build/signoff/subarray/timing/func/$(corner)/sta.tcl || { echo "handoff timing: sign-off did not read $(lib)" >&2; exit 1; }; \
