@@ -63,14 +63,16 @@ would meet the target, overflowed in global routing (runs/outline.rst).
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the test command: bench, design and lock checks at both levels, the partition's flow through global placement, equivalence of that netlist, early constraint checks and the floorplan check |
+| `bash .ci/run` | the test command: bench, design and lock checks at both levels and on the patched top of release 1.3, the partition's flow through global placement, equivalence of that netlist, early constraint checks and the floorplan check |
 | `make synth` | synthesis of both levels into `build/` |
 | `make place` | floorplan, power grid, scan and placement of both levels |
 | `make trace` | the rebank trace test against the reference model |
 | `make cases` | regenerates the trace files in `tests/cases/` from the model |
-| `make signoff` | every level to GDS, the sign-off command at both levels, then the project's checks (flat timing, layout check, stricter antenna check, equivalence, four-state check and scan shift on the routed netlists) |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of both levels with a manifest in `build/handoff/` |
-| `make handoff-timing` | after `make handoff`: the top timed from `build/handoff/` and the kit alone, on the partition's views and flat, against the view check, sign-off and flat timing |
+| `make signoff` | every level to GDS, the ECO top included, the sign-off command on the partition, the frozen top and the ECO top, then the project's checks of each (flat timing, view check, layout check, stricter antenna check, equivalence, four-state check, scan shift and capture on the routed netlists) |
+| `make eco-checks` | after `make signoff`: the project's checks of the ECO top alone |
+| `make eco-checks-probe` | equivalence, scan capture, four-state and layout checks of the ECO top must each fail on a bad input |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of the partition and the ECO top (release 1.3) with a manifest in `build/handoff/` |
+| `make handoff-timing` | after `make handoff`: the ECO top timed from `build/handoff/` and the kit alone, on the partition's views and flat, against its view check, sign-off and flat timing |
 | `make integration-tables` | after `make signoff`: the integration notes' insertion delay and port slack tables from the sign-off run |
 | `make pictures` | placed and routed pictures of both levels and the top's congestion map |
 | `make channel-paths` | the tracker's history reads and weight write-back through the channel mouths, on sign-off's extraction |
