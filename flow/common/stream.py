@@ -33,6 +33,11 @@ if empty:
     print(f"stream: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:10])}")
     sys.exit(1)
 
-design.write(output_gds)
+# the GDS library keeps its creation and modification time fields at zero,
+# so that the same DEF streams to the same bytes
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+design.write(output_gds, save)
 box = top.dbbox()
 print(f"stream: {top.name}, {len(list(top.each_child_cell()))} cells, {box.width():.2f} x {box.height():.2f} um, to {output_gds}")
