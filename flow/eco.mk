@@ -44,6 +44,21 @@ build/rx_core_eco/final.gds: build/subarray/final.gds
 
 eco: build/rx_core_eco/final.def build/rx_core_eco/final.v build/rx_core_eco/final.spef build/rx_core_eco/final.gds
 
+# the cells that the ECO removed or resized, as exceptions of sign-off's
+# frozen check; the committed table must be the one that the stage gives
+ECO_FROZEN := signoff/rx_core_eco.frozen.toml
+.PHONY: eco-frozen-table eco-frozen-check
+
+build/rx_core_eco/frozen.toml: build/rx_core_eco/changed_cells.txt flow/eco/frozen_table.py
+	python3 flow/eco/frozen_table.py $< --out $@
+
+eco-frozen-table: build/rx_core_eco/frozen.toml
+	cp $< $(ECO_FROZEN)
+
+eco-frozen-check: build/rx_core_eco/frozen.toml
+	@cmp -s $< $(ECO_FROZEN) || { diff $(ECO_FROZEN) $< | head -6; echo "eco: $(ECO_FROZEN) differs from the stage's list, see make eco-frozen-table" >&2; false; }
+	@echo "eco: $(ECO_FROZEN) matches the stage's list"
+
 # the stage must stop, before it changes anything, on a start register that
 # is gone, on a cone cell fed from outside the cone and on a cone cell of
 # another function

@@ -1,4 +1,4 @@
-include = "signoff/rx_core_eco.limits.toml"
+include = ["signoff/rx_core_eco.limits.toml", "signoff/rx_core_eco.frozen.toml"]
 design = "designs/rx_core_eco.json"
 
 # timing views of the placed partition; an early run may point elsewhere
