@@ -77,3 +77,16 @@ eco-probe: build/rx_core/final.odb build/rx_core_eco/cones.tcl flow/eco/rounding
 	    test ! -e $(ECO_PROBE)/$$damage/final.odb || { echo "eco probe: the stage wrote a database on the $$damage fault" >&2; exit 1; }; \
 	done
 	@echo "eco probe: the stage stopped on every fault"
+
+# both adder levels before and after the ECO on sign-off's slow parasitics;
+# ECO_SIGNOFF names the sign-off run of the ECO top
+ECO_SIGNOFF = build/signoff/rx_core_eco
+.PHONY: eco-cone-slack
+eco-cone-slack: build/rx_core/final.odb build/rx_core_eco/final.odb flow/checks/cone_slack.tcl
+	@for run in rx_core:build/signoff/rx_core rx_core_eco:$(ECO_SIGNOFF); do \
+	    level=$${run%%:*}; echo "$$level, sign-off run $${run#*:}"; \
+	    LIB_FILES="$(SLOW_LIB_FILES) build/subarray/subarray_slow.lib" DATABASE=build/$$level/final.odb SPEF=$${run#*:}/parasitics/slow_1p08V_125C.spef \
+	    SDC_FILE=constraints/rx_core_func.sdc DRIVERS_SDC_FILE=constraints/rx_core_drivers.sdc BLOCK_LEFS=build/subarray/subarray.lef \
+	        $(PNR) flow/checks/cone_slack.tcl > build/rx_core_eco/cone_slack_$$level.log 2>&1 || { tail -3 build/rx_core_eco/cone_slack_$$level.log; exit 1; }; \
+	    grep -h "^cone slack:" build/rx_core_eco/cone_slack_$$level.log; \
+	done
