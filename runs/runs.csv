@@ -90,3 +90,10 @@ make_signoff 11,rx_core,global routing,0.649,0.000,0.055,0,,
 make_signoff 11,rx_core,final,0.347,0.000,0.073,,0,187654
 make_signoff 11,rx_core,sign-off,0.199,0.000,0.072,,0,187593
 make_signoff 11,rx_core,flat timing,0.128,,0.072,,,
+eco_rounding 1,rx_core_eco,eco,-4.417,-131.069,0.072,,0,
+eco_rounding 4,rx_core_eco,eco,-0.172,-1.313,0.073,,0,
+eco_rounding 5,rx_core_eco,eco,0.332,0.000,0.073,,0,
+eco_rounding 6,rx_core_eco,eco,0.339,0.000,0.073,,0,
+eco_rounding 6,rx_core_eco,sign-off,0.191,0.000,0.072,,,
+eco_rounding 7,rx_core_eco,eco,0.338,0.000,0.073,,0,
+eco_rounding 7,rx_core_eco,sign-off,0.136,0.000,0.072,,0,190035
