@@ -452,7 +452,7 @@ SIGNOFF_JOBS = 6
 # a release run records its figures: make signoff SIGNOFF_OPTIONS=--record
 SIGNOFF_OPTIONS =
 PROJECT_CHECKS := flat-timing view-check layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final scan-capture-final memory-power
-ECO_CHECKS := flat-timing-eco view-check-eco layout-check-eco antenna-strict-eco equiv-eco xcheck-eco scan-shift-eco scan-capture-eco rounding
+ECO_CHECKS := flat-timing-eco view-check-eco layout-check-eco antenna-strict-eco equiv-eco xcheck-eco scan-shift-eco scan-capture-eco rounding eco-frozen-check
 
 signoff: gds views eco-sources build/rx_core_eco/synth.v build/rx_core_eco/final.gds views-eco
 	@set -o pipefail; failed=0; \
