@@ -9,6 +9,36 @@ syntheses are read by ``flow/eco/cones.py``, which also simulates them from
 the same random start states. In every round the 33 D inputs differed and no
 other register input, macro input or output port did.
 
+Where the rounding operand enters
+---------------------------------
+
+The operand r can join the first adder level, as a third operand of one pair,
+or the low 12 bits of the second level's carry-select sum. Release 1.2's
+sign-off run (commit 8f9feff, run 11 of runs/make_signoff.rst, func mode)
+gives the worst setup slack into each group of registers:
+
+==================================== ============ ============ ================================
+endpoints                            slow (ns)    fast (ns)    worst start point, slow
+==================================== ============ ============ ================================
+first level, ``pair_q[1]``           +0.199       +4.422       ``u_subarray_align.select[10]``
+first level, ``pair_q[0]``           +0.370       +4.478       ``u_subarray_align.select[4]``
+first level, ``pair_i[0]``           +0.479       +4.490       ``u_subarray_align.select[1]``
+first level, ``pair_i[1]``           +0.491       +4.496       ``u_subarray_align.select[11]``
+second level, ``dm_data`` I          +0.486       +4.529       ``u_final_sum.pair_i[0][0]``
+second level, ``dm_data`` Q          +0.553       +4.545       ``u_final_sum.pair_q[0][13]``
+ID read bit, ``top_read_data[8]``    +1.421       +4.954       ``u_cdc_bridge.core_address[6]``
+==================================== ============ ============ ================================
+
+A third operand costs about one XOR level, 0.15 to 0.36 ns at the slow
+corner. The first level holds the top's worst path, and its best pair has
++0.370 ns on ``pair_q[0]``, so r there would leave 0.01 to 0.22 ns and fall
+under the ECO's target of +0.100 ns at its worse end. It would also load r
+a cycle ahead of the shift, so that a CONTROL write in beat 5 mixes two
+settings in one sample. The second level has +0.486 ns and takes r in the
+shift's own cycle, so r enters there: the low part adds r as a third operand
+and carries 0, 1 or 2 into the upper bits, whose carry select holds three
+candidates. The ID bit's read mux has over a nanosecond to spare.
+
 Cones
 -----
 
