@@ -253,17 +253,19 @@ view-probe: build/view_probe/subarray_slow.lib build/rx_core/final.v flow/checks
 .PHONY: integration-tables integration-probe
 INTEGRATION_RUN = commit $(shell git rev-parse --short HEAD)
 INTEGRATION_CORNERS := slow:slow_1p08V_125C:max fast:fast_1p32V_m40C:min
-INTEGRATION_SESSIONS := $(foreach level,subarray rx_core,$(foreach corner,$(INTEGRATION_CORNERS),build/integration/$(level)_$(word 2,$(subst :, ,$(corner))).tsv))
-INTEGRATION_TABLES = python3 flow/checks/integration_tables.py --signoff build/signoff
+# the tables describe the hand-off's top, the ECO top of release 1.3
+INTEGRATION_TOP := rx_core_eco
+INTEGRATION_SESSIONS := $(foreach level,subarray $(INTEGRATION_TOP),$(foreach corner,$(INTEGRATION_CORNERS),build/integration/$(level)_$(word 2,$(subst :, ,$(corner))).tsv))
+INTEGRATION_TABLES = python3 flow/checks/integration_tables.py --signoff build/signoff --top $(INTEGRATION_TOP)
 
 define port_session
 build/integration/$(1)_$(3).tsv: build/signoff/$(1)/report.json flow/checks/port_slack.tcl
 	@mkdir -p $$(@D)
-	SIDE=$(4) LIB_FILES="$$($(2)_VIEW_LIBS) $(if $(filter rx_core,$(1)),build/subarray/subarray_$(2).lib)" DATABASE=build/$(1)/final.odb \
+	SIDE=$(4) LIB_FILES="$$($(2)_VIEW_LIBS) $(if $(filter rx_core%,$(1)),build/subarray/subarray_$(2).lib)" DATABASE=build/$(1)/final.odb \
 	SDC=build/signoff/$(1)/timing/func/$(3)/effective.sdc SPEF=build/signoff/$(1)/parasitics/$(3).spef RESULT=$$@ \
 	    $$(PNR) flow/checks/port_slack.tcl > build/integration/$(1)_$(3).log 2>&1 || { tail -20 build/integration/$(1)_$(3).log; false; }
 endef
-$(foreach level,subarray rx_core,$(foreach corner,$(INTEGRATION_CORNERS),\
+$(foreach level,subarray $(INTEGRATION_TOP),$(foreach corner,$(INTEGRATION_CORNERS),\
     $(eval $(call port_session,$(level),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(word 3,$(subst :, ,$(corner)))))))
 
 integration-tables: $(INTEGRATION_SESSIONS) flow/checks/integration_tables.py
@@ -284,7 +286,7 @@ integration-probe: $(INTEGRATION_SESSIONS) flow/checks/integration_tables.py
 	sed -i '3s/\t/ /2' $(INTEGRATION_PROBE)/garbled/subarray_fast_1p32V_m40C.tsv
 	$(INTEGRATION_PROBE_TABLES) --sessions $(INTEGRATION_PROBE)/garbled 2> $(INTEGRATION_PROBE)/garbled.err; \
 	    test $$? -eq 2 && grep "unparsed line" $(INTEGRATION_PROBE)/garbled.err
-	grep -Pv '^port\tdm_' build/integration/rx_core_slow_1p08V_125C.tsv > $(INTEGRATION_PROBE)/missing/rx_core_slow_1p08V_125C.tsv
+	grep -Pv '^port\tdm_' build/integration/$(INTEGRATION_TOP)_slow_1p08V_125C.tsv > $(INTEGRATION_PROBE)/missing/$(INTEGRATION_TOP)_slow_1p08V_125C.tsv
 	$(INTEGRATION_PROBE_TABLES) --sessions $(INTEGRATION_PROBE)/missing 2> $(INTEGRATION_PROBE)/missing.err; \
 	    test $$? -eq 2 && grep "no top port matches" $(INTEGRATION_PROBE)/missing.err
 	@test ! -e $(INTEGRATION_PROBE)/ports.rst
@@ -515,7 +517,7 @@ build/%/congestion_routing.png: build/%/global_routing.guide build/%/global_rout
 	$(CONGESTION_MAP) --guide $< --def build/$*/global_routing.def --image $@ > build/$*/congestion_map.log || { cat build/$*/congestion_map.log; false; }
 	@grep -h "over 1.0" build/$*/congestion_map.log
 
-pictures: $(foreach level,subarray rx_core,build/$(level)/placement.png build/$(level)/routed.png) build/subarray/congestion.png build/rx_core/congestion_routing.png
+pictures: $(foreach level,subarray rx_core,build/$(level)/placement.png build/$(level)/routed.png) build/rx_core_eco/routed.png build/subarray/congestion.png build/rx_core/congestion_routing.png
 
 # the map must refuse a guide line that it cannot parse, a layer that the
 # technology lacks and a top without partitions
