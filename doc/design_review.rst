@@ -201,14 +201,14 @@ ER-2   The lock passed a configuration named    medium   The same limits are loc
        the ECO configuration to the top's                                                         locked limits files of this name
        limits.                                                                                    are not included:
                                                                                                   signoff/rx_core_eco.limits.toml"
-ER-3   With r in the first level, a CONTROL     medium   The operand r is derived from out_shift  rx_core_tb writes CONTROL in each
-       write in beat 5 gives one frame the old           in the cycle of the shift, so a sample   of the eight beats, every frame
-       r and the new shift. out_shift 7 to 0             never mixes two settings. The            against the patched model
-       with a sum of 1,000 gives 1,064, where            specification states which frame a write
+ER-3   With r in the first level, a CONTROL     medium   The operand r is derived from out_shift  ``registers`` run of the patched
+       write in beat 5 gives one frame the old           in the cycle of the shift, so a sample   rx_core_tb: CONTROL written in
+       r and the new shift. out_shift 7 to 0             never mixes two settings. The            each of the eight beats, every
+       with a sum of 1,000 gives 1,064, where            specification states which frame a write frame against the patched model
        either setting alone gives 1,000 or 8.            reaches and what it holds.
-ER-4   Rounding with ties upward gives a mean   medium   The specification gives both figures for the benches' mean-error run:
-       error of +2^-(s+1) LSB against                    every s. Ties upward is kept because it  FIGURE lines at s = 1 and s = 6
-       truncation's -(1 - 2^-s)/2, so at                 costs one early operand, while           in release 1.2 and after the ECO
+ER-4   Rounding with ties upward gives a mean   medium   The specification gives both figures for ``make rounding``: FIGURE lines
+       error of +2^-(s+1) LSB against                    every s. Ties upward is kept because it  at s = 1 and s = 6 on the frozen
+       truncation's -(1 - 2^-s)/2, so at                 costs one early operand, while           and the patched top
        out_shift 1 the offset only changes sign          convergent rounding would need the
        (-0.25 to +0.25).                                 total's low bits on the long path.
 ER-5   With the document changes in the patch,  medium   The specification and the interface      specification: Numeric formats,

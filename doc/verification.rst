@@ -19,6 +19,16 @@ for coverage and mutants, except in a release run (``--release``), which
 counts each level's own testbench alone. The project's own checks follow in
 ``make signoff``.
 
+Release 1.3 rounds the combined sample and adds a revision field to ID
+(specification, Rounding of the combined sample). Its benches exist only as
+changes in ``eco/rounding.patch``, which ``make eco-sources`` applies to a copy
+of the RTL, model, benches and trace files under ``build/eco``. The patched
+model then regenerates the trace files: ``trace_dm.hex`` changes and
+``trace_id.hex`` is added, and the patched ``rx_trace_tb`` reads them from
+``build/eco/tests/cases``. Sign-off runs the patched benches on the ECO top in
+the configuration ``signoff/rx_core_eco.toml``. The benches in ``tb/`` are
+unchanged and still verify the frozen top of release 1.2.
+
 Reference behaviour
 -------------------
 
@@ -43,6 +53,11 @@ at the ports:
   port once a block and compared exactly. ``subarray_tb`` carries the same
   model.
 
+The patched benches and model compute each part of the combined sample as
+``sat_16((sum + r) >>> out_shift)``, with r = 2^(s-1) for s = out_shift of 1
+or more and r = 0 at s = 0, and expect ID 0x52580102. A frame's sample is
+rounded and scaled with the out_shift of the cycle in which dm_data loads.
+
 Every ``dm_valid`` is checked for its cycle (8 cycles after the frame's last
 beat), and every other cycle for ``dm_valid`` low and ``dm_data`` unchanged.
 Counters are read away from block starts and compared with the model. After
@@ -58,7 +73,9 @@ runs at 7.352 ns, one thread each: those of release 1.0 (commit 0951b95) for
 the runs that release 1.1 left alone, and those of the bench runs that
 checked each change (the mutants run records) for the rest. A release run
 leaves ``rx_trace_tb`` out of sign-off, so its time is that of ``make
-trace``.
+trace``. The two runs that release 1.3 changes are listed again at the end,
+with the times of a bench run of the ECO configuration, in which all 12 runs
+of the patched bench take 18 s.
 
 ================== ============================================================== ======== ====== ==================
 run                checks                                                         cycles   time   findings
@@ -146,24 +163,36 @@ saturate           every sample at -128 and pilot_chip held at 0: history words 
 (one run)          the rebank trace: 77 blocks, 39,424 dm samples and 57          77       9.2 s  DR-6, DR-7
                    register words a block against the reference model;            blocks
                    acceptance set blocks 64 to 75
+``rx_core_tb``     patched for release 1.3
+registers          as above with ID 0x52580102, then on the reset weights after   12,728   0.2 s  ER-3
+                   a core reset: ties of both signs at every out_shift from 1 to
+                   7 (an empty class fails); CONTROL written so that out_shift
+                   changes in each of the eight beats, every frame checked
+                   without masking; fe_first errors set in all four partitions
+                   and cleared one partition at a time
+beam               as above, then a beam near 45 degrees converged after a core   42,031   0.8 s
+                   reset, and whole frames steered to exact totals at both
+                   saturation ends and to ties at +-24,000.5 LSB at out_shift 1
+                   to 5, each of which must see frames rounded into and out of
+                   saturation
 ================== ============================================================== ======== ====== ==================
 
 ``make trace`` runs ``rx_trace_tb`` and the ``trace`` run of ``subarray_tb``.
-Sign-off's gate-level runs of every run above take 295 s for ``rx_core`` and
+Sign-off's gate-level runs of the frozen benches take 295 s for ``rx_core`` and
 231 s for ``subarray`` on the synthesized and routed netlists together
 (record run of release 1.1).
 
 Project checks
 --------------
 
-``make signoff`` runs these after the sign-off command of both levels. The
-benches are in ``tests/xcheck``, ``tests/scan`` and ``tests/antenna``. The
-release run was made from a clean checkout with
-``make signoff SIGNOFF_OPTIONS=--release``. Both sign-off runs were judged
-against the release bars and passed, the record check included, which compares
-each level's figures with those recorded in ``runs/signoff.csv``. Every check
-below passed, so ``make signoff`` ended without a failure after 28 min (run 11
-of the make_signoff run record, commit 8f9feff, release 1.2).
+``make signoff`` runs these after the sign-off command of every configuration.
+The benches are in ``tests/xcheck``, ``tests/scan`` and ``tests/antenna``. The
+release run was made from a clean checkout with ``make signoff
+SIGNOFF_OPTIONS=--release``. Both sign-off runs were judged against the
+release bars and passed, the record check included, which compares each
+level's figures with those recorded in ``runs/signoff.csv``. Every check below
+passed, so ``make signoff`` ended without a failure after 28 min (run 11 of
+the make_signoff run record, commit 8f9feff, release 1.2).
 
 =================== ========================= ======================================================= ==============================
 check               target                    what it checks                                          result in the release run
@@ -221,30 +250,39 @@ caught by its ``tracker`` run; mutants 3 and 10 of the top by the top's
 any run, and each was given to the equivalence checker from reset (the
 mutants_subarray and mutants_rx_core run records; ``make mutant-proofs``):
 
-======== ====== ======= ======================================= ==============================================
-level    number draw    change                                  why it survives, and the proof
-======== ====== ======= ======================================= ==============================================
-subarray 5      all     ``lane_input.sv:64``, bit 12 of the     the phase then stops at 12,287. It is read only
-                        constant in ``block_phase != '1``       by comparisons with 8, 64, 4,094 and at most
-                        inverted                                4,319, and by LAST_WRITE at a write-back, when
-                                                                it is below 4,335. The proof gave no answer in
-                                                                10 min
-subarray 110    control ``eigen_tracker.sv:313``, the valid     the multiplier then also runs in idle cycles,
-                        bit of ``control_pipe[3]`` stuck at 1   whose only effect is a load of the pending
-                                                                projection q after the last accumulation has
-                                                                taken it. The proof gave no answer in one hour
-rx_core  107    control ``history_memory.sv:126``, the bank     bank 3 also takes lane 1's bank 1 word for the
-                        test stuck at 1 in bank 3's write       same row, one cycle before that row's own word.
-                        enable, partition 2                     The claim needs the top's beat order; on the
-                                                                memory wrapper alone the checker finds a
-                                                                difference, and on the partition it gave no
-                                                                answer after 2,012 s
-rx_core  108    control ``history_memory.sv:126``,              proved equal to the design on the memory
-                        ``write_pending[1]`` stuck at 1 in      wrapper from reset, with the memories as state
-                        bank 3's write enable, partition 0      (``tests/mutants/sram_model.v``), in 7 min
-======== ====== ======= ======================================= ==============================================
+=========== ====== ======= ======================================= ==============================================
+level       number draw    change                                  why it survives, and the proof
+=========== ====== ======= ======================================= ==============================================
+subarray    5      all     ``lane_input.sv:64``, bit 12 of the     the phase then stops at 12,287. It is read only
+                           constant in ``block_phase != '1``       by comparisons with 8, 64, 4,094 and at most
+                           inverted                                4,319, and by LAST_WRITE at a write-back, when
+                                                                   it is below 4,335. The proof gave no answer in
+                                                                   10 min
+subarray    110    control ``eigen_tracker.sv:313``, the valid     the multiplier then also runs in idle cycles,
+                           bit of ``control_pipe[3]`` stuck at 1   whose only effect is a load of the pending
+                                                                   projection q after the last accumulation has
+                                                                   taken it. The proof gave no answer in one hour
+rx_core     107    control ``history_memory.sv:126``, the bank     bank 3 also takes lane 1's bank 1 word for the
+                           test stuck at 1 in bank 3's write       same row, one cycle before that row's own word.
+                           enable, partition 2                     The claim needs the top's beat order; on the
+                                                                   memory wrapper alone the checker finds a
+                                                                   difference, and on the partition it gave no
+                                                                   answer after 2,012 s
+rx_core     108    control ``history_memory.sv:126``,              proved equal to the design on the memory
+                           ``write_pending[1]`` stuck at 1 in      wrapper from reset, with the memories as state
+                           bank 3's write enable, partition 0      (``tests/mutants/sram_model.v``), in 7 min
+rx_core_eco 20     all     ``core_regs.sv:130``, the enable of the the cfg bus registers then load in every core
+                           cfg bus clock gate stuck at 1           cycle, but a partition takes them only while
+                                                                   its cfg_sel is set, and cfg_sel still follows
+                                                                   the partition accesses. Sign-off did not prove
+                                                                   it equivalent
+rx_core_eco 23     all     ``core_regs.sv:137``, ``cfg_wdata[25]`` no partition reads bit 25: a partition takes
+                           stuck at 1                              bit 0 of cfg_wdata alone, for STATUS. Sign-off
+                                                                   did not prove it equivalent
+=========== ====== ======= ======================================= ==============================================
 
-Mutants 5, 110 and 107 stay open: an unanswered proof counts as failed. The
+Mutants 5, 110 and 107 stay open: an unanswered proof counts as failed, and
+so do mutants 20 and 23 of the ECO top (see Release 1.3). The
 proof scripts fail on a control mutant that the benches catch (partition
 mutant 101, a difference at ``cfg_rdata[0]`` in 6 s).
 
@@ -284,6 +322,164 @@ These points cannot be reached:
 - ``eigen_tracker.sv:272`` and 273, the default of the state case: state
   codes 14 and 15 are never assigned.
 
+Release 1.3
+-----------
+
+Patched runs
+~~~~~~~~~~~~
+
+The patch changes the ``registers`` and ``beam`` runs of ``rx_core_tb`` and
+makes every run expect the rounded samples and the new ID. The other runs keep
+their stimulus, so the patched bench still has 12 runs. The frozen RTL fails
+both changed runs.
+
+The ``registers`` run steers ties on the reset weights. Only element 0 counts
+there (w0 = 127), so the combined total of a frame is 127 times the sum of the
+element 0 samples of the four partitions, and the bench can reach any total
+exactly. It sets each out_shift from 0 to 7 in turn, counts the ties that it
+checked for every out_shift from 1 to 7 and each sign, and fails on an empty
+class. Every class held 5 to 43 ties.
+
+The same run then writes CONTROL, alternating 0 and 7, so that out_shift
+first holds the new value in each beat in turn. The bench predicts that cycle
+from the bridge: the request rises on the fabric edge that ends the write's
+first data phase cycle, passes two core flops, the access takes the next core
+cycle and out_shift loads at the edge after, the fourth core edge after the
+request. A write start whose request falls within 0.3 ns of a core edge is
+skipped because the synchronizer could take either edge. The totals keep their
+low 7 bits at 64 or above, so a frame that took r of one setting with the
+shift of the other would match neither setting. Every frame is checked without
+masking:
+
+==== ======= ======================== ==============================
+beat value   first cycle with it (R)  first frame with the new value
+==== ======= ======================== ==============================
+0    0       3,480                    434
+1    7       3,561                    444
+2    0       3,634                    453
+3    7       3,731                    465
+4    0       3,804                    474
+5    7       3,901                    486
+6    0       3,974                    495
+7    7       4,063                    507
+==== ======= ======================== ==============================
+
+The check was seen to fail on an RTL copy that adds r one cycle early (the
+write in beat 6 gave I = 1,588 where 1,524 was expected) and on bench copies
+that predict the change one cycle early or one cycle late.
+
+The ``beam`` run adds a third scenario. After a core reset a beam near 45
+degrees on every element converges over three blocks, so that both parts of
+every weight are nearly full size. The bench then steers all samples of a
+frame to an exact total of I or Q. At each out_shift s from 1 to 5 it sends
+eight totals on each part:
+
+============================ ======== =========================================
+total                        dm part  case
+============================ ======== =========================================
+32,767.5 x 2^s - 1           32,767   nearest total that does not round up into
+                                      saturation
+32,767.5 x 2^s               32,767   rounds up into saturation
+32,768 x 2^s - 1             32,767   rounds up into saturation
+-32,768 x 2^s - 1            -32,768  rounds up out of saturation
+-32,768.5 x 2^s              -32,768  rounds up out of saturation
+-32,768.5 x 2^s - 1          -32,768  nearest total that stays saturated
+24,000.5 x 2^s               24,001   tie
+-24,000.5 x 2^s              -24,000  tie
+============================ ======== =========================================
+
+The ties at +-24,000.5 LSB saturate if the overflow test looks one bit too
+low. At s = 6 and 7 no total can saturate after a round-up, because the
+largest total, 4 x 522,240 = 2,088,960, lies below 32,767.5 x 2^6 =
+2,097,120. The run fails at any s from 1 to 5 at which no frame rounded into
+saturation, or none out of it. It passed with seeds 1 to 7.
+
+Mean error
+~~~~~~~~~~
+
+``tests/rounding`` holds a separate bench of the top that measures two figures
+of the specification's mean-error table. After a core reset at each out_shift,
+element 0 of partition 0 steps through every 8-bit value, one a frame, with I
+= v and Q = 255 - v, and every other sample is 0. On the reset weights each
+total is 127 times the sample, so its low s bits are evenly spread. Each dm
+part must lie within 1 LSB of total / 2^s, and the mean of dm - total / 2^s
+over the 512 parts is printed as ``FIGURE mean_error_s1`` and
+``mean_error_s6``. ``make rounding`` runs the bench on the frozen top and on
+the patched copy, and ``tests/rounding/check_figures.py`` holds each figure to
+within 0.00005 of -(1 - 2^-s)/2 (frozen) or +2^-(s+1) (patched), after ``BENCH
+PASS``:
+
+=== ========== ========== ========== ==========
+s   frozen     expected   patched    expected
+=== ========== ========== ========== ==========
+1   -0.2500    -0.2500000 +0.2500    +0.2500000
+6   -0.4922    -0.4921875 +0.0078    +0.0078125
+=== ========== ========== ========== ==========
+
+``make rounding-probe`` shows the check failing on the other release's
+formula and on a log without the s = 6 figure. A missing log fails it too.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO configuration keeps the eight unchanged modules free of mutants
+(``[[mutants.keep]]`` for ``clock_gate``, ``subarray``, ``reset_sync``,
+``ahb_slave``, ``cdc_bridge``, ``timebase``, ``pilot_codegen`` and
+``subarray_align``, each with its submodules), since the frozen top's draw
+covers them. The draw therefore falls in ``final_sum`` (12 of all and 4 of
+control), ``core_regs`` (13 and 11) and the top's own statements (5 and 5).
+In the ECO configuration's sign-off run the patched bench catches 28 of 30 and
+20 of 20, the same by ``rx_core_tb`` alone. The survivors, 20 and 23 in the
+table of Mutants, sit in release 1.2's logic of ``core_regs`` and change no
+output. Three survivors of the first draw led to the checks above: 5 and 15
+invert a bit of the constant in the overflow mask's comparison (caught by the
+ties at +-24,000.5 LSB), and 24 makes an access to one partition select
+another as well (caught by the partition clears of the ``registers`` run).
+
+Coverage of the patched top in the same run is 99.76% of lines (847 of 849)
+and 98.64% of branches (362 of 367). The points missed are those of
+``eigen_tracker`` that release 1.2's top misses (see Coverage), and every line
+and branch of ``final_sum`` is covered.
+
+Checks of the ECO top
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs these after the project checks above, and ``make
+eco-checks`` runs them alone after the ECO configuration's sign-off run.
+``make eco-checks-probe`` runs the probes named in the table, each of which
+must fail. ``make eco-probe`` shows the ECO stage stopping on three damaged
+databases (rounding ECO run record).
+
+==================== ======================== ============================================= ===========================================
+check                target                   what it checks                                probe
+==================== ======================== ============================================= ===========================================
+flat timing          ``flat-timing-eco``      as for the frozen top, with the ECO netlist
+                                              and its sign-off parasitics
+view check           ``view-check-eco``       as for the frozen top, with the ECO netlist
+                                              and its sign-off parasitics
+layout check         ``layout-check-eco``     the routed ECO top against the frozen top's   one cell unplaced: "every cell placed (1
+                                              outline, pins, strip and scan chains          not)"
+stricter antenna     ``antenna-strict-eco``   the ECO top's GDS, as for the frozen top
+equivalence          ``equiv-eco``            the ECO netlist against the patched RTL       the frozen routed netlist against the
+                                                                                            patched RTL is not equivalent, first
+                                                                                            at ``ahb_hrdata[8]``, 33 points differ
+four-state           ``xcheck-eco``           as for the frozen top, on the ECO netlist     an unknown on the input of
+                                                                                            ``dm_valid``'s buffer
+scan shift           ``scan-shift-eco``       the 46 chains of the ECO netlist, as for the
+                                              frozen top
+scan capture         ``scan-capture-eco``     1,024 patterns, each next state from the      each release's expectation on the other's
+                                              patched RTL                                   netlist: 31 mismatches, all in ``dm_data``
+mean error           ``rounding``             the figures above on both tops                ``rounding-probe``
+frozen table         ``eco-frozen-check``     the committed ``rx_core_eco.frozen.toml``
+                                              against the ECO stage's list of changed cells
+==================== ======================== ============================================= ===========================================
+
+Scan capture loads 1,024 patterns instead of 32. A random state loads
+``dm_data`` only when it holds an output slot and a sum that does not
+saturate, so none of 32 patterns reached the rounding, and 11 of 1,024 do.
+No pattern reaches the ID's revision bit, which rests on the equivalence
+check.
+
 Not covered
 -----------
 
@@ -292,6 +488,9 @@ Not covered
   the ports.
 - Whether an ALIGN change counts in MOVES, and when STATUS bit 1 clears.
   Neither is stated, so only STATUS bit 1 set after a strobe is checked.
+- The frame that a CONTROL write reaches when its request falls within
+  0.3 ns of a core edge. The bench skips such writes because the synchronizer
+  may take either edge.
 - Scan capture in the benches (it is simulated on the routed netlists by the
   project check above), the pin channels and budgets (DR-4, DR-11) and LANES
   other than 2 (DR-10).
