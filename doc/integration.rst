@@ -7,10 +7,11 @@ integration places and times ``rx_core`` alone. The partition's views are
 delivered as well, for checks across the hierarchy. Pin positions are listed
 in the floorplan description (Pin orders).
 
-The figures below come from the release 1.2 run, commit 8f9feff: the whole
-sign-off runs of both levels and the project checks of ``make signoff`` that
-followed them (run 11 of the make_signoff run record). The insertion delays
-and the port budget slacks are generated from the sign-off run by ``make
+The figures below come from the release 1.3 run, commit 6ed62a4: the whole
+sign-off runs of the partition and of the ECO top, which the hand-off
+carries, and the project checks of ``make signoff`` that followed them (run
+13 of the make_signoff run record). The insertion delays and the port budget
+slacks are generated from those sign-off runs by ``make
 integration-tables``.
 
 Clocks

@@ -181,6 +181,10 @@ whose pins did not change to make way for the new wires, 7 clock leaf nets
 and several reset nets among them, and the launch clock of
 ``select[10]`` arrives 3 ps later.
 
+The incremental global route of the last attempt left 20 gcell edges one
+track over the adjusted capacity, each within its free tracks, and detailed
+routing ended with 0 markers.
+
 Of the 1,543 rerouted nets, 514 went with the removed cells, 738 are new, 154
 kept their wires' ends but gained or lost pins, and 137 were moved by the
 router. The checks of sign-off on the ECO top, with the frozen table that
@@ -213,6 +217,12 @@ on each before it changes anything:
     eco: STOP: cone cell _05219_ is a sg13g2_nor2_1, where release 1.2's synthesis has a sg13g2_nand2_1
     eco probe: the stage stopped on every fault
 
-Not checked here: the whole sign-off of the ECO top (bench, equivalence,
-DRC, LVS, antennas, power), flat timing across the hierarchy and the
-stricter antenna deck.
+The stage and its targets are those of commit a84a39b. The release run (run
+13 of the make_signoff run record, commit 6ed62a4) rebuilt release 1.2's top
+from a clean checkout, ran the stage on it and gave the same figures, with
+``SIGNOFF PASS`` on the ECO top (32 checks, the five goals of the ECO among
+them) and every project check of the ECO top passing: flat timing +0.128 /
++0.072 ns (a partition path, as in release 1.2), the view check 2.7 ps,
+equivalence with the patched RTL proved, scan shift and capture (1,024
+patterns, 0 mismatches), the four-state check, the stricter antenna deck (0
+markers), the layout check and the frozen table's comparison.

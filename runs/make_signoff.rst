@@ -276,3 +276,76 @@ then generated after the same commit), the probes of the layout check, the
 hand-off timing, the congestion map, the view check and the bank power
 count (each failing as it must), ``make channel-paths``, ``make pictures``
 and ``make trace`` (BENCH PASS at both levels).
+
+Release 1.3
+-----------
+
+===== ======== ================ ================ ================ ========= =========
+run   commit   subarray         rx_core          rx_core_eco      project   wall time
+                                                                  checks
+===== ======== ================ ================ ================ ========= =========
+12    3558c22  PASS (--record)  PASS (--record)  PASS (--record)  pass      1,813 s
+13    6ed62a4  PASS (--release) PASS (--release) PASS (--release) pass      1,620 s
+===== ======== ================ ================ ================ ========= =========
+
+``make signoff`` now builds the partition, the frozen top of release 1.2 and
+the ECO top of release 1.3 (rounding ECO run record) and runs the sign-off
+command on all three, then the project checks of each. Run 12 recorded the
+figures, commit 1a4e24a added them alone, and run 13, the release run,
+rebuilt everything from a clean checkout of commit 6ed62a4 with an empty
+build folder. Both runs had the lock beside the checkout, so ``lock`` was
+compared and passed in every configuration (release 1.2's runs had no lock
+beside them and gave it N/A). The partition and the frozen top gave the
+figures of release 1.2 to the last digit.
+
+================================= ============== ============== ==============
+figure (run 13)                   subarray       rx_core        rx_core_eco
+================================= ============== ============== ==============
+setup, slow                       +0.132 ns      +0.199 ns      +0.136 ns
+hold, fast                        +0.081 ns      +0.072 ns      +0.072 ns
+clock skew / latency, slow (ns)   0.165 / 1.353  0.142 / 2.076  0.143 / 2.077
+power, workload, typical          22.95 mW       98.76 mW       98.79 mW
+IR drop, worst rail (estimate)    0.136%         0.089%         0.090%
+synthesized / placed cells        19,694 /       5,157 / 8,630  5,362 / 8,854
+                                  25,443
+cells added / removed / moved                                   738 / 514 / 0
+nets rerouted                                                   1,543
+mutants, all / control            96.7% / 95%    100% / 90%     93.3% / 100%
+line / branch coverage            99.6 / 98.7%   99.8 / 98.6%   99.8 / 98.6%
+flat setup / hold                                +0.128 /       +0.128 /
+                                                 +0.072 ns      +0.072 ns
+view check, worst difference                     2.7 ps         2.7 ps
+scan capture, bits compared       138,880        618,112        19,779,584
+                                                                (1,024
+                                                                patterns)
+mean error at s = 1 / 6 (LSB)                    -0.2500 /      +0.2500 /
+                                                 -0.4922        +0.0078
+================================= ============== ============== ==============
+
+Log excerpt of run 13:
+
+::
+
+    SIGNOFF PASS subarray: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rx_core: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS rx_core_eco: 32 passed; not applicable: rebuilt, faults
+    flat timing: func slow_1p08V_125C setup 0.128 ns, hold 0.293 ns
+    view check: shift slow_1p08V_125C 1152 figures compared, worst difference 0.0027 ns, bound 0.025 ns
+    antenna: rx_core_eco stricter deck, 0 markers
+    Verdict: EQUIVALENT (exit 0)
+    CAPTURE 46 chains, 19316 flops, 16 memories, 1024 patterns: 19779584 bits compared, 0 mismatches
+    pass out_shift 1: mean error +0.2500 LSB, rounding gives +0.2500000
+    pass out_shift 6: mean error +0.0078 LSB, rounding gives +0.0078125
+    eco: signoff/rx_core_eco.frozen.toml matches the stage's list
+    run 13 make signoff SIGNOFF_OPTIONS=--release exit 0 wall 1620 s
+    handoff: release 1.3, 36 files in build/handoff, commit 6ed62a4d5b14d8d8384d0d66405d9985c20fe255
+    handoff timing: 13 differences over 5 ps, 0 failures
+
+After ``make signoff`` the same checkout ran, each with exit status 0:
+``make handoff`` (36 files of the partition and the ECO top, MANIFEST
+naming release 1.3), ``make handoff-timing`` and its probe, ``make
+eco-probe`` (the ECO stage stopped on three damaged databases), ``make
+eco-checks-probe``, ``make rounding-probe``, ``make integration-tables`` and
+its probe, the probes of the layout check, the view check and the antenna
+count, ``make pictures`` and ``make channel-paths``. The 13 hand-off timing
+differences over 5 ps are the port reference register, as in release 1.2.

@@ -97,3 +97,8 @@ eco_rounding 6,rx_core_eco,eco,0.339,0.000,0.073,,0,
 eco_rounding 6,rx_core_eco,sign-off,0.191,0.000,0.072,,,
 eco_rounding 7,rx_core_eco,eco,0.338,0.000,0.073,,0,
 eco_rounding 7,rx_core_eco,sign-off,0.136,0.000,0.072,,0,190035
+make_signoff 13,subarray,sign-off,0.132,0.000,0.081,,0,485318
+make_signoff 13,rx_core,sign-off,0.199,0.000,0.072,,0,187593
+make_signoff 13,rx_core_eco,eco,0.338,0.000,0.073,,0,
+make_signoff 13,rx_core_eco,sign-off,0.136,0.000,0.072,,0,190035
+make_signoff 13,rx_core_eco,flat timing,0.128,,0.072,,,

@@ -8,56 +8,74 @@ combine their elements with 8-bit complex weights. The top (`rx_core`) keeps
 the common frame timeline, generates the pilot code, aligns and adds the four
 partial sums and carries a 32-bit AHB-Lite slave on the fabric clock.
 
-![routed core](doc/figures/rx_core_routed.png)
+Release 1.3 rounds the combined samples to nearest and gives the ID register
+a revision field. It is a functional ECO on release 1.2's routed top: a patch
+in `eco/` to a copy of the frozen RTL, model and benches, and a scripted stage
+that replaces one logic cone of the routed top (runs/eco_rounding.rst).
 
-The routed core: four partitions with their memory columns on the outer
-edges around the top's strip; the supply grid is drawn faint under the
-signal wires (release 1.2 run, commit 8f9feff, run 11).
+![routed core](doc/figures/rx_core_eco_routed.png)
 
-Release 1.2 is commit 8f9feff. `make signoff SIGNOFF_OPTIONS=--release`
+The routed core of release 1.3: four partitions with their memory columns
+on the outer edges around the top's strip; the supply grid is drawn faint
+under the signal wires (release 1.3 run, commit 6ed62a4, run 13).
+
+Release 1.3 is commit 6ed62a4. `make signoff SIGNOFF_OPTIONS=--release`
 from a clean checkout of it, with an empty build folder, gave
-`SIGNOFF PASS` at both levels, and every project check passed (run 11 of
-runs/make_signoff.rst). Releases 1.1 (commit 7820f66) and 1.0 (commit
-0951b95) stay buildable at their commits.
+`SIGNOFF PASS` on the partition, on the frozen top of release 1.2 and on the
+ECO top, and every project check passed, as did `make handoff` and `make
+handoff-timing` on that build (run 13 of runs/make_signoff.rst). The figures
+were recorded first by run 12. Earlier releases stay buildable at their
+commits, and release 1.2's top is rebuilt by every `make signoff` as the
+ECO's start.
 
 | release | commit | what changed |
 | --- | --- | --- |
+| 1.3 | 6ed62a4 | combined samples rounded to nearest, ties upward, before saturation; ID revision field (0x52580102); made as a functional ECO on release 1.2's routed top with its own sign-off configuration, frozen table and targets; the hand-off carries the ECO top |
 | 1.2 | 8f9feff | the top's strip sized from its cells and east-west wires (42 rows), the partition reshaped to 227 rows at the same utilization, the pin pitch held at 3.36 um, the hand-off built and timed from its own folder, pictures and integration tables redrawn |
 | 1.1 | 7820f66 | sign-off on the kit's own cell library, every view on sign-off's extraction in both modes and checked against flat timing, the memories' power counted by hand, scan descriptions and capture, bit-exact tracker models in both benches |
 | 1.0 | 0951b95 | first release, both levels signed off from a clean checkout |
 
 ## Targets and results
 
-Figures of the release runs. Timing is extracted, with 5% OCV and the 3%
-setup uncertainty. Setup is at the slow corner and hold at the fast corner.
+Figures of the release runs (release 1.2: run 11, release 1.3: run 13).
+Timing is extracted, with 5% OCV and the 3% setup uncertainty. Setup is at
+the slow corner and hold at the fast corner. The partition is the same in
+both releases; release 1.3's top is the ECO top.
 
-| target | limit | subarray 1.1 | subarray 1.2 | rx_core 1.1 | rx_core 1.2 |
+| target | limit | subarray 1.2 | subarray 1.3 | rx_core 1.2 | rx_core 1.3 (ECO) |
 | --- | --- | --- | --- | --- | --- |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| die | | 1,468.32 x 839.16 um | 1,410.72 x 873.18 um | 2,981.76 x 1,988.28 um | 2,866.56 x 1,920.24 um |
-| die area | 1,232,200 / 5,928,600 um2 (1.2 target 5,500,000) | 1,232,155 um2 | 1,231,812 um2 | 5,928,574 um2 | 5,504,483 um2 |
-| starting utilization | 53% / from the strip's contents | 53.0% | 53.0% | 16.8% | 30.8% |
-| setup slack | >= 0 ns | +0.100 ns | +0.132 ns | +0.312 ns | +0.199 ns |
-| hold slack | >= 0 ns | +0.105 ns | +0.081 ns | +0.071 ns | +0.072 ns |
-| flat timing across the hierarchy, setup / hold | >= 0 ns | | | +0.100 / +0.071 ns | +0.128 / +0.072 ns |
-| top through the partition's views against flat | <= 25 ps | | | 3.6 ps | 2.7 ps |
-| clock skew, slow corner | | 0.114 ns | 0.165 ns | 0.084 ns | 0.142 ns |
+| die | | 1,410.72 x 873.18 um | same | 2,866.56 x 1,920.24 um | same |
+| die area | 1,232,200 / 5,928,600 um2 (1.2 target 5,500,000) | 1,231,812 um2 | 1,231,812 um2 | 5,504,483 um2 | 5,504,483 um2 |
+| setup slack | >= 0 ns; ECO >= +0.100 ns | +0.132 ns | +0.132 ns | +0.199 ns | +0.136 ns |
+| hold slack | >= 0 ns | +0.081 ns | +0.081 ns | +0.072 ns | +0.072 ns |
+| flat timing across the hierarchy, setup / hold | >= 0 ns | | | +0.128 / +0.072 ns | +0.128 / +0.072 ns |
+| top through the partition's views against flat | <= 25 ps | | | 2.7 ps | 2.7 ps |
+| clock skew, slow corner | | 0.165 ns | 0.165 ns | 0.142 ns | 0.143 ns |
 | combined samples | >= 17.0 Msps | | | 17.002 Msps | 17.002 Msps |
 | latency, fe port to dm port | <= 12 cycles | | | 8 cycles | 8 cycles |
-| static IR drop per rail | 2% / 1% | 0.070% | 0.136% | 0.042% | 0.089% |
-| overflow after the incremental global route | 0 | 0 | 0 | 0 | 0 |
-| scan chain length | <= 500 | 10 x 434 | 10 x 434 | 371 to 372, 97 | 371 to 372, 97 |
-| scan capture on the routed netlists | no mismatch | 138,880 bits, 0 | 138,880 bits, 0 | 618,112 bits, 0 | 618,112 bits, 0 |
-| cells, synthesized / placed | plan 18,000 / 11,000 | 19,694 / 25,275 | 19,694 / 25,443 | 5,157 / 8,324 | 5,157 / 8,630 |
+| mean error of dm at out_shift 1 / 6 | | | | -0.2500 / -0.4922 LSB | +0.2500 / +0.0078 LSB |
+| ECO cells added / removed / moved | <= 1,408 / 1,408 / 0 | | | | 738 / 514 / 0 |
+| ECO nets rerouted | <= 1,624 | | | | 1,543 |
+| static IR drop per rail | 2% / 1% | 0.136% | 0.136% | 0.089% | 0.090% |
+| overflow after the incremental global route | 0 | 0 | 0 | 0 | 0 before the ECO; the ECO's incremental route left 20 gcell edges one track over the adjusted capacity, within their free tracks, and detailed routing 0 markers |
+| scan chain length | <= 500 | 10 x 434 | 10 x 434 | 371 to 372, 97 | unchanged |
+| scan capture on the routed netlists | no mismatch | 138,880 bits, 0 | 138,880 bits, 0 | 618,112 bits, 0 | 19,779,584 bits (1,024 patterns), 0 |
+| cells, synthesized / placed | plan 18,000 / 11,000 | 19,694 / 25,443 | 19,694 / 25,443 | 5,157 / 8,630 | 5,362 / 8,854 |
 | DRC, LVS, antenna, stricter antenna deck | clean | clean | clean | clean | clean |
 | line / branch coverage | >= 90% | 99.6% / 98.7% | 99.6% / 98.7% | 99.8% / 98.6% | 99.8% / 98.6% |
-| mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 100% / 90% | 100% / 90% |
-| equivalence of the routed netlist | proved | proved | proved | proved | proved |
-| power, workload, typical corner (with the banks' hand count) | | 22.60 mW (24.14) | 22.95 mW (24.49) | 96.37 mW (102.54) | 98.76 mW (104.92) |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 100% / 90% | 93.3% / 100% (drawn in the patched modules) |
+| equivalence of the routed netlist | proved | proved | proved | proved | proved, against the patched RTL |
+| power, workload, typical corner (with the banks' hand count) | | 22.95 mW (24.49) | 22.95 mW (24.49) | 98.76 mW (104.92) | 98.79 mW (104.95) |
 
-The die area of the top is 4,483 um2 (0.08%) over the release 1.2 target
-of 5,500,000 um2: the strip's wires need 42 rows, and a 41-row strip, which
-would meet the target, overflowed in global routing (runs/outline.rst).
+The ECO's targets were written into its sign-off configuration from the
+patched synthesis before its first run: the cone into dm_data and the ID's
+read bit has 704 synthesized cells on 812 nets. Rounding enters the second
+adder level, which had +0.486 ns in release 1.2, and not the first, which
+holds the top's worst path (runs/eco_rounding.rst). The die area of the top
+is 4,483 um2 (0.08%) over the release 1.2 target of 5,500,000 um2: the
+strip's wires need 42 rows, and a 41-row strip, which would meet the target,
+overflowed in global routing (runs/outline.rst).
 
 ## Use
 
@@ -104,12 +122,17 @@ OpenROAD, Verilator, KLayout, Python 3 and jq, with the IHP SG13G2 kit under
 
 ## Closed and open
 
-Closed: everything of releases 1.0 and 1.1, and for release 1.2 the outline
-sized to the top's logic with the layout check holding it
-(runs/outline.rst), the hand-off built end to end and timed from its own
-folder (runs/handoff_timing.rst), the pictures redrawn from the release
-layouts, the integration notes' tables generated from the release run, and
-the review findings of the outline (doc/design_review.rst).
+Closed: everything of releases 1.0 to 1.2, and for release 1.3 the rounding
+change as a patch with the model and benches that check it (ties of both
+signs at every out_shift, saturation after a round-up at both ends, the ID,
+a CONTROL write in each of the eight beats), the mean-error bench on both
+releases, the ECO stage on release 1.2's routed top with its stop on a
+damaged database, the ECO's own sign-off configuration with its frozen
+table and targets (all met), the project's checks of the ECO top, the
+hand-off of the ECO top timed from its folder, the documents edited for
+release 1.3 with release 1.2's values beside them, and the review findings
+of the ECO (doc/design_review.rst). GDS streaming writes fixed time stamps,
+so a re-streamed GDS keeps its hash.
 
 Open:
 
@@ -118,13 +141,21 @@ Open:
   41-row strip and a 42-row strip with a narrower plain channel, both under
   the target, overflowed in global routing at the plain channel's section
   (runs/outline.rst).
+- The ECO's margins are small: 81 nets under the reroute target and 36 ps
+  over the setup target. Repair results move with small changes to the
+  stage, so any change to it must be judged again by the same sign-off
+  runs. The first adder level lost 8 ps (+0.198 to +0.190 ns in the
+  record's session) because the router moved neighbouring wires.
+- Mutants 20 and 23 of the ECO configuration's draw (release 1.2 logic in
+  `core_regs`) survive; sign-off proved neither equivalent.
+- No scan capture pattern reaches the ID's read bit; equivalence covers it.
 - The banks' power: tool: sign-off's power step multiplies the duties of
   the enable pins of a memory access condition as if they were independent,
   while each port's enables carry one signal, so it counts a read of duty d
   as d squared (0.27 mW a partition). Tried again at version 1.6d on the
-  release 1.2 layouts: still 0.27 mW. `make memory-power` counts them from
+  release 1.3 run: still 0.27 mW. `make memory-power` counts them from
   the Liberty (1.81 mW) and stands in; the row stands in signoff/pending.
-- Mutants without a kill or a proof: partition 5 and 110, top 107. The
+- Mutants of release 1.2 without a kill or a proof: partition 5 and 110, top 107. The
   equivalence checker gave no answer on them (doc/verification.rst).
 - The IR drop is static and fed over every top-layer pin shape, so its
   figures are estimates.
@@ -137,12 +168,6 @@ Open:
   one partition input path differs by 16 ps (integration notes).
 - The hand-off SDC carries one port reference register a mode, the slow
   corner's; sign-off takes another at the fast corner (up to 9.3 ps).
-- `make handoff-timing` and `make integration-tables` each failed once on
-  the release run's build and passed after commit 3d818b3, which changed
-  only the flat timing report and the tables' generator; the release commit
-  8f9feff holds the earlier versions.
-- A re-streamed GDS carries a new time stamp, so `make handoff` refuses a
-  build whose GDS was written again after its sign-off run.
 
 CI (`bash .ci/run`, empty HOME) passed on a clean clone of commit 9c167f8 with the
 documents of release 1.2: 7 passed, 0 failed, in 314 s.
