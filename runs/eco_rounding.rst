@@ -226,3 +226,17 @@ them) and every project check of the ECO top passing: flat timing +0.128 /
 equivalence with the patched RTL proved, scan shift and capture (1,024
 patterns, 0 mismatches), the four-state check, the stricter antenna deck (0
 markers), the layout check and the frozen table's comparison.
+
+Lock of the ECO configuration
+-----------------------------
+
+The top's limits are locked a second time under the ECO's name, and the ECO
+configuration includes that file. A copy of the configuration named
+``rx_core_eco`` that included the frozen top's limits instead failed the
+lock check, and the committed configuration passes it:
+
+::
+
+    FAIL  lock         2 of 3 items passed, 0 s
+            fail limits: 1 locked limits files of this name are not included: signoff/rx_core_eco.limits.toml
+    PASS  lock         3 of 3 items passed, 0 s

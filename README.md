@@ -87,12 +87,17 @@ overflowed in global routing (runs/outline.rst).
 | `make trace` | the rebank trace test against the reference model |
 | `make cases` | regenerates the trace files in `tests/cases/` from the model |
 | `make signoff` | every level to GDS, the ECO top included, the sign-off command on the partition, the frozen top and the ECO top, then the project's checks of each (flat timing, view check, layout check, stricter antenna check, equivalence, four-state check, scan shift and capture on the routed netlists) |
+| `make eco-sources` | the rounding patch applied to a copy of the frozen RTL, model and benches in `build/eco/`, trace files made again by the patched model |
+| `make eco` | the ECO stage: release 1.2's routed top with the patched cone, in `build/rx_core_eco/` |
+| `make eco-probe` | the ECO stage must stop on three damaged databases |
+| `make eco-frozen-table` | regenerates the frozen table's exceptions from the ECO stage's list |
+| `make rounding` | the mean-error bench on the frozen and the patched top, with `make rounding-probe` |
 | `make eco-checks` | after `make signoff`: the project's checks of the ECO top alone |
 | `make eco-checks-probe` | equivalence, scan capture, four-state and layout checks of the ECO top must each fail on a bad input |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of the partition and the ECO top (release 1.3) with a manifest in `build/handoff/` |
 | `make handoff-timing` | after `make handoff`: the ECO top timed from `build/handoff/` and the kit alone, on the partition's views and flat, against its view check, sign-off and flat timing |
 | `make integration-tables` | after `make signoff`: the integration notes' insertion delay and port slack tables from the sign-off run |
-| `make pictures` | placed and routed pictures of both levels and the top's congestion map |
+| `make pictures` | placed and routed pictures of both levels, the routed ECO top and the top's congestion map |
 | `make channel-paths` | the tracker's history reads and weight write-back through the channel mouths, on sign-off's extraction |
 | `make layout-check-probe` | the layout check must reject release 1.1's outline, a taller top and a 2.88 um pin pitch, and the floorplan a partition too narrow for the pitch |
 | `make pin-orders` | regenerates the pin order tables in `doc/pins/` from the floorplans |
