@@ -174,5 +174,5 @@ Open:
 - The hand-off SDC carries one port reference register a mode, the slow
   corner's; sign-off takes another at the fast corner (up to 9.3 ps).
 
-CI (`bash .ci/run`, empty HOME) passed on a clean clone of commit 9c167f8 with the
-documents of release 1.2: 7 passed, 0 failed, in 314 s.
+CI (`bash .ci/run`, empty HOME) passed on a clean clone of commit 51051e0
+with the documents of release 1.3: 9 passed, 0 failed, in 241 s.
