@@ -10,6 +10,19 @@ synth = "build/rx_core/synth.v"
 def = "build/rx_core/final.def"
 gds = "build/rx_core/final.gds"
 
+# release 1.4 power targets, set before the job's first run and not changed
+# after it: 10% below release 1.3 with the banks' hand count, while sign-off
+# counts the banks as in release 1.3 (four partitions at
+# their own run's figure and the top's own logic); the figure with the hand count,
+# the top's own logic and the placed cells are held by make power-targets
+[[goal]]
+figure = "power_mw"
+max = 88.30
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.100
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rx_core_func.sdc", "constraints/rx_core_drivers.sdc"]

@@ -13,6 +13,18 @@ workload = "test=workload"
 from_ns = "full_window_from_ns"
 to_ns = "full_window_to_ns"
 
+# release 1.4 power targets, set before the job's first run and not changed
+# after it: 10% below release 1.3 with the banks' hand count, while sign-off
+# counts the banks as in release 1.3; the figure with the hand count,
+# the top's own logic and the placed cells are held by make power-targets
+[[goal]]
+figure = "power_mw"
+max = 20.50
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.100
+
 [[mode]]
 name = "func"
 sdc = ["constraints/subarray_func.sdc", "constraints/subarray_drivers.sdc"]
