@@ -10,7 +10,8 @@ module rx_core_tb;
   localparam int MAX_BLOCKS = 1024;
   localparam int FABRIC_PERIOD_NS = 10;
   localparam int MIN_RESET_NS = 40;
-  localparam logic [31:0] CORE_ID = 32'h5258_0002;
+  localparam logic [31:0] CORE_ID = 32'h5258_0102;
+  localparam longint TOTAL_LIMIT = 4 * 522240;
 
   localparam logic [11:0] ID_ADDR = 12'h000;
   localparam logic [11:0] CONTROL_ADDR = 12'h004;
@@ -31,6 +32,10 @@ module rx_core_tb;
   localparam int MODE_PILOT = 1;
   localparam int MODE_IMPULSE = 2;
   localparam int MODE_ZERO = 3;
+  localparam int MODE_TOTALS = 4;
+
+  localparam int PLAN_TIES = 0;
+  localparam int PLAN_SWITCH = 1;
 
   real core_period = 7.352;
   string test_name = "workload";
@@ -165,6 +170,15 @@ module rx_core_tb;
   int impulse_q [4];
   bit random_other_elements = 1'b0;
   bit random_inputs = 1'b0;
+  int totals_plan = PLAN_TIES;
+
+  // steered frames: all samples of a frame chosen for an exact combined total
+  int probe_first_frame = -1;
+  int probe_count = 0;
+  longint probe_target [16];
+  int probe_part [16];
+  logic [31:0] steered_word [4][8];
+  int steered_frame = -1;
 
   logic [31:0] beat_record [4][RING];
   bit chip_ring [4][FRAME_RING];
@@ -187,6 +201,10 @@ module rx_core_tb;
   logic [15:0] align_active_m = 16'h0;
   int offset_m [4];
   int out_shift_m = 6;
+  int shift_held = 6;
+  int control_change_slot = -1;
+  int control_change_value = 0;
+  realtime core_edge_time = 0.0;
 
   // partitions
   bit part_started [4];
@@ -232,6 +250,10 @@ module rx_core_tb;
   logic [31:0] last_dm_data = '0;
   int frames_checked = 0;
 
+  // rounding classes checked: ties by out_shift and sign, round-ups at the saturation ends
+  int tie_count [8][2];
+  int edge_count [8][2];
+
   function automatic int floor_div(int a, int b);
     if (a >= 0)
       return a / b;
@@ -270,6 +292,27 @@ module rx_core_tb;
     return int'(value);
   endfunction
 
+  function automatic longint half_step(int shift);
+    return (shift > 0) ? longint'(1) <<< (shift - 1) : longint'(0);
+  endfunction
+
+  function automatic int scale_sum(longint total, int shift);
+    return sat16((total + half_step(shift)) >>> shift);
+  endfunction
+
+  function automatic void count_rounding(longint total, int shift);
+    longint half;
+    half = half_step(shift);
+    if (shift == 0)
+      return;
+    if ((total & (2 * half - 1)) == half)
+      tie_count[shift][total < 0]++;
+    if ((total >>> shift) <= 32767 && ((total + half) >>> shift) > 32767)
+      edge_count[shift][0]++;
+    if ((total >>> shift) < -32768 && ((total + half) >>> shift) >= -32768)
+      edge_count[shift][1]++;
+  endfunction
+
   function automatic int field(logic [15:0] align, int p);
     return int'(align[4*p +: 3]);
   endfunction
@@ -297,6 +340,8 @@ module rx_core_tb;
     align_shadow_m = 16'h0;
     align_active_m = 16'h0;
     out_shift_m = 6;
+    shift_held = 6;
+    control_change_slot = -1;
     dm_count = 0;
     dm_total = 0;
     first_dm_slot = -1;
@@ -614,6 +659,132 @@ module rx_core_tb;
     return modulo(position_m - 8 - demod_origin + strobe_jitter, BLOCK);
   endfunction
 
+  // element 0 sums of a frame, split over the partitions: on the reset weights the total is 127 times the sum
+  function automatic int planned_sum(int frame, int part);
+    int index;
+    int magnitude;
+    if (totals_plan == PLAN_SWITCH) begin
+      // the total's low 7 bits stay at 64 or above, so a frame rounded with 64 and shifted by 7 differs from
+      // one rounded with 0
+      if (part == 0)
+        return 1 + modulo(frame * 37, 64);
+      return -64 - modulo(frame * 23, 64);
+    end
+    if (modulo(frame, 4) == 3)
+      return modulo(frame * 7919 + part * 104729, 401) - 200;
+    index = modulo(frame + 13 * part, 28);
+    magnitude = ((index % 2 == 0) ? 1 : 3) << (index / 4);
+    return ((index / 2) % 2 == 0) ? magnitude : -magnitude;
+  endfunction
+
+  function automatic int absolute(int value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  function automatic int share(int sum, int p);
+    int part;
+    part = floor_div(sum, 4);
+    return (p < sum - 4 * part) ? part + 1 : part;
+  endfunction
+
+  // all samples of a frame so that the combined I (part 0) or Q (part 1) is exactly the probe's target
+  function automatic void steer_frame(int frame);
+    int coefficient [128];
+    int value [128];
+    int order [128];
+    int part;
+    int index;
+    int held;
+    int step;
+    int other;
+    int j;
+    int k;
+    longint target;
+    longint most;
+    longint least;
+    longint rest;
+    longint left;
+    bit found;
+    steered_frame = frame;
+    part = probe_part[frame - probe_first_frame];
+    target = probe_target[frame - probe_first_frame];
+    for (int p = 0; p < 4; p++) begin
+      index = part_blocks[p] - 1;
+      for (int e = 0; e < 16; e++) begin
+        coefficient[32 * p + 2 * e] = (part == 0) ? weight_i[p][index][e] : weight_q[p][index][e];
+        coefficient[32 * p + 2 * e + 1] = (part == 0) ? -weight_q[p][index][e] : weight_i[p][index][e];
+      end
+    end
+    most = 0;
+    least = 0;
+    for (j = 0; j < 128; j++) begin
+      most += (coefficient[j] > 0) ? 127 * coefficient[j] : -128 * coefficient[j];
+      least += (coefficient[j] > 0) ? -128 * coefficient[j] : 127 * coefficient[j];
+      order[j] = j;
+      value[j] = 0;
+    end
+
+    // largest coefficients first
+    for (j = 1; j < 128; j++) begin
+      held = order[j];
+      k = j;
+      while (k > 0 && absolute(coefficient[order[k - 1]]) < absolute(coefficient[held])) begin
+        order[k] = order[k - 1];
+        k--;
+      end
+      order[k] = held;
+    end
+    if (frame == probe_first_frame)
+      $display("steered %s totals reach %0d to %0d", (part == 0) ? "I" : "Q", least, most);
+    rest = target;
+    if (target <= most && target >= least) begin
+      for (k = 0; k < 128; k++) begin
+        j = order[k];
+        if (coefficient[j] == 0)
+          continue;
+        step = int'(rest / coefficient[j]);
+        value[j] = (step > 127) ? 127 : (step < -128) ? -128 : step;
+        rest -= longint'(coefficient[j]) * value[j];
+      end
+    end
+
+    // the remainder is below the smallest coefficients, which take it in pairs
+    found = (rest == 0);
+    for (int a = 127; a >= 0 && !found && target <= most && target >= least; a--) begin
+      for (int b = 127; b >= 0 && !found; b--) begin
+        if (a == b || coefficient[order[a]] == 0 || coefficient[order[b]] == 0)
+          continue;
+        for (step = -255; step <= 255 && !found; step++) begin
+          if (value[order[a]] + step > 127 || value[order[a]] + step < -128)
+            continue;
+          left = rest - longint'(coefficient[order[a]]) * step;
+          if (left % coefficient[order[b]] != 0)
+            continue;
+          other = int'(left / coefficient[order[b]]);
+          if (value[order[b]] + other > 127 || value[order[b]] + other < -128)
+            continue;
+          value[order[a]] += step;
+          value[order[b]] += other;
+          rest = 0;
+          found = 1'b1;
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("bench: no samples give a total of %0d in frame %0d (reach %0d to %0d)", target, frame, least,
+                     most));
+      for (j = 0; j < 128; j++)
+        value[j] = 0;
+    end
+
+    for (int p = 0; p < 4; p++)
+      for (int b = 0; b < 8; b++)
+        for (int l = 0; l < 2; l++) begin
+          steered_word[p][b][16 * l +: 8] = 8'(value[32 * p + 2 * (2 * b + l)]);
+          steered_word[p][b][16 * l + 8 +: 8] = 8'(value[32 * p + 2 * (2 * b + l) + 1]);
+        end
+  endfunction
+
   // stimulus for one beat of partition p at source slot s
   function automatic logic [31:0] beat_value(int p, int s);
     int rel;
@@ -635,6 +806,18 @@ module rx_core_tb;
       return word;
     if (mode[p] == MODE_ZERO)
       return 32'h0;
+    if (frame >= probe_first_frame && frame < probe_first_frame + probe_count) begin
+      if (frame != steered_frame)
+        steer_frame(frame);
+      return steered_word[p][beat];
+    end
+    if (mode[p] == MODE_TOTALS) begin
+      if (beat == 0) begin
+        word[7:0] = 8'(share(planned_sum(frame, 0), p));
+        word[15:8] = 8'(share(planned_sum(frame, 1), p));
+      end
+      return word;
+    end
     if (mode[p] == MODE_IMPULSE) begin
       if (random_other_elements)
         word = $urandom;
@@ -759,7 +942,7 @@ module rx_core_tb;
         fail($sformatf("dm_valid of frame %0d at slot %0d, expected %0d (latency %0d)", frame, slot, due,
                        slot - (lock_slot + FRAME + FRAME * frame + 7)));
       dm_record[modulo(frame, FRAME_RING)] = dm_data;
-      dm_record_shift[modulo(frame, FRAME_RING)] = out_shift_m;
+      dm_record_shift[modulo(frame, FRAME_RING)] = shift_held;
       dm_record_check[modulo(frame, FRAME_RING)] = dm_check_enable;
       dm_count++;
       dm_total++;
@@ -777,9 +960,14 @@ module rx_core_tb;
     last_dm_data = dm_data;
   endfunction
 
+  // dm_data loads with the out_shift of the slot before
   always @(posedge clk_core) begin
     observe_outputs();
+    shift_held = out_shift_m;
     slot++;
+    core_edge_time = $realtime;
+    if (slot == control_change_slot)
+      out_shift_m = control_change_value;
     if (!rst_core_n) begin
       if (!core_in_reset)
         reset_model();
@@ -950,6 +1138,63 @@ module rx_core_tb;
     dm_check_enable = 1'b1;
   endtask
 
+  // CONTROL written so that out_shift first holds the new value in the given beat. The request rises on the
+  // fabric edge that ends the first data phase cycle, passes two core flops, the access takes the next core
+  // cycle and out_shift loads on the edge after, the fourth core edge after the request. A start whose request
+  // falls within 0.3 ns of a core edge is skipped, since the synchronizer could take either edge.
+  task automatic write_control_in_beat(input int beat, input int value);
+    realtime request_time;
+    realtime edge_after;
+    int edges;
+    int change_slot;
+    int change_position;
+    int tries;
+    repeat (8) @(posedge clk_fabric);
+    tries = 0;
+    do begin
+      @(posedge clk_fabric);
+      request_time = $realtime + 2 * FABRIC_PERIOD_NS;
+      #(1.0);
+      edges = int'($floor((request_time - core_edge_time) / core_period)) + 1;
+      edge_after = core_edge_time + edges * core_period;
+      change_slot = slot + edges + 3;
+      change_position = change_slot - (lock_slot + FRAME);
+      tries++;
+    end while ((modulo(change_position, FRAME) != beat || edge_after - request_time < 0.3
+                || request_time - (edge_after - core_period) < 0.3) && tries < 64);
+    if (tries >= 64) begin
+      fail($sformatf("bench: no CONTROL write start found for beat %0d", beat));
+      return;
+    end
+    control_change_value = value;
+    control_change_slot = change_slot;
+    ahb_request_now = 1'b1;
+    ahb_write(CONTROL_ADDR, 32'(value));
+    $display("CONTROL %0d in beat %0d: out_shift changes at position %0d, frame %0d is the first with it", value,
+             beat, change_position, floor_div(change_position - 7, FRAME));
+  endtask
+
+  task automatic check_tie_classes();
+    for (int s = 1; s < 8; s++) begin
+      $display("out_shift %0d: %0d positive and %0d negative ties checked", s, tie_count[s][0], tie_count[s][1]);
+      if (tie_count[s][0] == 0 || tie_count[s][1] == 0)
+        fail($sformatf("out_shift %0d: a sign of tie was never checked", s));
+    end
+  endtask
+
+  // A round-up reaches saturation only where 32767.5 * 2^s lies within the largest total, and reaches back
+  // from it at the negative end only where 32768 * 2^s + 1 does.
+  task automatic check_edge_classes();
+    for (int s = 1; s < 8; s++) begin
+      $display("out_shift %0d: %0d totals rounded up into saturation, %0d rounded up out of it", s,
+               edge_count[s][0], edge_count[s][1]);
+      if (edge_count[s][0] == 0 && (longint'(32768) <<< s) - half_step(s) <= TOTAL_LIMIT)
+        fail($sformatf("out_shift %0d: no total rounded up into saturation", s));
+      if (edge_count[s][1] == 0 && (longint'(32768) <<< s) + 1 <= TOTAL_LIMIT)
+        fail($sformatf("out_shift %0d: no total rounded up out of saturation", s));
+    end
+  endtask
+
   // waits in the core domain, read at the falling edge
   task automatic wait_slots(input int count);
     repeat (count) @(negedge clk_core);
@@ -1078,8 +1323,10 @@ module rx_core_tb;
         total_q += sum_q;
       end
       shift = dm_record_shift[modulo(f, FRAME_RING)];
-      expected_i = sat16(total_i >>> shift);
-      expected_q = sat16(total_q >>> shift);
+      expected_i = scale_sum(total_i, shift);
+      expected_q = scale_sum(total_q, shift);
+      count_rounding(total_i, shift);
+      count_rounding(total_q, shift);
       seen = dm_record[modulo(f, FRAME_RING)];
       frames_checked++;
       if (seen[15:0] !== 16'(expected_i) || seen[31:16] !== 16'(expected_q))
@@ -2037,6 +2284,45 @@ module rx_core_tb;
     start_stream();
     wait_lock();
     converge_and_check(blocks, "quadrature phases");
+
+    // A beam near 45 degrees on every element gives both weight parts nearly full size, so the combined sum
+    // reaches the saturation ends at out_shift 1 to 5. Each probe frame is steered to one total at an end, or
+    // to a tie at 24000.5 of either sign, which saturates if the overflow test looks one bit too low.
+    stop_stream();
+    apply_core_reset(100.0);
+    settle_core_registers();
+    for (int p = 0; p < 4; p++)
+      set_steering(p, 60.0, 3.14159265 / 2.0 + 0.02, 3.14159265 / 4.0 + 0.05 * p, 0.01);
+    noise_amp = 4;
+    new_epoch();
+    start_stream();
+    wait_lock();
+    for (int b = 0; b < 3; b++)
+      steady_block(b, 1'b1, 1000);
+    wait_phase(3, 300);
+    frames_done = dm_count;
+    for (int s = 1; s < 6; s++) begin
+      write_out_shift(s);
+      for (int part = 0; part < 2; part++) begin
+        probe_target[8 * part] = (longint'(32768) <<< s) - half_step(s) - 1;
+        probe_target[8 * part + 1] = (longint'(32768) <<< s) - half_step(s);
+        probe_target[8 * part + 2] = (longint'(32768) <<< s) - 1;
+        probe_target[8 * part + 3] = -(longint'(32768) <<< s) - 1;
+        probe_target[8 * part + 4] = -(longint'(32768) <<< s) - half_step(s);
+        probe_target[8 * part + 5] = -(longint'(32768) <<< s) - half_step(s) - 1;
+        probe_target[8 * part + 6] = (longint'(24000) <<< s) + half_step(s);
+        probe_target[8 * part + 7] = -(longint'(24000) <<< s) - half_step(s);
+        for (int k = 0; k < 8; k++)
+          probe_part[8 * part + k] = part;
+      end
+      probe_count = 16;
+      probe_first_frame = floor_div(position_m, FRAME) + 2;
+      wait_position(FRAME * (probe_first_frame + probe_count + 2));
+      probe_count = 0;
+    end
+    wait_slots(FRAME * 4);
+    check_frames(frames_done, dm_count - 1);
+    check_edge_classes();
   endtask
 
   // long idle input, then the pilot
@@ -2240,6 +2526,19 @@ module rx_core_tb;
       check_fe_errors();
     end
 
+    // a clear reaches its own partition alone
+    for (int p = 0; p < 4; p++)
+      wrong_first[p] = 1'b1;
+    wait_slots(40);
+    for (int p = 0; p < 4; p++)
+      wrong_first[p] = 1'b0;
+    wait_slots(4);
+    check_fe_errors();
+    for (int p = 3; p >= 0; p--) begin
+      clear_fe_error(p);
+      check_fe_errors();
+    end
+
     // out_shift on the combined sum
     write_out_shift(0);
     wait_position(FRAME * 300);
@@ -2248,6 +2547,38 @@ module rx_core_tb;
     write_out_shift(3);
     wait_position(FRAME * 800);
     check_frames(0, dm_count - 1);
+
+    // rounding at every out_shift on the reset weights, ties of both signs
+    stop_stream();
+    apply_core_reset(100.0);
+    settle_core_registers();
+    ahb_read(ID_ADDR, data);
+    expect_equal("ID revision", data[15:8], 1);
+    for (int p = 0; p < 4; p++)
+      mode[p] = MODE_TOTALS;
+    totals_plan = PLAN_TIES;
+    new_epoch();
+    start_stream();
+    wait_lock();
+    for (int s = 0; s < 8; s++) begin
+      write_out_shift(s);
+      wait_slots(FRAME * 48);
+    end
+    check_frames(0, dm_count - 1);
+    check_tie_classes();
+
+    // a CONTROL write in each beat, between out_shift 7 and 0, with every frame checked
+    totals_plan = PLAN_SWITCH;
+    wait_slots(FRAME * 4);
+    frames_done = dm_count;
+    for (int beat = 0; beat < FRAME; beat++) begin
+      write_control_in_beat(beat, (beat % 2 == 0) ? 0 : 7);
+      wait_slots(FRAME * 6);
+    end
+    check_frames(frames_done, dm_count - 1);
+    check_read(CONTROL_ADDR, 32'h7, "CONTROL after the writes in every beat");
+    if (part_blocks[0] > 2)
+      fail("bench: the rounding checks ran past the reset weights");
   endtask
 
   // watchdog
