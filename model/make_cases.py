@@ -134,6 +134,7 @@ def main():
     check_read_windows(model)
 
     write_hex(out / "trace_dm.hex", model.dm_data[:FRAMES])
+    write_hex(out / "trace_id.hex", [rx_model.CORE_ID])
 
     registers = []
     for block in range(rx_stimulus.TRACE_BLOCKS):

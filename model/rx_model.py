@@ -19,6 +19,8 @@ PROJECTION_SHIFT = 18
 VECTOR_POINT = 13
 WEIGHT_POINT = 6
 MAXIMUM_CHIPS = 2048
+REVISION = 1
+CORE_ID = 0x52580000 | (REVISION << 8) | LANES
 
 
 def signed(value, bits):
@@ -31,6 +33,13 @@ def signed(value, bits):
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
     return max(-high - 1, min(high, value))
+
+
+# round to nearest, ties upward, and saturate
+def scale_sum(total, out_shift):
+    half = (1 << out_shift) >> 1
+    high = (1 << 15) - 1
+    return np.clip((total + half) >> out_shift, -high - 1, high)
 
 
 def shift(value, amount):
@@ -431,9 +440,8 @@ class ReferenceModel:
                 keep = source >= 0
                 total_re[frames[keep]] += self.partitions[p].partial_re[source[keep]]
                 total_im[frames[keep]] += self.partitions[p].partial_im[source[keep]]
-        high = (1 << 15) - 1
-        out_re = np.clip(total_re >> self.out_shift, -high - 1, high)
-        out_im = np.clip(total_im >> self.out_shift, -high - 1, high)
+        out_re = scale_sum(total_re, self.out_shift)
+        out_im = scale_sum(total_im, self.out_shift)
         self.dm_data = [int((r & 0xFFFF) | ((i & 0xFFFF) << 16)) for r, i in zip(out_re, out_im)]
 
     def partition_registers(self, p, position):

@@ -26,7 +26,8 @@ module core_regs
   input  logic [PARTITIONS-1:0][31:0] cfg_rdata
 );
 
-  localparam logic [31:0] CORE_ID = {24'h525800, 8'(LANES)};
+  localparam logic [7:0] REVISION = 8'd1;
+  localparam logic [31:0] CORE_ID = {16'h5258, REVISION, 8'(LANES)};
 
   logic        top_access;
   logic        partition_access;

@@ -14,7 +14,6 @@ module rx_trace_tb;
   localparam int FIRST_OUTPUT = BEATS + BEATS - 1 + LATENCY;
   localparam int CHECK_END = FIRST_OUTPUT + BEATS * TRACE_FRAMES;
   localparam int END_CYCLE = CHECK_END + 2 * BEATS;
-  localparam logic [31:0] CORE_ID = 32'h5258_0002;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0006;
 
   localparam string PARTITION_NAMES [PARTITION_WORDS] = '{
@@ -104,10 +103,12 @@ module rx_trace_tb;
   // expected trace
   logic [31:0] dm_expected [0:TRACE_FRAMES];
   logic [31:0] registers_expected [0:TRACE_BLOCKS * BLOCK_WORDS];
+  logic [31:0] id_expected [0:1];
 
   initial begin
     $readmemh("tests/cases/trace_dm.hex", dm_expected);
     $readmemh("tests/cases/trace_registers.hex", registers_expected);
+    $readmemh("tests/cases/trace_id.hex", id_expected);
   end
 
   // mismatch log
@@ -299,7 +300,8 @@ module rx_trace_tb;
     reset_done = 1'b1;
     repeat (20) @(posedge clk_fabric);
 
-    if (dm_expected[0] != TRACE_FRAMES || registers_expected[0] != TRACE_BLOCKS * BLOCK_WORDS) begin
+    if (dm_expected[0] != TRACE_FRAMES || registers_expected[0] != TRACE_BLOCKS * BLOCK_WORDS
+        || id_expected[0] !== 32'd1) begin
       mismatch("expected files do not match the trace scenario; regenerate them");
     end
 
@@ -308,7 +310,7 @@ module rx_trace_tb;
     if (error) begin
       mismatch("ALIGN write answered ERROR");
     end
-    ahb_check(12'h000, CORE_ID, "ID");
+    ahb_check(12'h000, id_expected[1], "ID");
     ahb_check(12'h004, CONTROL_RESET, "CONTROL");
     ahb_check(12'h008, TRACE_ALIGN, "ALIGN");
     ahb_check(12'h00C, '0, "ALIGN_ACTIVE before lock");
