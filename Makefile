@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all eco-sources synth-rx_core_eco cases trace rounding rounding-probe tech synth synth-subarray synth-rx_core early early-subarray early-rx_core early-rx_core-synth floorplan place route scan-description FORCE
+.PHONY: all cases trace rounding rounding-probe tech synth synth-subarray synth-rx_core early early-subarray early-rx_core early-rx_core-synth floorplan place route scan-description FORCE
 
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -14,13 +14,6 @@ BLACKBOX_subarray :=
 RTL_rx_core := $(call design_files,rx_core)
 SDC_rx_core := constraints/rx_core_func.sdc constraints/rx_core_drivers.sdc
 BLACKBOX_rx_core := subarray
-
-# release 1.3: the frozen top's sources, patched in a copy
-RTL_rx_core_eco := $(addprefix build/eco/,$(RTL_rx_core))
-SDC_rx_core_eco := $(SDC_rx_core)
-BLACKBOX_rx_core_eco := subarray
-TOP_rx_core_eco := rx_core
-ECO_PROBE := build/eco_probe
 
 all: synth
 
@@ -50,10 +43,8 @@ SYNTH_COMMON := tools/synth.tcl tools/tools.mk build/tech/inputs.sha256 build/te
 $(eval $(call stamp,build/subarray/synth.sha256,$(RTL_subarray) $(SDC_subarray) $(SYNTH_COMMON)))
 $(eval $(call stamp,build/rx_core/synth.sha256,$(RTL_rx_core) $(SDC_rx_core) $(SYNTH_COMMON)))
 
-$(eval $(call stamp,build/rx_core_eco/synth.sha256,$(RTL_rx_core_eco) $(SDC_rx_core_eco) $(SYNTH_COMMON)))
 synth-subarray: build/subarray/synth.v
 synth-rx_core: build/rx_core/synth.v
-synth-rx_core_eco: build/rx_core_eco/synth.v
 synth: synth-subarray synth-rx_core
 
 # constraints before layout
@@ -67,7 +58,6 @@ early-rx_core-synth: build/rx_core/synth.v
 	signoff run signoff/rx_core.toml --early $< --out build/signoff/rx_core.early -j 4
 
 include tools/tools.mk
-include tools/eco_checks.mk
 
 # layout stages
 ifneq ($(wildcard flow/layout.mk),)
@@ -77,26 +67,6 @@ floorplan place route:
 	@echo "$@: flow/layout.mk is not in the checkout yet" >&2
 	@false
 endif
-
-# the rounding change of release 1.3 applied to a copy of the frozen RTL,
-# model and benches, with the trace files made again by the patched model
-ECO_PATCH := eco/rounding.patch
-ECO_SOURCES := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/*))
-$(eval $(call stamp,build/eco/sources.sha256,$(ECO_SOURCES) $(ECO_PATCH)))
-
-build/eco/applied: build/eco/sources.sha256
-	rm -rf build/eco/rtl build/eco/model build/eco/tb build/eco/tests $@
-	mkdir -p build/eco/tests
-	cp -r rtl model tb build/eco/
-	cp -r tests/cases build/eco/tests/
-	patch -p1 -d build/eco --batch --forward --fuzz 0 --no-backup-if-mismatch < $(ECO_PATCH) > build/eco/patch.log 2>&1 \
-	    || { cat build/eco/patch.log; echo "eco: $(ECO_PATCH) does not apply to the frozen sources" >&2; false; }
-	python3 build/eco/model/make_cases.py --out build/eco/tests/cases > build/eco/cases.log 2>&1 || { tail -5 build/eco/cases.log; false; }
-	touch $@
-
-$(RTL_rx_core_eco) build/eco/tb/rx_core_tb.sv build/eco/tb/rx_trace_tb.sv build/eco/tb/rx_stimulus_pkg.sv: build/eco/applied ;
-
-eco-sources: build/eco/applied
 
 # trace files from the reference model
 cases:
@@ -120,36 +90,31 @@ trace: build/trace/Vrx_trace_tb build/trace_subarray/Vsubarray_tb
 	build/trace_subarray/Vsubarray_tb +test=trace +period_ns=7.352 > build/trace_subarray/run.log
 	grep -x "BENCH PASS" build/trace_subarray/run.log
 
-# mean error of the dm samples at out_shift 1 and 6, on the frozen top and on the patched copy
+# mean error of the dm samples at out_shift 1 and 6
 ROUNDING_BENCH := tests/rounding/rounding_tb.sv
 
-build/rounding/frozen/Vrounding_tb: $(RTL_rx_core) $(ROUNDING_BENCH)
-build/rounding/eco/Vrounding_tb: $(RTL_rx_core_eco) $(ROUNDING_BENCH)
-build/rounding/frozen/Vrounding_tb build/rounding/eco/Vrounding_tb:
+build/rounding/Vrounding_tb: $(RTL_rx_core) $(ROUNDING_BENCH)
 	@mkdir -p $(@D)
 	$(VERILATOR_BENCH) --top-module rounding_tb -Mdir $(@D) $(KIT_MODELS) $^ > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; false; }
 
-build/rounding/%/run.log: build/rounding/%/Vrounding_tb
+build/rounding/run.log: build/rounding/Vrounding_tb
 	$< +period_ns=7.352 > $@
 
-rounding: build/rounding/frozen/run.log build/rounding/eco/run.log
-	python3 tests/rounding/check_figures.py truncation build/rounding/frozen/run.log
-	python3 tests/rounding/check_figures.py rounding build/rounding/eco/run.log
+rounding: build/rounding/run.log
+	python3 tests/rounding/check_figures.py rounding $<
 
-# the figure check must refuse the other release's formula and a missing figure
-rounding-probe: build/rounding/frozen/run.log build/rounding/eco/run.log
-	! python3 tests/rounding/check_figures.py rounding build/rounding/frozen/run.log
-	! python3 tests/rounding/check_figures.py truncation build/rounding/eco/run.log
-	grep -v mean_error_s6 build/rounding/eco/run.log > build/rounding/missing.log
+# the figure check must refuse the truncation formula and a missing figure
+rounding-probe: build/rounding/run.log
+	! python3 tests/rounding/check_figures.py truncation $<
+	grep -v mean_error_s6 $< > build/rounding/missing.log
 	! python3 tests/rounding/check_figures.py rounding build/rounding/missing.log
 	@echo "rounding-probe: the figure check failed on every bad input"
 
 # scan description of each level, traced from its placed or routed netlist,
-# and the map of its scan cells onto the RTL's registers for the capture run;
-# the ECO top's are traced again from its own netlist
+# and the map of its scan cells onto the RTL's registers for the capture run
 define scan_description
-build/scan/$(1)/subarray.stil build/scan/$(1)/subarray_cells.csv build/scan/$(1)/subarray_capture.svh: build/subarray/$(3).v
-build/scan/$(1)/rx_core.stil build/scan/$(1)/rx_core_cells.csv build/scan/$(1)/rx_core_capture.svh: build/$(2)/$(3).v build/subarray/$(3).v
+build/scan/$(1)/subarray.stil build/scan/$(1)/subarray_cells.csv build/scan/$(1)/subarray_capture.svh: build/subarray/$(1).v
+build/scan/$(1)/rx_core.stil build/scan/$(1)/rx_core_cells.csv build/scan/$(1)/rx_core_capture.svh: build/rx_core/$(1).v build/subarray/$(1).v
 .SECONDARY: $(foreach level,subarray rx_core,build/scan/$(1)/$(level)_cells.csv build/scan/$(1)/$(level)_capture.svh)
 
 build/scan/$(1)/%.stil build/scan/$(1)/%_cells.csv: constraints/%_shift.sdc tests/scan/scan_description.py tests/scan/chain_lengths.py
@@ -160,7 +125,6 @@ build/scan/$(1)/%_capture.svh: build/scan/$(1)/%_cells.csv tests/scan/capture_ma
 	python3 tests/scan/capture_map.py $$* $$< $$@ $$(filter %.v,$$^)
 endef
 
-$(foreach stage,placed final,$(eval $(call scan_description,$(stage),rx_core,$(stage))))
-$(eval $(call scan_description,rx_core_eco,rx_core_eco,final))
+$(foreach stage,placed final,$(eval $(call scan_description,$(stage))))
 
 scan-description: build/scan/final/subarray.stil build/scan/final/rx_core.stil

@@ -9,7 +9,6 @@ export EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 OPENROAD = openroad -no_init -exit
 
 .PHONY: view-check view-probe antenna-strict antenna-probe layout-check-probe channel-paths layout-subarray layout-rx_core views global-route pictures layout-check layout-check-subarray route gds flat-timing handoff signoff
-.PHONY: views-eco flat-timing-eco view-check-eco layout-check-eco antenna-strict-eco eco-checks eco-layout-probe eco-checks-probe
 .SECONDARY: $(foreach level,subarray rx_core,$(foreach stage,floorplan placed clock_tree global_routing detailed_routing eco final,build/$(level)/$(stage).odb build/$(level)/$(stage).def))
 
 LAYOUT_COMMON := flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl flow/common/scan.tcl build/tech/tech.mk
@@ -42,15 +41,6 @@ build/rx_core/%: export BLOCK_GDS = build/subarray/final.gds
 build/rx_core/%: export BLOCK_FAST_LIBS = build/subarray/subarray_fast.lib
 build/rx_core/%: export ABSTRACT_OPTIONS = -bloat_occupied_layers
 build/rx_core/%: export ROUTED = detailed_routing
-
-# the ECO top's views and hand-off constraints are written from its own
-# database; its files keep the top's name
-build/rx_core_eco/rx_core%: export OUT = build/rx_core_eco
-build/rx_core_eco/rx_core%: export BLOCK_LEFS = build/subarray/subarray.lef
-build/rx_core_eco/rx_core%: export ABSTRACT_OPTIONS = -bloat_occupied_layers
-build/rx_core_eco/handoff_%: export OUT = build/rx_core_eco
-
-level_name = $(or $(TOP_$(1)),$(1))
 
 # the top is floorplanned and routed on the routed partition's abstract and
 # timing views, and streamed with its GDS
@@ -90,33 +80,30 @@ build/signoff/%.rc/report.json: build/%/final.def
 
 # abstract and timing views of each routed level, one corner and mode a session
 define abstract
-build/$(1)/$(call level_name,$(1)).lef: build/$(1)/final.odb flow/common/abstract.tcl
+build/$(1)/$(1).lef: build/$(1)/final.odb flow/common/abstract.tcl
 	$$(PNR) flow/common/abstract.tcl > build/$(1)/abstract.log 2>&1 || { tail -20 build/$(1)/abstract.log; false; }
 endef
-$(foreach level,subarray rx_core rx_core_eco,$(eval $(call abstract,$(level))))
+$(foreach level,subarray rx_core,$(eval $(call abstract,$(level))))
 
 view_name = $(1)$(if $(filter shift,$(2)),_shift)_$(3)
 
 define view
-build/$(1)/$(call view_name,$(5),$(2),$(3)).lib: build/$(1)/final.odb build/signoff/$(1).rc/report.json flow/common/views.tcl constraints/$(5)_$(2).sdc
-	@if grep -n set_driving_cell constraints/$(5)_$(2).sdc; then echo "$$@: constraints/$(5)_$(2).sdc sets driving cells" >&2; false; fi
-	VIEW_LIB_FILES="$$($(3)_VIEW_LIBS)" VIEW_SDC=constraints/$(5)_$(2).sdc VIEW_SPEF=build/signoff/$(1).rc/parasitics/$(4).spef \
-	VIEW_NAME=$(call view_name,$(5),$(2),$(3)) VIEW=$$@ VIEW_BLOCK_LIBS="$(if $(filter rx_core,$(5)),build/subarray/$(call view_name,subarray,$(2),$(3)).lib)" \
+build/$(1)/$(call view_name,$(1),$(2),$(3)).lib: build/$(1)/final.odb build/signoff/$(1).rc/report.json flow/common/views.tcl constraints/$(1)_$(2).sdc
+	@if grep -n set_driving_cell constraints/$(1)_$(2).sdc; then echo "$$@: constraints/$(1)_$(2).sdc sets driving cells" >&2; false; fi
+	VIEW_LIB_FILES="$$($(3)_VIEW_LIBS)" VIEW_SDC=constraints/$(1)_$(2).sdc VIEW_SPEF=build/signoff/$(1).rc/parasitics/$(4).spef \
+	VIEW_NAME=$(call view_name,$(1),$(2),$(3)) VIEW=$$@ VIEW_BLOCK_LIBS="$(if $(filter rx_core,$(1)),build/subarray/$(call view_name,subarray,$(2),$(3)).lib)" \
 	    $$(PNR) flow/common/views.tcl > build/$(1)/views_$(2)_$(3).log 2>&1 || { tail -20 build/$(1)/views_$(2)_$(3).log; false; }
 endef
-$(foreach level,subarray rx_core rx_core_eco,$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
-    $(eval $(call view,$(level),$(mode),$(firstword $(subst :, ,$(corner))),$(lastword $(subst :, ,$(corner))),$(call level_name,$(level)))))))
+$(foreach level,subarray rx_core,$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
+    $(eval $(call view,$(level),$(mode),$(firstword $(subst :, ,$(corner))),$(lastword $(subst :, ,$(corner))))))))
 
 # the top's view of a corner and mode is written on the partition's
-$(foreach level,rx_core rx_core_eco,$(foreach mode,func shift,$(foreach corner,slow typ fast,\
-    $(eval build/$(level)/$(call view_name,rx_core,$(mode),$(corner)).lib: build/subarray/$(call view_name,subarray,$(mode),$(corner)).lib))))
+$(foreach mode,func shift,$(foreach corner,slow typ fast,\
+    $(eval build/rx_core/$(call view_name,rx_core,$(mode),$(corner)).lib: build/subarray/$(call view_name,subarray,$(mode),$(corner)).lib)))
 
-level_views = build/$(1)/$(call level_name,$(1)).lef \
-    $(foreach mode,func shift,$(foreach corner,slow typ fast,build/$(1)/$(call view_name,$(call level_name,$(1)),$(mode),$(corner)).lib))
-VIEWS := $(foreach level,subarray rx_core,$(call level_views,$(level)))
-ECO_VIEWS := $(call level_views,rx_core_eco)
+VIEWS := $(foreach level,subarray rx_core,build/$(level)/$(level).lef \
+    $(foreach mode,func shift,$(foreach corner,slow typ fast,build/$(level)/$(call view_name,$(level),$(mode),$(corner)).lib)))
 views: $(VIEWS)
-views-eco: $(ECO_VIEWS)
 
 layout-subarray: build/subarray/placed.def build/subarray/reports/summary.txt
 layout-rx_core: build/rx_core/placed.def build/rx_core/reports/summary.txt
@@ -168,31 +155,25 @@ gds: build/subarray/final.gds build/rx_core/final.gds
 SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 signoff_outputs = $(foreach level,$(1),build/signoff/$(level)/report.json $(foreach corner,$(SIGNOFF_CORNERS),build/signoff/$(level)/parasitics/$(corner).spef))
 
-$(call signoff_outputs,subarray rx_core rx_core_eco):
+$(call signoff_outputs,subarray rx_core):
 	@echo "$@ is missing: make signoff first" >&2
 	@false
 
 # flat timing across the hierarchy, on the sign-off runs' parasitics
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(mode):$(corner)))
 
-flat_timing = \
-	failed=0; \
+flat-timing: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timing.tcl
+	@failed=0; \
 	for run in $(FLAT_RUNS); do \
-	    mode=$${run%:*}; corner=$${run\#*:}; \
+	    mode=$${run%:*}; corner=$${run#*:}; \
 	    case $$corner in slow*) libs="$(SLOW_LIB_FILES)";; fast*) libs="$(FAST_LIB_FILES)";; esac; \
-	    MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" REPORTS=build/$(1)/reports \
-	    PARTITION_NETLIST=build/subarray/final.v TOP_NETLIST=build/$(1)/final.v \
-	    PARTITION_SPEF=build/signoff/subarray/parasitics/$$corner.spef TOP_SPEF=build/signoff/$(1)/parasitics/$$corner.spef \
-	        $(PNR) flow/checks/flat_timing.tcl > build/$(1)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
-	    grep -h "^flat timing:" build/$(1)/flat_$${mode}_$$corner.log || tail -3 build/$(1)/flat_$${mode}_$$corner.log; \
+	    MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" REPORTS=build/rx_core/reports \
+	    PARTITION_NETLIST=build/subarray/final.v TOP_NETLIST=build/rx_core/final.v \
+	    PARTITION_SPEF=build/signoff/subarray/parasitics/$$corner.spef TOP_SPEF=build/signoff/rx_core/parasitics/$$corner.spef \
+	        $(PNR) flow/checks/flat_timing.tcl > build/rx_core/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -h "^flat timing:" build/rx_core/flat_$${mode}_$$corner.log || tail -3 build/rx_core/flat_$${mode}_$$corner.log; \
 	done; \
 	exit $$failed
-
-flat-timing: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timing.tcl
-	@$(call flat_timing,rx_core)
-
-flat-timing-eco: build/subarray/final.v build/rx_core_eco/final.v flow/checks/flat_timing.tcl $(call signoff_outputs,subarray rx_core_eco)
-	@$(call flat_timing,rx_core_eco)
 
 # the top timed through the partition's views against flat timing, pin by
 # pin on the partition's boundary, on sign-off's parasitics; the views must
@@ -201,38 +182,29 @@ VIEW_CHECK_RUNS := $(foreach mode,func shift,$(foreach corner,slow:slow_1p08V_12
 VIEW_BOUND = 0.025
 
 view_check_run = \
-	LIB_FILES="$($(2)_VIEW_LIBS)" MODE=$(1) CORNER=$(3) PARTITION_NETLIST=build/subarray/final.v TOP_NETLIST=build/$(6)/final.v \
-	TOP_SPEF=build/signoff/$(6)/parasitics/$(3).spef PARTITION_SPEF=build/signoff/subarray/parasitics/$(3).spef \
-	PARTITION_VIEW=$(4) CONTEXT=$(5) RESULT=build/$(6)/view_check/$(5)_$(1)_$(2).tsv \
-	    $(PNR) flow/checks/view_check.tcl > build/$(6)/view_check/$(5)_$(1)_$(2).log 2>&1
+	LIB_FILES="$($(2)_VIEW_LIBS)" MODE=$(1) CORNER=$(3) PARTITION_NETLIST=build/subarray/final.v TOP_NETLIST=build/rx_core/final.v \
+	TOP_SPEF=build/signoff/rx_core/parasitics/$(3).spef PARTITION_SPEF=build/signoff/subarray/parasitics/$(3).spef \
+	PARTITION_VIEW=$(4) CONTEXT=$(5) RESULT=build/rx_core/view_check/$(5)_$(1)_$(2).tsv \
+	    $(PNR) flow/checks/view_check.tcl > build/rx_core/view_check/$(5)_$(1)_$(2).log 2>&1
 
-view_check = \
-	set -o pipefail; failed=0; \
+view-check: build/subarray/final.v build/rx_core/final.v flow/checks/view_check.tcl flow/checks/view_compare.py \
+    $(foreach mode,func shift,$(foreach corner,slow fast,build/subarray/$(call view_name,subarray,$(mode),$(corner)).lib))
+	@mkdir -p build/rx_core/view_check
+	@set -o pipefail; failed=0; \
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	    cmp -s <(grep -v '^\*DATE' build/signoff/subarray.rc/parasitics/$$corner.spef) <(grep -v '^\*DATE' build/signoff/subarray/parasitics/$$corner.spef) \
 	        || { echo "view check: the views' extraction at $$corner is not sign-off's"; failed=1; }; \
 	done; \
-	$(foreach run,$(VIEW_CHECK_RUNS),$(call view_check_one,$(subst :, ,$(run)),$(1))) \
+	$(foreach run,$(VIEW_CHECK_RUNS),$(call view_check_one,$(subst :, ,$(run)))) \
 	exit $$failed
 
-view_check_one = $(call view_check_pair,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(2))
+view_check_one = $(call view_check_pair,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)))
 view_check_pair = \
-	{ $(call view_check_run,$(1),$(2),$(3),,flat,$(4)) && \
-	  $(call view_check_run,$(1),$(2),$(3),build/subarray/$(call view_name,subarray,$(1),$(2)).lib,views,$(4)) && \
-	  python3 flow/checks/view_compare.py --flat build/$(4)/view_check/flat_$(1)_$(2).tsv --views build/$(4)/view_check/views_$(1)_$(2).tsv \
-	      --bound $(VIEW_BOUND) --label "$(1) $(3)" --table build/$(4)/view_check/difference_$(1)_$(2).tsv | grep -v " (ok)"; \
+	{ $(call view_check_run,$(1),$(2),$(3),,flat) && \
+	  $(call view_check_run,$(1),$(2),$(3),build/subarray/$(call view_name,subarray,$(1),$(2)).lib,views) && \
+	  python3 flow/checks/view_compare.py --flat build/rx_core/view_check/flat_$(1)_$(2).tsv --views build/rx_core/view_check/views_$(1)_$(2).tsv \
+	      --bound $(VIEW_BOUND) --label "$(1) $(3)" --table build/rx_core/view_check/difference_$(1)_$(2).tsv | grep -v " (ok)"; \
 	} || failed=1;
-
-CHECK_VIEWS := $(foreach mode,func shift,$(foreach corner,slow fast,build/subarray/$(call view_name,subarray,$(mode),$(corner)).lib))
-
-view-check: build/subarray/final.v build/rx_core/final.v flow/checks/view_check.tcl flow/checks/view_compare.py $(CHECK_VIEWS)
-	@mkdir -p build/rx_core/view_check
-	@$(call view_check,rx_core)
-
-view-check-eco: build/subarray/final.v build/rx_core_eco/final.v flow/checks/view_check.tcl flow/checks/view_compare.py $(CHECK_VIEWS) \
-    $(call signoff_outputs,subarray rx_core_eco)
-	@mkdir -p build/rx_core_eco/view_check
-	@$(call view_check,rx_core_eco)
 
 # the check must fail on a view written on the flow's own extraction
 build/view_probe/subarray_slow.lib: build/subarray/final.odb flow/common/views.tcl constraints/subarray_func.sdc
@@ -242,8 +214,8 @@ build/view_probe/subarray_slow.lib: build/subarray/final.odb flow/common/views.t
 
 view-probe: build/view_probe/subarray_slow.lib build/rx_core/final.v flow/checks/view_check.tcl flow/checks/view_compare.py
 	@mkdir -p build/rx_core/view_check
-	$(call view_check_run,func,slow,slow_1p08V_125C,,flat,rx_core)
-	$(call view_check_run,func,slow,slow_1p08V_125C,build/view_probe/subarray_slow.lib,probe,rx_core)
+	$(call view_check_run,func,slow,slow_1p08V_125C,,flat)
+	$(call view_check_run,func,slow,slow_1p08V_125C,build/view_probe/subarray_slow.lib,probe)
 	python3 flow/checks/view_compare.py --flat build/rx_core/view_check/flat_func_slow.tsv --views build/rx_core/view_check/probe_func_slow.tsv \
 	    --bound $(VIEW_BOUND) --label "probe func slow_1p08V_125C" | grep -v FAIL; test $${PIPESTATUS[0]} -eq 1
 
@@ -253,19 +225,17 @@ view-probe: build/view_probe/subarray_slow.lib build/rx_core/final.v flow/checks
 .PHONY: integration-tables integration-probe
 INTEGRATION_RUN = commit $(shell git rev-parse --short HEAD)
 INTEGRATION_CORNERS := slow:slow_1p08V_125C:max fast:fast_1p32V_m40C:min
-# the tables describe the hand-off's top, the ECO top of release 1.3
-INTEGRATION_TOP := rx_core_eco
-INTEGRATION_SESSIONS := $(foreach level,subarray $(INTEGRATION_TOP),$(foreach corner,$(INTEGRATION_CORNERS),build/integration/$(level)_$(word 2,$(subst :, ,$(corner))).tsv))
-INTEGRATION_TABLES = python3 flow/checks/integration_tables.py --signoff build/signoff --top $(INTEGRATION_TOP)
+INTEGRATION_SESSIONS := $(foreach level,subarray rx_core,$(foreach corner,$(INTEGRATION_CORNERS),build/integration/$(level)_$(word 2,$(subst :, ,$(corner))).tsv))
+INTEGRATION_TABLES = python3 flow/checks/integration_tables.py --signoff build/signoff
 
 define port_session
 build/integration/$(1)_$(3).tsv: build/signoff/$(1)/report.json flow/checks/port_slack.tcl
 	@mkdir -p $$(@D)
-	SIDE=$(4) LIB_FILES="$$($(2)_VIEW_LIBS) $(if $(filter rx_core%,$(1)),build/subarray/subarray_$(2).lib)" DATABASE=build/$(1)/final.odb \
+	SIDE=$(4) LIB_FILES="$$($(2)_VIEW_LIBS) $(if $(filter rx_core,$(1)),build/subarray/subarray_$(2).lib)" DATABASE=build/$(1)/final.odb \
 	SDC=build/signoff/$(1)/timing/func/$(3)/effective.sdc SPEF=build/signoff/$(1)/parasitics/$(3).spef RESULT=$$@ \
 	    $$(PNR) flow/checks/port_slack.tcl > build/integration/$(1)_$(3).log 2>&1 || { tail -20 build/integration/$(1)_$(3).log; false; }
 endef
-$(foreach level,subarray $(INTEGRATION_TOP),$(foreach corner,$(INTEGRATION_CORNERS),\
+$(foreach level,subarray rx_core,$(foreach corner,$(INTEGRATION_CORNERS),\
     $(eval $(call port_session,$(level),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(word 3,$(subst :, ,$(corner)))))))
 
 integration-tables: $(INTEGRATION_SESSIONS) flow/checks/integration_tables.py
@@ -286,7 +256,7 @@ integration-probe: $(INTEGRATION_SESSIONS) flow/checks/integration_tables.py
 	sed -i '3s/\t/ /2' $(INTEGRATION_PROBE)/garbled/subarray_fast_1p32V_m40C.tsv
 	$(INTEGRATION_PROBE_TABLES) --sessions $(INTEGRATION_PROBE)/garbled 2> $(INTEGRATION_PROBE)/garbled.err; \
 	    test $$? -eq 2 && grep "unparsed line" $(INTEGRATION_PROBE)/garbled.err
-	grep -Pv '^port\tdm_' build/integration/$(INTEGRATION_TOP)_slow_1p08V_125C.tsv > $(INTEGRATION_PROBE)/missing/$(INTEGRATION_TOP)_slow_1p08V_125C.tsv
+	grep -Pv '^port\tdm_' build/integration/rx_core_slow_1p08V_125C.tsv > $(INTEGRATION_PROBE)/missing/rx_core_slow_1p08V_125C.tsv
 	$(INTEGRATION_PROBE_TABLES) --sessions $(INTEGRATION_PROBE)/missing 2> $(INTEGRATION_PROBE)/missing.err; \
 	    test $$? -eq 2 && grep "no top port matches" $(INTEGRATION_PROBE)/missing.err
 	@test ! -e $(INTEGRATION_PROBE)/ports.rst
@@ -298,31 +268,25 @@ build/%/final_power.v: build/%/final.odb flow/common/handoff_netlist.tcl
 
 # each mode's constraints written out by the router, for the hand-off
 define handoff_sdc
-build/$(1)/handoff_$(2).sdc: build/$(1)/final.odb flow/common/handoff_sdc.tcl constraints/$(3)_$(2).sdc constraints/$(3)_drivers.sdc \
-    build/signoff/$(1)/parasitics/slow_1p08V_125C.spef $(if $(filter rx_core,$(3)),build/subarray/subarray_slow.lib)
-	MODE_SDC_FILES="constraints/$(3)_$(2).sdc constraints/$(3)_drivers.sdc" SDC_OUT=$$@ SDC_SPEF=build/signoff/$(1)/parasitics/slow_1p08V_125C.spef \
-	VIEW_BLOCK_LIBS="$(if $(filter rx_core,$(3)),build/subarray/subarray_slow.lib)" \
+build/$(1)/handoff_$(2).sdc: build/$(1)/final.odb flow/common/handoff_sdc.tcl constraints/$(1)_$(2).sdc constraints/$(1)_drivers.sdc \
+    build/signoff/$(1)/parasitics/slow_1p08V_125C.spef $(if $(filter rx_core,$(1)),build/subarray/subarray_slow.lib)
+	MODE_SDC_FILES="constraints/$(1)_$(2).sdc constraints/$(1)_drivers.sdc" SDC_OUT=$$@ SDC_SPEF=build/signoff/$(1)/parasitics/slow_1p08V_125C.spef \
+	VIEW_BLOCK_LIBS="$(if $(filter rx_core,$(1)),build/subarray/subarray_slow.lib)" \
 	    $$(PNR) flow/common/handoff_sdc.tcl > build/$(1)/handoff_$(2)_sdc.log 2>&1 || { tail -20 build/$(1)/handoff_$(2)_sdc.log; false; }
 endef
-$(foreach level,subarray rx_core rx_core_eco,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode),$(call level_name,$(level))))))
+$(foreach level,subarray rx_core,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
 
-# hand-off of release 1.3: the partition and the ECO top, whose files keep
-# the top's name
+# hand-off of both levels, named with the release that it carries
 # the parasitics are sign-off's own extraction, and every input of each
 # level's sign-off run must be unchanged, so that the parasitics and the
 # partition's views are those that were signed off
 HANDOFF := build/handoff
-HANDOFF_RELEASE := 1.3
-# build folder, name in the hand-off and scan folder of each level
-HANDOFF_LEVELS := subarray:subarray:final rx_core_eco:rx_core:rx_core_eco
+HANDOFF_RELEASE := 1.4
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-HANDOFF_SIGNOFF := $(call signoff_outputs,subarray rx_core_eco)
-HANDOFF_SCAN := build/scan/final/subarray.stil build/scan/final/subarray_cells.csv build/scan/rx_core_eco/rx_core.stil build/scan/rx_core_eco/rx_core_cells.csv
+HANDOFF_SIGNOFF := $(call signoff_outputs,subarray rx_core)
 
-handoff: $(call level_views,subarray) $(ECO_VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_SCAN) \
-    $(foreach level,subarray rx_core_eco,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final_power.v build/$(level)/handoff_func.sdc build/$(level)/handoff_shift.sdc)
-	@for entry in $(HANDOFF_LEVELS); do \
-	    level=$${entry%%:*}; \
+handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final_power.v build/$(level)/handoff_func.sdc build/$(level)/handoff_shift.sdc build/scan/final/$(level).stil build/scan/final/$(level)_cells.csv)
+	@for level in subarray rx_core; do \
 	    jq -r '.inputs | to_entries[] | "\(.value)  \(.key)"' build/signoff/$$level/report.json | sha256sum --quiet -c - \
 	        || { echo "handoff: $$level changed after its sign-off run" >&2; exit 1; }; \
 	    for corner in $(HANDOFF_CORNERS); do \
@@ -336,33 +300,31 @@ handoff: $(call level_views,subarray) $(ECO_VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_
 	if [ -n "$$(git status --porcelain --untracked-files=no -- . ':!runs/signoff.csv')" ]; then commit="$$commit dirty"; fi; \
 	echo "file,level,kind,corner or mode,release,commit,sha256" > $(HANDOFF)/MANIFEST; \
 	add() { cp $$1 $(HANDOFF)/$$2; echo "$$2,$$3,$$4,$$5,$(HANDOFF_RELEASE),$$commit,$$(sha256sum $(HANDOFF)/$$2 | cut -d' ' -f1)" >> $(HANDOFF)/MANIFEST; }; \
-	for entry in $(HANDOFF_LEVELS); do \
-	    IFS=: read folder level scan <<< "$$entry"; \
-	    dir=build/$$folder; scan=build/scan/$$scan; signoff=build/signoff/$$folder; \
-	    add $$dir/final.gds $$level.gds $$level gds ""; \
-	    add $$dir/$$level.lef $$level.lef $$level "lef abstract" ""; \
+	for level in subarray rx_core; do \
+	    add build/$$level/final.gds $$level.gds $$level gds ""; \
+	    add build/$$level/$$level.lef $$level.lef $$level "lef abstract" ""; \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        add $$dir/$${level}_$${corner%:*}.lib $${level}_$${corner%:*}.lib $$level "liberty in func mode on sign-off's extraction" $${corner#*:}; \
-	        add $$dir/$${level}_shift_$${corner%:*}.lib $${level}_shift_$${corner%:*}.lib $$level "liberty in shift mode on sign-off's extraction" $${corner#*:}; \
+	        add build/$$level/$${level}_$${corner%:*}.lib $${level}_$${corner%:*}.lib $$level "liberty in func mode on sign-off's extraction" $${corner#*:}; \
+	        add build/$$level/$${level}_shift_$${corner%:*}.lib $${level}_shift_$${corner%:*}.lib $$level "liberty in shift mode on sign-off's extraction" $${corner#*:}; \
 	    done; \
-	    add $$dir/final.v $$level.v $$level netlist ""; \
-	    add $$dir/final_power.v $${level}_power.v $$level "netlist with supply pins" ""; \
+	    add build/$$level/final.v $$level.v $$level netlist ""; \
+	    add build/$$level/final_power.v $${level}_power.v $$level "netlist with supply pins" ""; \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        add $$signoff/parasitics/$${corner#*:}.spef $${level}_$${corner#*:}.spef $$level "spef of the sign-off extraction" $${corner#*:}; \
+	        add build/signoff/$$level/parasitics/$${corner#*:}.spef $${level}_$${corner#*:}.spef $$level "spef of the sign-off extraction" $${corner#*:}; \
 	    done; \
-	    add $$dir/handoff_func.sdc $${level}_func.sdc $$level "sdc with its input drivers written out" func; \
-	    add $$dir/handoff_shift.sdc $${level}_shift.sdc $$level "sdc with its input drivers written out" shift; \
-	    add $$scan/$$level.stil $$level.stil $$level "stil scan description" shift; \
-	    add $$scan/$${level}_cells.csv $${level}_scan_cells.csv $$level "scan cells in shift order" shift; \
-	    add $$signoff/report.json $${level}_signoff.json $$level "sign-off report $$(jq -r .verdict $$signoff/report.json) of $$(jq -r .name $$signoff/report.json)" ""; \
+	    add build/$$level/handoff_func.sdc $${level}_func.sdc $$level "sdc with its input drivers written out" func; \
+	    add build/$$level/handoff_shift.sdc $${level}_shift.sdc $$level "sdc with its input drivers written out" shift; \
+	    add build/scan/final/$$level.stil $$level.stil $$level "stil scan description" shift; \
+	    add build/scan/final/$${level}_cells.csv $${level}_scan_cells.csv $$level "scan cells in shift order" shift; \
+	    add build/signoff/$$level/report.json $${level}_signoff.json $$level "sign-off report $$(jq -r .verdict build/signoff/$$level/report.json) of $$(jq -r .name build/signoff/$$level/report.json)" ""; \
 	done
 	@awk -F, 'NF != 7 { print "handoff: MANIFEST line " NR " has " NF " fields"; bad = 1 } END { exit bad }' $(HANDOFF)/MANIFEST
 	@echo "handoff: release $(HANDOFF_RELEASE), $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 1)) files in $(HANDOFF), commit $$(cut -d, -f6 $(HANDOFF)/MANIFEST | sed -n 2p)"
 
 # the top timed from the hand-off folder and the kit alone, as a new user
 # would: on the partition's views against the view check and sign-off, and
-# flat against flat timing, all of the ECO top that the hand-off carries; the
-# sessions read the cell and memory Liberty that sign-off read at the corner
+# flat against flat timing; the sessions read the cell and memory Liberty that
+# sign-off read at the corner
 HANDOFF_TIMING := build/handoff_timing
 HANDOFF_TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 slow_1p08V_125C_KIT_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -383,8 +345,8 @@ handoff_session = \
 
 handoff_run = $(call handoff_session,$(1),$(2),$(3),$(HANDOFF_TIMING),$(call handoff_view,$(if $(filter funcview,$(1)),func,$(2)),$(3)),$(HANDOFF)/subarray_$(3).spef)
 
-HANDOFF_COMPARE = python3 flow/checks/handoff_compare.py --signoff build/signoff/rx_core_eco --flat build/rx_core_eco/reports --flat-logs build/rx_core_eco \
-	--view-check build/rx_core_eco/view_check
+HANDOFF_COMPARE = python3 flow/checks/handoff_compare.py --signoff build/signoff/rx_core --flat build/rx_core/reports --flat-logs build/rx_core \
+	--view-check build/rx_core/view_check
 
 .PHONY: handoff-timing handoff-timing-probe handoff-inputs
 
@@ -453,28 +415,17 @@ memory-power-probe: build/signoff/subarray/activity/activity.tcl build/subarray/
 SIGNOFF_JOBS = 6
 # a release run records its figures: make signoff SIGNOFF_OPTIONS=--record
 SIGNOFF_OPTIONS =
-PROJECT_CHECKS := flat-timing view-check layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final scan-capture-final memory-power
-ECO_CHECKS := flat-timing-eco view-check-eco layout-check-eco antenna-strict-eco equiv-eco xcheck-eco scan-shift-eco scan-capture-eco rounding eco-frozen-check
+PROJECT_CHECKS := flat-timing view-check layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final scan-capture-final memory-power rounding
 
-signoff: gds views eco-sources build/rx_core_eco/synth.v build/rx_core_eco/final.gds views-eco
+signoff: gds views
 	@set -o pipefail; failed=0; \
-	for level in subarray rx_core rx_core_eco; do \
+	for level in subarray rx_core; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$$level | tail -1 || failed=1; \
 	done; \
-	for check in $(PROJECT_CHECKS) $(ECO_CHECKS); do \
+	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; failed=1; }; \
 	done; \
 	exit $$failed
-
-# the ECO top's checks alone, after its sign-off run
-eco-checks:
-	@failed=0; \
-	for check in $(ECO_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; failed=1; }; \
-	done; \
-	exit $$failed
-
-eco-checks-probe: eco-equiv-probe eco-capture-probe eco-xcheck-probe eco-layout-probe
 
 # global route of the partition, for the channels
 build/subarray/reports/global_route.txt: build/subarray/placed.odb flow/subarray/global_route.tcl
@@ -517,7 +468,7 @@ build/%/congestion_routing.png: build/%/global_routing.guide build/%/global_rout
 	$(CONGESTION_MAP) --guide $< --def build/$*/global_routing.def --image $@ > build/$*/congestion_map.log || { cat build/$*/congestion_map.log; false; }
 	@grep -h "over 1.0" build/$*/congestion_map.log
 
-pictures: $(foreach level,subarray rx_core,build/$(level)/placement.png build/$(level)/routed.png) build/rx_core_eco/routed.png build/subarray/congestion.png build/rx_core/congestion_routing.png
+pictures: $(foreach level,subarray rx_core,build/$(level)/placement.png build/$(level)/routed.png) build/subarray/congestion.png build/rx_core/congestion_routing.png
 
 # the map must refuse a guide line that it cannot parse, a layer that the
 # technology lacks and a top without partitions
@@ -565,24 +516,6 @@ channel-paths: build/subarray/final.odb build/signoff/subarray.rc/report.json fl
 	    || { tail -5 build/subarray/channel_paths.log; false; }
 	@grep " ns  " build/subarray/channel_paths.log
 
-# the ECO top keeps the frozen top's outline, pins, strip and chains
-layout-check-eco: build/rx_core_eco/final.def build/subarray/subarray.lef flow/checks/floorplan_check.tcl
-	@LEVEL=rx_core STAGE=final DEF=$< BLOCK_LEFS=build/subarray/subarray.lef \
-	    $(PNR) flow/checks/floorplan_check.tcl > build/rx_core_eco/check_final.log 2>&1; status=$$?; \
-	grep -E "^(ok|FAIL|warn|info|floorplan check)" build/rx_core_eco/check_final.log; \
-	exit $$status
-
-# and must fail on it with one cell taken out of its place
-$(ECO_PROBE)/unplaced.def: build/rx_core_eco/final.def
-	@mkdir -p $(@D)
-	awk '!done && / \+ PLACED \( / { sub(/\+ PLACED \( -?[0-9]+ -?[0-9]+ \) [A-Z0-9]+/, "+ UNPLACED"); done = 1 } 1' $< > $@
-	! cmp -s $< $@
-
-eco-layout-probe: $(ECO_PROBE)/unplaced.def build/subarray/subarray.lef flow/checks/floorplan_check.tcl
-	LEVEL=rx_core STAGE=final DEF=$< BLOCK_LEFS=build/subarray/subarray.lef \
-	    $(PNR) flow/checks/floorplan_check.tcl > $(ECO_PROBE)/unplaced.log 2>&1; test $$? -ne 0
-	grep "^FAIL.*every cell placed (1 not)" $(ECO_PROBE)/unplaced.log
-
 # the check must reject release 1.1's outline and a closed-up pin pitch
 build/layout_probe/rx_core_outline.def: build/rx_core/floorplan.def tests/layout/outline_probe.py
 build/layout_probe/rx_core_ratio.def: build/rx_core/floorplan.def tests/layout/outline_probe.py
@@ -611,7 +544,7 @@ layout-check-probe: build/layout_probe/rx_core_outline.def build/layout_probe/rx
 	    $(PNR) build/layout_probe/flow/subarray/floorplan.tcl > build/layout_probe/narrow.log 2>&1; test $$? -ne 0
 	grep "floorplan: 178 pins at 3.36 um need 658.72 um of the north edge" build/layout_probe/narrow.log
 
-# stricter antenna check of every GDS
+# stricter antenna check of both GDS files
 # the kit's deck counts a net as protected when any diffusion joins it, even
 # one that only a higher metal reaches; this run-time copy of it counts only
 # a diode on the net, and flags every gate without one
@@ -624,7 +557,7 @@ build/tech/antenna_strict.drc: $(ANTENNA_DECKS)/antenna.drc
 
 build/%/antenna_strict.lyrdb: build/%/final.gds build/tech/antenna_strict.drc
 	rm -f $@
-	klayout -b -r build/tech/antenna_strict.drc -rd input=$(abspath $<) -rd topcell=$(call level_name,$*) -rd report=$(abspath $@) -rd threads=$(ANTENNA_THREADS) > build/$*/antenna_strict.log 2>&1 || { tail -5 build/$*/antenna_strict.log; false; }
+	klayout -b -r build/tech/antenna_strict.drc -rd input=$(abspath $<) -rd topcell=$* -rd report=$(abspath $@) -rd threads=$(ANTENNA_THREADS) > build/$*/antenna_strict.log 2>&1 || { tail -5 build/$*/antenna_strict.log; false; }
 	@test -s $@ || { grep -m3 ERROR build/$*/antenna_strict.log; false; }
 
 antenna-strict: build/subarray/antenna_strict.lyrdb build/rx_core/antenna_strict.lyrdb flow/checks/antenna_count.py
@@ -633,9 +566,6 @@ antenna-strict: build/subarray/antenna_strict.lyrdb build/rx_core/antenna_strict
 	    python3 flow/checks/antenna_count.py $$level build/$$level/antenna_strict.lyrdb || failed=1; \
 	done; \
 	exit $$failed
-
-antenna-strict-eco: build/rx_core_eco/antenna_strict.lyrdb flow/checks/antenna_count.py
-	@python3 flow/checks/antenna_count.py rx_core_eco $<
 
 # the check must fail on an inverter with a 300 um wire on its input
 build/antenna_probe/probe.lyrdb: tests/antenna/antenna_probe.py build/tech/antenna_strict.drc
@@ -647,6 +577,3 @@ build/antenna_probe/probe.lyrdb: tests/antenna/antenna_probe.py build/tech/anten
 
 antenna-probe: build/antenna_probe/probe.lyrdb flow/checks/antenna_count.py
 	python3 flow/checks/antenna_count.py probe $<; test $$? -eq 1
-
-# release 1.3 ECO stage
-include flow/eco.mk

@@ -78,19 +78,14 @@ class Facts:
                 self.slacks.append((side, role, is_port == "1", number(slack, where), end, start))
 
 
-# sign-off folder and session prefix of each level; the hand-off's top may be
-# another configuration of rx_core
-FOLDERS = {"subarray": "subarray", "rx_core": "rx_core"}
-
-
 def facts(signoff, level, corner):
-    return Facts(Path(signoff) / FOLDERS[level] / "timing" / "func" / corner / "sta.tsv")
+    return Facts(Path(signoff) / level / "timing" / "func" / corner / "sta.tsv")
 
 
 # the run's inputs must be the checkout's, or the tables belong to another tree
 
 def check_inputs(signoff, level):
-    path = Path(signoff) / FOLDERS[level] / "report.json"
+    path = Path(signoff) / level / "report.json"
     try:
         report = json.loads(path.read_text())
     except (OSError, ValueError) as error:
@@ -277,7 +272,7 @@ def budget_cell(budgets, ports, key):
 
 
 def port_table(signoff, sessions):
-    top_ports = Session(Path(sessions) / f"{FOLDERS['rx_core']}_{SETUP_CORNER}.tsv").ports
+    top_ports = Session(Path(sessions) / f"rx_core_{SETUP_CORNER}.tsv").ports
     fabric = scan_chains(top_ports)
     core_scan = ["scan_en", "scan_mode"] + [f"scan_{way}[{chain}]" for chain in range(fabric) for way in ("in", "out")]
     ahb_inputs = ["ahb_hsel", "ahb_haddr[*]", "ahb_htrans[*]", "ahb_hwrite", "ahb_hsize[*]", "ahb_hburst[*]",
@@ -299,9 +294,9 @@ def port_table(signoff, sessions):
     budgets = {}
     differences = []
     for level in ("rx_core", "subarray"):
-        budgets[level] = Budgets(Path(signoff) / FOLDERS[level] / "timing" / "func" / SETUP_CORNER / "effective.sdc")
+        budgets[level] = Budgets(Path(signoff) / level / "timing" / "func" / SETUP_CORNER / "effective.sdc")
         for corner, side in ((SETUP_CORNER, "max"), (HOLD_CORNER, "min")):
-            session = Session(Path(sessions) / f"{FOLDERS[level]}_{corner}.tsv")
+            session = Session(Path(sessions) / f"{level}_{corner}.tsv")
             found, hidden = port_slacks(session, facts(signoff, level, corner), side, differences)
             slacks[(level, side)] = (found, list(session.ports), hidden)
 
@@ -364,9 +359,7 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--clocks", required=True)
     parser.add_argument("--ports", required=True)
-    parser.add_argument("--top", default="rx_core")
     options = parser.parse_args()
-    FOLDERS["rx_core"] = options.top
     try:
         for level in ("subarray", "rx_core"):
             verdict = check_inputs(options.signoff, level)

@@ -1,159 +1,0 @@
-include = ["signoff/rx_core_eco.limits.toml", "signoff/rx_core_eco.frozen.toml"]
-design = "designs/rx_core_eco.json"
-
-# timing views of the placed partition; an early run may point elsewhere
-[vars]
-subarray_views = "build/subarray"
-
-# the patched top's synthesis, and the frozen top after the rounding ECO
-[files]
-synth = "build/rx_core_eco/synth.v"
-def = "build/rx_core_eco/final.def"
-gds = "build/rx_core_eco/final.gds"
-
-# release 1.2's routed top, as make rebuilds it from the frozen sources
-[frozen]
-start = "build/rx_core/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-
-# the ECO's own targets, set from the patched synthesis before the first ECO
-# run: the cone into dm_data and the ID's read bit has 704 cells on 812 nets
-[[goal]]
-figure = "cells_added"
-max = 1408
-
-[[goal]]
-figure = "cells_removed"
-max = 1408
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1624
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.100
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rx_core_func.sdc", "constraints/rx_core_drivers.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rx_core_shift.sdc", "constraints/rx_core_drivers.sdc"]
-
-[[macro]]
-name = "subarray"
-lef = "build/subarray/subarray.lef"
-gds = "build/subarray/final.gds"
-lib = { slow = "$subarray_views/subarray_slow.lib", typical = "$subarray_views/subarray_typ.lib", fast = "$subarray_views/subarray_fast.lib" }
-
-# scan pins in functional mode, half a core cycle
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 3.676]
-output_ns = [0.0, 3.676]
-
-# every pin in shift, a quarter of the 40 ns cycle
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[extra_bench]]
-top = "rx_trace_tb"
-files = ["build/eco/tb/rx_stimulus_pkg.sv", "build/eco/tb/rx_trace_tb.sv"]
-
-# mutants on the patched modules and the top's own statements: the other
-# instances are release 1.2's, whose mutants the frozen top's sign-off draws,
-# and a kept instance holds its submodules too
-[[mutants.keep]]
-module = "clock_gate"
-reason = "unchanged from release 1.2, where the frozen top's draw covers it"
-
-[[mutants.keep]]
-module = "subarray"
-reason = "unchanged from release 1.2, where the frozen top's draw covers it"
-
-[[mutants.keep]]
-module = "reset_sync"
-reason = "unchanged from release 1.2, where the frozen top's draw covers it"
-
-[[mutants.keep]]
-module = "ahb_slave"
-reason = "unchanged from release 1.2, where the frozen top's draw covers it"
-
-[[mutants.keep]]
-module = "cdc_bridge"
-reason = "unchanged from release 1.2, where the frozen top's draw covers it"
-
-[[mutants.keep]]
-module = "timebase"
-reason = "unchanged from release 1.2, where the frozen top's draw covers it"
-
-[[mutants.keep]]
-module = "pilot_codegen"
-reason = "unchanged from release 1.2, where the frozen top's draw covers it"
-
-[[mutants.keep]]
-module = "subarray_align"
-reason = "unchanged from release 1.2, where the frozen top's draw covers it"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
-reason = "only word transfers are accepted, every beat is a transfer, and HBURST and HPROT are not used"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the top's chains stitched after placement"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_fabric_n"]
-modes = ["func"]
-reason = "asserted asynchronously, released by reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fabric_n"]
-modes = ["shift"]
-reason = "scan_mode passes the reset pins around the synchronizers, and the tester holds them high while it shifts"
-
-# bridge handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc_bridge.request", "u_cdc_bridge.acknowledge", "u_core_reset.u_release.q"]
-reason = "four-phase request and acknowledge, and the released core reset read by the fabric half"
-
-# bridge words
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc_bridge.hold_address", "u_cdc_bridge.hold_write", "u_cdc_bridge.hold_write_data", "u_cdc_bridge.read_data"]
-reason = "held stable from before the request until after the acknowledge, and loaded behind clock gates enabled from the synchronized handshake"
-
-# the kit's own cell timing at every corner, as synthesis, layout, views and
-# flat timing read it
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
