@@ -102,3 +102,5 @@ make_signoff 13,rx_core,sign-off,0.199,0.000,0.072,,0,187593
 make_signoff 13,rx_core_eco,eco,0.338,0.000,0.073,,0,
 make_signoff 13,rx_core_eco,sign-off,0.136,0.000,0.072,,0,190035
 make_signoff 13,rx_core_eco,flat timing,0.128,,0.072,,,
+fold 1,subarray,final,0.133,0.000,0.107,,0,485318
+fold 1,rx_core,final,0.587,0.000,0.051,,0,192421

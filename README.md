@@ -9,9 +9,11 @@ the common frame timeline, generates the pilot code, aligns and adds the four
 partial sums and carries a 32-bit AHB-Lite slave on the fabric clock.
 
 Release 1.3 rounds the combined samples to nearest and gives the ID register
-a revision field. It is a functional ECO on release 1.2's routed top: a patch
-in `eco/` to a copy of the frozen RTL, model and benches, and a scripted stage
-that replaces one logic cone of the routed top (runs/eco_rounding.rst).
+a revision field. It was made as a functional ECO on release 1.2's routed
+top (runs/eco_rounding.rst). Main now builds release 1.3's function from RTL:
+the rounding is part of `rtl/`, `model/` and `tb/`, and both levels are
+implemented from RTL again (runs/fold.rst). Release 1.4, which lowers the
+power of both levels at the same function, is in progress.
 
 ![routed core](doc/figures/rx_core_eco_routed.png)
 
@@ -24,9 +26,9 @@ from a clean checkout of it, with an empty build folder, gave
 `SIGNOFF PASS` on the partition, on the frozen top of release 1.2 and on the
 ECO top, and every project check passed, as did `make handoff` and `make
 handoff-timing` on that build (run 13 of runs/make_signoff.rst). The figures
-were recorded first by run 12. Earlier releases stay buildable at their
-commits, and release 1.2's top is rebuilt by every `make signoff` as the
-ECO's start.
+were recorded first by run 12. Release 1.3, with its patch, ECO stage and
+ECO sign-off configuration, builds at commit 6ed62a4, and earlier releases
+stay buildable at their commits.
 
 | release | commit | what changed |
 | --- | --- | --- |
@@ -81,23 +83,17 @@ overflowed in global routing (runs/outline.rst).
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the test command: bench, design and lock checks at both levels and on the patched top of release 1.3, the partition's flow through global placement, equivalence of that netlist, early constraint checks and the floorplan check |
+| `bash .ci/run` | the test command: bench, design and lock checks at both levels, the partition's flow through global placement, equivalence of that netlist, early constraint checks and the floorplan check |
 | `make synth` | synthesis of both levels into `build/` |
 | `make place` | floorplan, power grid, scan and placement of both levels |
 | `make trace` | the rebank trace test against the reference model |
 | `make cases` | regenerates the trace files in `tests/cases/` from the model |
-| `make signoff` | every level to GDS, the ECO top included, the sign-off command on the partition, the frozen top and the ECO top, then the project's checks of each (flat timing, view check, layout check, stricter antenna check, equivalence, four-state check, scan shift and capture on the routed netlists) |
-| `make eco-sources` | the rounding patch applied to a copy of the frozen RTL, model and benches in `build/eco/`, trace files made again by the patched model |
-| `make eco` | the ECO stage: release 1.2's routed top with the patched cone, in `build/rx_core_eco/` |
-| `make eco-probe` | the ECO stage must stop on three damaged databases |
-| `make eco-frozen-table` | regenerates the frozen table's exceptions from the ECO stage's list |
-| `make rounding` | the mean-error bench on the frozen and the patched top, with `make rounding-probe` |
-| `make eco-checks` | after `make signoff`: the project's checks of the ECO top alone |
-| `make eco-checks-probe` | equivalence, scan capture, four-state and layout checks of the ECO top must each fail on a bad input |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of the partition and the ECO top (release 1.3) with a manifest in `build/handoff/` |
-| `make handoff-timing` | after `make handoff`: the ECO top timed from `build/handoff/` and the kit alone, on the partition's views and flat, against its view check, sign-off and flat timing |
+| `make signoff` | every level to GDS, the sign-off command on the partition and the top, then the project's checks (flat timing, view check, layout check, stricter antenna check, equivalence, four-state check, scan shift and capture on the routed netlists, the banks' power count, the mean-error bench) |
+| `make rounding` | the mean-error bench on the top's RTL at out_shift 1 and 6, with `make rounding-probe` |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of the partition and the top with a manifest that names the release in `build/handoff/` |
+| `make handoff-timing` | after `make handoff`: the top timed from `build/handoff/` and the kit alone, on the partition's views and flat, against its view check, sign-off and flat timing |
 | `make integration-tables` | after `make signoff`: the integration notes' insertion delay and port slack tables from the sign-off run |
-| `make pictures` | placed and routed pictures of both levels, the routed ECO top and the top's congestion map |
+| `make pictures` | placed and routed pictures of both levels and the top's congestion map |
 | `make channel-paths` | the tracker's history reads and weight write-back through the channel mouths, on sign-off's extraction |
 | `make layout-check-probe` | the layout check must reject release 1.1's outline, a taller top and a 2.88 um pin pitch, and the floorplan a partition too narrow for the pitch |
 | `make pin-orders` | regenerates the pin order tables in `doc/pins/` from the floorplans |
@@ -146,14 +142,10 @@ Open:
   41-row strip and a 42-row strip with a narrower plain channel, both under
   the target, overflowed in global routing at the plain channel's section
   (runs/outline.rst).
-- The ECO's margins are small: 81 nets under the reroute target and 36 ps
-  over the setup target. Repair results move with small changes to the
-  stage, so any change to it must be judged again by the same sign-off
-  runs. The first adder level lost 8 ps (+0.198 to +0.190 ns in the
-  record's session) because the router moved neighbouring wires.
-- Mutants 20 and 23 of the ECO configuration's draw (release 1.2 logic in
-  `core_regs`) survive; sign-off proved neither equivalent.
-- No scan capture pattern reaches the ID's read bit; equivalence covers it.
+- Mutants 20 and 23 of release 1.3's ECO configuration (release 1.2 logic
+  in `core_regs`) survived; sign-off proved neither equivalent.
+- No scan capture pattern of release 1.3 reached the ID's read bit;
+  equivalence covered it.
 - The banks' power: tool: sign-off's power step multiplies the duties of
   the enable pins of a memory access condition as if they were independent,
   while each port's enables carry one signal, so it counts a read of duty d
