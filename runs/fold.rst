@@ -76,7 +76,11 @@ sign-off, rx_core, lock, design, bench      design 14 of 14, bench 16 of 16
 ``make rounding``                           +0.2500 LSB at out_shift 1, +0.0078 LSB at 6
 ``make rounding-probe``                     the truncation formula fails at both shifts,
                                             a log without ``mean_error_s6`` fails
-CI on a clean clone                         see below
+CI on a clean clone of commit fda9d1c       7 passed, 0 failed, in 308 s; lock 3 of 3
+                                            at both levels, mutants 96.7% (control 95%)
+                                            at the partition and 100% (90%) at the top,
+                                            the placed partition proved equivalent
+``signoff lock`` in that clone              LOCK PASS
 =========================================== =================================================
 
 Lines from the runs::
@@ -86,8 +90,8 @@ Lines from the runs::
    pass out_shift 1: mean error +0.2500 LSB, rounding gives +0.2500000
    pass out_shift 6: mean error +0.0078 LSB, rounding gives +0.0078125
 
-The lock is N/A in the working tree, which has no ``../shared`` beside it.
-It was compared in the clean clone, whose CI run includes it at both levels.
+The lock is N/A in the working tree, which has no ``../shared`` beside it,
+so it was compared in the clean clone.
 
 Not run
 -------

@@ -166,5 +166,6 @@ Open:
 - The hand-off SDC carries one port reference register a mode, the slow
   corner's; sign-off takes another at the fast corner (up to 9.3 ps).
 
-CI (`bash .ci/run`, empty HOME) passed on a clean clone of commit 51051e0
-with the documents of release 1.3: 9 passed, 0 failed, in 241 s.
+CI (`bash .ci/run`, empty HOME) passed on a clean clone of commit fda9d1c,
+with the rounding folded into the RTL and the ECO removed: 7 passed, 0
+failed, in 308 s.
