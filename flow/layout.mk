@@ -577,3 +577,6 @@ build/antenna_probe/probe.lyrdb: tests/antenna/antenna_probe.py build/tech/anten
 
 antenna-probe: build/antenna_probe/probe.lyrdb flow/checks/antenna_count.py
 	python3 flow/checks/antenna_count.py probe $<; test $$? -eq 1
+
+# power split and second windows
+include flow/power.mk

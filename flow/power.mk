@@ -1,0 +1,87 @@
+# power split of both levels from their sign-off runs, and the power of
+# windows and runs that no change is judged on, on the simulator's activity
+.PHONY: power-split power-split-probe power-second power-second-probe
+
+POWER_TABLES = $(POWER_OUT)/power_split.rst
+POWER_SPLIT = python3 flow/checks/power_split.py --top $(POWER_TOP) --libs build/tech/lib_typ.list
+POWER_SPLIT_INPUTS := $(foreach level,subarray $(POWER_TOP),$(POWER_BUILD)/signoff/$(level)/report.json \
+    $(POWER_BUILD)/signoff/$(level)/power/instances.tsv $(POWER_BUILD)/signoff/$(level)/activity/activity.tcl \
+    $(POWER_BUILD)/$(level)/final.v $(POWER_BUILD)/$(level)/synth.v) build/tech/lib_typ.list
+
+power-split: $(POWER_SPLIT_INPUTS) flow/checks/power_split.py flow/checks/memory_power.py flow/checks/cell_classes.py
+	@mkdir -p $(POWER_OUT)
+	$(POWER_SPLIT) --build $(POWER_BUILD) --tables $(POWER_TABLES)
+
+# the split must refuse a garbled instance line, a report without a figure
+# and a missing activity
+POWER_SPLIT_PROBE = $(POWER_OUT)/split_probe
+
+power-split-probe: $(POWER_SPLIT_INPUTS) flow/checks/power_split.py
+	rm -rf $(POWER_SPLIT_PROBE)
+	mkdir -p $(POWER_SPLIT_PROBE)
+	for case in garbled figure activity; do \
+	    for level in subarray $(POWER_TOP); do \
+	        mkdir -p $(POWER_SPLIT_PROBE)/$$case/signoff/$$level/power $(POWER_SPLIT_PROBE)/$$case/signoff/$$level/activity; \
+	        ln -sfn $(abspath $(POWER_BUILD))/$$level $(POWER_SPLIT_PROBE)/$$case/$$level; \
+	        ln -sf $(abspath $(POWER_BUILD))/signoff/$$level/report.json $(POWER_SPLIT_PROBE)/$$case/signoff/$$level/report.json; \
+	        ln -sf $(abspath $(POWER_BUILD))/signoff/$$level/power/instances.tsv $(POWER_SPLIT_PROBE)/$$case/signoff/$$level/power/instances.tsv; \
+	        ln -sf $(abspath $(POWER_BUILD))/signoff/$$level/activity/activity.tcl $(POWER_SPLIT_PROBE)/$$case/signoff/$$level/activity/activity.tcl; \
+	    done; \
+	done
+	rm $(POWER_SPLIT_PROBE)/garbled/signoff/subarray/power/instances.tsv
+	awk -F'\t' -v OFS='\t' 'NR == 100 { NF = 5 } 1' $(POWER_BUILD)/signoff/subarray/power/instances.tsv > $(POWER_SPLIT_PROBE)/garbled/signoff/subarray/power/instances.tsv
+	$(POWER_SPLIT) --build $(POWER_SPLIT_PROBE)/garbled --tables $(POWER_SPLIT_PROBE)/garbled.rst 2> $(POWER_SPLIT_PROBE)/garbled.err; \
+	    test $$? -eq 2 && grep "instances.tsv:100: unparsed line" $(POWER_SPLIT_PROBE)/garbled.err
+	rm $(POWER_SPLIT_PROBE)/figure/signoff/$(POWER_TOP)/report.json
+	jq 'del(.figures.clock_power_mw)' $(POWER_BUILD)/signoff/$(POWER_TOP)/report.json > $(POWER_SPLIT_PROBE)/figure/signoff/$(POWER_TOP)/report.json
+	$(POWER_SPLIT) --build $(POWER_SPLIT_PROBE)/figure --tables $(POWER_SPLIT_PROBE)/figure.rst 2> $(POWER_SPLIT_PROBE)/figure.err; \
+	    test $$? -eq 2 && grep "no figure clock_power_mw" $(POWER_SPLIT_PROBE)/figure.err
+	rm $(POWER_SPLIT_PROBE)/activity/signoff/subarray/activity/activity.tcl
+	$(POWER_SPLIT) --build $(POWER_SPLIT_PROBE)/activity --tables $(POWER_SPLIT_PROBE)/activity.rst 2> $(POWER_SPLIT_PROBE)/activity.err; \
+	    test $$? -eq 2 && grep "activity.tcl" $(POWER_SPLIT_PROBE)/activity.err
+	@test ! -e $(POWER_SPLIT_PROBE)/garbled.rst -a ! -e $(POWER_SPLIT_PROBE)/figure.rst -a ! -e $(POWER_SPLIT_PROBE)/activity.rst
+	@echo "power split probe: every bad input refused"
+
+# power of each window on sign-off's typical parasitics and constraints; the
+# top's partitions are their timing views, which carry no power
+# OpenSTA and not the router, whose power report gave the flops' input pins
+# half of OpenSTA's internal power on the same activity
+POWER_STA = sta -no_init -exit
+POWER_CELL_LIBS = $(shell grep -v sg13g2_sram build/tech/lib_typ.list)
+POWER_MACRO_LIB = $(shell grep RM_IHPSG13_2P_256x32_c2_bm_bist build/tech/lib_typ.list)
+POWER_TYP_SPEF = parasitics/typ_1p20V_25C.spef
+
+# LABEL, LEVEL, TOP, LIBS, BENCH
+define power_window
+LIB_FILES="$(4)" NETLISTS=$(POWER_BUILD)/$(2)/final.v TOP=$(3) SPEF=$(POWER_BUILD)/signoff/$(2)/$(POWER_TYP_SPEF) \
+SDC_FILES="constraints/$(3)_func.sdc constraints/$(3)_drivers.sdc" SCOPE=$(5)/dut VCD=$(POWER_OUT)/$(1).vcd \
+REPORT=$(POWER_OUT)/$(1).rpt LABEL=$(1) $(POWER_STA) flow/checks/power_window.tcl > $(POWER_OUT)/$(1)_power.log 2>&1 \
+    || { tail -5 $(POWER_OUT)/$(1)_power.log; false; }
+@grep -h "^power window:" $(POWER_OUT)/$(1)_power.log
+endef
+
+$(POWER_OUT)/subarray_%.rpt: $(POWER_OUT)/subarray_%.vcd flow/checks/power_window.tcl
+	$(call power_window,subarray_$*,subarray,subarray,$(POWER_CELL_LIBS) $(POWER_MACRO_LIB),subarray_tb)
+
+$(POWER_OUT)/top_%.rpt: $(POWER_OUT)/top_%.vcd flow/checks/power_window.tcl $(POWER_BUILD)/subarray/subarray_typ.lib
+	$(call power_window,top_$*,$(POWER_TOP),rx_core,$(POWER_CELL_LIBS) $(POWER_BUILD)/subarray/subarray_typ.lib,rx_core_tb)
+
+POWER_WINDOWS := subarray_measured subarray_second top_workload top_second
+
+power-second: $(foreach window,$(POWER_WINDOWS),$(POWER_OUT)/$(window).rpt) flow/checks/power_second.py
+	python3 flow/checks/power_second.py --build $(POWER_BUILD) --top $(POWER_TOP) --reports $(POWER_OUT) --tables $(POWER_OUT)/power_second.rst
+
+# a window past the end of the run and a report without its total row must
+# each be refused
+POWER_SECOND_PROBE = $(POWER_OUT)/second_probe
+
+power-second-probe: power-window-probe $(foreach window,$(POWER_WINDOWS),$(POWER_OUT)/$(window).rpt) flow/checks/power_second.py
+	rm -rf $(POWER_SECOND_PROBE)
+	mkdir -p $(POWER_SECOND_PROBE)
+	cp $(foreach window,$(POWER_WINDOWS),$(POWER_OUT)/$(window).rpt $(POWER_OUT)/$(window).log) $(POWER_SECOND_PROBE)
+	grep -v "^Total" $(POWER_OUT)/top_second.rpt > $(POWER_SECOND_PROBE)/top_second.rpt
+	python3 flow/checks/power_second.py --build $(POWER_BUILD) --top $(POWER_TOP) --reports $(POWER_SECOND_PROBE) \
+	    --tables $(POWER_SECOND_PROBE)/power_second.rst 2> $(POWER_SECOND_PROBE)/total.err; \
+	    test $$? -eq 2 && grep "no row Total" $(POWER_SECOND_PROBE)/total.err
+	@test ! -e $(POWER_SECOND_PROBE)/power_second.rst
+	@echo "power second probe: every bad input refused"
