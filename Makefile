@@ -58,6 +58,7 @@ early-rx_core-synth: build/rx_core/synth.v
 	signoff run signoff/rx_core.toml --early $< --out build/signoff/rx_core.early -j 4
 
 include tools/tools.mk
+include tools/power.mk
 
 # layout stages
 ifneq ($(wildcard flow/layout.mk),)
