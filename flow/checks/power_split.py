@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Power of both levels split by sign-off's groups, cell class, unit and register group.
 
-usage: power_split.py [--build DIR] [--top LEVEL] [--libs LIST] [--groups N] --tables FILE
+usage: power_split.py [--build DIR] [--top LEVEL] [--libs LIST] [--groups N] [--top-groups N] --tables FILE
 
 Reads each level's sign-off run (report.json, power/instances.tsv,
 activity/activity.tcl) and its routed and synthesized netlists under DIR.
@@ -398,6 +398,7 @@ def main():
     parser.add_argument("--top", default="rx_core")
     parser.add_argument("--libs", default="build/tech/lib_typ.list")
     parser.add_argument("--groups", type=int, default=25)
+    parser.add_argument("--top-groups", type=int, default=10)
     parser.add_argument("--tables", required=True)
     options = parser.parse_args()
 
@@ -411,7 +412,7 @@ def main():
             raise Unreadable(f"{options.top}: no instance of {PARTITION}")
         top = split_level(options.build, options.top, libs, copies)
         partition_tables, partition_hand, partition_fits = level_tables(partition, hand, None, options.groups)
-        top_tables, core_hand, top_fits = level_tables(top, None, partition_hand, options.groups)
+        top_tables, core_hand, top_fits = level_tables(top, None, partition_hand, options.top_groups)
         for split in (partition, top):
             figures = split["figures"]
             expected = figures["power_mw"] - (figures["macro_power_mw"] if split["level"] != PARTITION else 0.0)

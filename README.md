@@ -98,6 +98,9 @@ overflowed in global routing (runs/outline.rst).
 | `make layout-check-probe` | the layout check must reject release 1.1's outline, a taller top and a 2.88 um pin pitch, and the floorplan a partition too narrow for the pitch |
 | `make pin-orders` | regenerates the pin order tables in `doc/pins/` from the floorplans |
 | `make cell-classes` | cells and area by class, synthesized against routed |
+| `make power-split` | after `make signoff`: power of both levels by sign-off's groups, cell class, unit and register group, with the banks' hand count, as RST tables in `build/power/`; `POWER_BUILD` and `POWER_TOP` read another build folder (release 1.3: `POWER_TOP=rx_core_eco`) |
+| `make power-second` | after `make signoff`: the routed netlists simulated under the locked benches, and the power of the partition's blocks 62 and 63 and of an 8-block run of the top's bench against sign-off's own window and run (runs/power_recovery.rst) |
+| `make power-split-probe`, `make power-second-probe` | the split must refuse a garbled instance line, a missing figure and a missing activity, and the windows a window past the end of the run and a report without its total |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files and the installed tools.
