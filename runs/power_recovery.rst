@@ -86,8 +86,8 @@ class                        cells mW    share
 ============================ ===== ===== =====
 flops                        1,956 3.297  3.3%
 repair buffers               1,491 1.592  1.6%
-clock buffers, free-running     71 0.997  1.0%
-clock buffers, behind a gate   323 0.563  0.6%
+clock buffers, free-running     82 1.148  1.2%
+clock buffers, behind a gate   312 0.412  0.4%
 logic                        2,375 0.328  0.3%
 hold buffers                   468 0.071  0.1%
 other                          683 0.067  0.1%

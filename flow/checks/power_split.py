@@ -196,25 +196,28 @@ def fit_energies(flops, activity):
     return energies
 
 
-def clock_ports(connections, outputs):
-    """The clock port behind each flop's clock pin, through buffers and gates."""
+def clock_sources(connections, outputs):
+    """The port behind each clock pin and clock buffer input, through buffers and gates."""
     drivers = {}
     for name, (cell, pins) in connections.items():
         for pin, nets in pins.items():
             if pin in outputs[cell]:
                 for net in nets:
-                    drivers[net] = (name, cell, pins)
-    found = {}
-    for name, (cell, pins) in connections.items():
-        if not FLOP.match(cell):
-            continue
-        net = pins.get("CLK", [None])[0]
+                    drivers[net] = pins
+
+    def source(net):
         for _ in range(100):
             if net not in drivers:
-                break
-            _, driver_cell, driver_pins = drivers[net]
-            net = (driver_pins.get("CLK") or driver_pins.get("A") or [None])[0]
-        found[name] = net
+                return net
+            net = (drivers[net].get("CLK") or drivers[net].get("A") or [None])[0]
+        return None
+
+    found = {}
+    for name, (cell, pins) in connections.items():
+        if FLOP.match(cell) and "CLK" in pins:
+            found[name] = source(pins["CLK"][0])
+        elif cell_classes.CLOCK_TREE.match(name) and "A" in pins:
+            found[name] = source(pins["A"][0])
     return found
 
 
@@ -227,11 +230,14 @@ def split_level(build, level, libs, copies=None):
     activity = memory_power.read_activity(str(signoff / "activity" / "activity.tcl"))
     connections = read_connections(Path(build) / level / "final.v")
     synthesized = cell_classes.read_synthesized(Path(build) / level / "synth.v")
-    core_rate = 1e9 / figures["period_clk_core_ns"]
     liberty = [lib for lib in libs if "stdcell" in lib or f"/{MEMORY}_" in lib]
     if level != PARTITION:
         liberty.append(str(Path(build) / PARTITION / f"{PARTITION}_typ.lib"))
     outputs = output_pins(liberty)
+    clocks = clock_sources(connections, outputs)
+
+    def clock_rate(name):
+        return 1e9 / figures.get(f"period_{clocks.get(name)}_ns", figures["period_clk_core_ns"])
 
     # classes
     blocks = {cell for cell, _ in instances.values() if cell.startswith("RM_") or cell == PARTITION}
@@ -246,7 +252,7 @@ def split_level(build, level, libs, copies=None):
             rate = activity.get(f"{name}.A", (None, None))[0]
             if rate is None:
                 raise Unreadable(f"{level}: no activity on the input of clock buffer {name}")
-            kind = "clock buffers, free-running" if rate >= FREE_RUNNING * 2 * core_rate else "clock buffers, behind a gate"
+            kind = "clock buffers, free-running" if rate >= FREE_RUNNING * 2 * clock_rate(name) else "clock buffers, behind a gate"
         elif kind == "repair buffers" and re.match(r"(input|output)\d", name):
             kind = "port buffers"
         classes[name] = kind
@@ -281,7 +287,6 @@ def split_level(build, level, libs, copies=None):
     # register groups
     flops = {name: instances[name] for name, kind in classes.items() if kind == "flops"}
     energies = fit_energies(flops, activity)
-    clocks = clock_ports(connections, outputs)
     groups = defaultdict(lambda: defaultdict(float))
     for name, (cell, powers) in flops.items():
         rates = {pin: activity.get(f"{name}.{pin}", (None, None))[0] for pin in ("CLK", "D", "Q")}
@@ -290,9 +295,8 @@ def split_level(build, level, libs, copies=None):
         entry = groups[group_name(name)]
         entry["bits"] += 1
         entry["power"] += powers[3]
-        clock_rate = 1e9 / figures.get(f"period_{clocks.get(name)}_ns", figures["period_clk_core_ns"])
-        entry["clock"] += rates["CLK"] / (2 * clock_rate)
-        entry["q"] += rates["Q"] / clock_rate
+        entry["clock"] += rates["CLK"] / (2 * clock_rate(name))
+        entry["q"] += rates["Q"] / clock_rate(name)
         entry["d"] += energies[cell]["D"] * rates["D"]
 
     total = sum(powers[3] for powers in (instances[name][1] for name in classes))
