@@ -249,7 +249,8 @@ driver constraints and the window's VCD, and reports the power. The top's
 partitions are their typical timing views, which carry no power, so the top's
 figure is its own logic. The same script on sign-off's own window and run
 calibrates it: the last column scales each figure by sign-off's figure over
-the script's on that window, and the core adds four partitions.
+the script's on that window, and the core adds four partitions. ``make
+power-second`` wrote the table:
 
 ============================================================= ====== ========== ============= ===== ====== =========== ===================
 window                                                        cycles sequential combinational clock mW     sign-off mW at sign-off's scale
@@ -263,17 +264,21 @@ core on the second window and run                                               
 ============================================================= ====== ========== ============= ===== ====== =========== ===================
 
 The script is 0.74% under sign-off on the partition's window and 3.9% under
-it on the top's own logic. With sign-off's own pin activity in place of the
-VCD, the same script gives 22.85 mW and 6.72 mW, so the simulation agrees
-with sign-off's and the difference lies in the power step's set-up. The
+it on the top's own logic. A session on the same files that set sign-off's
+own pin activity (``activity/activity.tcl``, ports left out) in place of the
+VCD gave 22.85 mW and 6.72 mW, so the simulated activity agrees with
+sign-off's and the difference lies in the set-up of the power step. The
 second window gives 0.34% less than the measured one and the second run
-0.03% less than the workload, so a change that holds on both cannot owe its
-saving to the measured window alone.
+0.03% less than the workload. A saving that shows on them as well does not
+come from the measured window alone.
 
 Not checked
 -----------
 
 The top's second run counts the partitions at the second window's figure,
 not at their power under the top's bench, which the script does not
-measure. The split reads sign-off's instance power, so it inherits the
-banks' d-squared count, which the hand count corrects only in the totals.
+measure. The cause of the top's 3.9% below sign-off was not found. The split
+reads sign-off's instance power, so it inherits the banks' d-squared count,
+which the hand count corrects only in the totals. The D pin shares rest on
+the fit, whose residual is 8% of a flop's mean internal power in the
+partition and 13% at the top.
