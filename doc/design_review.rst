@@ -105,8 +105,8 @@ OR-1   Counting Metal2 to TopMetal1 as east-    high     The strip is sized on M
                                                                                                   record, congestion map in runs/)
 OR-2   At every core width under 1,395.91 um    high     The pin script keeps 3.36 um and lets    ``layout-check`` (pin pitch) and
        the pin script silently took a 2.88 um            the end allowances give way down to      ``layout-check-probe``: a 2.88 um
-       pitch.                                            8 um; below that the floorplan stops.    pitch and a floorplan 240 rows
-                                                                                                  high are rejected
+       pitch.                                            8 um; below that the floorplan stops.    pitch and a floorplan 67 sites
+                                                                                                  narrower are rejected
 OR-3,  Spare cells: tied-clock spare flops and  low      No spare cells in this release; a        placement report and sign-off's
 OR-4   clock gates are unclocked register pins,          functional fix is a new layout run.      constrained check on the release
        which the placement report and                                                             layouts

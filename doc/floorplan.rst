@@ -68,8 +68,18 @@ over the core area less the macro footprints, and is 53%. The floorplan script
 takes the cell area from the netlist with every flop counted as its scan twin,
 so the figure holds before the swap.
 
-The core area follows from the utilization. Its split into rows and width is
-set by the top: with the strip of 42 rows and the plain channel of 29.76 um
+The core was sized at 53% in release 1.2, and release 1.4 keeps that core
+fixed at 227 rows and 2,907 sites, so that the pins, channels and the top's
+strip stay where they are. Starting utilization then follows the cell area
+and must stay within 53% +/- 1%, which allows 422,363 to 438,607 um2 of
+scan-inserted cells in the free area of 812,236 um2. The floorplan prints
+the figure and the layout check holds it. Rounding the area up to whole
+sites, as release 1.2 did, moved the die by a site for about 100 um2 of
+cells: 2,908 sites exceed the die goal of 1,232,200 um2, and 2,906 sites
+change the top's outline.
+
+The rows and the width were derived as follows. Their split is set by the
+top: with the strip of 42 rows and the plain channel of 29.76 um
 (see Top, Outline), 227 rows make the top 0.670 high for its width, the
 nearest to 3:2 (226 rows give 0.664, 228 give 0.675). The rows must hold the
 macro column, one halo and a band of at least 100 um above the column for the

@@ -520,11 +520,13 @@ channel-paths: build/subarray/final.odb build/signoff/subarray.rc/report.json fl
 build/layout_probe/rx_core_outline.def: build/rx_core/floorplan.def tests/layout/outline_probe.py
 build/layout_probe/rx_core_ratio.def: build/rx_core/floorplan.def tests/layout/outline_probe.py
 build/layout_probe/subarray_pitch.def: build/subarray/floorplan.def tests/layout/outline_probe.py
-build/layout_probe/rx_core_outline.def build/layout_probe/rx_core_ratio.def build/layout_probe/subarray_pitch.def:
+build/layout_probe/subarray_crowded.def: build/subarray/floorplan.def tests/layout/outline_probe.py
+build/layout_probe/rx_core_outline.def build/layout_probe/rx_core_ratio.def build/layout_probe/subarray_pitch.def build/layout_probe/subarray_crowded.def:
 	@mkdir -p $(@D)
 	python3 tests/layout/outline_probe.py $(lastword $(subst _, ,$(basename $(@F)))) $< $@
 
-layout-check-probe: build/layout_probe/rx_core_outline.def build/layout_probe/rx_core_ratio.def build/layout_probe/subarray_pitch.def flow/checks/floorplan_check.tcl build/subarray/subarray.lef
+layout-check-probe: build/layout_probe/rx_core_outline.def build/layout_probe/rx_core_ratio.def build/layout_probe/subarray_pitch.def \
+    build/layout_probe/subarray_crowded.def flow/checks/floorplan_check.tcl build/subarray/subarray.lef
 	LEVEL=rx_core STAGE=floorplan DEF=build/layout_probe/rx_core_outline.def BLOCK_LEFS=build/subarray/subarray.lef \
 	    $(PNR) flow/checks/floorplan_check.tcl > build/layout_probe/rx_core_outline.log 2>&1; test $$? -ne 0
 	grep "^FAIL.*die 2981.76 x 1988.28 um" build/layout_probe/rx_core_outline.log
@@ -535,11 +537,15 @@ layout-check-probe: build/layout_probe/rx_core_outline.def build/layout_probe/rx
 	LEVEL=subarray STAGE=floorplan DEF=build/layout_probe/subarray_pitch.def BLOCK_LEFS= \
 	    $(PNR) flow/checks/floorplan_check.tcl > build/layout_probe/subarray_pitch.log 2>&1; test $$? -ne 0
 	grep "^FAIL.*pins at a pitch of at least 3.36 um (least 2.88" build/layout_probe/subarray_pitch.log
+	LEVEL=subarray STAGE=floorplan DEF=build/layout_probe/subarray_crowded.def BLOCK_LEFS= \
+	    $(PNR) flow/checks/floorplan_check.tcl > build/layout_probe/subarray_crowded.log 2>&1; test $$? -ne 0
+	grep "^FAIL.*starting utilization 54.5[0-9]%" build/layout_probe/subarray_crowded.log
+	grep "^ok.*die 1410.72 x 873.18 um" build/layout_probe/subarray_crowded.log
 	@mkdir -p build/layout_probe/flow/subarray build/layout_probe/narrow
 	ln -sfn $(abspath flow/common) build/layout_probe/flow/common
 	cp flow/subarray/power.tcl build/layout_probe/flow/subarray/
-	sed 's/^set rows 227$$/set rows 240/' flow/subarray/floorplan.tcl > build/layout_probe/flow/subarray/floorplan.tcl
-	grep -q "^set rows 240" build/layout_probe/flow/subarray/floorplan.tcl
+	sed 's/^set sites 2907$$/set sites 2840/' flow/subarray/floorplan.tcl > build/layout_probe/flow/subarray/floorplan.tcl
+	grep -q "^set sites 2840" build/layout_probe/flow/subarray/floorplan.tcl
 	OUT=build/layout_probe/narrow NETLIST=build/subarray/synth.v SDC_FILE=constraints/subarray_func.sdc DRIVERS_SDC_FILE=constraints/subarray_drivers.sdc \
 	    $(PNR) build/layout_probe/flow/subarray/floorplan.tcl > build/layout_probe/narrow.log 2>&1; test $$? -ne 0
 	grep "floorplan: 178 pins at 3.36 um need 658.72 um of the north edge" build/layout_probe/narrow.log

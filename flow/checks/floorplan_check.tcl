@@ -242,7 +242,9 @@ if {$stage eq "floorplan"} {
     set free [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
     set utilization [expr {100.0 * $cell_area / $free}]
     if {$level eq "subarray"} {
-        check [expr {abs($utilization - 53.0) <= 1.0}] [format "starting utilization %.1f%%, plan 53%%" $utilization]
+        check [expr {abs($utilization - 53.0) <= 1.0}] \
+            [format "starting utilization %.2f%% (cells %.0f um2, allowed %.0f to %.0f), plan 53%% +/- 1%%" \
+                $utilization $cell_area [expr {0.52 * $free}] [expr {0.54 * $free}]]
     } else {
         check [expr {abs($utilization - 30.8) <= 1.0}] [format "starting utilization of the strip and channel %.1f%%, plan 30.8%%" $utilization]
     }

@@ -25,25 +25,26 @@ if {[lsort [dict keys $banks]] ne {0 1 2 3}} {
 
 # core size
 # the rows make the top 3:2 around its strip (floorplan description, Top),
-# the macro column and its band for the pin-edge logic must fit them, and
-# the width gives 53% starting utilization
+# and the macro column and its band for the pin-edge logic must fit them
 set site_width 0.48
 set row_height 3.78
 set halo 5.0
 set channel 80.0
 set least_band 100.0
 set rows 227
-set utilization 0.53
 set column_height [expr {4 * $sram_height + 2 * $channel + 2 * $halo}]
 set core_height [expr {$rows * $row_height}]
 if {$core_height < $column_height + $halo + $least_band} {
     error "floorplan: $rows rows leave less than $least_band um above the macro column"
 }
-set cell_area [scan_cell_area]
-set free_area [expr {$cell_area / $utilization}]
-set core_width [expr {($free_area + 4 * $sram_width * $sram_height) / $core_height}]
-set sites [expr {int(ceil($core_width / $site_width))}]
+
+# The width is fixed at the 2,907 sites that 53% gave in release 1.2, and
+# starting utilization follows the cell area. Rounding the area up to whole
+# sites moved the die by a site for about 100 um2 of cells, past the die
+# limit on one side and the top's outline on the other.
+set sites 2907
 set core_width [expr {$sites * $site_width}]
+set cell_area [scan_cell_area]
 
 # margins of whole sites and rows, so the rows start on the die's grid
 set margin_x [expr {16 * $site_width}]

@@ -3,6 +3,7 @@
 outline: the top's floorplan with release 1.1's die, 2,981.76 x 1,988.28 um.
 ratio:   the top's floorplan 200 um taller, 0.740 high for its width.
 pitch:   the partition's floorplan with its north pins closed up to 2.88 um.
+crowded: the partition's floorplan with 200 more scan flops (12,701 um2), 54.6%.
 """
 import re
 import sys
@@ -31,6 +32,11 @@ elif kind == "pitch":
         start, end = match.span(1)
         block = block[:start] + str(first + rank[match.start()] * 2880) + block[end:]
     text = text[:pins.start()] + block + text[pins.end():]
+elif kind == "crowded":
+    extra = "".join(f"    - utilization_probe_{index} sg13g2_sdfrbpq_1 ;\n" for index in range(200))
+    text, count = re.subn(r"^COMPONENTS (\d+) ;\n", lambda match: f"COMPONENTS {int(match.group(1)) + 200} ;\n{extra}", text, flags=re.M)
+    if count != 1:
+        sys.exit("crowded probe: no COMPONENTS line")
 else:
     sys.exit(f"outline probe: unknown kind {kind}")
 
