@@ -411,11 +411,47 @@ memory-power-probe: build/signoff/subarray/activity/activity.tcl build/subarray/
 	grep -v 'u_sram\.' $< > $(MEMORY_PROBE)/activity.tcl
 	python3 flow/checks/memory_power.py subarray 4 --activity $(MEMORY_PROBE)/activity.tcl; test $$? -eq 2
 
+# release 1.4 targets that sign-off does not hold: power with the banks' hand
+# count, the top's own logic and placed cells, beside its power and setup goals
+.PHONY: power-targets power-targets-probe
+POWER_BUILD = build
+POWER_TOP = rx_core
+POWER_TARGETS = python3 flow/checks/power_targets.py --build $(POWER_BUILD) --top $(POWER_TOP) \
+	$(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS) $(POWER_BUILD)/subarray/subarray.lef,--lef $(lef))
+
+power-targets: flow/checks/power_targets.py flow/checks/memory_power.py flow/checks/cell_classes.py
+	@$(POWER_TARGETS)
+
+# the check must fail on a partition report with a higher power figure, on a
+# top report without its setup slack and on a report that it cannot parse
+POWER_PROBE = build/power_targets_probe
+
+power-targets-probe: flow/checks/power_targets.py
+	rm -rf $(POWER_PROBE)
+	for case in higher missing garbled; do \
+	    mkdir -p $(POWER_PROBE)/$$case/subarray $(POWER_PROBE)/$$case/$(POWER_TOP); \
+	    ln -s $(abspath $(POWER_BUILD)/signoff/subarray/activity) $(POWER_PROBE)/$$case/subarray/activity; \
+	done
+	jq '.figures.power_mw = 25.0' $(POWER_BUILD)/signoff/subarray/report.json > $(POWER_PROBE)/higher/subarray/report.json
+	cp $(POWER_BUILD)/signoff/$(POWER_TOP)/report.json $(POWER_PROBE)/higher/$(POWER_TOP)/
+	$(POWER_TARGETS) --signoff $(POWER_PROBE)/higher > $(POWER_PROBE)/higher.log; test $$? -eq 1
+	grep "^FAIL  partition power_mw  *25.000" $(POWER_PROBE)/higher.log
+	cp $(POWER_BUILD)/signoff/subarray/report.json $(POWER_PROBE)/missing/subarray/
+	jq 'del(.figures.setup_slack_ns)' $(POWER_BUILD)/signoff/$(POWER_TOP)/report.json > $(POWER_PROBE)/missing/$(POWER_TOP)/report.json
+	$(POWER_TARGETS) --signoff $(POWER_PROBE)/missing > $(POWER_PROBE)/missing.log; test $$? -eq 2
+	grep "cannot check: .*no figure setup_slack_ns" $(POWER_PROBE)/missing.log
+	head -c 2000 $(POWER_BUILD)/signoff/subarray/report.json > $(POWER_PROBE)/garbled/subarray/report.json
+	cp $(POWER_BUILD)/signoff/$(POWER_TOP)/report.json $(POWER_PROBE)/garbled/$(POWER_TOP)/
+	$(POWER_TARGETS) --signoff $(POWER_PROBE)/garbled > $(POWER_PROBE)/garbled.log; test $$? -eq 2
+	grep "cannot check: .*subarray/report.json" $(POWER_PROBE)/garbled.log
+	@echo "power targets probe: every bad input refused"
+
 # every level from the checkout to GDS, its sign-off, then the project's checks
 SIGNOFF_JOBS = 6
 # a release run records its figures: make signoff SIGNOFF_OPTIONS=--record
 SIGNOFF_OPTIONS =
-PROJECT_CHECKS := flat-timing view-check layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final scan-capture-final memory-power rounding
+PROJECT_CHECKS := flat-timing view-check layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final scan-capture-final memory-power rounding \
+    power-targets
 
 signoff: gds views
 	@set -o pipefail; failed=0; \

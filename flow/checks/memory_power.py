@@ -325,6 +325,27 @@ def bank_power(bank, pins, model, root, activity, period_ns):
     return result
 
 
+def count_banks(libs_list, netlist, activity_path, design, macro):
+    try:
+        with open(libs_list) as handle:
+            libs = handle.read().split()
+        with open(design) as handle:
+            period_ns = float(json.load(handle)["clocks"][0]["period_ns"])
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        raise Unreadable(str(error))
+    macro_libs = [lib for lib in libs if f"/{macro}_" in lib]
+    cell_libs = [lib for lib in libs if "stdcell" in lib]
+    if len(macro_libs) != 1 or len(cell_libs) != 1:
+        raise Unreadable(f"{libs_list}: needs one Liberty of {macro} and one of the cells")
+    model = macro_model(macro_libs[0], macro)
+    buffers, ties = cell_functions(cell_libs[0])
+    instances, banks = read_netlist(netlist, macro)
+    root = net_sources(instances, buffers, ties)
+    activity = read_activity(activity_path)
+    results = [(bank, bank_power(bank, pins, model, root, activity, period_ns)) for bank, pins in banks]
+    return model, macro_libs[0], period_ns, results
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("level")
@@ -340,29 +361,13 @@ def main():
     design = options.design or f"designs/{options.level}.json"
 
     try:
-        try:
-            with open(options.libs) as handle:
-                libs = handle.read().split()
-            with open(design) as handle:
-                period_ns = float(json.load(handle)["clocks"][0]["period_ns"])
-        except (OSError, ValueError, KeyError, IndexError) as error:
-            raise Unreadable(str(error))
-        macro_libs = [lib for lib in libs if f"/{options.macro}_" in lib]
-        cell_libs = [lib for lib in libs if "stdcell" in lib]
-        if len(macro_libs) != 1 or len(cell_libs) != 1:
-            raise Unreadable(f"{options.libs}: needs one Liberty of {options.macro} and one of the cells")
-        model = macro_model(macro_libs[0], options.macro)
-        buffers, ties = cell_functions(cell_libs[0])
-        instances, banks = read_netlist(netlist, options.macro)
-        root = net_sources(instances, buffers, ties)
-        activity = read_activity(activity_path)
-        results = [(bank, bank_power(bank, pins, model, root, activity, period_ns)) for bank, pins in banks]
+        model, macro_lib, period_ns, results = count_banks(options.libs, netlist, activity_path, design, options.macro)
     except Unreadable as error:
         print(f"memory power: cannot count: {error}")
         return 2
 
     print(f"memory power: {options.macro}, {model['corner']}, {model['voltage']:.2f} V, "
-          f"{model['temperature']:.0f} C ({macro_libs[0]})")
+          f"{model['temperature']:.0f} C ({macro_lib})")
     print(f"memory power: activity {activity_path} on {netlist}, clock {1e3 / period_ns:.2f} MHz, "
           f"{BLOCK_CYCLES}-cycle block")
     print(f"{'bank':<44} {'pin':>5} {'per block':>9} {'per us':>7} {'pJ each':>7} {'uW':>8}")
