@@ -175,6 +175,39 @@ flat-timing: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timin
 	done; \
 	exit $$failed
 
+# every clock gate's enable against its check at the slow corner, with the
+# clock tree's own arrival, and its test enable from scan_en
+.PHONY: gate-checks gate-checks-probe
+GATE_BUILD = build
+GATE_SIGNOFF = $(GATE_BUILD)/signoff
+gate_check = LEVEL=$(1) DATABASE=$(2) SPEF=$(3) SDC_FILES="$(or $(4),constraints/$(1)_func.sdc) constraints/$(1)_drivers.sdc" \
+	LIB_FILES="$(SLOW_LIB_FILES) $(if $(filter rx_core,$(1)),$(GATE_BUILD)/subarray/subarray_slow.lib)" \
+	    $(PNR) flow/checks/gate_checks.tcl > $(5) 2>&1
+
+gate_check_level = \
+	{ $(call gate_check,$(1),$(GATE_BUILD)/$(1)/final.odb,$(GATE_SIGNOFF)/$(1)/parasitics/slow_1p08V_125C.spef,,build/$(1)/gate_checks.log) || failed=1; \
+	  grep -h "^FAIL\|^gate checks" build/$(1)/gate_checks.log || tail -3 build/$(1)/gate_checks.log; };
+
+gate-checks: $(GATE_BUILD)/subarray/final.odb $(GATE_BUILD)/rx_core/final.odb $(GATE_BUILD)/subarray/subarray_slow.lib flow/checks/gate_checks.tcl
+	@mkdir -p build/subarray build/rx_core; failed=0; \
+	$(call gate_check_level,subarray) \
+	$(call gate_check_level,rx_core) \
+	exit $$failed
+
+# the check must fail on a gate whose test enable is tied low, and on the
+# partition's gates against a 3 ns clock
+GATE_PROBE = build/gate_checks_probe
+
+gate-checks-probe: $(GATE_BUILD)/subarray/final.odb flow/checks/gate_checks.tcl tests/gates/tie_test_enable.tcl
+	@mkdir -p $(GATE_PROBE)
+	DATABASE=$(GATE_BUILD)/subarray/final.odb PROBE=$(GATE_PROBE)/tied.odb $(PNR) tests/gates/tie_test_enable.tcl > $(GATE_PROBE)/tie.log 2>&1
+	$(call gate_check,subarray,$(GATE_PROBE)/tied.odb,$(GATE_SIGNOFF)/subarray/parasitics/slow_1p08V_125C.spef,,$(GATE_PROBE)/tied.log); test $$? -ne 0
+	grep "^FAIL.*test enable tied by sg13g2_tielo (test enable not from scan_en)" $(GATE_PROBE)/tied.log
+	sed 's/-period 7.352/-period 3.0/' constraints/subarray_func.sdc > $(GATE_PROBE)/fast_clock.sdc
+	grep -q "period 3.0" $(GATE_PROBE)/fast_clock.sdc
+	$(call gate_check,subarray,$(GATE_BUILD)/subarray/final.odb,$(GATE_SIGNOFF)/subarray/parasitics/slow_1p08V_125C.spef,$(GATE_PROBE)/fast_clock.sdc,$(GATE_PROBE)/fast_clock.log); test $$? -ne 0
+	grep -m3 "^FAIL.*(enable misses its check)" $(GATE_PROBE)/fast_clock.log
+
 # the top timed through the partition's views against flat timing, pin by
 # pin on the partition's boundary, on sign-off's parasitics; the views must
 # be written on the same extraction as sign-off's
@@ -451,7 +484,7 @@ SIGNOFF_JOBS = 6
 # a release run records its figures: make signoff SIGNOFF_OPTIONS=--record
 SIGNOFF_OPTIONS =
 PROJECT_CHECKS := flat-timing view-check layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final scan-capture-final memory-power rounding \
-    power-targets
+    power-targets gate-checks
 
 signoff: gds views
 	@set -o pipefail; failed=0; \

@@ -1,0 +1,49 @@
+Clock-gate checks (release 1.4)
+===============================
+
+Every clock gate of both levels is an ``sg13g2_slgcp_1`` behind the
+``clock_gate`` wrapper. Its enable (GATE) has a setup check against the
+rising edge of its clock pin, and its test enable (SCE) must come from
+``scan_en`` so that scan shift clocks every register behind it. A gate added
+for power must keep both. ``flow/checks/gate_checks.tcl`` (``make
+gate-checks``, one of the project checks of ``make signoff``) times each
+level's routed database at the slow corner in functional mode, on sign-off's
+extraction with propagated clocks, so every gate sees the arrival that the
+clock tree gives it. It lists each gate with its enable slack, its clock
+arrival and the source of its test enable, traced back through buffers and
+inverters. It fails on a negative slack, on a gate whose enable has no timed
+check, on a test enable that is tied, floating, inverted or driven by logic,
+and on a level without gates.
+
+Run on release 1.3
+------------------
+
+On release 1.3's routed partition and top (run 13 of the make_signoff
+record, sign-off's slow parasitics) every gate passed::
+
+    gate checks: subarray passed, 77 gates, worst enable slack +0.936 ns at the slow corner
+    gate checks: rx_core passed, 17 gates, worst enable slack +3.214 ns at the slow corner
+
+The tightest gates of the partition:
+
+==================================================== ============ =============
+gate                                                 enable slack clock arrival
+==================================================== ============ =============
+u_combiner.u_copy_gate                               +0.936 ns    0.753 ns
+u_pilot_correlator.g_beat[3].u_gate                  +1.529 ns    0.792 ns
+u_subarray_regs.u_request_gate                       +1.605 ns    1.101 ns
+u_history_memory.channel_addresses[0].u_address_gate +1.739 ns    1.088 ns
+==================================================== ============ =============
+
+Probe
+-----
+
+``make gate-checks-probe`` damages the partition twice. A copy of its
+database with the first gate's test enable moved to a new ``sg13g2_tielo``
+failed on that gate (``test enable tied by sg13g2_tielo``). The partition
+timed against a 3 ns clock failed on 46 of the 77 gates (``enable misses its
+check``, the copy gate at -3.416 ns). Both ran on release 1.3's partition
+with ``GATE_BUILD`` pointing there.
+
+Not checked: the gates' hold checks at the fast corner, which sign-off's
+timing covers with every other hold check.

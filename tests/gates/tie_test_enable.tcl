@@ -1,0 +1,17 @@
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+
+# the first clock gate's test enable moves to a new tie-low cell
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        break
+    }
+}
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] gate_probe_tie]
+set net [odb::dbNet_create $block gate_probe_low]
+[$tie findITerm L_LO] connect $net
+set enable [$inst findITerm SCE]
+$enable disconnect
+$enable connect $net
+puts "gate probe: [$inst getName] test enable tied low"
+write_db $::env(PROBE)
