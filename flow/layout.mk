@@ -21,7 +21,9 @@ build/subarray/%: export DRIVERS_SDC_FILE = constraints/subarray_drivers.sdc
 build/subarray/%: export BLOCK_LEFS =
 build/subarray/%: export BLOCK_LIBS =
 build/subarray/%: export SIGNAL_LAYERS = Metal2-Metal5
-build/subarray/%: export HOLD_MARGIN = 0.1
+# the largest difference of the router's hold slack to sign-off's within
+# 0.05 ns of the router's worst, 0.057 ns, rounded up (runs/hold_margins.rst)
+build/subarray/%: export HOLD_MARGIN = 0.06
 build/subarray/%: export BLOCK_GDS =
 build/subarray/%: export BLOCK_FAST_LIBS =
 build/subarray/%: export ABSTRACT_OPTIONS = -bloat_factor 3
@@ -34,9 +36,10 @@ build/rx_core/%: export DRIVERS_SDC_FILE = constraints/rx_core_drivers.sdc
 build/rx_core/%: export BLOCK_LEFS = build/subarray/subarray.lef
 build/rx_core/%: export BLOCK_LIBS = build/subarray/subarray_slow.lib
 build/rx_core/%: export SIGNAL_LAYERS = Metal2-TopMetal1
-# flat timing puts the ports' clock reference earlier than the top's own
-# registers, and at 0.1 it missed hold on dm_code_phase[1:0] at the fast corner
-build/rx_core/%: export HOLD_MARGIN = 0.16
+# the largest difference of the router's hold slack to flat timing's at the
+# dm_code_phase ports, 0.049 ns, and 0.05 ns of guard; flat timing is run
+# again after any change to the top's clock tree (runs/hold_margins.rst)
+build/rx_core/%: export HOLD_MARGIN = 0.10
 build/rx_core/%: export BLOCK_GDS = build/subarray/final.gds
 build/rx_core/%: export BLOCK_FAST_LIBS = build/subarray/subarray_fast.lib
 build/rx_core/%: export ABSTRACT_OPTIONS = -bloat_occupied_layers
@@ -174,6 +177,46 @@ flat-timing: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timin
 	    grep -h "^flat timing:" build/rx_core/flat_$${mode}_$$corner.log || tail -3 build/rx_core/flat_$${mode}_$$corner.log; \
 	done; \
 	exit $$failed
+
+# hold slack of the routed level at the fast corner, on the parasitics of the
+# stages that repair hold and on both extractions, against sign-off's endpoint
+# by endpoint, and for the top against flat timing's port paths too
+.PHONY: hold-difference hold-difference-probe
+HOLD_SIGNOFF = build/signoff
+HOLD_FLAT = build/rx_core/reports/flat_func_fast_1p32V_m40C_hold.rpt
+hold_sessions = placement global_routing extracted:build/$(1)/final.spef signoff:$(HOLD_SIGNOFF)/$(1)/parasitics/fast_1p32V_m40C.spef
+
+build/%/hold_difference.txt: build/%/final.odb build/%/final.spef flow/checks/hold_slack.tcl flow/checks/hold_difference.py
+	@mkdir -p build/$*/hold_slack
+	@for session in $(call hold_sessions,$*); do \
+	    name=$${session%%:*}; parasitics=$${session#*:}; \
+	    DATABASE=build/$*/final.odb PARASITICS=$$parasitics RESULT=build/$*/hold_slack/$$name.tsv PORT_RESULT=build/$*/hold_slack/$${name}_ports.tsv \
+	        $(PNR) flow/checks/hold_slack.tcl > build/$*/hold_slack/$$name.log 2>&1 || { tail -5 build/$*/hold_slack/$$name.log; exit 1; }; \
+	    grep -h "^hold slack:" build/$*/hold_slack/$$name.log; \
+	done
+	python3 flow/checks/hold_difference.py --signoff $(HOLD_SIGNOFF)/$*/timing/func/fast_1p32V_m40C/sta.tsv \
+	    $(foreach session,$(call hold_sessions,$*),build/$*/hold_slack/$(firstword $(subst :, ,$(session))).tsv) > $@.run
+	$(if $(filter rx_core,$*),python3 flow/checks/hold_difference.py --flat $(HOLD_FLAT) --windows inf \
+	    $(foreach session,$(call hold_sessions,$*),build/$*/hold_slack/$(firstword $(subst :, ,$(session)))_ports.tsv) >> $@.run)
+	mv $@.run $@
+	@cat $@
+
+hold-difference: build/subarray/hold_difference.txt build/rx_core/hold_difference.txt
+
+# the comparison must refuse a router line that it cannot read and a
+# sign-off report without hold slack
+HOLD_PROBE = build/hold_difference_probe
+
+hold-difference-probe: build/subarray/hold_difference.txt flow/checks/hold_difference.py
+	@mkdir -p $(HOLD_PROBE)
+	sed '2s/\t[-0-9.]*\t/\t\t/' build/subarray/hold_slack/extracted.tsv > $(HOLD_PROBE)/garbled.tsv
+	python3 flow/checks/hold_difference.py --signoff $(HOLD_SIGNOFF)/subarray/timing/func/fast_1p32V_m40C/sta.tsv $(HOLD_PROBE)/garbled.tsv \
+	    2> $(HOLD_PROBE)/garbled.err; test $$? -eq 2
+	grep "garbled.tsv:2: unparsed slack" $(HOLD_PROBE)/garbled.err
+	grep -v "hold" $(HOLD_SIGNOFF)/subarray/timing/func/fast_1p32V_m40C/sta.tsv > $(HOLD_PROBE)/no_hold.tsv
+	python3 flow/checks/hold_difference.py --signoff $(HOLD_PROBE)/no_hold.tsv build/subarray/hold_slack/extracted.tsv \
+	    2> $(HOLD_PROBE)/no_hold.err; test $$? -eq 2
+	grep "no hold slack" $(HOLD_PROBE)/no_hold.err
 
 # every clock gate's enable against its check at the slow corner, with the
 # clock tree's own arrival, and its test enable from scan_en

@@ -104,3 +104,13 @@ make_signoff 13,rx_core_eco,sign-off,0.136,0.000,0.072,,0,190035
 make_signoff 13,rx_core_eco,flat timing,0.128,,0.072,,,
 fold 1,subarray,final,0.133,0.000,0.107,,0,485318
 fold 1,rx_core,final,0.587,0.000,0.051,,0,192421
+hold_margins 1,subarray,final,0.214,0.000,0.070,,0,480894
+hold_margins 1,subarray,sign-off timing,0.138,0.000,0.071,,,
+hold_margins 2,rx_core,sign-off timing,0.181,0.000,0.069,,,
+hold_margins 2,rx_core,flat timing,0.128,,0.069,,,
+hold_margins 3,rx_core,final,0.193,0.000,0.070,,0,185109
+hold_margins 3,rx_core,sign-off timing,0.063,0.000,0.049,,,
+hold_margins 3,rx_core,flat timing,0.062,,0.026,,,
+hold_margins 4,rx_core,final,0.174,0.000,0.068,,0,188358
+hold_margins 4,rx_core,sign-off timing,0.073,0.000,0.065,,,
+hold_margins 4,rx_core,flat timing,0.072,,0.045,,,

@@ -1,0 +1,150 @@
+Hold margins from the router's difference to sign-off (release 1.4)
+=====================================================================
+
+The router repairs hold to HOLD_MARGIN at the fast corner after the clock
+tree (placement estimates), at global route (its estimates) and, in the
+partition only, after detailed routing on its own extraction. Release 1.3
+took 0.10 ns in the partition and 0.16 ns in the top. That left 1,104 cells
+in the partition's hold class (987 of them inserted as hold buffers) and 467
+in the top's. Each margin is now derived from the measured difference
+between the router's hold slack and the reference that signs the level off:
+sign-off's own timing for the partition, and flat timing at the ports for
+the top, because flat timing has set the top's margin since release 1.2
+(closure ECO record).
+
+Measurement
+-----------
+
+``make hold-difference`` times a level's routed database in the router at
+the fast corner in four sessions: placement estimates, global-route
+estimates, the flow's extraction (``final.spef``) and sign-off's fast
+extraction. Each session writes the worst hold slack of every endpoint and
+the worst hold path from every input port. ``flow/checks/hold_difference.py``
+subtracts sign-off's slack endpoint by endpoint (sign-off's timing facts of
+``func/fast_1p32V_m40C``) and, for the top, flat timing's slack port by port
+(its fast hold report). A positive difference is slack that the router sees
+and the reference does not. The rebuilt layouts of release 1.3's commit are
+identical to run 13's (``final.def`` and ``final.spef`` the same), so run
+13's sign-off and flat timing reports serve as the reference.
+
+Partition
+---------
+
+Difference of the router to sign-off on release 1.3's partition, 9,048
+endpoints:
+
+=============================== ========== ======================= ===========================
+router session                  largest    largest, sign-off slack where the largest is
+                                           under 0.15 ns
+=============================== ========== ======================= ===========================
+placement estimates             +0.295 ns  +0.220 ns               bank 0 A_DIN[8]
+global-route estimates          +0.176 ns  +0.135 ns               bank 0 A_DIN[7]
+flow's extraction               +0.086 ns  +0.081 ns               bank 0 A_DIN[4]
+sign-off's extraction           +0.003 ns  +0.000 ns
+=============================== ========== ======================= ===========================
+
+On sign-off's extraction the router agrees with sign-off, so the whole
+difference comes from extraction. The last repair runs on the flow's
+extraction, and there the difference is largest on the banks' write data
+and row pins, whose paths run the length of a pin channel. Those endpoints
+keep 0.15 to 0.3 ns in the router without any hold buffer, so the margin
+does not set their slack. Repair leaves its own endpoints at the margin, and
+the margin must cover the difference on those:
+
+=================================================== ============ ========== =====================
+flow's extraction, release 1.3 (margin 0.10 ns)     endpoints    largest    where
+=================================================== ============ ========== =====================
+within 0.02 ns of the router's worst (0.107 ns)     10           +0.004 ns  cfg_rdata[23] SCD
+within 0.05 ns of the router's worst                1,704        +0.057 ns  bank 2 B_ADDR[4]
+every endpoint                                      9,048        +0.086 ns  bank 0 A_DIN[4]
+=================================================== ============ ========== =====================
+
+Bank 2 B_ADDR[4] is sign-off's worst endpoint (+0.081 ns) and stands at
+0.138 ns in the router. The partition's margin is the largest difference
+within 0.05 ns of the router's worst, +0.057 ns, rounded up to 0.06 ns. The
+guard is small because that endpoint was not set by repair, and over the
+endpoints that repair did set the margin keeps 0.056 ns above their largest
+difference.
+
+A layout of the partition at 0.06 ns, timed by ``signoff run
+signoff/subarray.toml --only timing``, passed every timing item::
+
+    figures: period_ns=7.352 setup_slack_ns=0.13814 hold_slack_ns=0.070861 timed_endpoints=26776 exceptions=4 excepted_endpoints=0
+
+Its worst hold endpoint at sign-off is bank 0 A_ADDR[3] (+0.071 ns, 0.125
+ns in the router). Within 0.05 ns of the margin the largest difference is
++0.019 ns.
+
+Top
+---
+
+Flat timing reads the ports' clock reference from the mean arrival at the
+top's own registers across the whole core, which lies earlier than in the
+top's own session. On sign-off's extraction that offset is a constant
++0.017 ns at every dm_code_phase port. The top's hold is last repaired at
+global route, and the difference of that session to flat timing at the
+dm_code_phase ports of release 1.3's top (margin 0.16 ns) is at most
++0.049 ns (dm_code_phase[4]), with the router's extraction +0.035 ns. Over
+every input port whose flat slack is under 0.15 ns (the ahb_hwdata inputs)
+it is at most +0.016 ns. The top's margin is +0.049 ns and a guard of
+0.05 ns, 0.10 ns.
+
+The guard does not cover a change of the top's clock tree. In release 1.2's
+first rebuild the tree moved, and flat timing missed by -0.025 ns at a
+margin of 0.10 ns, a difference of +0.125 ns. Flat timing is therefore run
+again after any change to the top's clock tree, and a miss there sets the
+margin again from the new difference.
+
+The top was laid out at 0.10 ns twice, on release 1.3's partition and on the
+partition at 0.06 ns, and at 0.16 ns on the new partition for comparison.
+Flat timing ran on sign-off's extractions of both levels::
+
+    flat timing: func fast_1p32V_m40C setup 1.743 ns, hold 0.026 ns
+    flat timing: shift fast_1p32V_m40C setup 27.596 ns, hold 0.026 ns
+    flat timing: func slow_1p08V_125C setup 0.062 ns, hold 0.155 ns
+
+On release 1.3's partition the top at 0.10 ns gave flat hold +0.069 ns in
+both modes (dm_code_phase[7]) and sign-off setup +0.181 ns and hold
++0.069 ns. On the new partition the least flat hold is scan_in[41] into
+u_core_regs.top_read_data[16] (+0.026 ns), a path that the router leaves
+below the margin at global route (+0.057 ns at 0.10 ns). Its difference is
++0.031 ns. The dm_code_phase ports keep +0.178 ns.
+
+Results
+-------
+
+====================================== ============= ============= ============= =============
+figure                                 partition     partition     top 0.16 ns,  top 0.10 ns,
+                                       0.10 ns       0.06 ns       new partition new partition
+                                       (release 1.3)
+====================================== ============= ============= ============= =============
+hold class, cells (um2)                1,104 (9,390) 509 (4,567)   555 (4,844)   181 (1,544)
+placed cells without macros and fill   25,443        24,900        8,561         8,193
+standard-cell area, router (um2)       485,318       480,894       188,358       185,109
+router's final hold (ns)               +0.107        +0.070        +0.068        +0.070
+sign-off setup, slow (ns)              +0.132        +0.138        +0.073        +0.063
+sign-off hold, fast, func/shift (ns)   +0.081/+0.081 +0.071/+0.071 +0.065/+0.065 +0.049/+0.049
+flat hold, fast, func/shift (ns)                                   +0.045/+0.045 +0.026/+0.026
+flat setup, slow (ns)                                              +0.072        +0.062
+====================================== ============= ============= ============= =============
+
+Release 1.3's top had 467 cells in its hold class and 8,630 placed cells.
+Both margins are set in ``flow/layout.mk``. In the run table these layouts
+are hold_margins 1 (partition at 0.06 ns), 2 (top at 0.10 ns on release
+1.3's partition), 3 (top at 0.10 ns on the new partition) and 4 (top at
+0.16 ns on the new partition).
+
+Open and unchecked
+------------------
+
+- On the new partition the top's setup at sign-off is +0.073 ns at 0.16 ns
+  and +0.063 ns at 0.10 ns, under release 1.4's goal of +0.100 ns, on the
+  first adder level (u_subarray_align.select[11] to
+  u_final_sum.pair_q[1][20]). The top's placement follows the partition's
+  views, and on release 1.3's partition the same top gave +0.181 ns, so the
+  loss comes with the partition's change and not with the margin. The fold
+  changes that cone, and the release run judges it.
+- Only sign-off's timing steps ran on these layouts. Power, DRC, LVS and
+  the benches on the netlists did not, so the power saved is not measured.
+- The measurement covers functional mode. Sign-off's shift-mode hold equals
+  the functional figure within 1 ps in every layout here.
