@@ -88,19 +88,22 @@ overflowed in global routing (runs/outline.rst).
 | `make place` | floorplan, power grid, scan and placement of both levels |
 | `make trace` | the rebank trace test against the reference model |
 | `make cases` | regenerates the trace files in `tests/cases/` from the model |
-| `make signoff` | every level to GDS, the sign-off command on the partition and the top, then the project's checks (flat timing, view check, layout check, stricter antenna check, equivalence, four-state check, scan shift and capture on the routed netlists, the banks' power count, the mean-error bench) |
+| `make signoff` | every level to GDS, the sign-off command on the partition and the top, then the project's checks (flat timing, view check, layout check, stricter antenna check, equivalence, four-state check, scan shift and capture on the routed netlists, the banks' power count, the mean-error bench, power targets, clock-gate checks) |
 | `make rounding` | the mean-error bench on the top's RTL at out_shift 1 and 6, with `make rounding-probe` |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of the partition and the top with a manifest that names the release in `build/handoff/` |
 | `make handoff-timing` | after `make handoff`: the top timed from `build/handoff/` and the kit alone, on the partition's views and flat, against its view check, sign-off and flat timing |
 | `make integration-tables` | after `make signoff`: the integration notes' insertion delay and port slack tables from the sign-off run |
 | `make pictures` | placed and routed pictures of both levels and the top's congestion map |
 | `make channel-paths` | the tracker's history reads and weight write-back through the channel mouths, on sign-off's extraction |
-| `make layout-check-probe` | the layout check must reject release 1.1's outline, a taller top and a 2.88 um pin pitch, and the floorplan a partition too narrow for the pitch |
+| `make layout-check-probe` | the layout check must reject release 1.1's outline, a taller top, a 2.88 um pin pitch and a partition floorplan over 54% starting utilization, and the floorplan a partition too narrow for the pitch |
 | `make pin-orders` | regenerates the pin order tables in `doc/pins/` from the floorplans |
 | `make cell-classes` | cells and area by class, synthesized against routed |
 | `make power-split` | after `make signoff`: power of both levels by sign-off's groups, cell class, unit and register group, with the banks' hand count, as RST tables in `build/power/`; `POWER_BUILD` and `POWER_TOP` read another build folder (release 1.3: `POWER_TOP=rx_core_eco`) |
 | `make power-second` | after `make signoff`: the routed netlists simulated under the locked benches, and the power of the partition's blocks 62 and 63 and of an 8-block run of the top's bench against sign-off's own window and run (runs/power_recovery.rst) |
 | `make power-split-probe`, `make power-second-probe` | the split must refuse a garbled instance line, a missing figure and a missing activity, and the windows a window past the end of the run and a report without its total |
+| `make power-targets` | after `make signoff`: release 1.4's power targets with and without the banks' hand count, the top's own logic, placed cells and setup slack of both levels (runs/power_targets.rst), with `make power-targets-probe` |
+| `make gate-checks` | after `make signoff`: every clock gate's enable against its check at the slow corner and its test enable from scan_en (runs/gate_checks.rst), with `make gate-checks-probe` |
+| `make hold-difference` | the router's hold slack at the fast corner against sign-off's, endpoint by endpoint, and against flat timing at the top's ports, from which the hold margins are set (runs/hold_margins.rst) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files and the installed tools.
