@@ -134,17 +134,50 @@ are hold_margins 1 (partition at 0.06 ns), 2 (top at 0.10 ns on release
 1.3's partition), 3 (top at 0.10 ns on the new partition) and 4 (top at
 0.16 ns on the new partition).
 
+Whole run on the folded RTL
+---------------------------
+
+After the rounding change was folded into the RTL, ``make signoff`` ran from
+a clean clone of this branch (hold_margins 5 in the run table, 1,867 s).
+Both levels passed every sign-off check except their power goals. The top
+also failed ``record``, whose figures are release 1.2's, and ``levels``,
+which follows the partition's verdict. Every project check passed except
+``power-targets`` (runs/power_targets.rst)::
+
+    flat timing: func slow_1p08V_125C setup 0.138 ns, hold 0.200 ns
+    flat timing: func fast_1p32V_m40C setup 1.795 ns, hold 0.031 ns
+    flat timing: shift slow_1p08V_125C setup 25.415 ns, hold 0.200 ns
+    flat timing: shift fast_1p32V_m40C setup 27.591 ns, hold 0.031 ns
+
+====================================== ============= ============= ============= =============
+figure                                 subarray 1.3  subarray,     rx_core 1.3   rx_core,
+                                       (0.10 ns)     0.06 ns       (0.16 ns)     folded, 0.10 ns
+====================================== ============= ============= ============= =============
+hold class, cells (um2)                1,104 (9,390) 509 (4,567)   467 (4,126)   141 (1,145)
+placed cells without macros and fill   25,443        24,900        8,630         8,412
+sign-off setup, slow (ns)              +0.132        +0.138        +0.199        +0.383
+sign-off hold, fast (ns)               +0.081        +0.071        +0.072        +0.040
+flat hold, fast (ns)                                               +0.072        +0.031
+power_mw, typical (mW)                 22.949        22.919        98.759        98.393
+====================================== ============= ============= ============= =============
+
+The least flat hold is again scan_in[41] (+0.031 ns). The dm_code_phase ports
+keep +0.076 ns. The hold buffers that the margins remove switch little, so
+the partition's power falls by only 0.03 mW. The cells and area that they free
+are the gain. The top's figures include the folded rounding cone.
+
 Open and unchecked
 ------------------
 
-- On the new partition the top's setup at sign-off is +0.073 ns at 0.16 ns
-  and +0.063 ns at 0.10 ns, under release 1.4's goal of +0.100 ns, on the
-  first adder level (u_subarray_align.select[11] to
-  u_final_sum.pair_q[1][20]). The top's placement follows the partition's
-  views, and on release 1.3's partition the same top gave +0.181 ns, so the
-  loss comes with the partition's change and not with the margin. The fold
-  changes that cone, and the release run judges it.
-- Only sign-off's timing steps ran on these layouts. Power, DRC, LVS and
-  the benches on the netlists did not, so the power saved is not measured.
+- On the new partition, with release 1.3's RTL, the top's setup at
+  sign-off was +0.073 ns at 0.16 ns and +0.063 ns at 0.10 ns, on the first
+  adder level (u_subarray_align.select[11] to u_final_sum.pair_q[1][20]).
+  The top's placement follows the partition's views, and on release 1.3's
+  partition the same top gave +0.181 ns, so the loss came with the
+  partition's change and not with the margin. On the folded RTL the top
+  gave +0.383 ns. That path moves from layout to layout and stays to be
+  watched against the goal of +0.100 ns.
+- Only sign-off's timing steps ran on the trial layouts. The whole run
+  above covers the committed margins.
 - The measurement covers functional mode. Sign-off's shift-mode hold equals
   the functional figure within 1 ps in every layout here.

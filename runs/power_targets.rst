@@ -72,6 +72,20 @@ power_mw                 22.949    98.795
 
 The top's macro figure holds the four partitions at their own figure.
 
+Run on the folded RTL
+---------------------
+
+In the whole run of the hold margins record (the folded RTL, partition
+margin 0.06 ns, top margin 0.10 ns) the check failed on the same five
+targets::
+
+    power targets: partition with the hand count = 22.92 - 0.27 + 1.81 = 24.46 mW
+    power targets: core with the hand count = 98.39 - 4 x 0.27 + 4 x 1.81 = 104.55 mW
+    power targets: top's own logic = 98.39 - 4 x 22.92 = 6.72 mW
+    ok    partition placed cells                 24,900 <=     25,443 cells
+    ok    top placed cells                        8,412 <=      8,854 cells
+    power targets: 4 of 9 met
+
 Probe
 -----
 

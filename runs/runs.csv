@@ -114,3 +114,6 @@ hold_margins 3,rx_core,flat timing,0.062,,0.026,,,
 hold_margins 4,rx_core,final,0.174,0.000,0.068,,0,188358
 hold_margins 4,rx_core,sign-off timing,0.073,0.000,0.065,,,
 hold_margins 4,rx_core,flat timing,0.072,,0.045,,,
+hold_margins 5,subarray,sign-off,0.138,0.000,0.071,,0,480894
+hold_margins 5,rx_core,sign-off,0.383,0.000,0.040,,0,186261
+hold_margins 5,rx_core,flat timing,0.138,,0.031,,,
