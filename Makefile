@@ -1,6 +1,6 @@
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all cases trace rounding rounding-probe tech synth synth-subarray synth-rx_core early early-subarray early-rx_core early-rx_core-synth floorplan place route scan-description FORCE
+.PHONY: all survivor-proofs survivor-probes cases trace rounding rounding-probe tech synth synth-subarray synth-rx_core early early-subarray early-rx_core early-rx_core-synth floorplan place route scan-description FORCE
 
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -110,6 +110,22 @@ rounding-probe: build/rounding/run.log
 	grep -v mean_error_s6 $< > build/rounding/missing.log
 	! python3 tests/rounding/check_figures.py rounding build/rounding/missing.log
 	@echo "rounding-probe: the figure check failed on every bad input"
+
+# survivors that no port shows, proved equal to the design from reset; each
+# probe is a mutant that the ports do show, and its proof must fail
+SURVIVOR_PROOFS := cfg_gate cfg_wdata_25 block_phase
+SURVIVOR_PROBES := cfg_wdata_0 block_phase_7
+PROOF_SOURCES := tests/mutants/prove.sh tests/mutants/gate_cell_model.sv $(wildcard tests/mutants/*_proof.sv) $(RTL_rx_core)
+
+build/mutants/%/proved: $(PROOF_SOURCES)
+	tests/mutants/prove.sh $* build/mutants/$*
+	touch $@
+
+survivor-proofs: $(addprefix build/mutants/,$(addsuffix /proved,$(SURVIVOR_PROOFS)))
+
+survivor-probes: $(PROOF_SOURCES)
+	for probe in $(SURVIVOR_PROBES); do ! tests/mutants/prove.sh $$probe build/mutants/$$probe || exit 1; done
+	@echo "survivor-probes: every probe's proof failed"
 
 # scan description of each level, traced from its placed or routed netlist,
 # and the map of its scan cells onto the RTL's registers for the capture run
