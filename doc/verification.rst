@@ -246,9 +246,11 @@ redrawn. With the tracker models of both benches the partition's bench
 catches 29 of 30 and 19 of 20, and the top's 30 of 30 and 18 of 20 (release
 run figures in the make_signoff run record). Mutant 105 of the partition is
 caught by its ``tracker`` run; mutants 3 and 10 of the top by the top's
-``tracker`` and ``workload`` runs. Each remaining survivor changes no port in
-any run, and each was given to the equivalence checker from reset (the
-mutants_subarray and mutants_rx_core run records; ``make mutant-proofs``):
+``tracker`` and ``workload`` runs. The draw made again on release 1.4's
+folded RTL falls on the same places and gives the same figures, with the same
+survivors. Each survivor changes no port in any run, so no better test
+exists for it, and each is answered by a proof or stays open (the
+mutants_subarray, mutants_rx_core and mutant_survivors run records):
 
 =========== ====== ======= ======================================= ==============================================
 level       number draw    change                                  why it survives, and the proof
@@ -256,12 +258,13 @@ level       number draw    change                                  why it surviv
 subarray    5      all     ``lane_input.sv:64``, bit 12 of the     the phase then stops at 12,287. It is read only
                            constant in ``block_phase != '1``       by comparisons with 8, 64, 4,094 and at most
                            inverted                                4,319, and by LAST_WRITE at a write-back, when
-                                                                   it is below 4,335. The proof gave no answer in
-                                                                   10 min
+                                                                   it is below 4,335. Proved equal with the input
+                                                                   stage and the tracker in 19 s to 1,289 s
 subarray    110    control ``eigen_tracker.sv:313``, the valid     the multiplier then also runs in idle cycles,
                            bit of ``control_pipe[3]`` stuck at 1   whose only effect is a load of the pending
                                                                    projection q after the last accumulation has
-                                                                   taken it. The proof gave no answer in one hour
+                                                                   taken it. No proof has given an answer, the
+                                                                   longest in one hour
 rx_core     107    control ``history_memory.sv:126``, the bank     bank 3 also takes lane 1's bank 1 word for the
                            test stuck at 1 in bank 3's write       same row, one cycle before that row's own word.
                            enable, partition 2                     The claim needs the top's beat order; on the
@@ -274,17 +277,30 @@ rx_core     108    control ``history_memory.sv:126``,              proved equal 
 rx_core_eco 20     all     ``core_regs.sv:130``, the enable of the the cfg bus registers then load in every core
                            cfg bus clock gate stuck at 1           cycle, but a partition takes them only while
                                                                    its cfg_sel is set, and cfg_sel still follows
-                                                                   the partition accesses. Sign-off did not prove
-                                                                   it equivalent
+                                                                   the partition accesses. Proved equal with the
+                                                                   four partitions' register ports in 23 s
 rx_core_eco 23     all     ``core_regs.sv:137``, ``cfg_wdata[25]`` no partition reads bit 25: a partition takes
-                           stuck at 1                              bit 0 of cfg_wdata alone, for STATUS. Sign-off
-                                                                   did not prove it equivalent
+                           stuck at 1                              bit 0 of cfg_wdata alone, for STATUS. Proved
+                                                                   equal as for 20, in 33 s
 =========== ====== ======= ======================================= ==============================================
 
-Mutants 5, 110 and 107 stay open: an unanswered proof counts as failed, and
-so do mutants 20 and 23 of the ECO top (see Release 1.3). The
-proof scripts fail on a control mutant that the benches catch (partition
-mutant 101, a difference at ``cfg_rdata[0]`` in 6 s).
+Mutant 108 is proved by the equivalence checker (``make mutant-proofs``).
+Mutants 5, 20 and 23 are proved by the model checker (``make
+survivor-proofs``): ``tests/mutants/prove.sh`` runs both copies of the RTL
+on the same inputs from a reset, with ``scan_en`` at 0, and asserts equal
+ports in every cycle. Each harness is cut where the rest of the design reads
+the mutated module only through the signals it compares. Mutants 110 and 107
+stay open, because an unanswered proof counts as failed. Each proof script
+was seen to fail on a mutant that the ports show: the equivalence checker on
+partition mutant 101 (a difference at ``cfg_rdata[0]`` in 6 s), the model
+checker on ``cfg_wdata[0]`` stuck at 1 and on a block phase that stops at 7
+(``make survivor-probes``, 5 s each).
+
+Proofs made outside the sign-off command do not change its figures, so the
+survivors still count as not caught there. Since no survivor can be seen at
+the ports, no bench was added under ``[[extra_bench]]``. Such a bench would
+count for the mutants and coverage checks in working runs, but not in a
+release run, which counts each level's own testbench alone.
 
 Coverage
 --------
@@ -431,7 +447,7 @@ control), ``core_regs`` (13 and 11) and the top's own statements (5 and 5).
 In the ECO configuration's sign-off run the patched bench catches 28 of 30 and
 20 of 20, the same by ``rx_core_tb`` alone. The survivors, 20 and 23 in the
 table of Mutants, sit in release 1.2's logic of ``core_regs`` and change no
-output. Three survivors of the first draw led to the checks above: 5 and 15
+output, which the model checker proves. Three survivors of the first draw led to the checks above: 5 and 15
 invert a bit of the constant in the overflow mask's comparison (caught by the
 ties at +-24,000.5 LSB), and 24 makes an access to one partition select
 another as well (caught by the partition clears of the ``registers`` run).
