@@ -26,11 +26,14 @@ module pilot_correlator
 
   // element sums
   for (genvar k = 0; k < BEATS; k++) begin : g_beat
+    logic beat_selected;
     logic beat_clk;
+
+    assign beat_selected = despread_beat == BEAT_BITS'(k);
 
     clock_gate u_gate (
       .clk(clk_core),
-      .enable(despread_beat == BEAT_BITS'(k)),
+      .enable(beat_selected),
       .test_enable(test_enable),
       .gated_clk(beat_clk)
     );
@@ -42,8 +45,10 @@ module pilot_correlator
       logic [19:0] element_i;
       logic [19:0] element_q;
 
-      assign add_i = 20'(signed'(despread_i[l]));
-      assign add_q = 20'(signed'(despread_q[l]));
+      // the other beats' adders see zero, so their sums stay still at the
+      // registers' inputs while the clock is stopped
+      assign add_i = beat_selected ? 20'(signed'(despread_i[l])) : '0;
+      assign add_q = beat_selected ? 20'(signed'(despread_q[l])) : '0;
 
       // the first beat of a block replaces the sum, so a dropped block needs no clear
       always_ff @(posedge beat_clk or negedge rst_n) begin
@@ -69,22 +74,35 @@ module pilot_correlator
   logic [6:0] held_window;
   logic [5:0] held_slot;
   logic [6:0] window_grown;
+  logic written_clk;
+  logic dropped_clk;
 
   assign window_grown = (held_window == 7'(WINDOW_BLOCKS)) ? held_window : held_window + 7'd1;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       held_written <= 1'b0;
+    end else if (block_written || block_dropped) begin
+      held_written <= block_written;
+    end
+  end
+
+  clock_gate u_written_gate (
+    .clk(clk_core),
+    .enable(block_written),
+    .test_enable(test_enable),
+    .gated_clk(written_clk)
+  );
+
+  always_ff @(posedge written_clk or negedge rst_n) begin
+    if (!rst_n) begin
       held_window <= '0;
       held_slot <= '0;
+      written_count <= '0;
     end else begin
-      if (block_written || block_dropped) begin
-        held_written <= block_written;
-      end
-      if (block_written) begin
-        held_window <= window_grown;
-        held_slot <= written_count[5:0];
-      end
+      held_window <= window_grown;
+      held_slot <= written_count[5:0];
+      written_count <= written_count + 16'd1;
     end
   end
 
@@ -93,33 +111,58 @@ module pilot_correlator
   assign window_blocks = block_written ? window_grown : held_window;
   assign newest_slot = block_written ? written_count[5:0] : held_slot;
 
-  // block counts
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // dropped blocks
+  clock_gate u_dropped_gate (
+    .clk(clk_core),
+    .enable(block_dropped),
+    .test_enable(test_enable),
+    .gated_clk(dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
     if (!rst_n) begin
-      written_count <= '0;
       dropped_count <= '0;
     end else begin
-      if (block_written) begin
-        written_count <= written_count + 16'd1;
-      end
-      if (block_dropped) begin
-        dropped_count <= dropped_count + 16'd1;
-      end
+      dropped_count <= dropped_count + 16'd1;
     end
   end
 
   // history writes
+  // Writes come only in a block's first frame, and the sums are selected only
+  // then, so the select and the write registers' inputs stay still between
+  // writes. The first frame alone holds the select, which keeps the block
+  // state off the write data's path.
+  logic write_load;
+  logic write_clk;
+  logic [BEAT_BITS-1:0] write_beat;
+
+  assign write_load = history_written && first_frame;
+  assign write_beat = first_frame ? despread_beat : '0;
+
+  clock_gate u_write_gate (
+    .clk(clk_core),
+    .enable(write_load),
+    .test_enable(test_enable),
+    .gated_clk(write_clk)
+  );
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= '0;
+    end else begin
+      write_valid <= {LANES{write_load}};
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_element <= '0;
       write_slot <= '0;
       write_data <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        write_valid[l] <= history_written && first_frame;
-        write_element[l] <= 4'(LANES * despread_beat + l);
-        write_data[l] <= {sum_q[LANES * despread_beat + l][17:2], sum_i[LANES * despread_beat + l][17:2]};
+        write_element[l] <= 4'(LANES * write_beat + l);
+        write_data[l] <= {sum_q[LANES * write_beat + l][17:2], sum_i[LANES * write_beat + l][17:2]};
       end
       write_slot <= newest_slot;
     end
