@@ -84,10 +84,13 @@ module eigen_tracker
   logic signed [37:0] accumulator_real [ELEMENTS];
   logic signed [37:0] accumulator_imag [ELEMENTS];
   logic [3:0]         accumulator_index;
+  logic               index_from_product;
   logic signed [37:0] accumulator_selected_real;
   logic signed [37:0] accumulator_selected_imag;
   logic               accumulator_load;
   logic [3:0]         accumulator_element;
+  logic signed [37:0] accumulator_input_real;
+  logic signed [37:0] accumulator_input_imag;
 
   logic [31:0] operand_a;
   logic [31:0] operand_b;
@@ -125,6 +128,7 @@ module eigen_tracker
   logic [7:0]  weight_imag;
   logic [13:0] write_start_phase;
   logic        write_step;
+  logic        shadow_clk;
 
   function automatic logic [37:0] ones_magnitude(input logic [37:0] value);
     return value ^ {38{value[37]}};
@@ -347,7 +351,19 @@ module eigen_tracker
   end
 
   // accumulator read, shared by the addend and the normalizing shift
-  assign accumulator_index = (state == PASS || state == PASS_DRAIN) ? product_element : element;
+  // The pass reads the accumulator of the product stage, every other state
+  // that of the element counter. The choice is registered with the state,
+  // which keeps the state decode off the read and the shifter behind it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_from_product <= 1'b0;
+    end else begin
+      index_from_product <= (state == IDLE && history_written && block_phase == PASS_START_PHASE)
+                            || state == PASS || (state == PASS_DRAIN && !result_last);
+    end
+  end
+
+  assign accumulator_index = index_from_product ? product_element : element;
   assign accumulator_selected_real = accumulator_real[accumulator_index];
   assign accumulator_selected_imag = accumulator_imag[accumulator_index];
   assign addend_used = product_operation == OP_ACCUMULATE && !product_first;
@@ -377,6 +393,10 @@ module eigen_tracker
                             && (result_operation != OP_COMBINE || control_pipe[PIPE_DEPTH].last);
   assign accumulator_element = result_operation == OP_COMBINE ? 4'd0 : result_element;
 
+  // results that no accumulator takes are held off the accumulators' inputs
+  assign accumulator_input_real = accumulator_load ? result_real : '0;
+  assign accumulator_input_imag = accumulator_load ? result_imag : '0;
+
   for (genvar i = 0; i < ELEMENTS; i++) begin : accumulators
     logic               accumulator_clk;
     logic signed [37:0] stored_real;
@@ -394,8 +414,8 @@ module eigen_tracker
         stored_real <= '0;
         stored_imag <= '0;
       end else begin
-        stored_real <= result_real;
-        stored_imag <= result_imag;
+        stored_real <= accumulator_input_real;
+        stored_imag <= accumulator_input_imag;
       end
     end
 
@@ -524,16 +544,27 @@ module eigen_tracker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_write <= 1'b0;
-      shadow_element <= '0;
-      shadow_weight <= '0;
       update_done <= 1'b0;
     end else begin
       shadow_write <= write_step;
       update_done <= write_step && block_end;
-      if (write_step) begin
-        shadow_element <= element;
-        shadow_weight <= {weight_imag, weight_real};
-      end
+    end
+  end
+
+  clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(write_step),
+    .test_enable(test_enable),
+    .gated_clk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_element <= '0;
+      shadow_weight <= '0;
+    end else begin
+      shadow_element <= element;
+      shadow_weight <= {weight_imag, weight_real};
     end
   end
 
