@@ -253,15 +253,28 @@ module combiner
   end
 
   // partial-sum register at the ps pins
+  logic ps_clk;
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       ps_valid <= 1'b0;
-      ps_data <= '0;
     end else begin
       ps_valid <= frame_started && frame_beat == BEAT_BITS'(BEATS - 1);
-      if (frame_beat == BEAT_BITS'(BEATS - 1)) begin
-        ps_data <= {frame_q, frame_i};
-      end
+    end
+  end
+
+  clock_gate u_ps_gate (
+    .clk(clk_core),
+    .enable(frame_beat == BEAT_BITS'(BEATS - 1)),
+    .test_enable(test_enable),
+    .gated_clk(ps_clk)
+  );
+
+  always_ff @(posedge ps_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ps_data <= '0;
+    end else begin
+      ps_data <= {frame_q, frame_i};
     end
   end
 
