@@ -215,6 +215,7 @@ module rx_core
   pilot_codegen u_pilot_codegen (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .running_next(running_next),
     .beat_next(beat_next),
     .block_start_next(block_start_next),

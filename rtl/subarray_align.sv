@@ -16,38 +16,42 @@ module subarray_align
 
   logic [PARTITIONS-1:0][2:0] select;
   logic                       select_clk;
+  logic                       capture_clk;
+  logic [2:0]                 newest;
+  logic [2:0]                 write_entry;
+  logic [2:0]                 newest_next;
 
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
+  // capture at the partitions' pins
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture),
+    .test_enable(test_enable),
+    .gated_clk(capture_clk)
+  );
 
-    logic                             line_clk;
-    logic [2*PS_BITS-1:0]             captured;
-    logic [DEPTH-1:0][2*PS_BITS-1:0]  line;
-    logic [DEPTH:0][2*PS_BITS-1:0]    taps;
+  // earlier captures in a ring of seven entries
+  // A capture writes one entry instead of moving a seven-deep line, so the
+  // other entries keep their clocks and outputs still. Entries that were
+  // never written read as the line's reset value.
+  assign write_entry = (newest == 3'(DEPTH - 1)) ? '0 : newest + 3'd1;
 
-    clock_gate u_line_gate (
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    clock_gate u_entry_gate (
       .clk(clk),
-      .enable(capture),
+      .enable(capture && write_entry == 3'(e)),
       .test_enable(test_enable),
-      .gated_clk(line_clk)
+      .gated_clk(entry_clk[e])
     );
+  end
 
-    // capture and delay line, one step a frame
-    always_ff @(posedge line_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        captured <= '0;
-        line <= '0;
-      end else begin
-        captured <= ps_valid[p] ? ps_data[p] : '0;
-        line[0] <= captured;
-        for (int i = 1; i < DEPTH; i++) begin
-          line[i] <= line[i-1];
-        end
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newest <= '0;
+    end else if (capture) begin
+      newest <= write_entry;
     end
-
-    assign taps = {line, captured};
-    assign aligned[p] = taps[select[p]];
-
   end
 
   // offsets of the block that holds the frame being summed
@@ -64,6 +68,65 @@ module subarray_align
     end else begin
       select <= offset;
     end
+  end
+
+  assign newest_next = capture ? write_entry : newest;
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
+    logic [2*PS_BITS-1:0]            captured;
+    logic [DEPTH-1:0][2*PS_BITS-1:0] ring;
+    logic [DEPTH:0][2*PS_BITS-1:0]   taps;
+    logic [2:0]                      select_next;
+    logic [3:0]                      back;
+    logic [2:0]                      read_code;
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        captured <= '0;
+      end else begin
+        captured <= ps_valid[p] ? ps_data[p] : '0;
+      end
+    end
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      always_ff @(posedge entry_clk[e] or negedge rst_n) begin
+        if (!rst_n) begin
+          ring[e] <= '0;
+        end else begin
+          ring[e] <= captured;
+        end
+      end
+    end
+
+    // read code: 7 takes the capture, else the ring entry that many frames
+    // back from the newest, counted modulo seven; registered from the next
+    // newest entry and offset, so the data path sees a register at the
+    // select as the line's taps did
+    assign select_next = offset_load ? offset[p] : select[p];
+    assign back = 4'(newest_next) + 4'd8 - 4'(select_next);
+
+    logic [2:0] read_next;
+
+    always_comb begin
+      if (select_next == '0) begin
+        read_next = 3'd7;
+      end else if (back >= 4'(DEPTH)) begin
+        read_next = 3'(back - 4'(DEPTH));
+      end else begin
+        read_next = 3'(back);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_code <= 3'd7;
+      end else begin
+        read_code <= read_next;
+      end
+    end
+
+    assign taps = {captured, ring};
+    assign aligned[p] = taps[read_code];
   end
 
 endmodule

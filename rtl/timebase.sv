@@ -225,15 +225,36 @@ module timebase
   assign move_scheduled = window_starts[1];
 
   // counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic blocks_clk;
+  logic moves_clk;
+
+  clock_gate u_blocks_gate (
+    .clk(clk),
+    .enable(start_next),
+    .test_enable(test_enable),
+    .gated_clk(blocks_clk)
+  );
+
+  clock_gate u_moves_gate (
+    .clk(clk),
+    .enable(start_next && window_starts == 2'd2),
+    .test_enable(test_enable),
+    .gated_clk(moves_clk)
+  );
+
+  always_ff @(posedge blocks_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks <= '0;
+    end else begin
+      blocks <= blocks + 16'd1;
+    end
+  end
+
+  always_ff @(posedge moves_clk or negedge rst_n) begin
     if (!rst_n) begin
       moves <= '0;
-      blocks <= '0;
-    end else if (start_next) begin
-      blocks <= blocks + 16'd1;
-      if (window_starts == 2'd2) begin
-        moves <= moves + 16'd1;
-      end
+    end else begin
+      moves <= moves + 16'd1;
     end
   end
 
