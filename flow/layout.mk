@@ -43,7 +43,7 @@ build/rx_core/%: export HOLD_MARGIN = 0.10
 build/rx_core/%: export BLOCK_GDS = build/subarray/final.gds
 build/rx_core/%: export BLOCK_FAST_LIBS = build/subarray/subarray_fast.lib
 build/rx_core/%: export ABSTRACT_OPTIONS = -bloat_occupied_layers
-build/rx_core/%: export ROUTED = detailed_routing
+build/rx_core/%: export ROUTED = eco
 
 # the top is floorplanned and routed on the routed partition's abstract and
 # timing views, and streamed with its GDS
@@ -127,7 +127,7 @@ build/%/detailed_routing.odb: build/%/global_routing.odb flow/common/detailed_ro
 	$(PNR) flow/common/detailed_routing.tcl > build/$*/detailed_routing.log 2>&1 || { tail -20 build/$*/detailed_routing.log; false; }
 	@grep -h "^detailed routing:" build/$*/detailed_routing.log
 
-# repair of limits on the partition's extracted wires
+# repair of limits and setup on the extracted wires
 build/%/eco.odb: build/%/detailed_routing.odb flow/common/eco.tcl
 	$(PNR) flow/common/eco.tcl > build/$*/eco.log 2>&1 || { tail -20 build/$*/eco.log; false; }
 	@grep -h "^eco:" build/$*/eco.log
@@ -135,6 +135,7 @@ build/%/eco.odb: build/%/detailed_routing.odb flow/common/eco.tcl
 build/%/eco.def: build/%/eco.odb ;
 
 build/subarray/final.odb: build/subarray/eco.odb
+build/rx_core/final.odb: build/rx_core/eco.odb
 
 # final database, netlist and parasitics
 build/%/final.odb: build/%/detailed_routing.odb flow/common/finish.tcl

@@ -172,6 +172,11 @@ proc free_scan_output {port} {
 # walk turns at the end of every slab, and the walk is cut into equal chains
 proc stitch_scan_chains {clock first_chain chains} {
     set block [ord::get_db_block]
+
+    # within each stretch of the walk, flops behind one clock gate follow
+    # each other; a link between two gated branches needs hold buffers for
+    # the skew between them
+    set bin_width [ord::microns_to_dbu 40.0]
     set cuts {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -193,8 +198,13 @@ proc stitch_scan_chains {clock first_chain chains} {
                 incr slab
             }
         }
-        lappend flops [list $inst $slab [expr {$slab % 2 ? -$x : $x}]]
+        set position [expr {$slab % 2 ? -$x : $x}]
+        set bin [expr {int(floor(double($position) / $bin_width))}]
+        set clock_net [[[$inst findITerm CLK] getNet] getName]
+        lappend flops [list $inst $slab $bin $clock_net $position]
     }
+    set flops [lsort -integer -index 4 $flops]
+    set flops [lsort -index 3 $flops]
     set flops [lsort -integer -index 2 $flops]
     set flops [lsort -integer -index 1 $flops]
     set total [llength $flops]
