@@ -24,6 +24,7 @@ build/subarray/%: export SIGNAL_LAYERS = Metal2-Metal5
 # the largest difference of the router's hold slack to sign-off's within
 # 0.05 ns of the router's worst, 0.057 ns, rounded up (runs/hold_margins.rst)
 build/subarray/%: export HOLD_MARGIN = 0.06
+build/subarray/%: export PORT_HOLD_MARGIN =
 build/subarray/%: export BLOCK_GDS =
 build/subarray/%: export BLOCK_FAST_LIBS =
 build/subarray/%: export ABSTRACT_OPTIONS = -bloat_factor 3
@@ -36,10 +37,12 @@ build/rx_core/%: export DRIVERS_SDC_FILE = constraints/rx_core_drivers.sdc
 build/rx_core/%: export BLOCK_LEFS = build/subarray/subarray.lef
 build/rx_core/%: export BLOCK_LIBS = build/subarray/subarray_slow.lib
 build/rx_core/%: export SIGNAL_LAYERS = Metal2-TopMetal1
-# the largest difference of the router's hold slack to flat timing's at the
-# dm_code_phase ports, 0.049 ns, and 0.05 ns of guard; flat timing is run
-# again after any change to the top's clock tree (runs/hold_margins.rst)
-build/rx_core/%: export HOLD_MARGIN = 0.10
+# the top's own paths take the partition's margin; the dm inputs add the
+# rest of the 0.10 ns that flat timing's hold at dm_code_phase needs, 0.049
+# ns and 0.05 ns of guard; flat timing is run again after any change to the
+# top's clock tree (runs/hold_margins.rst)
+build/rx_core/%: export HOLD_MARGIN = 0.06
+build/rx_core/%: export PORT_HOLD_MARGIN = 0.04
 build/rx_core/%: export BLOCK_GDS = build/subarray/final.gds
 build/rx_core/%: export BLOCK_FAST_LIBS = build/subarray/subarray_fast.lib
 build/rx_core/%: export ABSTRACT_OPTIONS = -bloat_occupied_layers

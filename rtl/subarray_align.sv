@@ -12,39 +12,21 @@ module subarray_align
   output logic [PARTITIONS-1:0][2*PS_BITS-1:0] aligned
 );
 
-  localparam int DEPTH = 7;
+  localparam int ENTRIES = 6;
 
   logic [PARTITIONS-1:0][2:0] select;
   logic                       select_clk;
-  logic                       capture_clk;
   logic [2:0]                 newest;
   logic [2:0]                 write_entry;
   logic [2:0]                 newest_next;
 
-  // capture at the partitions' pins
-  clock_gate u_capture_gate (
-    .clk(clk),
-    .enable(capture),
-    .test_enable(test_enable),
-    .gated_clk(capture_clk)
-  );
-
-  // earlier captures in a ring of seven entries
+  // frames two to seven back in a ring of six entries
   // A capture writes one entry instead of moving a seven-deep line, so the
   // other entries keep their clocks and outputs still. Entries that were
-  // never written read as the line's reset value.
-  assign write_entry = (newest == 3'(DEPTH - 1)) ? '0 : newest + 3'd1;
-
-  logic [DEPTH-1:0] entry_clk;
-
-  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    clock_gate u_entry_gate (
-      .clk(clk),
-      .enable(capture && write_entry == 3'(e)),
-      .test_enable(test_enable),
-      .gated_clk(entry_clk[e])
-    );
-  end
+  // never written read as the line's reset value. The ring loads from the
+  // first line stage rather than the capture register, which keeps every
+  // register within the fanout limit.
+  assign write_entry = (newest == 3'(ENTRIES - 1)) ? '0 : newest + 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,45 +55,71 @@ module subarray_align
   assign newest_next = capture ? write_entry : newest;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
-    logic [2*PS_BITS-1:0]            captured;
-    logic [DEPTH-1:0][2*PS_BITS-1:0] ring;
-    logic [DEPTH:0][2*PS_BITS-1:0]   taps;
-    logic [2:0]                      select_next;
-    logic [3:0]                      back;
-    logic [2:0]                      read_code;
+    logic [2*PS_BITS-1:0]              captured;
+    logic [2*PS_BITS-1:0]              first;
+    logic [ENTRIES-1:0][2*PS_BITS-1:0] ring;
+    logic [ENTRIES+1:0][2*PS_BITS-1:0] taps;
+    logic [2:0]                        select_next;
+    logic [3:0]                        back;
+    logic [2:0]                        read_next;
+    logic [2:0]                        read_code;
+    logic                              capture_clk;
+    logic [ENTRIES-1:0]                entry_clk;
 
+    // each partition's capture and entries have gates of their own, so that
+    // their branches stay short and alike and the copies into the ring need
+    // little hold padding
+    clock_gate u_capture_gate (
+      .clk(clk),
+      .enable(capture),
+      .test_enable(test_enable),
+      .gated_clk(capture_clk)
+    );
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_gate
+      clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(capture && write_entry == 3'(e)),
+        .test_enable(test_enable),
+        .gated_clk(entry_clk[e])
+      );
+    end
+
+    // capture and the first line stage
     always_ff @(posedge capture_clk or negedge rst_n) begin
       if (!rst_n) begin
         captured <= '0;
+        first <= '0;
       end else begin
         captured <= ps_valid[p] ? ps_data[p] : '0;
+        first <= captured;
       end
     end
 
-    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       always_ff @(posedge entry_clk[e] or negedge rst_n) begin
         if (!rst_n) begin
           ring[e] <= '0;
         end else begin
-          ring[e] <= captured;
+          ring[e] <= first;
         end
       end
     end
 
-    // read code: 7 takes the capture, else the ring entry that many frames
-    // back from the newest, counted modulo seven; registered from the next
-    // newest entry and offset, so the data path sees a register at the
-    // select as the line's taps did
+    // read code: 7 takes the capture, 6 the first stage, else the ring entry
+    // that many frames back from the newest, counted modulo six; registered
+    // from the next newest entry and offset, so the data path sees a
+    // register at the select as the line's taps did
     assign select_next = offset_load ? offset[p] : select[p];
     assign back = 4'(newest_next) + 4'd8 - 4'(select_next);
 
-    logic [2:0] read_next;
-
     always_comb begin
-      if (select_next == '0) begin
+      if (select_next == 3'd0) begin
         read_next = 3'd7;
-      end else if (back >= 4'(DEPTH)) begin
-        read_next = 3'(back - 4'(DEPTH));
+      end else if (select_next == 3'd1) begin
+        read_next = 3'd6;
+      end else if (back >= 4'(ENTRIES)) begin
+        read_next = 3'(back - 4'(ENTRIES));
       end else begin
         read_next = 3'(back);
       end
@@ -125,7 +133,7 @@ module subarray_align
       end
     end
 
-    assign taps = {captured, ring};
+    assign taps = {captured, first, ring};
     assign aligned[p] = taps[read_code];
   end
 

@@ -41,14 +41,12 @@ repair_design -cap_margin 20 -slew_margin 10
 
 # setup on the routed wires; sign-off's slow extraction read up to 0.27 ns
 # more than this one on the tracker's accumulator read and shifter, and its
-# goal is +0.1 ns. The port paths are left out of this round: their
+# goal is +0.1 ns. The output paths are left out of this round: their
 # budgets read up to 0.2 ns tighter here than at sign-off, and the repair
 # stops at the worst of them.
 set_false_path -to [all_outputs]
-set_false_path -from [all_inputs]
 repair_timing -setup -setup_margin 0.45 -skip_cell_moves
 unset_path_exceptions -to [all_outputs]
-unset_path_exceptions -from [all_inputs]
 
 # hold on the routed wires; detailed routing took up to 0.07 ns of the hold
 # margin from the write data into the banks, whose registers stand at the
