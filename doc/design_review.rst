@@ -181,35 +181,40 @@ Review of the rounding ECO
 Release 1.3 rounds the combined samples by a functional ECO on the routed top
 of release 1.2 (specification, Rounding of the combined sample). The plan was
 checked against the requirements and the released RTL, model, run records and
-sign-off configuration.
+sign-off configuration. Release 1.4 folds the change into the RTL, model and
+benches and builds the top from RTL again, so the ECO's patch, stage and
+sign-off configuration are no longer in main (fold run record). Where a check
+has changed since, the last column gives release 1.3's and the current one.
 
 ====== ======================================== ======== ======================================== =================================
 id     failing case                             severity fix                                      covered by
 ====== ======================================== ======== ======================================== =================================
-ER-1   The plan added r in the first adder      high     The operand r enters the low 12 bits of  sign-off of the ECO top; path
-       level. That level holds the top's worst           the second level's carry select, in the  table of both cones before and
-       path in release 1.2 (select[10] to                cycle in which dm_data loads, a cone     after (rounding ECO run record)
-       pair_q[1][20], +0.199 ns), a third                with +0.486 ns in release 1.2. The ECO's
-       operand costs about one XOR level (0.15           own target holds the top's setup slack
-       to 0.36 ns at the slow corner) and an             at +0.100 ns or more.
+ER-1   The plan added r in the first adder      high     The operand r enters the low 12 bits of  release 1.3: sign-off of the ECO
+       level. That level holds the top's worst           the second level's carry select, in the  top and the path table of both
+       path in release 1.2 (select[10] to                cycle in which dm_data loads, a cone     cones (rounding ECO run record);
+       pair_q[1][20], +0.199 ns), a third                with +0.486 ns in release 1.2. The ECO's since the fold, the top's own
+       operand costs about one XOR level (0.15           own target holds the top's setup slack   sign-off, with its setup goal of
+       to 0.36 ns at the slow corner) and an             at +0.100 ns or more.                    +0.100 ns
        ECO that moves no cell cannot win it
        back by placement.
-ER-2   The lock passed a configuration named    medium   The same limits are locked as            lock check of the ECO
-       rx_core_eco that included                         rx_core_eco.limits.toml, which the ECO   configuration in CI; probe:
-       rx_core.limits.toml, because no locked            configuration must include. The ECO's    rx_core_eco including the top's
-       file carried its name, so nothing held            own targets stay in its configuration.   limits fails with "fail limits: 1
-       the ECO configuration to the top's                                                         locked limits files of this name
-       limits.                                                                                    are not included:
-                                                                                                  signoff/rx_core_eco.limits.toml"
-ER-3   With r in the first level, a CONTROL     medium   The operand r is derived from out_shift  ``registers`` run of the patched
-       write in beat 5 gives one frame the old           in the cycle of the shift, so a sample   rx_core_tb: CONTROL written in
-       r and the new shift. out_shift 7 to 0             never mixes two settings. The            each of the eight beats, every
-       with a sum of 1,000 gives 1,064, where            specification states which frame a write frame against the patched model
-       either setting alone gives 1,000 or 8.            reaches and what it holds.
+ER-2   The lock passed a configuration named    medium   The same limits are locked as            release 1.3: lock check of the
+       rx_core_eco that included                         rx_core_eco.limits.toml, which the ECO   ECO configuration in CI, and a
+       rx_core.limits.toml, because no locked            configuration must include. The ECO's    probe that included the top's
+       file carried its name, so nothing held            own targets stay in its configuration.   limits and failed with "fail
+       the ECO configuration to the top's                                                         limits: 1 locked limits files of
+       limits.                                                                                    this name are not included:
+                                                                                                  signoff/rx_core_eco.limits.toml";
+                                                                                                  the configuration and its limits
+                                                                                                  left main with the fold
+ER-3   With r in the first level, a CONTROL     medium   The operand r is derived from out_shift  ``registers`` run of rx_core_tb
+       write in beat 5 gives one frame the old           in the cycle of the shift, so a sample   (release 1.3's patched bench):
+       r and the new shift. out_shift 7 to 0             never mixes two settings. The            CONTROL written in each of the
+       with a sum of 1,000 gives 1,064, where            specification states which frame a write eight beats, every frame against
+       either setting alone gives 1,000 or 8.            reaches and what it holds.               the model
 ER-4   Rounding with ties upward gives a mean   medium   The specification gives both figures for ``make rounding``: FIGURE lines
-       error of +2^-(s+1) LSB against                    every s. Ties upward is kept because it  at s = 1 and s = 6 on the frozen
-       truncation's -(1 - 2^-s)/2, so at                 costs one early operand, while           and the patched top
-       out_shift 1 the offset only changes sign          convergent rounding would need the
+       error of +2^-(s+1) LSB against                    every s. Ties upward is kept because it  at s = 1 and s = 6 on the RTL
+       truncation's -(1 - 2^-s)/2, so at                 costs one early operand, while           (release 1.3: on the frozen and
+       out_shift 1 the offset only changes sign          convergent rounding would need the       the patched top)
        (-0.25 to +0.25).                                 total's low bits on the long path.
 ER-5   With the document changes in the patch,  medium   The specification and the interface      specification: Numeric formats,
        which reaches only a copy under build/,           description are edited in place with     Partition pipeline and latency,
@@ -224,3 +229,56 @@ The same check found the rest of the plan sound. A total plus r fits the
 overflow mask holds at out_shift 0 and 7, and the first dm sample after reset
 is 0 in both releases. ID bits [15:8] read 0 in release 1.2. No flop is added,
 so the scan chains and the clock tree's sinks stay as they are.
+
+Review of the release 1.4 power recovery
+----------------------------------------
+
+Release 1.4 lowers the power of both levels by at least 10% with release
+1.3's function unchanged cycle for cycle, and implements both levels from RTL
+again inside release 1.3's outlines. The plan was checked against the
+requirements, the lock and release 1.3's flow scripts, sign-off
+configurations and run records. The release run is release 1.4's ``make
+signoff`` from a clean checkout with ``SIGNOFF_OPTIONS=--release``.
+
+====== ======================================== ======== ======================================== =================================
+id     failing case                             severity fix                                      covered by
+====== ======================================== ======== ======================================== =================================
+PR-1   The lock held release 1.2's RTL and      high     The lock holds release 1.3's top bench   lock check of both levels in the
+       benches. The top's bench expected ID              (the patch's copy), the partition's      release run; ``signoff lock`` on
+       0x52580002 and truncated samples, and             bench and the stimulus package, with     a clean clone after the fold
+       all 22 RTL files were locked, so the              pending ``*``, no RTL and no ECO limits. (fold run record)
+       fold or any added clock gate would fail           The trace bench, whose release 1.3 copy
+       the lock check in both configurations.            read the ECO's build folder, is not
+                                                         locked.
+PR-2   The floorplan rounded the core width up  high     The partition keeps 227 rows and 2,907   ``layout-check`` with the
+       to whole sites from the cell area at              sites and the top its die. Starting      utilization band on the release
+       53%. About 103 um2 more cells (four               utilization follows the cell area and    run's layouts;
+       clock gates) give 2,908 sites and a die           must stay within 53% +/- 1% (floorplan   ``layout-check-probe``: a
+       over the goal of 1,232,200 um2, and               description, Core size).                 floorplan with 200 more scan
+       about 115 um2 fewer give 2,906 sites and                                                   flops (54.55%) is rejected
+       change the top's outline.
+PR-3   Sign-off counts a bank read of duty d as medium   The targets are 10% below release 1.3    ``make power-targets`` and ``make
+       d squared, 0.27 mW for a partition's              with the banks' hand count. Sign-off     memory-power`` in the release
+       banks where their Liberty gives 1.81 mW.          carries them as power_mw goals at the    run; the power table with and
+       A cut of 2.30 mW meets 10% of sign-off's          figure that it counts, and the hand      without the hand count
+       22.95 mW but only 9.4% of the                     count is recorded beside them (power
+       partition's 24.49 mW with its banks.              targets run record).
+PR-4   The top's hold margin of 0.16 ns was set medium   The partition's margin is set from the   ``make hold-difference`` and its
+       because flat timing failed fast-corner            router's hold slack against sign-off's,  probe; flat timing in the release
+       hold on dm_code_phase[1:0] at 0.10 ns             the top's from the router against flat   run, hold in both modes
+       (-0.025 ns) while the top's own sign-off          timing at the ports. Flat timing runs
+       passed (+0.086 ns). A margin set from             again after any change to the top's
+       the router against sign-off alone gives           clock tree (hold margins run record).
+       0.10 ns and fails flat timing.
+PR-5   The top counts each partition at its own medium   The top's own logic, its power_mw less   the own-logic target of ``make
+       run's figure (4 x 22.95 of 98.79 mW).             four times the partition's, has its own  power-targets``; ``make
+       Partitions at 20.60 mW with the top               target, 10% below release 1.3's 7.00 mW. power-second`` before and after
+       unchanged give 89.4 mW, over the top's            Its saving is checked again on a second  (power recovery run record)
+       goal, and the top's workload has no               run of the top's bench (8 blocks).
+       second window like the partition's.
+====== ======================================== ======== ======================================== =================================
+
+The same check found the rest of the plan sound. Release 1.3's locked top
+bench runs unchanged on the folded RTL, and the ID's revision field stays 1
+because no function changes. The workload and the stimulus stay as they
+were, so the power figures of the two releases can be compared.
