@@ -18,10 +18,15 @@ pass called for. A later change to the RTL needs a reason from a report, a
 review or a failing test.
 
 Release 1.3 rounds the combined samples to nearest and gives the ID register
-a revision field. It is made as a functional ECO on the routed top of release
-1.2, so the partition, the ports and the rest of the top are unchanged. Where
-the two releases differ, this document gives release 1.2's rule beside the
-new one.
+a revision field. It was made as a functional ECO on the routed top of
+release 1.2 and is now part of the RTL. Where the two releases differ, this
+document gives release 1.2's rule beside the new one.
+
+Release 1.4 lowers the power of both levels. It changes when some registers
+load and how the top keeps earlier partial sums (Alignment, Register
+loading), and keeps release 1.3's function cycle for cycle. The rules below
+hold for both releases at the ports and registers, and the ID stays
+0x52580102.
 
 This document is the specification. The ports and registers are listed in
 the interface description, the floorplan and its sizes in the floorplan
@@ -123,7 +128,7 @@ shadow weight registers. The shadow weights are copied into the active ones at
 the partition's next block start.
 
 The top delays each partial sum by its partition's offset, adds the four,
-scales, saturates and registers the result at the east edge.
+scales, rounds, saturates and registers the result at the east edge.
 
 Timeline
 --------
@@ -266,6 +271,30 @@ used for frame F are those in force during the reference block that holds F.
 The combiner uses, for every frame of a partition block, the active weights
 copied at that block's start.
 
+Alignment
+---------
+
+The top keeps the partial sums of each partition's last eight frames, so
+that any offset from 0 to 7 frames can be read. Each partition has a capture
+register at the east end of the strip, which loads ps_data at the end of
+beat 4 of every frame after lock, or 0 when ps_valid is low. Earlier
+captures stand in a ring of seven entries. At each capture the previous
+capture is written into the entry after the newest, counted modulo seven,
+and that entry becomes the newest, so one entry loads a frame and the other
+six hold. The four partitions share the newest-entry pointer.
+
+Offset d reads the capture register when d is 0, and otherwise the entry
+d - 1 places before the newest, modulo seven, which holds the capture of d
+frames before. The choice is a 3-bit read code for each partition, 7 for the
+capture register and 0 to 6 for an entry. The code is registered, computed
+one cycle ahead from the next newest entry and the next offset, so the first
+adder level takes register outputs through one multiplexer. Entries not
+written since reset read 0.
+
+The first adder level sees the same value in every cycle as with release
+1.3's seven-deep shift line, which moved every stage once a frame and was
+read by the offset.
+
 Rounding of the combined sample
 -------------------------------
 
@@ -342,7 +371,9 @@ Block phase. Phase 0 of a partition block is its pilot_block_start cycle.
 
 History. Each partition keeps 64 slots of 16 elements. The block that ends at
 a block start is written during the first frame of the new block into slot
-``written_count mod 64``; written_count then increments. The window holds
+``written_count mod 64``; written_count then increments. The write
+registers (data, element and slot) load only in the first frame of a block
+whose start wrote history, and hold between writes. The window holds
 ``W = min(written_count, 64)`` slots. Element e of a slot lies in
 bank ``e[1:0]`` at row ``{slot[5:0], e[3:2]}``. The two elements that finish
 in one beat lie in banks of different pin channels, so each beat of the first
@@ -520,6 +551,43 @@ CONTROL written while a frame is summed  the sample holds the old or the new
                                          together, as given under CONTROL
                                          writes
 ======================================== ======================================
+
+Register loading
+----------------
+
+A register whose value changes only on a rare event loads behind a clock
+gate on that event and holds otherwise. Release 1.4 puts the registers below
+behind gates, or holds their inputs still, and each keeps its value in every
+cycle in which an output or a later register reads it. Every gate takes
+``scan_en`` as its test enable, so scan shift clocks the registers behind
+it.
+
+========================================= ======== =====================================
+registers                                 level    load or input
+========================================= ======== =====================================
+history write data, element and slot      subarray each beat of the first frame of a
+                                                   block whose start wrote history; the
+                                                   sum select rests at beat 0 outside
+                                                   that frame
+written count, window length, newest slot subarray when a block is written
+dropped count                             subarray when a block is dropped
+correlator element sums of beat k         subarray in beat k as before; the adders of
+                                                   the other beats see 0
+tracker accumulators                      subarray as before; a result that no
+                                                   accumulator takes reaches their
+                                                   inputs as 0
+accumulator read choice                   subarray registered with the tracker's state
+shadow weight and its element             subarray at each write-back step
+``ps_data``                               subarray once a frame, at the frame's last
+                                                   beat
+capture register and each ring entry      rx_core  once a frame, one entry a frame; each
+                                                   partition's capture and entries have
+                                                   gates of their own
+pilot code of each partition              rx_core  at the partition's block start and at
+                                                   beat 0 of every frame
+BLOCKS                                    rx_core  at each reference block start
+MOVES                                     rx_core  at the start of each moved block
+========================================= ======== =====================================
 
 Modes and scan
 --------------
