@@ -64,7 +64,7 @@ Core size
 ~~~~~~~~~
 
 Starting utilization is the standard-cell area of the scan-inserted netlist
-over the core area less the macro footprints, and is 53%. The floorplan script
+over the core area less the macro footprints. The floorplan script
 takes the cell area from the netlist with every flop counted as its scan twin,
 so the figure holds before the swap.
 
@@ -78,8 +78,8 @@ sites, as release 1.2 did, moved the die by a site for about 100 um2 of
 cells: 2,908 sites exceed the die goal of 1,232,200 um2, and 2,906 sites
 change the top's outline.
 
-The rows and the width were derived as follows. Their split is set by the
-top: with the strip of 42 rows and the plain channel of 29.76 um
+The rows and the width were derived in release 1.2 as follows. Their split
+is set by the top: with the strip of 42 rows and the plain channel of 29.76 um
 (see Top, Outline), 227 rows make the top 0.670 high for its width, the
 nearest to 3:2 (226 rows give 0.664, 228 give 0.675). The rows must hold the
 macro column, one halo and a band of at least 100 um above the column for the
@@ -322,8 +322,11 @@ replaced by its ``sg13g2_sdfrbp*`` twin, with its scan enable on ``scan_en``.
 After a first global placement the chains are stitched by location: the die is
 cut into slabs at the middle of every macro, so that no chain hops between two
 gaps of the macro column, the flops are walked through the slabs in turn, and
-the walk is cut into equal chains. No chain ends on a synchronizer's first
-stage, and every chain holds flops of one clock domain. Repair then builds the
+the walk is cut into equal chains. Within each 40 um stretch of a slab the
+flops behind one clock gate follow each other, because a link between two
+gated branches of the tree needs hold buffers for the skew between them. No
+chain ends on a synchronizer's first stage, and every chain holds flops of
+one clock domain. Repair then builds the
 buffer tree of ``scan_en``.
 
 ======== ============================================ ===================
