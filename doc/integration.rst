@@ -7,11 +7,14 @@ integration places and times ``rx_core`` alone. The partition's views are
 delivered as well, for checks across the hierarchy. Pin positions are listed
 in the floorplan description (Pin orders).
 
-The figures below come from the release 1.3 run, commit 6ed62a4: the whole
-sign-off runs of the partition and of the ECO top, which the hand-off
-carries, and the project checks of ``make signoff`` that followed them (run
-13 of the make_signoff run record). The insertion delays and the port budget
-slacks are generated from those sign-off runs by ``make
+Release 1.4 keeps release 1.3's outline, pins, clock and reset ports, scan
+ports, supply grid and function, and lowers its power. Its hand-off carries
+both levels as built from RTL. Where a figure below is not marked otherwise,
+it comes from the release 1.3 run, commit 6ed62a4: the sign-off runs of the
+partition and of the top after the rounding ECO, which release 1.3's
+hand-off carried, and the project checks of ``make signoff`` that followed
+them (run 13 of the make_signoff run record). The insertion delays and the
+port budget slacks are generated from a release's sign-off runs by ``make
 integration-tables``.
 
 Clocks
@@ -148,33 +151,53 @@ straps. The memories' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD``.
 The static drop budget of 3% per rail is split as 2% inside a partition and
 1% in the top, because the drops of the two levels add.
 
-========== ======================== ======================== ========================= ================================
-level      sign-off power,          with the banks' hand     workload                  static IR drop
-           typical corner           count
-========== ======================== ======================== ========================= ================================
-subarray   22.95 mW, the banks      24.49 mW, the banks      ``subarray_tb`` workload, VDD 0.044% and VSS 0.136% of 2%
-           0.27 mW                  1.81 mW                  blocks 64 and 65 with a   (0.526 and 1.63 mV)
-                                                             full window, 60.2 us
-rx_core    98.76 mW, the top's own  104.92 mW                ``rx_core_tb`` workload,  VDD 0.080% and VSS 0.089% of 1%
-           6.96 and 4 x 22.95                                160.3 us                  (0.959 and 1.06 mV)
-========== ======================== ======================== ========================= ================================
+Power is taken at the typical corner over each level's workload run. The
+partition is measured over blocks 64 and 65 of the ``subarray_tb`` workload,
+when the window is full (8,192 cycles, 60.2 us), and the top over the whole
+``rx_core_tb`` workload (21,807 cycles, 160.3 us). Sign-off's figure of the
+top counts each partition at the partition's own figure, and the rest is the
+top's own logic. The figure with the banks' hand count replaces sign-off's
+figure of the banks by the count below, once at the partition and four times
+at the top.
+
+Release 1.4 loads more registers of both levels behind clock gates and holds
+the inputs of idle adders still (specification, Register loading), which
+lowers the power at the same function. Its targets are 10% below release
+1.3 with the banks' hand count, for the partition, the core and the top's own
+logic (power targets run record). Release 1.3's split by class, unit and
+register group, from which the changes were chosen, is in the power recovery
+run record.
+
+Release 1.3 (run 13 of the make_signoff run record, the top after the
+rounding ECO):
+
+========== ========================== ======================== ================================
+level      sign-off power,            with the banks' hand     static IR drop
+           typical corner             count
+========== ========================== ======================== ================================
+subarray   22.95 mW, the banks        24.49 mW, the banks      VDD 0.044% and VSS 0.136% of 2%
+           0.27 mW                    1.81 mW                  (0.526 and 1.63 mV)
+rx_core    98.79 mW, the top's own    104.95 mW                VDD 0.080% and VSS 0.090% of 1%
+           7.00 and 4 x 22.95                                  (0.962 and 1.08 mV)
+========== ========================== ======================== ================================
 
 The banks' read and write energy is counted by ``make memory-power`` from
 the macro's typical Liberty (26.0 pJ a read, 33.4 pJ a write, 0.16 uW
 leakage a macro) and the workload's activity on the memory pins: 4 writes
 and 516 reads a bank in each block, 1.81 mW a partition and 7.24 mW for the
-16 banks. This count stands in for sign-off's figure of the banks, which is
-0.27 mW a partition. tool: sign-off's power step multiplies the duties of
-the enable pins of a memory access condition as if they were independent,
-while each port's enables carry one signal, so it counts a read of duty d as
-d squared (the memory_power run record, and a row in signoff/pending). The
-command was tried again at version 1.6d on the release 1.2 layouts and still
-counts 0.27 mW.
+16 banks. The accesses follow from the function and the workload, which
+release 1.4 leaves as they were. This count stands in for sign-off's figure
+of the banks, which is 0.27 mW a partition. tool: sign-off's power step
+multiplies the duties of the enable pins of a memory access condition as if
+they were independent, while each port's enables carry one signal, so it
+counts a read of duty d as d squared (the memory_power run record, and a row
+in signoff/pending). The command was tried again at version 1.6d on the
+release 1.3 run and still counts 0.27 mW.
 
 Leakage is below 0.01 mW at each level. The drop is a static estimate,
 computed with ideal supplies on every pin shape of the level's top supply
-layer (19 TopMetal1 shapes a rail in the partition, 33 TopMetal2 shapes at
-the top).
+layer (19 TopMetal1 shapes a rail in the partition, 32 TopMetal2 shapes a
+rail at the top).
 
 Scan
 ----
@@ -239,13 +262,11 @@ has read the description.
 Hand-off views
 --------------
 
-``make handoff`` copies the views of release 1.3 into ``build/handoff/``
-from the layouts that ``make signoff`` built: those of the partition and
-those of the top after the rounding ECO, which are written in
-``build/rx_core_eco/`` and keep the name ``rx_core``. It stops if any input
-of the partition's or the ECO top's sign-off run has changed since. The
-frozen top of release 1.2 is not handed off. Nothing of it is committed.
-LEVEL is ``subarray`` or ``rx_core``.
+``make handoff`` copies the views of both levels into ``build/handoff/``
+from the layouts that ``make signoff`` built. It stops if any input of
+either level's sign-off run has changed since. Nothing of it is committed.
+LEVEL is ``subarray`` or ``rx_core``. Release 1.3's hand-off carried the top
+after the rounding ECO and is built at that release's commit.
 
 ================================ ================================================================
 file                             contents
@@ -270,7 +291,7 @@ LEVEL_scan_cells.csv             scan cells in shift order with their RTL regist
                                  clock and inversions
 LEVEL_signoff.json               the sign-off report of the level
 MANIFEST                         every file with its level, kind, corner or mode, the release
-                                 (1.3), the commit it was built from (marked when the tree is
+                                 (1.4), the commit it was built from (marked when the tree is
                                  dirty) and its sha256
 ================================ ================================================================
 
@@ -288,15 +309,14 @@ and hold slack of the worst path through an input and the latest and
 earliest arrival at the top's cells behind an output. It fails above a
 difference of 25 ps; the release run's worst was 3.6 ps. The top's
 sign-off times shift mode through the partition's func views, since a macro
-takes one view a corner. ``make view-check-eco`` and ``make flat-timing-eco``
-do the same for the ECO top on its own sign-off run's parasitics.
+takes one view a corner.
 
-``make handoff-timing`` times the ECO top as a user of the hand-off would,
+``make handoff-timing`` times the top as a user of the hand-off would,
 from ``build/handoff/`` and the kit's cell and memory Liberty alone, in both
 modes at the slow and fast corners: once on the partition's view of the mode
 and corner, once flat with the partition's SPEF under each instance. The
-boundary figures must equal the ECO top's view check within 5 ps. The worst
-setup and hold paths must agree with the ECO top's sign-off and flat timing
+boundary figures must equal the top's view check within 5 ps. The worst
+setup and hold paths must agree with the top's sign-off and flat timing
 within 5 ps, or differ only by the clock arrival at the port's reference register
 (hand-off timing run record). The SDC carries the slow corner's reference
 registers, while sign-off takes its reference at each corner anew, so at the
