@@ -105,7 +105,8 @@ offset name         type reset    contents
 A partition word at ``0x100 * (p + 1) + 4 * a`` is cfg word a of partition p.
 
 The revision field of ID is 1 in release 1.3, whose combined samples are
-rounded, and 0 in release 1.2, which reads 0x52580002. The frame that a
+rounded, and in release 1.4, which changes no function. It is 0 in release
+1.2, which reads 0x52580002. The frame that a
 CONTROL write reaches is given in the specification.
 
 Partition registers
