@@ -20,14 +20,15 @@ counts each level's own testbench alone. The project's own checks follow in
 ``make signoff``.
 
 Release 1.3 rounds the combined sample and adds a revision field to ID
-(specification, Rounding of the combined sample). Its benches exist only as
-changes in ``eco/rounding.patch``, which ``make eco-sources`` applies to a copy
-of the RTL, model, benches and trace files under ``build/eco``. The patched
-model then regenerates the trace files: ``trace_dm.hex`` changes and
-``trace_id.hex`` is added, and the patched ``rx_trace_tb`` reads them from
-``build/eco/tests/cases``. Sign-off runs the patched benches on the ECO top in
-the configuration ``signoff/rx_core_eco.toml``. The benches in ``tb/`` are
-unchanged and still verify the frozen top of release 1.2.
+(specification, Rounding of the combined sample). It was made as an ECO whose
+RTL, model and bench changes stood in a patch applied to a copy of the
+sources. Release 1.4 folds that patch into ``rtl/``, ``model/`` and ``tb/``,
+and the patched model made the trace files in ``tests/cases`` again
+(``trace_dm.hex`` changed and ``trace_id.hex`` was added, fold run record).
+The benches in ``tb/`` are therefore release 1.3's patched benches, and
+sign-off runs them on the top built from RTL in ``signoff/rx_core.toml``.
+Release 1.4 changes no function, so no bench changes for it, and the lock
+holds the top's and the partition's benches and the stimulus package.
 
 Reference behaviour
 -------------------
@@ -44,8 +45,8 @@ at the ports:
   tracker runs, and the weight updates with their write phase
   ``256 + 32*W + 15``;
 - the combined sample of every frame,
-  ``sat_16((sum_p ps_p(F - d_p)) >>> out_shift)``, recomputed from the beats
-  that were driven and the weights in force;
+  ``sat_16((sum_p ps_p(F - d_p) + r) >>> out_shift)``, recomputed from the
+  beats that were driven and the weights in force;
 - the tracker, bit for bit: the correlator sum of every written block from
   the driven beats and the predicted chips, the 64-slot history, the pass
   with its normalizing shifts, skips and restarts from the start vector. The
@@ -53,10 +54,11 @@ at the ports:
   port once a block and compared exactly. ``subarray_tb`` carries the same
   model.
 
-The patched benches and model compute each part of the combined sample as
+The benches and the model compute each part of the combined sample as
 ``sat_16((sum + r) >>> out_shift)``, with r = 2^(s-1) for s = out_shift of 1
 or more and r = 0 at s = 0, and expect ID 0x52580102. A frame's sample is
 rounded and scaled with the out_shift of the cycle in which dm_data loads.
+Release 1.2's benches truncated (r = 0) and expected 0x52580002.
 
 Every ``dm_valid`` is checked for its cycle (8 cycles after the frame's last
 beat), and every other cycle for ``dm_valid`` low and ``dm_data`` unchanged.
@@ -73,9 +75,9 @@ runs at 7.352 ns, one thread each: those of release 1.0 (commit 0951b95) for
 the runs that release 1.1 left alone, and those of the bench runs that
 checked each change (the mutants run records) for the rest. A release run
 leaves ``rx_trace_tb`` out of sign-off, so its time is that of ``make
-trace``. The two runs that release 1.3 changes are listed again at the end,
-with the times of a bench run of the ECO configuration, in which all 12 runs
-of the patched bench take 18 s.
+trace``. The two runs that release 1.3 changed are listed again at the end
+in their present form, with the times of a bench run of release 1.3's ECO
+configuration, in which all 12 runs of the patched bench took 18 s.
 
 ================== ============================================================== ======== ====== ==================
 run                checks                                                         cycles   time   findings
@@ -163,7 +165,7 @@ saturate           every sample at -128 and pilot_chip held at 0: history words 
 (one run)          the rebank trace: 77 blocks, 39,424 dm samples and 57          77       9.2 s  DR-6, DR-7
                    register words a block against the reference model;            blocks
                    acceptance set blocks 64 to 75
-``rx_core_tb``     patched for release 1.3
+``rx_core_tb``     as changed for release 1.3
 registers          as above with ID 0x52580102, then on the reset weights after   12,728   0.2 s  ER-3
                    a core reset: ties of both signs at every out_shift from 1 to
                    7 (an empty class fails); CONTROL written so that out_shift
@@ -344,10 +346,10 @@ Release 1.3
 Patched runs
 ~~~~~~~~~~~~
 
-The patch changes the ``registers`` and ``beam`` runs of ``rx_core_tb`` and
-makes every run expect the rounded samples and the new ID. The other runs keep
-their stimulus, so the patched bench still has 12 runs. The frozen RTL fails
-both changed runs.
+The patch changed the ``registers`` and ``beam`` runs of ``rx_core_tb`` and
+made every run expect the rounded samples and the new ID. The other runs kept
+their stimulus, so the bench still has 12 runs. Release 1.2's RTL fails both
+changed runs.
 
 The ``registers`` run steers ties on the reset weights. Only element 0 counts
 there (w0 = 127), so the combined total of a frame is 127 times the sum of the
@@ -420,31 +422,32 @@ element 0 of partition 0 steps through every 8-bit value, one a frame, with I
 total is 127 times the sample, so its low s bits are evenly spread. Each dm
 part must lie within 1 LSB of total / 2^s, and the mean of dm - total / 2^s
 over the 512 parts is printed as ``FIGURE mean_error_s1`` and
-``mean_error_s6``. ``make rounding`` runs the bench on the frozen top and on
-the patched copy, and ``tests/rounding/check_figures.py`` holds each figure to
-within 0.00005 of -(1 - 2^-s)/2 (frozen) or +2^-(s+1) (patched), after ``BENCH
-PASS``:
+``mean_error_s6``. ``make rounding`` runs the bench on the RTL, and after
+``BENCH PASS`` the script ``tests/rounding/check_figures.py`` holds each
+figure to within 0.00005 of +2^-(s+1). In release 1.3 the same bench ran on
+the frozen top of release 1.2, against -(1 - 2^-s)/2, and on the patched
+copy. The RTL of release 1.4 gives the patched figures (fold run record):
 
-=== ========== ========== ========== ==========
-s   frozen     expected   patched    expected
-=== ========== ========== ========== ==========
-1   -0.2500    -0.2500000 +0.2500    +0.2500000
-6   -0.4922    -0.4921875 +0.0078    +0.0078125
-=== ========== ========== ========== ==========
+=== =========== ========== ==================== ==========
+s   release 1.2 expected   releases 1.3 and 1.4 expected
+=== =========== ========== ==================== ==========
+1   -0.2500     -0.2500000 +0.2500              +0.2500000
+6   -0.4922     -0.4921875 +0.0078              +0.0078125
+=== =========== ========== ==================== ==========
 
-``make rounding-probe`` shows the check failing on the other release's
-formula and on a log without the s = 6 figure. A missing log fails it too.
+``make rounding-probe`` shows the check failing on the truncation formula
+and on a log without the s = 6 figure. A missing log fails it too.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-The ECO configuration keeps the eight unchanged modules free of mutants
-(``[[mutants.keep]]`` for ``clock_gate``, ``subarray``, ``reset_sync``,
+Release 1.3's ECO configuration kept the eight unchanged modules free of
+mutants (``[[mutants.keep]]`` for ``clock_gate``, ``subarray``, ``reset_sync``,
 ``ahb_slave``, ``cdc_bridge``, ``timebase``, ``pilot_codegen`` and
 ``subarray_align``, each with its submodules), since the frozen top's draw
-covers them. The draw therefore falls in ``final_sum`` (12 of all and 4 of
+covered them. The draw therefore fell in ``final_sum`` (12 of all and 4 of
 control), ``core_regs`` (13 and 11) and the top's own statements (5 and 5).
-In the ECO configuration's sign-off run the patched bench catches 28 of 30 and
+In the ECO configuration's sign-off run the patched bench caught 28 of 30 and
 20 of 20, the same by ``rx_core_tb`` alone. The survivors, 20 and 23 in the
 table of Mutants, sit in release 1.2's logic of ``core_regs`` and change no
 output, which the model checker proves. Three survivors of the first draw led to the checks above: 5 and 15
@@ -452,7 +455,7 @@ invert a bit of the constant in the overflow mask's comparison (caught by the
 ties at +-24,000.5 LSB), and 24 makes an access to one partition select
 another as well (caught by the partition clears of the ``registers`` run).
 
-Coverage of the patched top in the same run is 99.76% of lines (847 of 849)
+Coverage of the patched top in the same run was 99.76% of lines (847 of 849)
 and 98.64% of branches (362 of 367). The points missed are those of
 ``eigen_tracker`` that release 1.2's top misses (see Coverage), and every line
 and branch of ``final_sum`` is covered.
@@ -460,41 +463,59 @@ and branch of ``final_sum`` is covered.
 Checks of the ECO top
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` runs these after the project checks above, and ``make
-eco-checks`` runs them alone after the ECO configuration's sign-off run.
-``make eco-checks-probe`` runs the probes named in the table, each of which
-must fail. ``make eco-probe`` shows the ECO stage stopping on three damaged
-databases (rounding ECO run record).
+In release 1.3 ``make signoff`` also ran the project checks on the ECO top:
+flat timing, the view check, the layout check against the frozen top's
+outline, the stricter antenna check, equivalence with the patched RTL, the
+four-state check, scan shift, scan capture of 1,024 patterns and a check of
+the ECO's frozen table. All passed in run 13 of the make_signoff run record.
+These checks left main with the ECO, and the top built from RTL takes the
+project checks above. Release 1.3's scan capture loaded 1,024 patterns
+because none of 32 reached the rounding, and no pattern reached the ID's
+revision bit, which rests on the equivalence check.
 
-==================== ======================== ============================================= ===========================================
-check                target                   what it checks                                probe
-==================== ======================== ============================================= ===========================================
-flat timing          ``flat-timing-eco``      as for the frozen top, with the ECO netlist
-                                              and its sign-off parasitics
-view check           ``view-check-eco``       as for the frozen top, with the ECO netlist
-                                              and its sign-off parasitics
-layout check         ``layout-check-eco``     the routed ECO top against the frozen top's   one cell unplaced: "every cell placed (1
-                                              outline, pins, strip and scan chains          not)"
-stricter antenna     ``antenna-strict-eco``   the ECO top's GDS, as for the frozen top
-equivalence          ``equiv-eco``            the ECO netlist against the patched RTL       the frozen routed netlist against the
-                                                                                            patched RTL is not equivalent, first
-                                                                                            at ``ahb_hrdata[8]``, 33 points differ
-four-state           ``xcheck-eco``           as for the frozen top, on the ECO netlist     an unknown on the input of
-                                                                                            ``dm_valid``'s buffer
-scan shift           ``scan-shift-eco``       the 46 chains of the ECO netlist, as for the
-                                              frozen top
-scan capture         ``scan-capture-eco``     1,024 patterns, each next state from the      each release's expectation on the other's
-                                              patched RTL                                   netlist: 31 mismatches, all in ``dm_data``
-mean error           ``rounding``             the figures above on both tops                ``rounding-probe``
-frozen table         ``eco-frozen-check``     the committed ``rx_core_eco.frozen.toml``
-                                              against the ECO stage's list of changed cells
-==================== ======================== ============================================= ===========================================
+Release 1.4
+-----------
 
-Scan capture loads 1,024 patterns instead of 32. A random state loads
-``dm_data`` only when it holds an output slot and a sum that does not
-saturate, so none of 32 patterns reached the rounding, and 11 of 1,024 do.
-No pattern reaches the ID's revision bit, which rests on the equivalence
-check.
+Release 1.4 lowers the power of both levels at release 1.3's function
+(specification, Register loading). The benches, the trace test and the
+checks above cover the function. The checks below cover the power targets,
+the new clock gates, the hold margins and the mutants that no port shows,
+and two of them measure the power. ``make signoff`` runs ``power-targets``
+and ``gate-checks`` after the project checks above, and the others run on
+their own after it. Every check has a probe that must fail.
+
+==================== ======================= ============================================= ===========================================
+check                target                  what it checks                                probe
+==================== ======================= ============================================= ===========================================
+power targets        ``power-targets``       release 1.4's power, setup and placed-cell    ``power-targets-probe``: a partition
+                                             targets of both levels from sign-off's        figure raised to 25 mW, a top report
+                                             reports, with the banks' hand count and the   without setup slack, a report cut after
+                                             top's own logic (power targets run record)    2,000 bytes
+clock gates          ``gate-checks``         every clock gate's enable against its setup   ``gate-checks-probe``: a test enable tied
+                                             check at the slow corner on sign-off's        low, the partition against a 3 ns clock
+                                             extraction with propagated clocks, and its
+                                             test enable traced to ``scan_en`` (gate
+                                             checks run record)
+hold difference      ``hold-difference``     the router's fast-corner hold slack against   ``hold-difference-probe``: a router line
+                                             sign-off's, endpoint by endpoint, and at the  that it cannot read, a sign-off report
+                                             top's input ports against flat timing, from   without hold slack
+                                             which the hold margins are set (hold margins
+                                             run record)
+power split          ``power-split``         power of both levels by sign-off's groups,    ``power-split-probe``: a garbled instance
+                                             cell class, unit and register group, with     line, a report without a figure, a
+                                             the banks' hand count                         missing activity
+second window        ``power-second``        the routed netlists under the locked          ``power-second-probe``: a window past the
+                                             benches; the partition's blocks 62 and 63     end of the run, a report without its
+                                             and an 8-block run of the top's bench,        total
+                                             scaled to sign-off on its own window (power
+                                             recovery run record)
+survivor proofs      ``survivor-proofs``     mutants 5, 20 and 23 proved equal to the      ``survivor-probes``: two mutants that the
+                                             design from reset (Mutants)                   ports show
+==================== ======================= ============================================= ===========================================
+
+The power split and the second window are measurements, which the targets
+do not read. A change is judged on the targets, and the second window and
+run show that its saving does not come from the measured window alone.
 
 Not covered
 -----------
