@@ -29,6 +29,7 @@ build/subarray/%: export BLOCK_GDS =
 build/subarray/%: export BLOCK_FAST_LIBS =
 build/subarray/%: export ABSTRACT_OPTIONS = -bloat_factor 3
 build/subarray/%: export ROUTED = eco
+build/subarray/%: export ECO_REPAIR = full
 
 build/rx_core/%: export NETLIST = build/rx_core/synth.v
 build/rx_core/%: export OUT = build/rx_core
@@ -47,6 +48,7 @@ build/rx_core/%: export BLOCK_GDS = build/subarray/final.gds
 build/rx_core/%: export BLOCK_FAST_LIBS = build/subarray/subarray_fast.lib
 build/rx_core/%: export ABSTRACT_OPTIONS = -bloat_occupied_layers
 build/rx_core/%: export ROUTED = eco
+build/rx_core/%: export ECO_REPAIR = setup
 
 # the top is floorplanned and routed on the routed partition's abstract and
 # timing views, and streamed with its GDS
@@ -54,6 +56,7 @@ build/rx_core/floorplan.odb: build/subarray/subarray.lef build/subarray/subarray
 build/rx_core/clock_tree.odb: build/subarray/subarray_fast.lib
 build/rx_core/final.gds: build/subarray/final.gds
 build/rx_core/clock_tree.odb build/rx_core/global_routing.odb: flow/rx_core/port_buffers.tcl
+build/rx_core/global_routing.odb: flow/rx_core/global_routing.tcl
 
 # floorplan, power grid and scan flops
 build/%/floorplan.odb: build/%/synth.v flow/%/floorplan.tcl flow/%/power.tcl $(LAYOUT_COMMON) constraints/%_func.sdc

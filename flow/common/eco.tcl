@@ -37,7 +37,14 @@ foreach net [$block getNets] {
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 remove_fillers
 global_route -start_incremental
-repair_design -cap_margin 20 -slew_margin 10
+
+# at the top only setup is repaired here: a new buffer on a partition input
+# takes the pin away from the diode beside it, which the router cannot see
+# (one antenna fault at sign-off on cfg_addr[3])
+set full_repair [expr {$::env(ECO_REPAIR) eq "full"}]
+if {$full_repair} {
+    repair_design -cap_margin 20 -slew_margin 10
+}
 
 # setup on the routed wires; sign-off's slow extraction read up to 0.27 ns
 # more than this one on the tracker's accumulator read and shifter, and its
@@ -45,13 +52,19 @@ repair_design -cap_margin 20 -slew_margin 10
 # budgets read up to 0.2 ns tighter here than at sign-off, and the repair
 # stops at the worst of them.
 set_false_path -to [all_outputs]
-repair_timing -setup -setup_margin 0.45 -skip_cell_moves
+set setup_options {-skip_cell_moves}
+if {!$full_repair} {
+    lappend setup_options -skip_buffering
+}
+repair_timing -setup -setup_margin 0.45 {*}$setup_options
 unset_path_exceptions -to [all_outputs]
 
 # hold on the routed wires; detailed routing took up to 0.07 ns of the hold
 # margin from the write data into the banks, whose registers stand at the
 # channel mouths
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$full_repair} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 
 # only new and resized cells move
 set held {}

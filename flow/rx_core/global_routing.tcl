@@ -1,8 +1,10 @@
 # partition antennas
-# the partition's abstract states no antenna areas, so the router cannot see
-# the gate behind each of its inputs, nor the gates that its outputs drive
-# through the top's wires. A diode is put beside every partition input and
-# beside every gate that a partition output drives, before the routes exist.
+# The partition's abstract gives its inputs' gate areas, so repair sees them
+# and mends those nets itself; a diode set beside an input ahead of routing
+# was counted by the router but not by sign-off's check, which found one
+# input over the ratio (cfg_addr[3]). A diode still goes beside every gate
+# that a partition output drives through the top's wires, before the routes
+# exist.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set partition [[ord::get_db] findMaster subarray]
@@ -26,10 +28,7 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk_core"} {
             continue
         }
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            add_diode $net [$box xMin] [$box yMin]
-        } elseif {[$iterm isOutputSignal]} {
+        if {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
                 if {[$load isInputSignal] && [[$load getInst] getMaster] ne $partition} {
                     set box [[$load getInst] getBBox]
