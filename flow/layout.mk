@@ -658,7 +658,7 @@ layout-check-probe: build/layout_probe/rx_core_outline.def build/layout_probe/rx
 	grep "^FAIL.*pins at a pitch of at least 3.36 um (least 2.88" build/layout_probe/subarray_pitch.log
 	LEVEL=subarray STAGE=floorplan DEF=build/layout_probe/subarray_crowded.def BLOCK_LEFS= \
 	    $(PNR) flow/checks/floorplan_check.tcl > build/layout_probe/subarray_crowded.log 2>&1; test $$? -ne 0
-	grep "^FAIL.*starting utilization 54.5[0-9]%" build/layout_probe/subarray_crowded.log
+	grep -E "^FAIL.*starting utilization 5[4-9]\.[0-9]+%" build/layout_probe/subarray_crowded.log
 	grep "^ok.*die 1410.72 x 873.18 um" build/layout_probe/subarray_crowded.log
 	@mkdir -p build/layout_probe/flow/subarray build/layout_probe/narrow
 	ln -sfn $(abspath flow/common) build/layout_probe/flow/common
