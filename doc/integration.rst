@@ -168,6 +168,18 @@ logic (power targets run record). Release 1.3's split by class, unit and
 register group, from which the changes were chosen, is in the power recovery
 run record.
 
+Release 1.4 (run 16 of the make_signoff run record):
+
+========== ========================== ======================== ================================
+level      sign-off power,            with the banks' hand     static IR drop
+           typical corner             count
+========== ========================== ======================== ================================
+subarray   18.14 mW, the banks        19.68 mW, the banks      VDD 0.044% and VSS 0.042% of 2%
+           0.27 mW                    1.81 mW                  (0.526 and 0.508 mV)
+rx_core    78.07 mW, the top's own    84.23 mW                 VDD 0.059% and VSS 0.057% of 1%
+           5.53 and 4 x 18.14                                  (0.710 and 0.682 mV)
+========== ========================== ======================== ================================
+
 Release 1.3 (run 13 of the make_signoff run record, the top after the
 rounding ECO):
 
@@ -192,7 +204,7 @@ multiplies the duties of the enable pins of a memory access condition as if
 they were independent, while each port's enables carry one signal, so it
 counts a read of duty d as d squared (the memory_power run record, and a row
 in signoff/pending). The command was tried again at version 1.6d on the
-release 1.3 run and still counts 0.27 mW.
+release 1.4 run and still counts 0.27 mW.
 
 Leakage is below 0.01 mW at each level. The drop is a static estimate,
 computed with ideal supplies on every pin shape of the level's top supply

@@ -193,8 +193,10 @@ release run was made from a clean checkout with ``make signoff
 SIGNOFF_OPTIONS=--release``. Both sign-off runs were judged against the
 release bars and passed, the record check included, which compares each
 level's figures with those recorded in ``runs/signoff.csv``. Every check below
-passed, so ``make signoff`` ended without a failure after 28 min (run 11 of
-the make_signoff run record, commit 8f9feff, release 1.2).
+passed, so ``make signoff`` ended without a failure after 20 min (run 16 of
+the make_signoff run record, commit ec58957, release 1.4). The results
+column below is release 1.2's run 11 where release 1.4's run did not change
+the figure's kind; release 1.4's figures are in the make_signoff run record.
 
 =================== ========================= ======================================================= ==============================
 check               target                    what it checks                                          result in the release run
@@ -308,7 +310,7 @@ Coverage
 --------
 
 Line coverage is 99.6% (partition) and 99.8% (top), and branch coverage
-98.7% and 98.6%, from each level's own testbench. No
+98.8% and 98.7%, from each level's own testbench (release 1.4, run 16). No
 ``[[coverage.exclude]]`` entry stands in the sign-off configurations and no
 pragma switches coverage off. Sign-off leaves out points in constant
 functions or in code that constants switch off (1 in the partition, 2 in the

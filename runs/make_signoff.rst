@@ -349,3 +349,76 @@ eco-checks-probe``, ``make rounding-probe``, ``make integration-tables`` and
 its probe, the probes of the layout check, the view check and the antenna
 count, ``make pictures`` and ``make channel-paths``. The 13 hand-off timing
 differences over 5 ps are the port reference register, as in release 1.2.
+
+Release 1.4
+-----------
+
+Release 1.4 lowers the power of both levels at release 1.3's function
+(runs/power_recovery.rst). Three clean checkouts ran ``make signoff`` with
+an empty build folder:
+
+================== ======= ======================== ====== =================================================
+run                commit  options                  wall   result
+================== ======= ======================== ====== =================================================
+14                 eee55f5 ``--record``             1,643  partition PASS; top FAIL on antenna, one
+                                                           partition input over the ratio (cfg_addr[3],
+                                                           231 against 200); every project check passed
+15                 4af060f ``--record``             1,673  PASS at both levels, every project check passed;
+                                                           runs/signoff.csv taken from it (commit ec58957)
+16 (release)       ec58957 ``--release``            1,225  PASS at both levels, every project check passed
+================== ======= ======================== ====== =================================================
+
+Run 14's antenna fault lay on a partition input whose diode, set beside the
+pin ahead of routing, the router counted and sign-off's check did not. The
+partition's abstract gives its inputs' gate areas, so commit 4af060f leaves
+those nets to the router's own repair (diodes 900 to 532), and the top's
+routed stage only resizes for setup. Runs 15 and 16 built the same
+layouts, byte for byte.
+
+================================= ============== ==============
+figure                            subarray       rx_core
+================================= ============== ==============
+setup / hold slack                +0.293 /       +0.353 /
+                                  +0.087 ns      +0.064 ns
+power (with the banks' hand       18.14 mW       78.07 mW
+count)                            (19.68)        (84.23)
+top's own logic                                  5.53 mW
+clock skew, slow corner           0.184 ns       0.140 ns
+static IR drop                    0.044%         0.059%
+cells, synthesized / placed       19,947 /       5,399 / 8,330
+                                  24,683
+flat setup / hold                                +0.293 /
+                                                 +0.064 ns
+view check, worst difference                     3.2 ps
+scan capture, bits compared       138,912        618,720
+mutants, all / control            96.7% / 95%    100% / 90%
+line / branch coverage            99.6 / 98.8%   99.8 / 98.7%
+================================= ============== ==============
+
+Log excerpt of run 16:
+
+::
+
+    SIGNOFF PASS subarray: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rx_core: 31 passed; not applicable: frozen, rebuilt, faults
+    flat timing: func fast_1p32V_m40C setup 1.689 ns, hold 0.064 ns
+    antenna: rx_core stricter deck, 0 markers
+    Verdict: EQUIVALENT (exit 0)
+    CAPTURE 46 chains, 19335 flops, 16 memories, 32 patterns: 618720 bits compared, 0 mismatches
+    power targets: 9 of 9 met
+    gate checks: rx_core passed, 47 gates, worst enable slack +1.710 ns at the slow corner
+    run 16 make signoff SIGNOFF_OPTIONS=--release exit 0 wall 1225 s
+    handoff: release 1.4, 36 files in build/handoff, commit ec5895756576e1c9bc208ce5a1c7229a8c6566e0
+    handoff timing: 27 differences over 5 ps, 0 failures
+
+After ``make signoff`` the same checkout ran ``make handoff`` (36 files,
+MANIFEST naming release 1.4), ``make handoff-timing`` and its probe, ``make
+rounding-probe``, ``make integration-tables``, the probes of the view check,
+the antenna count, the power targets and the gate checks, ``make
+power-split``, ``make power-second``, ``make cell-classes``, ``make
+pictures`` and ``make channel-paths``, each with exit status 0. ``make
+layout-check-probe`` exited 2: the floorplan check failed on the crowded
+floorplan as it should, at 54.67%, but the probe expected release 1.3's
+54.5x%. Commit e1b2be0 makes the probe accept any figure over the band, and
+it passed on run 16's build. The banks' power was counted again (1.81 mW a
+partition), and sign-off still counts 0.27 mW, so the tool row stays.

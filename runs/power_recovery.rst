@@ -272,6 +272,224 @@ second window gives 0.34% less than the measured one and the second run
 0.03% less than the workload. A saving that shows on them as well does not
 come from the measured window alone.
 
+Changes
+-------
+
+Each change follows the split above, the largest class first: the flops'
+D pins and clock pins in the partition, then the alignment lines at the top.
+The expected saving of each was worked out from the baseline tables before
+its first run. The measured figures are the release run's register groups
+and units against the baseline (tables below).
+
+=== ===== ============================================================ ======== ========= ========
+#   level change                                                       class    expected  measured
+=== ===== ============================================================ ======== ========= ========
+1   part. correlator: each beat's adders see zero outside their beat   D, logic 1.5 mW    1.40 mW
+2   part. tracker: results that no accumulator takes are held off the  D        0.6 mW    0.68 mW
+          accumulators' inputs
+3   part. history write data, element and slot load only in a block's  clock    1.0 mW    1.35 mW
+          first frame, behind a gate, with the sum select held between
+          writes
+4   part. written and dropped counts, held block state, shadow weight  clock    0.55 mW   0.46 mW
+          and element, ps register behind clock gates
+5   top   alignment: capture, first line stage and a ring of six       clock    1.0 to    0.73 mW
+          entries, one written a frame, per-partition gates                     1.3 mW
+6   top   pilot code registers, block and move counters behind gates   clock    0.35 mW   0.34 mW
+=== ===== ============================================================ ======== ========= ========
+
+The measured figure of a change is its registers' power and the logic that
+they are fed, release 1.3 against release 1.4 (run 15; tables below): the
+element sums 1.291 to 0.543 mW and their adders 1.158 to 0.508 mW; the
+accumulators 1.589 to 0.952 mW and their inputs' logic 0.198 to 0.151 mW;
+the write data, element and slot and the lane write words 1.092 to 0.018 mW
+and the select 0.284 mW to nearly nothing; the counts and held state 0.258
+to 0.001 mW, the shadow weight and element 0.111 to 0.028 mW and the ps
+register 0.249 to 0.133 mW; the line, capture and select registers 1.829 to
+1.095 mW; the code registers 0.205 to 0.049 mW and the counters 0.187 mW to
+nothing. The partition's free-running clock buffers fell from 2.930 to 2.074
+mW as well, since fewer registers hang on the ungated tree.
+
+Causes, from the baseline:
+
+#. The 32 element adders of the eight beats all take each despread sample,
+   so the 576 sum registers' D pins toggle every cycle while their clocks
+   run one cycle in eight (1.29 mW in the registers, 1.16 mW of adders
+   fed). A zero operand outside the beat holds each sum still. The
+   isolation costs 288 gates.
+#. Projection results and all but the last combine result reach the 1,216
+   accumulator D pins, which no clock takes then (1.40 mW of D-pin power).
+   About half the results are projections.
+#. The 78 history write registers are clocked every cycle (0.81 mW for the
+   write data alone) but read only after a write in a block's first frame,
+   and their select changes every cycle, so their outputs and the lane
+   write words' D pins (92% of that group's power) move all the time.
+#. These registers load once a block, once a write-back or once a frame
+   through an enable multiplexer while their clock runs every cycle
+   (about 5.7 uW a bit at a Q change rate of zero).
+#. The seven-deep line moves 1,176 bits every frame (1.54 mW, clock duty
+   0.125). A ring writes one entry a frame, so each entry's clock runs one
+   frame in six.
+#. The 40 code bits shift once a frame and the 32 counter bits count once
+   a block, both clocked every cycle.
+
+The tracker's vector registers (0.757 mW, 94% of it on their D pins) were a
+candidate too, but the hold on their inputs was dropped after three
+attempts on timing (below). The accumulator read's choice is registered
+with the state (one flop), which takes the state decode off the read and
+shifter path; it saves no power.
+
+Failing attempts
+~~~~~~~~~~~~~~~~
+
+=========================================================== ================== ===================================================================================
+attempt                                                     figure             cause
+=========================================================== ================== ===================================================================================
+vectors: shifter input held outside its three uses          setup -0.179 ns    the write step's block-phase compare on the shifter's path
+vectors: shifter input held by the state alone              setup -0.106 ns    one gate more on the accumulator read and shifter, which feed the shadow weight too
+vectors: vector input held by the state                     setup -0.040 ns    the same path, after the read choice was registered; dropped
+write select held by the write condition                    setup +0.027 ns    the dropped-block flag on the write data's path; the first frame alone holds it now
+alignment: ring of eight from the pins, gates shared        hold cells 1,566   scan links across seven gated branches (441 before)
+alignment: capture and a ring of seven, gates shared        top cells 9,289    hold padding between gated branches, and the capture register at nine loads
+alignment: per-partition gates                              top cells 9,073    the capture register's fanout of nine
+alignment: ring of eight from the pins, per-partition gates 6.01 mW, -0.188 ns eight loads on each partition pin
+tie cells shared in synthesis                               no change          layout gives every tied bank pin its own tie cell again (RSZ-9912)
+=========================================================== ================== ===================================================================================
+
+Flow changes that the power changes needed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's final setup slack read 0.1 to 0.27 ns more than sign-off's on
+the tracker's accumulator read and shifter, where weak cells drive large
+loads, so the partition's sign-off setup moved between -0.04 and +0.13 ns
+from layout to layout. The routed repair stage now repairs setup on the
+extracted wires at both levels, aiming for 0.45 ns with the output paths
+left out (their budgets read up to 0.2 ns tighter there than at sign-off,
+and the repair stopped at the worst of them). The scan chains keep flops of
+one clock gate together within 40 um stretches of the walk, since a link
+between two gated branches needs hold padding for their skew. The hold
+margins are those of runs/hold_margins.rst for the partition (0.06 ns); the
+top's own paths take the same 0.06 ns, and the dm inputs a flow-only
+minimum input delay of -0.04 ns, so that dm_code_phase keeps the 0.10 ns
+that flat timing needs there (top hold cells 508 to 251).
+
+Release 1.4 against release 1.3
+-------------------------------
+
+The release 1.4 figures are those of the record run (run 15 of
+runs/make_signoff.rst, commit 4af060f), which the release run rebuilt
+byte for byte; ``make power-split``, ``make power-second`` and ``make
+cell-classes`` wrote them on that build. Both levels fall by 21% on sign-off's
+figure and by 19.7% with the banks' hand count, against the target of 10%.
+
+================================ ====== ====== ======
+figure                           1.3 mW 1.4 mW change
+================================ ====== ====== ======
+power                            22.949 18.137 -21.0%
+internal power                    15.16 11.907
+switching power                   7.781  6.224
+leakage power                     0.007  0.007
+clock power                       3.861  3.054 -20.9%
+sequential power                 11.882  8.946 -24.7%
+combinational power               6.934  5.865 -15.4%
+macro power                       0.271  0.272
+banks, hand count                 1.811  1.811
+power with the banks' hand count 24.488 19.675 -19.7%
+================================ ====== ====== ======
+
+================================ ======= ====== ======
+figure                            1.3 mW 1.4 mW change
+================================ ======= ====== ======
+power                             98.795 78.073 -21.0%
+clock power                        1.607  1.271
+sequential power                   3.297   2.23
+combinational power                2.097  2.023
+macro power (4 partitions)        91.794 72.548
+own logic                          7.001  5.525 -21.1%
+power with the banks' hand count 104.952 84.227 -19.7%
+================================ ======= ====== ======
+
+By cell class (partition, then top):
+
+============================ ========= ====== ========= ======
+class                        1.3 cells 1.3 mW 1.4 cells 1.4 mW
+============================ ========= ====== ========= ======
+flops                            4,340 11.882     4,341  8.946
+logic                           14,531  5.631    14,594  4.695
+clock buffers, free-running        229  2.930       135  2.074
+repair buffers                   2,691  1.181     2,715  1.076
+clock buffers, behind a gate       699  0.729       712  0.768
+clock gates                         77  0.202        82  0.212
+hold buffers                     1,104  0.104       283  0.070
+tie cells                        1,018  0.000     1,018  0.000
+============================ ========= ====== ========= ======
+
+============================ ========= ====== ========= ======
+class                        1.3 cells 1.3 mW 1.4 cells 1.4 mW
+============================ ========= ====== ========= ======
+flops                            1,956  3.297     1,971  2.230
+repair buffers                   1,491  1.592     1,489  1.557
+clock buffers, free-running         82  1.148        64  0.981
+logic                            2,375  0.328     3,238  0.384
+clock buffers, behind a gate       312  0.412       371  0.170
+clock gates                         17  0.048        47  0.120
+hold buffers                       468  0.071       193  0.061
+antenna diodes                     855  0.000       532  0.000
+other (ECO cells)                  683  0.067         0
+============================ ========= ====== ========= ======
+
+By unit:
+
+================== ====== ======
+unit               1.3 mW 1.4 mW
+================== ====== ======
+u_eigen_tracker     8.719  7.799
+u_combiner          6.260  5.944
+u_pilot_correlator  4.745  1.478
+u_history_memory    1.537  1.306
+u_despreader        0.772  0.721
+u_lane_input        0.770  0.764
+u_subarray_regs     0.131  0.114
+================== ====== ======
+
+================ ====== ======
+unit             1.3 mW 1.4 mW
+================ ====== ======
+u_subarray_align  2.533  1.803
+partition inputs  1.448  1.377
+u_timebase        1.144  0.875
+u_pilot_codegen   0.687  0.403
+u_final_sum       0.562  0.545
+u_cdc_bridge      0.241  0.225
+================ ====== ======
+
+The second window and the second run, on which no change was judged, fall
+by the same share, so the saving does not come from the measured window
+(values at sign-off's scale, as in the baseline):
+
+=============================================== ====== ====== ======
+window                                          1.3 mW 1.4 mW change
+=============================================== ====== ====== ======
+partition, blocks 64 and 65 (sign-off's window) 22.949 18.137 -21.0%
+partition, blocks 62 and 63                     22.871 18.094 -20.9%
+top's own logic, workload run                    7.001  5.525 -21.1%
+top's own logic, 8-block run                     6.999  5.524 -21.1%
+core, measured window and run                   98.795 78.073 -21.0%
+core, second window and run                     98.485 77.899 -20.9%
+=============================================== ====== ====== ======
+
+Placed cells without fill stay under release 1.3's at both levels. The
+partition gains 253 synthesized cells (288 isolation gates less the enable
+multiplexers that the clock gates replaced) and loses 821 hold buffers to
+the lower hold margin; the top's diodes fall from 855 to 532 once the
+partition inputs are left to the router's repair.
+
+======== =============== ========== =============== ========== ============
+level    1.3 synthesized 1.3 placed 1.4 synthesized 1.4 placed limit placed
+======== =============== ========== =============== ========== ============
+subarray          19,694     25,443          19,947     24,683       25,443
+rx_core            5,362      8,854           5,399      8,330        8,854
+======== =============== ========== =============== ========== ============
+
 Not checked
 -----------
 

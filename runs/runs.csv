@@ -117,3 +117,9 @@ hold_margins 4,rx_core,flat timing,0.072,,0.045,,,
 hold_margins 5,subarray,sign-off,0.138,0.000,0.071,,0,480894
 hold_margins 5,rx_core,sign-off,0.383,0.000,0.040,,0,186261
 hold_margins 5,rx_core,flat timing,0.138,,0.031,,,
+make_signoff 14,subarray,sign-off,0.293,0.000,0.087,0,0,480063
+make_signoff 14,rx_core,sign-off antenna fail,0.333,0.000,0.093,0,0,189877
+make_signoff 15,subarray,sign-off,0.293,0.000,0.087,0,0,480063
+make_signoff 15,rx_core,sign-off,0.353,0.000,0.064,0,0,189084
+make_signoff 16,subarray,release,0.293,0.000,0.087,0,0,480063
+make_signoff 16,rx_core,release,0.353,0.000,0.064,0,0,189084

@@ -8,30 +8,32 @@ combine their elements with 8-bit complex weights. The top (`rx_core`) keeps
 the common frame timeline, generates the pilot code, aligns and adds the four
 partial sums and carries a 32-bit AHB-Lite slave on the fabric clock.
 
-Release 1.3 rounds the combined samples to nearest and gives the ID register
-a revision field. It was made as a functional ECO on release 1.2's routed
-top (runs/eco_rounding.rst). Main now builds release 1.3's function from RTL:
-the rounding is part of `rtl/`, `model/` and `tb/`, and both levels are
-implemented from RTL again (runs/fold.rst). Release 1.4, which lowers the
-power of both levels at the same function, is in progress.
+Release 1.4 lowers the power of both levels by 21% at release 1.3's
+function, cycle for cycle: operands are held still where no register takes
+them, registers that load once a frame, a block or a write-back are clocked
+behind gates, and the top's alignment line became a ring in which one entry
+is written a frame (runs/power_recovery.rst). Both levels are implemented
+from RTL, within release 1.3's outlines, with release 1.3's rounding folded
+into `rtl/`, `model/` and `tb/` (runs/fold.rst).
 
-![routed core](doc/figures/rx_core_eco_routed.png)
+![routed core](doc/figures/rx_core_routed.png)
 
-The routed core of release 1.3: four partitions with their memory columns
+The routed core of release 1.4: four partitions with their memory columns
 on the outer edges around the top's strip; the supply grid is drawn faint
-under the signal wires (release 1.3 run, commit 6ed62a4, run 13).
+under the signal wires (release 1.4 run, commit ec58957, run 16).
 
-Release 1.3 is commit 6ed62a4. `make signoff SIGNOFF_OPTIONS=--release`
-from a clean checkout of it, with an empty build folder, gave
-`SIGNOFF PASS` on the partition, on the frozen top of release 1.2 and on the
-ECO top, and every project check passed, as did `make handoff` and `make
-handoff-timing` on that build (run 13 of runs/make_signoff.rst). The figures
-were recorded first by run 12. Release 1.3, with its patch, ECO stage and
-ECO sign-off configuration, builds at commit 6ed62a4, and earlier releases
-stay buildable at their commits.
+Release 1.4 is commit ec58957. `make signoff SIGNOFF_OPTIONS=--release`
+from a clean checkout of it, with an empty build folder, gave `SIGNOFF PASS`
+on the partition and on the top, and every project check passed, as did
+`make handoff` (MANIFEST release 1.4) and `make handoff-timing` on that build
+(run 16 of runs/make_signoff.rst). The figures were recorded first by run 15
+(commit 4af060f), which built the same layouts byte for byte. Release 1.3,
+with its patch, ECO stage and ECO sign-off configuration, builds at commit
+6ed62a4, and earlier releases stay buildable at their commits.
 
 | release | commit | what changed |
 | --- | --- | --- |
+| 1.4 | ec58957 | power 21% lower at both levels at the same function: operand isolation in the correlators and the tracker, clock gates on low-duty registers, the top's alignment line as a ring; rounding folded into the RTL; fixed partition outline; hold margins derived from the router against sign-off and flat timing; routed setup repair at both levels |
 | 1.3 | 6ed62a4 | combined samples rounded to nearest, ties upward, before saturation; ID revision field (0x52580102); made as a functional ECO on release 1.2's routed top with its own sign-off configuration, frozen table and targets; the hand-off carries the ECO top |
 | 1.2 | 8f9feff | the top's strip sized from its cells and east-west wires (42 rows), the partition reshaped to 227 rows at the same utilization, the pin pitch held at 3.36 um, the hand-off built and timed from its own folder, pictures and integration tables redrawn |
 | 1.1 | 7820f66 | sign-off on the kit's own cell library, every view on sign-off's extraction in both modes and checked against flat timing, the memories' power counted by hand, scan descriptions and capture, bit-exact tracker models in both benches |
@@ -39,45 +41,70 @@ stay buildable at their commits.
 
 ## Targets and results
 
-Figures of the release runs (release 1.2: run 11, release 1.3: run 13).
+Figures of the release runs (release 1.3: run 13, release 1.4: run 16).
 Timing is extracted, with 5% OCV and the 3% setup uncertainty. Setup is at
-the slow corner and hold at the fast corner. The partition is the same in
-both releases; release 1.3's top is the ECO top.
+the slow corner and hold at the fast corner. Release 1.3's top is the ECO
+top; release 1.4's is built from RTL.
 
-| target | limit | subarray 1.2 | subarray 1.3 | rx_core 1.2 | rx_core 1.3 (ECO) |
+| target | limit | subarray 1.3 | subarray 1.4 | rx_core 1.3 (ECO) | rx_core 1.4 |
 | --- | --- | --- | --- | --- | --- |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| power, workload, typical corner | 1.4: <= 20.50 / 88.30 mW | 22.95 mW | 18.14 mW | 98.79 mW | 78.07 mW |
+| power with the banks' hand count | 1.4: <= 22.04 / 94.47 mW | 24.49 mW | 19.68 mW | 104.95 mW | 84.23 mW |
+| top's own logic (power less four partitions) | 1.4: <= 6.30 mW | | | 7.00 mW | 5.53 mW |
 | die | | 1,410.72 x 873.18 um | same | 2,866.56 x 1,920.24 um | same |
 | die area | 1,232,200 / 5,928,600 um2 (1.2 target 5,500,000) | 1,231,812 um2 | 1,231,812 um2 | 5,504,483 um2 | 5,504,483 um2 |
-| setup slack | >= 0 ns; ECO >= +0.100 ns | +0.132 ns | +0.132 ns | +0.199 ns | +0.136 ns |
-| hold slack | >= 0 ns | +0.081 ns | +0.081 ns | +0.072 ns | +0.072 ns |
-| flat timing across the hierarchy, setup / hold | >= 0 ns | | | +0.128 / +0.072 ns | +0.128 / +0.072 ns |
-| top through the partition's views against flat | <= 25 ps | | | 2.7 ps | 2.7 ps |
-| clock skew, slow corner | | 0.165 ns | 0.165 ns | 0.142 ns | 0.143 ns |
+| starting utilization (partition; top's strip) | 53% +/- 1%; 30.8% +/- 1% | 53.0% | 53.1% | 30.8% | 31.6% |
+| setup slack | >= 0 ns; 1.3 ECO and 1.4 >= +0.100 ns | +0.132 ns | +0.293 ns | +0.136 ns | +0.353 ns |
+| hold slack | >= 0 ns | +0.081 ns | +0.087 ns | +0.072 ns | +0.064 ns |
+| flat timing across the hierarchy, setup / hold | >= 0 ns | | | +0.128 / +0.072 ns | +0.293 / +0.064 ns |
+| top through the partition's views against flat | <= 25 ps | | | 2.7 ps | 3.2 ps |
+| clock skew, slow corner | | 0.165 ns | 0.184 ns | 0.143 ns | 0.140 ns |
 | combined samples | >= 17.0 Msps | | | 17.002 Msps | 17.002 Msps |
 | latency, fe port to dm port | <= 12 cycles | | | 8 cycles | 8 cycles |
-| mean error of dm at out_shift 1 / 6 | | | | -0.2500 / -0.4922 LSB | +0.2500 / +0.0078 LSB |
-| ECO cells added / removed / moved | <= 1,408 / 1,408 / 0 | | | | 738 / 514 / 0 |
-| ECO nets rerouted | <= 1,624 | | | | 1,543 |
-| static IR drop per rail | 2% / 1% | 0.136% | 0.136% | 0.089% | 0.090% |
-| overflow after the incremental global route | 0 | 0 | 0 | 0 | 0 before the ECO; the ECO's incremental route left 20 gcell edges one track over the adjusted capacity, within their free tracks, and detailed routing 0 markers |
-| scan chain length | <= 500 | 10 x 434 | 10 x 434 | 371 to 372, 97 | unchanged |
-| scan capture on the routed netlists | no mismatch | 138,880 bits, 0 | 138,880 bits, 0 | 618,112 bits, 0 | 19,779,584 bits (1,024 patterns), 0 |
-| cells, synthesized / placed | plan 18,000 / 11,000 | 19,694 / 25,443 | 19,694 / 25,443 | 5,157 / 8,630 | 5,362 / 8,854 |
+| mean error of dm at out_shift 1 / 6 | | | | +0.2500 / +0.0078 LSB | +0.2500 / +0.0078 LSB |
+| static IR drop per rail | 2% / 1% | 0.136% | 0.044% | 0.090% | 0.059% |
+| scan chain length | <= 500 | 10 x 434 | 9 x 434, 435 | unchanged from 1.2 | 374 to 375, 97 |
+| cells, synthesized / placed | 1.4: placed <= 25,443 / 8,854 | 19,694 / 25,443 | 19,947 / 24,683 | 5,362 / 8,854 | 5,399 / 8,330 |
 | DRC, LVS, antenna, stricter antenna deck | clean | clean | clean | clean | clean |
-| line / branch coverage | >= 90% | 99.6% / 98.7% | 99.6% / 98.7% | 99.8% / 98.6% | 99.8% / 98.6% |
-| mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 100% / 90% | 93.3% / 100% (drawn in the patched modules) |
-| equivalence of the routed netlist | proved | proved | proved | proved | proved, against the patched RTL |
-| power, workload, typical corner (with the banks' hand count) | | 22.95 mW (24.49) | 22.95 mW (24.49) | 98.76 mW (104.92) | 98.79 mW (104.95) |
+| line / branch coverage | >= 90% | 99.6% / 98.7% | 99.6% / 98.8% | 99.8% / 98.6% | 99.8% / 98.7% |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 93.3% / 100% (patched modules) | 100% / 90% |
+| equivalence of the routed netlist | proved | proved | proved | proved | proved |
 
-The ECO's targets were written into its sign-off configuration from the
-patched synthesis before its first run: the cone into dm_data and the ID's
-read bit has 704 synthesized cells on 812 nets. Rounding enters the second
-adder level, which had +0.486 ns in release 1.2, and not the first, which
-holds the top's worst path (runs/eco_rounding.rst). The die area of the top
-is 4,483 um2 (0.08%) over the release 1.2 target of 5,500,000 um2: the
-strip's wires need 42 rows, and a 41-row strip, which would meet the target,
-overflowed in global routing (runs/outline.rst).
+Power by sign-off's classes, with the banks' hand count (1.81 mW for the
+four banks of a partition, where sign-off counts 0.27 mW; see Open items):
+
+| figure | subarray 1.3 | subarray 1.4 | rx_core 1.3 | rx_core 1.4 |
+| --- | --- | --- | --- | --- |
+| clock | 3.861 mW | 3.054 mW | 1.607 mW | 1.271 mW |
+| sequential | 11.882 mW | 8.946 mW | 3.297 mW | 2.230 mW |
+| combinational | 6.934 mW | 5.865 mW | 2.097 mW | 2.023 mW |
+| internal / switching / leakage | 15.160 / 7.781 / 0.007 mW | 11.907 / 6.224 / 0.007 mW | 4.060 / 2.939 / 0.002 mW | 2.950 / 2.573 / 0.002 mW |
+| macro (banks; four partitions at the top) | 0.271 mW | 0.272 mW | 91.794 mW | 72.548 mW |
+| power | 22.949 mW | 18.137 mW | 98.795 mW | 78.073 mW |
+| power with the banks' hand count | 24.488 mW | 19.675 mW | 104.952 mW | 84.227 mW |
+
+Placed cells by class (without fill):
+
+| class | subarray 1.3 | subarray 1.4 | rx_core 1.3 | rx_core 1.4 |
+| --- | --- | --- | --- | --- |
+| logic | 14,531 | 14,594 | 2,375 | 3,238 |
+| logic restructured by repair | 25 | 33 | 230 | 24 |
+| flops | 4,340 | 4,341 | 1,956 | 1,971 |
+| clock gates | 77 | 82 | 17 | 47 |
+| clock tree buffers | 928 | 847 | 394 | 435 |
+| reset and scan enable trees | 669 | 669 | 267 | 269 |
+| repair buffers | 2,751 | 2,816 | 1,607 | 1,619 |
+| hold buffers | 1,104 | 283 | 468 | 193 |
+| antenna diodes | 0 | 0 | 855 | 532 |
+| tie cells | 1,018 | 1,018 | 2 | 2 |
+| ECO cells | | | 683 | |
+| total | 25,443 | 24,683 | 8,854 | 8,330 |
+
+The second window of the partition's workload run (blocks 62 and 63) and a
+second run of the top's bench, on which no change was judged, fall by the
+same 21% (runs/power_recovery.rst). The top's die area is 4,483 um2 (0.08%)
+over the release 1.2 target of 5,500,000 um2, as before (runs/outline.rst).
 
 ## Use
 
@@ -129,49 +156,53 @@ OpenROAD, Verilator, KLayout, Python 3 and jq, with the IHP SG13G2 kit under
 
 ## Closed and open
 
-Closed: everything of releases 1.0 to 1.2, and for release 1.3 the rounding
-change as a patch with the model and benches that check it (ties of both
-signs at every out_shift, saturation after a round-up at both ends, the ID,
-a CONTROL write in each of the eight beats), the mean-error bench on both
-releases, the ECO stage on release 1.2's routed top with its stop on a
-damaged database, the ECO's own sign-off configuration with its frozen
-table and targets (all met), the project's checks of the ECO top, the
-hand-off of the ECO top timed from its folder, the documents edited for
-release 1.3 with release 1.2's values beside them, and the review findings
-of the ECO (doc/design_review.rst). GDS streaming writes fixed time stamps,
-so a re-streamed GDS keeps its hash.
+Closed: everything of releases 1.0 to 1.3, and for release 1.4 the fold of
+the rounding change into the RTL, model and benches (runs/fold.rst), the
+power split of release 1.3 by sign-off's classes, cell class, unit and
+register group with the banks' hand count, and its second window and second
+run (runs/power_recovery.rst), the targets written as goals before the first
+run and all met (partition 18.14 mW against 20.50, 19.68 mW with the hand
+count against 22.04; top 78.07 mW against 88.30, 84.23 mW against 94.47; the
+top's own logic 5.53 mW against 6.30; setup +0.293 and +0.353 ns against
++0.100; placed cells 24,683 and 8,330 against 25,443 and 8,854), the fixed
+partition outline with its starting utilization band and probe, the hold
+margins derived from the router against sign-off and flat timing
+(runs/hold_margins.rst), the clock-gate checks with their test enables
+(runs/gate_checks.rst), and the review findings PR-1 to PR-5
+(doc/design_review.rst).
 
 Open:
 
+- The tracker's vector registers still spend 0.73 mW, 97% of it on their D
+  pins, while their clocks are stopped. Holding their input still failed
+  setup in three attempts (runs/power_recovery.rst).
+- The router reads setup 0.1 to 0.27 ns better than sign-off on the
+  tracker's accumulator read and shifter. The routed repair aims 0.45 ns to
+  cover it; the partition's sign-off setup is +0.293 ns.
+- Mutant survivors without a kill or a proof: partition control_pipe[44]
+  (109, release 1.3's 110) and top 107 (doc/verification.rst,
+  runs/mutant_survivors.rst). Partition 5 and release 1.3's ECO mutants 20
+  and 23 are proved.
 - The top's die is 5,504,483 um2, 4,483 um2 (0.08%) over the release 1.2
-  target of 5,500,000 um2. The strip's east-west wires need 42 rows; the
-  41-row strip and a 42-row strip with a narrower plain channel, both under
-  the target, overflowed in global routing at the plain channel's section
-  (runs/outline.rst).
-- Mutants 20 and 23 of release 1.3's ECO configuration (release 1.2 logic
-  in `core_regs`) survived; sign-off proved neither equivalent.
-- No scan capture pattern of release 1.3 reached the ID's read bit;
-  equivalence covered it.
+  target of 5,500,000 um2 (runs/outline.rst).
 - The banks' power: tool: sign-off's power step multiplies the duties of
   the enable pins of a memory access condition as if they were independent,
   while each port's enables carry one signal, so it counts a read of duty d
   as d squared (0.27 mW a partition). Tried again at version 1.6d on the
-  release 1.3 run: still 0.27 mW. `make memory-power` counts them from
-  the Liberty (1.81 mW) and stands in; the row stands in signoff/pending.
-- Mutants of release 1.2 without a kill or a proof: partition 5 and 110, top 107. The
-  equivalence checker gave no answer on them (doc/verification.rst).
+  release 1.4 run: still 0.27 mW. `make memory-power` counts them from the
+  Liberty (1.81 mW) and stands in; the row stands in signoff/pending.
+- The partition's workload run ends inside block 66, so its second window
+  is blocks 62 and 63, before the measured one, not after it. The project's
+  own power script reads the top's own logic 3.9% under sign-off, for a
+  reason not found.
 - The IR drop is static and fed over every top-layer pin shape, so its
   figures are estimates.
 - The top's sign-off times shift mode through the partition's func views
-  (one view a corner), and the fe budget it signs off is up to 0.138 ns
-  looser than flat timing's, which meets.
+  (one view a corner).
 - Output port slacks: the router's timing engine finds the dm outputs about
-  0.11 ns tighter than sign-off at the same reference register, a difference
-  in reconvergence credit between the two engines (runs/handoff_timing.rst);
-  one partition input path differs by 16 ps (integration notes).
+  0.11 ns tighter than sign-off at the same reference register
+  (runs/handoff_timing.rst).
 - The hand-off SDC carries one port reference register a mode, the slow
-  corner's; sign-off takes another at the fast corner (up to 9.3 ps).
-
-CI (`bash .ci/run`, empty HOME) passed on a clean clone of commit fda9d1c,
-with the rounding folded into the RTL and the ECO removed: 7 passed, 0
-failed, in 308 s.
+  corner's; sign-off takes another at the fast corner.
+- The partition's clock skew is 0.184 ns (release 1.3: 0.165 ns), from the
+  added gated branches.
