@@ -419,6 +419,6 @@ power-split``, ``make power-second``, ``make cell-classes``, ``make
 pictures`` and ``make channel-paths``, each with exit status 0. ``make
 layout-check-probe`` exited 2: the floorplan check failed on the crowded
 floorplan as it should, at 54.67%, but the probe expected release 1.3's
-54.5x%. Commit e1b2be0 makes the probe accept any figure over the band, and
+54.5x%. Commit d84d11a makes the probe accept any figure over the band, and
 it passed on run 16's build. The banks' power was counted again (1.81 mW a
 partition), and sign-off still counts 0.27 mW, so the tool row stays.
