@@ -31,6 +31,9 @@ on the partition and on the top, and every project check passed, as did
 with its patch, ECO stage and ECO sign-off configuration, builds at commit
 6ed62a4, and earlier releases stay buildable at their commits.
 
+CI (`bash .ci/run`) passed on a clean clone of commit 365b30d with an empty
+HOME: 7 passed, 0 failed, 252 s, the lock check passing at both levels.
+
 | release | commit | what changed |
 | --- | --- | --- |
 | 1.4 | ec58957 | power 21% lower at both levels at the same function: operand isolation in the correlators and the tracker, clock gates on low-duty registers, the top's alignment line as a ring; rounding folded into the RTL; fixed partition outline; hold margins derived from the router against sign-off and flat timing; routed setup repair at both levels |
