@@ -111,11 +111,12 @@ rounding-probe: build/rounding/run.log
 	! python3 tests/rounding/check_figures.py rounding build/rounding/missing.log
 	@echo "rounding-probe: the figure check failed on every bad input"
 
-# survivors that no port shows, proved equal to the design from reset; each
-# probe is a mutant that the ports do show, and its proof must fail
-SURVIVOR_PROOFS := cfg_gate cfg_wdata_25 block_phase
-SURVIVOR_PROBES := cfg_wdata_0 block_phase_7
-PROOF_SOURCES := tests/mutants/prove.sh tests/mutants/gate_cell_model.sv $(wildcard tests/mutants/*_proof.sv) $(RTL_rx_core)
+# survivors that no port shows, proved equal to the design from reset, and the
+# write order that masks mutant 107 with the top's beat sequence behind it;
+# each probe is a change that the ports or that order show, and its proof must fail
+SURVIVOR_PROOFS := cfg_gate cfg_wdata_25 block_phase bank_write beat_order
+SURVIVOR_PROBES := cfg_wdata_0 block_phase_7 write_order_reversed beat_skip
+PROOF_SOURCES := tests/mutants/prove.sh tests/mutants/gate_cell_model.sv tests/mutants/clock_toggles.v tests/mutants/sram_model.v tests/mutants/beat_order.svh $(wildcard tests/mutants/*_proof.sv) $(RTL_rx_core)
 
 build/mutants/%/proved: $(PROOF_SOURCES)
 	tests/mutants/prove.sh $* build/mutants/$*
