@@ -249,10 +249,11 @@ catches 29 of 30 and 19 of 20, and the top's 30 of 30 and 18 of 20 (release
 run figures in the make_signoff run record). Mutant 105 of the partition is
 caught by its ``tracker`` run; mutants 3 and 10 of the top by the top's
 ``tracker`` and ``workload`` runs. The draw made again on release 1.4's
-folded RTL falls on the same places and gives the same figures, with the same
-survivors. Each survivor changes no port in any run, so no better test
-exists for it, and each is answered by a proof or stays open (the
-mutants_subarray, mutants_rx_core and mutant_survivors run records):
+folded RTL, and again on its final RTL, falls on the same places and gives
+the same figures, with the same survivors (the tracker mutant is numbered
+109 on the final RTL). Each survivor changes no port in any run, so no
+better test exists for it, and each is answered by a proof or stays open
+(the mutants_subarray, mutants_rx_core and mutant_survivors run records):
 
 =========== ====== ======= ======================================= ==============================================
 level       number draw    change                                  why it survives, and the proof
@@ -262,17 +263,16 @@ subarray    5      all     ``lane_input.sv:64``, bit 12 of the     the phase the
                            inverted                                4,319, and by LAST_WRITE at a write-back, when
                                                                    it is below 4,335. Proved equal with the input
                                                                    stage and the tracker in 19 s to 1,289 s
-subarray    110    control ``eigen_tracker.sv:313``, the valid     the multiplier then also runs in idle cycles,
+subarray    109    control ``eigen_tracker.sv:317``, the valid     the multiplier then also runs in idle cycles,
                            bit of ``control_pipe[3]`` stuck at 1   whose only effect is a load of the pending
                                                                    projection q after the last accumulation has
-                                                                   taken it. No proof has given an answer, the
-                                                                   longest in one hour
+                                                                   taken it. No proof has given an answer, with
+                                                                   the pipeline relations stated or without
 rx_core     107    control ``history_memory.sv:126``, the bank     bank 3 also takes lane 1's bank 1 word for the
                            test stuck at 1 in bank 3's write       same row, one cycle before that row's own word.
-                           enable, partition 2                     The claim needs the top's beat order; on the
-                                                                   memory wrapper alone the checker finds a
-                                                                   difference, and on the partition it gave no
-                                                                   answer after 2,012 s
+                           enable, partition 2                     That word is proved to follow under the top's
+                                                                   beat order, which is proved at the top. That no
+                                                                   read falls in that cycle is argued, not proved
 rx_core     108    control ``history_memory.sv:126``,              proved equal to the design on the memory
                            ``write_pending[1]`` stuck at 1 in      wrapper from reset, with the memories as state
                            bank 3's write enable, partition 0      (``tests/mutants/sram_model.v``), in 7 min
@@ -291,12 +291,35 @@ Mutants 5, 20 and 23 are proved by the model checker (``make
 survivor-proofs``): ``tests/mutants/prove.sh`` runs both copies of the RTL
 on the same inputs from a reset, with ``scan_en`` at 0, and asserts equal
 ports in every cycle. Each harness is cut where the rest of the design reads
-the mutated module only through the signals it compares. Mutants 110 and 107
-stay open, because an unanswered proof counts as failed. Each proof script
-was seen to fail on a mutant that the ports show: the equivalence checker on
-partition mutant 101 (a difference at ``cfg_rdata[0]`` in 6 s), the model
-checker on ``cfg_wdata[0]`` stuck at 1 and on a block phase that stops at 7
-(``make survivor-probes``, 5 s each).
+the mutated module only through the signals it compares.
+
+Mutant 107 is answered in parts, on the design alone. The partition's
+pilot inputs are assumed as the top gives them: the beat stays at 0 only
+until the first block start after reset and advances by one in every cycle
+after it, a block starts only on beat 0, and no block starts in the 15
+cycles after another. Under that assumption ``bank_write`` proves that every
+write that only the mutant's bank 3 takes is followed in the next cycle by
+that row's own bank 3 word. ``beat_order`` proves the assumption on the
+top's timebase and code generator with free inputs. The third part, that the
+tracker reads no bank 3 row in that one cycle, rests on the tracker's
+timing: writes come only in the first frame of a block that follows a block
+of 4,096 cycles, and a pass reads from phase 64 for at most about 2,200
+cycles. Its proof (``bank_read``) gave no answer in 1,800 s, so mutant 107
+stays open. A reset between the two writes is also argued only: a slot is
+written in full before any window after the reset reads it.
+
+Mutant 109 stays open. Its harness states the relations between the two
+copies' pipelines in one assertion, and the clock is assumed to toggle in
+every solver step, so a temporal induction has no run in which the clock
+stands still. Neither property-directed reachability nor the induction gave
+an answer (mutant_survivors run record).
+
+An unanswered proof counts as failed. Each proof script was seen to fail on
+a change that the ports, or the proved condition, show: the equivalence
+checker on partition mutant 101 (a difference at ``cfg_rdata[0]`` in 6 s),
+the model checker on ``cfg_wdata[0]`` stuck at 1, on a block phase that
+stops at 7, on a first frame written in reverse beat order and on a beat
+that advances by two (``make survivor-probes``).
 
 Proofs made outside the sign-off command do not change its figures, so the
 survivors still count as not caught there. Since no survivor can be seen at
@@ -510,7 +533,8 @@ second window        ``power-second``        the routed netlists under the locke
                                              scaled to sign-off on its own window (power
                                              recovery run record)
 survivor proofs      ``survivor-proofs``     mutants 5, 20 and 23 proved equal to the      ``survivor-probes``: two mutants that the
-                                             design from reset (Mutants)                   ports show
+                                             design from reset, and the write order and    ports show, a reversed write order and a
+                                             beat order behind mutant 107 (Mutants)        beat that skips
 ==================== ======================= ============================================= ===========================================
 
 The power split and the second window are measurements, which the targets

@@ -152,3 +152,143 @@ Not checked
   the RTL, not checked by a tool.
 - Sign-off's figures do not count these proofs: a survivor proved outside
   sign-off still counts as not caught, so the bars above are unchanged.
+
+Release 1.4's final RTL
+-----------------------
+
+The tracker, correlator, combiner, alignment, code generator and timebase
+changed for power after the draw above. Sign-off's draw on the final RTL
+(release run 14, commit eee55f5) gives the same figures and falls on the
+same places. The tracker mutant is now numbered 109 and stands at
+``eigen_tracker.sv:317``:
+
+======== ================== ================== ================================================
+level    caught, all        caught, control    survivors
+======== ================== ================== ================================================
+subarray 29 of 30 (96.7%)   19 of 20 (95%)     5, 109 (``control_pipe[44]``, was 110)
+rx_core  30 of 30 (100%)    18 of 20 (90%)     107, 108
+======== ================== ================== ================================================
+
+Every edit of ``prove.sh`` still matches exactly once on the final RTL, so
+no harness had to change for the proofs of release 1.3's draw.
+``make survivor-proofs survivor-probes`` passed in 31 s, with four jobs:
+
+================ ======== ======================================== ======
+proof            mutant   result                                   time
+================ ======== ======================================== ======
+cfg_gate         20       proved                                   26 s
+cfg_wdata_25     23       proved                                   25 s
+block_phase      5        proved                                   22 s
+cfg_wdata_0      probe    fails at step 11                         3 s
+block_phase_7    probe    fails at step 17                         4 s
+================ ======== ======================================== ======
+
+Mutant 108 was proved again on the final RTL by the equivalence checker on
+the memory wrapper (``make mutant-proofs``, EQUIVALENT in 5 min 34 s). The
+wrapper has not changed since release 1.2.
+
+Mutant 107
+~~~~~~~~~~
+
+The proof is split at the partition's pilot inputs. The record above gave
+the reason: the mutated bank 3 also takes lane 1's bank 1 word (element
+4j + 1, row {slot, j}), and the design masks it only because the row's own
+word (element 4j + 3) follows in the next cycle. That order comes from the
+beat sequence, which the partition takes from the top. Three harnesses
+check the design alone, without a mutant copy:
+
+- ``bank_write_proof`` holds the partition's input stage, despreader,
+  correlator and history memory. It assumes the pilot inputs as the top
+  gives them (``beat_order.svh``): the beat holds at 0 only until the first
+  block start after reset and advances by one in every cycle after it, a
+  block starts only on beat 0, and no block starts in the 15 cycles after
+  another. It asserts that every write that only the mutant's bank 3 takes
+  is followed in the next cycle by a bank 3 write of the same row on lane 1.
+- ``beat_order_proof`` holds the top's timebase and code generator with free
+  inputs, and asserts the same three conditions on partition 2's pilot
+  inputs.
+- ``bank_read_proof`` adds the tracker, on free read data, and asserts that
+  no read reaches bank 3's row in the one cycle in which the mutant's row
+  differs.
+
+If all three hold, the mutant's banks equal the design's whenever a bank is
+read, so the ports agree. A reset between the two writes clears the second
+one, and this case is argued rather than proved: after a reset the window is
+empty, and a slot is written in full, in its block's first frame, before any
+window reads it.
+
+The first run of ``bank_write`` failed after 4,100 cycles, because the first
+assumption allowed the beat to stay at 0 through a written block, so lane 1
+wrote element 1 in every cycle and never element 3. At the top a block
+starts only once the timebase runs, after which the beat advances, so the
+assumption was narrowed to the first block start. Two probes must fail:
+``write_order_reversed`` writes a frame's beats in reverse order, so bank
+3's row word comes before the bank 1 word, and ``beat_skip`` advances the
+timebase's beat by two.
+
+``make survivor-proofs survivor-probes`` with the two new proofs and probes
+passed in 8 min 1 s with four jobs:
+
+==================== ======== ============================================ ======
+proof                mutant   result                                       time
+==================== ======== ============================================ ======
+bank_write           107      proved                                       2 s
+beat_order           107      proved                                       478 s
+write_order_reversed probe    fails at step 8,205, the first written block 429 s
+beat_skip            probe    fails at step 17                             0 s
+bank_read            107      no answer in 1,800 s                         1,800 s
+==================== ======== ============================================ ======
+
+An earlier run of ``beat_order``, identical to this one, took 1,260 s, so the
+limit of 1,800 s a proof leaves little room. Each step of these harnesses is
+half a clock cycle, so the probe's counterexample lies past the first block
+of 4,096 cycles.
+
+Mutant 109
+~~~~~~~~~~
+
+``tracker_proof`` now states the relations between the two copies in one
+assertion, together with the port comparison: all of the tracker's state
+other than the multiplier and q equal, the mutant's stage valids a superset
+of the design's (stages 1 to 3 equal), empty stages of the design carrying a
+projection without first or last, the multiplier's stage registers equal
+wherever the design's stage is valid, every chained product following its
+predecessor by one cycle, and q different only where no coefficient takes
+it. ``clock_toggles.v`` assumes that the clock changes in every solver step.
+It was seen to work on a three-stage shift register, where the induction
+failed without it and passed with it. The previous record's failed
+induction step, on a run with a clock that never rises, is therefore
+excluded.
+
+============================== ========================================= =======
+run                            result                                    time
+============================== ========================================= =======
+pdr, harness of the previous   no answer                                 1,500 s
+record, on the final RTL
+pdr, relations in one          no answer                                 1,800 s
+assertion
+induction, depth 24, z3        base case passed 24 steps (1,661 s), step 1,800 s
+(``control_valid_induction``)  no answer
+induction, depth 24, Yices     base case passed 24 steps (21 s), step    2,400 s
+                               no answer
+============================== ========================================= =======
+
+The relations were not first run one by one, so it is not known whether one
+of them fails, which a counterexample of the induction step would show. The
+widest sum in the harness is 38 bits, below the width at which the installed
+Yices is distrusted.
+
+Open on the final RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+- Mutant 109 has no answer. A next attempt would check each relation alone
+  at a short depth, then cut the multiplier out of the induction by
+  comparing its operand registers only.
+- Mutant 107 is proved up to the read side. ``bank_read`` must relate the
+  tracker's pass to the block phase across blocks that restart, which the
+  checker did not find in 1,800 s. The partition's blocks are at least 293
+  frames long at the top, which a further assumption could carry.
+- ``beat_order`` checks partition 2 alone, the one that the mutant names.
+  The other partitions differ only in their offset.
+
+Both stay survivors in sign-off's figures, which count no outside proof.
