@@ -182,10 +182,14 @@ Open:
 - The router reads setup 0.1 to 0.27 ns better than sign-off on the
   tracker's accumulator read and shifter. The routed repair aims 0.45 ns to
   cover it; the partition's sign-off setup is +0.293 ns.
-- Mutant survivors without a kill or a proof: partition control_pipe[44]
-  (109, release 1.3's 110) and top 107 (doc/verification.rst,
-  runs/mutant_survivors.rst). Partition 5 and release 1.3's ECO mutants 20
-  and 23 are proved.
+- Mutant survivors without a kill or a full proof: partition
+  control_pipe[44] (109, release 1.3's 110), where neither reachability nor
+  a clock-toggling induction of depth 24 gave an answer, and top 107, proved
+  up to its read side (the extra bank 3 write is always followed by the
+  row's own word under the top's beat order, itself proved at the top) with
+  the read of that row in the one cycle it differs undecided
+  (runs/mutant_survivors.rst). Partition 5, top 108 and release 1.3's ECO
+  mutants 20 and 23 are proved.
 - The top's die is 5,504,483 um2, 4,483 um2 (0.08%) over the release 1.2
   target of 5,500,000 um2 (runs/outline.rst).
 - The banks' power: tool: sign-off's power step multiplies the duties of
