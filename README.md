@@ -31,8 +31,9 @@ on the partition and on the top, and every project check passed, as did
 with its patch, ECO stage and ECO sign-off configuration, builds at commit
 6ed62a4, and earlier releases stay buildable at their commits.
 
-CI (`bash .ci/run`) passed on a clean clone of commit 365b30d with an empty
-HOME: 7 passed, 0 failed, 252 s, the lock check passing at both levels.
+CI (`bash .ci/run`) passed on a clean clone of commit 00def74 with an empty
+HOME: 7 passed, 0 failed, the lock check passing at both levels (252 s on
+commit 365b30d).
 
 | release | commit | what changed |
 | --- | --- | --- |
