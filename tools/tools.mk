@@ -4,6 +4,7 @@ SYNTHESIS = gatesyn
 build/%/synth.v: build/%/synth.sha256
 	$(SYNTHESIS) tools/synth.tcl $(or $(TOP_$*),$*) build/$* "$(SDC_$*)" "$(RTL_$*)" "$(BLACKBOX_$*)" > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; false; }
 	@grep -h "\[FLOW-040\]" build/$*/synth.log
+	@! grep -h "\[SDC-[0-9]*\]" build/$*/synth.log || { echo "$@: synthesis could not run every constraint" >&2; false; }
 
 # the withdrawn memory must fail at link
 build/tech/withdrawn.log: build/tech/tech.mk flow/tech/withdrawn_probe.sv
