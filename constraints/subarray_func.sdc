@@ -1,6 +1,17 @@
+# the grade's figures, passed by the mode's vars as its limits give them
+# (136 MHz: 7.352, 0.221 and 3.676 ns; 160 MHz: 6.25, 0.1875 and 3.125 ns)
+foreach name {CORE_PERIOD_NS CORE_SETUP_UNCERTAINTY_NS SCAN_PORT_NS} {
+    if {![info exists ::env($name)]} {
+        error "subarray_func.sdc: $name is not set: each grade passes its figures as the mode's vars"
+    }
+}
+set period $::env(CORE_PERIOD_NS)
+set setup_uncertainty $::env(CORE_SETUP_UNCERTAINTY_NS)
+set scan_delay $::env(SCAN_PORT_NS)
+
 # core clock
-create_clock -name clk_core -period 7.352 [get_ports clk_core]
-set_clock_uncertainty -setup 0.221 [get_clocks clk_core]
+create_clock -name clk_core -period $period [get_ports clk_core]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_core]
 
 # on-chip variation
@@ -19,8 +30,11 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 
-# partition budgets, taken from the cycle after setup uncertainty
-set usable [expr {7.352 - 0.221}]
+# partition budgets from the boundary table: the partition keeps a fixed
+# share of the cycle after setup uncertainty at each group of pins (1.5 ns
+# pin to input register, 1.0 ns register to pin, 2.5 ns for the control
+# pins) and the rest is the delay outside it, so each grade derives them again
+set usable [expr {$period - $setup_uncertainty}]
 
 # front-end stream, pin to input register
 set fe_inputs [get_ports {fe_valid fe_first fe_data[*]}]
@@ -44,7 +58,7 @@ set_output_delay {*}$core_edge -min 0.0 $cfg_outputs
 
 # scan pins, half a cycle each side
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$core_edge -max 3.676 $scan_inputs
+set_input_delay {*}$core_edge -max $scan_delay $scan_inputs
 set_input_delay {*}$core_edge -min 0.0 $scan_inputs
-set_output_delay {*}$core_edge -max 3.676 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max $scan_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]

@@ -11,7 +11,7 @@ OPENROAD = openroad -no_init -exit
 .PHONY: view-check view-probe antenna-strict antenna-probe layout-check-probe channel-paths layout-subarray layout-rx_core views global-route pictures layout-check layout-check-subarray route gds flat-timing handoff signoff
 .SECONDARY: $(foreach level,subarray rx_core,$(foreach stage,floorplan placed clock_tree global_routing detailed_routing eco final,build/$(level)/$(stage).odb build/$(level)/$(stage).def))
 
-LAYOUT_COMMON := flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl flow/common/scan.tcl build/tech/tech.mk
+LAYOUT_COMMON := constraints/grades.mk flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl flow/common/scan.tcl build/tech/tech.mk
 
 # per level
 build/subarray/%: export NETLIST = build/subarray/synth.v
@@ -253,9 +253,7 @@ gate-checks-probe: $(GATE_BUILD)/subarray/final.odb flow/checks/gate_checks.tcl 
 	DATABASE=$(GATE_BUILD)/subarray/final.odb PROBE=$(GATE_PROBE)/tied.odb $(PNR) tests/gates/tie_test_enable.tcl > $(GATE_PROBE)/tie.log 2>&1
 	$(call gate_check,subarray,$(GATE_PROBE)/tied.odb,$(GATE_SIGNOFF)/subarray/parasitics/slow_1p08V_125C.spef,,$(GATE_PROBE)/tied.log); test $$? -ne 0
 	grep "^FAIL.*test enable tied by sg13g2_tielo (test enable not from scan_en)" $(GATE_PROBE)/tied.log
-	sed 's/-period 7.352/-period 3.0/' constraints/subarray_func.sdc > $(GATE_PROBE)/fast_clock.sdc
-	grep -q "period 3.0" $(GATE_PROBE)/fast_clock.sdc
-	$(call gate_check,subarray,$(GATE_BUILD)/subarray/final.odb,$(GATE_SIGNOFF)/subarray/parasitics/slow_1p08V_125C.spef,$(GATE_PROBE)/fast_clock.sdc,$(GATE_PROBE)/fast_clock.log); test $$? -ne 0
+	CORE_PERIOD_NS=3.0 $(call gate_check,subarray,$(GATE_BUILD)/subarray/final.odb,$(GATE_SIGNOFF)/subarray/parasitics/slow_1p08V_125C.spef,,$(GATE_PROBE)/fast_clock.log); test $$? -ne 0
 	grep -m3 "^FAIL.*(enable misses its check)" $(GATE_PROBE)/fast_clock.log
 
 # the top timed through the partition's views against flat timing, pin by

@@ -23,9 +23,12 @@ max = 88.30
 figure = "setup_slack_ns"
 min = 0.100
 
+# the grade's period, setup uncertainty and port delays, as its limits give
+# them and not computed from the period
 [[mode]]
 name = "func"
 sdc = ["constraints/rx_core_func.sdc", "constraints/rx_core_drivers.sdc"]
+vars = { CORE_PERIOD_NS = "7.352", CORE_SETUP_UNCERTAINTY_NS = "0.221", FE_INPUT_NS = "3.3", DM_PORT_NS = "4.78", SCAN_PORT_NS = "3.676" }
 
 [[mode]]
 name = "shift"
@@ -36,6 +39,8 @@ name = "subarray"
 lef = "build/subarray/subarray.lef"
 gds = "build/subarray/final.gds"
 lib = { slow = "$subarray_views/subarray_slow.lib", typical = "$subarray_views/subarray_typ.lib", fast = "$subarray_views/subarray_fast.lib" }
+# this grade's partition run, whose power and verdict the top counts
+report = "build/signoff/subarray/report.json"
 
 # scan pins in functional mode, half a core cycle
 [[timing.port]]

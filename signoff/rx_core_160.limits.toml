@@ -1,0 +1,86 @@
+# rx_core top at the 160 MHz grade: the same layout as the 136 MHz grade,
+# with the mission's port delays kept as shares of the core period
+kind = "block"
+kit = "ihp-sg13g2"
+
+# twice the planned 11,000 cells of the top's own logic
+cells = 22000
+
+[limits]
+# 3% per rail, shared as 2% in the partition and 1% in the top
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# core clock, 160 MHz, setup uncertainty 3% of the period
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 6.25
+uncertainty_ns = [0.05, 0.1875]
+
+# fabric clock, 100 MHz, asynchronous to clk_core, as in the 136 MHz grade
+[[timing.clock]]
+name = "clk_fabric"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+# scan shift, 25 MHz on both clock ports
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# front-end streams, west edge; the front-end is adjacent: 45% of 6.25 ns
+[[timing.port]]
+name = "fe*"
+modes = ["func"]
+input_ns = [0.0, 2.8125]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# demodulator, east edge; it sits across the die: 65% of 6.25 ns
+[[timing.port]]
+name = "dm_*"
+modes = ["func"]
+input_ns = [0.0, 4.0625]
+output_ns = [0.0, 4.0625]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+# AHB-Lite on clk_fabric, south edge, unchanged
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# clocks, resets, scan and every port in shift mode
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# one combined sample every eight cycles at 160 MHz
+[[goal]]
+figure = "bench_combined_msps"
+min = 20.0
+
+# last element sample at the fe port to its combined sample at the dm port
+[[goal]]
+figure = "bench_latency_cycles"
+max = 12
+
+# the outline of the 136 MHz grade: the grade adds no area
+[[goal]]
+figure = "die_area_um2"
+max = 5928600
