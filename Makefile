@@ -4,6 +4,7 @@ SHELL = /bin/bash
 
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
+.DEFAULT_GOAL := all
 include constraints/grades.mk
 
 design_files = $(shell jq -r '.files[]' designs/$(1).json)
@@ -41,7 +42,7 @@ build/tech/%.list: build/tech/tech.mk ;
 tech: build/tech/tech.mk build/tech/withdrawn.log
 
 # synthesis
-SYNTH_COMMON := constraints/grades.mk tools/synth.tcl tools/tools.mk build/tech/inputs.sha256 build/tech/lib_slow.list build/tech/lef.list
+SYNTH_COMMON := constraints/grades.mk build/layout_grade.txt tools/synth.tcl tools/tools.mk build/tech/inputs.sha256 build/tech/lib_slow.list build/tech/lef.list
 $(eval $(call stamp,build/subarray/synth.sha256,$(RTL_subarray) $(SDC_subarray) $(SYNTH_COMMON)))
 $(eval $(call stamp,build/rx_core/synth.sha256,$(RTL_rx_core) $(SDC_rx_core) $(SYNTH_COMMON)))
 

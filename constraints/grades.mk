@@ -18,5 +18,11 @@ $(error GRADE=$(GRADE) is not one of $(GRADES))
 endif
 $(foreach figure,$(GRADE_$(GRADE)),$(eval export $(figure)))
 
-# synthesis and every layout stage take the layout grade's figures
+# synthesis and every layout stage take the layout grade's figures, and
+# rerun when they change, also when the grade is given on make's command line
 $(foreach level,subarray rx_core,$(foreach figure,$(GRADE_$(LAYOUT_GRADE)),$(eval build/$(level)/%: export $(figure))))
+
+build/layout_grade.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(GRADE_$(LAYOUT_GRADE))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

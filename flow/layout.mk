@@ -11,7 +11,7 @@ OPENROAD = openroad -no_init -exit
 .PHONY: view-check view-probe antenna-strict antenna-probe layout-check-probe channel-paths layout-subarray layout-rx_core views global-route pictures layout-check layout-check-subarray route gds flat-timing handoff signoff
 .SECONDARY: $(foreach level,subarray rx_core,$(foreach stage,floorplan placed clock_tree global_routing detailed_routing eco final,build/$(level)/$(stage).odb build/$(level)/$(stage).def))
 
-LAYOUT_COMMON := constraints/grades.mk flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl flow/common/scan.tcl build/tech/tech.mk
+LAYOUT_COMMON := constraints/grades.mk build/layout_grade.txt flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl flow/common/scan.tcl build/tech/tech.mk
 
 # per level
 build/subarray/%: export NETLIST = build/subarray/synth.v
