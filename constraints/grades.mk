@@ -9,7 +9,7 @@ GRADE_160 := CORE_PERIOD_NS=6.25 CORE_SETUP_UNCERTAINTY_NS=0.1875 FE_INPUT_NS=2.
 
 # the grade that synthesis and every layout stage are built against; one
 # layout of each level is signed off at both grades
-LAYOUT_GRADE := 136
+LAYOUT_GRADE := 160
 
 # the grade that a check reads the constraints at: make GRADE=136 CHECK
 GRADE ?= $(LAYOUT_GRADE)
