@@ -37,6 +37,17 @@ foreach {delay suffix} {max setup min hold} {
         }
     }
 }
+# every failing setup endpoint with its startpoint, for the timing classes
+set endpoints [open $reports/flat_${mode}_${corner}_endpoints.tsv w]
+puts $endpoints [format "period\tclk_core\t%.4f" [get_property [get_clocks clk_core] period]]
+set failing [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+foreach path $failing {
+    puts $endpoints [format "setup\t%.3f\t%s\t%s" [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+}
+puts $endpoints "end\t[llength $failing]"
+close $endpoints
+
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "flat timing: %s %s setup %.3f ns, hold %.3f ns" $mode $corner $setup $hold]
