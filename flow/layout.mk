@@ -225,6 +225,36 @@ hold-difference-probe: build/subarray/hold_difference.txt flow/checks/hold_diffe
 	    2> $(HOLD_PROBE)/no_hold.err; test $$? -eq 2
 	grep "no hold slack" $(HOLD_PROBE)/no_hold.err
 
+# failing setup endpoints at 6.25 ns by timing class, from the 160 MHz
+# sign-off runs and flat timing at that grade (make flat-timing GRADE=160)
+.PHONY: timing-classes timing-classes-probe
+CLASSES_SIGNOFF = build/signoff
+CLASSES_FLAT = build/rx_core/reports/flat_func_slow_1p08V_125C_endpoints.tsv
+CLASSES_PERIOD := $(patsubst CORE_PERIOD_NS=%,%,$(filter CORE_PERIOD_NS=%,$(GRADE_160)))
+CLASSES_STA = $(CLASSES_SIGNOFF)/$(1)_160/timing/func/slow_1p08V_125C/sta.tsv
+TIMING_CLASSES = python3 flow/checks/timing_classes.py --period $(CLASSES_PERIOD)
+
+timing-classes: flow/checks/timing_classes.py
+	@mkdir -p build
+	@set -o pipefail; $(TIMING_CLASSES) --partition $(call CLASSES_STA,subarray) --top $(call CLASSES_STA,rx_core) --flat $(CLASSES_FLAT) \
+	    --list build/timing_classes.tsv | tee build/timing_classes.txt
+
+# the classes must refuse a garbled sign-off row, a flat list cut short and
+# a run timed at the other grade
+CLASSES_PROBE = build/timing_classes_probe
+
+timing-classes-probe: flow/checks/timing_classes.py
+	@mkdir -p $(CLASSES_PROBE)
+	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$3 == "setup" && !done { $$5 = "-0.1x"; done = 1 } 1' $(call CLASSES_STA,subarray) > $(CLASSES_PROBE)/garbled.tsv
+	$(TIMING_CLASSES) --partition $(CLASSES_PROBE)/garbled.tsv 2> $(CLASSES_PROBE)/garbled.err > /dev/null; test $$? -eq 2
+	grep "garbled.tsv:[0-9]*: unparsed slack" $(CLASSES_PROBE)/garbled.err
+	grep -v "^end" $(CLASSES_FLAT) > $(CLASSES_PROBE)/cut_short.tsv
+	$(TIMING_CLASSES) --flat $(CLASSES_PROBE)/cut_short.tsv 2> $(CLASSES_PROBE)/cut_short.err > /dev/null; test $$? -eq 2
+	grep "cut_short.tsv: no end line" $(CLASSES_PROBE)/cut_short.err
+	python3 flow/checks/timing_classes.py --period 7.352 --top $(call CLASSES_STA,rx_core) 2> $(CLASSES_PROBE)/grade.err > /dev/null; test $$? -eq 2
+	grep "clk_core timed at 6.25 ns, not 7.352 ns" $(CLASSES_PROBE)/grade.err
+	@echo "timing classes probe: every bad input refused"
+
 # every clock gate's enable against its check at the slow corner, with the
 # clock tree's own arrival, and its test enable from scan_en
 .PHONY: gate-checks gate-checks-probe
