@@ -169,6 +169,70 @@ puts [format "floorplan: %d pins at %.2f um" $pin_count $pitch]
 # scan flops
 puts "floorplan: [swap_scan_flops scan_en] flops swapped to scan flops"
 
+# capture rows
+# The placer sees no difference between a capture flop at its bank pin and
+# one at the channel mouth, where its select register stands, and it left
+# them up to 300 um from the pins with four max-capacitance buffers on the
+# read data. Each flop is fixed in the first row beside its bank, under its
+# B_DOUT pin, so the read data crosses only the halo. Where the pin lies
+# over the mouth, or the place is taken, the flop goes one row further out.
+set capture_rows {}
+set placed_captures 0
+foreach bank {0 1 2 3} {
+    set inst [dict get $banks $bank]
+    set box [$inst getBBox]
+    set bank_left [ord::dbu_to_microns [$box xMin]]
+    if {[$inst getOrient] eq "R0"} {
+        set first_row [expr {int(floor(([ord::dbu_to_microns [$box yMin]] - $halo - $margin_y) / $row_height)) - 1}]
+        set step -1
+    } else {
+        set first_row [expr {int(ceil(([ord::dbu_to_microns [$box yMax]] + $halo - $margin_y) / $row_height))}]
+        set step 1
+    }
+    set limit [expr {$column_right - $mouth}]
+    for {set bit 0} {$bit < 32} {incr bit} {
+        set flop [$block findInst "u_history_memory.banks\[$bank\].captured_word\[$bit\]\$_DFF_PN0_"]
+        if {$flop eq "NULL"} {
+            error "floorplan: no capture flop for bit $bit of bank $bank"
+        }
+        set width [ord::dbu_to_microns [[$flop getMaster] getWidth]]
+        set pin [[[$inst getMaster] findMTerm "B_DOUT\[$bit\]"] getBBox]
+        set pin_x [expr {$bank_left + [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]}]
+        set x [expr {max($margin_x, min($pin_x - $width / 2.0, $limit - $width))}]
+        set x [expr {$margin_x + floor(($x - $margin_x) / $site_width) * $site_width}]
+        set row $first_row
+        while {1} {
+            set free 1
+            foreach {used_row used_left used_right} $capture_rows {
+                if {$used_row == $row && $x < $used_right && $x + $width > $used_left} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                break
+            }
+            incr row $step
+        }
+        lappend capture_rows $row $x [expr {$x + $width}]
+        set row_y [ord::microns_to_dbu [expr {$margin_y + $row * $row_height}]]
+        set orientation ""
+        foreach site_row [$block getRows] {
+            set row_box [$site_row getBBox]
+            if {[$row_box yMin] == $row_y && [$row_box xMin] <= [ord::microns_to_dbu $x] && [$row_box xMax] >= [ord::microns_to_dbu [expr {$x + $width}]]} {
+                set orientation [$site_row getOrient]
+            }
+        }
+        if {$orientation eq ""} {
+            error "floorplan: no row for capture flop $bit of bank $bank"
+        }
+        $flop setOrient $orientation
+        $flop setLocation [ord::microns_to_dbu $x] $row_y
+        $flop setPlacementStatus FIRM
+        incr placed_captures
+    }
+}
+puts "floorplan: $placed_captures capture flops fixed at their bank pins"
+
 source $flow/subarray/power.tcl
 
 write_db $::env(OUT)/floorplan.odb
