@@ -57,6 +57,7 @@ build/rx_core/clock_tree.odb: build/subarray/subarray_fast.lib
 build/rx_core/final.gds: build/subarray/final.gds
 build/rx_core/clock_tree.odb build/rx_core/global_routing.odb: flow/rx_core/port_buffers.tcl
 build/rx_core/global_routing.odb: flow/rx_core/global_routing.tcl
+build/subarray/clock_tree.odb: flow/subarray/clock_tree.tcl
 
 # floorplan, power grid and scan flops
 build/%/floorplan.odb: build/%/synth.v flow/%/floorplan.tcl flow/%/power.tcl $(LAYOUT_COMMON) constraints/%_func.sdc

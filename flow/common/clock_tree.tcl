@@ -110,6 +110,12 @@ source $flow/common/timing.tcl
 estimate_parasitics -placement
 report_clock_skew -digits 3
 
+# the level's own changes to the tree
+set level_script $flow/[[ord::get_db_block] getName]/clock_tree.tcl
+if {[file exists $level_script]} {
+    source $level_script
+}
+
 # the released reset gets a planned tree before repair strings chains on it
 source $flow/common/reset_tree.tcl
 
