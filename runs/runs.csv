@@ -123,3 +123,5 @@ make_signoff 15,subarray,sign-off,0.293,0.000,0.087,0,0,480063
 make_signoff 15,rx_core,sign-off,0.353,0.000,0.064,0,0,189084
 make_signoff 16,subarray,release,0.293,0.000,0.087,0,0,480063
 make_signoff 16,rx_core,release,0.353,0.000,0.064,0,0,189084
+speed_grade_bank_clock at 6.25 ns,subarray,global route,0.276,0.000,0.066,1,,
+speed_grade_bank_clock at 6.25 ns,subarray,sign-off slack only,-0.287,-0.607,0.078,,0,482355
