@@ -60,6 +60,7 @@ module eigen_tracker
 
   state_t     state;
   logic [3:0] element;
+  logic [3:0] element_next;
   logic [6:0] slot_count;
   logic       project_turn;
   logic       block_end;
@@ -70,7 +71,6 @@ module eigen_tracker
   operation_t operand_operation;
   logic [3:0] operand_element;
   operation_t product_operation;
-  logic [3:0] product_element;
   logic       product_first;
   operation_t result_operation;
   logic [3:0] result_element;
@@ -83,8 +83,8 @@ module eigen_tracker
 
   logic signed [37:0] accumulator_real [ELEMENTS];
   logic signed [37:0] accumulator_imag [ELEMENTS];
-  logic [3:0]         accumulator_index;
-  logic               index_from_product;
+  logic [1:0][3:0]    read_index;
+  logic               read_from_product;
   logic signed [37:0] accumulator_selected_real;
   logic signed [37:0] accumulator_selected_imag;
   logic               accumulator_load;
@@ -168,6 +168,17 @@ module eigen_tracker
   assign write_step = (state == WRITE_WAIT && block_phase == write_start_phase) || state == WRITE_BACK;
   assign result_last = result_valid && control_pipe[PIPE_DEPTH].last;
 
+  always_comb begin
+    element_next = element;
+    case (state)
+      IDLE: element_next = '0;
+      PASS, NORMALIZE, COMBINE, ROTATE, WRITE_BACK: element_next = element + 4'd1;
+      WRITE_WAIT: element_next = write_step ? 4'd1 : element;
+      default: begin
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -175,9 +186,9 @@ module eigen_tracker
       slot_count <= '0;
       project_turn <= 1'b1;
     end else begin
+      element <= element_next;
       case (state)
         IDLE: begin
-          element <= '0;
           slot_count <= '0;
           project_turn <= 1'b1;
           if (history_written && block_phase == PASS_START_PHASE) begin
@@ -187,7 +198,6 @@ module eigen_tracker
 
         // projections of slot k interleave with accumulation of slot k - 1
         PASS: begin
-          element <= element + 4'd1;
           if (block_end) begin
             if (project_turn) begin
               if (slot_count == '0) begin
@@ -215,14 +225,12 @@ module eigen_tracker
         end
 
         NORMALIZE: begin
-          element <= element + 4'd1;
           if (block_end) begin
             state <= COMBINE;
           end
         end
 
         COMBINE: begin
-          element <= element + 4'd1;
           if (block_end) begin
             state <= COMBINE_DRAIN;
           end
@@ -243,7 +251,6 @@ module eigen_tracker
         end
 
         ROTATE: begin
-          element <= element + 4'd1;
           if (block_end) begin
             state <= ROTATE_DRAIN;
           end
@@ -261,13 +268,11 @@ module eigen_tracker
 
         WRITE_WAIT: begin
           if (write_step) begin
-            element <= 4'd1;
             state <= WRITE_BACK;
           end
         end
 
         WRITE_BACK: begin
-          element <= element + 4'd1;
           if (block_end) begin
             state <= IDLE;
           end
@@ -330,7 +335,6 @@ module eigen_tracker
   assign operand_operation = control_pipe[OPERAND_STAGE].operation;
   assign operand_element = control_pipe[OPERAND_STAGE].element;
   assign product_operation = control_pipe[OPERAND_STAGE + 1].operation;
-  assign product_element = control_pipe[OPERAND_STAGE + 1].element;
   assign product_first = control_pipe[OPERAND_STAGE + 1].first;
   assign result_operation = control_pipe[PIPE_DEPTH].operation;
   assign result_element = control_pipe[PIPE_DEPTH].element;
@@ -352,20 +356,25 @@ module eigen_tracker
 
   // accumulator read, shared by the addend and the normalizing shift
   // The pass reads the accumulator of the product stage, every other state
-  // that of the element counter. The choice is registered with the state,
-  // which keeps the state decode off the read and the shifter behind it.
+  // that of the element counter. The index itself is registered, from the
+  // operand stage's element and the counter's next value, so that no select
+  // logic sits before the read and the shifter behind it. The real and the
+  // imaginary read each have their own copy.
+  assign read_from_product = (state == IDLE && history_written && block_phase == PASS_START_PHASE)
+                              || state == PASS || (state == PASS_DRAIN && !result_last);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      index_from_product <= 1'b0;
+      read_index <= '0;
     end else begin
-      index_from_product <= (state == IDLE && history_written && block_phase == PASS_START_PHASE)
-                            || state == PASS || (state == PASS_DRAIN && !result_last);
+      for (int c = 0; c < 2; c++) begin
+        read_index[c] <= read_from_product ? operand_element : element_next;
+      end
     end
   end
 
-  assign accumulator_index = index_from_product ? product_element : element;
-  assign accumulator_selected_real = accumulator_real[accumulator_index];
-  assign accumulator_selected_imag = accumulator_imag[accumulator_index];
+  assign accumulator_selected_real = accumulator_real[read_index[0]];
+  assign accumulator_selected_imag = accumulator_imag[read_index[1]];
   assign addend_used = product_operation == OP_ACCUMULATE && !product_first;
   assign addend_real = addend_used ? accumulator_selected_real : '0;
   assign addend_imag = addend_used ? accumulator_selected_imag : '0;

@@ -90,7 +90,7 @@ module tracker_proof
     related &= (u_design.element == u_mutant.element);
     related &= (u_design.slot_count == u_mutant.slot_count);
     related &= (u_design.project_turn == u_mutant.project_turn);
-    related &= (u_design.index_from_product == u_mutant.index_from_product);
+    related &= (u_design.read_index == u_mutant.read_index);
     related &= (u_design.magnitude == u_mutant.magnitude);
     related &= (u_design.scale == u_mutant.scale);
     related &= (u_design.coefficient == u_mutant.coefficient);
