@@ -202,6 +202,7 @@ module combiner
   logic [PS_BITS-1:0] next_lane_sum_i;
   logic [PS_BITS-1:0] next_lane_sum_q;
   logic [BEAT_BITS-1:0] lane_sum_beat;
+  logic lane_sum_first;
   logic lane_sum_started;
 
   always_comb begin
@@ -218,16 +219,20 @@ module combiner
       lane_sum_i <= '0;
       lane_sum_q <= '0;
       lane_sum_beat <= '0;
+      lane_sum_first <= 1'b1;
       lane_sum_started <= 1'b0;
     end else begin
       lane_sum_i <= next_lane_sum_i;
       lane_sum_q <= next_lane_sum_q;
       lane_sum_beat <= product_beat;
+      lane_sum_first <= product_beat == '0;
       lane_sum_started <= product_started;
     end
   end
 
   // frame accumulator
+  // The frame's first beat is decoded a stage early, which keeps the decode
+  // and its fanout off the accumulator's carry chain.
   logic [PS_BITS-1:0] frame_i;
   logic [PS_BITS-1:0] frame_q;
   logic [BEAT_BITS-1:0] frame_beat;
@@ -240,7 +245,7 @@ module combiner
       frame_beat <= '0;
       frame_started <= 1'b0;
     end else begin
-      if (lane_sum_beat == '0) begin
+      if (lane_sum_first) begin
         frame_i <= lane_sum_i;
         frame_q <= lane_sum_q;
       end else begin
