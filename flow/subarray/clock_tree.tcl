@@ -9,7 +9,7 @@
 set advance_target 0.35
 set advance_least 0.30
 set advance_most 0.40
-set branch_reach [ord::microns_to_dbu 600.0]
+set branch_reach [ord::microns_to_dbu 900.0]
 set branch_master [[ord::get_db] findMaster sg13g2_buf_4]
 
 proc path_ends {pins count} {
@@ -120,7 +120,7 @@ foreach bank {0 1 2 3} {
         }
         set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
         set room [expr {$capture - $advance_target - $arrival}]
-        if {$room > 0.05 && $room < 0.40} {
+        if {$room > 0.0 && $room < 0.60} {
             lappend candidates $net
         }
     }
