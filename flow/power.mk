@@ -1,11 +1,13 @@
 # power split of both levels from their sign-off runs, and the power of
 # windows and runs that no change is judged on, on the simulator's activity
-.PHONY: power-split power-split-probe power-second power-second-probe
+.PHONY: power-split power-split-probe power-second power-second-probe power-grades power-grades-probe
 
-POWER_TABLES = $(POWER_OUT)/power_split.rst
-POWER_SPLIT = python3 flow/checks/power_split.py --top $(POWER_TOP) --libs build/tech/lib_typ.list
-POWER_SPLIT_INPUTS := $(foreach level,subarray $(POWER_TOP),$(POWER_BUILD)/signoff/$(level)/report.json \
-    $(POWER_BUILD)/signoff/$(level)/power/instances.tsv $(POWER_BUILD)/signoff/$(level)/activity/activity.tcl \
+# the split of GRADE's sign-off runs; the 160 MHz grade's tables carry its suffix
+POWER_TABLES = $(POWER_OUT)/power_split$(GRADE_SUFFIX).rst
+POWER_SPLIT = python3 flow/checks/power_split.py --top $(POWER_TOP) --libs build/tech/lib_typ.list --suffix "$(GRADE_SUFFIX)" \
+    --design designs/subarray$(GRADE_SUFFIX).json
+POWER_SPLIT_INPUTS := $(foreach level,subarray $(POWER_TOP),$(POWER_BUILD)/signoff/$(level)$(GRADE_SUFFIX)/report.json \
+    $(POWER_BUILD)/signoff/$(level)$(GRADE_SUFFIX)/power/instances.tsv $(POWER_BUILD)/signoff/$(level)$(GRADE_SUFFIX)/activity/activity.tcl \
     $(POWER_BUILD)/$(level)/final.v $(POWER_BUILD)/$(level)/synth.v) build/tech/lib_typ.list
 
 power-split: $(POWER_SPLIT_INPUTS) flow/checks/power_split.py flow/checks/memory_power.py flow/checks/cell_classes.py
@@ -14,29 +16,29 @@ power-split: $(POWER_SPLIT_INPUTS) flow/checks/power_split.py flow/checks/memory
 
 # the split must refuse a garbled instance line, a report without a figure
 # and a missing activity
-POWER_SPLIT_PROBE = $(POWER_OUT)/split_probe
+POWER_SPLIT_PROBE = $(POWER_OUT)/split_probe$(GRADE_SUFFIX)
 
 power-split-probe: $(POWER_SPLIT_INPUTS) flow/checks/power_split.py
 	rm -rf $(POWER_SPLIT_PROBE)
 	mkdir -p $(POWER_SPLIT_PROBE)
 	for case in garbled figure activity; do \
 	    for level in subarray $(POWER_TOP); do \
-	        mkdir -p $(POWER_SPLIT_PROBE)/$$case/signoff/$$level/power $(POWER_SPLIT_PROBE)/$$case/signoff/$$level/activity; \
+	        mkdir -p $(POWER_SPLIT_PROBE)/$$case/signoff/$${level}$(GRADE_SUFFIX)/power $(POWER_SPLIT_PROBE)/$$case/signoff/$${level}$(GRADE_SUFFIX)/activity; \
 	        ln -sfn $(abspath $(POWER_BUILD))/$$level $(POWER_SPLIT_PROBE)/$$case/$$level; \
-	        ln -sf $(abspath $(POWER_BUILD))/signoff/$$level/report.json $(POWER_SPLIT_PROBE)/$$case/signoff/$$level/report.json; \
-	        ln -sf $(abspath $(POWER_BUILD))/signoff/$$level/power/instances.tsv $(POWER_SPLIT_PROBE)/$$case/signoff/$$level/power/instances.tsv; \
-	        ln -sf $(abspath $(POWER_BUILD))/signoff/$$level/activity/activity.tcl $(POWER_SPLIT_PROBE)/$$case/signoff/$$level/activity/activity.tcl; \
+	        ln -sf $(abspath $(POWER_BUILD))/signoff/$${level}$(GRADE_SUFFIX)/report.json $(POWER_SPLIT_PROBE)/$$case/signoff/$${level}$(GRADE_SUFFIX)/report.json; \
+	        ln -sf $(abspath $(POWER_BUILD))/signoff/$${level}$(GRADE_SUFFIX)/power/instances.tsv $(POWER_SPLIT_PROBE)/$$case/signoff/$${level}$(GRADE_SUFFIX)/power/instances.tsv; \
+	        ln -sf $(abspath $(POWER_BUILD))/signoff/$${level}$(GRADE_SUFFIX)/activity/activity.tcl $(POWER_SPLIT_PROBE)/$$case/signoff/$${level}$(GRADE_SUFFIX)/activity/activity.tcl; \
 	    done; \
 	done
-	rm $(POWER_SPLIT_PROBE)/garbled/signoff/subarray/power/instances.tsv
-	awk -F'\t' -v OFS='\t' 'NR == 100 { NF = 5 } 1' $(POWER_BUILD)/signoff/subarray/power/instances.tsv > $(POWER_SPLIT_PROBE)/garbled/signoff/subarray/power/instances.tsv
+	rm $(POWER_SPLIT_PROBE)/garbled/signoff/subarray$(GRADE_SUFFIX)/power/instances.tsv
+	awk -F'\t' -v OFS='\t' 'NR == 100 { NF = 5 } 1' $(POWER_BUILD)/signoff/subarray$(GRADE_SUFFIX)/power/instances.tsv > $(POWER_SPLIT_PROBE)/garbled/signoff/subarray$(GRADE_SUFFIX)/power/instances.tsv
 	$(POWER_SPLIT) --build $(POWER_SPLIT_PROBE)/garbled --tables $(POWER_SPLIT_PROBE)/garbled.rst 2> $(POWER_SPLIT_PROBE)/garbled.err; \
 	    test $$? -eq 2 && grep "instances.tsv:100: unparsed line" $(POWER_SPLIT_PROBE)/garbled.err
-	rm $(POWER_SPLIT_PROBE)/figure/signoff/$(POWER_TOP)/report.json
-	jq 'del(.figures.clock_power_mw)' $(POWER_BUILD)/signoff/$(POWER_TOP)/report.json > $(POWER_SPLIT_PROBE)/figure/signoff/$(POWER_TOP)/report.json
+	rm $(POWER_SPLIT_PROBE)/figure/signoff/$(POWER_TOP)$(GRADE_SUFFIX)/report.json
+	jq 'del(.figures.clock_power_mw)' $(POWER_BUILD)/signoff/$(POWER_TOP)$(GRADE_SUFFIX)/report.json > $(POWER_SPLIT_PROBE)/figure/signoff/$(POWER_TOP)$(GRADE_SUFFIX)/report.json
 	$(POWER_SPLIT) --build $(POWER_SPLIT_PROBE)/figure --tables $(POWER_SPLIT_PROBE)/figure.rst 2> $(POWER_SPLIT_PROBE)/figure.err; \
 	    test $$? -eq 2 && grep "no figure clock_power_mw" $(POWER_SPLIT_PROBE)/figure.err
-	rm $(POWER_SPLIT_PROBE)/activity/signoff/subarray/activity/activity.tcl
+	rm $(POWER_SPLIT_PROBE)/activity/signoff/subarray$(GRADE_SUFFIX)/activity/activity.tcl
 	$(POWER_SPLIT) --build $(POWER_SPLIT_PROBE)/activity --tables $(POWER_SPLIT_PROBE)/activity.rst 2> $(POWER_SPLIT_PROBE)/activity.err; \
 	    test $$? -eq 2 && grep "activity.tcl" $(POWER_SPLIT_PROBE)/activity.err
 	@test ! -e $(POWER_SPLIT_PROBE)/garbled.rst -a ! -e $(POWER_SPLIT_PROBE)/figure.rst -a ! -e $(POWER_SPLIT_PROBE)/activity.rst
@@ -85,3 +87,39 @@ power-second-probe: power-window-probe $(foreach window,$(POWER_WINDOWS),$(POWER
 	    test $$? -eq 2 && grep "no row Total" $(POWER_SECOND_PROBE)/total.err
 	@test ! -e $(POWER_SECOND_PROBE)/power_second.rst
 	@echo "power second probe: every bad input refused"
+
+# both levels at both grades by sign-off's classes, with the banks' hand
+# count of each grade's workload run
+POWER_GRADES = python3 flow/checks/power_grades.py --libs build/tech/lib_typ.list
+POWER_GRADE_RUNS := subarray rx_core subarray_160 rx_core_160
+
+power-grades: $(foreach run,$(POWER_GRADE_RUNS),$(POWER_BUILD)/signoff/$(run)/report.json) flow/checks/power_grades.py flow/checks/power_split.py \
+    flow/checks/memory_power.py build/tech/lib_typ.list
+	@$(POWER_GRADES) --build $(POWER_BUILD) --table $(POWER_OUT)/power_grades.rst
+
+# the count must refuse a 160 MHz top that counted the 136 MHz partition run,
+# and a 136 MHz partition report in the 160 MHz grade's place
+POWER_GRADES_PROBE = $(POWER_OUT)/grades_probe
+
+power-grades-probe: $(foreach run,$(POWER_GRADE_RUNS),$(POWER_BUILD)/signoff/$(run)/report.json) flow/checks/power_grades.py
+	rm -rf $(POWER_GRADES_PROBE)
+	for case in counted period; do \
+	    for level in subarray rx_core; do \
+	        mkdir -p $(POWER_GRADES_PROBE)/$$case/signoff; \
+	        ln -sfn $(abspath $(POWER_BUILD))/$$level $(POWER_GRADES_PROBE)/$$case/$$level; \
+	        for run in $$level $${level}_160; do \
+	            mkdir -p $(POWER_GRADES_PROBE)/$$case/signoff/$$run; \
+	            cp $(POWER_BUILD)/signoff/$$run/report.json $(POWER_GRADES_PROBE)/$$case/signoff/$$run/; \
+	            ln -sfn $(abspath $(POWER_BUILD))/signoff/$$run/activity $(POWER_GRADES_PROBE)/$$case/signoff/$$run/activity; \
+	        done; \
+	    done; \
+	done
+	jq --argjson counted "$$(jq '.figures.macro_power_mw' $(POWER_BUILD)/signoff/rx_core/report.json)" '.figures.macro_power_mw = $$counted' \
+	    $(POWER_BUILD)/signoff/rx_core_160/report.json > $(POWER_GRADES_PROBE)/counted/signoff/rx_core_160/report.json
+	$(POWER_GRADES) --build $(POWER_GRADES_PROBE)/counted --table $(POWER_GRADES_PROBE)/counted.rst 2> $(POWER_GRADES_PROBE)/counted.err; \
+	    test $$? -eq 2 && grep "rx_core_160 counts its partitions at" $(POWER_GRADES_PROBE)/counted.err
+	cp $(POWER_BUILD)/signoff/subarray/report.json $(POWER_GRADES_PROBE)/period/signoff/subarray_160/report.json
+	$(POWER_GRADES) --build $(POWER_GRADES_PROBE)/period --table $(POWER_GRADES_PROBE)/period.rst 2> $(POWER_GRADES_PROBE)/period.err; \
+	    test $$? -eq 2 && grep "subarray_160: clk_core period 7.352 ns is not the 160 MHz grade's" $(POWER_GRADES_PROBE)/period.err
+	@test ! -e $(POWER_GRADES_PROBE)/counted.rst -a ! -e $(POWER_GRADES_PROBE)/period.rst
+	@echo "power grades probe: every bad input refused"

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Power of both levels split by sign-off's groups, cell class, unit and register group.
 
-usage: power_split.py [--build DIR] [--top LEVEL] [--libs LIST] [--groups N] [--top-groups N] --tables FILE
+usage: power_split.py [--build DIR] [--top LEVEL] [--libs LIST] [--groups N] [--top-groups N] [--suffix _160 --design FILE] --tables FILE
 
 Reads each level's sign-off run (report.json, power/instances.tsv,
 activity/activity.tcl) and its routed and synthesized netlists under DIR.
@@ -223,8 +223,8 @@ def clock_sources(connections, outputs):
 
 # one level
 
-def split_level(build, level, libs, copies=None):
-    signoff = Path(build) / "signoff" / level
+def split_level(build, level, libs, copies=None, suffix=""):
+    signoff = Path(build) / "signoff" / f"{level}{suffix}"
     figures = read_report(signoff / "report.json")
     instances = read_instances(signoff / "power" / "instances.tsv")
     activity = memory_power.read_activity(str(signoff / "activity" / "activity.tcl"))
@@ -306,9 +306,9 @@ def split_level(build, level, libs, copies=None):
     }
 
 
-def hand_count(build, libs_path):
+def hand_count(build, libs_path, suffix="", design="designs/subarray.json"):
     """The banks of one partition, counted as make memory-power counts them."""
-    with open("designs/subarray.json") as handle:
+    with open(design) as handle:
         period_ns = float(json.load(handle)["clocks"][0]["period_ns"])
     libs = Path(libs_path).read_text().split()
     macro_lib = [lib for lib in libs if f"/{MEMORY}_" in lib]
@@ -319,7 +319,7 @@ def hand_count(build, libs_path):
     buffers, ties = memory_power.cell_functions(cell_lib[0])
     netlist, banks = memory_power.read_netlist(str(Path(build) / PARTITION / "final.v"), MEMORY)
     root = memory_power.net_sources(netlist, buffers, ties)
-    activity = memory_power.read_activity(str(Path(build) / "signoff" / PARTITION / "activity" / "activity.tcl"))
+    activity = memory_power.read_activity(str(Path(build) / "signoff" / f"{PARTITION}{suffix}" / "activity" / "activity.tcl"))
     return sum(memory_power.bank_power(bank, pins, model, root, activity, period_ns)["total_w"] for bank, pins in banks) * 1e3
 
 
@@ -404,17 +404,19 @@ def main():
     parser.add_argument("--groups", type=int, default=25)
     parser.add_argument("--top-groups", type=int, default=10)
     parser.add_argument("--tables", required=True)
+    parser.add_argument("--suffix", default="", help="of the grade's sign-off folders, _160 for 160 MHz")
+    parser.add_argument("--design", default=f"designs/{PARTITION}.json", help="the partition's design file of the grade")
     options = parser.parse_args()
 
     try:
         libs = Path(options.libs).read_text().split()
-        hand = hand_count(options.build, options.libs)
-        partition = split_level(options.build, PARTITION, libs)
+        hand = hand_count(options.build, options.libs, options.suffix, options.design)
+        partition = split_level(options.build, PARTITION, libs, suffix=options.suffix)
         copies = len([1 for cell, _ in read_connections(Path(options.build) / options.top / "final.v").values()
                       if cell == PARTITION])
         if copies == 0:
             raise Unreadable(f"{options.top}: no instance of {PARTITION}")
-        top = split_level(options.build, options.top, libs, copies)
+        top = split_level(options.build, options.top, libs, copies, options.suffix)
         partition_tables, partition_hand, partition_fits = level_tables(partition, hand, None, options.groups)
         top_tables, core_hand, top_fits = level_tables(top, None, partition_hand, options.top_groups)
         for split in (partition, top):
