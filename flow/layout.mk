@@ -8,7 +8,7 @@ export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 OPENROAD = openroad -no_init -exit
 
-.PHONY: view-check view-probe antenna-strict antenna-probe layout-check-probe channel-paths layout-subarray layout-rx_core views global-route pictures layout-check layout-check-subarray route gds flat-timing handoff signoff
+.PHONY: view-check view-probe view-grade-probe antenna-strict antenna-probe layout-check-probe channel-paths layout-subarray layout-rx_core views global-route pictures layout-check layout-check-subarray route gds flat-timing handoff signoff
 .SECONDARY: $(foreach level,subarray rx_core,$(foreach stage,floorplan placed clock_tree global_routing detailed_routing eco final,build/$(level)/$(stage).odb build/$(level)/$(stage).def))
 
 LAYOUT_COMMON := constraints/grades.mk flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl flow/common/scan.tcl build/tech/tech.mk
@@ -165,25 +165,52 @@ gds: build/subarray/final.gds build/rx_core/final.gds
 SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 signoff_outputs = $(foreach level,$(1),build/signoff/$(level)/report.json $(foreach corner,$(SIGNOFF_CORNERS),build/signoff/$(level)/parasitics/$(corner).spef))
 
-$(call signoff_outputs,subarray rx_core):
+$(call signoff_outputs,subarray rx_core subarray_160 rx_core_160):
 	@echo "$@ is missing: make signoff first" >&2
 	@false
 
+# a check at grade GRADE reads that grade's sign-off runs; the 136 MHz
+# grade keeps release 1.4's output names, and the 160 MHz grade's outputs
+# carry its suffix, so that the two never overwrite each other
+grade_suffix = $(if $(filter-out 136,$(1)),_$(1))
+GRADE_SUFFIX := $(call grade_suffix,$(GRADE))
+grade_signoff = build/signoff/$(1)$(GRADE_SUFFIX)
+
 # flat timing across the hierarchy, on the sign-off runs' parasitics
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(mode):$(corner)))
+FLAT_NAME = flat$(GRADE_SUFFIX)
 
-flat-timing: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timing.tcl
+# MODE, CORNER, REPORTS, NAME, SIGNOFF (the runs' suffix), LOG; shell variables
+flat_session = \
+	case $(2) in slow*) libs="$(SLOW_LIB_FILES)";; fast*) libs="$(FAST_LIB_FILES)";; esac; \
+	MODE=$(1) CORNER=$(2) LIB_FILES="$$libs" REPORTS=$(3) NAME=$(4) \
+	PARTITION_NETLIST=build/subarray/final.v TOP_NETLIST=build/rx_core/final.v \
+	PARTITION_SPEF=build/signoff/subarray$(5)/parasitics/$(2).spef TOP_SPEF=build/signoff/rx_core$(5)/parasitics/$(2).spef \
+	SIGNOFF_SDC=build/signoff/rx_core$(5)/timing/$(1)/$(2)/effective.sdc \
+	    $(PNR) flow/checks/flat_timing.tcl > $(6) 2>&1
+
+flat-timing: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timing.tcl flow/checks/grade_clocks.tcl
 	@failed=0; \
 	for run in $(FLAT_RUNS); do \
-	    mode=$${run%:*}; corner=$${run#*:}; \
-	    case $$corner in slow*) libs="$(SLOW_LIB_FILES)";; fast*) libs="$(FAST_LIB_FILES)";; esac; \
-	    MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" REPORTS=build/rx_core/reports \
-	    PARTITION_NETLIST=build/subarray/final.v TOP_NETLIST=build/rx_core/final.v \
-	    PARTITION_SPEF=build/signoff/subarray/parasitics/$$corner.spef TOP_SPEF=build/signoff/rx_core/parasitics/$$corner.spef \
-	        $(PNR) flow/checks/flat_timing.tcl > build/rx_core/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
-	    grep -h "^flat timing:" build/rx_core/flat_$${mode}_$$corner.log || tail -3 build/rx_core/flat_$${mode}_$$corner.log; \
+	    mode=$${run%:*}; corner=$${run#*:}; log=build/rx_core/$(FLAT_NAME)_$${mode}_$$corner.log; \
+	    { $(call flat_session,$$mode,$$corner,build/rx_core/reports,$(FLAT_NAME),$(GRADE_SUFFIX),$$log); } || failed=1; \
+	    grep -h "^flat timing:" $$log || tail -3 $$log; \
 	done; \
 	exit $$failed
+
+# the 160 MHz grade's flat timing must refuse the 136 MHz figures, and the
+# other way round
+FLAT_PROBE = build/flat_timing_probe
+.PHONY: flat-timing-probe
+
+flat-timing-probe: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timing.tcl flow/checks/grade_clocks.tcl \
+    $(call signoff_outputs,rx_core rx_core_160)
+	@mkdir -p $(FLAT_PROBE)
+	export $(GRADE_136); $(call flat_session,func,slow_1p08V_125C,$(FLAT_PROBE),probe_136,_160,$(FLAT_PROBE)/figures_136.log); test $$? -eq 1
+	grep "^flat timing: clk_core period 7.3520 ns, sign-off's run 6.2500 ns" $(FLAT_PROBE)/figures_136.log
+	export $(GRADE_160); $(call flat_session,func,fast_1p32V_m40C,$(FLAT_PROBE),probe_160,,$(FLAT_PROBE)/figures_160.log); test $$? -eq 1
+	grep "^flat timing: clk_core period 6.2500 ns, sign-off's run 7.3520 ns" $(FLAT_PROBE)/figures_160.log
+	@echo "flat timing probe: each grade refused the other's figures"
 
 # hold slack of the routed level at the fast corner, on the parasitics of the
 # stages that repair hold and on both extractions, against sign-off's endpoint
@@ -230,23 +257,30 @@ hold-difference-probe: build/subarray/hold_difference.txt flow/checks/hold_diffe
 .PHONY: gate-checks gate-checks-probe
 GATE_BUILD = build
 GATE_SIGNOFF = $(GATE_BUILD)/signoff
+# LEVEL, DATABASE, SPEF, SDC, LOG and, where given, sign-off's constraints
+# whose clocks the session must have
 gate_check = LEVEL=$(1) DATABASE=$(2) SPEF=$(3) SDC_FILES="$(or $(4),constraints/$(1)_func.sdc) constraints/$(1)_drivers.sdc" \
+	$(if $(strip $(6)),SIGNOFF_SDC=$(strip $(6))) \
 	LIB_FILES="$(SLOW_LIB_FILES) $(if $(filter rx_core,$(1)),$(GATE_BUILD)/subarray/subarray_slow.lib)" \
 	    $(PNR) flow/checks/gate_checks.tcl > $(5) 2>&1
 
+gate_runs = $(GATE_SIGNOFF)/$(1)$(GRADE_SUFFIX)
 gate_check_level = \
-	{ $(call gate_check,$(1),$(GATE_BUILD)/$(1)/final.odb,$(GATE_SIGNOFF)/$(1)/parasitics/slow_1p08V_125C.spef,,build/$(1)/gate_checks.log) || failed=1; \
-	  grep -h "^FAIL\|^gate checks" build/$(1)/gate_checks.log || tail -3 build/$(1)/gate_checks.log; };
+	{ $(call gate_check,$(1),$(GATE_BUILD)/$(1)/final.odb,$(gate_runs)/parasitics/slow_1p08V_125C.spef,,build/$(1)/gate_checks$(GRADE_SUFFIX).log,\
+	      $(gate_runs)/timing/func/slow_1p08V_125C/effective.sdc) || failed=1; \
+	  grep -h "^FAIL\|^gate checks" build/$(1)/gate_checks$(GRADE_SUFFIX).log || tail -3 build/$(1)/gate_checks$(GRADE_SUFFIX).log; };
 
-gate-checks: $(GATE_BUILD)/subarray/final.odb $(GATE_BUILD)/rx_core/final.odb $(GATE_BUILD)/subarray/subarray_slow.lib flow/checks/gate_checks.tcl
+gate-checks: $(GATE_BUILD)/subarray/final.odb $(GATE_BUILD)/rx_core/final.odb $(GATE_BUILD)/subarray/subarray_slow.lib flow/checks/gate_checks.tcl \
+    flow/checks/grade_clocks.tcl
 	@mkdir -p build/subarray build/rx_core; failed=0; \
 	$(call gate_check_level,subarray) \
 	$(call gate_check_level,rx_core) \
 	exit $$failed
 
-# the check must fail on a gate whose test enable is tied low, and on the
-# partition's gates against a 3 ns clock
+# the check must fail on a gate whose test enable is tied low, on the
+# partition's gates against a 3 ns clock, and at 160 MHz on the 136 MHz figures
 GATE_PROBE = build/gate_checks_probe
+GATE_PROBE_160 = $(GATE_SIGNOFF)/subarray_160
 
 gate-checks-probe: $(GATE_BUILD)/subarray/final.odb flow/checks/gate_checks.tcl tests/gates/tie_test_enable.tcl
 	@mkdir -p $(GATE_PROBE)
@@ -255,25 +289,30 @@ gate-checks-probe: $(GATE_BUILD)/subarray/final.odb flow/checks/gate_checks.tcl 
 	grep "^FAIL.*test enable tied by sg13g2_tielo (test enable not from scan_en)" $(GATE_PROBE)/tied.log
 	CORE_PERIOD_NS=3.0 $(call gate_check,subarray,$(GATE_BUILD)/subarray/final.odb,$(GATE_SIGNOFF)/subarray/parasitics/slow_1p08V_125C.spef,,$(GATE_PROBE)/fast_clock.log); test $$? -ne 0
 	grep -m3 "^FAIL.*(enable misses its check)" $(GATE_PROBE)/fast_clock.log
+	export $(GRADE_136); $(call gate_check,subarray,$(GATE_BUILD)/subarray/final.odb,$(GATE_PROBE_160)/parasitics/slow_1p08V_125C.spef,,$(GATE_PROBE)/figures_136.log,$(GATE_PROBE_160)/timing/func/slow_1p08V_125C/effective.sdc); test $$? -eq 1
+	grep "^gate checks: clk_core period 7.3520 ns, sign-off's run 6.2500 ns" $(GATE_PROBE)/figures_136.log
 
 # the top timed through the partition's views against flat timing, pin by
 # pin on the partition's boundary, on sign-off's parasitics; the views must
 # be written on the same extraction as sign-off's
 VIEW_CHECK_RUNS := $(foreach mode,func shift,$(foreach corner,slow:slow_1p08V_125C fast:fast_1p32V_m40C,$(mode):$(corner)))
 VIEW_BOUND = 0.025
+VIEW_CHECK = build/rx_core/view_check$(GRADE_SUFFIX)
 
+# MODE, CORNER NAME, CORNER, VIEW, CONTEXT; the sessions of one grade read its sign-off runs
 view_check_run = \
 	LIB_FILES="$($(2)_VIEW_LIBS)" MODE=$(1) CORNER=$(3) PARTITION_NETLIST=build/subarray/final.v TOP_NETLIST=build/rx_core/final.v \
-	TOP_SPEF=build/signoff/rx_core/parasitics/$(3).spef PARTITION_SPEF=build/signoff/subarray/parasitics/$(3).spef \
-	PARTITION_VIEW=$(4) CONTEXT=$(5) RESULT=build/rx_core/view_check/$(5)_$(1)_$(2).tsv \
-	    $(PNR) flow/checks/view_check.tcl > build/rx_core/view_check/$(5)_$(1)_$(2).log 2>&1
+	TOP_SPEF=$(call grade_signoff,rx_core)/parasitics/$(3).spef PARTITION_SPEF=$(call grade_signoff,subarray)/parasitics/$(3).spef \
+	SIGNOFF_SDC=$(call grade_signoff,rx_core)/timing/$(1)/$(3)/effective.sdc \
+	PARTITION_VIEW=$(4) CONTEXT=$(5) RESULT=$(VIEW_CHECK)/$(5)_$(1)_$(2).tsv \
+	    $(PNR) flow/checks/view_check.tcl > $(VIEW_CHECK)/$(5)_$(1)_$(2).log 2>&1
 
-view-check: build/subarray/final.v build/rx_core/final.v flow/checks/view_check.tcl flow/checks/view_compare.py \
+view-check: build/subarray/final.v build/rx_core/final.v flow/checks/view_check.tcl flow/checks/view_compare.py flow/checks/grade_clocks.tcl \
     $(foreach mode,func shift,$(foreach corner,slow fast,build/subarray/$(call view_name,subarray,$(mode),$(corner)).lib))
-	@mkdir -p build/rx_core/view_check
+	@mkdir -p $(VIEW_CHECK)
 	@set -o pipefail; failed=0; \
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	    cmp -s <(grep -v '^\*DATE' build/signoff/subarray.rc/parasitics/$$corner.spef) <(grep -v '^\*DATE' build/signoff/subarray/parasitics/$$corner.spef) \
+	    cmp -s <(grep -v '^\*DATE' build/signoff/subarray.rc/parasitics/$$corner.spef) <(grep -v '^\*DATE' $(call grade_signoff,subarray)/parasitics/$$corner.spef) \
 	        || { echo "view check: the views' extraction at $$corner is not sign-off's"; failed=1; }; \
 	done; \
 	$(foreach run,$(VIEW_CHECK_RUNS),$(call view_check_one,$(subst :, ,$(run)))) \
@@ -283,8 +322,8 @@ view_check_one = $(call view_check_pair,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$
 view_check_pair = \
 	{ $(call view_check_run,$(1),$(2),$(3),,flat) && \
 	  $(call view_check_run,$(1),$(2),$(3),build/subarray/$(call view_name,subarray,$(1),$(2)).lib,views) && \
-	  python3 flow/checks/view_compare.py --flat build/rx_core/view_check/flat_$(1)_$(2).tsv --views build/rx_core/view_check/views_$(1)_$(2).tsv \
-	      --bound $(VIEW_BOUND) --label "$(1) $(3)" --table build/rx_core/view_check/difference_$(1)_$(2).tsv | grep -v " (ok)"; \
+	  python3 flow/checks/view_compare.py --flat $(VIEW_CHECK)/flat_$(1)_$(2).tsv --views $(VIEW_CHECK)/views_$(1)_$(2).tsv \
+	      --bound $(VIEW_BOUND) --label "$(1) $(3)" --table $(VIEW_CHECK)/difference_$(1)_$(2).tsv | grep -v " (ok)"; \
 	} || failed=1;
 
 # the check must fail on a view written on the flow's own extraction
@@ -294,11 +333,21 @@ build/view_probe/subarray_slow.lib: build/subarray/final.odb flow/common/views.t
 	VIEW_NAME=subarray_slow VIEW=$@ VIEW_BLOCK_LIBS= $(PNR) flow/common/views.tcl > build/view_probe/views.log 2>&1
 
 view-probe: build/view_probe/subarray_slow.lib build/rx_core/final.v flow/checks/view_check.tcl flow/checks/view_compare.py
-	@mkdir -p build/rx_core/view_check
+	@mkdir -p $(VIEW_CHECK)
 	$(call view_check_run,func,slow,slow_1p08V_125C,,flat)
 	$(call view_check_run,func,slow,slow_1p08V_125C,build/view_probe/subarray_slow.lib,probe)
-	python3 flow/checks/view_compare.py --flat build/rx_core/view_check/flat_func_slow.tsv --views build/rx_core/view_check/probe_func_slow.tsv \
+	python3 flow/checks/view_compare.py --flat $(VIEW_CHECK)/flat_func_slow.tsv --views $(VIEW_CHECK)/probe_func_slow.tsv \
 	    --bound $(VIEW_BOUND) --label "probe func slow_1p08V_125C" | grep -v FAIL; test $${PIPESTATUS[0]} -eq 1
+
+# a grade's view check must refuse the other grade's figures: the probe
+# runs with the figures of the grade that GRADE does not name
+view-grade-probe: VIEW_CHECK = build/view_grade_probe$(GRADE_SUFFIX)
+
+view-grade-probe: build/rx_core/final.v flow/checks/view_check.tcl flow/checks/grade_clocks.tcl $(call signoff_outputs,rx_core$(GRADE_SUFFIX))
+	@mkdir -p $(VIEW_CHECK)
+	export $(GRADE_$(filter-out $(GRADE),$(GRADES))); $(call view_check_run,func,slow,slow_1p08V_125C,,flat); test $$? -eq 1
+	grep "^view check: clk_core period [0-9.]* ns, sign-off's run [0-9.]* ns" $(VIEW_CHECK)/flat_func_slow.log
+	@echo "view grade probe: the $(GRADE) MHz view check refused the other grade's figures"
 
 # insertion delays and port budget slacks of the integration notes, from the
 # sign-off run; sign-off lists the worst path of each endpoint only, so every
@@ -306,73 +355,113 @@ view-probe: build/view_probe/subarray_slow.lib build/rx_core/final.v flow/checks
 .PHONY: integration-tables integration-probe
 INTEGRATION_RUN = commit $(shell git rev-parse --short HEAD)
 INTEGRATION_CORNERS := slow:slow_1p08V_125C:max fast:fast_1p32V_m40C:min
-INTEGRATION_SESSIONS := $(foreach level,subarray rx_core,$(foreach corner,$(INTEGRATION_CORNERS),build/integration/$(level)_$(word 2,$(subst :, ,$(corner))).tsv))
-INTEGRATION_TABLES = python3 flow/checks/integration_tables.py --signoff build/signoff
+# each grade's port sessions in a folder of its own, build/integration at 136 MHz
+integration_folder = build/integration$(call grade_suffix,$(1))
+INTEGRATION_SESSIONS := $(foreach grade,$(GRADES),$(foreach level,subarray rx_core,$(foreach corner,$(INTEGRATION_CORNERS),\
+    $(call integration_folder,$(grade))/$(level)_$(word 2,$(subst :, ,$(corner))).tsv)))
+INTEGRATION_TABLES = python3 flow/checks/integration_tables.py --signoff build/signoff $(foreach grade,$(GRADES),--grade $(grade):$(call integration_folder,$(grade)))
 
+# LEVEL, CORNER NAME, CORNER, SIDE, FOLDER, suffix of the grade's sign-off runs
 define port_session
-build/integration/$(1)_$(3).tsv: build/signoff/$(1)/report.json flow/checks/port_slack.tcl
+$(5)/$(1)_$(3).tsv: build/signoff/$(1)$(6)/report.json flow/checks/port_slack.tcl
 	@mkdir -p $$(@D)
 	SIDE=$(4) LIB_FILES="$$($(2)_VIEW_LIBS) $(if $(filter rx_core,$(1)),build/subarray/subarray_$(2).lib)" DATABASE=build/$(1)/final.odb \
-	SDC=build/signoff/$(1)/timing/func/$(3)/effective.sdc SPEF=build/signoff/$(1)/parasitics/$(3).spef RESULT=$$@ \
-	    $$(PNR) flow/checks/port_slack.tcl > build/integration/$(1)_$(3).log 2>&1 || { tail -20 build/integration/$(1)_$(3).log; false; }
+	SDC=build/signoff/$(1)$(6)/timing/func/$(3)/effective.sdc SPEF=build/signoff/$(1)$(6)/parasitics/$(3).spef RESULT=$$@ \
+	    $$(PNR) flow/checks/port_slack.tcl > $(5)/$(1)_$(3).log 2>&1 || { tail -20 $(5)/$(1)_$(3).log; false; }
 endef
-$(foreach level,subarray rx_core,$(foreach corner,$(INTEGRATION_CORNERS),\
-    $(eval $(call port_session,$(level),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(word 3,$(subst :, ,$(corner)))))))
+$(foreach grade,$(GRADES),$(foreach level,subarray rx_core,$(foreach corner,$(INTEGRATION_CORNERS),\
+    $(eval $(call port_session,$(level),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(word 3,$(subst :, ,$(corner))),\
+        $(call integration_folder,$(grade)),$(call grade_suffix,$(grade)))))))
 
-integration-tables: $(INTEGRATION_SESSIONS) flow/checks/integration_tables.py
-	$(INTEGRATION_TABLES) --sessions build/integration --run "$(INTEGRATION_RUN)" --clocks doc/integration/clocks.rst --ports doc/integration/ports.rst
+integration-tables: $(INTEGRATION_SESSIONS) flow/checks/integration_tables.py flow/checks/power_grades.py
+	$(INTEGRATION_TABLES) --run "$(INTEGRATION_RUN)" --clocks doc/integration/clocks.rst --ports doc/integration/ports.rst --power doc/integration/power.rst
 
 # the generator must refuse a missing sign-off report, a session line that it
 # cannot read and a port group without a figure
 INTEGRATION_PROBE = build/integration_probe
-INTEGRATION_PROBE_TABLES = $(INTEGRATION_TABLES) --run probe --clocks $(INTEGRATION_PROBE)/clocks.rst --ports $(INTEGRATION_PROBE)/ports.rst
+INTEGRATION_PROBE_TABLES = python3 flow/checks/integration_tables.py --run probe --clocks $(INTEGRATION_PROBE)/clocks.rst --ports $(INTEGRATION_PROBE)/ports.rst \
+    --power $(INTEGRATION_PROBE)/power.rst
+INTEGRATION_GRADES = $(foreach grade,$(GRADES),--grade $(grade):$(1)$(call grade_suffix,$(grade)))
 
 integration-probe: $(INTEGRATION_SESSIONS) flow/checks/integration_tables.py
 	rm -rf $(INTEGRATION_PROBE)
-	mkdir -p $(INTEGRATION_PROBE)/garbled $(INTEGRATION_PROBE)/missing
-	cp $(INTEGRATION_SESSIONS) $(INTEGRATION_PROBE)/garbled
-	cp $(INTEGRATION_SESSIONS) $(INTEGRATION_PROBE)/missing
-	$(INTEGRATION_PROBE_TABLES) --signoff $(INTEGRATION_PROBE)/no_signoff --sessions build/integration 2> $(INTEGRATION_PROBE)/report.err; \
+	$(foreach grade,$(GRADES),mkdir -p $(INTEGRATION_PROBE)/garbled$(call grade_suffix,$(grade)) $(INTEGRATION_PROBE)/missing$(call grade_suffix,$(grade)); \
+	    cp $(call integration_folder,$(grade))/*.tsv $(INTEGRATION_PROBE)/garbled$(call grade_suffix,$(grade)); \
+	    cp $(call integration_folder,$(grade))/*.tsv $(INTEGRATION_PROBE)/missing$(call grade_suffix,$(grade));)
+	$(INTEGRATION_PROBE_TABLES) --signoff $(INTEGRATION_PROBE)/no_signoff $(call INTEGRATION_GRADES,build/integration) 2> $(INTEGRATION_PROBE)/report.err; \
 	    test $$? -eq 2 && grep "report.json" $(INTEGRATION_PROBE)/report.err
 	sed -i '3s/\t/ /2' $(INTEGRATION_PROBE)/garbled/subarray_fast_1p32V_m40C.tsv
-	$(INTEGRATION_PROBE_TABLES) --sessions $(INTEGRATION_PROBE)/garbled 2> $(INTEGRATION_PROBE)/garbled.err; \
+	$(INTEGRATION_PROBE_TABLES) --signoff build/signoff $(call INTEGRATION_GRADES,$(INTEGRATION_PROBE)/garbled) 2> $(INTEGRATION_PROBE)/garbled.err; \
 	    test $$? -eq 2 && grep "unparsed line" $(INTEGRATION_PROBE)/garbled.err
-	grep -Pv '^port\tdm_' build/integration/rx_core_slow_1p08V_125C.tsv > $(INTEGRATION_PROBE)/missing/rx_core_slow_1p08V_125C.tsv
-	$(INTEGRATION_PROBE_TABLES) --sessions $(INTEGRATION_PROBE)/missing 2> $(INTEGRATION_PROBE)/missing.err; \
+	grep -Pv '^port\tdm_' build/integration_160/rx_core_slow_1p08V_125C.tsv > $(INTEGRATION_PROBE)/missing_160/rx_core_slow_1p08V_125C.tsv
+	$(INTEGRATION_PROBE_TABLES) --signoff build/signoff $(call INTEGRATION_GRADES,$(INTEGRATION_PROBE)/missing) 2> $(INTEGRATION_PROBE)/missing.err; \
 	    test $$? -eq 2 && grep "no top port matches" $(INTEGRATION_PROBE)/missing.err
-	@test ! -e $(INTEGRATION_PROBE)/ports.rst
+	mkdir -p $(INTEGRATION_PROBE)/arrival/signoff/rx_core_160/timing/func/slow_1p08V_125C
+	for run in subarray rx_core subarray_160; do ln -s $(abspath build/signoff)/$$run $(INTEGRATION_PROBE)/arrival/signoff/$$run; done
+	for entry in report.json parasitics timing/shift timing/func/typ_1p20V_25C timing/func/fast_1p32V_m40C timing/func/slow_1p08V_125C/effective.sdc; do \
+	    ln -s $(abspath build/signoff)/rx_core_160/$$entry $(INTEGRATION_PROBE)/arrival/signoff/rx_core_160/$$entry; \
+	done
+	awk -F'\t' -v OFS='\t' '$$1 == "sink" && $$2 == "clk_core" { $$4 += 0.01 } 1' build/signoff/rx_core_160/timing/func/slow_1p08V_125C/sta.tsv \
+	    > $(INTEGRATION_PROBE)/arrival/signoff/rx_core_160/timing/func/slow_1p08V_125C/sta.tsv
+	$(INTEGRATION_PROBE_TABLES) --signoff $(INTEGRATION_PROBE)/arrival/signoff $(call INTEGRATION_GRADES,build/integration) 2> $(INTEGRATION_PROBE)/arrival.err; \
+	    test $$? -eq 2 && grep "rx_core clk_core at slow_1p08V_125C: insertion delays differ between the grades' runs" $(INTEGRATION_PROBE)/arrival.err
+	@test ! -e $(INTEGRATION_PROBE)/ports.rst -a ! -e $(INTEGRATION_PROBE)/power.rst
 	@echo "integration probe: every bad input refused"
 
 # routed netlist with supply pins, every cell kept, as the GDS has them
 build/%/final_power.v: build/%/final.odb flow/common/handoff_netlist.tcl
 	DATABASE=$< NETLIST=$@ $(PNR) flow/common/handoff_netlist.tcl > build/$*/handoff_netlist.log 2>&1 || { tail -20 build/$*/handoff_netlist.log; false; }
 
-# each mode's constraints written out by the router, for the hand-off
+# each mode's constraints at each grade, written out by the router for the
+# hand-off; the grade's figures are set on the command, since every target
+# in a level's build folder exports the layout grade's
+
 define handoff_sdc
-build/$(1)/handoff_$(2).sdc: build/$(1)/final.odb flow/common/handoff_sdc.tcl constraints/$(1)_$(2).sdc constraints/$(1)_drivers.sdc \
-    build/signoff/$(1)/parasitics/slow_1p08V_125C.spef $(if $(filter rx_core,$(1)),build/subarray/subarray_slow.lib)
-	MODE_SDC_FILES="constraints/$(1)_$(2).sdc constraints/$(1)_drivers.sdc" SDC_OUT=$$@ SDC_SPEF=build/signoff/$(1)/parasitics/slow_1p08V_125C.spef \
+build/$(1)/handoff_$(2)_$(3).sdc: build/$(1)/final.odb flow/common/handoff_sdc.tcl flow/checks/grade_clocks.tcl constraints/grades.mk \
+    constraints/$(1)_$(2).sdc constraints/$(1)_drivers.sdc build/signoff/$(1)$(4)/parasitics/slow_1p08V_125C.spef \
+    $(if $(filter rx_core,$(1)),build/subarray/subarray_slow.lib)
+	$(GRADE_$(3)) MODE_SDC_FILES="constraints/$(1)_$(2).sdc constraints/$(1)_drivers.sdc" SDC_OUT=$$@ \
+	SDC_SPEF=build/signoff/$(1)$(4)/parasitics/slow_1p08V_125C.spef SIGNOFF_SDC=build/signoff/$(1)$(4)/timing/$(2)/slow_1p08V_125C/effective.sdc \
 	VIEW_BLOCK_LIBS="$(if $(filter rx_core,$(1)),build/subarray/subarray_slow.lib)" \
-	    $$(PNR) flow/common/handoff_sdc.tcl > build/$(1)/handoff_$(2)_sdc.log 2>&1 || { tail -20 build/$(1)/handoff_$(2)_sdc.log; false; }
+	    $$(PNR) flow/common/handoff_sdc.tcl > build/$(1)/handoff_$(2)_$(3)_sdc.log 2>&1 || { tail -20 build/$(1)/handoff_$(2)_$(3)_sdc.log; false; }
 endef
-$(foreach level,subarray rx_core,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
+$(foreach level,subarray rx_core,$(foreach mode,func shift,$(foreach grade,$(GRADES),\
+    $(eval $(call handoff_sdc,$(level),$(mode),$(grade),$(call grade_suffix,$(grade)))))))
+
+# a hand-off constraint file must refuse the other grade's period
+.PHONY: handoff-sdc-probe
+HANDOFF_SDC_PROBE = build/handoff_sdc_probe
+
+handoff-sdc-probe: build/subarray/final.odb flow/common/handoff_sdc.tcl flow/checks/grade_clocks.tcl $(call signoff_outputs,subarray_160)
+	@mkdir -p $(HANDOFF_SDC_PROBE)
+	$(GRADE_136) MODE_SDC_FILES="constraints/subarray_func.sdc constraints/subarray_drivers.sdc" SDC_OUT=$(HANDOFF_SDC_PROBE)/subarray_func_160.sdc OUT=build/subarray \
+	SDC_SPEF=build/signoff/subarray_160/parasitics/slow_1p08V_125C.spef SIGNOFF_SDC=build/signoff/subarray_160/timing/func/slow_1p08V_125C/effective.sdc VIEW_BLOCK_LIBS= \
+	    $(PNR) flow/common/handoff_sdc.tcl > $(HANDOFF_SDC_PROBE)/period.log 2>&1; test $$? -eq 1
+	grep "^handoff sdc: clk_core period 7.3520 ns, sign-off's run 6.2500 ns" $(HANDOFF_SDC_PROBE)/period.log
+	test ! -e $(HANDOFF_SDC_PROBE)/subarray_func_160.sdc
+	@echo "handoff sdc probe: the 160 MHz constraints refused the 136 MHz period"
 
 # hand-off of both levels, named with the release that it carries
 # the parasitics are sign-off's own extraction, and every input of each
 # level's sign-off run must be unchanged, so that the parasitics and the
 # partition's views are those that were signed off
 HANDOFF := build/handoff
-HANDOFF_RELEASE := 1.4
+HANDOFF_RELEASE := 1.5
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-HANDOFF_SIGNOFF := $(call signoff_outputs,subarray rx_core)
+HANDOFF_RUNS := subarray rx_core subarray_160 rx_core_160
+HANDOFF_SIGNOFF := $(call signoff_outputs,$(HANDOFF_RUNS))
+HANDOFF_SDCS := $(foreach level,subarray rx_core,$(foreach mode,func shift,$(foreach grade,$(GRADES),build/$(level)/handoff_$(mode)_$(grade).sdc)))
 
-handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final_power.v build/$(level)/handoff_func.sdc build/$(level)/handoff_shift.sdc build/scan/final/$(level).stil build/scan/final/$(level)_cells.csv)
-	@for level in subarray rx_core; do \
-	    jq -r '.inputs | to_entries[] | "\(.value)  \(.key)"' build/signoff/$$level/report.json | sha256sum --quiet -c - \
-	        || { echo "handoff: $$level changed after its sign-off run" >&2; exit 1; }; \
+# one layout of each level is signed off at both grades, so both grades'
+# runs must have extracted the same parasitics as the views
+handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_SDCS) $(foreach level,subarray rx_core,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final_power.v build/scan/final/$(level).stil build/scan/final/$(level)_cells.csv)
+	@for run in $(HANDOFF_RUNS); do \
+	    jq -r '.inputs | to_entries[] | "\(.value)  \(.key)"' build/signoff/$$run/report.json | sha256sum --quiet -c - \
+	        || { echo "handoff: the inputs of $$run changed after its sign-off run" >&2; exit 1; }; \
+	    level=$${run%_160}; \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        cmp -s <(grep -v '^\*DATE' build/signoff/$$level.rc/parasitics/$${corner#*:}.spef) <(grep -v '^\*DATE' build/signoff/$$level/parasitics/$${corner#*:}.spef) \
-	            || { echo "handoff: the views of $$level at $${corner#*:} are not on sign-off's extraction" >&2; exit 1; }; \
+	        cmp -s <(grep -v '^\*DATE' build/signoff/$$level.rc/parasitics/$${corner#*:}.spef) <(grep -v '^\*DATE' build/signoff/$$run/parasitics/$${corner#*:}.spef) \
+	            || { echo "handoff: the views of $$level at $${corner#*:} are not on the extraction of $$run" >&2; exit 1; }; \
 	    done; \
 	done
 	rm -rf $(HANDOFF)
@@ -393,11 +482,16 @@ handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(le
 	    for corner in $(HANDOFF_CORNERS); do \
 	        add build/signoff/$$level/parasitics/$${corner#*:}.spef $${level}_$${corner#*:}.spef $$level "spef of the sign-off extraction" $${corner#*:}; \
 	    done; \
-	    add build/$$level/handoff_func.sdc $${level}_func.sdc $$level "sdc with its input drivers written out" func; \
-	    add build/$$level/handoff_shift.sdc $${level}_shift.sdc $$level "sdc with its input drivers written out" shift; \
+	    for grade in $(GRADES); do \
+	        for mode in func shift; do \
+	            add build/$$level/handoff_$${mode}_$$grade.sdc $${level}_$${mode}_$$grade.sdc $$level "sdc at $$grade MHz with its input drivers written out" $$mode; \
+	        done; \
+	    done; \
 	    add build/scan/final/$$level.stil $$level.stil $$level "stil scan description" shift; \
 	    add build/scan/final/$${level}_cells.csv $${level}_scan_cells.csv $$level "scan cells in shift order" shift; \
-	    add build/signoff/$$level/report.json $${level}_signoff.json $$level "sign-off report $$(jq -r .verdict build/signoff/$$level/report.json) of $$(jq -r .name build/signoff/$$level/report.json)" ""; \
+	    for run in $$level $${level}_160; do \
+	        add build/signoff/$$run/report.json $${run}_signoff.json $$level "sign-off report $$(jq -r .verdict build/signoff/$$run/report.json) of $$(jq -r .name build/signoff/$$run/report.json)" ""; \
+	    done; \
 	done
 	@awk -F, 'NF != 7 { print "handoff: MANIFEST line " NR " has " NF " fields"; bad = 1 } END { exit bad }' $(HANDOFF)/MANIFEST
 	@echo "handoff: release $(HANDOFF_RELEASE), $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 1)) files in $(HANDOFF), commit $$(cut -d, -f6 $(HANDOFF)/MANIFEST | sed -n 2p)"
@@ -406,7 +500,7 @@ handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(foreach level,subarray rx_core,build/$(le
 # would: on the partition's views against the view check and sign-off, and
 # flat against flat timing; the sessions read the cell and memory Liberty that
 # sign-off read at the corner
-HANDOFF_TIMING := build/handoff_timing
+HANDOFF_TIMING := build/handoff_timing$(GRADE_SUFFIX)
 HANDOFF_TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 slow_1p08V_125C_KIT_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 fast_1p32V_m40C_KIT_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
@@ -418,16 +512,18 @@ HANDOFF_TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_TIMI
 
 handoff_view = $(HANDOFF)/subarray$(if $(filter shift,$(1)),_shift)_$(if $(filter slow%,$(2)),slow,fast).lib
 
+# CONTEXT, MODE, CORNER, OUT, VIEW, PARTITION_SPEF and the grade of the
+# constraints, GRADE's unless given
 handoff_session = \
 	MODE=$(2) CORNER=$(3) CONTEXT=$(1) OUT=$(4) KIT_LIBS="$($(3)_KIT_LIBS)" PARTITION_VIEW=$(5) \
 	PARTITION_NETLIST=$(HANDOFF)/subarray.v TOP_NETLIST=$(HANDOFF)/rx_core.v \
-	PARTITION_SPEF=$(6) TOP_SPEF=$(HANDOFF)/rx_core_$(3).spef SDC=$(HANDOFF)/rx_core_$(2).sdc \
+	PARTITION_SPEF=$(6) TOP_SPEF=$(HANDOFF)/rx_core_$(3).spef SDC=$(HANDOFF)/rx_core_$(2)_$(or $(7),$(GRADE)).sdc \
 	    $(PNR) flow/checks/handoff_timing.tcl > $(4)/$(1)_$(2)_$(3).log 2>&1
 
 handoff_run = $(call handoff_session,$(1),$(2),$(3),$(HANDOFF_TIMING),$(call handoff_view,$(if $(filter funcview,$(1)),func,$(2)),$(3)),$(HANDOFF)/subarray_$(3).spef)
 
-HANDOFF_COMPARE = python3 flow/checks/handoff_compare.py --signoff build/signoff/rx_core --flat build/rx_core/reports --flat-logs build/rx_core \
-	--view-check build/rx_core/view_check
+HANDOFF_COMPARE = python3 flow/checks/handoff_compare.py --signoff $(call grade_signoff,rx_core) --flat build/rx_core/reports --flat-name $(FLAT_NAME) \
+	--flat-logs build/rx_core --view-check $(VIEW_CHECK)
 
 .PHONY: handoff-timing handoff-timing-probe handoff-inputs
 
@@ -436,7 +532,7 @@ handoff-inputs:
 	@cd $(HANDOFF) && awk -F, 'NR > 1 { print $$7 "  " $$1 }' MANIFEST | sha256sum --quiet -c - \
 	    || { echo "handoff timing: $(HANDOFF) differs from its MANIFEST" >&2; exit 1; }
 	@$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(foreach lib,$($(corner)_KIT_LIBS),\
-	    grep -qF $(lib) build/signoff/subarray/timing/func/$(corner)/sta.tcl || { echo "handoff timing: sign-off did not read $(lib)" >&2; exit 1; }; \
+	    grep -qF $(lib) $(call grade_signoff,subarray)/timing/func/$(corner)/sta.tcl || { echo "handoff timing: sign-off did not read $(lib)" >&2; exit 1; }; \
 	    grep -qxF $(lib) build/tech/lib_$(if $(filter slow%,$(corner)),slow,fast).list || { echo "handoff timing: the flow does not list $(lib)" >&2; exit 1; };))
 
 handoff-timing: handoff-inputs flow/checks/handoff_timing.tcl flow/checks/handoff_compare.py flow/checks/view_compare.py
@@ -449,9 +545,10 @@ handoff-timing: handoff-inputs flow/checks/handoff_timing.tcl flow/checks/handof
 	    --table $(HANDOFF_TIMING)/differences.tsv --summary $(HANDOFF_TIMING)/summary.tsv || failed=1; \
 	exit $$failed
 
-# the check must fail on the slow partition view in a fast session, and on
-# the partition's slow parasitics in a fast flat session
-HANDOFF_PROBE := build/handoff_timing_probe
+# the check must fail on the slow partition view in a fast session, on the
+# partition's slow parasitics in a fast flat session, and on the other
+# grade's constraints
+HANDOFF_PROBE := build/handoff_timing_probe$(GRADE_SUFFIX)
 
 handoff-timing-probe: handoff-inputs flow/checks/handoff_timing.tcl flow/checks/handoff_compare.py
 	rm -rf $(HANDOFF_PROBE)
@@ -462,6 +559,10 @@ handoff-timing-probe: handoff-inputs flow/checks/handoff_timing.tcl flow/checks/
 	    $(HANDOFF_COMPARE) --sessions $(HANDOFF_PROBE) --runs $$run --table $(HANDOFF_PROBE)/differences_$${run%%:*}.tsv | grep -E "FAIL|differences over"; \
 	    test $${PIPESTATUS[0]} -eq 1 || { echo "handoff timing probe: $$run passed" >&2; exit 1; }; \
 	done
+	@mkdir -p $(HANDOFF_PROBE)/other_grade
+	$(call handoff_session,views,func,slow_1p08V_125C,$(HANDOFF_PROBE)/other_grade,$(call handoff_view,func,slow_1p08V_125C),,$(filter-out $(GRADE),$(GRADES)))
+	@$(HANDOFF_COMPARE) --sessions $(HANDOFF_PROBE)/other_grade --runs views:func:slow_1p08V_125C --table $(HANDOFF_PROBE)/differences_other_grade.tsv | grep -E "FAIL|differences over"; \
+	    test $${PIPESTATUS[0]} -eq 1 || { echo "handoff timing probe: the $(filter-out $(GRADE),$(GRADES)) MHz constraints passed at $(GRADE) MHz" >&2; exit 1; }
 
 # pin orders of both levels for the documents, from the floorplans
 .PHONY: pin-orders cell-classes
@@ -527,21 +628,29 @@ power-targets-probe: flow/checks/power_targets.py
 	grep "cannot check: .*subarray/report.json" $(POWER_PROBE)/garbled.log
 	@echo "power targets probe: every bad input refused"
 
-# every level from the checkout to GDS, its sign-off, then the project's checks
+# every level from the checkout to GDS, its sign-off at both grades with
+# each top after its own grade's partition, then the project's checks at
+# 136 MHz, the timing checks again at 160 MHz, and both grades' power
 SIGNOFF_JOBS = 6
 # a release run records its figures: make signoff SIGNOFF_OPTIONS=--record
 SIGNOFF_OPTIONS =
+SIGNOFF_CONFIGS := subarray rx_core subarray_160 rx_core_160
 PROJECT_CHECKS := flat-timing view-check layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final scan-capture-final memory-power rounding \
     power-targets gate-checks
+GRADE_CHECKS := flat-timing view-check gate-checks
 
 signoff: gds views
 	@set -o pipefail; failed=0; \
-	for level in subarray rx_core; do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$$level | tail -1 || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$$config | tail -1 || failed=1; \
 	done; \
 	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; failed=1; }; \
+	    $(MAKE) --no-print-directory GRADE=136 $$check || { echo "$$check failed"; failed=1; }; \
 	done; \
+	for check in $(GRADE_CHECKS); do \
+	    $(MAKE) --no-print-directory GRADE=160 $$check || { echo "$$check at 160 MHz failed"; failed=1; }; \
+	done; \
+	$(MAKE) --no-print-directory power-grades || { echo "power-grades failed"; failed=1; }; \
 	exit $$failed
 
 # global route of the partition, for the channels

@@ -20,11 +20,14 @@ foreach sdc [list constraints/rx_core_$mode.sdc constraints/rx_core_drivers.sdc]
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+source flow/checks/grade_clocks.tcl
+check_grade_clocks "flat timing" $::env(SIGNOFF_SDC)
 
 set reports $::env(REPORTS)
+set report_name $::env(NAME)_${mode}_$corner
 file mkdir $reports
-report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/flat_${mode}_${corner}_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/flat_${mode}_${corner}_hold.rpt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/${report_name}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/${report_name}_hold.rpt
 
 # the worst path of every port as well, for sessions whose port reference
 # puts another port path first
@@ -32,7 +35,7 @@ foreach {delay suffix} {max setup min hold} {
     foreach way {from to} ports [list [all_inputs] [all_outputs]] {
         foreach port $ports {
             if {[llength [find_timing_paths -path_delay $delay -$way $port]] > 0} {
-                report_checks -path_delay $delay -$way $port -digits 3 >> $reports/flat_${mode}_${corner}_$suffix.rpt
+                report_checks -path_delay $delay -$way $port -digits 3 >> $reports/${report_name}_$suffix.rpt
             }
         }
     }

@@ -10,6 +10,10 @@ foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+if {[info exists ::env(SIGNOFF_SDC)]} {
+    source flow/checks/grade_clocks.tcl
+    check_grade_clocks "gate checks" $::env(SIGNOFF_SDC)
+}
 
 # the test enable of a gate must come from scan_en through buffers alone;
 # returns the port, or what stops the trace

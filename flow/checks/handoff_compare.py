@@ -205,6 +205,7 @@ def main():
     parser.add_argument("--runs", nargs="+", required=True, help="CONTEXT:MODE:CORNER")
     parser.add_argument("--signoff", required=True, help="the top's sign-off folder")
     parser.add_argument("--flat", required=True, help="folder of the flat timing reports")
+    parser.add_argument("--flat-name", default="flat", help="name that the grade's flat timing reports and logs begin with")
     parser.add_argument("--flat-logs", required=True, help="folder of the flat timing logs")
     parser.add_argument("--view-check", required=True, help="folder of the view check tables")
     parser.add_argument("--table", required=True, help="every difference over 5 ps, written as TSV")
@@ -234,8 +235,8 @@ def main():
                     raise Unreadable(f"{prefix}_{check}.rpt does not hold the session's worst {check} path")
                 if context == "flat":
                     reference = "flat timing"
-                    theirs = read_report(os.path.join(args.flat, f"flat_{mode}_{corner}_{check}.rpt"))
-                    figure = flat_figures(os.path.join(args.flat_logs, f"flat_{mode}_{corner}.log"))[check]
+                    theirs = read_report(os.path.join(args.flat, f"{args.flat_name}_{mode}_{corner}_{check}.rpt"))
+                    figure = flat_figures(os.path.join(args.flat_logs, f"{args.flat_name}_{mode}_{corner}.log"))[check]
                     tolerance = 0.0015
                 else:
                     reference = "sign-off"

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Insertion delays and port budget slacks of the integration notes, from a sign-off run.
+"""Insertion delays, port budget slacks and power of the integration notes, from the sign-off runs of both grades.
 
 Exits 2 when a report is missing or cut short, a line cannot be read, a group
-has no figure, or the port sessions disagree with sign-off.
+has no figure, the port sessions disagree with sign-off, or the grades' runs
+give different insertion delays on their one layout.
 """
 
 import argparse
@@ -13,6 +14,10 @@ import sys
 import textwrap
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import memory_power  # noqa: E402
+import power_grades  # noqa: E402
+
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 SETUP_CORNER = "slow_1p08V_125C"
 HOLD_CORNER = "fast_1p32V_m40C"
@@ -20,6 +25,14 @@ HOLD_CORNER = "fast_1p32V_m40C"
 # the session and sign-off run different builds of the timer, which agree
 # to a few picoseconds on the input paths that both list
 TOLERANCE = 0.005
+
+# both grades time one layout on one extraction, so their clock arrivals
+# agree to the reports' last digit
+SAME_ARRIVAL = 0.0015
+
+
+def grade_suffix(grade):
+    return "" if grade == "136" else f"_{grade}"
 
 
 class Unreadable(Exception):
@@ -216,31 +229,37 @@ def signed(value):
     return f"{value:+.3f}"
 
 
-def delay_table(signoff):
+def delay_table(signoff, grades):
     rows = [("``clk_core``, the top's {} registers", "rx_core", "clk_core"),
             ("``clk_fabric``, {} registers", "rx_core", "clk_fabric"),
             ("partition pin to its {} registers", "subarray", "clk_core")]
     table = []
     for label, level, clock in rows:
-        cells = []
+        cells = {}
         counts = set()
-        period = None
-        for corner in CORNERS:
-            found = facts(signoff, level, corner)
-            sinks = found.sinks.get(clock)
-            if not sinks:
-                raise Unreadable(f"{found.path}: no registers of {clock}")
-            if clock not in found.periods:
-                raise Unreadable(f"{found.path}: no period of {clock}")
-            period = found.periods[clock]
-            counts.add(len(sinks))
-            mean = sum(sinks) / len(sinks)
-            cells.append(f"{mean:.3f} ({min(sinks):.3f}, {max(sinks):.3f})")
+        periods = []
+        for grade in grades:
+            period = None
+            for corner in CORNERS:
+                found = facts(signoff, level + grade_suffix(grade), corner)
+                sinks = found.sinks.get(clock)
+                if not sinks:
+                    raise Unreadable(f"{found.path}: no registers of {clock}")
+                if clock not in found.periods:
+                    raise Unreadable(f"{found.path}: no period of {clock}")
+                period = found.periods[clock]
+                counts.add(len(sinks))
+                figures = (sum(sinks) / len(sinks), min(sinks), max(sinks))
+                if corner in cells and max(abs(a - b) for a, b in zip(figures, cells[corner])) > SAME_ARRIVAL:
+                    raise Unreadable(f"{level} {clock} at {corner}: insertion delays differ between the grades' runs")
+                cells.setdefault(corner, figures)
+            periods.append(f"{ns(period)} ns")
         if len(counts) != 1:
             raise Unreadable(f"{level} {clock}: {sorted(counts)} registers at the three corners")
-        table.append([label.format(f"{counts.pop():,}"), f"{ns(period)} ns"] + cells)
-    header = ["clock, sinks", "period", "slow (ns)", "typical (ns)", "fast (ns)"]
-    return grid(header, table, [22, 9, 21, 21, 21])
+        table.append([label.format(f"{counts.pop():,}"), " / ".join(periods)]
+                     + [f"{mean:.3f} ({least:.3f}, {most:.3f})" for mean, least, most in (cells[corner] for corner in CORNERS)])
+    header = ["clock, sinks", "period at " + " / ".join(f"{grade}" for grade in grades) + " MHz", "slow (ns)", "typical (ns)", "fast (ns)"]
+    return grid(header, table, [22, 17, 21, 21, 21])
 
 
 def scan_chains(ports):
@@ -271,7 +290,7 @@ def budget_cell(budgets, ports, key):
     return values.pop() if values else None
 
 
-def port_table(signoff, sessions):
+def port_table(signoff, sessions, suffix=""):
     top_ports = Session(Path(sessions) / f"rx_core_{SETUP_CORNER}.tsv").ports
     fabric = scan_chains(top_ports)
     core_scan = ["scan_en", "scan_mode"] + [f"scan_{way}[{chain}]" for chain in range(fabric) for way in ("in", "out")]
@@ -294,10 +313,10 @@ def port_table(signoff, sessions):
     budgets = {}
     differences = []
     for level in ("rx_core", "subarray"):
-        budgets[level] = Budgets(Path(signoff) / level / "timing" / "func" / SETUP_CORNER / "effective.sdc")
+        budgets[level] = Budgets(Path(signoff) / (level + suffix) / "timing" / "func" / SETUP_CORNER / "effective.sdc")
         for corner, side in ((SETUP_CORNER, "max"), (HOLD_CORNER, "min")):
             session = Session(Path(sessions) / f"{level}_{corner}.tsv")
-            found, hidden = port_slacks(session, facts(signoff, level, corner), side, differences)
+            found, hidden = port_slacks(session, facts(signoff, level + suffix, corner), side, differences)
             slacks[(level, side)] = (found, list(session.ports), hidden)
 
     table = []
@@ -329,7 +348,7 @@ def port_table(signoff, sessions):
                     raise Unreadable(f"{level}: no {side} slack for {label}")
                 slack, port = timed[0]
                 source = "session" if port in hidden else "sign-off"
-                print(f"integration tables: {level} {side} {label}: {slack:+.3f} ns at {port} ({source})")
+                print(f"integration tables: {level}{suffix} {side} {label}: {slack:+.3f} ns at {port} ({source})")
                 cells.append(signed(slack))
             row.append(" / ".join(cells))
         table.append(row)
@@ -348,31 +367,50 @@ def port_table(signoff, sessions):
 def write(path, run, lines):
     path = Path(path)
     path.parent.mkdir(parents=True, exist_ok=True)
-    head = f".. generated by flow/checks/integration_tables.py from the sign-off run of {run}; do not edit"
+    head = f".. generated by flow/checks/integration_tables.py from the sign-off runs of {run} at both grades; do not edit"
     path.write_text("\n".join([head, ""] + lines) + "\n")
+
+
+def power_lines(signoff, libs):
+    try:
+        table, _ = power_grades.power_table(Path(signoff).parent, libs)
+    except memory_power.Unreadable as error:
+        raise Unreadable(f"power: {error}")
+    return table.splitlines()
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", required=True)
-    parser.add_argument("--sessions", required=True)
+    parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, LEVEL and LEVEL_160")
+    parser.add_argument("--grade", action="append", required=True, metavar="GRADE:SESSIONS",
+                        help="a grade in MHz and the folder of its port sessions, 136 first")
     parser.add_argument("--run", required=True)
     parser.add_argument("--clocks", required=True)
     parser.add_argument("--ports", required=True)
+    parser.add_argument("--power", required=True)
+    parser.add_argument("--libs", default="build/tech/lib_typ.list")
     options = parser.parse_args()
+    grades = [entry.split(":", 1) for entry in options.grade]
     try:
-        for level in ("subarray", "rx_core"):
-            verdict = check_inputs(options.signoff, level)
-            if verdict != "PASS":
-                print(f"integration tables: {level} signed off as {verdict}")
-        clocks = delay_table(options.signoff)
-        ports = port_table(options.signoff, options.sessions)
+        if any(len(entry) != 2 for entry in grades):
+            raise Unreadable(f"--grade takes GRADE:SESSIONS, not {options.grade}")
+        for grade, _ in grades:
+            for level in ("subarray", "rx_core"):
+                verdict = check_inputs(options.signoff, level + grade_suffix(grade))
+                if verdict != "PASS":
+                    print(f"integration tables: {level} at {grade} MHz signed off as {verdict}")
+        clocks = delay_table(options.signoff, [grade for grade, _ in grades])
+        ports = []
+        for grade, sessions in grades:
+            ports += [f"At {grade} MHz:", ""] + port_table(options.signoff, sessions, grade_suffix(grade)) + [""]
+        power = power_lines(options.signoff, options.libs)
     except Unreadable as error:
         print(f"integration tables: {error}", file=sys.stderr)
         return 2
     write(options.clocks, options.run, clocks)
-    write(options.ports, options.run, ports)
-    print(f"integration tables: {options.clocks}, {options.ports} from {options.run}")
+    write(options.ports, options.run, ports[:-1])
+    write(options.power, options.run, power)
+    print(f"integration tables: {options.clocks}, {options.ports}, {options.power} from {options.run}")
     return 0
 
 

@@ -29,6 +29,8 @@ foreach sdc [list constraints/rx_core_$mode.sdc constraints/rx_core_drivers.sdc]
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+source flow/checks/grade_clocks.tcl
+check_grade_clocks "view check" $::env(SIGNOFF_SDC)
 
 # the ports that reach the partitions count from the clock edge itself. The
 # constraints take their reference register among the port's registers,

@@ -14,4 +14,6 @@ set ::clock_tree_built 1
 foreach sdc $::env(MODE_SDC_FILES) {
     read_sdc $sdc
 }
+source flow/checks/grade_clocks.tcl
+check_grade_clocks "handoff sdc" $::env(SIGNOFF_SDC)
 write_sdc -digits 4 $::env(SDC_OUT)
