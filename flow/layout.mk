@@ -58,6 +58,7 @@ build/rx_core/final.gds: build/subarray/final.gds
 build/rx_core/clock_tree.odb build/rx_core/global_routing.odb: flow/rx_core/port_buffers.tcl
 build/rx_core/global_routing.odb: flow/rx_core/global_routing.tcl
 build/subarray/clock_tree.odb: flow/subarray/clock_tree.tcl
+build/rx_core/placed.odb: flow/rx_core/fe_stream.tcl
 
 # floorplan, power grid and scan flops
 build/%/floorplan.odb: build/%/synth.v flow/%/floorplan.tcl flow/%/power.tcl $(LAYOUT_COMMON) constraints/%_func.sdc
@@ -843,3 +844,22 @@ antenna-probe: build/antenna_probe/probe.lyrdb flow/checks/antenna_count.py
 
 # power split and second windows
 include flow/power.mk
+
+# the front-end stream at one stage of the top's layout, by hand:
+# make fe-stream-report FE_STAGE=placed|global_routing|final; FE_DATABASE and
+# FE_GUIDES read another build's database of that stage
+FE_STAGE = global_routing
+FE_DATABASE = build/rx_core/$(FE_STAGE).odb
+FE_GUIDES = build/rx_core/global_routing.guide
+FE_SPEF = build/rx_core/final.spef
+fe-stream-report: export SDC_FILE = constraints/rx_core_func.sdc
+fe-stream-report: export DRIVERS_SDC_FILE = constraints/rx_core_drivers.sdc
+fe-stream-report: export BLOCK_LEFS = build/subarray/subarray.lef
+fe-stream-report: export BLOCK_LIBS = build/subarray/subarray_slow.lib
+fe-stream-report: export BLOCK_FAST_LIBS = build/subarray/subarray_fast.lib
+fe-stream-report: export PORT_HOLD_MARGIN = 0.04
+fe-stream-report: $(FE_DATABASE) flow/rx_core/fe_stream_report.tcl
+	DATABASE=$(FE_DATABASE) GUIDES=$(FE_GUIDES) \
+	PARASITICS=$(if $(filter placed,$(FE_STAGE)),placement,$(if $(filter global_routing,$(FE_STAGE)),global_routing,$(FE_SPEF))) \
+	$(PNR) flow/rx_core/fe_stream_report.tcl > build/rx_core/fe_stream_$(FE_STAGE).log 2>&1 || { tail -20 build/rx_core/fe_stream_$(FE_STAGE).log; false; }
+	@grep -h "^fe stream:" build/rx_core/fe_stream_$(FE_STAGE).log

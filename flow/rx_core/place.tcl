@@ -40,7 +40,16 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+set fe_stream_repeaters {}
+source $flow/rx_core/fe_stream.tcl
 detailed_placement
+foreach inst $fe_stream_repeaters {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    foreach pin {A X} {
+        [[$inst findITerm $pin] getNet] setDoNotTouch 1
+    }
+}
 optimize_mirroring
 improve_placement
 check_placement -verbose
