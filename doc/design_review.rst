@@ -282,3 +282,51 @@ The same check found the rest of the plan sound. Release 1.3's locked top
 bench runs unchanged on the folded RTL, and the ID's revision field stays 1
 because no function changes. The workload and the stimulus stay as they
 were, so the power figures of the two releases can be compared.
+
+Review of the release 1.5 speed grade
+-------------------------------------
+
+Release 1.5 signs one layout of each level off at 136 MHz and at 160 MHz
+(6.25 ns). The plan was checked against sign-off's configuration rules, the
+bank's Liberty, release 1.4's cell counts and the locked top bench.
+
+====== ======================================== ======== ======================================== =================================
+id     failing case                             severity fix                                      covered by
+====== ======================================== ======== ======================================== =================================
+SG-1   Each top configuration took the newest   high     Each top configuration names its own     the partitions' counted power in
+       partition report on the same GDS,                 grade's partition report in the          both top reports of the release
+       whichever grade wrote it: with the                partition's [[macro]] entry              run; ``make power-grades`` and
+       160 MHz partition run last, the 136 MHz           (``report``), and ``make signoff`` runs  its probe, which refuses a
+       top counted each partition at about               each top after its own grade's           160 MHz top that counted the
+       21.3 mW (90.9 mW, over its 88.30 mW               partition.                               136 MHz partition run
+       goal), and an open 160 MHz partition
+       held the 136 MHz top open too.
+SG-2   The history read left out the capture    medium   Each capture flop stands at its bank's   the history-read class at
+       flop's setup: 6.0625 ns after                     B_DOUT pin, and each bank's clock        placement, clock tree, global
+       uncertainty against a 5.5 to 5.8 ns read          branch leaves the tree 0.35 ns ahead of  route and sign-off (history read
+       and about 0.32 ns of setup, so the read           its capture flops (0.30 to 0.40 ns, or   run record), the advance that
+       failed by up to 0.06 ns with no wire;             the clock tree stage stops); the bank's  the clock tree stage reports in
+       the plan's early bank clock was optional          read and bank enables and its capture    every build, and the budgets of
+       and bounded by hold.                              gate's enable are budgeted against it.   the bank's inputs at sign-off
+SG-3   The 136 MHz cell ceiling was release     medium   The ceiling stays release 1.3's 25,443   ``make power-targets`` (placed
+       1.4's own count, on a layout that must            and 8,854 placed cells, every cell over  cells) and ``layout-check``
+       close 1.07 ns more, and the synthesized           release 1.4's 24,683 and 8,330 is        (starting utilization) in the
+       area had 1.7% to the band's top.                  recorded by class, and synthesis at      release run; ``make
+                                                         6.25 ns is checked against 438,600 um2   cell-classes``
+                                                         of scan-inserted cells before the
+                                                         floorplan.
+SG-4   Figures computed from the period give    low      Each grade's uncertainty and port delays ``signoff run --only sdc`` on all
+       0.03 x 7.352 = 0.22056 ns of setup                are passed as the mode's vars in the     four configurations before the
+       uncertainty at 136 MHz, under the                 figures of its limits; the SDC stops if  first layout; ``make
+       limit's 0.221 ns.                                 one is missing.                          grade-vars-probe``
+SG-5   The locked top bench's register test     high     The 160 MHz configuration runs the       the register test in both
+       finds no CONTROL write start for beat 0           register test from a copy whose only     configurations' bench check;
+       at 6.25 ns: with the fabric clock at              change moves the fabric clock's phase    ``make fabric-phase-check``,
+       exactly 10 ns, five fabric cycles are             against the core clock (a 10.075 ns      which refuses a copy with any
+       one frame.                                        period); the 136 MHz configuration runs  other change
+                                                         the locked file unchanged.
+====== ======================================== ======== ======================================== =================================
+
+The same check found the rest of the plan sound: the dies, the strip's 42
+rows, the workload and the stimulus stay as in release 1.4, and every
+release 1.4 goal holds at 136 MHz on the new layout.

@@ -161,6 +161,22 @@ either orientation and none ends on the 6 um gap between them. The pin channels
 carry no Metal5 straps, so they keep Metal5 for signals. Signals route on
 Metal2 to Metal5.
 
+Clock tree
+~~~~~~~~~~
+
+From release 1.5 the history read closes at 6.25 ns (design review, SG-2).
+The floorplan fixes each bank's 32 capture flops in the first row beside the
+bank, each centred under its B_DOUT pin (bits 28 to 31 at the end of the
+channel region, bit 1 a row further out), so no wire or buffer stands
+between a bank and its capture flops. After the tree is built, each bank's
+A_CLK and B_CLK leave their leaf for a buf_4 of their own in the channel,
+driven from the tree net within 900 um whose arrival gives an advance closest
+to 0.35 ns over the bank's capture flops. The stage stops if any bank's
+advance falls outside 0.30 to 0.40 ns. The advance is bounded by the capture
+flops' hold at the fast corner and by the setup of the bank's address, read
+and bank enables at the slow corner; both keep more than 1.5 ns after it
+(speed grade record). The capture gates stay on the main tree.
+
 Top
 ---
 
@@ -276,7 +292,13 @@ Pins
 
 The front-end streams enter on the west edge and the demodulator pins leave
 on the east edge, both on Metal3 within the strip, with fe0 to fe3 from south
-to north. The clocks and resets come up the plain channel on Metal4. The scan
+to north. From release 1.5 each of the 68 fe nets of partitions 2 and 3,
+which cross about 1.7 mm of the strip, has two buf_4 repeaters at a third and
+two thirds of the way from its port to its pin, in the strip's 13 rows
+beside its partition (three columns of repeaters at each place), and a
+routing rule of twice the spacing on Metal3 and Metal5, the strip's
+horizontal layers. Later repairs leave these nets and repeaters alone. The
+partitions' input registers take the fe pins with no logic before them. The clocks and resets come up the plain channel on Metal4. The scan
 pins and the AHB-Lite port stand on the south edge on TopMetal1, between the
 supply straps of the partition above them: ``scan_en``, ``scan_mode`` and the
 chains of partitions 0 and 1 below partition 0, and the chains of partitions 2

@@ -28,6 +28,12 @@ loading), and keeps release 1.3's function cycle for cycle. The rules below
 hold for both releases at the ports and registers, and the ID stays
 0x52580102.
 
+Release 1.5 adds a second speed grade: clk_core at 160 MHz (6.25 ns, 20.0
+Msps combined samples, eight cycles a sample) beside 136 MHz, on one layout
+of each level with release 1.4's function cycle for cycle, in release 1.4's
+dies. Two registers were added inside their cycle (Tracker, Combiner), and
+no register that an output or a later register reads changes its cycle.
+
 This document is the specification. The ports and registers are listed in
 the interface description, the floorplan and its sizes in the floorplan
 description, and the verification plan in the verification description.
@@ -52,9 +58,23 @@ Beat k of a frame carries element ``LANES*k + l`` on lane l. LANES must divide
 package constant shared by the RTL and the reference model. The accepted value
 4 would give 1,024 frames a block, with the block still 4,096 cycles long.
 
-Clocks are ``clk_core`` (7.352 ns, 136.02 MHz) for everything but the AHB
-side, and ``clk_fabric`` (10.0 ns) for the AHB slave and the fabric half of
-the bridge. The two are asynchronous. In shift mode both run at 25 MHz.
+Clocks are ``clk_core`` for everything but the AHB side, and ``clk_fabric``
+(10.0 ns) for the AHB slave and the fabric half of the bridge. The two are
+asynchronous. In shift mode both run at 25 MHz. ``clk_core`` has two speed
+grades, with the figures that the constraints take for each:
+
+======================== ======================= =======================
+figure                   136 MHz grade           160 MHz grade
+======================== ======================= =======================
+clk_core period          7.352 ns (136.02 MHz)   6.25 ns (160.0 MHz)
+combined samples         17.0 Msps               20.0 Msps
+setup uncertainty        0.221 ns                0.1875 ns (3%)
+fe input delay           3.3 ns                  2.8125 ns (45%)
+dm input and output      4.78 ns                 4.0625 ns (65%)
+======================== ======================= =======================
+
+Both grades have the same latency in cycles (8) and the same function; the
+160 MHz grade is the same netlist and layout timed at the shorter period.
 
 Size
 ----
@@ -440,7 +460,12 @@ pins. In the next cycle a select inside each pin channel picks one of its two
 banks, and a select at the channel mouths feeds the tracker's operand
 register. The SRAM's slow-corner clock-to-output is 5.25 to 5.5 ns, which
 leaves about 1.3 ns of the 7.352 ns period for the wire to the capture
-register, so the capture registers stand at the pins.
+register, so the capture registers stand at the pins. At 6.25 ns the read
+leaves no time for wire at all (6.0625 ns after uncertainty against 5.5 to
+5.8 ns with the late derate and about 0.32 ns of the capture flop's setup):
+each capture register is fixed at its B_DOUT pin, and from release 1.5 each
+bank's clock is taken off the tree 0.30 to 0.40 ns ahead of its capture
+registers (floorplan description, Clock tree).
 
 The reference model keeps the original plan of two 512x32 macros (bank e[0],
 row ``{slot, e[3:1]}``) with the same read latency. The bank map is invisible
@@ -588,6 +613,28 @@ pilot code of each partition              rx_core  at the partition's block star
 BLOCKS                                    rx_core  at each reference block start
 MOVES                                     rx_core  at the start of each moved block
 ========================================= ======== =====================================
+
+Registers of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 shortens two paths inside their cycle for the 160 MHz grade.
+Each new register holds in every cycle a value that release 1.4 computed
+from other registers in the same cycle, so every output and every other
+register keeps its cycle.
+
+=========================== ======== =========================================
+register                    level    value
+=========================== ======== =========================================
+tracker ``read_index`` (one subarray the accumulator index that release 1.4
+copy for the real and one            selected after ``index_from_product``:
+for the imaginary read)              the operand stage's element or the
+                                     element counter's next value, registered
+                                     a cycle early; ``index_from_product`` is
+                                     gone
+combiner ``lane_sum_first`` subarray ``lane_sum_beat == 0``, decoded from the
+                                     product stage's beat a cycle early; reset
+                                     to 1 as ``lane_sum_beat`` resets to 0
+=========================== ======== =========================================
 
 Modes and scan
 --------------

@@ -255,10 +255,11 @@ hold-difference-probe: build/subarray/hold_difference.txt flow/checks/hold_diffe
 	grep "no hold slack" $(HOLD_PROBE)/no_hold.err
 
 # failing setup endpoints at 6.25 ns by timing class, from the 160 MHz
-# sign-off runs and flat timing at that grade (make flat-timing GRADE=160)
+# sign-off runs and flat timing at that grade (make flat-timing GRADE=160),
+# which make signoff runs after the 160 MHz flat timing
 .PHONY: timing-classes timing-classes-probe
 CLASSES_SIGNOFF = build/signoff
-CLASSES_FLAT = build/rx_core/reports/flat_func_slow_1p08V_125C_endpoints.tsv
+CLASSES_FLAT = build/rx_core/reports/flat_160_func_slow_1p08V_125C_endpoints.tsv
 CLASSES_PERIOD := $(patsubst CORE_PERIOD_NS=%,%,$(filter CORE_PERIOD_NS=%,$(GRADE_160)))
 CLASSES_STA = $(CLASSES_SIGNOFF)/$(1)_160/timing/func/slow_1p08V_125C/sta.tsv
 TIMING_CLASSES = python3 flow/checks/timing_classes.py --period $(CLASSES_PERIOD)
@@ -669,7 +670,7 @@ SIGNOFF_OPTIONS =
 SIGNOFF_CONFIGS := subarray rx_core subarray_160 rx_core_160
 PROJECT_CHECKS := flat-timing view-check layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final scan-capture-final memory-power rounding \
     power-targets gate-checks
-GRADE_CHECKS := flat-timing view-check gate-checks
+GRADE_CHECKS := flat-timing timing-classes view-check gate-checks
 
 signoff: gds views
 	@set -o pipefail; failed=0; \
