@@ -58,6 +58,7 @@ build/rx_core/final.gds: build/subarray/final.gds
 build/rx_core/clock_tree.odb build/rx_core/global_routing.odb: flow/rx_core/port_buffers.tcl
 build/rx_core/global_routing.odb: flow/rx_core/global_routing.tcl
 build/subarray/clock_tree.odb: flow/subarray/clock_tree.tcl
+build/rx_core/clock_tree.odb: flow/rx_core/clock_tree.tcl
 build/rx_core/placed.odb: flow/rx_core/fe_stream.tcl
 
 # floorplan, power grid and scan flops

@@ -1,3 +1,17 @@
+# one planned buffer tree for a slow net with many loads: the released reset
+# by default, or the net that tree_port names (tree_name prefixes the
+# buffers and nets)
+if {![info exists tree_port]} {
+    set tree_port rst_n
+}
+if {![info exists tree_name]} {
+    set tree_name reset
+}
+# a root net that comes from a pin far off, across a partition, stays free
+# for the antenna repair's diodes (tree_free_root 1)
+if {![info exists tree_free_root]} {
+    set tree_free_root 0
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_pattern {^sg13g2_(buf|dlygate)}
@@ -23,7 +37,7 @@ proc location_of {iterm} {
 # reset root
 # a partition's tree starts at its rst_n pin, the top's at the scan bypass
 # mux, found by walking back through buffers from a partition's rst_n pin
-set port [$block findBTerm rst_n]
+set port [$block findBTerm $tree_port]
 if {$port ne "NULL"} {
     set root [$port getNet]
     set box [$port getBBox]
@@ -31,7 +45,7 @@ if {$port ne "NULL"} {
 } else {
     set root NULL
     foreach inst [$block getInsts] {
-        set iterm [$inst findITerm rst_n]
+        set iterm [$inst findITerm $tree_port]
         if {[[$inst getMaster] isBlock] && $iterm ne "NULL"} {
             set root [$iterm getNet]
             break
@@ -136,15 +150,15 @@ set buffers {}
 set tree_nets [list $root]
 
 proc add_buffer {level x y loads master} {
-    global block db buffers tree_nets
-    set name reset_buffer_${level}_[llength $buffers]
+    global block db buffers tree_nets tree_name
+    set name ${tree_name}_buffer_${level}_[llength $buffers]
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
     lassign [free_location $x $y] x y
     $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y - $height / 2)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block reset_net_${level}_[llength $buffers]]
+    set net [odb::dbNet_create $block ${tree_name}_net_${level}_[llength $buffers]]
     [$inst findITerm X] connect $net
     foreach load $loads {
         $load connect $net
@@ -232,11 +246,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # pins stay free, because the top's antenna diodes join them at global route
 set held_nets {}
 foreach net $tree_nets {
-    if {![string match reset_net_trunk_* [$net getName]]} {
+    if {$tree_free_root && $net eq $root} {
+        continue
+    }
+    if {![string match ${tree_name}_net_trunk_* [$net getName]]} {
         lappend held_nets [$net getName]
     }
 }
 set_dont_touch [get_nets $held_nets]
 set_dont_touch [get_cells [lmap inst $buffers {$inst getName}]]
 estimate_parasitics -placement
-puts "clock tree: reset tree of [llength $buffers] buffers in [expr {$level + 1}] levels to [llength $sinks] pins, [llength $old_buffers] repair buffers removed"
+puts "clock tree: $tree_name tree of [llength $buffers] buffers in [expr {$level + 1}] levels to [llength $sinks] pins, [llength $old_buffers] repair buffers removed"
+unset tree_port tree_name tree_free_root

@@ -32,8 +32,10 @@ foreach bterm [$block getBTerms] {
         }
         # an output's buffer drives the 0.85 mm TopMetal1 wire to its pin,
         # which the slow extraction put at up to 310 fF against a buf_1's
-        # limit of 300
-        if {[$iterm isOutputSignal] && [[$buffer getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        # limit of 300; an input's buffer drives the strip's wire to its
+        # loads, up to 1.2 mm to the first flop of a scan chain, on which a
+        # buf_1 took 1.5 ns at 6.25 ns
+        if {[[$buffer getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
             $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
         }
         $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {[[$above getBBox] yMax] + $halo}]
