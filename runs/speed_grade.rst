@@ -156,3 +156,168 @@ baseline ran the timing group only. ``make flat-timing`` itself was not run,
 because it builds release 1.5's netlists from the checkout. The script was
 run with run 16's inputs. ``make timing-classes`` is not among the checks of
 ``make signoff``, which does not yet run the 160 MHz configurations.
+
+Changes
+-------
+
+Each change below gives the cause read from the baseline's paths, the gain
+expected, and the gain measured at placement or global route on the flow's
+own estimates, then at sign-off. From change 1 on, synthesis and every
+layout stage run at 6.25 ns (``LAYOUT_GRADE := 160`` in
+constraints/grades.mk); the 136 MHz grade is timed on the same layouts.
+
+1. Synthesis and layout at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 7f489d7. Cause: release 1.4 was synthesized, placed and repaired
+against 7.352 ns, so each repair stopped once its path met that period. The
+tracker, correlator, multiply-accumulate and combiner classes are logic
+inside one cycle that synthesis and repair build differently for a shorter
+period. Expected: those classes within reach (their misses are 11% of the
+period or less); the history read still failing by its access time.
+
+Measured (run A, release 1.4's RTL): synthesis 20,012 cells and 754,326 um2,
+its own estimate 0.09 ns short; 432,413 um2 of scan-inserted cells at the
+floorplan, 53.2%. At sign-off the partition went from -0.775 ns on 700
+endpoints to -0.074 ns on 16 (the tracker's index_from_product fanout, one
+bank's read, one product); the top's own paths passed at 6.25 ns (+0.331 ns),
+with only the partition view's minimum period (-0.075 ns) failing. At 136 MHz
+the same layouts gave +0.183 ns and 18.29 mW (partition), +0.789 ns and
+78.94 mW (top), 25,069 and 8,643 placed cells.
+
+2. History read: capture rows and early bank clocks (SG-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commits be1a978, e3330fb and e2445bc, recorded in full in
+runs/speed_grade_bank_clock.rst with the cause, the expected gain, the
+advance at each stage and the budgets of the bank's enables and of the
+capture gate. Measured: the history read from -0.064 ns (9 endpoints) to
++0.443 ns at global route, and +0.477 ns at sign-off. Commit e2445bc widens
+the branch search to 900 um and to 0 to 0.60 ns of room: on the netlist of
+changes 3 and 4, bank 3 found no tree net in the window of 600 um and 0.05 to
+0.40 ns, and the clock tree stage stopped, as it is meant to.
+
+3. Tracker accumulator read index
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 29d0147. Cause (baseline, tracker read and shifter, 448 endpoints,
+-0.775 ns): ``index_from_product`` selected between the product stage's
+element and the element counter, and the 4-bit index then drove the 16-way
+read of the 38-bit accumulators, the normalizing shifter and 434 vector
+endpoints, through one nor2_1 that took 0.84 ns alone. Fix: the index itself
+is registered (``read_index``, one copy for the real and one for the
+imaginary read) from the operand stage's element and the counter's next
+value; it holds in every cycle the index that release 1.4 selected, so the
+read and every later register are unchanged cycle for cycle. Expected: the
+select and its fanout, about 0.3 ns. Measured in synthesis at 6.25 ns: the
+vectors leave the failing list (239 endpoints, worst -0.218 ns before);
+8 flops for the 1-bit select flag, 7 more. The tracker's mutant proof relates the new register.
+
+4. Combiner frame restart
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit bb6b3a2. Cause (baseline, combiner sums, -0.435 ns): the frame
+accumulators decode ``lane_sum_beat == 0`` and fan it out to every bit of the
+accumulator's select before a 21-bit carry chain. Fix: the decode is
+registered a stage earlier from the product stage's beat
+(``lane_sum_first``, reset to 1 as ``lane_sum_beat`` resets to 0). Expected:
+the decode and its fanout, about 0.4 ns. Measured in synthesis at 6.25 ns:
+``frame_i`` from -0.402 to -0.219 ns and ``frame_q`` from -0.325 to
+-0.058 ns, ideal clocks; one flop.
+
+With changes 1 to 4 the partition signed off at 6.25 ns with +0.029 ns
+(0 failing of 8,970 endpoints; the worst path is ``lane_input.beat`` into the
+combiner's digit registers) and at 136 MHz with +0.289 ns and 18.64 mW.
+
+5. Front-end stream to the east partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 9c89817. Cause: the baseline's front-end class passed (+0.209 ns in
+the top, +0.331 ns flat), but the 68 nets to partitions 2 and 3 were
+buffered by repair alone: one or two buffers of any size at any place, the
+last one often 0.9 mm short of the pin over about 1.7 mm of strip, so the
+stream's margin depended on the draw. Fix (flow/rx_core/fe_stream.tcl): after
+the first repair, repair's buffers on these nets are removed, and each net
+gets two buf_4 repeaters at a third and two thirds of the way from its port
+to its pin, in the 13 strip rows beside its partition, and a routing rule of
+twice the spacing on Metal3 and Metal5, the strip's horizontal layers. The
+repeaters are fixed and the nets left alone by later repairs. OpenROAD has no
+command that gives one net a layer range, so the layers are the router's
+choice on the rule's spacing; ``make fe-stream-report`` reports them.
+Expected: about 0.2 ns on the east partitions' fe pins in the top.
+
+Measured on the top's own timing of the fe pins (``make fe-stream-report``),
+least slack of partitions 2 and 3 in ns:
+
+=================== ================= =================
+stage               before            after
+=================== ================= =================
+placement           +1.216 / +1.112   +1.621 / +1.639
+global route        +0.570 / +0.558   +0.765 / +0.826
+final (router)      +0.451 / +0.471   +0.930 / +0.978
+=================== ================= =================
+
+The 136 repeaters replaced 187 repair buffers. The routed nets hold 98 mm
+of wire: 44% on Metal5, 35% on Metal3, 19% on Metal4 and 3% on Metal2. The
+top's own setup at the final stage went from +0.250 to +0.410 ns.
+
+6. The top's scan enable tree and south port buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 394c0dc. Cause: built at 6.25 ns, repair had strung the top's
+scan_en as a chain, and the clock gates' test enables sat 40 to 46 buffers
+behind the port, so ``make gate-checks`` could not trace 11 of the top's 47
+test enables to scan_en within its 32 buffers. Release 1.4's layout had them
+within 32. Fix: the reset tree script builds the same planned tree for a
+named port, and the top's scan_en gets one (294 buffers in 4 levels to 2,022
+pins, 439 repair buffers removed, every test enable 4 buffers from the
+port). With the new tree, repair at global route met a scan input, scan_in[44],
+1.2 mm from the first flop of its chain behind the buf_1 that the port
+buffer step stands above its pin (1.51 ns, -0.812 ns): those input buffers
+are now a buf_4, as the output buffers already were. Measured at the final
+stage: setup +0.424 ns, hold +0.054 ns, no antenna net, 8,508 placed cells.
+
+Tried and not kept
+~~~~~~~~~~~~~~~~~~
+
+- Correlator sums kept as a low part, a high part and the carry between
+  them (split at bit 10, then at bit 8): the correlator class left the
+  failing list in synthesis (-0.573 ns before), but the split at bit 10 put
+  the scan-inserted area at 439,047 um2, over the band's 438,600, and the
+  split at bit 8 left 437,089 um2 (53.8%) for 32 more flops. It also added a
+  mutant survivor (bit 19 of one element's sum, which no output reads).
+  Changes 1 and 2 brought the correlator class to +0.266 ns at sign-off
+  without it, so it was not taken.
+- Three changes to the top's RTL: a carry-save first level of the final
+  sum, the read code computed as in the capture beat, and the timebase's
+  move decision decoded from the difference. Each shortened its class in
+  synthesis (first level +1.62 ns, read code +1.18 ns), but the top's own
+  paths already passed at 6.25 ns after change 1, and the timebase change
+  added a mutant survivor (bit 5 of the -1,699 cycle limit). None was
+  taken; the top's RTL is release 1.4's.
+- The first fe stream run kept the nets' dont_touch from before the first
+  repair, which then rebuffered the port net ahead of the repeaters (three
+  buf_2 in front of them, partition 2 at -0.023 ns at placement); the stage
+  now runs after that repair and removes its buffers.
+
+Registers added or moved
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================ ===== =============================================
+register                         flops reason
+================================ ===== =============================================
+``u_eigen_tracker.read_index``   8     moved ahead of the index select: replaces
+(two copies of 4 bits)                 the select flag ``index_from_product`` (1
+                                       flop) and holds the index that release 1.4
+                                       selected with it, registered a cycle early
+                                       (change 3)
+``u_combiner.lane_sum_first``    1     ``lane_sum_beat == 0`` decoded a stage
+                                       earlier (change 4)
+================================ ===== =============================================
+
+No output and no later register changes its cycle: both registers hold in
+every cycle what release 1.4 computed from other registers in that cycle.
+Synthesis retimed nothing and every register keeps its RTL name, so the
+equivalence checker proves the routed netlists against this RTL with no
+retimed list (``make equiv-final``), and sign-off's rtl check passes without
+a [[retimed]] entry.
