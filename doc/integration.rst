@@ -7,8 +7,16 @@ integration places and times ``rx_core`` alone. The partition's views are
 delivered as well, for checks across the hierarchy. Pin positions are listed
 in the floorplan description (Pin orders).
 
-Release 1.4 keeps release 1.3's outline, pins, clock and reset ports, scan
-ports, supply grid and function, and lowers its power. Its hand-off carries
+Release 1.5 keeps release 1.4's outline, pins, clock and reset ports, scan
+ports, supply grid and function, and adds a second speed grade: the same
+layout of each level is signed off with ``clk_core`` at 136 MHz (7.352 ns)
+and at 160 MHz (6.25 ns). Its hand-off carries one SDC a level, mode and
+grade and both grades' sign-off reports. The insertion delays, port budget
+slacks and power of both grades are given side by side below, generated
+from the release run by ``make integration-tables``.
+
+Release 1.4 kept release 1.3's outline, pins, clock and reset ports, scan
+ports, supply grid and function, and lowered its power. Its hand-off carried
 both levels as built from RTL. Where a figure below is not marked otherwise,
 it comes from the release 1.3 run, commit 6ed62a4: the sign-off runs of the
 partition and of the top after the rounding ECO, which release 1.3's
@@ -294,16 +302,18 @@ LEVEL_shift_typ.lib,
 LEVEL_shift_fast.lib
 LEVEL.v, LEVEL_power.v           routed netlist, without and with supply pins
 LEVEL_CORNER.spef                sign-off's extraction at each of the three corners
-LEVEL_func.sdc, LEVEL_shift.sdc  each mode's constraints with the input drivers, written out so
-                                 that they read without the sign-off's SDC procedures, with the
-                                 port reference registers taken on sign-off's slow extraction
+LEVEL_MODE_GRADE.sdc             each mode's constraints at each grade (``func`` or ``shift``,
+                                 ``136`` or ``160``) with the input drivers, written out so that
+                                 they read without the sign-off's SDC procedures, with the port
+                                 reference registers taken on that grade's sign-off extraction
 LEVEL.stil                       scan description (IEEE 1450) of the routed netlist: chains,
                                  cells in shift order, shift waveform and procedures
 LEVEL_scan_cells.csv             scan cells in shift order with their RTL register, polarity,
                                  clock and inversions
-LEVEL_signoff.json               the sign-off report of the level
+LEVEL_signoff.json,              the sign-off reports of the level at 136 and 160 MHz
+LEVEL_160_signoff.json
 MANIFEST                         every file with its level, kind, corner or mode, the release
-                                 (1.4), the commit it was built from (marked when the tree is
+                                 (1.5), the commit it was built from (marked when the tree is
                                  dirty) and its sha256
 ================================ ================================================================
 
@@ -312,7 +322,7 @@ corners loaded gives every view the slow clock-to-output, which hides hold
 misses at the top. The driving cells stay out of the views, whose arcs would
 otherwise include the driver's delay. Each level is extracted by sign-off in
 a run of its own, and ``make handoff`` stops unless that extraction equals
-the one of the level's sign-off run.
+the one of both of the level's sign-off runs, one a grade.
 
 ``make view-check`` times the top with the partition's views against flat
 timing, both on sign-off's parasitics, at the slow and fast corners in both

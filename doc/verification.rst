@@ -543,6 +543,50 @@ The power split and the second window are measurements, which the targets
 do not read. A change is judged on the targets, and the second window and
 run show that its saving does not come from the measured window alone.
 
+Release 1.5
+-----------
+
+Release 1.5 signs one layout of each level off at 136 MHz and at 160 MHz
+(6.25 ns) with release 1.4's function. The 136 MHz configurations run the
+locked benches, the trace bench and the partition bench unchanged. The
+160 MHz configurations run the same benches at 6.25 ns from their own design
+files, which differ only in the period; the top's register test runs from
+``tb/rx_core_tb_fabric_phase.sv``, a copy of the locked top bench whose only
+change is a fabric clock of 10.075 ns, whose edges walk through the core
+cycle (design review, SG-5). ``make fabric-phase-bench`` writes the copy and
+``make fabric-phase-check`` fails unless the copy differs from the locked
+bench in that one line. Sign-off's gate simulation, equivalence, coverage
+and mutants run in each configuration on the one netlist of each level.
+
+``make signoff`` runs the checks above at 136 MHz on the new layout, and
+again at 160 MHz those that depend on the period, with outputs named for the
+grade:
+
+==================== ======================= ============================================= ===========================================
+check                target                  what it checks                                probe
+==================== ======================= ============================================= ===========================================
+flat timing          ``flat-timing``         both grades, each on its own sign-off run's   ``flat-timing-probe``: each grade's
+                     ``GRADE=160``           extraction; the session's clock periods must  figures on the other grade's run
+                                             equal that run's
+timing classes       ``timing-classes``      failing setup endpoints at 6.25 ns by class   ``timing-classes-probe``: a garbled row,
+                                             in both 160 MHz runs and flat timing          a flat list cut short, a run timed at
+                                                                                           the other grade
+view check           ``view-check``          the partition's views against flat timing at  ``view-grade-probe``: each grade with the
+                     ``GRADE=160``           each grade                                    other's figures
+clock gates          ``gate-checks``         every gate's enable at 6.25 ns and its test   ``gate-checks-probe``: also the 136 MHz
+                     ``GRADE=160``           enable from scan_en                           figures on the 160 MHz run
+power by grade       ``power-grades``        both levels at both grades by sign-off's      ``power-grades-probe``: a 160 MHz top that
+                                             classes, with the banks' hand count; each     counted the 136 MHz partition run, a
+                                             top counted its own grade's partition run     report at the wrong period
+grade figures        ``grade-vars``          the constraints' figures of each grade        ``grade-vars-probe``
+                                             against its limits
+==================== ======================= ============================================= ===========================================
+
+The two registers added inside their cycle (specification, Registers of
+release 1.5) are covered by the benches cycle for cycle at both periods,
+by the trace test, by equivalence of the routed netlists against the RTL,
+and by the tracker's mutant proof, which relates ``read_index``.
+
 Not covered
 -----------
 
