@@ -25,6 +25,7 @@ build/subarray/%: export SIGNAL_LAYERS = Metal2-Metal5
 # 0.05 ns of the router's worst, 0.057 ns, rounded up (runs/hold_margins.rst)
 build/subarray/%: export HOLD_MARGIN = 0.06
 build/subarray/%: export PORT_HOLD_MARGIN =
+build/subarray/%: export SCAN_HOLD_MARGIN =
 build/subarray/%: export BLOCK_GDS =
 build/subarray/%: export BLOCK_FAST_LIBS =
 build/subarray/%: export ABSTRACT_OPTIONS = -bloat_factor 3
@@ -44,6 +45,7 @@ build/rx_core/%: export SIGNAL_LAYERS = Metal2-TopMetal1
 # top's clock tree (runs/hold_margins.rst)
 build/rx_core/%: export HOLD_MARGIN = 0.06
 build/rx_core/%: export PORT_HOLD_MARGIN = 0.04
+build/rx_core/%: export SCAN_HOLD_MARGIN = 0.06
 build/rx_core/%: export BLOCK_GDS = build/subarray/final.gds
 build/rx_core/%: export BLOCK_FAST_LIBS = build/subarray/subarray_fast.lib
 build/rx_core/%: export ABSTRACT_OPTIONS = -bloat_occupied_layers
@@ -860,6 +862,7 @@ fe-stream-report: export BLOCK_LEFS = build/subarray/subarray.lef
 fe-stream-report: export BLOCK_LIBS = build/subarray/subarray_slow.lib
 fe-stream-report: export BLOCK_FAST_LIBS = build/subarray/subarray_fast.lib
 fe-stream-report: export PORT_HOLD_MARGIN = 0.04
+fe-stream-report: export SCAN_HOLD_MARGIN = 0.06
 fe-stream-report: $(FE_DATABASE) flow/rx_core/fe_stream_report.tcl
 	DATABASE=$(FE_DATABASE) GUIDES=$(FE_GUIDES) \
 	PARASITICS=$(if $(filter placed,$(FE_STAGE)),placement,$(if $(filter global_routing,$(FE_STAGE)),global_routing,$(FE_SPEF))) \

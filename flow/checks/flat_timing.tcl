@@ -41,7 +41,7 @@ foreach {delay suffix} {max setup min hold} {
     }
 }
 # every failing setup endpoint with its startpoint, for the timing classes
-set endpoints [open $reports/flat_${mode}_${corner}_endpoints.tsv w]
+set endpoints [open $reports/${report_name}_endpoints.tsv w]
 puts $endpoints [format "period\tclk_core\t%.4f" [get_property [get_clocks clk_core] period]]
 set failing [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
 foreach path $failing {

@@ -44,3 +44,11 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 puts "[[ord::get_db_block] getName]: $moved port buffers above their pins"
+
+# at global route this runs after the stage's hold repair, and a buf_4 at an
+# input takes less time than the buffer that repair saw: flat timing found
+# scan_in[41] at -0.044 ns. Hold is repaired again on the moved buffers.
+if {[info exists ::clock_tree_built]} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+}
