@@ -181,3 +181,46 @@ Open and unchecked
   above covers the committed margins.
 - The measurement covers functional mode. Sign-off's shift-mode hold equals
   the functional figure within 1 ps in every layout here.
+
+Release 1.5: the top's scan inputs
+----------------------------------
+
+Release 1.5's top, built at 6.25 ns with a planned scan_en tree and a buf_4
+at each input that the port buffer step stands above a south pin (speed
+grade record, changes 5 and 6), passed sign-off at both grades in run 17
+(commit 394c0dc), but flat timing missed hold at the fast corner in both
+modes and at both grades: scan_in[41] into u_core_regs.top_read_data[19], the
+first flop of the top's chain 41, at -0.044 ns (sign-off's own session of the
+top +0.059 ns). Two causes add. The port buffer step runs at global route
+after the stage's hold repair, and its buf_4 takes less time than the buffer
+that the repair saw. And flat timing reads these ports worse than the
+router: ``make hold-difference`` on run 17's layout, against run 17's
+sign-off and flat reports, gives at the top's own scan inputs
+
+=================== ================ ================ ============ ============
+port                router, global   router, final    flat         difference at
+                    route estimates  extraction                    global route
+=================== ================ ================ ============ ============
+scan_in[41]         +0.025 ns        +0.054 ns        -0.044 ns    +0.069 ns
+scan_in[40]         +0.042 ns        +0.066 ns        -0.027 ns    +0.069 ns
+scan_in[43]         +0.114 ns        +0.106 ns        +0.028 ns    +0.086 ns
+dm_block_strobe     +0.082 ns        +0.098 ns        +0.049 ns    +0.033 ns
+=================== ================ ================ ============ ============
+
+Following the rule above (the largest difference where repair sets the
+slack, and a guard of 0.05 ns), the top's scan inputs on clk_core keep
+0.069 + 0.05, rounded to 0.12 ns: the top's margin of 0.06 ns and 0.06 ns
+more at those ports (SCAN_HOLD_MARGIN in flow/layout.mk, read by
+flow/common/timing.tcl as PORT_HOLD_MARGIN is for the dm inputs). Hold is
+also repaired again at the end of the port buffer step at global route.
+scan_in[43], whose difference is larger, keeps +0.028 ns in flat timing at
+its own slack and was not set by repair. The layout with both changes
+(commit 9a64fa1), timed by ``signoff run signoff/rx_core.toml --only
+timing`` and flat timing on the sign-off extraction of both levels::
+
+    figures: period_ns=7.352 setup_slack_ns=0.84116 hold_slack_ns=0.073774 ...
+    flat timing: func fast_1p32V_m40C setup 1.672 ns, hold 0.045 ns
+    flat timing: shift fast_1p32V_m40C setup 27.690 ns, hold 0.045 ns
+
+The top's hold class grew from 172 to 197 cells, and its placed cells from
+8,508 to 8,525.

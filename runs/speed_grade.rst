@@ -277,6 +277,20 @@ buffer step stands above its pin (1.51 ns, -0.812 ns): those input buffers
 are now a buf_4, as the output buffers already were. Measured at the final
 stage: setup +0.424 ns, hold +0.054 ns, no antenna net, 8,508 placed cells.
 
+7. Hold at the top's scan inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 9a64fa1. The record run of change 6 (run 17 of runs/make_signoff.rst)
+passed sign-off on all four configurations, but flat timing missed hold by
+-0.044 ns at scan_in[41], the first flop of the top's chain 41, at both
+grades: change 6's buf_4 at the south inputs is faster than the buffer that
+the stage's hold repair saw, and flat timing reads these ports 0.069 ns
+worse than the router at global route. Hold is repaired again after the port
+buffer step, and the top's scan inputs keep 0.06 ns more hold in hand (hold
+margins record, release 1.5). Expected: flat hold about +0.05 ns. Measured:
++0.045 ns at the fast corner in both modes; the top's sign-off setup at
+136 MHz +0.841 ns.
+
 Tried and not kept
 ~~~~~~~~~~~~~~~~~~
 
