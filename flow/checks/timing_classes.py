@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
 """Failing setup endpoints of the partition, the top and flat timing, by timing class.
 
+For a sign-off run each class also gets its least setup slack over every
+timed endpoint, failing or not (column "least"); flat timing lists only the
+endpoints at or under zero slack, so its column stays empty.
+
 usage: timing_classes.py --period NS [--partition STA_TSV] [--top STA_TSV] [--flat ENDPOINTS_TSV] [--list OUT_TSV]
 
 Exits 2 on an input that is missing, cannot be read or was timed at another
@@ -121,6 +125,7 @@ def read_signoff(path, level, expected):
     period = None
     endpoints = 0
     failing = []
+    timed = []
     unclassed = 0
     for number, line in enumerate(read_lines(path), 1):
         fields = line.split("\t")
@@ -141,6 +146,7 @@ def read_signoff(path, level, expected):
             raise Unreadable(f"{path}:{number}: unparsed slack")
         if fields[1] == "max" and (kind in SETUP_KINDS or "gating" in kind):
             endpoints += 1
+            timed.append((kind, slack, fields[5], fields[6]))
             if slack < 0:
                 failing.append((kind, slack, fields[5], fields[6]))
         elif kind in OTHER_KINDS or "gating" in kind:
@@ -154,7 +160,10 @@ def read_signoff(path, level, expected):
     notes = [f"{endpoints} setup endpoints timed"]
     if unclassed:
         notes.append(f"{unclassed} failing recovery checks not classed")
-    return classed(failing, level), notes
+    least = {}
+    for name, slack, _, _ in classed(timed, level):
+        least[name] = min(slack, least.get(name, slack))
+    return classed(failing, level), notes, least
 
 
 def read_flat(path, expected):
@@ -190,7 +199,7 @@ def read_flat(path, expected):
         raise Unreadable(f"{path}: no end line, so the list may be cut short")
     if total != len(lines) - 2:
         raise Unreadable(f"{path}: end line counts {total} endpoints, the list holds {len(lines) - 2}")
-    return classed(failing, "flat"), [f"{total} endpoints at or under zero slack listed"]
+    return classed(failing, "flat"), [f"{total} endpoints at or under zero slack listed"], {}
 
 
 def classed(failing, level):
@@ -201,20 +210,21 @@ def classed(failing, level):
     return rows
 
 
-def summary(label, path, rows, notes):
+def summary(label, path, rows, notes, least):
     worst = min((slack for _, slack, _, _ in rows), default=0.0)
     total = sum(slack for _, slack, _, _ in rows)
     print(f"{label}: {path}")
     print(f"  {len(rows)} failing endpoints, worst {worst:+.3f} ns, total {total:.3f} ns; {', '.join(notes)}")
-    print(f"  {'class':<30} {'count':>6} {'worst':>8} {'total':>9}  worst endpoint <- startpoint")
+    print(f"  {'class':<30} {'count':>6} {'worst':>8} {'total':>9} {'least':>8}  worst endpoint <- startpoint")
     for key, title in CLASSES:
         members = sorted((row for row in rows if row[0] == key), key=lambda row: row[1])
+        low = f"{least[key]:+.3f}" if key in least else ""
         if not members:
-            print(f"  {title:<30} {0:>6} {'':>8} {'':>9}")
+            print(f"  {title:<30} {0:>6} {'':>8} {'':>9} {low:>8}")
             continue
         _, slack, end, start = members[0]
         total = sum(row[1] for row in members)
-        print(f"  {title:<30} {len(members):>6} {slack:>+8.3f} {total:>9.3f}  {end} <- {start}")
+        print(f"  {title:<30} {len(members):>6} {slack:>+8.3f} {total:>9.3f} {low:>8}  {end} <- {start}")
 
 
 def main():
@@ -233,10 +243,10 @@ def main():
     try:
         for level, path in runs:
             if level == "flat":
-                rows, notes = read_flat(path, options.period)
+                rows, notes, least = read_flat(path, options.period)
             else:
-                rows, notes = read_signoff(path, level, options.period)
-            summary(level, path, rows, notes)
+                rows, notes, least = read_signoff(path, level, options.period)
+            summary(level, path, rows, notes, least)
             listed += [(level, *row) for row in rows]
     except Unreadable as error:
         print(f"timing classes: cannot class: {error}", file=sys.stderr)
