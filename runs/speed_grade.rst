@@ -291,6 +291,42 @@ margins record, release 1.5). Expected: flat hold about +0.05 ns. Measured:
 +0.045 ns at the fast corner in both modes; the top's sign-off setup at
 136 MHz +0.841 ns.
 
+Before and after by class at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before is the baseline above (release 1.4's layouts); after is release
+1.5's layouts in the 160 MHz sign-off runs of run 18 (commit 9a64fa1) and
+``make timing-classes``. A failing class gives its count and worst slack,
+a passing one its least slack over every timed endpoint, in ns. Flat timing
+lists only failing endpoints: before 2,863 of them (-0.776 ns), after none,
+its worst setup +0.029 ns.
+
+=========================== ================ ================ =========== ===========
+class                       partition before top before       partition   top after
+                                                              after
+=========================== ================ ================ =========== ===========
+tracker read and shifter    448, -0.775                       +0.109
+correlator adders           93, -0.685                        +0.266
+tracker multiply-accumulate 71, -0.682                        +0.184
+history reads               61, -0.591                        +0.363
+combiner products and sums  27, -0.435                        +0.029
+top alignment and final sum                  62, -0.716                   +0.341
+others                      passed           1, -0.034        +0.654      +0.873
+front-end stream            +0.341           +0.209           +0.333      +0.582
+demodulator ports                            +0.463                       +0.505
+partition port budgets      +0.419           +0.361           +0.289      +0.324
+clock-gate enables          +0.687           +0.642           +0.661      +1.245
+=========================== ================ ================ =========== ===========
+
+The baseline gave the least slack of four passing classes only, so the
+partition's "others" before reads "passed". The narrowest
+class after is the combiner's digit registers from ``lane_input.beat``
+(+0.029 ns), which no change touched. The beat's decode passes five
+levels of fanout buffers (1.8 ns), and a nand4_1 of the digit select then
+drives 104 fF at 1.87 ns of slew (1.56 ns alone). It sets the partition's
+setup slack at 6.25 ns; a stronger select cell or a registered decode is
+where the next time would come from.
+
 Tried and not kept
 ~~~~~~~~~~~~~~~~~~
 
