@@ -125,3 +125,12 @@ make_signoff 16,subarray,release,0.293,0.000,0.087,0,0,480063
 make_signoff 16,rx_core,release,0.353,0.000,0.064,0,0,189084
 speed_grade_bank_clock at 6.25 ns,subarray,global route,0.276,0.000,0.066,1,,
 speed_grade_bank_clock at 6.25 ns,subarray,sign-off slack only,-0.287,-0.607,0.078,,0,482355
+speed_grade A 7f489d7,subarray,sign-off 160 MHz slack only,-0.074,,,,,
+speed_grade 5 9c89817,rx_core,global routing,0.459,0.000,0.055,,,
+speed_grade 5 9c89817,rx_core,final,0.410,0.000,0.078,,0,193584
+speed_grade 6 394c0dc,rx_core,final,0.424,0.000,0.054,,0,195008
+speed_grade 7 9a64fa1,rx_core,final,0.362,0.000,0.078,,0,196942
+make_signoff 18,subarray,record 136 MHz,0.289,0.000,0.063,0,0,482249
+make_signoff 18,subarray_160,record 160 MHz,0.029,0.000,0.063,0,0,482249
+make_signoff 18,rx_core,record 136 MHz,0.841,0.000,0.074,0,0,196942
+make_signoff 18,rx_core_160,record 160 MHz,0.324,0.000,0.074,0,0,196942

@@ -327,6 +327,65 @@ drives 104 fF at 1.87 ns of slew (1.56 ns alone). It sets the partition's
 setup slack at 6.25 ns; a stronger select cell or a registered decode is
 where the next time would come from.
 
+Release 1.5's layouts at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of run 18 (commit 9a64fa1, the record run), whose layouts the
+release run 19 rebuilt; setup at the slow corner, hold at the fast corner.
+
+============================== ============ ============ ============ ============
+figure                         subarray     subarray     rx_core      rx_core
+                               136 MHz      160 MHz      136 MHz      160 MHz
+============================== ============ ============ ============ ============
+setup / hold slack (ns)        +0.289 /     +0.029 /     +0.841 /     +0.324 /
+                               +0.063       +0.063       +0.074       +0.074
+flat setup / hold (ns)                                   +0.556 /     +0.029 /
+                                                         +0.045       +0.045
+power (mW)                     18.635       21.971       80.305       94.627
+power with the banks' hand     20.185       23.794       86.506       101.921
+count (mW)
+banks: sign-off / hand count   0.261 /      0.306 /
+(mW)                           1.811        2.130
+top's own logic (mW)                                     5.764        6.744
+static IR drop, worst rail     0.095%       0.113%       0.039%       0.046%
+============================== ============ ============ ============ ============
+
+The bank clock advance in this layout, from the clock tree stage: banks 0 to
+3 at 0.344, 0.349, 0.366 and 0.347 ns ahead of their capture flops. The
+partition's history reads keep +0.363 ns at 6.25 ns at sign-off.
+
+Placed cells by class, without fill, against release 1.4 (run 16), from
+``make cell-classes``:
+
+================================ ======== ======== ======== ========
+class                            subarray subarray rx_core  rx_core
+                                 1.4      1.5      1.4      1.5
+================================ ======== ======== ======== ========
+logic                            14,594   14,904   3,238    3,326
+logic restructured by repair     33       17       24       54
+flops                            4,341    4,349    1,971    1,971
+clock gates                      82       82       47       47
+clock tree buffers               847      811      435      471
+reset and scan enable trees      669      670      269      563
+repair buffers                   2,816    2,729    1,619    1,245
+hold buffers                     283      189      193      197
+antenna diodes                   0        1        532      513
+tie cells                        1,018    1,018    2        2
+other                            0        4        0        136
+total                            24,683   24,774   8,330    8,525
+================================ ======== ======== ======== ========
+
+Over release 1.4's counts (the ceiling stays release 1.3's 25,443 and
+8,854): the partition's +91 cells are +310 logic cells from synthesis at
+6.25 ns, +8 flops (the read index for one select flag, and the frame
+restart), the 4 bank clock branch buffers and one antenna diode, against 36
+fewer tree buffers, 87 fewer repair buffers and 94 fewer hold buffers. The
+top's +195 are the scan_en tree (+294, replacing 439 chain buffers that
+were counted as repair buffers), the 136 fe repeaters (replacing 187 repair
+buffers), +88 logic and +30 restructured cells from synthesis and repair at
+6.25 ns, +36 tree buffers and +4 hold buffers at the scan inputs' margin,
+against 374 fewer repair buffers and 19 fewer antenna diodes.
+
 Tried and not kept
 ~~~~~~~~~~~~~~~~~~
 
