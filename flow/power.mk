@@ -54,9 +54,13 @@ POWER_MACRO_LIB = $(shell grep RM_IHPSG13_2P_256x32_c2_bm_bist build/tech/lib_ty
 POWER_TYP_SPEF = parasitics/typ_1p20V_25C.spef
 
 # LABEL, LEVEL, TOP, LIBS, BENCH
+# the memories' behavioral models dump real variables (time_a, time_b),
+# whose values OpenSTA's VCD reader cannot parse ("Error: stoll", release 1.5
+# run 19); they are no nets of the netlist and are left out of its copy
 define power_window
+awk '/^\$$var real /{next} /^r/{next} {print}' $(POWER_OUT)/$(1).vcd > $(POWER_OUT)/$(1)_nets.vcd
 LIB_FILES="$(4)" NETLISTS=$(POWER_BUILD)/$(2)/final.v TOP=$(3) SPEF=$(POWER_BUILD)/signoff/$(2)/$(POWER_TYP_SPEF) \
-SDC_FILES="constraints/$(3)_func.sdc constraints/$(3)_drivers.sdc" SCOPE=$(5)/dut VCD=$(POWER_OUT)/$(1).vcd \
+SDC_FILES="constraints/$(3)_func.sdc constraints/$(3)_drivers.sdc" SCOPE=$(5)/dut VCD=$(POWER_OUT)/$(1)_nets.vcd \
 REPORT=$(POWER_OUT)/$(1).rpt LABEL=$(1) $(POWER_STA) flow/checks/power_window.tcl > $(POWER_OUT)/$(1)_power.log 2>&1 \
     || { tail -5 $(POWER_OUT)/$(1)_power.log; false; }
 @grep -h "^power window:" $(POWER_OUT)/$(1)_power.log

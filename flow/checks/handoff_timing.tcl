@@ -35,6 +35,19 @@ read_sdc $::env(SDC)
 # hold the worst paths of the runs they are compared with
 report_checks -path_delay max -group_path_count 100 -digits 4 > $out/${name}_setup.rpt
 report_checks -path_delay min -group_path_count 100 -digits 4 > $out/${name}_hold.rpt
+# the worst path of every port as well, as flat timing reports them, since
+# the hand-off's port reference can put another port path first (release
+# 1.5: flat timing's worst hold, dm_block_strobe, was not among this
+# session's worst 100)
+foreach {delay suffix} {max setup min hold} {
+    foreach way {from to} ports [list [all_inputs] [all_outputs]] {
+        foreach port $ports {
+            if {[llength [find_timing_paths -path_delay $delay -$way $port]] > 0} {
+                report_checks -path_delay $delay -$way $port -digits 4 >> $out/${name}_$suffix.rpt
+            }
+        }
+    }
+}
 
 proc worst_path {delay} {
     set worst {}
