@@ -112,7 +112,7 @@ same utilization and a band of 100 um.
 
    The placed partition, with the macro column on the west, the pin
    channels and their mouths shaded, and the pins on the north edge
-   (release 1.4 run, run 16 of the make_signoff record, commit ec58957).
+   (release 1.5 release run, run 19 of the make_signoff record, commit 938f908).
 
 .. figure:: figures/subarray_routed.png
    :width: 100%
@@ -268,8 +268,8 @@ partition  position     orientation pin edge
 
    The placed top: the strip's cells between the two rows of partitions and
    the plain channel between the columns, with the scan and AHB-Lite pins
-   on the south edge (release 1.4 run, run 16 of the make_signoff record,
-   commit ec58957).
+   on the south edge (release 1.5 release run, run 19 of the make_signoff record,
+   commit 938f908).
 
 .. figure:: figures/rx_core_routed.png
    :width: 100%

@@ -42,8 +42,10 @@ sinks.
 
 .. include:: integration/clocks.rst
 
-At the slow corner the skew is 0.142 ns at the top and 0.165 ns in the
-partition. In the flat design (latest arrival) ``clk_core`` reaches the four
+At the slow corner the skew of release 1.5 is 0.144 ns at the top and
+0.231 ns in the partition, whose banks are clocked 0.34 to 0.37 ns ahead of
+their capture flops on purpose (floorplan description, Clock tree). One
+layout serves both grades, so the insertion delays are the same at both. In the flat design (latest arrival) ``clk_core`` reaches the four
 partition clock pins at 0.619 ns at the slow corner and 0.237 ns at the fast
 corner. In shift mode both clocks run at 25 MHz.
 
@@ -77,6 +79,11 @@ the slow corner, because a flop's recovery time grows with the slew at its
 reset pin. At sign-off the worst recovery slack (slow corner) and removal
 slack (fast corner) are +0.741 and +0.267 ns in the partition and +4.446 and
 +0.435 ns at the top.
+
+From release 1.5 the top's ``scan_en`` has the same kind of planned tree:
+294 buffers in four levels from the port to 2,022 pins, one buffer beside
+each partition's ``scan_en`` pin, every clock gate's test enable four
+buffers from the port.
 
 Port budgets
 ------------
@@ -175,6 +182,16 @@ lowers the power at the same function. Its targets are 10% below release
 logic (power targets run record). Release 1.3's split by class, unit and
 register group, from which the changes were chosen, is in the power recovery
 run record.
+
+Release 1.5 at both grades (the release run of the make_signoff run
+record), by sign-off's classes, with the banks' hand count scaled to each
+grade's clock:
+
+.. include:: integration/power.rst
+
+The static IR drop of release 1.5 is 0.095% (136 MHz) and 0.113% (160 MHz)
+of the partition's 2%, and 0.039% and 0.046% of the top's 1% (sign-off's
+worst rail).
 
 Release 1.4 (run 16 of the make_signoff run record):
 

@@ -422,3 +422,79 @@ floorplan as it should, at 54.67%, but the probe expected release 1.3's
 54.5x%. Commit d84d11a makes the probe accept any figure over the band, and
 it passed on run 16's build. The banks' power was counted again (1.81 mW a
 partition), and sign-off still counts 0.27 mW, so the tool row stays.
+
+Release 1.5
+-----------
+
+Release 1.5 signs one layout of each level off at 136 and 160 MHz
+(runs/speed_grade.rst). ``make signoff`` now runs the four configurations
+(subarray, rx_core, subarray_160, rx_core_160), the project checks at
+136 MHz and the grade-dependent ones again at 160 MHz. Three clean checkouts
+ran it with an empty build folder:
+
+================== ======= ======================== ====== =================================================
+run                commit  options                  wall   result
+================== ======= ======================== ====== =================================================
+17                 394c0dc ``--record``             4,493  PASS on all four configurations; flat timing
+                                                           failed hold at both grades, scan_in[41] at
+                                                           -0.044 ns, and timing-classes found no 160 MHz
+                                                           flat list; every other check passed
+18                 9a64fa1 ``--record``             4,104  PASS on all four configurations, every project
+                                                           check passed at both grades; runs/signoff.csv
+                                                           taken from it (commit 938f908)
+19 (release)       938f908 ``--release``            3,193  PASS on all four configurations, every project
+                                                           check passed at both grades; after it,
+                                                           handoff passed, handoff-timing failed at both
+                                                           grades and power-second failed (below)
+================== ======= ======================== ====== =================================================
+
+Run 17's two faults are change 7 of the speed grade record (hold at the
+top's scan inputs) and the endpoint list's name in flat timing; commit
+9a64fa1 mends both. Run 17's checkout then ran every probe of the new checks
+(runs/speed_grade_checks.rst). Runs 18 and 19 built the same layouts as the
+trial build of commit 9a64fa1 (``final.def`` of both levels the same).
+
+Run 19 built the same layouts as run 18 (``final.def`` of both levels the
+same). Its figures agree with run 18's but for the 160 MHz top's mutants and
+coverage: sign-off drew the top's mutants again and found survivor 3
+(``subarray_regs.sv:52``, write_bit stuck at 0 in partition 3), 29 of 30
+(96.7%, at least 85%), with line and branch coverage 99.7% and 98.5% and
+``subarray_regs.sv:117`` uncovered; run 18 gave 100%, 99.8% and 98.7%. The
+cause of the difference was not found in this release.
+
+After ``make signoff`` the same checkout ran ``make handoff`` (release 1.5),
+every probe of the checks, ``integration-tables``, ``power-split`` at both
+grades, ``hold-difference``, ``cell-classes``, ``fe-stream-report``,
+``pictures`` and ``channel-paths``, each with exit status 0. Two failed:
+
+- ``make handoff-timing`` at both grades. The hand-off SDC took its port
+  reference register from the router's timer (``first[0]``) where sign-off
+  took ``align_shadow[11]``, 0.05 ns apart, and the hand-off session's
+  report did not hold flat timing's worst hold path (dm_block_strobe).
+  Commit (after the release) takes each clock's reference pin from
+  sign-off's effective constraints and reports the worst path of every
+  port, as flat timing does; rerun on run 19's build, one failure remains at
+  both grades: the hand-off session's worst setup path, partition 2 to
+  scan_out[23], +0.2833 ns at 160 MHz, which sign-off reports as an
+  ``output setup`` check at +0.5169 ns. That is release 1.4's open item on
+  output ports (runs/handoff_timing.rst), now on the worst path. It stays
+  open.
+- ``make power-second``: OpenSTA's VCD reader stopped (``Error: stoll``) on
+  the real variables that the memories' behavioral models dump. The power
+  windows now read a copy without them; rerun on run 19's build, the
+  partition's second window is 18.608 mW against 18.635 mW and the core's
+  80.193 mW against 80.305 mW.
+
+Log excerpt of run 19::
+
+    SIGNOFF PASS subarray: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rx_core: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS subarray_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rx_core_160: 31 passed; not applicable: frozen, rebuilt, faults
+    power targets: 9 of 9 met
+    power grades: power: 160 MHz: subarray 21.971 mW, 23.794 mW with the banks' hand count (2.130 mW); rx_core 94.627 mW, 101.921 mW with it, own logic 6.744 mW
+    run 19 make signoff SIGNOFF_OPTIONS=--release exit 0 wall 3193 s
+    run 19 after handoff exit 0 wall 9 s
+    run 19 after handoff-timing GRADE=136 exit 2 wall 22 s
+    run 19 after handoff-timing GRADE=160 exit 2 wall 19 s
+    run 19 after power-second exit 2 wall 60 s

@@ -8,35 +8,43 @@ combine their elements with 8-bit complex weights. The top (`rx_core`) keeps
 the common frame timeline, generates the pilot code, aligns and adds the four
 partial sums and carries a 32-bit AHB-Lite slave on the fabric clock.
 
-Release 1.4 lowers the power of both levels by 21% at release 1.3's
-function, cycle for cycle: operands are held still where no register takes
-them, registers that load once a frame, a block or a write-back are clocked
-behind gates, and the top's alignment line became a ring in which one entry
-is written a frame (runs/power_recovery.rst). Both levels are implemented
-from RTL, within release 1.3's outlines, with release 1.3's rounding folded
-into `rtl/`, `model/` and `tb/` (runs/fold.rst).
+Release 1.5 adds a second speed grade: one layout of each level is signed
+off with `clk_core` at 136 MHz (7.352 ns, 17.0 Msps combined samples) and at
+160 MHz (6.25 ns, 20.0 Msps), with release 1.4's function cycle for cycle and
+in release 1.4's dies. Both grades are signed off. Synthesis and layout run
+at 6.25 ns; each bank's read clock leaves the tree 0.35 ns ahead of its
+capture flops, which stand at the bank's data pins; two registers move a
+select and a decode out of their paths inside their cycle; the front-end
+stream to the east partitions has planned repeaters and wider spacing in the
+strip; and the top's scan enable has a planned tree (runs/speed_grade.rst).
 
 ![routed core](doc/figures/rx_core_routed.png)
 
-The routed core of release 1.4: four partitions with their memory columns
+The routed core of release 1.5: four partitions with their memory columns
 on the outer edges around the top's strip; the supply grid is drawn faint
-under the signal wires (release 1.4 run, commit ec58957, run 16).
+under the signal wires (release 1.5 release run, commit 938f908, run 19).
 
-Release 1.4 is commit ec58957. `make signoff SIGNOFF_OPTIONS=--release`
+Release 1.5 is commit 938f908. `make signoff SIGNOFF_OPTIONS=--release`
 from a clean checkout of it, with an empty build folder, gave `SIGNOFF PASS`
-on the partition and on the top, and every project check passed, as did
-`make handoff` (MANIFEST release 1.4) and `make handoff-timing` on that build
-(run 16 of runs/make_signoff.rst). The figures were recorded first by run 15
-(commit 4af060f), which built the same layouts byte for byte. Release 1.3,
-with its patch, ECO stage and ECO sign-off configuration, builds at commit
-6ed62a4, and earlier releases stay buildable at their commits.
+on subarray, rx_core, subarray_160 and rx_core_160, and every project check
+of `make signoff` passed at both grades, as did `make handoff` (MANIFEST
+release 1.5), on that build (run 19 of runs/make_signoff.rst). The figures
+were recorded first by run 18 (commit 9a64fa1), which built the same layouts.
+Both grades are signed off. Not passed on that build: `make handoff-timing`
+at both grades, whose hand-off session finds partition 2 to scan_out[23]
+0.23 ns tighter than sign-off at 160 MHz (release 1.4's open item on output ports, now
+on the worst path), and `make power-second`, whose timer could not read the
+memories' real variables in the VCD; the second is mended after the release
+and both are listed under Open. Release 1.4 (commit ec58957) and earlier
+releases stay buildable at their commits.
 
-CI (`bash .ci/run`) passed on a clean clone of commit 00def74 with an empty
-HOME: 7 passed, 0 failed, the lock check passing at both levels (252 s on
-commit 365b30d).
+CI (`bash .ci/run`) passed on a clean clone of commit 9a64fa1 with an empty
+HOME: 10 passed, 0 failed, the bench and design checks at both grades among
+them.
 
 | release | commit | what changed |
 | --- | --- | --- |
+| 1.5 | 938f908 | a 160 MHz speed grade beside 136 MHz on one layout of each level: synthesis and layout at 6.25 ns, early bank read clocks and capture rows at the banks, the tracker's read index and the combiner's frame restart registered a cycle early, planned fe stream repeaters, a planned scan enable tree at the top |
 | 1.4 | ec58957 | power 21% lower at both levels at the same function: operand isolation in the correlators and the tracker, clock gates on low-duty registers, the top's alignment line as a ring; rounding folded into the RTL; fixed partition outline; hold margins derived from the router against sign-off and flat timing; routed setup repair at both levels |
 | 1.3 | 6ed62a4 | combined samples rounded to nearest, ties upward, before saturation; ID revision field (0x52580102); made as a functional ECO on release 1.2's routed top with its own sign-off configuration, frozen table and targets; the hand-off carries the ECO top |
 | 1.2 | 8f9feff | the top's strip sized from its cells and east-west wires (42 rows), the partition reshaped to 227 rows at the same utilization, the pin pitch held at 3.36 um, the hand-off built and timed from its own folder, pictures and integration tables redrawn |
@@ -45,70 +53,77 @@ commit 365b30d).
 
 ## Targets and results
 
-Figures of the release runs (release 1.3: run 13, release 1.4: run 16).
-Timing is extracted, with 5% OCV and the 3% setup uncertainty. Setup is at
-the slow corner and hold at the fast corner. Release 1.3's top is the ECO
-top; release 1.4's is built from RTL.
+Release 1.4 at 136 MHz (run 16) beside release 1.5 at 136 and 160 MHz, one
+layout of each level timed at both grades (run 19). Timing is extracted,
+with 5% OCV and each grade's setup uncertainty (0.221 ns at 136 MHz,
+0.1875 ns at 160 MHz). Setup is at the slow corner and hold at the fast
+corner. The 160 MHz grade has its own locked limits and no power or setup
+goals; release 1.4's goals hold at 136 MHz.
 
-| target | limit | subarray 1.3 | subarray 1.4 | rx_core 1.3 (ECO) | rx_core 1.4 |
-| --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| power, workload, typical corner | 1.4: <= 20.50 / 88.30 mW | 22.95 mW | 18.14 mW | 98.79 mW | 78.07 mW |
-| power with the banks' hand count | 1.4: <= 22.04 / 94.47 mW | 24.49 mW | 19.68 mW | 104.95 mW | 84.23 mW |
-| top's own logic (power less four partitions) | 1.4: <= 6.30 mW | | | 7.00 mW | 5.53 mW |
-| die | | 1,410.72 x 873.18 um | same | 2,866.56 x 1,920.24 um | same |
-| die area | 1,232,200 / 5,928,600 um2 (1.2 target 5,500,000) | 1,231,812 um2 | 1,231,812 um2 | 5,504,483 um2 | 5,504,483 um2 |
-| starting utilization (partition; top's strip) | 53% +/- 1%; 30.8% +/- 1% | 53.0% | 53.1% | 30.8% | 31.6% |
-| setup slack | >= 0 ns; 1.3 ECO and 1.4 >= +0.100 ns | +0.132 ns | +0.293 ns | +0.136 ns | +0.353 ns |
-| hold slack | >= 0 ns | +0.081 ns | +0.087 ns | +0.072 ns | +0.064 ns |
-| flat timing across the hierarchy, setup / hold | >= 0 ns | | | +0.128 / +0.072 ns | +0.293 / +0.064 ns |
-| top through the partition's views against flat | <= 25 ps | | | 2.7 ps | 3.2 ps |
-| clock skew, slow corner | | 0.165 ns | 0.184 ns | 0.143 ns | 0.140 ns |
-| combined samples | >= 17.0 Msps | | | 17.002 Msps | 17.002 Msps |
-| latency, fe port to dm port | <= 12 cycles | | | 8 cycles | 8 cycles |
-| mean error of dm at out_shift 1 / 6 | | | | +0.2500 / +0.0078 LSB | +0.2500 / +0.0078 LSB |
-| static IR drop per rail | 2% / 1% | 0.136% | 0.044% | 0.090% | 0.059% |
-| scan chain length | <= 500 | 10 x 434 | 9 x 434, 435 | unchanged from 1.2 | 374 to 375, 97 |
-| cells, synthesized / placed | 1.4: placed <= 25,443 / 8,854 | 19,694 / 25,443 | 19,947 / 24,683 | 5,362 / 8,854 | 5,399 / 8,330 |
-| DRC, LVS, antenna, stricter antenna deck | clean | clean | clean | clean | clean |
-| line / branch coverage | >= 90% | 99.6% / 98.7% | 99.6% / 98.8% | 99.8% / 98.6% | 99.8% / 98.7% |
-| mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 93.3% / 100% (patched modules) | 100% / 90% |
-| equivalence of the routed netlist | proved | proved | proved | proved | proved |
+| target | limit | subarray 1.4 @136 | subarray 1.5 @136 | subarray 1.5 @160 | rx_core 1.4 @136 | rx_core 1.5 @136 | rx_core 1.5 @160 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| setup slack | @136: >= +0.100 ns; @160: >= 0 | +0.293 ns | +0.289 ns | +0.029 ns | +0.353 ns | +0.841 ns | +0.324 ns |
+| hold slack | >= 0 ns | +0.087 ns | +0.063 ns | +0.063 ns | +0.064 ns | +0.074 ns | +0.074 ns |
+| flat timing across the hierarchy, setup / hold | >= 0 ns | | | | +0.293 / +0.064 ns | +0.556 / +0.045 ns | +0.029 / +0.045 ns |
+| top through the partition's views against flat | <= 25 ps | | | | 3.2 ps | 8.0 ps | 8.0 ps |
+| power, workload, typical corner | @136: <= 20.50 / 88.30 mW | 18.14 mW | 18.64 mW | 21.97 mW | 78.07 mW | 80.31 mW | 94.63 mW |
+| power with the banks' hand count | @136: <= 22.04 / 94.47 mW | 19.68 mW | 20.19 mW | 23.79 mW | 84.23 mW | 86.51 mW | 101.92 mW |
+| top's own logic (power less four partitions) | @136: <= 6.30 mW | | | | 5.53 mW | 5.76 mW | 6.74 mW |
+| static IR drop, worst rail | 2% / 1% | 0.044% | 0.095% | 0.113% | 0.059% | 0.039% | 0.046% |
+| clock skew, slow corner | | 0.184 ns | 0.231 ns | 0.231 ns | 0.140 ns | 0.144 ns | 0.144 ns |
+| bank read clock ahead of its capture flops | 0.30 to 0.40 ns | | 0.344 / 0.349 / 0.366 / 0.347 ns | same layout | | | |
+| die | same as 1.4 | 1,410.72 x 873.18 um | same | same | 2,866.56 x 1,920.24 um | same | same |
+| starting utilization (partition; top's strip) | 53% +/- 1%; 30.8% +/- 1% | 53.1% | 53.2% | same layout | 31.6% | 31.7% | same layout |
+| scan-inserted cell area at the floorplan | <= 438,600 um2 | | 432,413 um2 | same layout | | | |
+| cells, synthesized / placed | placed <= 25,443 / 8,854 | 19,947 / 24,683 | 19,991 / 24,774 | same layout | 5,399 / 8,330 | 5,502 / 8,525 | same layout |
+| combined samples / latency | >= 17.0 Msps (20.0 at 160); 8 cycles | | | | 17.002 Msps, 8 | 17.002 Msps, 8 | 20.000 Msps, 8 |
+| scan chain length | <= 500 | 9 x 434, 435 | 434, 9 x 435 | same layout | 374 to 375, 97 | 374 to 375, 97 | same layout |
+| DRC, LVS, antenna, stricter antenna deck | clean | clean | clean | clean | clean | clean | clean |
+| line / branch coverage | >= 90% | 99.6% / 98.8% | 99.6% / 98.8% | 99.6% / 98.8% | 99.8% / 98.7% | 99.8% / 98.7% | 99.7% / 98.5% |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95% | 100% / 90% | 100% / 90% | 96.7% / 90% |
+| equivalence of the routed netlist | proved | proved | proved | (one netlist) | proved | proved | (one netlist) |
 
-Power by sign-off's classes, with the banks' hand count (1.81 mW for the
-four banks of a partition, where sign-off counts 0.27 mW; see Open items):
+At 160 MHz the banks' hand count scales with the clock (2.13 mW a
+partition). The partition's skew grew from 0.184 to 0.231 ns with the early
+bank clocks, which are useful skew bounded by the capture flops' hold
+(runs/speed_grade_bank_clock.rst). Every failing class of the baseline at
+6.25 ns passes; the partition's narrowest path at 160 MHz is the combiner's
+digit select (+0.029 ns; before and after by class in runs/speed_grade.rst).
 
-| figure | subarray 1.3 | subarray 1.4 | rx_core 1.3 | rx_core 1.4 |
-| --- | --- | --- | --- | --- |
-| clock | 3.861 mW | 3.054 mW | 1.607 mW | 1.271 mW |
-| sequential | 11.882 mW | 8.946 mW | 3.297 mW | 2.230 mW |
-| combinational | 6.934 mW | 5.865 mW | 2.097 mW | 2.023 mW |
-| internal / switching / leakage | 15.160 / 7.781 / 0.007 mW | 11.907 / 6.224 / 0.007 mW | 4.060 / 2.939 / 0.002 mW | 2.950 / 2.573 / 0.002 mW |
-| macro (banks; four partitions at the top) | 0.271 mW | 0.272 mW | 91.794 mW | 72.548 mW |
-| power | 22.949 mW | 18.137 mW | 98.795 mW | 78.073 mW |
-| power with the banks' hand count | 24.488 mW | 19.675 mW | 104.952 mW | 84.227 mW |
+Power by sign-off's classes (mW), with the banks' hand count (1.81 mW for
+the four banks of a partition at 136 MHz and 2.13 mW at 160 MHz, where
+sign-off counts 0.26 and 0.31 mW; see Closed and open):
 
-Placed cells by class (without fill):
+| figure | subarray 1.4 @136 | subarray 1.5 @136 | subarray 1.5 @160 | rx_core 1.4 @136 | rx_core 1.5 @136 | rx_core 1.5 @160 |
+| --- | --- | --- | --- | --- | --- | --- |
+| clock | 3.054 | 3.357 | 3.949 | 1.271 | 1.389 | 1.613 |
+| sequential | 8.946 | 9.096 | 10.737 | 2.230 | 2.231 | 2.609 |
+| combinational | 5.865 | 5.922 | 6.978 | 2.023 | 2.145 | 2.522 |
+| internal / switching / leakage | 11.907 / 6.224 / 0.007 | 12.167 / 6.462 / 0.007 | 14.339 / 7.625 / 0.007 | 2.950 / 2.573 / 0.002 | 3.145 / 2.617 / 0.003 | 3.675 / 3.067 / 0.003 |
+| macro (banks; four partitions at the top) | 0.272 | 0.261 | 0.306 | 72.548 | 74.541 | 87.883 |
+| power | 18.137 | 18.635 | 21.971 | 78.073 | 80.305 | 94.627 |
+| power with the banks' hand count | 19.675 | 20.185 | 23.794 | 84.227 | 86.505 | 101.921 |
 
-| class | subarray 1.3 | subarray 1.4 | rx_core 1.3 | rx_core 1.4 |
-| --- | --- | --- | --- | --- |
-| logic | 14,531 | 14,594 | 2,375 | 3,238 |
-| logic restructured by repair | 25 | 33 | 230 | 24 |
-| flops | 4,340 | 4,341 | 1,956 | 1,971 |
-| clock gates | 77 | 82 | 17 | 47 |
-| clock tree buffers | 928 | 847 | 394 | 435 |
-| reset and scan enable trees | 669 | 669 | 267 | 269 |
-| repair buffers | 2,751 | 2,816 | 1,607 | 1,619 |
-| hold buffers | 1,104 | 283 | 468 | 193 |
-| antenna diodes | 0 | 0 | 855 | 532 |
-| tie cells | 1,018 | 1,018 | 2 | 2 |
-| ECO cells | | | 683 | |
-| total | 25,443 | 24,683 | 8,854 | 8,330 |
+Placed cells by class (without fill), one layout for both grades:
 
-The second window of the partition's workload run (blocks 62 and 63) and a
-second run of the top's bench, on which no change was judged, fall by the
-same 21% (runs/power_recovery.rst). The top's die area is 4,483 um2 (0.08%)
-over the release 1.2 target of 5,500,000 um2, as before (runs/outline.rst).
+| class | subarray 1.4 | subarray 1.5 | change and cause | rx_core 1.4 | rx_core 1.5 | change and cause |
+| --- | --- | --- | --- | --- | --- | --- |
+| logic | 14,594 | 14,904 | +310: synthesis at 6.25 ns builds faster adders and selects | 3,238 | 3,326 | +88: the same |
+| logic restructured by repair | 33 | 17 | -16 | 24 | 54 | +30: repair at 6.25 ns |
+| flops | 4,341 | 4,349 | +8: the tracker's read index (8) and the combiner's frame restart (1) for one select flag | 1,971 | 1,971 | |
+| clock gates | 82 | 82 | | 47 | 47 | |
+| clock tree buffers | 847 | 811 | -36: the tree with the bank branches, idle tree buffers removed | 435 | 471 | +36: the tree at 6.25 ns |
+| reset and scan enable trees | 669 | 670 | +1 | 269 | 563 | +294: the planned scan_en tree |
+| repair buffers | 2,816 | 2,729 | -87 | 1,619 | 1,245 | -374: the scan_en chain (439) now a tree, the fe stream's repair buffers (187) now repeaters |
+| hold buffers | 283 | 189 | -94: hold repair on the new layout; the banks' inputs gain hold from the early bank clocks, not counted path by path | 193 | 197 | +4: the scan inputs' margin |
+| antenna diodes | 0 | 1 | +1 | 532 | 513 | -19 |
+| tie cells | 1,018 | 1,018 | | 2 | 2 | |
+| other | 0 | 4 | +4: the banks' clock branch buffers | 0 | 136 | +136: the fe stream's repeaters |
+| total | 24,683 | 24,774 | +91, ceiling 25,443 | 8,330 | 8,525 | +195, ceiling 8,854 |
+
+The top's die area is 4,483 um2 (0.08%) over the release 1.2 target of
+5,500,000 um2, as before (runs/outline.rst).
 
 ## Use
 
@@ -119,10 +134,10 @@ over the release 1.2 target of 5,500,000 um2, as before (runs/outline.rst).
 | `make place` | floorplan, power grid, scan and placement of both levels |
 | `make trace` | the rebank trace test against the reference model |
 | `make cases` | regenerates the trace files in `tests/cases/` from the model |
-| `make signoff` | every level to GDS, the sign-off command on the partition and the top, then the project's checks (flat timing, view check, layout check, stricter antenna check, equivalence, four-state check, scan shift and capture on the routed netlists, the banks' power count, the mean-error bench, power targets, clock-gate checks) |
+| `make signoff` | every level to GDS, the sign-off command on subarray, rx_core, subarray_160 and rx_core_160 (each top after its own grade's partition), then the project's checks at 136 MHz (flat timing, view check, layout check, stricter antenna check, equivalence, four-state check, scan shift and capture on the routed netlists, the banks' power count, the mean-error bench, power targets, clock-gate checks) and again at 160 MHz those that depend on the period (flat timing, timing classes, view check, clock-gate checks), and `make power-grades` |
 | `make rounding` | the mean-error bench on the top's RTL at out_shift 1 and 6, with `make rounding-probe` |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of the partition and the top with a manifest that names the release in `build/handoff/` |
-| `make handoff-timing` | after `make handoff`: the top timed from `build/handoff/` and the kit alone, on the partition's views and flat, against its view check, sign-off and flat timing |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC a level, mode and grade, and both grades' sign-off reports, with a manifest that names the release in `build/handoff/` |
+| `make handoff-timing` | after `make handoff`: the top timed from `build/handoff/` and the kit alone, on the partition's views and flat, against its view check, sign-off and flat timing; `GRADE=136` or `GRADE=160` |
 | `make integration-tables` | after `make signoff`: the integration notes' insertion delay and port slack tables from the sign-off run |
 | `make pictures` | placed and routed pictures of both levels and the top's congestion map |
 | `make channel-paths` | the tracker's history reads and weight write-back through the channel mouths, on sign-off's extraction |
@@ -135,6 +150,11 @@ over the release 1.2 target of 5,500,000 um2, as before (runs/outline.rst).
 | `make power-targets` | after `make signoff`: release 1.4's power targets with and without the banks' hand count, the top's own logic, placed cells and setup slack of both levels (runs/power_targets.rst), with `make power-targets-probe` |
 | `make gate-checks` | after `make signoff`: every clock gate's enable against its check at the slow corner and its test enable from scan_en (runs/gate_checks.rst), with `make gate-checks-probe` |
 | `make hold-difference` | the router's hold slack at the fast corner against sign-off's, endpoint by endpoint, and against flat timing at the top's ports, from which the hold margins are set (runs/hold_margins.rst) |
+| `make GRADE=136 CHECK`, `make GRADE=160 CHECK` | a grade-dependent check at one grade; the 160 MHz outputs carry `_160` (runs/speed_grade_checks.rst) |
+| `make timing-classes` | failing setup endpoints at 6.25 ns by timing class in the 160 MHz runs and flat timing, with each class's least slack |
+| `make power-grades` | both levels' power at both grades by sign-off's classes, with the banks' hand count, with `make power-grades-probe` |
+| `make fe-stream-report` | the fe stream's least slack to each partition and its wire by layer, at one stage of the top (`FE_STAGE=placed`, `global_routing`, `final`) |
+| `make grade-vars`, `make fabric-phase-check` | each grade's constraint figures against its limits; the 160 MHz register test's bench copy against the locked bench |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files and the installed tools.
@@ -160,20 +180,21 @@ OpenROAD, Verilator, KLayout, Python 3 and jq, with the IHP SG13G2 kit under
 
 ## Closed and open
 
-Closed: everything of releases 1.0 to 1.3, and for release 1.4 the fold of
-the rounding change into the RTL, model and benches (runs/fold.rst), the
-power split of release 1.3 by sign-off's classes, cell class, unit and
-register group with the banks' hand count, and its second window and second
-run (runs/power_recovery.rst), the targets written as goals before the first
-run and all met (partition 18.14 mW against 20.50, 19.68 mW with the hand
-count against 22.04; top 78.07 mW against 88.30, 84.23 mW against 94.47; the
-top's own logic 5.53 mW against 6.30; setup +0.293 and +0.353 ns against
-+0.100; placed cells 24,683 and 8,330 against 25,443 and 8,854), the fixed
-partition outline with its starting utilization band and probe, the hold
-margins derived from the router against sign-off and flat timing
-(runs/hold_margins.rst), the clock-gate checks with their test enables
-(runs/gate_checks.rst), and the review findings PR-1 to PR-5
-(doc/design_review.rst).
+Closed: everything of releases 1.0 to 1.4, and for release 1.5 both
+grades' configurations with one SDC a mode and each grade's figures passed
+as vars (SG-4), each top counting its own grade's partition run (SG-1), the
+register test at 6.25 ns from a copy of the locked bench whose only change
+is the fabric clock's phase (SG-5); the baseline at 6.25 ns by class; the
+changes in runs/speed_grade.rst, which took every failing class of the
+baseline to passing (partition from -0.775 to +0.029 ns, top from -0.716 to
++0.324 ns, flat from -0.776 to +0.029 ns); the bank clock advance of 0.34
+to 0.37 ns with its budgets (SG-2); the dies, the partition's starting
+utilization (53.2%) and the synthesized area at 6.25 ns (432,413 um2 of
+scan-inserted cells against 438,600), placed cells under release 1.3's
+ceiling with every cell over release 1.4's count given by class (SG-3);
+release 1.4's goals at 136 MHz on the new layout (9 of 9 power targets),
+the clock-gate checks, flat timing, the view check and the hold margins at
+both grades; the hand-off with both grades' constraints; the review findings SG-1 to SG-5 (doc/design_review.rst).
 
 Open:
 
@@ -182,7 +203,8 @@ Open:
   setup in three attempts (runs/power_recovery.rst).
 - The router reads setup 0.1 to 0.27 ns better than sign-off on the
   tracker's accumulator read and shifter. The routed repair aims 0.45 ns to
-  cover it; the partition's sign-off setup is +0.293 ns.
+  cover it; the partition's sign-off setup is +0.289 ns at 136 MHz and
+  +0.029 ns at 160 MHz.
 - Mutant survivors without a kill or a full proof: partition
   control_pipe[44] (109, release 1.3's 110), where neither reachability nor
   a clock-toggling induction of depth 24 gave an answer, and top 107, proved
@@ -191,14 +213,42 @@ Open:
   the read of that row in the one cycle it differs undecided
   (runs/mutant_survivors.rst). Partition 5, top 108 and release 1.3's ECO
   mutants 20 and 23 are proved.
+- `make handoff-timing` fails at both grades on release 1.5's build: the
+  hand-off session times partition 2 to scan_out[23] at +0.283 ns (160 MHz)
+  and +0.801 ns (136 MHz) where sign-off's output check gives +0.517 and
+  +1.034 ns. The hand-off SDC now takes sign-off's port reference registers
+  and reports every port's worst path (after the release), which cleared
+  the run's other failures; the output-port difference is release 1.4's
+  open item below, and the cause inside the timers is not found.
+- `make power-second` failed in the release run (real variables of the
+  memories' models in the VCD); mended after the release, it gives the
+  partition's second window 18.608 mW and the core 80.193 mW
+  (runs/make_signoff.rst, run 19).
+- The 160 MHz top's mutant draw in the release run left survivor 3 (a
+  register write bit of partition 3 stuck at 0), 96.7% against 85%, where
+  the record run's draw caught all 30; no test was added for it yet.
+- The partition's setup slack at 160 MHz is +0.029 ns, set by the
+  combiner's digit select (a nand4_1 driving 104 fF behind five levels of
+  fanout buffers from ``lane_input.beat``), which no change touched. The
+  160 MHz grade has no setup goal beyond 0; a registered decode there is
+  the next step if more is wanted.
+- The fe stream's layers are the router's choice on the planned spacing:
+  OpenROAD has no per-net layer range, and the layout scripts keep to its
+  commands (runs/speed_grade.rst, change 5).
+- The RTL changes tried for the correlator sums and the top's final sum,
+  read code and timebase were not taken (area band, an added mutant
+  survivor each, and no failing path left to cure); they stay on their
+  branches and in runs/speed_grade.rst.
 - The top's die is 5,504,483 um2, 4,483 um2 (0.08%) over the release 1.2
   target of 5,500,000 um2 (runs/outline.rst).
 - The banks' power: tool: sign-off's power step multiplies the duties of
   the enable pins of a memory access condition as if they were independent,
   while each port's enables carry one signal, so it counts a read of duty d
   as d squared (0.27 mW a partition). Tried again at version 1.6d on the
-  release 1.4 run: still 0.27 mW. `make memory-power` counts them from the
-  Liberty (1.81 mW) and stands in; the row stands in signoff/pending.
+  release 1.5 runs: still 0.26 mW at 136 MHz and 0.31 mW at 160 MHz.
+  `make memory-power` counts them from the Liberty (1.81 mW at 136 MHz;
+  `make power-grades` scales the count to 2.13 mW at 160 MHz) and stands
+  in; the row stands in signoff/pending.
 - The partition's workload run ends inside block 66, so its second window
   is blocks 62 and 63, before the measured one, not after it. The project's
   own power script reads the top's own logic 3.9% under sign-off, for a
@@ -212,5 +262,6 @@ Open:
   (runs/handoff_timing.rst).
 - The hand-off SDC carries one port reference register a mode, the slow
   corner's; sign-off takes another at the fast corner.
-- The partition's clock skew is 0.184 ns (release 1.3: 0.165 ns), from the
-  added gated branches.
+- The partition's clock skew is 0.231 ns (release 1.4: 0.184 ns), from the
+  early bank clocks, which are intended (useful skew bounded by the capture
+  flops' hold; runs/speed_grade_bank_clock.rst).
