@@ -38,9 +38,9 @@ memories' real variables in the VCD; the second is mended after the release
 and both are listed under Open. Release 1.4 (commit ec58957) and earlier
 releases stay buildable at their commits.
 
-CI (`bash .ci/run`) passed on a clean clone of commit 9a64fa1 with an empty
-HOME: 10 passed, 0 failed, the bench and design checks at both grades among
-them.
+CI (`bash .ci/run`) passed on clean clones of commits 9a64fa1 and 7360e35
+with an empty HOME: 10 passed, 0 failed, the bench and design checks at both
+grades among them.
 
 | release | commit | what changed |
 | --- | --- | --- |
