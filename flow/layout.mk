@@ -597,8 +597,12 @@ handoff-timing-probe: handoff-inputs flow/checks/handoff_timing.tcl flow/checks/
 	done
 	@mkdir -p $(HANDOFF_PROBE)/other_grade
 	$(call handoff_session,views,func,slow_1p08V_125C,$(HANDOFF_PROBE)/other_grade,$(call handoff_view,func,slow_1p08V_125C),,$(filter-out $(GRADE),$(GRADES)))
-	@$(HANDOFF_COMPARE) --sessions $(HANDOFF_PROBE)/other_grade --runs views:func:slow_1p08V_125C --table $(HANDOFF_PROBE)/differences_other_grade.tsv | grep -E "FAIL|differences over"; \
-	    test $${PIPESTATUS[0]} -eq 1 || { echo "handoff timing probe: the $(filter-out $(GRADE),$(GRADES)) MHz constraints passed at $(GRADE) MHz" >&2; exit 1; }
+	@$(HANDOFF_COMPARE) --sessions $(HANDOFF_PROBE)/other_grade --runs views:func:slow_1p08V_125C --table $(HANDOFF_PROBE)/differences_other_grade.tsv > $(HANDOFF_PROBE)/other_grade.log; \
+	    status=$$?; grep -E "FAIL|differences over" $(HANDOFF_PROBE)/other_grade.log; \
+	    test $$status -eq 1 || { echo "handoff timing probe: the $(filter-out $(GRADE),$(GRADES)) MHz constraints passed at $(GRADE) MHz" >&2; exit 1; }
+	@# the output check's comparison alone must see the other grade's output delay
+	@grep -q "outputs differ from sign-off's output check by more than its reference register explains" $(HANDOFF_PROBE)/other_grade.log \
+	    || { echo "handoff timing probe: the outputs passed under the $(filter-out $(GRADE),$(GRADES)) MHz constraints" >&2; exit 1; }
 
 # pin orders of both levels for the documents, from the floorplans
 .PHONY: pin-orders cell-classes

@@ -114,6 +114,85 @@ def label(path):
     return f"{path['start']} -> {path['end']}"
 
 
+OUTPUT_CAUSE = "sign-off's output check takes its reference register's late clock arrival, without reconvergence credit"
+
+
+def output_references(lines, what):
+    """Reference register of each output port's late output delay, from SDC lines or sign-off's constraint table."""
+    references = {}
+    for line in lines:
+        if "set_output_delay" not in line or "-max" not in line:
+            continue
+        found = re.search(r"-reference_pin\s+\[get_pins \{(\S+)\}\]\s+\[get_ports \{(\S+)\}\]", line)
+        if not found:
+            fields = line.rstrip("\n").split("\t")
+            if "-reference_pin" in fields and fields[-1].startswith("ports:"):
+                found = (fields[fields.index("-reference_pin") + 1], fields[-1])
+                references[found[1][len("ports:"):]] = found[0][len("pins:"):]
+            elif "-reference_pin" in line:
+                raise Unreadable(f"{what}: unread output delay '{line.strip()}'")
+            continue
+        references[found.group(2)] = found.group(1)
+    return references
+
+
+def signoff_outputs(sta):
+    """Sign-off's output setup slack and reference register of each output port."""
+    if not os.path.isfile(sta):
+        raise Unreadable(f"{sta} is missing")
+    with open(sta) as handle:
+        lines = handle.readlines()
+    slacks = {}
+    for line in lines:
+        fields = line.rstrip("\n").split("\t")
+        if fields[:3] == ["slack", "max", "output setup"]:
+            if len(fields) < 6:
+                raise Unreadable(f"{sta}: unread output check '{line.strip()}'")
+            slacks[fields[5]] = float(fields[4])
+    if not slacks:
+        raise Unreadable(f"{sta} has no output setup check")
+    references = output_references([line for line in lines if line.startswith("sdc\tset_output_delay")], sta)
+    return {port: (slack, references.get(port)) for port, slack in slacks.items()}
+
+
+def session_outputs(prefix):
+    """The session's constraints' reference registers and its clock arrivals at the top's registers."""
+    name = prefix + "_constraints.txt"
+    if not os.path.isfile(name):
+        raise Unreadable(f"{name} is missing")
+    with open(name) as handle:
+        sdc = handle.read().strip()
+    if not os.path.isfile(sdc):
+        raise Unreadable(f"{sdc}, the session's constraints, is missing")
+    with open(sdc) as handle:
+        references = output_references(handle.readlines(), sdc)
+    if not references:
+        raise Unreadable(f"{sdc} has no output delay with a reference register")
+    clock = prefix + "_clock.tsv"
+    if not os.path.isfile(clock):
+        raise Unreadable(f"{clock} is missing")
+    with open(clock, newline="") as handle:
+        arrivals = {row["pin"]: (float(row["late_ns"]), float(row["early_ns"])) for row in csv.DictReader(handle, delimiter="\t")}
+    return references, arrivals
+
+
+def explain_output(path, signoff, session):
+    """A session's output path against sign-off's output check: the session takes its own
+    reference register's early arrival with reconvergence credit, sign-off its reference
+    register's late arrival without; returns the difference and what is left of it."""
+    port = path["end"]
+    references, arrivals = session
+    if port not in signoff or port not in references:
+        return None
+    slack, theirs = signoff[port]
+    ours = references[port]
+    if theirs is None or theirs not in arrivals or ours not in arrivals:
+        raise Unreadable(f"no clock arrival at the reference register of {port} ({ours}, {theirs})")
+    difference = path["slack"] - slack
+    expected = arrivals[ours][1] + path["crpr"] - arrivals[theirs][0]
+    return slack, difference, difference - expected
+
+
 class Comparison:
     def __init__(self):
         self.failures = []
@@ -122,11 +201,25 @@ class Comparison:
     def record(self, session, check, what, ours, theirs, cause, verdict):
         self.rows.append((session, check, what, f"{ours:+.4f}", f"{theirs:+.4f}", f"{ours - theirs:+.4f}", cause, verdict))
 
-    def paths(self, name, check, ours, theirs, reference):
-        """Each worst path timed on both sides; returns the causes, or None where one is unexplained."""
+    def paths(self, name, check, ours, theirs, reference, outputs=None):
+        """Each worst path timed on both sides; returns the causes, or None where one is unexplained.
+        Sign-off's reports hold no output path; its output check stands in for them."""
         causes = []
         for path in {(p["start"], p["end"], p["type"]): p for p in (worst_of(ours), worst_of(theirs))}.values():
             key = (path["start"], path["end"], path["type"])
+            if key in ours and key not in theirs and outputs is not None and check == "setup" and ours[key]["end_port"]:
+                found = explain_output(ours[key], *outputs)
+                if found is not None:
+                    slack, difference, residual = found
+                    if abs(difference) <= SAME:
+                        causes.append("agrees")
+                    elif abs(residual) <= SAME:
+                        causes.append("port reference")
+                        self.record(name, check, label(path), ours[key]["slack"], slack, f"{OUTPUT_CAUSE}, {residual:+.4f} ns left", "explained")
+                    else:
+                        causes.append(None)
+                        self.record(name, check, label(path), ours[key]["slack"], slack, f"{residual:+.4f} ns beyond the output check's reference", "unexplained")
+                    continue
             if key not in ours or key not in theirs:
                 causes.append(None)
                 missing = float("nan")
@@ -199,6 +292,35 @@ def boundary(comparison, name, ours, theirs, bound, what):
     return worst
 
 
+def every_output(comparison, name, ours, signoff, session):
+    """Every output port's worst setup path against sign-off's output check."""
+    worst = {}
+    for path in ours.values():
+        if path["end_port"] and (path["end"] not in worst or path["slack"] < worst[path["end"]]["slack"]):
+            worst[path["end"]] = path
+    missing = sorted(set(signoff) - set(worst))
+    if missing:
+        comparison.failures.append(f"{name}: {len(missing)} outputs of sign-off's output check have no path here, first {missing[0]}")
+    left = []
+    for port in sorted(worst):
+        found = explain_output(worst[port], signoff, session)
+        if found is None:
+            comparison.failures.append(f"{name}: output {port} is not in sign-off's output check or has no reference register here")
+            continue
+        slack, difference, residual = found
+        left.append((abs(residual), port, residual))
+        if abs(residual) > SAME:
+            comparison.record(name, "setup", f"output {port}", worst[port]["slack"], slack, f"{residual:+.4f} ns beyond the output check's reference", "unexplained")
+    if not left:
+        comparison.failures.append(f"{name}: no output path to compare with sign-off's output check")
+        return
+    over = [item for item in left if item[0] > SAME]
+    if over:
+        comparison.failures.append(f"{name}: {len(over)} outputs differ from sign-off's output check by more than its reference register explains, worst {max(over)[2]:+.4f} ns at {max(over)[1]}")
+    print(f"handoff timing: {name.replace('_', ' ', 2)} outputs: {len(left) - len(over)} of {len(left)} equal sign-off's output check within {SAME * 1000:.0f} ps "
+          f"once its reference register's late arrival is taken, worst {max(left)[2] * 1000:+.1f} ps at {max(left)[1]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sessions", required=True, help="folder of the hand-off sessions")
@@ -241,6 +363,7 @@ def main():
                 else:
                     reference = "sign-off"
                     theirs = read_report(os.path.join(args.signoff, "timing", mode, corner, f"{check}.rpt"))
+                    outputs = (signoff_outputs(os.path.join(args.signoff, "timing", mode, corner, "sta.tsv")), session_outputs(prefix))
                     key = f"{check}_slack_{mode}_{corner}_ns"
                     if key not in figures:
                         raise Unreadable(f"{report} has no {key}")
@@ -250,7 +373,9 @@ def main():
                     raise Unreadable(f"the {reference} report of {mode} {corner} {check} does not hold its worst path")
 
                 difference = worst[check] - figure
-                causes = comparison.paths(name, check, ours, theirs, reference)
+                causes = comparison.paths(name, check, ours, theirs, reference, outputs if context != "flat" else None)
+                if context != "flat" and check == "setup":
+                    every_output(comparison, name, ours, *outputs)
                 if abs(difference) <= SAME:
                     verdict = "agrees"
                 elif all(causes):

@@ -30,6 +30,10 @@ if {$context eq "flat"} {
 report_parasitic_annotation > $out/${name}_annotation.rpt
 
 read_sdc $::env(SDC)
+# which constraints the session read, for the compare's output reference registers
+set constraints [open $out/${name}_constraints.txt w]
+puts $constraints [file normalize $::env(SDC)]
+close $constraints
 
 # worst paths under the hand-off constraints; the reports go deep enough to
 # hold the worst paths of the runs they are compared with
