@@ -52,7 +52,7 @@
   "bench": {
     "top": "rx_core_tb",
     "files": [
-      "tb/rx_core_tb.sv"
+      "tb/rx_core_tb_fabric_phase.sv"
     ],
     "inc": [],
     "data": [
@@ -70,6 +70,7 @@
       "+test=moves",
       "+test=beam",
       "+test=beam_idle",
+      "+test=registers",
       "+test=tracker"
     ]
   },

@@ -16,7 +16,7 @@ rx_core,synth_cells,5502
 rx_core,timed_endpoints,12424
 rx_core,wire_length_um,1.27449e+06
 rx_core_160,bench_combined_msps,20
-rx_core_160,bench_cycles,21851
+rx_core_160,bench_cycles,21893
 rx_core_160,bench_latency_cycles,8
 rx_core_160,cell_area_um2,196942
 rx_core_160,core_area_um2,5.43188e+06

@@ -52,14 +52,18 @@ output_ns = [0.0, 10.0]
 top = "rx_trace_tb"
 files = ["tb/rx_stimulus_pkg.sv", "tb/rx_trace_tb.sv"]
 
-# the register test at 6.25 ns, from a copy of the top bench whose fabric
-# clock moves in phase against the core clock (the speed grade record); with
-# the fabric clock at exactly 10 ns, five fabric cycles are one frame and a
-# CONTROL write can reach only some beats
+# The design's bench at 6.25 ns is the copy of the locked top bench whose
+# fabric clock moves in phase against the core clock (make fabric-phase-check
+# holds it to that one line), so that all twelve runs, the register test
+# among them, count at a release, as the 136 MHz grade's do: with the fabric
+# clock at exactly 10 ns, five fabric cycles are one frame and a CONTROL
+# write can reach only some beats. The locked bench itself runs here at
+# 6.25 ns, without its register test; sign-off runs extra benches outside a
+# release only (CI and record runs).
 [[extra_bench]]
 top = "rx_core_tb"
-files = ["tb/rx_stimulus_pkg.sv", "tb/rx_core_tb_fabric_phase.sv"]
-plusargs = ["+test=registers"]
+files = ["tb/rx_stimulus_pkg.sv", "tb/rx_core_tb.sv"]
+plusargs = ["+test=workload", "+test=latency", "+test=resets", "+test=reset_transfer", "+test=random_start", "+test=timeline", "+test=strobes", "+test=moves", "+test=beam", "+test=beam_idle", "+test=tracker"]
 
 [[allow]]
 what = "unread_input"
