@@ -578,7 +578,7 @@ handoff-timing: handoff-inputs flow/checks/handoff_timing.tcl flow/checks/handof
 	$(foreach run,$(HANDOFF_TIMING_RUNS),{ $(call handoff_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run)))) \
 	    || { echo "handoff timing: the $(run) session failed"; tail -3 $(HANDOFF_TIMING)/$(subst :,_,$(run)).log; failed=1; }; };) \
 	$(HANDOFF_COMPARE) --sessions $(HANDOFF_TIMING) --runs $(HANDOFF_TIMING_RUNS) \
-	    --table $(HANDOFF_TIMING)/differences.tsv --summary $(HANDOFF_TIMING)/summary.tsv || failed=1; \
+	    --table $(HANDOFF_TIMING)/differences.tsv --summary $(HANDOFF_TIMING)/summary.tsv --outputs $(HANDOFF_TIMING)/outputs.tsv || failed=1; \
 	exit $$failed
 
 # the check must fail on the slow partition view in a fast session, on the

@@ -197,6 +197,7 @@ class Comparison:
     def __init__(self):
         self.failures = []
         self.rows = []
+        self.outputs = []
 
     def record(self, session, check, what, ours, theirs, cause, verdict):
         self.rows.append((session, check, what, f"{ours:+.4f}", f"{theirs:+.4f}", f"{ours - theirs:+.4f}", cause, verdict))
@@ -309,6 +310,7 @@ def every_output(comparison, name, ours, signoff, session):
             continue
         slack, difference, residual = found
         left.append((abs(residual), port, residual))
+        comparison.outputs.append((name, port, f"{worst[port]['slack']:+.4f}", f"{slack:+.4f}", f"{difference:+.4f}", f"{residual:+.4f}"))
         if abs(residual) > SAME:
             comparison.record(name, "setup", f"output {port}", worst[port]["slack"], slack, f"{residual:+.4f} ns beyond the output check's reference", "unexplained")
     if not left:
@@ -332,6 +334,7 @@ def main():
     parser.add_argument("--view-check", required=True, help="folder of the view check tables")
     parser.add_argument("--table", required=True, help="every difference over 5 ps, written as TSV")
     parser.add_argument("--summary", help="worst paths of every session, written as TSV")
+    parser.add_argument("--outputs", help="every output's setup slack here and in sign-off's output check, written as TSV")
     args = parser.parse_args()
 
     comparison = Comparison()
@@ -417,6 +420,11 @@ def main():
         handle.write("session\tcheck\tpath or pin\tsession_ns\treference_ns\tdifference_ns\tcause\tverdict\n")
         for row in comparison.rows:
             handle.write("\t".join(row) + "\n")
+    if args.outputs:
+        with open(args.outputs, "w") as handle:
+            handle.write("session\tport\tsession_ns\tsignoff_ns\tdifference_ns\tleft_after_reference_ns\n")
+            for row in comparison.outputs:
+                handle.write("\t".join(row) + "\n")
     if args.summary:
         with open(args.summary, "w") as handle:
             handle.write("session\tcheck\tslack_ns\tpath\treference\treference_ns\treference_path\tdifference_ns\tverdict\n")
