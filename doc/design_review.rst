@@ -323,8 +323,12 @@ SG-5   The locked top bench's register test     high     The 160 MHz configurati
        finds no CONTROL write start for beat 0           register test from a copy whose only     configurations' bench check;
        at 6.25 ns: with the fabric clock at              change moves the fabric clock's phase    ``make fabric-phase-check``,
        exactly 10 ns, five fabric cycles are             against the core clock (a 10.075 ns      which refuses a copy with any
-       one frame.                                        period); the 136 MHz configuration runs  other change
-                                                         the locked file unchanged.
+       one frame.                                        period), as its design's bench with all  other change
+                                                         twelve runs, so that the test counts at
+                                                         a release; the locked bench runs there
+                                                         as an extra bench; the 136 MHz
+                                                         configuration runs the locked file
+                                                         unchanged.
 ====== ======================================== ======== ======================================== =================================
 
 The same check found the rest of the plan sound: the dies, the strip's 42

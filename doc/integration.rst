@@ -106,6 +106,16 @@ reference register. That session must agree with sign-off within 5 ps on
 every input path that both report, and its figure is used only where
 sign-off's report hides the path.
 
+An output's slack in sign-off's output check counts the external capture at
+the reference register's late clock arrival, with no reconvergence credit.
+The router's timer, and ``make handoff-timing``, count it at the register's
+early arrival and credit the clock path that the launch shares with it. With
+5% OCV the two differ by 0.07 ns (the fabric outputs) to 0.24 ns (the core
+outputs) at the slow corner in release 1.5, the session's figure the lower.
+An integrator whose capture clock may arrive early takes the lower figure;
+``make handoff-timing`` lists both for every output in
+``build/handoff_timing/outputs.tsv`` (hand-off timing run record).
+
 .. include:: integration/ports.rst
 
 Every minimum delay is 0. In shift mode every port has 10 ns each side on its

@@ -550,13 +550,27 @@ Release 1.5 signs one layout of each level off at 136 MHz and at 160 MHz
 (6.25 ns) with release 1.4's function. The 136 MHz configurations run the
 locked benches, the trace bench and the partition bench unchanged. The
 160 MHz configurations run the same benches at 6.25 ns from their own design
-files, which differ only in the period; the top's register test runs from
-``tb/rx_core_tb_fabric_phase.sv``, a copy of the locked top bench whose only
-change is a fabric clock of 10.075 ns, whose edges walk through the core
-cycle (design review, SG-5). ``make fabric-phase-bench`` writes the copy and
-``make fabric-phase-check`` fails unless the copy differs from the locked
-bench in that one line. Sign-off's gate simulation, equivalence, coverage
-and mutants run in each configuration on the one netlist of each level.
+files. The partition's differs only in the period. The top's names as its
+bench ``tb/rx_core_tb_fabric_phase.sv``, a copy of the locked top bench
+whose only change is a fabric clock of 10.075 ns, whose edges walk through
+the core cycle (design review, SG-5), with all twelve runs of the 136 MHz
+bench, the register test among them; the locked top bench itself runs at
+6.25 ns as an extra bench of the same configuration, without its register
+test. ``make fabric-phase-bench`` writes the copy and ``make
+fabric-phase-check`` fails unless the copy differs from the locked bench in
+that one line. Sign-off's gate simulation, equivalence, coverage and mutants
+run in each configuration on the one netlist of each level.
+
+Sign-off runs extra benches only outside a release, and counts them for
+coverage and mutants only there. Until commit 8fcd467 the copy ran only the
+register test, as an extra bench, so release run 19 judged the 160 MHz top
+without it: its mutant draw left survivor 3 (``subarray_regs.sv:52``, the
+STATUS write bit of partition 3 stuck at 0, which only the register test's
+write-1-to-clear reaches), which record run 18 had caught with the copy's
+register test. With the copy as the design's bench, a trial draw caught
+mutant 3 by ``test=registers`` with every other verdict unchanged, and line
+coverage by that bench alone is 99.8%. The locked top bench at 6.25 ns, and
+the trace bench, run in CI and in every sign-off run but a release.
 
 ``make signoff`` runs the checks above at 136 MHz on the new layout, and
 again at 160 MHz those that depend on the period, with outputs named for the

@@ -21,18 +21,18 @@ read the kit's own library (revision 0.1.4), whose cells on this path are
 slower. On one library, the partition alone and the flat design give the
 same slack to 0.1 ps:
 
-============================================ =========== =========== =========== ===========
-slow corner, func mode                       alone, 0.1.4 flat, 0.1.4 alone, 0.1.3 flat, 0.1.3
-============================================ =========== =========== =========== ===========
-slew at the partition's first clock buffer   0.064 ns    0.055 ns    0.063 ns    0.054 ns
-clock at the launch register                 1.373 ns    1.977 ns    1.351 ns    1.951 ns
-clock at the capture register                1.216 ns    1.756 ns    1.237 ns    1.781 ns
-clock reconvergence pessimism removed        0.068 ns    0.131 ns    0.051 ns    0.108 ns
-data path, clock pin to D                    6.596 ns    6.596 ns    6.367 ns    6.367 ns
-library setup time                           0.346 ns    0.346 ns    0.345 ns    0.345 ns
-derates, late and early                      1.05, 0.95  1.05, 0.95  1.05, 0.95  1.05, 0.95
-slack                                        +0.0999 ns  +0.0999 ns  +0.3576 ns  +0.3576 ns
-============================================ =========== =========== =========== ===========
+============================================ ============ ============ ============ ============
+slow corner, func mode                       alone, 0.1.4 flat, 0.1.4  alone, 0.1.3 flat, 0.1.3
+============================================ ============ ============ ============ ============
+slew at the partition's first clock buffer   0.064 ns     0.055 ns     0.063 ns     0.054 ns
+clock at the launch register                 1.373 ns     1.977 ns     1.351 ns     1.951 ns
+clock at the capture register                1.216 ns     1.756 ns     1.237 ns     1.781 ns
+clock reconvergence pessimism removed        0.068 ns     0.131 ns     0.051 ns     0.108 ns
+data path, clock pin to D                    6.596 ns     6.596 ns     6.367 ns     6.367 ns
+library setup time                           0.346 ns     0.346 ns     0.345 ns     0.345 ns
+derates, late and early                      1.05, 0.95   1.05, 0.95   1.05, 0.95   1.05, 0.95
+slack                                        +0.0999 ns   +0.0999 ns   +0.3576 ns   +0.3576 ns
+============================================ ============ ============ ============ ============
 
 The top's tree adds 0.60 ns of latency at both registers, and the pessimism
 removed at their common point takes back its derated share, so the top

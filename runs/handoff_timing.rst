@@ -67,6 +67,68 @@ mode and corner (its report's figures and path reports) and the view check's
 views tables, and the flat sessions against flat timing's reports and the
 view check's flat tables.
 
+Release 1.5 (runs 19 to 21)
+---------------------------
+
+Release run 19 (commit 938f908) ran ``make handoff-timing`` at both grades
+after ``make handoff``, and both failed. Two faults were the hand-off's:
+
+- The hand-off SDC took its ``clk_core`` port reference register from the
+  router's timer (``first[0]``), where sign-off took
+  ``align_shadow[11]``, 0.05 ns apart. Commit 95a2bcb takes each clock's
+  reference pin from sign-off's effective constraints of the slow corner.
+- The session's reports did not hold flat timing's worst hold path
+  (``dm_block_strobe``), which under the new reference register was not
+  among its 100 worst. The session now reports the worst path of every port,
+  as flat timing does (same commit).
+
+One failure a grade was left on run 19's build: the views session's worst
+setup path, partition 2 to ``scan_out[23]``, +0.2833 ns at 160 MHz and
++0.8008 ns at 136 MHz, which sign-off times in its output check at
++0.5169 ns and +1.0344 ns. Sign-off's path reports hold no output path (its
+five worst a group are all register paths), so the compare found no
+counterpart and could not explain the difference.
+
+Cause. Both timers take the external capture at the reference register's
+clock arrival, and the 5% OCV derates give that register a late and an
+early arrival in one corner: 2.4064 ns and 2.1186 ns for
+``align_shadow[11]`` at the slow corner. Sign-off's output check takes the
+late arrival with no reconvergence credit; the router's timer takes the
+early one and credits the clock path that the launch shares with it
+(0.0542 ns here):
+
+::
+
+    +0.2833 + (2.4064 - 2.1186) - 0.0542 = +0.5169 ns
+
+Over all 113 outputs and the eight views sessions of both grades, sign-off's
+output slack equals the session's slack plus the late arrival at sign-off's
+reference register, less the early arrival at the session's own and the
+session's reconvergence credit, within 1.8 ps. At the fast corner sign-off
+takes another reference register (``u_timebase.out_phase[6]``) than the
+hand-off SDC, which carries the slow corner's; the formula takes both from
+the session's clock table. The session's figure is the lower and is the one
+that holds for an integrator's capture register, whose clock may come early.
+This is also the cause of the output difference that releases 1.1 to 1.4
+left open (``dm_data[20]`` 0.11 ns kinder in sign-off at the same reference
+register).
+
+Commit 6a83999 reads sign-off's output setup slacks and reference registers
+from its constraint table (``sta.tsv``) and each session's own reference
+registers from the constraints that it read. An output path that sign-off's
+reports do not hold is compared with the output check, and every output
+port of every views session is compared so; a residual over 5 ps fails the
+target, and ``outputs.tsv`` lists both figures of every output. ``make handoff-timing-probe`` must now also see the outputs fail
+under the other grade's constraints: at 160 MHz with the 136 MHz SDC, 78 of
+113 outputs (the 35 fabric outputs keep their 10 ns) differ by up to
++0.5181 ns. On run 19's build both grades then passed with no failure:
+
+::
+
+    handoff timing: views func slow_1p08V_125C outputs: 113 of 113 equal sign-off's output check within 5 ps once its reference register's late arrival is taken, worst -1.5 ps at scan_out[43]
+    handoff timing: views func slow_1p08V_125C setup +0.2833 ns, sign-off +0.3237 ns, difference -0.0404 ns (explained: port reference)
+    handoff timing: 939 differences over 5 ps, 0 failures
+
 Release 1.2 (run 11)
 --------------------
 
@@ -105,7 +167,7 @@ flat func fast   setup +1.7550    ``dm_code_phase[5]`` to ``code_phase[5]``     
 flat func fast   hold  +0.0714    ``ahb_hwdata[0]`` to ``hold_write_data[0]``         +0.0720 FT  -0.6 ps
 flat shift slow  setup +25.5219   ``fe3_data[16]`` to partition 3 ``pin_data[16]``    +25.6400 FT -118.1 ps
 flat shift slow  hold  +0.2930    ``ahb_hwdata[0]`` to ``hold_write_data[0]``         +0.2930 FT  0.0 ps
-flat shift fast  setup +27.5715   ``fe2_data[9]`` to partition 2 ``pin_data[9]``     +27.5980 FT -26.5 ps
+flat shift fast  setup +27.5715   ``fe2_data[9]`` to partition 2 ``pin_data[9]``      +27.5980 FT -26.5 ps
 flat shift fast  hold  +0.0714    ``ahb_hwdata[0]`` to ``hold_write_data[0]``         +0.0720 FT  -0.6 ps
 ================ ===== ========== =================================================== =========== ===========
 
@@ -208,7 +270,11 @@ The compare script fails the target:
   timing, unless each worst path, timed on both sides, differs only by the
   clock arrival and reconvergence credit at the port's reference register
   (within 5 ps), or, in shift mode through a partition pin, the funcview
-  session agrees with sign-off;
+  session agrees with sign-off; an output path that sign-off's reports do
+  not hold is timed on sign-off's side by its output check (release 1.5);
+- on any output of a views session whose setup slack differs from sign-off's
+  output check by more than 5 ps beyond the two reference arrivals and the
+  session's reconvergence credit (release 1.5);
 - on a negative slack, a missing file or session, a hand-off file that
   differs from the MANIFEST, a kit Liberty that sign-off or the flow did not
   read, or a report whose worst path does not equal its run's worst figure.

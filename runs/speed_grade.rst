@@ -327,6 +327,19 @@ drives 104 fF at 1.87 ns of slew (1.56 ns alone). It sets the partition's
 setup slack at 6.25 ns; a stronger select cell or a registered decode is
 where the next time would come from.
 
+Read again after the release run (run 19's build): the nand4_1 stands
+420 um from its two loads, and the router's timer, on its own extraction,
+reads this path at +0.334 ns where sign-off reads +0.029 ns (its data path
+0.28 ns faster, 0.13 ns of that in the select; the clocks' difference
+within 0.02 ns). Its routed repair, which aims at 0.45 ns on the router's reading,
+left the path as it was. A buffer at the select's output, beside the
+nand4_1, would take most of its 1.56 ns. The next path at 160 MHz is
++0.109 ns (the tracker's ``read_index[5]`` to ``shadow_weight[14]``, where
+the router also reads better than sign-off), so such an ECO would raise the
+partition's 160 MHz slack by at most 80 ps. It was not made, to keep the
+signed-off layouts of release 1.5; 72 nets of the partition have more than
+0.8 ns of slew at sign-off's slow extraction, the weakest of them this one.
+
 Release 1.5's layouts at both grades
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
