@@ -26,7 +26,7 @@ rx_core_160,exceptions,20
 rx_core_160,hold_slack_ns,0.073774
 rx_core_160,max_delays_ns,56.25
 rx_core_160,period_ns,6.25
-rx_core_160,power_mw,94.6268
+rx_core_160,power_mw,94.6262
 rx_core_160,setup_slack_ns,0.323657
 rx_core_160,synth_cells,5502
 rx_core_160,timed_endpoints,12424
