@@ -129,6 +129,36 @@ under the other grade's constraints: at 160 MHz with the 136 MHz SDC, 78 of
     handoff timing: views func slow_1p08V_125C setup +0.2833 ns, sign-off +0.3237 ns, difference -0.0404 ns (explained: port reference)
     handoff timing: 939 differences over 5 ps, 0 failures
 
+Record run 20 (commit 8fcd467) and release run 21 (commit e5c6663) ran
+``make handoff``, ``make handoff-timing`` at both grades and its probe at
+both grades after ``make signoff``, all with exit status 0 (942 differences
+over 5 ps at 136 MHz and 939 at 160 MHz, each explained; 0 failures).
+Worst paths of release run 21 in func mode, against sign-off (SO) and flat
+timing (FT):
+
+============= ===== =========== =========== =========== ====================
+session       check 136 MHz     160 MHz     reference   verdict
+============= ===== =========== =========== =========== ====================
+views slow    setup +0.8008     +0.2833     +0.8412 /   port reference
+                                            +0.3237 SO  (``scan_out[23]``)
+views slow    hold  +0.3077     +0.3077     +0.3074 SO  agrees
+views fast    setup +1.7476     +1.3966     +1.7711 /   port reference
+                                            +1.4201 SO
+views fast    hold  +0.0763     +0.0763     +0.0738 SO  agrees
+flat slow     setup +0.8057     +0.0288     +0.5560 /   port reference /
+                                            +0.0290 FT  agrees
+flat slow     hold  +0.2570     +0.2570     +0.1690 FT  port reference
+flat fast     setup +1.7476     +1.3966     +1.6720 /   port reference
+                                            +1.3210 FT
+flat fast     hold  +0.0629     +0.0629     +0.0450 FT  port reference
+============= ===== =========== =========== =========== ====================
+
+Every output of every views session equals sign-off's output check within
+1.8 ps once the two reference arrivals and the session's credit are taken.
+At every boundary pin the sessions equal the view check's tables to
+0.0000 ns, and the views sessions differ from the flat ones by 8.0 ps at
+most.
+
 Release 1.2 (run 11)
 --------------------
 

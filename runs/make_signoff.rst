@@ -498,3 +498,65 @@ Log excerpt of run 19::
     run 19 after handoff-timing GRADE=136 exit 2 wall 22 s
     run 19 after handoff-timing GRADE=160 exit 2 wall 19 s
     run 19 after power-second exit 2 wall 60 s
+
+Release 1.5, second release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three changes followed release run 19: the hand-off's port reference
+registers and its comparison of output paths with sign-off's output check
+(commits 95a2bcb, 6a83999 and 35b9e58; runs/handoff_timing.rst), the power
+windows' VCD filter (95a2bcb), and the 160 MHz top's bench (8fcd467), which
+is now the fabric-phase copy of the locked bench with all twelve runs, so
+that the register test counts at a release, with the locked bench as an
+extra bench (doc/verification.rst). None touches a layout. Two more clean
+checkouts ran ``make signoff`` with an empty build folder:
+
+================== ======= ======================== ====== =================================================
+run                commit  options                  wall   result
+================== ======= ======================== ====== =================================================
+20                 8fcd467 ``--record``             4,677  PASS on all four configurations, every project
+                                                           check passed at both grades; after it handoff,
+                                                           handoff-timing at both grades, its probe at
+                                                           both grades and power-second passed;
+                                                           runs/signoff.csv taken from it (commit e5c6663)
+21 (release)       e5c6663 ``--release``            4,249  PASS on all four configurations, every project
+                                                           check passed at both grades; after it every
+                                                           target below passed
+================== ======= ======================== ====== =================================================
+
+Runs 20 and 21 built the same layouts as runs 18 and 19 (``final.def`` of
+both levels the same), and their figures equal run 18's but for the 160 MHz
+top: its power is 94.6262 mW on the new bench's workload run (94.6268 mW
+before) and its bench counts 21,893 cycles (21,851), both recorded again;
+its mutants are 30 of 30 and 18 of 20 at the release, with line and branch
+coverage 99.8% and 98.7%, as at 136 MHz. The banks' power was counted again
+by sign-off 1.6d (0.26 mW a partition at 136 MHz, 0.31 mW at 160 MHz),
+so the tool row stays.
+
+After ``make signoff`` the release checkout ran, each with exit status 0:
+``make handoff`` (42 files, MANIFEST naming release 1.5 and commit
+e5c6663), ``make handoff-timing`` and ``make handoff-timing-probe`` at both
+grades, ``handoff-sdc-probe``, ``power-second`` and its probe (the
+partition's second window 18.608 mW against 18.635 mW, the core 80.193 mW
+against 80.305 mW), ``integration-tables`` and its probe, the probes of flat
+timing, the view check at both grades, timing classes, gate checks, power
+grades, power split, power targets, grade figures, layout check, antenna
+count and rounding, ``fabric-phase-check``, ``power-split`` at both grades,
+``hold-difference`` and its probe, ``cell-classes``, ``fe-stream-report``,
+``pictures`` (the same bytes as run 19's) and ``channel-paths``. The
+integration tables in doc/integration/ are generated from run 21.
+
+Log excerpt of run 21::
+
+    SIGNOFF PASS subarray: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rx_core: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS subarray_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rx_core_160: 31 passed; not applicable: frozen, rebuilt, faults
+    power targets: 9 of 9 met
+    power grades: power: 160 MHz: subarray 21.971 mW, 23.794 mW with the banks' hand count (2.130 mW); rx_core 94.626 mW, 101.920 mW with it, own logic 6.744 mW
+    run 21 make signoff SIGNOFF_OPTIONS=--release exit 0 wall 4249 s
+    handoff: release 1.5, 42 files in build/handoff, commit e5c666326a01d71214a3a23e534d6a02aa55ce8b
+    run 21 after handoff-timing GRADE=136 exit 0 wall 29 s
+    run 21 after handoff-timing GRADE=160 exit 0 wall 26 s
+    handoff timing: 939 differences over 5 ps, 0 failures
+    run 21 after power-second exit 0 wall 392 s

@@ -292,3 +292,28 @@ Open on the final RTL
   The other partitions differ only in their offset.
 
 Both stay survivors in sign-off's figures, which count no outside proof.
+
+Release 1.5
+-----------
+
+Release 1.5 changed the tracker's read index and the combiner's frame
+restart (runs/speed_grade.rst). Sign-off's draws in release run 21 (commit
+e5c6663) fall on the same survivors, numbered anew; both grades of a level
+draw the same mutants:
+
+======================= ================== ================== ================================================
+configuration           caught, all        caught, control    survivors
+======================= ================== ================== ================================================
+subarray, subarray_160  29 of 30 (96.7%)   19 of 20 (95%)     5, 107 (``control_pipe[44]``, was 109)
+rx_core, rx_core_160    30 of 30 (100%)    18 of 20 (90%)     109 (was 107), 110 (was 108, proved)
+======================= ================== ================== ================================================
+
+The first release run of release 1.5 (run 19) left one more survivor at the
+160 MHz top, 3 (``subarray_regs.sv:52``, partition 3's STATUS write bit
+stuck at 0). Only the register test writes a 1 to a partition's STATUS,
+and at 6.25 ns that test ran only from an extra bench, which sign-off does
+not run at a release; record run 18 had caught mutant 3 with it. The better
+test is that register test counted at a release: the 160 MHz top's design
+bench is now the fabric-phase copy with all twelve runs (commit 8fcd467,
+doc/verification.rst), and runs 20 and 21 caught mutant 3 with
+``test=registers``. Nothing in the design or the draw changed.

@@ -134,3 +134,11 @@ make_signoff 18,subarray,record 136 MHz,0.289,0.000,0.063,0,0,482249
 make_signoff 18,subarray_160,record 160 MHz,0.029,0.000,0.063,0,0,482249
 make_signoff 18,rx_core,record 136 MHz,0.841,0.000,0.074,0,0,196942
 make_signoff 18,rx_core_160,record 160 MHz,0.324,0.000,0.074,0,0,196942
+make_signoff 20,subarray,record 136 MHz,0.289,0.000,0.063,0,0,482249
+make_signoff 20,subarray_160,record 160 MHz,0.029,0.000,0.063,0,0,482249
+make_signoff 20,rx_core,record 136 MHz,0.841,0.000,0.074,0,0,196942
+make_signoff 20,rx_core_160,record 160 MHz,0.324,0.000,0.074,0,0,196942
+make_signoff 21,subarray,release 136 MHz,0.289,0.000,0.063,0,0,482249
+make_signoff 21,subarray_160,release 160 MHz,0.029,0.000,0.063,0,0,482249
+make_signoff 21,rx_core,release 136 MHz,0.841,0.000,0.074,0,0,196942
+make_signoff 21,rx_core_160,release 160 MHz,0.324,0.000,0.074,0,0,196942

@@ -344,7 +344,9 @@ Release 1.5's layouts at both grades
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Figures of run 18 (commit 9a64fa1, the record run), whose layouts the
-release run 19 rebuilt; setup at the slow corner, hold at the fast corner.
+release runs 19 and 21 and record run 20 rebuilt with the same figures but
+the 160 MHz top's power, 94.626 mW on its new bench (runs/make_signoff.rst);
+setup at the slow corner, hold at the fast corner.
 
 ============================== ============ ============ ============ ============
 figure                         subarray     subarray     rx_core      rx_core

@@ -22,29 +22,34 @@ strip; and the top's scan enable has a planned tree (runs/speed_grade.rst).
 
 The routed core of release 1.5: four partitions with their memory columns
 on the outer edges around the top's strip; the supply grid is drawn faint
-under the signal wires (release 1.5 release run, commit 938f908, run 19).
+under the signal wires (release 1.5 release run, commit e5c6663, run 21;
+the same picture, byte for byte, as release run 19 drew from the same layout).
 
-Release 1.5 is commit 938f908. `make signoff SIGNOFF_OPTIONS=--release`
+Release 1.5 is commit e5c6663. `make signoff SIGNOFF_OPTIONS=--release`
 from a clean checkout of it, with an empty build folder, gave `SIGNOFF PASS`
 on subarray, rx_core, subarray_160 and rx_core_160, and every project check
-of `make signoff` passed at both grades, as did `make handoff` (MANIFEST
-release 1.5), on that build (run 19 of runs/make_signoff.rst). The figures
-were recorded first by run 18 (commit 9a64fa1), which built the same layouts.
-Both grades are signed off. Not passed on that build: `make handoff-timing`
-at both grades, whose hand-off session finds partition 2 to scan_out[23]
-0.23 ns tighter than sign-off at 160 MHz (release 1.4's open item on output ports, now
-on the worst path), and `make power-second`, whose timer could not read the
-memories' real variables in the VCD; the second is mended after the release
-and both are listed under Open. Release 1.4 (commit ec58957) and earlier
-releases stay buildable at their commits.
+of `make signoff` passed at both grades; after it, `make handoff` (MANIFEST
+release 1.5), `make handoff-timing` at both grades, `make power-second` and
+every probe passed on that build (run 21 of runs/make_signoff.rst). The
+figures were recorded first by run 20 (commit 8fcd467), which built the
+same layouts. Both grades are signed off. The first release run of 1.5
+(run 19, commit 938f908) built the same layouts too, but `make
+handoff-timing` and `make power-second` failed after it, and the 160 MHz
+top's mutant draw left one survivor. The fixes are the hand-off's port
+reference registers and its comparison of output paths with sign-off's
+output check (runs/handoff_timing.rst), the power windows' VCD filter, and
+the 160 MHz top's bench, which is now the fabric-phase copy with all twelve
+runs, so that the register test counts at a release
+(doc/verification.rst). Release 1.4 (commit ec58957) and earlier releases
+stay buildable at their commits.
 
-CI (`bash .ci/run`) passed on clean clones of commits 9a64fa1 and 7360e35
+CI (`bash .ci/run`) passed on clean clones of commits 8fcd467 and e5c6663
 with an empty HOME: 10 passed, 0 failed, the bench and design checks at both
 grades among them.
 
 | release | commit | what changed |
 | --- | --- | --- |
-| 1.5 | 938f908 | a 160 MHz speed grade beside 136 MHz on one layout of each level: synthesis and layout at 6.25 ns, early bank read clocks and capture rows at the banks, the tracker's read index and the combiner's frame restart registered a cycle early, planned fe stream repeaters, a planned scan enable tree at the top |
+| 1.5 | e5c6663 | a 160 MHz speed grade beside 136 MHz on one layout of each level: synthesis and layout at 6.25 ns, early bank read clocks and capture rows at the banks, the tracker's read index and the combiner's frame restart registered a cycle early, planned fe stream repeaters, a planned scan enable tree at the top |
 | 1.4 | ec58957 | power 21% lower at both levels at the same function: operand isolation in the correlators and the tracker, clock gates on low-duty registers, the top's alignment line as a ring; rounding folded into the RTL; fixed partition outline; hold margins derived from the router against sign-off and flat timing; routed setup repair at both levels |
 | 1.3 | 6ed62a4 | combined samples rounded to nearest, ties upward, before saturation; ID revision field (0x52580102); made as a functional ECO on release 1.2's routed top with its own sign-off configuration, frozen table and targets; the hand-off carries the ECO top |
 | 1.2 | 8f9feff | the top's strip sized from its cells and east-west wires (42 rows), the partition reshaped to 227 rows at the same utilization, the pin pitch held at 3.36 um, the hand-off built and timed from its own folder, pictures and integration tables redrawn |
@@ -54,7 +59,7 @@ grades among them.
 ## Targets and results
 
 Release 1.4 at 136 MHz (run 16) beside release 1.5 at 136 and 160 MHz, one
-layout of each level timed at both grades (run 19). Timing is extracted,
+layout of each level timed at both grades (run 21). Timing is extracted,
 with 5% OCV and each grade's setup uncertainty (0.221 ns at 136 MHz,
 0.1875 ns at 160 MHz). Setup is at the slow corner and hold at the fast
 corner. The 160 MHz grade has its own locked limits and no power or setup
@@ -80,8 +85,8 @@ goals; release 1.4's goals hold at 136 MHz.
 | combined samples / latency | >= 17.0 Msps (20.0 at 160); 8 cycles | | | | 17.002 Msps, 8 | 17.002 Msps, 8 | 20.000 Msps, 8 |
 | scan chain length | <= 500 | 9 x 434, 435 | 434, 9 x 435 | same layout | 374 to 375, 97 | 374 to 375, 97 | same layout |
 | DRC, LVS, antenna, stricter antenna deck | clean | clean | clean | clean | clean | clean | clean |
-| line / branch coverage | >= 90% | 99.6% / 98.8% | 99.6% / 98.8% | 99.6% / 98.8% | 99.8% / 98.7% | 99.8% / 98.7% | 99.7% / 98.5% |
-| mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95% | 100% / 90% | 100% / 90% | 96.7% / 90% |
+| line / branch coverage | >= 90% | 99.6% / 98.8% | 99.6% / 98.8% | 99.6% / 98.8% | 99.8% / 98.7% | 99.8% / 98.7% | 99.8% / 98.7% |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95% | 100% / 90% | 100% / 90% | 100% / 90% |
 | equivalence of the routed netlist | proved | proved | proved | (one netlist) | proved | proved | (one netlist) |
 
 At 160 MHz the banks' hand count scales with the clock (2.13 mW a
@@ -97,13 +102,13 @@ sign-off counts 0.26 and 0.31 mW; see Closed and open):
 
 | figure | subarray 1.4 @136 | subarray 1.5 @136 | subarray 1.5 @160 | rx_core 1.4 @136 | rx_core 1.5 @136 | rx_core 1.5 @160 |
 | --- | --- | --- | --- | --- | --- | --- |
-| clock | 3.054 | 3.357 | 3.949 | 1.271 | 1.389 | 1.613 |
-| sequential | 8.946 | 9.096 | 10.737 | 2.230 | 2.231 | 2.609 |
-| combinational | 5.865 | 5.922 | 6.978 | 2.023 | 2.145 | 2.522 |
-| internal / switching / leakage | 11.907 / 6.224 / 0.007 | 12.167 / 6.462 / 0.007 | 14.339 / 7.625 / 0.007 | 2.950 / 2.573 / 0.002 | 3.145 / 2.617 / 0.003 | 3.675 / 3.067 / 0.003 |
+| clock | 3.054 | 3.357 | 3.949 | 1.271 | 1.389 | 1.612 |
+| sequential | 8.946 | 9.096 | 10.737 | 2.230 | 2.231 | 2.607 |
+| combinational | 5.865 | 5.922 | 6.978 | 2.023 | 2.145 | 2.524 |
+| internal / switching / leakage | 11.907 / 6.224 / 0.007 | 12.167 / 6.462 / 0.007 | 14.339 / 7.625 / 0.007 | 2.950 / 2.573 / 0.002 | 3.145 / 2.617 / 0.003 | 3.673 / 3.068 / 0.003 |
 | macro (banks; four partitions at the top) | 0.272 | 0.261 | 0.306 | 72.548 | 74.541 | 87.883 |
-| power | 18.137 | 18.635 | 21.971 | 78.073 | 80.305 | 94.627 |
-| power with the banks' hand count | 19.675 | 20.185 | 23.794 | 84.227 | 86.505 | 101.921 |
+| power | 18.137 | 18.635 | 21.971 | 78.073 | 80.305 | 94.626 |
+| power with the banks' hand count | 19.675 | 20.185 | 23.794 | 84.227 | 86.505 | 101.920 |
 
 Placed cells by class (without fill), one layout for both grades:
 
@@ -194,7 +199,10 @@ scan-inserted cells against 438,600), placed cells under release 1.3's
 ceiling with every cell over release 1.4's count given by class (SG-3);
 release 1.4's goals at 136 MHz on the new layout (9 of 9 power targets),
 the clock-gate checks, flat timing, the view check and the hold margins at
-both grades; the hand-off with both grades' constraints; the review findings SG-1 to SG-5 (doc/design_review.rst).
+both grades; the hand-off with both grades' constraints, timed from the
+hand-off folder at both grades (`make handoff-timing`); the 160 MHz top's
+mutants at a release (30 of 30 in run 21, with the register test counted);
+the review findings SG-1 to SG-5 (doc/design_review.rst).
 
 Open:
 
@@ -210,28 +218,21 @@ Open:
   a clock-toggling induction of depth 24 gave an answer, and top 107, proved
   up to its read side (the extra bank 3 write is always followed by the
   row's own word under the top's beat order, itself proved at the top) with
-  the read of that row in the one cycle it differs undecided
+  the read of that row in the one cycle it differs undecided (release
+  1.5's draw numbers the partition's 109 as 107, top 107 as 109 and the
+  proved top 108 as 110)
   (runs/mutant_survivors.rst). Partition 5, top 108 and release 1.3's ECO
   mutants 20 and 23 are proved.
-- `make handoff-timing` fails at both grades on release 1.5's build: the
-  hand-off session times partition 2 to scan_out[23] at +0.283 ns (160 MHz)
-  and +0.801 ns (136 MHz) where sign-off's output check gives +0.517 and
-  +1.034 ns. The hand-off SDC now takes sign-off's port reference registers
-  and reports every port's worst path (after the release), which cleared
-  the run's other failures; the output-port difference is release 1.4's
-  open item below, and the cause inside the timers is not found.
-- `make power-second` failed in the release run (real variables of the
-  memories' models in the VCD); mended after the release, it gives the
-  partition's second window 18.608 mW and the core 80.193 mW
-  (runs/make_signoff.rst, run 19).
-- The 160 MHz top's mutant draw in the release run left survivor 3 (a
-  register write bit of partition 3 stuck at 0), 96.7% against 85%, where
-  the record run's draw caught all 30; no test was added for it yet.
 - The partition's setup slack at 160 MHz is +0.029 ns, set by the
-  combiner's digit select (a nand4_1 driving 104 fF behind five levels of
-  fanout buffers from ``lane_input.beat``), which no change touched. The
-  160 MHz grade has no setup goal beyond 0; a registered decode there is
-  the next step if more is wanted.
+  combiner's digit select (a nand4_1 driving 104 fF, 420 um from its two
+  loads, behind five levels of fanout buffers from ``lane_input.beat``),
+  which no change touched. The router's timer reads that path at
+  +0.334 ns, and its routed repair, which aims 0.45 ns on that reading,
+  left it as it was. A buffer at the select's output
+  would raise the partition's 160 MHz slack by at most 80 ps, to the next
+  path (+0.109 ns, the tracker's read index); it was not made, to keep the
+  signed-off layouts (runs/speed_grade.rst). The 160 MHz grade has no setup
+  goal beyond 0.
 - The fe stream's layers are the router's choice on the planned spacing:
   OpenROAD has no per-net layer range, and the layout scripts keep to its
   commands (runs/speed_grade.rst, change 5).
@@ -245,7 +246,8 @@ Open:
   the enable pins of a memory access condition as if they were independent,
   while each port's enables carry one signal, so it counts a read of duty d
   as d squared (0.27 mW a partition). Tried again at version 1.6d on the
-  release 1.5 runs: still 0.26 mW at 136 MHz and 0.31 mW at 160 MHz.
+  release 1.5 runs, last on record run 20: still 0.26 mW at 136 MHz and
+  0.31 mW at 160 MHz.
   `make memory-power` counts them from the Liberty (1.81 mW at 136 MHz;
   `make power-grades` scales the count to 2.13 mW at 160 MHz) and stands
   in; the row stands in signoff/pending.
@@ -257,9 +259,15 @@ Open:
   figures are estimates.
 - The top's sign-off times shift mode through the partition's func views
   (one view a corner).
-- Output port slacks: the router's timing engine finds the dm outputs about
-  0.11 ns tighter than sign-off at the same reference register
-  (runs/handoff_timing.rst).
+- Output port slacks: sign-off's output check counts the capture at its
+  reference register's late clock arrival with no reconvergence credit, so
+  it reads each output 0.07 to 0.24 ns kinder than the router's timer, which
+  takes the early arrival with credit (the cause of release 1.4's open
+  item, found in release 1.5). `make handoff-timing` lists both figures of
+  every output (runs/handoff_timing.rst, doc/integration.rst).
+- At a release, sign-off runs no extra bench: the locked top bench at
+  6.25 ns and the trace bench at both grades run in CI and in record runs
+  only (doc/verification.rst).
 - The hand-off SDC carries one port reference register a mode, the slow
   corner's; sign-off takes another at the fast corner.
 - The partition's clock skew is 0.231 ns (release 1.4: 0.184 ns), from the
