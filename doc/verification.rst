@@ -569,7 +569,9 @@ STATUS write bit of partition 3 stuck at 0, which only the register test's
 write-1-to-clear reaches), which record run 18 had caught with the copy's
 register test. With the copy as the design's bench, a trial draw caught
 mutant 3 by ``test=registers`` with every other verdict unchanged, and line
-coverage by that bench alone is 99.8%. The locked top bench at 6.25 ns, and
+coverage by that bench alone is 99.8%; release run 21 (commit e5c6663)
+gave the 160 MHz top 30 of 30 and 18 of 20, with line and branch coverage
+99.8% and 98.7%, as at 136 MHz. The locked top bench at 6.25 ns, and
 the trace bench, run in CI and in every sign-off run but a release.
 
 ``make signoff`` runs the checks above at 136 MHz on the new layout, and
