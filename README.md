@@ -43,8 +43,8 @@ runs, so that the register test counts at a release
 (doc/verification.rst). Release 1.4 (commit ec58957) and earlier releases
 stay buildable at their commits.
 
-CI (`bash .ci/run`) passed on clean clones of commits 8fcd467 and e5c6663
-with an empty HOME: 10 passed, 0 failed, the bench and design checks at both
+CI (`bash .ci/run`) passed on clean clones of commits 8fcd467, e5c6663 and
+8ca1dcb with an empty HOME: 10 passed, 0 failed, the bench and design checks at both
 grades among them.
 
 | release | commit | what changed |
