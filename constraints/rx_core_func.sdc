@@ -28,6 +28,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# the specification's slew limit on every net, at every corner and in both
+# modes: the cells' delay tables are coarse above it
+set_max_transition 0.8 [current_design]
+
 # functional mode holds both scan controls low
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]

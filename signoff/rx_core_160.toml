@@ -12,8 +12,13 @@ synth = "build/rx_core/synth.v"
 def = "build/rx_core/final.def"
 gds = "build/rx_core/final.gds"
 
+# release 1.6: the 160 MHz grade's setup goal, the 136 MHz goal's margin
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.100
+
 # at 160 MHz the power is recorded by class beside the 136 MHz grade's,
-# which alone holds the release 1.4 goals
+# which alone holds the release 1.4 power goals
 
 # the grade's period, setup uncertainty and port delays, as its limits give
 # them and not computed from the period

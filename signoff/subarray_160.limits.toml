@@ -18,6 +18,10 @@ top_supply_layer = "TopMetal1"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# every net, every corner and mode: the tables are coarse above this
+[timing]
+max_slew_ns = 0.8
+
 # core clock, 160 MHz, setup uncertainty 3% of the period
 [[timing.clock]]
 name = "clk_core"

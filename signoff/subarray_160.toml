@@ -15,8 +15,13 @@ workload = "test=workload"
 from_ns = "full_window_from_ns"
 to_ns = "full_window_to_ns"
 
+# release 1.6: the 160 MHz grade's setup goal, the 136 MHz goal's margin
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.100
+
 # at 160 MHz the power is recorded by class beside the 136 MHz grade's,
-# which alone holds the release 1.4 goals
+# which alone holds the release 1.4 power goals
 
 # the grade's period, setup uncertainty and scan pin delay, as its limits
 # give them; the port budgets below are derived from them
