@@ -4,14 +4,18 @@
 # TopMetal1 pitch differ from the kit's, so the layout is built on it too
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 export TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES
-export RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# layer values for the estimates before routing, fitted to the routed
+# layouts' extraction (make layer-rc writes them again); the platform's own
+# set Via1 to Via4 at a tenth of the technology LEF's resistance
+export RC_FILE = flow/tech/layer_rc.tcl
 export EXTRACTION_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 OPENROAD = openroad -no_init -exit
 
 .PHONY: view-check view-probe view-grade-probe antenna-strict antenna-probe layout-check-probe channel-paths layout-subarray layout-rx_core views global-route pictures layout-check layout-check-subarray route gds flat-timing handoff signoff
-.SECONDARY: $(foreach level,subarray rx_core,$(foreach stage,floorplan placed clock_tree global_routing detailed_routing eco final,build/$(level)/$(stage).odb build/$(level)/$(stage).def))
+.SECONDARY: $(foreach level,subarray rx_core,$(foreach stage,floorplan placed clock_tree global_routing detailed_routing eco final,build/$(level)/$(stage).odb build/$(level)/$(stage).def) \
+    $(foreach stage,detailed_routing eco,$(foreach corner,_slow _fast,build/$(level)/$(stage)$(corner).spef) build/$(level)/$(stage).spef))
 
-LAYOUT_COMMON := constraints/grades.mk build/layout_grade.txt flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl flow/common/scan.tcl build/tech/tech.mk
+LAYOUT_COMMON := constraints/grades.mk build/layout_grade.txt flow/common/setup.tcl flow/common/timing.tcl flow/common/constraints.tcl flow/tech/layer_rc.tcl flow/common/tracks.tcl flow/common/scan.tcl build/tech/tech.mk
 
 # per level
 build/subarray/%: export NETLIST = build/subarray/synth.v
@@ -31,6 +35,13 @@ build/subarray/%: export BLOCK_FAST_LIBS =
 build/subarray/%: export ABSTRACT_OPTIONS = -bloat_factor 3
 build/subarray/%: export ROUTED = eco
 build/subarray/%: export ECO_REPAIR = full
+# the routed repair times on sign-off's own parasitics, so its setup margin
+# is the goal's +0.10 ns and 0.03 ns for the wires of new and moved cells,
+# which it estimates until they are routed (runs/correlation.rst); its slew
+# and capacitance margins cover the same wires only
+build/subarray/%: export ROUTED_SETUP_MARGIN = 0.13
+build/subarray/%: export ROUTED_SLEW_MARGIN = 10
+build/subarray/%: export ROUTED_CAP_MARGIN = 10
 
 build/rx_core/%: export NETLIST = build/rx_core/synth.v
 build/rx_core/%: export OUT = build/rx_core
@@ -51,6 +62,9 @@ build/rx_core/%: export BLOCK_FAST_LIBS = build/subarray/subarray_fast.lib
 build/rx_core/%: export ABSTRACT_OPTIONS = -bloat_occupied_layers
 build/rx_core/%: export ROUTED = eco
 build/rx_core/%: export ECO_REPAIR = setup
+build/rx_core/%: export ROUTED_SETUP_MARGIN = 0.13
+build/rx_core/%: export ROUTED_SLEW_MARGIN = 10
+build/rx_core/%: export ROUTED_CAP_MARGIN = 10
 
 # the top is floorplanned and routed on the routed partition's abstract and
 # timing views, and streamed with its GDS
@@ -138,22 +152,56 @@ build/%/detailed_routing.odb: build/%/global_routing.odb flow/common/detailed_ro
 	$(PNR) flow/common/detailed_routing.tcl > build/$*/detailed_routing.log 2>&1 || { tail -20 build/$*/detailed_routing.log; false; }
 	@grep -h "^detailed routing:" build/$*/detailed_routing.log
 
+# the routed wires extracted as sign-off extracts them: the kit's rules, the
+# technology LEF's cut resistances, and each timing corner on its own
+# capacitance (the maximum and minimum of sign-off's parasitics, 12% from
+# nominal, as their headers give them). The router's own extraction read
+# 8% more capacitance than this at the median net on release 1.5's
+# partition, so the open extractor stands in for it (runs/correlation.rst).
+EXTRACT = openroad -no_init -threads 4 -exit
+RC_CORNERS = slow:1.12 fast:0.88
+
+define extraction
+build/%/$(1).spef: build/%/$(1).odb flow/common/extract.tcl
+	DEF=build/$$*/$(1).def SPEF=$$@ RC_CORNERS="$$(RC_CORNERS)" $$(EXTRACT) flow/common/extract.tcl > build/$$*/extract_$(1).log 2>&1 \
+	    || { tail -20 build/$$*/extract_$(1).log; false; }
+	@grep -h "^extraction: [0-9]* nets" build/$$*/extract_$(1).log
+
+build/%/$(1)_slow.spef build/%/$(1)_fast.spef: build/%/$(1).spef ;
+endef
+$(foreach stage,detailed_routing eco,$(eval $(call extraction,$(stage))))
+
+# the estimates' layer values fitted to both levels' routed extraction; run
+# by hand after a layout change, and committed
+.PHONY: layer-rc
+LAYER_RC_LAYOUTS = $(foreach level,subarray rx_core,build/$(level)/final.def:build/$(level)/final.spef)
+LAYER_RC_LABEL = the routed layouts of commit $(shell git rev-parse --short HEAD)
+
+layer-rc: flow/tech/fit_layer_rc.py
+	@for layout in $(LAYER_RC_LAYOUTS); do \
+	    for file in $${layout/:/ }; do test -f $$file || { echo "layer-rc: $$file is missing: route both levels first" >&2; exit 1; }; done; \
+	done
+	python3 flow/tech/fit_layer_rc.py --lef $(TECH_LEF) --corners "$(RC_CORNERS)" \
+	    $(foreach layout,$(LAYER_RC_LAYOUTS),--layout $(layout)) --out flow/tech/layer_rc.tcl --label "$(LAYER_RC_LABEL)"
+
 # repair of limits and setup on the extracted wires
-build/%/eco.odb: build/%/detailed_routing.odb flow/common/eco.tcl
+build/%/eco.odb: build/%/detailed_routing.odb build/%/detailed_routing.spef flow/common/eco.tcl flow/common/constraints.tcl
 	$(PNR) flow/common/eco.tcl > build/$*/eco.log 2>&1 || { tail -20 build/$*/eco.log; false; }
 	@grep -h "^eco:" build/$*/eco.log
 
 build/%/eco.def: build/%/eco.odb ;
 
-build/subarray/final.odb: build/subarray/eco.odb
-build/rx_core/final.odb: build/rx_core/eco.odb
 
-# final database, netlist and parasitics
-build/%/final.odb: build/%/detailed_routing.odb flow/common/finish.tcl
+# final database, netlist and parasitics; the final layout is the repaired
+# one, so its extraction is the repaired layout's
+build/%/final.odb: build/%/eco.spef flow/common/finish.tcl flow/common/constraints.tcl
 	$(PNR) flow/common/finish.tcl > build/$*/finish.log 2>&1 || { tail -20 build/$*/finish.log; false; }
+	@cmp -s <(grep -v '^DESIGN\|^#' build/$*/eco.def) <(grep -v '^DESIGN\|^#' build/$*/final.def) \
+	    || { echo "build/$*/final.def differs from the extracted eco.def" >&2; false; }
+	for corner in "" _slow _fast; do cp build/$*/eco$$corner.spef build/$*/final$$corner.spef; done
 	@grep -h "^final:" build/$*/finish.log
 
-build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
+build/%/final.def build/%/final.v build/%/final.spef build/%/final_slow.spef build/%/final_fast.spef: build/%/final.odb ;
 
 # stream out, with the cells' and macros' own layouts; the reader takes a
 # relative LEF path from the DEF's folder, so every path is absolute
@@ -223,9 +271,9 @@ flat-timing-probe: build/subarray/final.v build/rx_core/final.v flow/checks/flat
 .PHONY: hold-difference hold-difference-probe
 HOLD_SIGNOFF = build/signoff
 HOLD_FLAT = build/rx_core/reports/flat_func_fast_1p32V_m40C_hold.rpt
-hold_sessions = placement global_routing extracted:build/$(1)/final.spef signoff:$(HOLD_SIGNOFF)/$(1)/parasitics/fast_1p32V_m40C.spef
+hold_sessions = placement global_routing extracted:build/$(1)/final_fast.spef signoff:$(HOLD_SIGNOFF)/$(1)/parasitics/fast_1p32V_m40C.spef
 
-build/%/hold_difference.txt: build/%/final.odb build/%/final.spef flow/checks/hold_slack.tcl flow/checks/hold_difference.py
+build/%/hold_difference.txt: build/%/final.odb build/%/final_fast.spef flow/checks/hold_slack.tcl flow/checks/hold_difference.py
 	@mkdir -p build/$*/hold_slack
 	@for session in $(call hold_sessions,$*); do \
 	    name=$${session%%:*}; parasitics=$${session#*:}; \
@@ -362,10 +410,10 @@ view_check_pair = \
 	      --bound $(VIEW_BOUND) --label "$(1) $(3)" --table $(VIEW_CHECK)/difference_$(1)_$(2).tsv | grep -v " (ok)"; \
 	} || failed=1;
 
-# the check must fail on a view written on the flow's own extraction
-build/view_probe/subarray_slow.lib: build/subarray/final.odb flow/common/views.tcl constraints/subarray_func.sdc
+# the check must fail on a slow view written on the fast corner's extraction
+build/view_probe/subarray_slow.lib: build/subarray/final.odb build/subarray/final_fast.spef flow/common/views.tcl constraints/subarray_func.sdc
 	@mkdir -p $(@D)
-	OUT=build/subarray BLOCK_LEFS= VIEW_LIB_FILES="$(SLOW_LIB_FILES)" VIEW_SDC=constraints/subarray_func.sdc VIEW_SPEF=build/subarray/final.spef \
+	OUT=build/subarray BLOCK_LEFS= VIEW_LIB_FILES="$(SLOW_LIB_FILES)" VIEW_SDC=constraints/subarray_func.sdc VIEW_SPEF=build/subarray/final_fast.spef \
 	VIEW_NAME=subarray_slow VIEW=$@ VIEW_BLOCK_LIBS= $(PNR) flow/common/views.tcl > build/view_probe/views.log 2>&1
 
 view-probe: build/view_probe/subarray_slow.lib build/rx_core/final.v flow/checks/view_check.tcl flow/checks/view_compare.py
@@ -859,7 +907,7 @@ include flow/power.mk
 FE_STAGE = global_routing
 FE_DATABASE = build/rx_core/$(FE_STAGE).odb
 FE_GUIDES = build/rx_core/global_routing.guide
-FE_SPEF = build/rx_core/final.spef
+FE_SPEF = build/rx_core/final_slow.spef
 fe-stream-report: export SDC_FILE = constraints/rx_core_func.sdc
 fe-stream-report: export DRIVERS_SDC_FILE = constraints/rx_core_drivers.sdc
 fe-stream-report: export BLOCK_LEFS = build/subarray/subarray.lef

@@ -104,10 +104,10 @@ if {$memories} {
 clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CLOCK_TREE_OPTIONS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
-# port budgets now count from the tree's mean arrival
+# port budgets now count from the tree's mean arrival, on the tree's wires
 set ::clock_tree_built 1
-source $flow/common/timing.tcl
 estimate_parasitics -placement
+source $flow/common/constraints.tcl
 report_clock_skew -digits 3
 
 # the level's own changes to the tree

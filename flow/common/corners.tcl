@@ -8,6 +8,7 @@ foreach lef [concat $::env(ADDITIONAL_LEFS) $::env(BLOCK_LEFS)] {
 }
 
 define_corners slow fast
+set ::timing_corners {slow fast}
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(BLOCK_LIBS)] {
     read_liberty -corner slow $lib
 }

@@ -16,9 +16,13 @@ proc net_pins {net} {
     return [lsort $names]
 }
 
-# limits on the extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
-report_check_types -max_slew -max_capacitance -violators -digits 4 > $reports/eco_before.rpt
+# the routed wires as sign-off extracts them, each corner on its own
+# capacitance; the constraints are read again on them, since the port budgets
+# count from the registers' extracted clock arrivals
+read_spef -corner slow $::env(OUT)/detailed_routing_slow.spef
+read_spef -corner fast $::env(OUT)/detailed_routing_fast.spef
+source $flow/common/constraints.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $reports/eco_before.rpt
 report_stage "eco, before repair"
 
 # cells and connections as routed
@@ -31,9 +35,6 @@ foreach net [$block getNets] {
     dict set routed [$net getName] [net_pins $net]
 }
 
-# sign-off's slow extraction reads up to 1.19 times this one's wire load
-# (its 1.12 capacitance scale and 6% from the rules), which needs 16% of a
-# limit in hand; repair keeps a fifth
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 remove_fillers
 global_route -start_incremental
@@ -43,21 +44,12 @@ global_route -start_incremental
 # (one antenna fault at sign-off on cfg_addr[3])
 set full_repair [expr {$::env(ECO_REPAIR) eq "full"}]
 if {$full_repair} {
-    repair_design -cap_margin 20 -slew_margin 10
+    repair_design -cap_margin $::env(ROUTED_CAP_MARGIN) -slew_margin $::env(ROUTED_SLEW_MARGIN)
 }
 
-# setup on the routed wires; sign-off's slow extraction read up to 0.27 ns
-# more than this one on the tracker's accumulator read and shifter, and its
-# goal is +0.1 ns. The output paths are left out of this round: their
-# budgets read up to 0.2 ns tighter here than at sign-off, and the repair
-# stops at the worst of them.
-set_false_path -to [all_outputs]
-set setup_options {-skip_cell_moves}
-if {!$full_repair} {
-    lappend setup_options -skip_buffering
-}
-repair_timing -setup -setup_margin 0.45 {*}$setup_options
-unset_path_exceptions -to [all_outputs]
+# setup on the routed wires, outputs included; the wires of new and moved
+# cells are estimated until the router has drawn them
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_cell_moves
 
 # hold on the routed wires; detailed routing took up to 0.07 ns of the hold
 # margin from the write data into the banks, whose registers stand at the
@@ -132,10 +124,6 @@ if {[file exists $reports/eco_drc.rpt]} {
 }
 puts "eco: $markers markers"
 
-# saved ahead of extraction, which drops the router's patches
 write_db $::env(OUT)/eco.odb
 write_def $::env(OUT)/eco.def
-
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
-report_check_types -max_slew -max_capacitance -violators -digits 4 > $reports/eco_after.rpt
-report_stage "eco"
+report_stage "eco, new cells on estimated wires"

@@ -7,17 +7,17 @@ source $flow/common/timing.tcl
 set reports $::env(OUT)/reports
 file mkdir $reports
 
-# the database and DEF go out before extraction, which drops the router's patches
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 write_db $::env(OUT)/final.odb
 write_def $::env(OUT)/final.def
 write_verilog -remove_cells $fill_cells $::env(OUT)/final.v
 
-# extracted timing
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $::env(OUT)/final.spef
-report_checks -path_delay max -group_path_count 20 -digits 3 > $reports/final_setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/final_hold.rpt
+# extracted timing, a corner each, with the constraints read on it
+read_spef -corner slow $::env(OUT)/$::env(ROUTED)_slow.spef
+read_spef -corner fast $::env(OUT)/$::env(ROUTED)_fast.spef
+source $flow/common/constraints.tcl
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 3 > $reports/final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 report_clock_skew -digits 3 > $reports/final_skew.rpt
 report_stage "final"

@@ -22,6 +22,7 @@ if {[file exists $level_script]} {
 
 global_route -congestion_report_file $reports/congestion_routing.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
+source $flow/common/constraints.tcl
 report_stage "global routing, before repair"
 
 # repair on the routed wires
@@ -50,6 +51,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 
 estimate_parasitics -global_routing
+source $flow/common/constraints.tcl
 report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/global_routing_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/global_routing_hold.rpt
 report_stage "global routing"

@@ -111,7 +111,9 @@ foreach bank {0 1 2 3} {
             continue
         }
         set driver [net_driver $net]
-        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        # an inverting stage of the tree carries the clock inverted
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]
+            || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
         lassign [[$driver getInst] getLocation] x y

@@ -85,7 +85,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # channel are left out of the regions for the tree and hold buffers of the
 # later stages, which otherwise stood beyond bank 0; a blockage keeps the
 # placer's spreading out of these lanes until placement ends.
-set mouth 60.0
+set mouth 64.0
 set lane_rows 4
 set column_right [expr {$margin_x + $sram_width}]
 set members {}
