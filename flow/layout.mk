@@ -852,6 +852,7 @@ antenna-probe: build/antenna_probe/probe.lyrdb flow/checks/antenna_count.py
 
 # power split and second windows
 include flow/power.mk
+include flow/correlation.mk
 
 # the front-end stream at one stage of the top's layout, by hand:
 # make fe-stream-report FE_STAGE=placed|global_routing|final; FE_DATABASE and
