@@ -35,3 +35,47 @@ spef-compare-probe: flow/checks/spef_compare.py
 	$(SPEF_COMPARE) --def $(SPEF_PROBE_INPUTS) $(CORRELATION_PROBE)/renamed.spef 2> $(CORRELATION_PROBE)/renamed.err > /dev/null; test $$? -eq 2
 	grep "no net in common" $(CORRELATION_PROBE)/renamed.err
 	@echo "spef compare probe: every bad input refused"
+
+# each level's environment as its layout stages have it
+correlation_level = SDC_FILE=constraints/$(1)_func.sdc DRIVERS_SDC_FILE=constraints/$(1)_drivers.sdc \
+	$(if $(filter rx_core,$(1)),BLOCK_LEFS=$(CORRELATION_BUILD)/subarray/subarray.lef BLOCK_LIBS=$(CORRELATION_BUILD)/subarray/subarray_slow.lib \
+	    BLOCK_FAST_LIBS=$(CORRELATION_BUILD)/subarray/subarray_fast.lib SIGNAL_LAYERS=Metal2-TopMetal1 PORT_HOLD_MARGIN=0.04 SCAN_HOLD_MARGIN=0.06,\
+	    BLOCK_LEFS= BLOCK_LIBS= BLOCK_FAST_LIBS= SIGNAL_LAYERS=Metal2-Metal5 PORT_HOLD_MARGIN= SCAN_HOLD_MARGIN=)
+
+# worst setup and hold slack of every endpoint of a routed level at the
+# grade GRADE: CORRELATION_PARASITICS is one of placement, global_routing,
+# extract (the flow's own) and signoff (the grade's sign-off extraction);
+# REREAD_SDC=1 reads the constraints again on the wires
+.PHONY: endpoint-slack endpoint-slack-probe
+CORRELATION_PARASITICS = extract
+REREAD_SDC =
+CORRELATION_NAME = $(CORRELATION_PARASITICS)$(if $(filter 1,$(REREAD_SDC)),_reread)
+signoff_spef = $(CORRELATION_BUILD)/signoff/$(1)$(GRADE_SUFFIX)/parasitics/$(2).spef
+correlation_parasitics = $(if $(filter signoff,$(CORRELATION_PARASITICS)),spef:$(call signoff_spef,$(1),slow_1p08V_125C):$(call signoff_spef,$(1),fast_1p32V_m40C),$(CORRELATION_PARASITICS))
+endpoint_slack = $(CORRELATION_OUT)/endpoint_$(1)$(GRADE_SUFFIX)_$(CORRELATION_NAME)
+
+endpoint_session = $(call correlation_level,$(1)) DATABASE=$(CORRELATION_BUILD)/$(1)/final.odb PARASITICS=$(call correlation_parasitics,$(1)) \
+	REREAD_SDC=$(REREAD_SDC) RESULT=$(call endpoint_slack,$(1)).tsv $(PNR) flow/checks/endpoint_slack.tcl > $(call endpoint_slack,$(1)).log 2>&1
+
+endpoint-slack: flow/checks/endpoint_slack.tcl
+	@mkdir -p $(CORRELATION_OUT); failed=0; \
+	$(foreach level,subarray rx_core,{ $(call endpoint_session,$(level)) || failed=1; \
+	    grep -h "^endpoint slack:" $(call endpoint_slack,$(level)).log || tail -3 $(call endpoint_slack,$(level)).log; };) \
+	exit $$failed
+
+# the session must refuse parasitics that it does not know and a missing
+# extraction, and write no result then
+ENDPOINT_PROBE_SESSION = $(call correlation_level,subarray) DATABASE=$(CORRELATION_BUILD)/subarray/final.odb \
+	$(PNR) flow/checks/endpoint_slack.tcl
+
+endpoint-slack-probe: flow/checks/endpoint_slack.tcl
+	@mkdir -p $(CORRELATION_PROBE)
+	rm -f $(CORRELATION_PROBE)/unknown.tsv $(CORRELATION_PROBE)/missing.tsv
+	PARASITICS=routed RESULT=$(CORRELATION_PROBE)/unknown.tsv $(ENDPOINT_PROBE_SESSION) > $(CORRELATION_PROBE)/unknown.log 2>&1; test $$? -ne 0
+	grep "PARASITICS is routed, not placement" $(CORRELATION_PROBE)/unknown.log
+	test ! -e $(CORRELATION_PROBE)/unknown.tsv
+	PARASITICS=spef:$(CORRELATION_PROBE)/missing_slow.spef:$(CORRELATION_PROBE)/missing_fast.spef RESULT=$(CORRELATION_PROBE)/missing.tsv \
+	    $(ENDPOINT_PROBE_SESSION) > $(CORRELATION_PROBE)/missing.log 2>&1; test $$? -ne 0
+	grep "missing_slow.spef" $(CORRELATION_PROBE)/missing.log
+	test ! -e $(CORRELATION_PROBE)/missing.tsv
+	@echo "endpoint slack probe: every bad input refused"
