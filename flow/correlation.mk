@@ -79,3 +79,50 @@ endpoint-slack-probe: flow/checks/endpoint_slack.tcl
 	grep "missing_slow.spef" $(CORRELATION_PROBE)/missing.log
 	test ! -e $(CORRELATION_PROBE)/missing.tsv
 	@echo "endpoint slack probe: every bad input refused"
+
+# each level's endpoint slack against sign-off's at the grade, by timing
+# class, from the sessions that make endpoint-slack left
+.PHONY: correlation correlation-probe
+CORRELATION_BOUND = 0.010
+signoff_sta = $(CORRELATION_BUILD)/signoff/$(1)$(GRADE_SUFFIX)/timing/func/$(2)/sta.tsv
+correlation_compare = python3 flow/checks/correlation.py --level $(2) --bound $(CORRELATION_BOUND) \
+	--setup $(call signoff_sta,$(1),slow_1p08V_125C) --hold $(call signoff_sta,$(1),fast_1p32V_m40C)
+
+correlation_run = $(call correlation_compare,$(1),$(2)) --table $(call endpoint_slack,$(1))_classes.rst $(call endpoint_slack,$(1)).tsv \
+	    > $(call endpoint_slack,$(1))_correlation.txt; \
+	status=$$?; [ $$status -le $$failed ] || failed=$$status; tail -1 $(call endpoint_slack,$(1))_correlation.txt;
+
+correlation: flow/checks/correlation.py flow/checks/timing_classes.py
+	@failed=0; \
+	$(call correlation_run,subarray,partition) \
+	$(call correlation_run,rx_core,top) \
+	exit $$failed
+
+# the comparison must refuse a garbled router line, a sign-off run or a
+# router list without hold rows and endpoints that sign-off lacks, and fail
+# on a difference
+# of 20 ps at the partition's worst setup endpoint
+CORRELATION_PROBE_TSV = $(call endpoint_slack,subarray)
+
+correlation-probe: flow/checks/correlation.py flow/checks/timing_classes.py
+	@mkdir -p $(CORRELATION_PROBE)
+	sed '2s/\t[-0-9.]*\t/\t0.1x\t/' $(CORRELATION_PROBE_TSV).tsv > $(CORRELATION_PROBE)/garbled.tsv
+	$(call correlation_compare,subarray,partition) $(CORRELATION_PROBE)/garbled.tsv 2> $(CORRELATION_PROBE)/garbled.err > /dev/null; test $$? -eq 2
+	grep "garbled.tsv:2: unparsed slack" $(CORRELATION_PROBE)/garbled.err
+	grep -v "hold" $(call signoff_sta,subarray,fast_1p32V_m40C) > $(CORRELATION_PROBE)/no_hold.tsv
+	python3 flow/checks/correlation.py --level partition --setup $(call signoff_sta,subarray,slow_1p08V_125C) --hold $(CORRELATION_PROBE)/no_hold.tsv \
+	    $(CORRELATION_PROBE_TSV).tsv 2> $(CORRELATION_PROBE)/no_hold.err > /dev/null; test $$? -eq 2
+	grep "no_hold.tsv: no hold slack" $(CORRELATION_PROBE)/no_hold.err
+	grep -v "^hold" $(CORRELATION_PROBE_TSV).tsv > $(CORRELATION_PROBE)/setup_only.tsv
+	$(call correlation_compare,subarray,partition) $(CORRELATION_PROBE)/setup_only.tsv 2> $(CORRELATION_PROBE)/setup_only.err > /dev/null; test $$? -eq 2
+	grep "setup_only.tsv: no hold slack" $(CORRELATION_PROBE)/setup_only.err
+	sed 's/\t/\tother_level./' $(CORRELATION_PROBE_TSV).tsv > $(CORRELATION_PROBE)/renamed.tsv
+	$(call correlation_compare,subarray,partition) $(CORRELATION_PROBE)/renamed.tsv 2> $(CORRELATION_PROBE)/renamed.err > /dev/null; test $$? -eq 2
+	grep "no setup endpoint in common" $(CORRELATION_PROBE)/renamed.err
+	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$2 == "max" && $$3 ~ /setup/ { print "setup", $$6, $$5 + 0.020, $$7 }' \
+	    $(call signoff_sta,subarray,slow_1p08V_125C) > $(CORRELATION_PROBE)/offset.tsv
+	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$2 == "min" && $$3 ~ /hold/ { print "hold", $$6, $$5, $$7 }' \
+	    $(call signoff_sta,subarray,fast_1p32V_m40C) >> $(CORRELATION_PROBE)/offset.tsv
+	$(call correlation_compare,subarray,partition) $(CORRELATION_PROBE)/offset.tsv > $(CORRELATION_PROBE)/offset.txt; test $$? -eq 1
+	grep "^correlation: partition, [1-9][0-9]* of [0-9]* worst endpoints differ by more than 0.010 ns, largest 0.020 ns" $(CORRELATION_PROBE)/offset.txt
+	@echo "correlation probe: every bad input refused, and a 20 ps difference failed"
