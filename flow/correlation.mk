@@ -126,3 +126,39 @@ correlation-probe: flow/checks/correlation.py flow/checks/timing_classes.py
 	$(call correlation_compare,subarray,partition) $(CORRELATION_PROBE)/offset.tsv > $(CORRELATION_PROBE)/offset.txt; test $$? -eq 1
 	grep "^correlation: partition, [1-9][0-9]* of [0-9]* worst endpoints differ by more than 0.010 ns, largest 0.020 ns" $(CORRELATION_PROBE)/offset.txt
 	@echo "correlation probe: every bad input refused, and a 20 ps difference failed"
+
+# slew of every pin on sign-off's extraction of a corner, in mode
+# SLEW_MODE, against 0.8 ns
+.PHONY: slew-report slew-report-probe
+SLEW_MODE = func
+slow_SLEW_LIBS = $(SLOW_LIB_FILES)
+fast_SLEW_LIBS = $(FAST_LIB_FILES)
+slew_corner = $(firstword $(subst _, ,$(1)))
+slew_result = $(CORRELATION_OUT)/slew_$(1)$(GRADE_SUFFIX)_$(2)_$(SLEW_MODE)
+
+# LEVEL, CORNER, SPEF, RESULT
+slew_session = LEVEL=$(1) CORNER=$(2) MODE=$(SLEW_MODE) SPEF=$(3) RESULT=$(4).tsv DATABASE=$(CORRELATION_BUILD)/$(1)/final.odb \
+	LIB_FILES="$($(call slew_corner,$(2))_SLEW_LIBS)" SDC_FILE=constraints/$(1)_$(SLEW_MODE).sdc DRIVERS_SDC_FILE=constraints/$(1)_drivers.sdc \
+	BLOCK_LEFS="$(if $(filter rx_core,$(1)),$(CORRELATION_BUILD)/subarray/subarray.lef)" \
+	BLOCK_LIBS="$(if $(filter rx_core,$(1)),$(CORRELATION_BUILD)/subarray/subarray_$(call slew_corner,$(2)).lib)" \
+	    $(PNR) flow/checks/slew_report.tcl > $(4).log 2>&1
+
+slew-report: flow/checks/slew_report.tcl
+	@mkdir -p $(CORRELATION_OUT); failed=0; \
+	$(foreach level,subarray rx_core,$(foreach corner,$(CORRELATION_CORNERS),\
+	    { $(call slew_session,$(level),$(corner),$(call signoff_spef,$(level),$(corner)),$(call slew_result,$(level),$(corner))) || failed=1; \
+	      grep -h "^slew:" $(call slew_result,$(level),$(corner)).log || tail -3 $(call slew_result,$(level),$(corner)).log; };)) \
+	exit $$failed
+
+# the report must refuse a missing extraction and the other level's, whose
+# nets leave this level's drivers without wires
+slew-report-probe: flow/checks/slew_report.tcl
+	@mkdir -p $(CORRELATION_PROBE)
+	rm -f $(CORRELATION_PROBE)/slew_missing.tsv $(CORRELATION_PROBE)/slew_other_level.tsv
+	$(call slew_session,subarray,slow_1p08V_125C,$(CORRELATION_PROBE)/missing.spef,$(CORRELATION_PROBE)/slew_missing); test $$? -ne 0
+	grep "missing.spef" $(CORRELATION_PROBE)/slew_missing.log
+	test ! -e $(CORRELATION_PROBE)/slew_missing.tsv
+	$(call slew_session,subarray,slow_1p08V_125C,$(call signoff_spef,rx_core,slow_1p08V_125C),$(CORRELATION_PROBE)/slew_other_level); test $$? -ne 0
+	grep "slew report: [0-9]* drivers without parasitics" $(CORRELATION_PROBE)/slew_other_level.log
+	test ! -e $(CORRELATION_PROBE)/slew_other_level.tsv
+	@echo "slew report probe: every bad input refused"
