@@ -40,6 +40,9 @@ build/subarray/%: export ECO_REPAIR = full
 # which it estimates until they are routed (runs/correlation.rst); its slew
 # and capacitance margins cover the same wires only
 build/subarray/%: export ROUTED_SETUP_MARGIN = 0.13
+build/subarray/%: export CLOCK_TREE_SETUP_MARGIN = 0.2
+build/subarray/%: export GLOBAL_ROUTE_SETUP_MARGIN = 0.2
+build/subarray/%: export ROUTED_HOLD_MARGIN = 0.02
 build/subarray/%: export ROUTED_SLEW_MARGIN = 10
 build/subarray/%: export ROUTED_CAP_MARGIN = 10
 
@@ -63,6 +66,9 @@ build/rx_core/%: export ABSTRACT_OPTIONS = -bloat_occupied_layers
 build/rx_core/%: export ROUTED = eco
 build/rx_core/%: export ECO_REPAIR = setup
 build/rx_core/%: export ROUTED_SETUP_MARGIN = 0.13
+build/rx_core/%: export CLOCK_TREE_SETUP_MARGIN = 0.2
+build/rx_core/%: export GLOBAL_ROUTE_SETUP_MARGIN = 0.2
+build/rx_core/%: export ROUTED_HOLD_MARGIN = 0.02
 build/rx_core/%: export ROUTED_SLEW_MARGIN = 10
 build/rx_core/%: export ROUTED_CAP_MARGIN = 10
 

@@ -108,6 +108,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source $flow/common/constraints.tcl
+estimate_parasitics -placement
 report_clock_skew -digits 3
 
 # the level's own changes to the tree
@@ -124,9 +125,7 @@ source $flow/common/reset_tree.tcl
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30
 set_case_analysis 0 [get_ports scan_en]
-# a fifth of a nanosecond in hand, since routing and sign-off's extraction
-# moved the partition's slack by up to 0.12 ns either way between runs
-repair_timing -setup -setup_margin 0.2
+repair_timing -setup -setup_margin $::env(CLOCK_TREE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "clock tree: [hold_macro_drivers] memory drivers held in their channels"
 detailed_placement

@@ -16,6 +16,29 @@ foreach lib [concat $::env(FAST_LIB_FILES) $::env(BLOCK_FAST_LIBS)] {
     read_liberty -corner fast $lib
 }
 
+# the timer keeps a port's load from before the constraints until the
+# parasitics are read again, so they are read once more after them
+proc read_routed_parasitics {prefix} {
+    global flow
+    read_spef -corner slow ${prefix}_slow.spef
+    read_spef -corner fast ${prefix}_fast.spef
+    source $flow/common/constraints.tcl
+    read_spef -corner slow ${prefix}_slow.spef
+    read_spef -corner fast ${prefix}_fast.spef
+}
+
+# worst setup slack of every endpoint at the slow corner and hold at the fast
+proc write_endpoint_slacks {file} {
+    set result [open $file w]
+    foreach {check side corner} {setup max slow hold min fast} {
+        foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 10000000 -endpoint_path_count 1] {
+            puts $result [format "%s\t%s\t%.6f\t%s" $check [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]]]
+        }
+    }
+    close $result
+}
+
 proc report_stage {stage} {
     puts [format "%s: setup %.3f ns, total %.3f ns, hold %.3f ns" $stage \
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]

@@ -19,9 +19,7 @@ proc net_pins {net} {
 # the routed wires as sign-off extracts them, each corner on its own
 # capacitance; the constraints are read again on them, since the port budgets
 # count from the registers' extracted clock arrivals
-read_spef -corner slow $::env(OUT)/detailed_routing_slow.spef
-read_spef -corner fast $::env(OUT)/detailed_routing_fast.spef
-source $flow/common/constraints.tcl
+read_routed_parasitics $::env(OUT)/detailed_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $reports/eco_before.rpt
 report_stage "eco, before repair"
 
@@ -51,12 +49,13 @@ if {$full_repair} {
 # cells are estimated until the router has drawn them
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_cell_moves
 
-# hold on the routed wires; detailed routing took up to 0.07 ns of the hold
-# margin from the write data into the banks, whose registers stand at the
-# channel mouths
+# hold on the routed wires; its margin covers what the routing of the new
+# cells' nets takes back (runs/hold_margins.rst)
 if {$full_repair} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
 }
+
+write_endpoint_slacks $reports/eco_repaired.tsv
 
 # only new and resized cells move
 set held {}

@@ -13,9 +13,8 @@ write_def $::env(OUT)/final.def
 write_verilog -remove_cells $fill_cells $::env(OUT)/final.v
 
 # extracted timing, a corner each, with the constraints read on it
-read_spef -corner slow $::env(OUT)/$::env(ROUTED)_slow.spef
-read_spef -corner fast $::env(OUT)/$::env(ROUTED)_fast.spef
-source $flow/common/constraints.tcl
+read_routed_parasitics $::env(OUT)/$::env(ROUTED)
+write_endpoint_slacks $reports/final.tsv
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 3 > $reports/final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

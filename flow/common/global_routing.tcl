@@ -23,6 +23,7 @@ if {[file exists $level_script]} {
 global_route -congestion_report_file $reports/congestion_routing.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 source $flow/common/constraints.tcl
+estimate_parasitics -global_routing
 report_stage "global routing, before repair"
 
 # repair on the routed wires
@@ -30,7 +31,7 @@ report_stage "global routing, before repair"
 # slew limit at the fast corner, so repair keeps that much in hand
 global_route -start_incremental
 repair_design -slew_margin 30
-repair_timing -setup -setup_margin 0.2
+repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "global routing: [hold_macro_drivers] memory drivers held in their channels"
 
@@ -52,6 +53,8 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 source $flow/common/constraints.tcl
+estimate_parasitics -global_routing
+write_endpoint_slacks $reports/global_routing.tsv
 report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/global_routing_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/global_routing_hold.rpt
 report_stage "global routing"

@@ -243,10 +243,22 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 
 # repair leaves the planned tree alone; the short nets into the partition
-# pins stay free, because the top's antenna diodes join them at global route
+# pins stay free, because the top's antenna diodes join them at global route,
+# and so does a net that the largest buffer leaves over half the slew limit
+# (the top's scan enable root across the die), so that repair adds repeaters
 set held_nets {}
+set free_nets 0
+set free_slew 0.4
 foreach net $tree_nets {
     if {$tree_free_root && $net eq $root} {
+        continue
+    }
+    set slew 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew > $free_slew} {
+        incr free_nets
         continue
     }
     if {![string match ${tree_name}_net_trunk_* [$net getName]]} {
@@ -256,5 +268,5 @@ foreach net $tree_nets {
 set_dont_touch [get_nets $held_nets]
 set_dont_touch [get_cells [lmap inst $buffers {$inst getName}]]
 estimate_parasitics -placement
-puts "clock tree: $tree_name tree of [llength $buffers] buffers in [expr {$level + 1}] levels to [llength $sinks] pins, [llength $old_buffers] repair buffers removed"
+puts "clock tree: $tree_name tree of [llength $buffers] buffers in [expr {$level + 1}] levels to [llength $sinks] pins, [llength $old_buffers] repair buffers removed, $free_nets nets left to repair for slew"
 unset tree_port tree_name tree_free_root

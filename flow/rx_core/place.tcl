@@ -31,7 +31,7 @@ set fabric_lengths [stitch_scan_chains clk_fabric [expr {$chains - 1}] 1]
 puts "place: core chains of $core_lengths flops, fabric chain of $fabric_lengths"
 
 # timing-driven placement
-global_placement -incremental -timing_driven -density 0.6
+global_placement -incremental -timing_driven -density 0.6 -keep_resize_below_overflow 0
 detailed_placement
 
 # repair, once the cells stand in rows; it builds the buffer tree of scan_en

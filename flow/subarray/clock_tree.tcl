@@ -43,6 +43,21 @@ proc net_driver {net} {
     return NULL
 }
 
+# a tree net that carries the clock inverted
+proc inverted {net} {
+    set inverted 0
+    while {[set driver [net_driver $net]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $inverted
+}
+
 # buffers left without loads, back up the tree
 proc remove_idle_branch {net} {
     set removed 0
@@ -111,16 +126,16 @@ foreach bank {0 1 2 3} {
             continue
         }
         set driver [net_driver $net]
-        # an inverting stage of the tree carries the clock inverted
-        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]
-            || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        # the tree builder mixes inverters into the tree, so only nets behind
+        # an even number of them carry the clock true
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [inverted $net]} {
             continue
         }
         lassign [[$driver getInst] getLocation] x y
         if {abs($x - $branch_x) + abs($y - $branch_y) > $branch_reach} {
             continue
         }
-        set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
         set room [expr {$capture - $advance_target - $arrival}]
         if {$room > 0.0 && $room < 0.60} {
             lappend candidates $net
