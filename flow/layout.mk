@@ -177,18 +177,27 @@ build/%/$(1)_slow.spef build/%/$(1)_fast.spef: build/%/$(1).spef ;
 endef
 $(foreach stage,detailed_routing eco,$(eval $(call extraction,$(stage))))
 
-# the estimates' layer values fitted to both levels' routed extraction; run
-# by hand after a layout change, and committed
+# the estimates' layer values, fitted so that the router's own estimates on
+# each level's global routing foretell its routed extraction; run by hand
+# after a layout change, and committed
 .PHONY: layer-rc
-LAYER_RC_LAYOUTS = $(foreach level,subarray rx_core,build/$(level)/final.def:build/$(level)/final.spef)
+LAYER_RC_BUILD = build
 LAYER_RC_LABEL = the routed layouts of commit $(shell git rev-parse --short HEAD)
+layer_rc_units = $(LAYER_RC_BUILD)/layer_rc/$(1)
 
-layer-rc: flow/tech/fit_layer_rc.py
-	@for layout in $(LAYER_RC_LAYOUTS); do \
-	    for file in $${layout/:/ }; do test -f $$file || { echo "layer-rc: $$file is missing: route both levels first" >&2; exit 1; }; done; \
+layer-rc: flow/tech/fit_layer_rc.py flow/tech/estimate_units.tcl
+	@for level in subarray rx_core; do \
+	    for file in $(LAYER_RC_BUILD)/$$level/global_routing.odb $(LAYER_RC_BUILD)/$$level/detailed_routing.spef; do \
+	        test -f $$file || { echo "layer-rc: $$file is missing: route both levels first" >&2; exit 1; }; \
+	    done; \
 	done
+	$(foreach level,subarray rx_core,mkdir -p $(call layer_rc_units,$(level)) && \
+	    DATABASE=$(LAYER_RC_BUILD)/$(level)/global_routing.odb OUT=$(call layer_rc_units,$(level)) \
+	    SIGNAL_LAYERS=$(if $(filter rx_core,$(level)),Metal2-TopMetal1,Metal2-Metal5) \
+	    $(PNR) flow/tech/estimate_units.tcl > $(call layer_rc_units,$(level))/units.log 2>&1 || { tail -5 $(call layer_rc_units,$(level))/units.log; exit 1; };)
 	python3 flow/tech/fit_layer_rc.py --lef $(TECH_LEF) --corners "$(RC_CORNERS)" \
-	    $(foreach layout,$(LAYER_RC_LAYOUTS),--layout $(layout)) --out flow/tech/layer_rc.tcl --label "$(LAYER_RC_LABEL)"
+	    $(foreach level,subarray rx_core,--layout $(call layer_rc_units,$(level)):$(LAYER_RC_BUILD)/$(level)/detailed_routing.spef) \
+	    --out flow/tech/layer_rc.tcl --label "$(LAYER_RC_LABEL)"
 
 # repair of limits and setup on the extracted wires
 build/%/eco.odb: build/%/detailed_routing.odb build/%/detailed_routing.spef flow/common/eco.tcl flow/common/constraints.tcl

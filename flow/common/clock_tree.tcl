@@ -121,10 +121,11 @@ if {[file exists $level_script]} {
 source $flow/common/reset_tree.tcl
 
 # repair after the tree
-# the scan enable is freed again, so that its buffer tree follows the moves
-unset_case_analysis [get_ports scan_en]
+# the scan enable and scan mode are freed again, so that their nets get
+# buffers for slew too (the top's scan mode runs to all four partitions)
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 30
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(CLOCK_TREE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "clock tree: [hold_macro_drivers] memory drivers held in their channels"

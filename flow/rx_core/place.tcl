@@ -37,9 +37,9 @@ detailed_placement
 # repair, once the cells stand in rows; it builds the buffer tree of scan_en
 # only while the pin is free of its functional constant
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set fe_stream_repeaters {}
 source $flow/rx_core/fe_stream.tcl
 detailed_placement
