@@ -44,14 +44,16 @@ correlation_level = SDC_FILE=constraints/$(1)_func.sdc DRIVERS_SDC_FILE=constrai
 
 # worst setup and hold slack of every endpoint of a routed level at the
 # grade GRADE: CORRELATION_PARASITICS is one of placement, global_routing,
-# extract (the flow's own) and signoff (the grade's sign-off extraction);
+# extract (the router's own extraction), routed (the flow's extraction of the
+# final layout, a corner each) and signoff (the grade's sign-off extraction);
 # REREAD_SDC=1 reads the constraints again on the wires
 .PHONY: endpoint-slack endpoint-slack-probe
 CORRELATION_PARASITICS = extract
 REREAD_SDC =
 CORRELATION_NAME = $(CORRELATION_PARASITICS)$(if $(filter 1,$(REREAD_SDC)),_reread)
 signoff_spef = $(CORRELATION_BUILD)/signoff/$(1)$(GRADE_SUFFIX)/parasitics/$(2).spef
-correlation_parasitics = $(if $(filter signoff,$(CORRELATION_PARASITICS)),spef:$(call signoff_spef,$(1),slow_1p08V_125C):$(call signoff_spef,$(1),fast_1p32V_m40C),$(CORRELATION_PARASITICS))
+correlation_parasitics = $(if $(filter signoff,$(CORRELATION_PARASITICS)),spef:$(call signoff_spef,$(1),slow_1p08V_125C):$(call signoff_spef,$(1),fast_1p32V_m40C),\
+	$(if $(filter routed,$(CORRELATION_PARASITICS)),spef:$(CORRELATION_BUILD)/$(1)/final_slow.spef:$(CORRELATION_BUILD)/$(1)/final_fast.spef,$(CORRELATION_PARASITICS)))
 endpoint_slack = $(CORRELATION_OUT)/endpoint_$(1)$(GRADE_SUFFIX)_$(CORRELATION_NAME)
 
 endpoint_session = $(call correlation_level,$(1)) DATABASE=$(CORRELATION_BUILD)/$(1)/final.odb PARASITICS=$(call correlation_parasitics,$(1)) \
@@ -162,3 +164,53 @@ slew-report-probe: flow/checks/slew_report.tcl
 	grep "slew report: [0-9]* drivers without parasitics" $(CORRELATION_PROBE)/slew_other_level.log
 	test ! -e $(CORRELATION_PROBE)/slew_other_level.tsv
 	@echo "slew report probe: every bad input refused"
+
+# the global route's own endpoint slacks, written by its stage at the layout
+# grade, against sign-off's at that grade, by class, with the bound of the
+# estimates
+.PHONY: global-route-correlation
+GLOBAL_ROUTE_BOUND = 0.100
+global_route_compare = python3 flow/checks/correlation.py --level $(2) --bound $(GLOBAL_ROUTE_BOUND) \
+	--setup $(CORRELATION_BUILD)/signoff/$(1)$(call grade_suffix,$(LAYOUT_GRADE))/timing/func/slow_1p08V_125C/sta.tsv \
+	--hold $(CORRELATION_BUILD)/signoff/$(1)$(call grade_suffix,$(LAYOUT_GRADE))/timing/func/fast_1p32V_m40C/sta.tsv \
+	--table $(CORRELATION_OUT)/global_routing_$(1)_classes.rst $(CORRELATION_BUILD)/$(1)/reports/global_routing.tsv \
+	> $(CORRELATION_OUT)/global_routing_$(1)_correlation.txt; status=$$?; [ $$status -le $$failed ] || failed=$$status; \
+	tail -1 $(CORRELATION_OUT)/global_routing_$(1)_correlation.txt;
+
+global-route-correlation: flow/checks/correlation.py flow/checks/timing_classes.py
+	@mkdir -p $(CORRELATION_OUT); failed=0; \
+	$(call global_route_compare,subarray,partition) \
+	$(call global_route_compare,rx_core,top) \
+	exit $$failed
+
+# slack that each level's endpoints lose between the stage where it last
+# repairs and the routed layout: the partition's routed repair, the top's
+# global route, from the lists that the stages write
+.PHONY: stage-difference stage-difference-probe
+STAGE_DIFFERENCE = python3 flow/checks/stage_difference.py
+# LEVEL, LEVEL NAME, STAGE LIST, CHECK, NEAR
+stage_difference = $(STAGE_DIFFERENCE) --level $(2) --check $(4) --near $(5) $(CORRELATION_BUILD)/$(1)/reports/$(3).tsv \
+	$(CORRELATION_BUILD)/$(1)/reports/final.tsv > $(CORRELATION_OUT)/stage_$(1)_$(4).txt || failed=1; \
+	tail -1 $(CORRELATION_OUT)/stage_$(1)_$(4).txt;
+
+stage-difference: flow/checks/stage_difference.py flow/checks/timing_classes.py
+	@mkdir -p $(CORRELATION_OUT); failed=0; \
+	$(call stage_difference,subarray,partition,eco_repaired,hold,0.15) \
+	$(call stage_difference,subarray,partition,eco_repaired,setup,0.30) \
+	$(call stage_difference,rx_core,top,global_routing,hold,0.20) \
+	$(call stage_difference,rx_core,top,global_routing,setup,0.30) \
+	exit $$failed
+
+# the comparison must refuse a line that it cannot read and a list without
+# the check
+stage-difference-probe: flow/checks/stage_difference.py
+	@mkdir -p $(CORRELATION_PROBE)
+	sed '3s/\t[-0-9.]*\t/\t0.0x\t/' $(CORRELATION_BUILD)/subarray/reports/final.tsv > $(CORRELATION_PROBE)/stage_garbled.tsv
+	$(STAGE_DIFFERENCE) --level partition --check setup --near 0.3 $(CORRELATION_BUILD)/subarray/reports/eco_repaired.tsv \
+	    $(CORRELATION_PROBE)/stage_garbled.tsv 2> $(CORRELATION_PROBE)/stage_garbled.err > /dev/null; test $$? -eq 2
+	grep "stage_garbled.tsv:3: unparsed slack" $(CORRELATION_PROBE)/stage_garbled.err
+	grep -v "^hold" $(CORRELATION_BUILD)/subarray/reports/final.tsv > $(CORRELATION_PROBE)/stage_setup_only.tsv
+	$(STAGE_DIFFERENCE) --level partition --check hold --near 0.15 $(CORRELATION_BUILD)/subarray/reports/eco_repaired.tsv \
+	    $(CORRELATION_PROBE)/stage_setup_only.tsv 2> $(CORRELATION_PROBE)/stage_setup_only.err > /dev/null; test $$? -eq 2
+	grep "stage_setup_only.tsv: no hold slack" $(CORRELATION_PROBE)/stage_setup_only.err
+	@echo "stage difference probe: every bad input refused"

@@ -27,7 +27,7 @@ build/subarray/%: export BLOCK_LIBS =
 build/subarray/%: export SIGNAL_LAYERS = Metal2-Metal5
 # the largest difference of the router's hold slack to sign-off's within
 # 0.05 ns of the router's worst, 0.057 ns, rounded up (runs/hold_margins.rst)
-build/subarray/%: export HOLD_MARGIN = 0.06
+build/subarray/%: export HOLD_MARGIN = 0.02
 build/subarray/%: export PORT_HOLD_MARGIN =
 build/subarray/%: export SCAN_HOLD_MARGIN =
 build/subarray/%: export BLOCK_GDS =
@@ -41,6 +41,7 @@ build/subarray/%: export ECO_REPAIR = full
 # and capacitance margins cover the same wires only
 build/subarray/%: export ROUTED_SETUP_MARGIN = 0.13
 build/subarray/%: export CLOCK_TREE_SETUP_MARGIN = 0.2
+build/subarray/%: export ESTIMATE_SLEW_MARGIN = 10
 build/subarray/%: export GLOBAL_ROUTE_SETUP_MARGIN = 0.2
 build/subarray/%: export ROUTED_HOLD_MARGIN = 0.02
 build/subarray/%: export ROUTED_SLEW_MARGIN = 10
@@ -67,6 +68,7 @@ build/rx_core/%: export ROUTED = eco
 build/rx_core/%: export ECO_REPAIR = setup
 build/rx_core/%: export ROUTED_SETUP_MARGIN = 0.13
 build/rx_core/%: export CLOCK_TREE_SETUP_MARGIN = 0.2
+build/rx_core/%: export ESTIMATE_SLEW_MARGIN = 30
 build/rx_core/%: export GLOBAL_ROUTE_SETUP_MARGIN = 0.2
 build/rx_core/%: export ROUTED_HOLD_MARGIN = 0.02
 build/rx_core/%: export ROUTED_SLEW_MARGIN = 10
@@ -177,27 +179,18 @@ build/%/$(1)_slow.spef build/%/$(1)_fast.spef: build/%/$(1).spef ;
 endef
 $(foreach stage,detailed_routing eco,$(eval $(call extraction,$(stage))))
 
-# the estimates' layer values, fitted so that the router's own estimates on
-# each level's global routing foretell its routed extraction; run by hand
-# after a layout change, and committed
+# the estimates' layer values fitted to both levels' routed extraction; run
+# by hand after a layout change, and committed
 .PHONY: layer-rc
-LAYER_RC_BUILD = build
+LAYER_RC_LAYOUTS = $(foreach level,subarray rx_core,build/$(level)/final.def:build/$(level)/final.spef)
 LAYER_RC_LABEL = the routed layouts of commit $(shell git rev-parse --short HEAD)
-layer_rc_units = $(LAYER_RC_BUILD)/layer_rc/$(1)
 
-layer-rc: flow/tech/fit_layer_rc.py flow/tech/estimate_units.tcl
-	@for level in subarray rx_core; do \
-	    for file in $(LAYER_RC_BUILD)/$$level/global_routing.odb $(LAYER_RC_BUILD)/$$level/detailed_routing.spef; do \
-	        test -f $$file || { echo "layer-rc: $$file is missing: route both levels first" >&2; exit 1; }; \
-	    done; \
+layer-rc: flow/tech/fit_layer_rc.py
+	@for layout in $(LAYER_RC_LAYOUTS); do \
+	    for file in $${layout/:/ }; do test -f $$file || { echo "layer-rc: $$file is missing: route both levels first" >&2; exit 1; }; done; \
 	done
-	$(foreach level,subarray rx_core,mkdir -p $(call layer_rc_units,$(level)) && \
-	    DATABASE=$(LAYER_RC_BUILD)/$(level)/global_routing.odb OUT=$(call layer_rc_units,$(level)) \
-	    SIGNAL_LAYERS=$(if $(filter rx_core,$(level)),Metal2-TopMetal1,Metal2-Metal5) \
-	    $(PNR) flow/tech/estimate_units.tcl > $(call layer_rc_units,$(level))/units.log 2>&1 || { tail -5 $(call layer_rc_units,$(level))/units.log; exit 1; };)
 	python3 flow/tech/fit_layer_rc.py --lef $(TECH_LEF) --corners "$(RC_CORNERS)" \
-	    $(foreach level,subarray rx_core,--layout $(call layer_rc_units,$(level)):$(LAYER_RC_BUILD)/$(level)/detailed_routing.spef) \
-	    --out flow/tech/layer_rc.tcl --label "$(LAYER_RC_LABEL)"
+	    $(foreach layout,$(LAYER_RC_LAYOUTS),--layout $(layout)) --out flow/tech/layer_rc.tcl --label "$(LAYER_RC_LABEL)"
 
 # repair of limits and setup on the extracted wires
 build/%/eco.odb: build/%/detailed_routing.odb build/%/detailed_routing.spef flow/common/eco.tcl flow/common/constraints.tcl
@@ -531,25 +524,31 @@ $(foreach level,subarray rx_core,$(foreach mode,func shift,$(foreach grade,$(GRA
 .PHONY: handoff-sdc-probe
 HANDOFF_SDC_PROBE = build/handoff_sdc_probe
 
-handoff-sdc-probe: build/subarray/final.odb flow/common/handoff_sdc.tcl flow/checks/grade_clocks.tcl $(call signoff_outputs,subarray_160)
+handoff-sdc-probe: build/subarray/final.odb build/subarray/handoff_func_160.sdc flow/common/handoff_sdc.tcl flow/checks/grade_clocks.tcl $(call signoff_outputs,subarray_160)
 	@mkdir -p $(HANDOFF_SDC_PROBE)
 	$(GRADE_136) MODE_SDC_FILES="constraints/subarray_func.sdc constraints/subarray_drivers.sdc" SDC_OUT=$(HANDOFF_SDC_PROBE)/subarray_func_160.sdc OUT=build/subarray \
 	SDC_SPEF=build/signoff/subarray_160/parasitics/slow_1p08V_125C.spef SIGNOFF_SDC=build/signoff/subarray_160/timing/func/slow_1p08V_125C/effective.sdc VIEW_BLOCK_LIBS= \
 	    $(PNR) flow/common/handoff_sdc.tcl > $(HANDOFF_SDC_PROBE)/period.log 2>&1; test $$? -eq 1
 	grep "^handoff sdc: clk_core period 7.3520 ns, sign-off's run 6.2500 ns" $(HANDOFF_SDC_PROBE)/period.log
 	test ! -e $(HANDOFF_SDC_PROBE)/subarray_func_160.sdc
-	@echo "handoff sdc probe: the 160 MHz constraints refused the 136 MHz period"
+	grep -v '^set_max_transition' build/subarray/handoff_func_160.sdc > $(HANDOFF_SDC_PROBE)/no_slew_limit.sdc
+	! $(call sdc_slew_limit,$(HANDOFF_SDC_PROBE)/no_slew_limit.sdc) 2> $(HANDOFF_SDC_PROBE)/no_slew_limit.err
+	grep "no_slew_limit.sdc has no slew limit" $(HANDOFF_SDC_PROBE)/no_slew_limit.err
+	@echo "handoff sdc probe: the 160 MHz constraints refused the 136 MHz period, and a file without the slew limit was refused"
 
 # hand-off of both levels, named with the release that it carries
 # the parasitics are sign-off's own extraction, and every input of each
 # level's sign-off run must be unchanged, so that the parasitics and the
 # partition's views are those that were signed off
 HANDOFF := build/handoff
-HANDOFF_RELEASE := 1.5
+HANDOFF_RELEASE := 1.6
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_RUNS := subarray rx_core subarray_160 rx_core_160
 HANDOFF_SIGNOFF := $(call signoff_outputs,$(HANDOFF_RUNS))
 HANDOFF_SDCS := $(foreach level,subarray rx_core,$(foreach mode,func shift,$(foreach grade,$(GRADES),build/$(level)/handoff_$(mode)_$(grade).sdc)))
+
+# every hand-off constraint file carries the specification's slew limit
+sdc_slew_limit = grep -q '^set_max_transition 0.8000 \[current_design\]$$' $(1) || { echo "handoff: $(1) has no slew limit of 0.8 ns" >&2; false; }
 
 # one layout of each level is signed off at both grades, so both grades'
 # runs must have extracted the same parasitics as the views
@@ -579,7 +578,7 @@ handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_SDCS) $(foreach level,subarray rx
 	    add build/$$level/final.v $$level.v $$level netlist ""; \
 	    add build/$$level/final_power.v $${level}_power.v $$level "netlist with supply pins" ""; \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        add build/signoff/$$level/parasitics/$${corner#*:}.spef $${level}_$${corner#*:}.spef $$level "spef of the sign-off extraction" $${corner#*:}; \
+	        add build/signoff/$$level/parasitics/$${corner#*:}.spef $${level}_$${corner#*:}.spef $$level "spef of the sign-off extraction at the $${corner%:*} rc corner" $${corner#*:}; \
 	    done; \
 	    for grade in $(GRADES); do \
 	        for mode in func shift; do \
@@ -593,6 +592,7 @@ handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_SDCS) $(foreach level,subarray rx
 	    done; \
 	done
 	@awk -F, 'NF != 7 { print "handoff: MANIFEST line " NR " has " NF " fields"; bad = 1 } END { exit bad }' $(HANDOFF)/MANIFEST
+	@for sdc in $(HANDOFF)/*.sdc; do $(call sdc_slew_limit,$$sdc) || exit 1; done
 	@echo "handoff: release $(HANDOFF_RELEASE), $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 1)) files in $(HANDOFF), commit $$(cut -d, -f6 $(HANDOFF)/MANIFEST | sed -n 2p)"
 
 # the top timed from the hand-off folder and the kit alone, as a new user

@@ -121,11 +121,12 @@ if {[file exists $level_script]} {
 source $flow/common/reset_tree.tcl
 
 # repair after the tree
-# the scan enable and scan mode are freed again, so that their nets get
-# buffers for slew too (the top's scan mode runs to all four partitions)
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 30
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# the scan enable, and any port whose planned tree the level script left to
+# repair, is freed again, so that its buffers follow the moves
+set free_ports [lsort -unique [concat scan_en [expr {[info exists repair_free_ports] ? $repair_free_ports : {}}]]]
+unset_case_analysis [get_ports $free_ports]
+repair_design -slew_margin $::env(ESTIMATE_SLEW_MARGIN)
+set_case_analysis 0 [get_ports $free_ports]
 repair_timing -setup -setup_margin $::env(CLOCK_TREE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "clock tree: [hold_macro_drivers] memory drivers held in their channels"

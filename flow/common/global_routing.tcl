@@ -27,11 +27,21 @@ estimate_parasitics -global_routing
 report_stage "global routing, before repair"
 
 # repair on the routed wires
-# the memories' data pins came out of extraction up to 20% over their
-# slew limit at the fast corner, so repair keeps that much in hand
+# the slew margin is each level's: the partition repairs slew again on its
+# extracted wires, the top does not (runs/correlation.rst)
 global_route -start_incremental
-repair_design -slew_margin 30
+set free_ports [expr {[info exists repair_free_ports] ? $repair_free_ports : {}}]
+if {$free_ports ne {}} {
+    unset_case_analysis [get_ports $free_ports]
+}
+repair_design -slew_margin $::env(ESTIMATE_SLEW_MARGIN)
+if {$free_ports ne {}} {
+    set_case_analysis 0 [get_ports $free_ports]
+}
 repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN)
+# setup repair rebuilds logic whose new nets it does not hold to the slew
+# limit (two at the top reached 0.84 ns at sign-off)
+repair_design -slew_margin $::env(ESTIMATE_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "global routing: [hold_macro_drivers] memory drivers held in their channels"
 

@@ -14,3 +14,15 @@ set tree_name scan_en
 set tree_free_root 1
 source $flow/common/reset_tree.tcl
 set_case_analysis 0 [get_ports scan_en]
+
+# scan mode tree of the top, on the same plan: the port runs to all four
+# partitions and the reset bypass multiplexers, and as one net it reached
+# 1.28 ns of slew at sign-off, because repair leaves a net under case
+# analysis alone
+unset_case_analysis [get_ports scan_mode]
+set tree_port scan_mode
+set tree_name scan_mode
+set tree_free_root 1
+source $flow/common/reset_tree.tcl
+set_case_analysis 0 [get_ports scan_mode]
+set repair_free_ports scan_mode

@@ -41,3 +41,7 @@ foreach inst [$block getInsts] {
 puts "global routing: $count diodes beside partition pins"
 global_connect
 detailed_placement
+
+# the scan mode tree's root crosses the die, and its case analysis would
+# keep it from the repair on the routes (0.83 ns at sign-off)
+set repair_free_ports scan_mode

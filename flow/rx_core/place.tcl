@@ -30,16 +30,18 @@ set core_lengths [stitch_scan_chains clk_core $first [expr {$chains - $first - 1
 set fabric_lengths [stitch_scan_chains clk_fabric [expr {$chains - 1}] 1]
 puts "place: core chains of $core_lengths flops, fabric chain of $fabric_lengths"
 
-# timing-driven placement
+# timing-driven placement; the placer's own repair passes stay out, since on
+# the fitted estimates they added 300 (partition) and 800 (top) buffers
+# that the later repair did not need (runs/correlation.rst)
 global_placement -incremental -timing_driven -density 0.6 -keep_resize_below_overflow 0
 detailed_placement
 
 # repair, once the cells stand in rows; it builds the buffer tree of scan_en
 # only while the pin is free of its functional constant
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_case_analysis 0 [get_ports scan_en]
 set fe_stream_repeaters {}
 source $flow/rx_core/fe_stream.tcl
 detailed_placement

@@ -58,6 +58,31 @@ proc inverted {net} {
     return $inverted
 }
 
+# each candidate is timed with the branch on it, and the branch stays on the
+# one whose advance is nearest the target
+proc best_branch {bank buffer_input candidates} {
+    global advance_target
+    set best ""
+    set best_miss ""
+    foreach net $candidates {
+        $buffer_input disconnect
+        $buffer_input connect $net
+        estimate_parasitics -placement
+        set advance [expr {[capture_clock $bank] - [read_clock $bank]}]
+        set miss [expr {abs($advance - $advance_target)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best $net
+            set best_miss $miss
+        }
+    }
+    if {$best eq ""} {
+        error "bank clock: no tree net near bank $bank leaves room for the branch"
+    }
+    $buffer_input disconnect
+    $buffer_input connect $best
+    return $best
+}
+
 # buffers left without loads, back up the tree
 proc remove_idle_branch {net} {
     set removed 0
@@ -82,6 +107,8 @@ proc remove_idle_branch {net} {
 }
 
 set block [ord::get_db_block]
+set branch_inputs [dict create]
+set branch_candidates [dict create]
 set branch_buffers 0
 set branch_removed 0
 foreach bank {0 1 2 3} {
@@ -142,25 +169,9 @@ foreach bank {0 1 2 3} {
         }
     }
 
-    # each candidate is timed with the branch on it
-    set best ""
-    set best_miss ""
-    foreach net $candidates {
-        $buffer_input disconnect
-        $buffer_input connect $net
-        estimate_parasitics -placement
-        set advance [expr {$capture - [read_clock $bank]}]
-        set miss [expr {abs($advance - $advance_target)}]
-        if {$best eq "" || $miss < $best_miss} {
-            set best $net
-            set best_miss $miss
-        }
-    }
-    if {$best eq ""} {
-        error "bank clock: no tree net near bank $bank leaves room for the branch"
-    }
-    $buffer_input disconnect
-    $buffer_input connect $best
+    set best [best_branch $bank $buffer_input $candidates]
+    dict set branch_inputs $bank $buffer_input
+    dict set branch_candidates $bank [lmap net $candidates {$net getName}]
     incr branch_buffers
     foreach net $old_nets {
         incr branch_removed [remove_idle_branch $net]
@@ -171,8 +182,20 @@ foreach bank {0 1 2 3} {
         [ord::dbu_to_microns [expr {abs($x - $branch_x) + abs($y - $branch_y)}]]]
 }
 
-# the branches' own loads move the capture clocks a little, so the advance
-# is read again on the whole tree
+# the branches' own loads move the capture clocks, so each branch is chosen
+# once more with all four in place
+foreach bank {0 1 2 3} {
+    set candidates {}
+    foreach name [dict get $branch_candidates $bank] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend candidates $net
+        }
+    }
+    best_branch $bank [dict get $branch_inputs $bank] $candidates
+}
+
+# the advance is read again on the whole tree
 estimate_parasitics -placement
 foreach bank {0 1 2 3} {
     set capture [capture_clock $bank]

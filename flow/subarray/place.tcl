@@ -99,8 +99,10 @@ foreach channel {0 1} {
 }
 puts "place: $tree_buffers buffers for reset and scan enable in the channels"
 
-# timing-driven placement
-global_placement -incremental -timing_driven -density 0.65
+# timing-driven placement; the placer's own repair passes stay out, since on
+# the fitted estimates they added 300 (partition) and 800 (top) buffers
+# that the later repair did not need (runs/correlation.rst)
+global_placement -incremental -timing_driven -density 0.65 -keep_resize_below_overflow 0
 detailed_placement
 
 # repair, once the cells stand in rows; it builds the buffer tree of scan_en

@@ -1,24 +1,20 @@
 #!/usr/bin/env python3
 """Layer resistance and capacitance for the estimates before routing, fitted
-so that the router's own estimates foretell the routed extraction.
+to routed layouts and their extraction.
 
 usage: fit_layer_rc.py --lef TECH_LEF --corners "slow:1.12 fast:0.88" \
-           --layout UNITS:SPEF [--layout UNITS:SPEF ...] --out layer_rc.tcl [--label TEXT]
+           --layout DEF:SPEF [--layout DEF:SPEF ...] --out layer_rc.tcl [--label TEXT]
 
-UNITS is the folder that flow/tech/estimate_units.tcl wrote on a layout's
-global routing database: the router's global-route estimate with a unit value
-on one layer at a time (a net's capacitance is then its length on the layer),
-with a unit on every cut (its resistance then counts its cuts), and its
-placement estimate with a unit wire. SPEF is the nominal extraction of the
-same layout after detailed routing. Each layer's capacitance and resistance a
-micron, one resistance a cut and the placement values are the least-squares
-fits of the routed nets' capacitance and resistance to those counts. Exits 2
-on a file that is missing or cannot be read, or on a fit that gives a layer
-no positive value.
+Each layout's signal nets give their routed length on every metal layer and
+their cuts on every via layer (from the DEF), and their total capacitance and
+resistance (from the nominal SPEF). Capacitance per micron of each layer is
+the least-squares fit of the nets' capacitance to their lengths; resistance
+per micron is fitted to the nets' resistance less their cuts, which keep the
+technology LEF's resistance. Exits 2 on a file that is missing or cannot be
+read, or on a fit that gives a layer no positive value.
 """
 
 import argparse
-import os
 import re
 import sys
 
@@ -149,20 +145,6 @@ def read_spef(path):
     return nets
 
 
-def fit(columns, values):
-    """Least squares without negative values: a layer that fits below zero is
-    left out and fitted again."""
-    keep = list(range(columns.shape[1]))
-    while True:
-        solution = numpy.linalg.lstsq(columns[:, keep], values, rcond=None)[0]
-        if all(value > 0 for value in solution) or len(keep) == 1:
-            break
-        keep = [column for column, value in zip(keep, solution) if value > 0]
-    result = numpy.zeros(columns.shape[1])
-    result[keep] = solution
-    return result
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
@@ -172,64 +154,54 @@ def main():
     parser.add_argument("--label", help="names the layouts in the file's header in place of their paths")
     args = parser.parse_args()
     try:
-        routing, cuts, _ = read_lef(args.lef)
+        routing, cuts, vias = read_lef(args.lef)
         corners = [(name, float(scale)) for name, scale in (item.split(":") for item in args.corners.split())]
-        layouts = [layout.split(":") for layout in args.layout]
-        found = {units: [name for name in routing if os.path.exists(f"{units}/global_routing_{name}.spef")] for units, _ in layouts}
-        used = [name for name in routing if any(name in layers for layers in found.values())]
         rows = []
-        for units, spef_path in layouts:
-            if not found[units]:
-                raise Unreadable(f"{units}: no global_routing_LAYER.spef")
-            # a layer that a level does not route on counts no length there
-            lengths = [read_spef(f"{units}/global_routing_{name}.spef") if name in found[units] else None for name in used]
-            counts = read_spef(f"{units}/global_routing_cuts.spef")
-            placement = read_spef(f"{units}/placement.spef")
-            routed = read_spef(spef_path)
-            common = [name for name in routed if name in counts and name in placement
-                      and all(table is None or name in table for table in lengths)]
+        for layout in args.layout:
+            def_path, spef_path = layout.split(":")
+            geometry = read_def(def_path, routing, cuts, vias)
+            parasitics = read_spef(spef_path)
+            common = [name for name in geometry if name in parasitics]
             if not common:
-                raise Unreadable(f"{units} and {spef_path} have no net in common")
-            for name in common:
-                rows.append(([0.0 if table is None else table[name][0] * 1e3 for table in lengths], counts[name][1] / 1e3,
-                             placement[name][0] * 1e3, routed[name]))
+                raise Unreadable(f"{def_path} and {spef_path} have no net in common")
+            rows += [(geometry[name], parasitics[name]) for name in common]
     except (Unreadable, ValueError, KeyError) as error:
         print(f"fit_layer_rc: {error}", file=sys.stderr)
         return 2
 
-    # a net without any routed wire on the layers (a pin on a pin) says nothing
-    rows = [row for row in rows if sum(row[0]) > 0]
-    lengths = numpy.array([row[0] for row in rows])
-    cut_count = numpy.array([row[1] for row in rows])
-    placement_length = numpy.array([row[2] for row in rows])
-    capacitance = numpy.array([row[3][0] for row in rows])
-    resistance = numpy.array([row[3][1] for row in rows])
-    c_fit = fit(lengths, capacitance)
-    fitted_r = fit(numpy.column_stack([lengths, cut_count]), resistance)
-    r_fit, cut_fit = fitted_r[:-1], fitted_r[-1]
+    used = [layer for layer in routing if sum(lengths[layer] for (lengths, _), _ in rows) > 0]
+    lengths = numpy.array([[geometry[0][layer] for layer in used] for geometry, _ in rows])
+    capacitance = numpy.array([value[0] for _, value in rows])
+    cut_resistance = numpy.array([sum(count * cuts[cut] for cut, count in geometry[1].items()) for geometry, _ in rows])
+    resistance = numpy.array([value[1] for _, value in rows]) - cut_resistance
+    c_fit = numpy.linalg.lstsq(lengths, capacitance, rcond=None)[0]
+    r_fit = numpy.linalg.lstsq(lengths, resistance, rcond=None)[0]
     bad = [layer for layer, c, r in zip(used, c_fit, r_fit) if c <= 0 or r <= 0]
-    if bad or cut_fit <= 0:
-        print(f"fit_layer_rc: no positive fit on {' '.join(bad) or 'the cuts'}", file=sys.stderr)
+    if bad:
+        print(f"fit_layer_rc: no positive fit on {' '.join(bad)}", file=sys.stderr)
         return 2
-    wire_c = float(placement_length @ capacitance / (placement_length @ placement_length))
-    wire_r = float(placement_length @ resistance / (placement_length @ placement_length))
+    predicted = lengths @ c_fit
+    fitted = capacitance > 1e-4
+    error = numpy.median(numpy.abs(predicted[fitted] / capacitance[fitted] - 1.0))
+    totals = lengths.sum(axis=0)
 
-    fitted = capacitance > 1e-3
-    error = numpy.median(numpy.abs((lengths @ c_fit)[fitted] / capacitance[fitted] - 1.0))
-    placement_error = numpy.median(numpy.abs(wire_c * placement_length[fitted] / capacitance[fitted] - 1.0))
-    # cuts above the lower metals keep the technology LEF's ratio to Via1's
-    cut_values = {cut: cut_fit * value / cuts["Via1"] for cut, value in cuts.items() if cut != "Cont"}
-
+    # placement knows only a net's length: its values are the slopes of a net's
+    # whole resistance and capacitance against its length, and the share of
+    # the cuts that does not grow with length (about 125 ohm a net) is left out
+    net_length = lengths.sum(axis=1)
+    line = numpy.vstack([net_length, numpy.ones_like(net_length)]).T
+    (wire_r, r_offset), (wire_c, c_offset) = (numpy.linalg.lstsq(line, values, rcond=None)[0]
+                                              for values in (resistance + cut_resistance, capacitance))
     out = [f"# generated by flow/tech/fit_layer_rc.py from {len(rows)} routed nets of",
            "# " + (args.label or " ".join(args.layout)),
-           f"# median capacitance error of the fits over nets above 1 fF: global route {100 * error:.1f}%,",
-           f"# placement {100 * placement_error:.1f}%; nominal values in kohm and pF per micron of wire or",
-           "# per cut, for the estimates before routing only", "",
+           f"# median capacitance error of the fit {100 * error:.1f}%; nominal values in kohm and pF",
+           "# per micron of wire or per cut, for the estimates before routing only", "",
            "set layer_values {"]
     out += [f"    {layer} {r / 1e3:.5e} {c:.5e}" for layer, c, r in zip(used, c_fit, r_fit)]
     out += ["}", "set cut_values {"]
-    out += [f"    {cut} {value / 1e3:.5e}" for cut, value in cut_values.items()]
+    out += [f"    {cut} {value / 1e3:.5e}" for cut, value in cuts.items() if cut != "Cont"]
     out += ["}",
+            f"# placement: slopes against a net's length, {r_offset:.0f} ohm and {c_offset * 1e3:.2f} fF a net left out",
             f"set wire_values {{{wire_r / 1e3:.5e} {wire_c:.5e}}}", "",
             "# each timing corner on its own capacitance; a session without corners",
             "# times on the slow Liberty alone and takes the slow corner's values",
@@ -247,11 +219,10 @@ def main():
             "}"]
     with open(args.out, "w") as handle:
         handle.write("\n".join(out) + "\n")
-    for layer, c, r in zip(used, c_fit, r_fit):
-        print(f"fit_layer_rc: {layer} {c * 1e3:.4f} fF/um {r:.4f} ohm/um")
-    print(f"fit_layer_rc: cuts {cut_fit:.2f} ohm (Via1), placement {wire_c * 1e3:.4f} fF/um {wire_r:.4f} ohm/um")
-    print(f"fit_layer_rc: {len(rows)} nets, median capacitance error {100 * error:.1f}% (global route), "
-          f"{100 * placement_error:.1f}% (placement)")
+    for layer, c, r, total in zip(used, c_fit, r_fit, totals):
+        print(f"fit_layer_rc: {layer} {c * 1e3:.4f} fF/um {r:.4f} ohm/um over {total / 1e3:.1f} mm")
+    print(f"fit_layer_rc: placement {wire_c * 1e3:.4f} fF/um {wire_r:.4f} ohm/um, {c_offset * 1e3:.2f} fF and {r_offset:.0f} ohm a net left out")
+    print(f"fit_layer_rc: {len(rows)} nets, median capacitance error {100 * error:.1f}%")
     return 0
 
 
