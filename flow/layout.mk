@@ -418,10 +418,11 @@ view_check_pair = \
 	      --bound $(VIEW_BOUND) --label "$(1) $(3)" --table $(VIEW_CHECK)/difference_$(1)_$(2).tsv | grep -v " (ok)"; \
 	} || failed=1;
 
-# the check must fail on a slow view written on the fast corner's extraction
-build/view_probe/subarray_slow.lib: build/subarray/final.odb build/subarray/final_fast.spef flow/common/views.tcl constraints/subarray_func.sdc
+# the check must fail on a slow view written on the nominal extraction,
+# without the slow corner's capacitance
+build/view_probe/subarray_slow.lib: build/subarray/final.odb build/subarray/final.spef flow/common/views.tcl constraints/subarray_func.sdc
 	@mkdir -p $(@D)
-	OUT=build/subarray BLOCK_LEFS= VIEW_LIB_FILES="$(SLOW_LIB_FILES)" VIEW_SDC=constraints/subarray_func.sdc VIEW_SPEF=build/subarray/final_fast.spef \
+	OUT=build/subarray BLOCK_LEFS= VIEW_LIB_FILES="$(SLOW_LIB_FILES)" VIEW_SDC=constraints/subarray_func.sdc VIEW_SPEF=build/subarray/final.spef \
 	VIEW_NAME=subarray_slow VIEW=$@ VIEW_BLOCK_LIBS= $(PNR) flow/common/views.tcl > build/view_probe/views.log 2>&1
 
 view-probe: build/view_probe/subarray_slow.lib build/rx_core/final.v flow/checks/view_check.tcl flow/checks/view_compare.py
