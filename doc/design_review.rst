@@ -334,3 +334,44 @@ SG-5   The locked top bench's register test     high     The 160 MHz configurati
 The same check found the rest of the plan sound: the dies, the strip's 42
 rows, the workload and the stimulus stay as in release 1.4, and every
 release 1.4 goal holds at 136 MHz on the new layout.
+
+Review of the flow against sign-off
+-----------------------------------
+
+Release 1.6 brings the router's own routed timing to sign-off's and holds
+every net to 0.8 ns of slew. The plan was checked against sign-off's run
+folders, the platform's layer values, the order of the flow's sessions and
+release 1.5's margins and cell counts.
+
+====== ======================================== ======== ======================================== =================================
+id     failing case                             severity fix                                      covered by
+====== ======================================== ======== ======================================== =================================
+FC-1   The routed extraction ran under the      high     The routed extraction runs in the open   ``make spef-compare`` (flow
+       platform's layer values, whose vias are           extractor from the routed DEF with the   against sign-off, net by net, at
+       a tenth of the technology LEF's, and a            kit's rules and the LEF's cut            each corner) and ``make
+       fitted estimate would leak into it the            resistances, once, with each corner's    correlation`` at both grades in
+       same way.                                         capacitance scaled as sign-off's; the    the release run; the
+                                                         fitted values are sourced for the        correlation record
+                                                         estimates before routing only.
+FC-2   The flow read the constraints before it  high     The constraints are read again after     the port classes of ``make
+       extracted, so its port reference                  every extraction, after the clock tree   correlation`` at both grades;
+       registers were picked without wires.              and on global route, and the parasitics  the routed repair's output
+                                                         once more after them; the routed repair  paths in the correlation record
+                                                         times the outputs.
+FC-3   Hold margins derived from the routed     high     Each level's hold margin is derived      ``make stage-difference`` and
+       agreement fail where a level last                 where it last repairs: the partition's   ``make hold-difference`` in the
+       repairs hold before its final wires.              after its routed repair, from what the   release run, flat timing at the
+                                                         routing of the new cells takes back;     fast corner; the hold margins
+                                                         the top's at global route, from the      record
+                                                         global route's reading against the
+                                                         routed one and flat timing.
+FC-4   Ceilings at release 1.5's counts leave   medium   The ceilings stay release 1.3's 25,443   ``make power-targets`` and ``make
+       no room for the slew repair, and the              and 8,854 cells with release 1.4's       cell-classes`` in the release
+       top's routed repair only sized.                   power goals; the slew repair's cells     run; the estimate in the
+                                                         were estimated before the first layout   correlation record
+                                                         run; the top's routed repair may buffer.
+FC-5   The slew limit holds the 136 MHz grade   medium   None: slew is a property of the layout   sign-off's electrical check at
+       too, and release 1.5's layouts fail it.           and the same at both grades; release     both grades
+                                                         1.5 stays signed off under the lock of
+                                                         its own release.
+====== ======================================== ======== ======================================== =================================

@@ -53,8 +53,12 @@ x = 710.51 um.
 Each channel holds its two banks' capture registers, the write registers of
 its lane, its read-row register and the two-way select. These registers and
 the two banks are members of an inclusive region over their channel, and the
-select's output registers (``channels[c]``) of a region at the mouth, 60 um to
-either side of the column's edge. The placer does not see that a wire cannot
+select's output registers (``channels[c]``) of a region at the mouth, 64 um to
+either side of the column's edge. The mouth was 60 um wide on each side up
+to release 1.5. With the 0.8 ns slew limit of release 1.6, repair buffered
+the bank write data and rows that start in the mouth, and one mouth rose
+from 84 to 143 buffers, which left detailed placement 54 sites short. The
+placer does not see that a wire cannot
 cross a bank below Metal5, and without these regions it put registers of one
 channel into the other and the tracker into channel A, which overflowed the
 channels' global routes. The final select between the two channels then lies

@@ -75,6 +75,9 @@ dm input and output      4.78 ns                 4.0625 ns (65%)
 
 Both grades have the same latency in cycles (8) and the same function; the
 160 MHz grade is the same netlist and layout timed at the shorter period.
+From release 1.6 every net of both levels is held to 0.8 ns of transition
+at every corner in both modes, which the constraints of both grades set
+(``set_max_transition``); the cells' delay tables are coarse above it.
 
 Size
 ----
@@ -85,7 +88,7 @@ logic, about 83,000 placed in all. The first synthesis at LANES = 2 gave
 stays at 2 and the planned size is corrected to these figures. The top needs
 fewer cells than planned because its largest part, the alignment delay lines,
 is registers alone. After scan, the clock trees and repair the routed
-partition holds about 25,300 cells and the top about 8,500.
+partition holds about 25,400 cells and the top about 8,700.
 
 Numeric formats
 ---------------
