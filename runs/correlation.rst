@@ -389,5 +389,107 @@ are not reproduced by these targets.
 Flow fixes
 ----------
 
-The fixes to the flow and their measured gain against this baseline
-follow in this record.
+Each cause above is fixed in the flow, in the order of its size. The
+figures of a fix are those of the layout runs that judged it; the release's
+own figures are in the last section.
+
+**Routed extraction (causes 1, 2 and 4).** The routed stages no longer
+extract in the router. The open extractor reads the routed DEF with the
+technology LEF's cut resistances and the kit's rules, once, and its nominal
+SPEF is written again for each timing corner with the capacitance unit of
+that corner (1.12 pF at the slow corner and 0.88 pF at the fast, as
+sign-off's own SPEF headers give them), so that each corner is timed on its
+own capacitance (``flow/common/extract.tcl``). The routed repair, the final
+reports and every check that reads the flow's extraction take these files.
+On release 1.5's partition the script's slow and fast SPEF are the same
+files, byte for byte apart from the date, as sign-off's. Expected gain: the
+whole of causes 1, 2 and 4, about 0.30 ns at the partition's combiner and
+0.18 ns at the top's front-end stream.
+
+**Constraints on the wires (cause 3).** The constraints are read again after
+every extraction, after the clock tree and on the global routes, and the
+parasitics once more after them, since the router times a port's load that
+the constraints set only after the parasitics are read again
+(``flow/common/constraints.tcl``, ``read_routed_parasitics`` in
+``flow/common/corners.tcl``). The routed repair times the outputs, with
+release 1.4's false path on them removed, and may buffer at the top too,
+where it only sized before; its setup margin falls from 0.45 ns to 0.13 ns
+(hold margins record).
+
+**Estimates before routing.** The platform's layer values that the
+estimates took (vias at 2 ohm) are replaced by values fitted to release
+1.5's routed layouts and their nominal sign-off extraction
+(``flow/tech/layer_rc.tcl``, written by ``make layer-rc`` with
+``flow/tech/fit_layer_rc.py``), each corner on its own capacitance. They are
+sourced by ``flow/common/timing.tcl`` for placement, the clock tree and
+global route, and never reach a routed extraction, which runs in another
+tool from the DEF. Each layer's capacitance and resistance a micron is the
+least-squares fit of the nets' routed totals to their routed length on each
+layer, the cuts keep the LEF's resistance, and placement, which knows only
+a net's length, takes the slopes of a net's resistance and capacitance
+against its length (0.99 ohm and 0.157 fF a micron; the 124 ohm of cuts
+that does not grow with length is left out). A first fit that divided a
+net's resistance by its length, cuts included (2.7 ohm a micron), made long
+nets six times too resistive at placement: the top's placement and clock
+tree stages inserted 940 and 976 buffers against release 1.5's 620 and 127,
+global route overflowed by 3,980 tracks against 2,705, and detailed routing
+took detours that the estimates had not seen (``net4981``: 45 fF at global
+route, 231 fF routed), which left the top at -1.171 ns before its routed
+repair.
+
+**The placer's own repair.** With the fitted values the timing-driven
+placer's repair passes added about 300 buffers to the partition (3,255
+``rebuffer`` cells after placement against 2,947) and 450 buf_4 to the
+top (638 against 188), which later repair did not need. Both levels now
+place with ``-keep_resize_below_overflow 0``: the partition fell from 25,548
+to 25,370 placed cells and the top from 9,090 to 8,725 at the same setup
+goal.
+
+**Slew.** Both modes' constraints set the 0.8 ns limit on every net, so
+every repair stage works to it: placement with the router's own allowance
+for the wires to come and no further margin, the clock tree and global
+route with 10% in the partition and 30% at the top, and the partition's
+routed repair with 10% on sign-off's own parasitics. The top repairs slew
+last at global route, because a buffer that its routed repair put on a
+partition input would take the pin away from the diode beside it, so it
+keeps the larger margin, and global route repairs slew a second time after
+its setup repair, whose rebuilt logic left two nets at 0.84 ns. The
+combiner's digit select (the nand4_1 ``_31217_`` at 104 fF and 1.87 ns) is
+cured at its cause: slew repair after the tree buffers its loads, and the
+path reads +0.6 ns at sign-off. The partition's channel mouths widen from 60
+to 64 um on each side, because the limit made repair buffer the bank write
+data and rows that start in the mouth (one mouth held 143 buffers against
+84 and detailed placement came out 54 sites short). The top's scan enable
+and scan mode nets, which the constraints hold constant in both modes and
+repair therefore leaves alone, get planned trees (scan mode from release
+1.6), and a tree net that the largest buffer leaves above 0.4 ns is freed
+for repair at the clock tree and at global route (the scan mode root
+reached 1.28 ns as one net and 0.83 ns behind its tree before that).
+
+Before the first layout run the slew repair was estimated on release 1.5's
+databases and with its estimates, the limit set, by counting nets over the
+limit and over
+the margins that repair would aim at (0.72 ns at 10%, 0.56 ns at 30%):
+
+============================ ========= ========= =========
+stage                        over 0.56 over 0.72 over 0.80
+============================ ========= ========= =========
+partition, placement         405       235       167
+partition, clock tree        372       219       139
+partition, global route      192       31        14
+partition, routed (sign-off) 348       163       103
+top, placement               216       114       67
+top, global route            255       110       64
+top, routed (sign-off)       459       295       246
+============================ ========= ========= =========
+
+At one buffer for each net at most, that is up to about 400 cells in the
+partition and 450 in the top, of about 1 uW each at the workload's toggle
+rates (a buf_1 or buf_2 into 30 fF at 136 MHz), 0.4 and 0.5 mW.
+
+**Bank clock branches.** The fitted values let the tree builder use
+inverters, so the search for each bank's clock branch takes only nets that
+carry the clock true, behind an even number of inverters, and every branch
+is chosen a second time with all four in place; one build had stopped with
+bank 1's read clock 0.163 ns ahead of its capture flops and another with
+bank 0's 0.458 ns, outside 0.30 to 0.40 ns.
