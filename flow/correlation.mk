@@ -52,8 +52,8 @@ CORRELATION_PARASITICS = extract
 REREAD_SDC =
 CORRELATION_NAME = $(CORRELATION_PARASITICS)$(if $(filter 1,$(REREAD_SDC)),_reread)
 signoff_spef = $(CORRELATION_BUILD)/signoff/$(1)$(GRADE_SUFFIX)/parasitics/$(2).spef
-correlation_parasitics = $(if $(filter signoff,$(CORRELATION_PARASITICS)),spef:$(call signoff_spef,$(1),slow_1p08V_125C):$(call signoff_spef,$(1),fast_1p32V_m40C),\
-	$(if $(filter routed,$(CORRELATION_PARASITICS)),spef:$(CORRELATION_BUILD)/$(1)/final_slow.spef:$(CORRELATION_BUILD)/$(1)/final_fast.spef,$(CORRELATION_PARASITICS)))
+correlation_parasitics = $(strip $(if $(filter signoff,$(CORRELATION_PARASITICS)),spef:$(call signoff_spef,$(1),slow_1p08V_125C):$(call signoff_spef,$(1),fast_1p32V_m40C),\
+	$(if $(filter routed,$(CORRELATION_PARASITICS)),spef:$(CORRELATION_BUILD)/$(1)/final_slow.spef:$(CORRELATION_BUILD)/$(1)/final_fast.spef,$(CORRELATION_PARASITICS))))
 endpoint_slack = $(CORRELATION_OUT)/endpoint_$(1)$(GRADE_SUFFIX)_$(CORRELATION_NAME)
 
 endpoint_session = $(call correlation_level,$(1)) DATABASE=$(CORRELATION_BUILD)/$(1)/final.odb PARASITICS=$(call correlation_parasitics,$(1)) \
