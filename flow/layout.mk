@@ -533,7 +533,7 @@ handoff-sdc-probe: build/subarray/final.odb build/subarray/handoff_func_160.sdc 
 	grep "^handoff sdc: clk_core period 7.3520 ns, sign-off's run 6.2500 ns" $(HANDOFF_SDC_PROBE)/period.log
 	test ! -e $(HANDOFF_SDC_PROBE)/subarray_func_160.sdc
 	grep -v '^set_max_transition' build/subarray/handoff_func_160.sdc > $(HANDOFF_SDC_PROBE)/no_slew_limit.sdc
-	! $(call sdc_slew_limit,$(HANDOFF_SDC_PROBE)/no_slew_limit.sdc) 2> $(HANDOFF_SDC_PROBE)/no_slew_limit.err
+	{ $(call sdc_slew_limit,$(HANDOFF_SDC_PROBE)/no_slew_limit.sdc); } 2> $(HANDOFF_SDC_PROBE)/no_slew_limit.err; test $$? -ne 0
 	grep "no_slew_limit.sdc has no slew limit" $(HANDOFF_SDC_PROBE)/no_slew_limit.err
 	@echo "handoff sdc probe: the 160 MHz constraints refused the 136 MHz period, and a file without the slew limit was refused"
 
