@@ -5,7 +5,7 @@ CORRELATION_OUT = build/correlation
 CORRELATION_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 CORRELATION_PROBE = $(CORRELATION_OUT)/probe
 
-# each level's extraction against sign-off's, net by net
+# each level's extraction of each corner against sign-off's, net by net
 .PHONY: spef-compare spef-compare-probe
 SPEF_COMPARE = python3 flow/checks/spef_compare.py --lef $(TECH_LEF)
 
@@ -14,7 +14,7 @@ spef-compare: flow/checks/spef_compare.py
 	for level in subarray rx_core; do \
 	    for corner in $(CORRELATION_CORNERS); do \
 	        report=$(CORRELATION_OUT)/spef_$${level}_$$corner.txt; \
-	        $(SPEF_COMPARE) --def $(CORRELATION_BUILD)/$$level/final.def $(CORRELATION_BUILD)/$$level/final.spef \
+	        $(SPEF_COMPARE) --def $(CORRELATION_BUILD)/$$level/final.def $(CORRELATION_BUILD)/$$level/final_$${corner%%_*}.spef \
 	            $(CORRELATION_BUILD)/signoff/$$level/parasitics/$$corner.spef > $$report || failed=1; \
 	        echo "$$level $$corner: $$(sed -n 2p $$report)"; \
 	    done; \
