@@ -116,8 +116,8 @@ same utilization and a band of 100 um.
 
    The placed partition, with the macro column on the west, the pin
    channels and their mouths shaded, and the pins on the north edge
-   (release 1.5 release run, run 21 of the make_signoff record, commit
-   e5c6663; the same picture as run 19 drew from the same layout).
+   (release 1.6 record run, run 22 of the make_signoff record, commit
+   b52f586, whose layouts the release run rebuilt unchanged).
 
 .. figure:: figures/subarray_routed.png
    :width: 100%
@@ -273,8 +273,8 @@ partition  position     orientation pin edge
 
    The placed top: the strip's cells between the two rows of partitions and
    the plain channel between the columns, with the scan and AHB-Lite pins
-   on the south edge (release 1.5 release run, run 21 of the make_signoff record,
-   commit e5c6663; the same picture as run 19 drew from the same layout).
+   on the south edge (release 1.6 record run, run 22 of the make_signoff
+   record, commit b52f586, whose layouts the release run rebuilt unchanged).
 
 .. figure:: figures/rx_core_routed.png
    :width: 100%

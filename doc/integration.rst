@@ -7,13 +7,20 @@ integration places and times ``rx_core`` alone. The partition's views are
 delivered as well, for checks across the hierarchy. Pin positions are listed
 in the floorplan description (Pin orders).
 
-Release 1.5 keeps release 1.4's outline, pins, clock and reset ports, scan
-ports, supply grid and function, and adds a second speed grade: the same
-layout of each level is signed off with ``clk_core`` at 136 MHz (7.352 ns)
-and at 160 MHz (6.25 ns). Its hand-off carries one SDC a level, mode and
-grade and both grades' sign-off reports. The insertion delays, port budget
-slacks and power of both grades are given side by side below, generated
-from the release run by ``make integration-tables``.
+Release 1.6 keeps release 1.5's outline, pins, clock and reset ports, scan
+ports, supply grid, function and both speed grades: the same layout of each
+level is signed off with ``clk_core`` at 136 MHz (7.352 ns) and at 160 MHz
+(6.25 ns). Its layouts are new, built by a flow that times the routed
+wires as sign-off does, and every net of both levels is held to 0.8 ns of
+transition, which every hand-off constraint file sets. Its hand-off carries
+one SDC a level, mode and grade, both grades' sign-off reports, and
+sign-off's parasitics at each RC corner that timing uses. The insertion
+delays, port budget slacks and power of both grades are given side by side
+below, generated from record run 22 by ``make integration-tables``; the
+release run rebuilt the same layouts.
+
+Release 1.5 kept release 1.4's outline and function and added the second
+speed grade.
 
 Release 1.4 kept release 1.3's outline, pins, clock and reset ports, scan
 ports, supply grid and function, and lowered its power. Its hand-off carried
@@ -42,12 +49,12 @@ sinks.
 
 .. include:: integration/clocks.rst
 
-At the slow corner the skew of release 1.5 is 0.144 ns at the top and
-0.231 ns in the partition, whose banks are clocked 0.34 to 0.37 ns ahead of
+At the slow corner the skew of release 1.6 is 0.126 ns at the top and
+0.264 ns in the partition, whose banks are clocked 0.35 to 0.37 ns ahead of
 their capture flops on purpose (floorplan description, Clock tree). One
-layout serves both grades, so the insertion delays are the same at both. In the flat design (latest arrival) ``clk_core`` reaches the four
-partition clock pins at 0.619 ns at the slow corner and 0.237 ns at the fast
-corner. In shift mode both clocks run at 25 MHz.
+layout serves both grades, so the insertion delays are the same at both. In
+the flat design (latest arrival) ``clk_core`` reaches the four partition
+clock pins at 0.576 ns at the slow corner and 0.230 ns at the fast corner. In shift mode both clocks run at 25 MHz.
 
 Resets
 ------
@@ -111,7 +118,8 @@ the reference register's late clock arrival, with no reconvergence credit.
 The router's timer, and ``make handoff-timing``, count it at the register's
 early arrival and credit the clock path that the launch shares with it. With
 5% OCV the two differ by 0.07 ns (the fabric outputs) to 0.24 ns (the core
-outputs) at the slow corner in release 1.5, the session's figure the lower.
+outputs) at the slow corner in release 1.5, and by up to 0.20 ns on release
+1.6's top, the session's figure the lower.
 An integrator whose capture clock may arrive early takes the lower figure;
 ``make handoff-timing`` lists both for every output in
 ``build/handoff_timing/outputs.tsv`` (hand-off timing run record).
@@ -193,15 +201,15 @@ logic (power targets run record). Release 1.3's split by class, unit and
 register group, from which the changes were chosen, is in the power recovery
 run record.
 
-Release 1.5 at both grades (the release run of the make_signoff run
-record), by sign-off's classes, with the banks' hand count scaled to each
-grade's clock:
+Release 1.6 at both grades (record run 22 of the make_signoff run record),
+by sign-off's classes, with the banks' hand count scaled to each grade's
+clock:
 
 .. include:: integration/power.rst
 
-The static IR drop of release 1.5 is 0.095% (136 MHz) and 0.113% (160 MHz)
-of the partition's 2%, and 0.039% and 0.046% of the top's 1% (sign-off's
-worst rail).
+The static IR drop of release 1.6 is 0.077% (136 MHz) and 0.091% (160 MHz)
+of the partition's 2%, and 0.035% and 0.041% of the top's 1% (sign-off's
+worst rail); release 1.5's was 0.095%, 0.113%, 0.039% and 0.046%.
 
 Release 1.4 (run 16 of the make_signoff run record):
 
@@ -328,11 +336,14 @@ LEVEL_shift_slow.lib,            the same in shift mode, from the shift constrai
 LEVEL_shift_typ.lib,
 LEVEL_shift_fast.lib
 LEVEL.v, LEVEL_power.v           routed netlist, without and with supply pins
-LEVEL_CORNER.spef                sign-off's extraction at each of the three corners
+LEVEL_CORNER.spef                sign-off's extraction at each RC corner that timing uses: the
+                                 slow corner's maximum capacitance, the typical corner's nominal
+                                 and the fast corner's minimum, each named in the MANIFEST
 LEVEL_MODE_GRADE.sdc             each mode's constraints at each grade (``func`` or ``shift``,
                                  ``136`` or ``160``) with the input drivers, written out so that
                                  they read without the sign-off's SDC procedures, with the port
                                  reference registers taken on that grade's sign-off extraction
+                                 and the 0.8 ns transition limit on every net
 LEVEL.stil                       scan description (IEEE 1450) of the routed netlist: chains,
                                  cells in shift order, shift waveform and procedures
 LEVEL_scan_cells.csv             scan cells in shift order with their RTL register, polarity,
@@ -340,7 +351,7 @@ LEVEL_scan_cells.csv             scan cells in shift order with their RTL regist
 LEVEL_signoff.json,              the sign-off reports of the level at 136 and 160 MHz
 LEVEL_160_signoff.json
 MANIFEST                         every file with its level, kind, corner or mode, the release
-                                 (1.5), the commit it was built from (marked when the tree is
+                                 (1.6), the commit it was built from (marked when the tree is
                                  dirty) and its sha256
 ================================ ================================================================
 

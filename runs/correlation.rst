@@ -455,8 +455,9 @@ partition input would take the pin away from the diode beside it, so it
 keeps the larger margin, and global route repairs slew a second time after
 its setup repair, whose rebuilt logic left two nets at 0.84 ns. The
 combiner's digit select (the nand4_1 ``_31217_`` at 104 fF and 1.87 ns) is
-cured at its cause: slew repair after the tree buffers its loads, and the
-path reads +0.6 ns at sign-off. The partition's channel mouths widen from 60
+cured at its cause: slew repair now puts a buf_2 (``load_slew28882``) between
+the nand4_1 and its loads, and the digit register's worst path at 160 MHz
+reads +1.210 ns at sign-off, from another start (release 1.5: +0.029 ns). The partition's channel mouths widen from 60
 to 64 um on each side, because the limit made repair buffer the bank write
 data and rows that start in the mouth (one mouth held 143 buffers against
 84 and detailed placement came out 54 sites short). The top's scan enable
@@ -493,3 +494,142 @@ carry the clock true, behind an even number of inverters, and every branch
 is chosen a second time with all four in place; one build had stopped with
 bank 1's read clock 0.163 ns ahead of its capture flops and another with
 bank 0's 0.458 ns, outside 0.30 to 0.40 ns.
+
+Release 1.6 against sign-off
+----------------------------
+
+Record run 22 (commit b52f586) built release 1.6's layouts, which the
+release run rebuilt unchanged. Its extraction of each corner is sign-off's,
+net by net (``make spef-compare``)::
+
+    subarray slow_1p08V_125C: total capacitance 227.303 pF against 227.303 pF (ratio 1.000), total resistance 4449.3 kohm against 4449.3 kohm
+    rx_core slow_1p08V_125C:  total capacitance 235.592 pF against 235.592 pF (ratio 1.000), total resistance 2221.7 kohm against 2221.7 kohm
+
+The difference of the router to sign-off at each class's worst endpoint
+(by sign-off), before (release 1.5's flow on release 1.5's layouts) and
+after (release 1.6's routed reading on its layouts), in ns, with the
+router's slack less sign-off's:
+
+=============== ===== ============ ============ ============ ============
+class           check partition    partition    top          top
+                      160, before  160, after   160, before  160, after
+=============== ===== ============ ============ ============ ============
+level           setup +0.305       -0.007       +0.130       -0.198
+gating          setup +0.036       +0.006       +0.262       -0.003
+demodulator     setup                           -0.025       -0.006
+front_end       setup -0.051       +0.007       +0.272       -0.007
+partition_ports setup +0.032       -0.123       +0.130       -0.198
+history_read    setup +0.007       -0.007
+tracker_mac     setup +0.112       -0.000
+tracker_read    setup +0.200       -0.000
+combiner        setup +0.305       +0.000
+correlator      setup +0.035       -0.000
+top_sum         setup                           +0.160       -0.000
+others          setup +0.243       -0.001       +0.094       -0.000
+level           hold  +0.024       +0.000       +0.004       +0.003
+gating          hold  +0.028       +0.000       +0.012       +0.000
+demodulator     hold                            -0.016       -0.040
+front_end       hold  +0.039       +0.000       +0.008       -0.000
+partition_ports hold  +0.042       -0.000       -0.056       -0.060
+history_read    hold  +0.021       +0.000
+tracker_mac     hold  +0.004       -0.000
+tracker_read    hold  +0.030       +0.000
+combiner        hold  +0.009       -0.000
+correlator      hold  +0.013       -0.000
+top_sum         hold                            +0.027       +0.000
+others          hold  +0.024       +0.000       +0.004       +0.003
+=============== ===== ============ ============ ============ ============
+
+At 136 MHz the after figures are the same to the picosecond but for the
+worst endpoints that move with the period (partition level -0.123 at
+``ps_data[18]``, top level -0.006 at the dm inputs); the full tables of both
+grades follow. Every internal class agrees within 7 ps in setup and 3 ps in
+hold at both grades, and so do the inputs. Three rows stay outside 10 ps:
+
+- Output ports (``ps_data`` in the partition, 0.123 ns; the top's scan
+  outputs, 0.198 ns). The router is the stricter: its output check counts
+  the external capture at the reference register's early clock arrival
+  with reconvergence credit, sign-off's at the late arrival without it
+  (hand-off timing record). No OpenROAD command chooses the arrival that
+  the router takes, and on the same parasitics the two timers agree within
+  a picosecond on every other path. The flow was not made to copy
+  sign-off's output check; the row is listed as open with its cause.
+- The top's dm inputs (0.040 ns) and scan inputs (0.060 ns) in hold: these
+  are the flow's own hold margins at those ports (PORT_HOLD_MARGIN and
+  SCAN_HOLD_MARGIN), which its constraints add on purpose; without them
+  the rows agree (baseline, the session with the margins off).
+
+Partition at 160 MHz, routed:
+
+.. include:: correlation/endpoint_subarray_160_routed_reread.rst
+
+Partition at 136 MHz, routed:
+
+.. include:: correlation/endpoint_subarray_routed_reread.rst
+
+Top at 160 MHz, routed:
+
+.. include:: correlation/endpoint_rx_core_160_routed_reread.rst
+
+Top at 136 MHz, routed:
+
+.. include:: correlation/endpoint_rx_core_routed_reread.rst
+
+Global route
+~~~~~~~~~~~~
+
+Each global route stage writes the slack of every endpoint on its own
+estimates after its repair; ``make global-route-correlation`` compares them
+with sign-off's at the layout grade (160 MHz), with a bound of 0.10 ns. The
+netlist at global route differs from the routed one only by the routed
+repair's few cells (none at the top in run 22).
+
+.. include:: correlation/global_routing_subarray.rst
+
+.. include:: correlation/global_routing_rx_core.rst
+
+Global route reads the hold classes within 0.06 ns in the partition and
+0.10 ns at the top. It reads the partition's dense datapath 0.17 to
+0.38 ns worse than routed (combiner -0.382, correlators -0.212, tracker
+-0.173 and -0.193 ns) and the history reads and clock gates 0.09 and
+0.12 ns better, and at the top the long wires up to 0.35 ns worse (others,
+front-end stream) or 0.18 ns better (clock gates, the scan outputs). The
+target of 0.10 ns is missed in seven of the partition's twenty rows and
+six of the top's fourteen. Three fits of the estimates' values were
+tried, each judged at global route and after routing:
+
+================================== ========================================================
+values for the estimates           result
+================================== ========================================================
+the platform's (release 1.5's),    top: global route read +0.071 ns and the routed wires
+vias at 2 ohm                      -0.412 ns before the routed repair
+routed geometry, placement at a    top: 940 and 976 buffers at placement and the clock
+net's totals over its length       tree (release 1.5: 620 and 127), 3,980 tracks of
+(2.7 ohm a micron)                 overflow (2,705), -1.171 ns routed before repair
+routed geometry, placement at the  kept: partition -0.38 to +0.12 ns, top -0.35 to
+slopes against length              +0.18 ns at global route; 25,366 and 8,712 cells
+the router's own estimate lengths, partition -0.36 to +0.04 ns, top -0.06 to +0.19 ns;
+one layer at a time (commit        26,112 and 8,896 cells, over both ceilings, so it was
+7f3a9fc)                           taken back
+================================== ========================================================
+
+The estimates overstate a short net that stays in one gcell (its
+capacitance read twice the routed at the median below 2 fF) and the nets of
+crowded regions, and understate the long wires that detailed routing takes
+round congestion; one value a layer cannot follow all three. The margin at
+global route (0.20 ns) therefore buys more repair than the datapath needs,
+and the routed repair closes what the long wires lose.
+
+Slew
+~~~~
+
+``make slew-report`` on run 22's sign-off extraction, func mode::
+
+    slew: subarray slow_1p08V_125C func: 0 nets over 0.8 ns, worst 0.720 ns at _31380_/A2 (sg13g2_nand4_1)
+    slew: subarray fast_1p32V_m40C func: 0 nets over 0.8 ns, worst 0.104 ns at u_history_memory.banks[1].u_bank.u_sram/A_DIN[30] (sg13g2_buf_1)
+    slew: rx_core slow_1p08V_125C func: 0 nets over 0.8 ns, worst 0.692 ns at _06999_/B (subarray)
+    slew: rx_core fast_1p32V_m40C func: 0 nets over 0.8 ns, worst 0.436 ns at g_partition[1].u_subarray/cfg_wdata[8] (sg13g2_inv_8)
+
+Sign-off's electrical check passes at every corner in both modes at both
+grades; its worst pin is the partition's read gate test enable at
+0.777 ns (slow corner).

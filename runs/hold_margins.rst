@@ -224,3 +224,76 @@ timing`` and flat timing on the sign-off extraction of both levels::
 
 The top's hold class grew from 172 to 197 cells, and its placed cells from
 8,508 to 8,525.
+
+Release 1.6: margins on sign-off's own parasitics
+-------------------------------------------------
+
+In release 1.6 the routed stages time on an extraction made as sign-off
+makes it, so the flow's routed reading and sign-off's agree within 7 ps at
+every internal class's worst endpoint, in hold within 3 ps (correlation
+record). Each margin is therefore set at the stage where the level last
+repairs, from what the later stages take back there and from the flow's
+remaining difference to sign-off and to flat timing. ``make
+stage-difference`` compares the endpoint lists that the stages write
+(``reports/eco_repaired.tsv`` after the partition's routed repair,
+``reports/global_routing.tsv`` at the top's global route, and
+``reports/final.tsv``), class by class, counting losses only at endpoints
+whose stage slack is under a bound, since a margin matters only where
+repair stops. Figures of record run 22 (commit b52f586), at 160 MHz, the
+layout grade:
+
+======================== ============= ====================== ======================
+level, stage             check         largest loss           where
+======================== ============= ====================== ======================
+partition, routed repair hold, < 0.10  +0.002 ns              bank 0 A_ADDR[6]
+partition, routed repair hold, < 0.15  +0.034 ns (at +0.127)  combiner shadow weight
+                                                              scan input
+partition, routed repair setup, < 0.30 -0.000 ns              ps_data[18]
+top, global route        hold, < 0.20  +0.053 ns              partition 0 scan_in[9]
+top, global route        hold, < 0.20  +0.039 ns (others),    ahb_hrdata[16],
+                                       +0.030 (sum),          ring[165],
+                                       +0.029 (dm inputs)     code_phase[2]
+top, global route        setup, < 0.40 -0.140 ns (a gain)     final sum
+======================== ============= ====================== ======================
+
+The partition's routed repair keeps 0.02 ns of hold: the incremental
+routing of the new cells' nets took at most 0.013 ns from an endpoint near
+the margin in the runs that measured it (0.002 ns in run 22, 0.013 ns at
+bank 3 A_DIN[0] on the layout of commit 9a4bef0), and the flow
+reads hold at most 0.007 ns kinder than sign-off at a class's worst
+endpoint. Its earlier stages keep the same 0.02 ns, since the routed
+repair follows them on exact parasitics; release 1.5 kept 0.06 ns at every
+stage, from the 0.057 ns that its own extraction read kinder than
+sign-off. In run 22 the routed repair found nothing under the margin (the
+worst hold before it +0.049 ns), and sign-off reads +0.062 ns.
+
+Its setup margin is the goal's +0.100 ns and 0.03 ns for the wires of the
+new and moved cells, which the repair estimates until they are routed; the
+routed layout lost no setup at an endpoint under 0.30 ns after the repair
+in run 22, so the 0.03 ns is spare. It replaces 0.45 ns, which release 1.5
+kept for a difference to sign-off of up to 0.27 ns whose cause it had not
+found (correlation record).
+
+The top repairs hold last at global route. Detailed routing and the routed
+repair took up to 0.039 ns from its own registers and 0.029 ns from the dm
+inputs' flops; the top's own margin of 0.06 ns covers the first, and the dm
+inputs keep 0.04 ns more for flat timing, which read them 0.049 ns worse
+than the top alone (release 1.4). The scan inputs lost up to 0.053 ns, and
+flat timing read them 0.069 ns worse at global route (release 1.5); their
+0.12 ns in all covers 0.122 ns within a picosecond. These margins are
+release 1.5's and are kept. Flat timing on run 22's layouts reads hold
++0.062 ns at 136 MHz and +0.062 ns at 160 MHz.
+
+Setup at global route is repaired to 0.20 ns at both levels: the goal's
+0.10 ns and 0.10 ns for the global route's difference to the routed
+wires, the bound of its target. That difference is larger than the bound
+in the partition's datapath, where global route reads 0.17 to 0.38 ns
+worse, so the margin buys more repair there than it needs, and in the
+top's long wires, where it reads up to 0.18 ns better, so the routed
+repair closes the rest (correlation record).
+
+Open: the partition's routed hold margin of 0.02 ns is below the largest
+loss that incremental routing caused at any endpoint (0.034 ns at an
+endpoint with +0.127 ns). In release 1.6 the margin did not bind, but a run
+in which the routed repair sets hold at the margin and the routing then
+moves that endpoint could end below zero; 0.04 ns would cover it.
