@@ -603,6 +603,37 @@ release 1.5) are covered by the benches cycle for cycle at both periods,
 by the trace test, by equivalence of the routed netlists against the RTL,
 and by the tracker's mutant proof, which relates ``read_index``.
 
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's RTL, benches and draw, and changes only the
+layout flow, so its function is checked as release 1.5's on the new routed
+netlists: equivalence of both against the RTL, the locked benches at both
+periods (the 160 MHz top from its fabric-phase copy, which the lock now
+holds), the trace test, gate simulation, scan shift and capture, the
+four-state check, coverage and mutants in all four configurations. Record
+run 22 left the same survivors as release 1.5 (partition 5 and 107, top 109
+and 110). The flow's own comparisons with sign-off are measurements, each
+with a probe that it must fail or refuse:
+
+==================== ============================== ============================================= ===========================================
+check                target                         what it compares                              probe
+==================== ============================== ============================================= ===========================================
+parasitics           ``spef-compare``               each corner of the flow's extraction against  ``spef-compare-probe``: a garbled
+                                                    sign-off's, net by net                        resistor, no net in common
+endpoint slack       ``endpoint-slack``,            the router's slack of every endpoint against  ``endpoint-slack-probe``,
+                     ``correlation``                sign-off's by timing class, 10 ps bound       ``correlation-probe``: a garbled slack,
+                                                                                                  no hold rows, renamed endpoints, and a
+                                                                                                  20 ps offset that must fail
+global route         ``global-route-correlation``   the global route's own slacks against         (the same script and probe)
+                                                    sign-off's by class, 0.10 ns bound
+stage losses         ``stage-difference``           what endpoints lose after each level's last   ``stage-difference-probe``: a garbled
+                                                    repair                                        slack, a list without the check
+slew                 ``slew-report``                every pin over 0.8 ns on sign-off's           ``slew-report-probe``: a missing
+                                                    extraction                                    extraction, the other level's
+hand-off constraints ``handoff``                    every constraint file carries the slew limit  ``handoff-sdc-probe``: a file without it
+==================== ============================== ============================================= ===========================================
+
 Not covered
 -----------
 

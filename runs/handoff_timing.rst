@@ -324,6 +324,28 @@ top. Only the boundary comparison caught it. A hand-off with a SPEF file
 removed stopped at the MANIFEST check, and with its MANIFEST line removed
 too, the session that read it failed.
 
+Release 1.6
+-----------
+
+Release 1.6's hand-off (release run 23, commit 075399d) carries the same
+files as release 1.5's, with the 0.8 ns slew limit in every constraint file
+(``make handoff`` refuses one without it, and ``make handoff-sdc-probe``
+shows it refusing) and each SPEF named in the MANIFEST by the RC corner of
+its timing corner. ``make handoff-timing`` passed at both grades on run
+23's build::
+
+    handoff timing: views func fast_1p32V_m40C boundary against the flat session, worst difference 0.0024 ns
+    handoff timing: views shift slow_1p08V_125C boundary against the flat session, worst difference 0.0028 ns
+    handoff timing: 8 differences over 5 ps, 0 failures
+
+The eight differences over 5 ps are worst setup paths that end at ports,
+each explained by its port reference (the sessions read the hand-off
+constraints' reference register and the router's output check, sign-off its
+own; at 160 MHz the views session reads +0.2258 ns where sign-off reads
++0.4202 ns, at ``scan_out``), as in release 1.5. Every one of the 113
+outputs equals sign-off's output check within 5 ps once its reference
+register's late arrival is taken (``outputs.tsv`` lists both figures).
+
 Not checked
 -----------
 

@@ -560,3 +560,78 @@ Log excerpt of run 21::
     run 21 after handoff-timing GRADE=160 exit 0 wall 26 s
     handoff timing: 939 differences over 5 ps, 0 failures
     run 21 after power-second exit 0 wall 392 s
+
+Release 1.6
+-----------
+
+Release 1.6 builds new layouts of both levels with a flow whose routed
+timing agrees with sign-off's (correlation record), under a lock that adds
+the 0.8 ns slew limit to all four limits files. Each run below starts from
+a clean checkout with an empty build folder.
+
+================== ======= ======================== ====== =================================================
+run                commit  options                  wall   result
+================== ======= ======================== ====== =================================================
+22 (record)        b52f586 ``--record``             4,225  PASS on all four configurations, every project
+                                                           check passed at both grades; runs/signoff.csv
+                                                           taken from it (commit 075399d)
+23 (release)       075399d ``--release``            3,375  PASS on all four configurations, every project
+                                                           check passed at both grades; after it handoff
+                                                           and handoff-timing at both grades passed
+================== ======= ======================== ====== =================================================
+
+Run 22's figures: setup +0.418 and +0.804 ns at 136 MHz, +0.356 and
++0.420 ns at 160 MHz (partition and top), hold +0.062 and +0.071 ns, power
+18.725 and 80.377 mW at 136 MHz and 22.092 and 94.759 mW at 160 MHz, flat
+timing +0.723 / +0.062 ns at 136 MHz and +0.206 / +0.062 ns at 160 MHz, the
+view check 2.9 ps, power targets 9 of 9, placed cells 25,366 and 8,712.
+The banks' power was counted again by sign-off 1.6d (0.26 mW a partition at
+136 MHz, 0.31 mW at 160 MHz), so the tool row stays.
+
+After ``make signoff`` run 22's checkout ran, each with exit status 0:
+``make handoff`` (42 files, MANIFEST naming release 1.6), ``make
+handoff-timing`` and its probe at both grades, the view probe and view grade
+probe, ``hold-difference`` and its probe, ``stage-difference`` and its
+probe, ``spef-compare`` and its probe, ``endpoint-slack-probe``,
+``slew-report`` and its probe, ``integration-tables`` and its probe,
+``cell-classes``, ``power-split`` at both grades and its probe,
+``power-second`` and its probe, the probes of power targets, power grades,
+layout check, antenna count, flat timing, gate checks, grade figures,
+timing classes and rounding, ``fabric-phase-check``, ``fe-stream-report``,
+``pictures`` and ``channel-paths``. Seven did not pass. Six of them
+failed on two mistakes in release 1.6's new targets at commit b52f586,
+mended after the release commit, whose release run does not run them:
+``handoff-sdc-probe``,
+whose new case without the slew limit negated the check before it could
+print (commit aa6aa32), and ``endpoint-slack`` with any parasitics but
+sign-off's, whose name gained a leading blank (commit e9ef110), at both
+grades, which stopped ``correlation`` at both grades and
+``correlation-probe`` as well. Rerun with the mended targets on run 22's
+build, the probes passed, and ``correlation`` at both grades exits 1, as
+does ``global-route-correlation`` (the seventh, in run 22 too), as they
+must while the output ports
+and the global route's datapath rows stay outside their bounds (correlation
+record, listed as open). ``spef-compare`` was changed after the release
+commit too, to compare each corner's own file (commit 82faa7a); on run 22's
+build it reads a ratio of 1.000 at both corners and both levels.
+
+Run 23 rebuilt run 22's layouts byte for byte (``final.def`` and
+``final.gds`` of both levels), and its sign-off figures equal run 22's.
+After ``make signoff`` its checkout ran ``make handoff`` (42 files, MANIFEST
+naming release 1.6, commit 075399d, each SPEF named by its RC corner) and
+``make handoff-timing`` at both grades, each with exit status 0.
+
+Log excerpt of run 23::
+
+    SIGNOFF PASS subarray: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rx_core: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS subarray_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rx_core_160: 31 passed; not applicable: frozen, rebuilt, faults
+    power targets: 9 of 9 met
+    power grades: power: 136 MHz: subarray 18.725 mW, 20.275 mW with the banks' hand count (1.811 mW); rx_core 80.377 mW, 86.578 mW with it, own logic 5.476 mW
+    power grades: power: 160 MHz: subarray 22.092 mW, 23.915 mW with the banks' hand count (2.130 mW); rx_core 94.759 mW, 102.054 mW with it, own logic 6.392 mW
+    run 23 make signoff SIGNOFF_OPTIONS=--release exit 0 wall 3375 s
+    handoff: release 1.6, 42 files in build/handoff, commit 075399d049e37dfdf8dc6df6d6645426a22cf3a4
+    run 23 after handoff-timing GRADE=136 exit 0 wall 20 s
+    run 23 after handoff-timing GRADE=160 exit 0 wall 19 s
+    handoff timing: 8 differences over 5 ps, 0 failures

@@ -142,3 +142,11 @@ make_signoff 21,subarray,release 136 MHz,0.289,0.000,0.063,0,0,482249
 make_signoff 21,subarray_160,release 160 MHz,0.029,0.000,0.063,0,0,482249
 make_signoff 21,rx_core,release 136 MHz,0.841,0.000,0.074,0,0,196942
 make_signoff 21,rx_core_160,release 160 MHz,0.324,0.000,0.074,0,0,196942
+make_signoff 22,subarray,record 136 MHz,0.418,0.000,0.062,0,0,488861
+make_signoff 22,subarray_160,record 160 MHz,0.356,0.000,0.062,0,0,488861
+make_signoff 22,rx_core,record 136 MHz,0.804,0.000,0.071,0,0,199931
+make_signoff 22,rx_core_160,record 160 MHz,0.420,0.000,0.071,0,0,199931
+make_signoff 23,subarray,release 136 MHz,0.418,0.000,0.062,0,0,488861
+make_signoff 23,subarray_160,release 160 MHz,0.356,0.000,0.062,0,0,488861
+make_signoff 23,rx_core,release 136 MHz,0.804,0.000,0.071,0,0,199931
+make_signoff 23,rx_core_160,release 160 MHz,0.420,0.000,0.071,0,0,199931

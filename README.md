@@ -8,47 +8,47 @@ combine their elements with 8-bit complex weights. The top (`rx_core`) keeps
 the common frame timeline, generates the pilot code, aligns and adds the four
 partial sums and carries a 32-bit AHB-Lite slave on the fabric clock.
 
-Release 1.5 adds a second speed grade: one layout of each level is signed
-off with `clk_core` at 136 MHz (7.352 ns, 17.0 Msps combined samples) and at
-160 MHz (6.25 ns, 20.0 Msps), with release 1.4's function cycle for cycle and
-in release 1.4's dies. Both grades are signed off. Synthesis and layout run
-at 6.25 ns; each bank's read clock leaves the tree 0.35 ns ahead of its
-capture flops, which stand at the bank's data pins; two registers move a
-select and a decode out of their paths inside their cycle; the front-end
-stream to the east partitions has planned repeaters and wider spacing in the
-strip; and the top's scan enable has a planned tree (runs/speed_grade.rst).
+Release 1.6 keeps release 1.5's RTL, function, dies and both grades, and
+changes how the layout is built: the router's own routed timing now agrees
+with sign-off's, every net is held to 0.8 ns of slew at every corner in both
+modes, and the margin that the old disagreement cost goes into the 160 MHz
+grade's setup. The routed stages read an extraction made as sign-off makes
+it (the kit's rules, the technology LEF's cut resistances, each corner on
+its own capacitance), in the open extractor, which stands in for the
+router's; the constraints are read again on every stage's wires; the
+estimates before routing use layer values fitted to routed layouts; and the
+routed repair aims at the setup goal plus 0.03 ns where it aimed at 0.45 ns
+(runs/correlation.rst, runs/hold_margins.rst). Release 1.5's layouts, with
+102 partition nets over 0.8 ns, pass only under the lock of their own
+release.
 
 ![routed core](doc/figures/rx_core_routed.png)
 
-The routed core of release 1.5: four partitions with their memory columns
+The routed core of release 1.6: four partitions with their memory columns
 on the outer edges around the top's strip; the supply grid is drawn faint
-under the signal wires (release 1.5 release run, commit e5c6663, run 21;
-the same picture, byte for byte, as release run 19 drew from the same layout).
+under the signal wires (record run 22, commit b52f586, whose layouts the
+release run rebuilt unchanged).
 
-Release 1.5 is commit e5c6663. `make signoff SIGNOFF_OPTIONS=--release`
+Release 1.6 is commit 075399d. `make signoff SIGNOFF_OPTIONS=--release`
 from a clean checkout of it, with an empty build folder, gave `SIGNOFF PASS`
 on subarray, rx_core, subarray_160 and rx_core_160, and every project check
 of `make signoff` passed at both grades; after it, `make handoff` (MANIFEST
-release 1.5), `make handoff-timing` at both grades, `make power-second` and
-every probe passed on that build (run 21 of runs/make_signoff.rst). The
-figures were recorded first by run 20 (commit 8fcd467), which built the
-same layouts. Both grades are signed off. The first release run of 1.5
-(run 19, commit 938f908) built the same layouts too, but `make
-handoff-timing` and `make power-second` failed after it, and the 160 MHz
-top's mutant draw left one survivor. The fixes are the hand-off's port
-reference registers and its comparison of output paths with sign-off's
-output check (runs/handoff_timing.rst), the power windows' VCD filter, and
-the 160 MHz top's bench, which is now the fabric-phase copy with all twelve
-runs, so that the register test counts at a release
-(doc/verification.rst). Release 1.4 (commit ec58957) and earlier releases
-stay buildable at their commits.
+release 1.6) and `make handoff-timing` at both grades passed on that build
+(run 23 of runs/make_signoff.rst). The figures were recorded first by run 22
+(commit b52f586), whose layouts the release run rebuilt byte for byte (DEF
+and GDS of both levels). Both grades are signed off. Release 1.5 (commit
+e5c6663) and earlier releases stay buildable at their commits; release
+1.5's layouts pass only under the lock of their own release. Three of
+release 1.6's new measurement targets were mended after the release commit
+(runs/make_signoff.rst, Release 1.6); the release run does not run them.
 
-CI (`bash .ci/run`) passed on clean clones of commits 8fcd467, e5c6663 and
-8ca1dcb with an empty HOME: 10 passed, 0 failed, the bench and design checks at both
-grades among them.
+CI (`bash .ci/run`) passed on clean clones of commits CI_COMMITS with an
+empty HOME: 10 passed, 0 failed, the bench and design checks at both grades
+among them.
 
 | release | commit | what changed |
 | --- | --- | --- |
+| 1.6 | 075399d | a flow that agrees with sign-off: routed extraction as sign-off makes it, constraints read on every stage's wires, fitted estimates, a 0.8 ns slew limit on every net, routed setup margin 0.13 ns where it was 0.45; the 160 MHz grade at +0.356 / +0.420 ns |
 | 1.5 | e5c6663 | a 160 MHz speed grade beside 136 MHz on one layout of each level: synthesis and layout at 6.25 ns, early bank read clocks and capture rows at the banks, the tracker's read index and the combiner's frame restart registered a cycle early, planned fe stream repeaters, a planned scan enable tree at the top |
 | 1.4 | ec58957 | power 21% lower at both levels at the same function: operand isolation in the correlators and the tracker, clock gates on low-duty registers, the top's alignment line as a ring; rounding folded into the RTL; fixed partition outline; hold margins derived from the router against sign-off and flat timing; routed setup repair at both levels |
 | 1.3 | 6ed62a4 | combined samples rounded to nearest, ties upward, before saturation; ID revision field (0x52580102); made as a functional ECO on release 1.2's routed top with its own sign-off configuration, frozen table and targets; the hand-off carries the ECO top |
@@ -58,74 +58,120 @@ grades among them.
 
 ## Targets and results
 
-Release 1.4 at 136 MHz (run 16) beside release 1.5 at 136 and 160 MHz, one
-layout of each level timed at both grades (run 21). Timing is extracted,
-with 5% OCV and each grade's setup uncertainty (0.221 ns at 136 MHz,
-0.1875 ns at 160 MHz). Setup is at the slow corner and hold at the fast
-corner. The 160 MHz grade has its own locked limits and no power or setup
-goals; release 1.4's goals hold at 136 MHz.
+Release 1.5 (run 21) beside release 1.6 (record run 22, rebuilt unchanged
+by release run 23) at both grades, one layout of each level timed at both.
+Timing is extracted, with 5% OCV and each grade's setup uncertainty
+(0.221 ns at 136 MHz, 0.1875 ns at 160 MHz). Setup is at the slow corner and
+hold at the fast corner. Release 1.4's goals hold at 136 MHz; from release
+1.6 the 160 MHz configurations have a setup goal of +0.100 ns too.
 
-| target | limit | subarray 1.4 @136 | subarray 1.5 @136 | subarray 1.5 @160 | rx_core 1.4 @136 | rx_core 1.5 @136 | rx_core 1.5 @160 |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
-| setup slack | @136: >= +0.100 ns; @160: >= 0 | +0.293 ns | +0.289 ns | +0.029 ns | +0.353 ns | +0.841 ns | +0.324 ns |
-| hold slack | >= 0 ns | +0.087 ns | +0.063 ns | +0.063 ns | +0.064 ns | +0.074 ns | +0.074 ns |
-| flat timing across the hierarchy, setup / hold | >= 0 ns | | | | +0.293 / +0.064 ns | +0.556 / +0.045 ns | +0.029 / +0.045 ns |
-| top through the partition's views against flat | <= 25 ps | | | | 3.2 ps | 8.0 ps | 8.0 ps |
-| power, workload, typical corner | @136: <= 20.50 / 88.30 mW | 18.14 mW | 18.64 mW | 21.97 mW | 78.07 mW | 80.31 mW | 94.63 mW |
-| power with the banks' hand count | @136: <= 22.04 / 94.47 mW | 19.68 mW | 20.19 mW | 23.79 mW | 84.23 mW | 86.51 mW | 101.92 mW |
-| top's own logic (power less four partitions) | @136: <= 6.30 mW | | | | 5.53 mW | 5.76 mW | 6.74 mW |
-| static IR drop, worst rail | 2% / 1% | 0.044% | 0.095% | 0.113% | 0.059% | 0.039% | 0.046% |
-| clock skew, slow corner | | 0.184 ns | 0.231 ns | 0.231 ns | 0.140 ns | 0.144 ns | 0.144 ns |
-| bank read clock ahead of its capture flops | 0.30 to 0.40 ns | | 0.344 / 0.349 / 0.366 / 0.347 ns | same layout | | | |
-| die | same as 1.4 | 1,410.72 x 873.18 um | same | same | 2,866.56 x 1,920.24 um | same | same |
-| starting utilization (partition; top's strip) | 53% +/- 1%; 30.8% +/- 1% | 53.1% | 53.2% | same layout | 31.6% | 31.7% | same layout |
-| scan-inserted cell area at the floorplan | <= 438,600 um2 | | 432,413 um2 | same layout | | | |
-| cells, synthesized / placed | placed <= 25,443 / 8,854 | 19,947 / 24,683 | 19,991 / 24,774 | same layout | 5,399 / 8,330 | 5,502 / 8,525 | same layout |
-| combined samples / latency | >= 17.0 Msps (20.0 at 160); 8 cycles | | | | 17.002 Msps, 8 | 17.002 Msps, 8 | 20.000 Msps, 8 |
-| scan chain length | <= 500 | 9 x 434, 435 | 434, 9 x 435 | same layout | 374 to 375, 97 | 374 to 375, 97 | same layout |
-| DRC, LVS, antenna, stricter antenna deck | clean | clean | clean | clean | clean | clean | clean |
-| line / branch coverage | >= 90% | 99.6% / 98.8% | 99.6% / 98.8% | 99.6% / 98.8% | 99.8% / 98.7% | 99.8% / 98.7% | 99.8% / 98.7% |
-| mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95% | 100% / 90% | 100% / 90% | 100% / 90% |
-| equivalence of the routed netlist | proved | proved | proved | (one netlist) | proved | proved | (one netlist) |
+| target | limit | subarray 1.5 @136 | subarray 1.6 @136 | subarray 1.5 @160 | subarray 1.6 @160 | rx_core 1.5 @136 | rx_core 1.6 @136 | rx_core 1.5 @160 | rx_core 1.6 @160 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| setup slack | >= +0.100 ns (1.5 @160: >= 0) | +0.289 ns | +0.418 ns | +0.029 ns | +0.356 ns | +0.841 ns | +0.804 ns | +0.324 ns | +0.420 ns |
+| hold slack | >= 0 ns | +0.063 ns | +0.062 ns | +0.063 ns | +0.062 ns | +0.074 ns | +0.071 ns | +0.074 ns | +0.071 ns |
+| flat timing across the hierarchy, setup / hold | setup >= +0.100 ns at 160 (1.6); hold >= 0 | | | | | +0.556 / +0.045 ns | +0.723 / +0.062 ns | +0.029 / +0.045 ns | +0.206 / +0.062 ns |
+| top through the partition's views against flat | <= 25 ps | | | | | 8.0 ps | 2.9 ps | 8.0 ps | 2.9 ps |
+| worst slew at sign-off, slow corner | <= 0.8 ns | 1.872 ns (102 nets over) | 0.777 ns | same layout | same layout | 1.802 ns (250 nets over) | 0.692 ns | same layout | same layout |
+| power, workload, typical corner | @136: <= 20.50 / 88.30 mW | 18.64 mW | 18.73 mW | 21.97 mW | 22.09 mW | 80.31 mW | 80.38 mW | 94.63 mW | 94.76 mW |
+| power with the banks' hand count | @136: <= 22.04 / 94.47 mW | 20.19 mW | 20.28 mW | 23.79 mW | 23.92 mW | 86.51 mW | 86.58 mW | 101.92 mW | 102.05 mW |
+| top's own logic (power less four partitions) | @136: <= 6.30 mW | | | | | 5.76 mW | 5.48 mW | 6.74 mW | 6.39 mW |
+| static IR drop, worst rail | 2% / 1% | 0.095% | 0.077% | 0.113% | 0.091% | 0.039% | 0.035% | 0.046% | 0.041% |
+| clock skew, slow corner | | 0.231 ns | 0.264 ns | same layout | same layout | 0.144 ns | 0.126 ns | same layout | same layout |
+| clock insertion delay, slow corner | | 1.403 ns | 1.245 ns | same layout | same layout | 2.262 ns | 1.869 ns | same layout | same layout |
+| bank read clock ahead of its capture flops | 0.30 to 0.40 ns | 0.344 / 0.349 / 0.366 / 0.347 ns | 0.357 / 0.370 / 0.345 / 0.370 ns | same layout | same layout | | | | |
+| die | same as 1.4 | 1,410.72 x 873.18 um | same | same | same | 2,866.56 x 1,920.24 um | same | same | same |
+| starting utilization (partition; top's strip) | 53% +/- 1%; 30.8% +/- 1% | 53.2% | 53.2% | same layout | same layout | 31.7% | 31.7% | same layout | same layout |
+| cells, synthesized / placed | placed <= 25,443 / 8,854 | 19,991 / 24,774 | 19,991 / 25,366 | same layout | same layout | 5,502 / 8,525 | 5,502 / 8,712 | same layout | same layout |
+| combined samples / latency | >= 17.0 Msps (20.0 at 160); 8 cycles | | | | | 17.002 Msps, 8 | 17.002 Msps, 8 | 20.000 Msps, 8 | 20.000 Msps, 8 |
+| DRC, LVS, antenna, stricter antenna deck | clean | clean | clean | clean | clean | clean | clean | clean | clean |
+| line / branch coverage | >= 90% | 99.6% / 98.8% | 99.6% / 98.8% | 99.6% / 98.8% | 99.6% / 98.8% | 99.8% / 98.7% | 99.8% / 98.7% | 99.8% / 98.7% | 99.8% / 98.7% |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95% | 100% / 90% | 100% / 90% | 100% / 90% | 100% / 90% |
+| equivalence of the routed netlist | proved | proved | proved | (one netlist) | (one netlist) | proved | proved | (one netlist) | (one netlist) |
 
-At 160 MHz the banks' hand count scales with the clock (2.13 mW a
-partition). The partition's skew grew from 0.184 to 0.231 ns with the early
-bank clocks, which are useful skew bounded by the capture flops' hold
-(runs/speed_grade_bank_clock.rst). Every failing class of the baseline at
-6.25 ns passes; the partition's narrowest path at 160 MHz is the combiner's
-digit select (+0.029 ns; before and after by class in runs/speed_grade.rst).
+The banks' hand count adds 1.55 mW a partition at 136 MHz and 1.82 mW at
+160 MHz over what sign-off counts (see Closed and open). The partition's
+narrowest path at 160 MHz is now the history read at a bank's capture flop
+(+0.356 ns); the combiner's digit select, +0.029 ns in release 1.5, reads
++1.210 ns, its worst path now from pilot_block_start, since slew repair buffered
+the nand4_1 that drove its 104 fF.
 
-Power by sign-off's classes (mW), with the banks' hand count (1.81 mW for
-the four banks of a partition at 136 MHz and 2.13 mW at 160 MHz, where
-sign-off counts 0.26 and 0.31 mW; see Closed and open):
+### The flow against sign-off
 
-| figure | subarray 1.4 @136 | subarray 1.5 @136 | subarray 1.5 @160 | rx_core 1.4 @136 | rx_core 1.5 @136 | rx_core 1.5 @160 |
+The router's own slack at each timing class's worst endpoint (by sign-off)
+less sign-off's, after routing (the flow's final reading, which its routed
+repair also sees) and at global route (the stage's own estimates), record
+run 22. The bound is 10 ps after routing and 0.10 ns at global route; a
+negative difference is the router being stricter (runs/correlation.rst).
+
+| class | partition @160, routed | partition @136, routed | partition @160, global route | top @160, routed | top @136, routed | top @160, global route |
 | --- | --- | --- | --- | --- | --- | --- |
-| clock | 3.054 | 3.357 | 3.949 | 1.271 | 1.389 | 1.612 |
-| sequential | 8.946 | 9.096 | 10.737 | 2.230 | 2.231 | 2.607 |
-| combinational | 5.865 | 5.922 | 6.978 | 2.023 | 2.145 | 2.524 |
-| internal / switching / leakage | 11.907 / 6.224 / 0.007 | 12.167 / 6.462 / 0.007 | 14.339 / 7.625 / 0.007 | 2.950 / 2.573 / 0.002 | 3.145 / 2.617 / 0.003 | 3.673 / 3.068 / 0.003 |
-| macro (banks; four partitions at the top) | 0.272 | 0.261 | 0.306 | 72.548 | 74.541 | 87.883 |
-| power | 18.137 | 18.635 | 21.971 | 78.073 | 80.305 | 94.626 |
-| power with the banks' hand count | 19.675 | 20.185 | 23.794 | 84.227 | 86.505 | 101.920 |
+| setup, level worst | -0.007 | -0.123 (output) | +0.085 | -0.198 (output) | -0.006 | +0.142 |
+| setup, front-end stream | +0.007 | +0.007 | -0.138 | -0.007 | -0.007 | -0.242 |
+| setup, partition ports | -0.123 (outputs) | -0.123 (outputs) | -0.152 | -0.198 (outputs) | -0.198 (outputs) | +0.142 |
+| setup, history reads | -0.007 | -0.007 | +0.085 | | | |
+| setup, tracker multiply-accumulate | -0.000 | -0.000 | -0.173 | | | |
+| setup, tracker read and shifter | -0.000 | -0.000 | -0.193 | | | |
+| setup, combiner | +0.000 | +0.000 | -0.382 | | | |
+| setup, correlators | -0.000 | -0.000 | -0.212 | | | |
+| setup, clock-gate enables | +0.006 | +0.006 | +0.115 | -0.003 | -0.003 | +0.180 |
+| setup, demodulator ports | | | | -0.006 | -0.006 | -0.046 |
+| setup, top alignment and sum | | | | -0.000 | -0.000 | -0.141 |
+| setup, others | -0.001 | -0.001 | -0.036 | -0.000 | +0.000 | -0.352 |
+| hold, level worst | +0.000 | +0.000 | +0.060 | +0.003 | +0.003 | +0.001 |
+| hold, every other class | -0.000 to +0.000 | -0.000 to +0.000 | -0.006 to +0.060 | -0.060 to +0.003 | -0.060 to +0.003 | -0.025 to +0.098 |
+
+Every internal class agrees within 7 ps at both grades. The output ports
+differ by 0.12 to 0.20 ns: sign-off's output check takes its reference
+register's late clock arrival without reconvergence credit and the router
+the early arrival with credit, so the router is the stricter. The top's
+demodulator and scan inputs read 0.040 and 0.060 ns stricter in hold
+because the flow adds its own hold margins there. Global route reads the
+partition's dense datapath 0.17 to 0.38 ns worse than the routed wires and
+the top's long wires up to 0.35 ns worse or 0.18 ns better; that target
+(0.10 ns) is open.
+
+Repair margins of release 1.6 (release 1.5 in brackets):
+
+| stage | partition | top |
+| --- | --- | --- |
+| placement, slew | the router's own allowance | the router's own allowance |
+| clock tree, setup / hold / slew | 0.20 ns (0.20) / 0.02 ns (0.06) / 10% (30%) | 0.20 ns (0.20) / 0.06 ns (0.06), +0.04 dm, +0.06 scan inputs / 30% (30%) |
+| global route, setup / hold / slew | 0.20 ns (0.20) / 0.02 ns (0.06) / 10% (30%), twice | 0.20 ns (0.20) / 0.06 ns, +0.04 dm, +0.06 scan inputs (same) / 30%, twice |
+| routed, setup / hold / slew, capacitance | 0.13 ns (0.45) / 0.02 ns (0.06) / 10% (10%), 10% (20%) | 0.13 ns (0.45, sizing only) / none / none |
+
+Power by sign-off's classes (mW):
+
+| figure | subarray 1.5 @136 | subarray 1.6 @136 | subarray 1.5 @160 | subarray 1.6 @160 | rx_core 1.5 @136 | rx_core 1.6 @136 | rx_core 1.5 @160 | rx_core 1.6 @160 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| clock | 3.357 | 3.041 | 3.949 | 3.577 | 1.389 | 1.324 | 1.612 | 1.523 |
+| sequential | 9.096 | 9.111 | 10.737 | 10.744 | 2.231 | 2.234 | 2.607 | 2.611 |
+| combinational | 5.922 | 6.313 | 6.978 | 7.464 | 2.145 | 1.918 | 2.524 | 2.259 |
+| internal / switching / leakage | 12.167 / 6.462 / 0.007 | 11.892 / 6.826 / 0.007 | 14.339 / 7.625 / 0.007 | 14.019 / 8.066 / 0.007 | 3.145 / 2.617 / 0.003 | 3.140 / 2.333 / 0.003 | 3.673 / 3.068 / 0.003 | 3.664 / 2.726 / 0.003 |
+| macro (banks; four partitions at the top) | 0.261 | 0.260 | 0.306 | 0.306 | 74.541 | 74.901 | 87.883 | 88.367 |
+| power | 18.635 | 18.725 | 21.971 | 22.092 | 80.305 | 80.377 | 94.626 | 94.759 |
+
+The partition's clock power fell by 0.32 mW with a faster tree (insertion
+1.245 against 1.403 ns) and its combinational power rose by 0.39 mW with the
+logic that setup repair rebuilt and the slew buffers; the top's own
+combinational power fell by 0.23 mW.
 
 Placed cells by class (without fill), one layout for both grades:
 
-| class | subarray 1.4 | subarray 1.5 | change and cause | rx_core 1.4 | rx_core 1.5 | change and cause |
+| class | subarray 1.5 | subarray 1.6 | change and cause | rx_core 1.5 | rx_core 1.6 | change and cause |
 | --- | --- | --- | --- | --- | --- | --- |
-| logic | 14,594 | 14,904 | +310: synthesis at 6.25 ns builds faster adders and selects | 3,238 | 3,326 | +88: the same |
-| logic restructured by repair | 33 | 17 | -16 | 24 | 54 | +30: repair at 6.25 ns |
-| flops | 4,341 | 4,349 | +8: the tracker's read index (8) and the combiner's frame restart (1) for one select flag | 1,971 | 1,971 | |
+| logic | 14,904 | 15,270 | +366: the placer keeps the synthesized netlist, so fewer synthesized buffers are taken out | 3,326 | 3,326 | |
+| logic restructured by repair | 17 | 303 | +286: setup repair at global route rebuilds logic that it reads failing on the fitted estimates | 54 | 30 | -24 |
+| flops | 4,349 | 4,349 | | 1,971 | 1,971 | |
 | clock gates | 82 | 82 | | 47 | 47 | |
-| clock tree buffers | 847 | 811 | -36: the tree with the bank branches, idle tree buffers removed | 435 | 471 | +36: the tree at 6.25 ns |
-| reset and scan enable trees | 669 | 670 | +1 | 269 | 563 | +294: the planned scan_en tree |
-| repair buffers | 2,816 | 2,729 | -87 | 1,619 | 1,245 | -374: the scan_en chain (439) now a tree, the fe stream's repair buffers (187) now repeaters |
-| hold buffers | 283 | 189 | -94: hold repair on the new layout; the banks' inputs gain hold from the early bank clocks, not counted path by path | 193 | 197 | +4: the scan inputs' margin |
-| antenna diodes | 0 | 1 | +1 | 532 | 513 | -19 |
-| tie cells | 1,018 | 1,018 | | 2 | 2 | |
-| other | 0 | 4 | +4: the banks' clock branch buffers | 0 | 136 | +136: the fe stream's repeaters |
-| total | 24,683 | 24,774 | +91, ceiling 25,443 | 8,330 | 8,525 | +195, ceiling 8,854 |
+| clock tree buffers and inverters | 811 | 895 | +84: the tree built on the fitted estimates, with inverters | 471 | 466 | -5 |
+| reset and scan enable trees | 670 | 670 | | 563 | 563 | |
+| repair buffers | 2,729 | 2,577 | -152: no placer repair passes, offset by the slew repair | 1,245 | 1,466 | +221: slew repair of the long wires and setup repair on the fitted estimates |
+| hold buffers | 189 | 198 | +9 | 197 | 217 | +20 |
+| antenna diodes | 1 | 0 | -1 | 513 | 470 | -43 |
+| tie cells | 1,018 | 1,018 | | 2 | 14 | +12 |
+| other | 4 | 4 | the banks' clock branch buffers | 136 | 142 | +6: the scan mode tree |
+| total | 24,774 | 25,366 | +592, ceiling 25,443 | 8,525 | 8,712 | +187, ceiling 8,854 |
 
 The top's die area is 4,483 um2 (0.08%) over the release 1.2 target of
 5,500,000 um2, as before (runs/outline.rst).
@@ -160,13 +206,21 @@ The top's die area is 4,483 um2 (0.08%) over the release 1.2 target of
 | `make power-grades` | both levels' power at both grades by sign-off's classes, with the banks' hand count, with `make power-grades-probe` |
 | `make fe-stream-report` | the fe stream's least slack to each partition and its wire by layer, at one stage of the top (`FE_STAGE=placed`, `global_routing`, `final`) |
 | `make grade-vars`, `make fabric-phase-check` | each grade's constraint figures against its limits; the 160 MHz register test's bench copy against the locked bench |
+| `make spef-compare` | after `make signoff`: each level's routed extraction against sign-off's, net by net, resistance and capacitance at each corner by length and loads (runs/correlation.rst) |
+| `make endpoint-slack`, `make correlation` | the router's slack of every endpoint (`CORRELATION_PARASITICS=routed`, `signoff`, `extract`, `placement` or `global_routing`; `REREAD_SDC=1`) against sign-off's by timing class, at `GRADE=136` or `160`, with a 10 ps bound |
+| `make global-route-correlation` | the global route's own endpoint slacks against sign-off's by class, with a 0.10 ns bound |
+| `make stage-difference` | what each level's endpoints lose between the stage where it last repairs and the routed layout, from which the margins are set (runs/hold_margins.rst) |
+| `make slew-report` | every pin over 0.8 ns on sign-off's extraction of each corner, with its net and driver |
+| `make layer-rc` | fits the estimates' layer values (`flow/tech/layer_rc.tcl`) to both levels' routed extraction; by hand, after a layout change |
+| `make spef-compare-probe`, `make endpoint-slack-probe`, `make correlation-probe`, `make stage-difference-probe`, `make slew-report-probe` | each comparison must refuse a garbled line, a missing file or a list without the check, and the correlation must fail on a 20 ps difference |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files and the installed tools.
 
 Needed tools: the `signoff` command (the project's sign-off), the synthesis,
 layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-OpenROAD, Verilator, KLayout, Python 3 and jq, with the IHP SG13G2 kit under
+OpenROAD (its extractor runs the flow's routed extraction), Verilator,
+KLayout, Python 3 with NumPy, and jq, with the IHP SG13G2 kit under
 `$PDK_ROOT`.
 
 ## Documents
@@ -185,91 +239,84 @@ OpenROAD, Verilator, KLayout, Python 3 and jq, with the IHP SG13G2 kit under
 
 ## Closed and open
 
-Closed: everything of releases 1.0 to 1.4, and for release 1.5 both
-grades' configurations with one SDC a mode and each grade's figures passed
-as vars (SG-4), each top counting its own grade's partition run (SG-1), the
-register test at 6.25 ns from a copy of the locked bench whose only change
-is the fabric clock's phase (SG-5); the baseline at 6.25 ns by class; the
-changes in runs/speed_grade.rst, which took every failing class of the
-baseline to passing (partition from -0.775 to +0.029 ns, top from -0.716 to
-+0.324 ns, flat from -0.776 to +0.029 ns); the bank clock advance of 0.34
-to 0.37 ns with its budgets (SG-2); the dies, the partition's starting
-utilization (53.2%) and the synthesized area at 6.25 ns (432,413 um2 of
-scan-inserted cells against 438,600), placed cells under release 1.3's
-ceiling with every cell over release 1.4's count given by class (SG-3);
-release 1.4's goals at 136 MHz on the new layout (9 of 9 power targets),
-the clock-gate checks, flat timing, the view check and the hold margins at
-both grades; the hand-off with both grades' constraints, timed from the
-hand-off folder at both grades (`make handoff-timing`); the 160 MHz top's
-mutants at a release (30 of 30 in run 21, with the register test counted);
-the review findings SG-1 to SG-5 (doc/design_review.rst).
+Closed: everything of releases 1.0 to 1.5, and for release 1.6 the slew
+limit in both modes' constraints with `signoff run --only lock,sdc` passing
+at both grades before any layout change and the 160 MHz setup goal
+committed before the first layout run; the baseline on release 1.5's
+layouts at both grades (runs/correlation.rst); the routed extraction with
+the kit's cut resistances and each corner on its own capacitance, the
+constraints read again on every stage's wires, the same derates and views
+(FC-1, FC-2), after which every internal timing class of both levels agrees
+with sign-off within 7 ps at both grades; the routed repair timing the
+outputs without release 1.4's false path, at a margin of 0.13 ns instead
+of 0.45 ns; every net within 0.8 ns at every corner in both modes (worst
+0.777 ns in the partition and 0.692 ns at the top, sign-off's electrical
+check passing at both grades, FC-5) and the combiner's digit select cured
+at its cause; the margins derived again where each level last repairs
+(FC-3, runs/hold_margins.rst); SIGNOFF PASS at both grades with setup
++0.356 and +0.420 ns at 160 MHz and release 1.4's goals at 136 MHz, cells
+within release 1.3's ceilings with every cell and milliwatt over release
+1.5's given by class (FC-4); the function of release 1.5 (equivalence of
+both routed netlists, the benches at both periods, trace, gate simulation,
+scan, four-state, coverage and mutants); the hand-off with the slew limit
+in every constraint file and its parasitics named by RC corner, timed from
+its folder at both grades.
 
 Open:
 
+- The router's output checks read 0.12 to 0.20 ns stricter than sign-off's
+  (partition ps_data, the top's scan outputs): sign-off takes an output's
+  reference register at its late clock arrival without reconvergence
+  credit and the router at its early arrival with credit, and no OpenROAD
+  command chooses which one the router takes. The flow is the stricter
+  side, so the 10 ps target is met at every class but the output ports.
+  The top's dm and scan inputs read 0.040 and 0.060 ns stricter in hold
+  because the flow keeps its own margins there.
+- Global route predicts the routed slack within 0.10 ns for the hold
+  classes and some setup classes only: it reads the partition's dense
+  datapath (combiner, correlators, tracker) 0.17 to 0.38 ns worse and the
+  top's long wires up to 0.35 ns worse or 0.18 ns better. Two fits of the
+  estimates' layer values were tried, to the routed wire geometry (kept)
+  and to the lengths that the router's own estimates count (commit
+  7f3a9fc, which cost 700 cells in the partition without a better
+  prediction); the estimates overstate short nets in one gcell and crowded
+  regions, which one value a layer cannot follow (runs/correlation.rst).
+- The partition's routed hold margin of 0.02 ns did not bind in this
+  release, but it is below the 0.034 ns that incremental routing took from
+  one endpoint far above it (runs/hold_margins.rst).
 - The tracker's vector registers still spend 0.73 mW, 97% of it on their D
   pins, while their clocks are stopped. Holding their input still failed
   setup in three attempts (runs/power_recovery.rst).
-- The router reads setup 0.1 to 0.27 ns better than sign-off on the
-  tracker's accumulator read and shifter. The routed repair aims 0.45 ns to
-  cover it; the partition's sign-off setup is +0.289 ns at 136 MHz and
-  +0.029 ns at 160 MHz.
 - Mutant survivors without a kill or a full proof: partition
-  control_pipe[44] (109, release 1.3's 110), where neither reachability nor
-  a clock-toggling induction of depth 24 gave an answer, and top 107, proved
-  up to its read side (the extra bank 3 write is always followed by the
-  row's own word under the top's beat order, itself proved at the top) with
-  the read of that row in the one cycle it differs undecided (release
-  1.5's draw numbers the partition's 109 as 107, top 107 as 109 and the
-  proved top 108 as 110)
-  (runs/mutant_survivors.rst). Partition 5, top 108 and release 1.3's ECO
-  mutants 20 and 23 are proved.
-- The partition's setup slack at 160 MHz is +0.029 ns, set by the
-  combiner's digit select (a nand4_1 driving 104 fF, 420 um from its two
-  loads, behind five levels of fanout buffers from ``lane_input.beat``),
-  which no change touched. The router's timer reads that path at
-  +0.334 ns, and its routed repair, which aims 0.45 ns on that reading,
-  left it as it was. A buffer at the select's output
-  would raise the partition's 160 MHz slack by at most 80 ps, to the next
-  path (+0.109 ns, the tracker's read index); it was not made, to keep the
-  signed-off layouts (runs/speed_grade.rst). The 160 MHz grade has no setup
-  goal beyond 0.
+  control_pipe[44] (107 in release 1.5's draw, 109 in release 1.3's), where
+  neither reachability nor a clock-toggling induction of depth 24 gave an
+  answer, and top 109 (release 1.3's 107), proved up to its read side with
+  the read of that row in the one cycle it differs undecided
+  (runs/mutant_survivors.rst). Partition 5 and top 110 are proved. The RTL
+  and the draw are release 1.5's, and record run 22 left the same four.
 - The fe stream's layers are the router's choice on the planned spacing:
   OpenROAD has no per-net layer range, and the layout scripts keep to its
   commands (runs/speed_grade.rst, change 5).
-- The RTL changes tried for the correlator sums and the top's final sum,
-  read code and timebase were not taken (area band, an added mutant
-  survivor each, and no failing path left to cure); they stay on their
-  branches and in runs/speed_grade.rst.
 - The top's die is 5,504,483 um2, 4,483 um2 (0.08%) over the release 1.2
   target of 5,500,000 um2 (runs/outline.rst).
 - The banks' power: tool: sign-off's power step multiplies the duties of
   the enable pins of a memory access condition as if they were independent,
   while each port's enables carry one signal, so it counts a read of duty d
-  as d squared (0.27 mW a partition). Tried again at version 1.6d on the
-  release 1.5 runs, last on record run 20: still 0.26 mW at 136 MHz and
-  0.31 mW at 160 MHz.
-  `make memory-power` counts them from the Liberty (1.81 mW at 136 MHz;
-  `make power-grades` scales the count to 2.13 mW at 160 MHz) and stands
-  in; the row stands in signoff/pending.
+  as d squared. Tried again at version 1.6d on record run 22: still
+  0.26 mW at 136 MHz and 0.31 mW at 160 MHz. `make memory-power` counts them
+  from the Liberty (1.81 mW at 136 MHz; `make power-grades` scales the count
+  to 2.13 mW at 160 MHz) and stands in; the row stands in signoff/pending.
 - The partition's workload run ends inside block 66, so its second window
-  is blocks 62 and 63, before the measured one, not after it. The project's
-  own power script reads the top's own logic 3.9% under sign-off, for a
-  reason not found.
+  is blocks 62 and 63, before the measured one, not after it.
 - The IR drop is static and fed over every top-layer pin shape, so its
   figures are estimates.
 - The top's sign-off times shift mode through the partition's func views
   (one view a corner).
-- Output port slacks: sign-off's output check counts the capture at its
-  reference register's late clock arrival with no reconvergence credit, so
-  it reads each output 0.07 to 0.24 ns kinder than the router's timer, which
-  takes the early arrival with credit (the cause of release 1.4's open
-  item, found in release 1.5). `make handoff-timing` lists both figures of
-  every output (runs/handoff_timing.rst, doc/integration.rst).
 - At a release, sign-off runs no extra bench: the locked top bench at
   6.25 ns and the trace bench at both grades run in CI and in record runs
   only (doc/verification.rst).
 - The hand-off SDC carries one port reference register a mode, the slow
   corner's; sign-off takes another at the fast corner.
-- The partition's clock skew is 0.231 ns (release 1.4: 0.184 ns), from the
+- The partition's clock skew is 0.264 ns (release 1.5: 0.231 ns), from the
   early bank clocks, which are intended (useful skew bounded by the capture
   flops' hold; runs/speed_grade_bank_clock.rst).
