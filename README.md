@@ -38,11 +38,11 @@ release 1.6) and `make handoff-timing` at both grades passed on that build
 (commit b52f586), whose layouts the release run rebuilt byte for byte (DEF
 and GDS of both levels). Both grades are signed off. Release 1.5 (commit
 e5c6663) and earlier releases stay buildable at their commits; release
-1.5's layouts pass only under the lock of their own release. Three of
+1.5's layouts pass only under the lock of their own release. Two mistakes in
 release 1.6's new measurement targets were mended after the release commit
 (runs/make_signoff.rst, Release 1.6); the release run does not run them.
 
-CI (`bash .ci/run`) passed on clean clones of commits CI_COMMITS with an
+CI (`bash .ci/run`) passed on clean clones of commits c255cdd, 075399d and 0c1b0b8 with an
 empty HOME: 10 passed, 0 failed, the bench and design checks at both grades
 among them.
 
