@@ -1,0 +1,138 @@
+Spare cells (release 1.7)
+=========================
+
+Both levels carry spare modules in their base layers, so that a late fix
+can be made in Metal1 and the vias and metals above it. Nothing in release
+1.7 uses a spare. This record gives the plan and estimate, and the measured figures after
+the layouts.
+
+Fixes the spares serve
+----------------------
+
+=========================================== ==========================================
+late fix                                    spares it takes
+=========================================== ==========================================
+missed or inverted condition                nand2, nor2, a21o, o21ai, inv, xor2
+changed mux select                          mux2, inv
+sticky status bit with its read path        flop (reset, scan), nor2 or a21o, mux2
+control bit held in a register              flop, mux2 (hold), clock gate if gated
+repeater or hold delay on a rerouted net    buf4, delay cell
+=========================================== ==========================================
+
+Module
+------
+
+A module holds 17 cells in three rows, fixed on its site:
+
+========================== ================== ===== ======================
+role                       cell               count area (um2)
+========================== ================== ===== ======================
+gates                      nand2_1, nor2_1,   9     105.2
+                           a21o_1, o21ai_1,
+                           xor2_1, inv_1,
+                           mux2_1, buf_4,
+                           dlygate4sd3_1
+clock gate                 slgcp_1            1     30.8
+scan flops with reset      sdfrbpq_1          4     254.0
+ties                       tiehi, tielo       3     21.8
+total                                         17    411.9
+========================== ================== ===== ======================
+
+The gates' 18 inputs, the clock gate's enable and the flops' four D pins are
+23 tied inputs. One tiehi takes 8 (nand2, a21o, o21ai), one tielo 8 (nor2,
+xor2, inv, mux2) and one tielo 7 (buf4, delay, the gate's enable and the
+four D pins), which keeps every tie within the fanout limit of 8 (design
+review SC-2). Gate outputs are open. The flops are live: clock from the
+level's clock port through the module's clock gate, whose test enable is
+scan_en, reset and scan enable from the nets that most flops of the same
+clock and region use, and scan data in a chain. dont_touch goes on the
+gates, the ties and the tie nets only, since the chain stitch, the clock
+tree and the reset tree reconnect the flops and the gate (SC-1).
+
+Reach and grid
+--------------
+
+Every register, the partition's bank capture rows included, must lie within
+200 um (Manhattan) of the centre of a complete module. A grid of pitch px by
+py over an area has its worst point (px + py) / 2 from the nearest centre.
+Module centres are then moved to stand between two TopMetal1 strap pairs
+(pitch 75 um, 12 um taken), which shifts a centre by up to 24 um.
+``flow/common/spare_plan.py`` derives the sites from each level's floorplan
+and writes ``flow/<level>/spare_sites.tcl`` (``make spare-sites``).
+
+Partition (core 1,395.36 x 858.06 um):
+
+================================= ======= ================================
+area                              modules grid
+================================= ======= ================================
+column right of the banks         20      4 x 5, pitch 171.8 x 171.6 um
+band above the banks              4       4 x 1 over 707 x 135 um
+channel A, channel B              2 each  at 20% and 65% of the channel,
+                                          one on each side of the lane
+mouth A, mouth B                  1 each  in the mouth region
+================================= ======= ================================
+
+The capture rows run the full 702.83 um of each bank, so the channel
+modules stand inside the channel regions (as members), one next to each
+bank's capture row, and the mouth module covers the channel's right end.
+
+Top (strip 158.76 um high, 2,851 um of rows): one row of modules at the
+strip's middle row. Half the strip's height (79.4 um) and the strap shift
+(12.5 um) leave 108 um of the reach along the strip, a pitch of 216 um
+and 14 modules on clk_core. The clk_fabric domain gets two modules in the
+strip's lower rows over the first half of the AHB-Lite ports, where the
+slave and the bridge's fabric side stand (x 1,889 to 2,568 um in release
+1.6). The eight constant cells of the ID's revision field each get a tie of
+the other polarity beside them (``spare_revision_<n>``), also fixed.
+
+Reach of the planned sites over release 1.6's routed registers (spare_plan.py
+with ``--registers``):
+
+======== ========= ============ ============= ===============================
+level    registers worst (um)   95th (um)     worst register
+======== ========= ============ ============= ===============================
+subarray 4,349     184.4        143.0         u_combiner.ps_data[41] (corner)
+rx_core  1,971     174.1        143.2         u_subarray_align, strip top
+======== ========= ============ ============= ===============================
+
+Design review SC-4 counted 44 modules for a 150 um reach. At 200 um the
+grid above takes 30 modules in the partition and 16 at the top.
+
+Estimate
+--------
+
+Made from the plan alone. One trial layout of the partition, run to test the
+spare stage, came before this estimate was committed (a departure from the
+plan's order); the estimate uses none of its figures. Tree, reset and
+scan-enable buffers are taken at release 1.6's ratio of 0.35 buffers for
+each flop, plus one clock leaf buffer for every 8 spare gates.
+
+======================================== =============== ===============
+                                         subarray        rx_core
+======================================== =============== ===============
+modules                                  30              16
+spare cells (17 a module, 8 twins top)   510             280
+spare flops                              120             64 (56 core,
+                                                         8 fabric)
+tree, reset, scan-enable buffers         46              25
+cells added                              556             305
+cell ceiling (release 1.3 + added)       25,999          9,159
+spare area (um2)                         12,357          6,648
+share of the level's cells               2.2%            3.4%
+utilization with spares                  +1.5 points     strip +0.9
+clock power, 136 MHz (6 uW a gate pin)   0.18 mW         0.10 mW own,
+                                                         0.72 mW in the
+                                                         partitions
+leakage and tree buffers                 0.07 mW         0.03 mW
+power added, 136 MHz                     0.25 mW         1.12 mW
+chains (flops each, at most 500)         10 x 447        5 x 386, 1 x 105
+======================================== =============== ===============
+
+The partition's starting utilization is taken from the synthesized
+netlist with scan flops (53.2% as in release 1.6); the spares, placed after
+the first global placement, add 1.5 points of the free area. Power with
+spares stays within release 1.4's goals: about 18.98 mW a partition and
+81.50 mW for the top, against 20.50 and 88.30 mW.
+
+The ceilings above are this release's and are not changed after the first
+layout run.
