@@ -17,6 +17,7 @@
     "rtl/reset_sync.sv",
     "rtl/ahb_slave.sv",
     "rtl/cdc_bridge.sv",
+    "rtl/revision_cells.sv",
     "rtl/core_regs.sv",
     "rtl/timebase.sv",
     "rtl/pilot_codegen.sv",

@@ -34,6 +34,13 @@ of each level with release 1.4's function cycle for cycle, in release 1.4's
 dies. Two registers were added inside their cycle (Tracker, Combiner), and
 no register that an output or a later register reads changes its cycle.
 
+Release 1.7 takes the revision field of ID ([15:8]) from eight tie cells,
+one a bit (``sg13g2_tiehi`` for a 1, ``sg13g2_tielo`` for a 0), in
+``revision_cells`` inside the core register file. Each cell drives one input
+of the register file's read mux on a net of its own, and synthesis keeps the
+cells, so a later release can change any bit in metal alone. ID still reads
+0x52580102.
+
 This document is the specification. The ports and registers are listed in
 the interface description, the floorplan and its sizes in the floorplan
 description, and the verification plan in the verification description.
@@ -654,5 +661,5 @@ flops. In the RTL the scan outputs of the top's own chains are tied to 0;
 scan insertion stitches them.
 
 Clock gates (``clock_gate``, on ``sg13g2_slgcp_1`` with the test enable on
-scan_en), synchronizers (``sync_2ff``) and the SRAM (``history_bank``) sit
-behind wrappers.
+scan_en), synchronizers (``sync_2ff``), the SRAM (``history_bank``) and the
+revision field's tie cells (``revision_cells``) sit behind wrappers.

@@ -27,7 +27,6 @@ module core_regs
 );
 
   localparam logic [7:0] REVISION = 8'd1;
-  localparam logic [31:0] CORE_ID = {16'h5258, REVISION, 8'(LANES)};
 
   logic        top_access;
   logic        partition_access;
@@ -43,6 +42,7 @@ module core_regs
   logic [2:0]  step;
   logic        read_from_partition;
   logic [1:0]  read_partition;
+  logic [7:0]  revision;
 
   // byte 0x000 to 0x0ff is the top, 0x100 * (p + 1) partition p
   assign top_access = access && (address[9:6] == 4'd0);
@@ -91,11 +91,18 @@ module core_regs
     end
   end
 
+  // revision field of ID
+  revision_cells #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
+
   // top read
   always_comb begin
     top_word = '0;
     case (address[5:0])
-      6'd0: top_word = CORE_ID;
+      6'd0: top_word = {16'h5258, revision, 8'(LANES)};
       6'd1: top_word[2:0] = out_shift;
       6'd2: top_word[14:0] = {align_shadow[11:9], 1'b0, align_shadow[8:6], 1'b0, align_shadow[5:3], 1'b0, align_shadow[2:0]};
       6'd3: top_word[14:0] = {align_active[11:9], 1'b0, align_active[8:6], 1'b0, align_active[5:3], 1'b0, align_active[2:0]};

@@ -15,18 +15,18 @@ observed=""
 case $name in
     cfg_gate)
         top=regs_proof
-        rtl="rtl/rx_pkg.sv rtl/clock_gate.sv rtl/subarray_regs.sv rtl/core_regs.sv"
+        rtl="rtl/rx_pkg.sv rtl/clock_gate.sv rtl/subarray_regs.sv rtl/revision_cells.sv rtl/core_regs.sv"
         edits+=("rtl/core_regs.sv"$'\t'".enable(partition_access),"$'\t'".enable(1'b1),")
         ;;
     cfg_wdata_25)
         top=regs_proof
-        rtl="rtl/rx_pkg.sv rtl/clock_gate.sv rtl/subarray_regs.sv rtl/core_regs.sv"
+        rtl="rtl/rx_pkg.sv rtl/clock_gate.sv rtl/subarray_regs.sv rtl/revision_cells.sv rtl/core_regs.sv"
         edits+=("rtl/core_regs.sv"$'\t'"cfg_wdata <= '0;"$'\t'"cfg_wdata <= 32'h0200_0000;")
         edits+=("rtl/core_regs.sv"$'\t'"cfg_wdata <= write_data;"$'\t'"cfg_wdata <= write_data | 32'h0200_0000;")
         ;;
     cfg_wdata_0)
         top=regs_proof
-        rtl="rtl/rx_pkg.sv rtl/clock_gate.sv rtl/subarray_regs.sv rtl/core_regs.sv"
+        rtl="rtl/rx_pkg.sv rtl/clock_gate.sv rtl/subarray_regs.sv rtl/revision_cells.sv rtl/core_regs.sv"
         edits+=("rtl/core_regs.sv"$'\t'"cfg_wdata <= '0;"$'\t'"cfg_wdata <= 32'h0000_0001;")
         edits+=("rtl/core_regs.sv"$'\t'"cfg_wdata <= write_data;"$'\t'"cfg_wdata <= write_data | 32'h0000_0001;")
         ;;
