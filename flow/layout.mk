@@ -43,7 +43,9 @@ build/subarray/%: export ROUTED_SETUP_MARGIN = 0.13
 build/subarray/%: export CLOCK_TREE_SETUP_MARGIN = 0.2
 build/subarray/%: export ESTIMATE_SLEW_MARGIN = 10
 build/subarray/%: export GLOBAL_ROUTE_SETUP_MARGIN = 0.2
-build/subarray/%: export ROUTED_HOLD_MARGIN = 0.02
+# its hold margin covers the 0.034 ns that incremental routing took from
+# an endpoint after this repair in release 1.6 (runs/hold_margins.rst)
+build/subarray/%: export ROUTED_HOLD_MARGIN = 0.04
 build/subarray/%: export ROUTED_SLEW_MARGIN = 10
 build/subarray/%: export ROUTED_CAP_MARGIN = 10
 
@@ -94,7 +96,7 @@ build/%/floorplan.odb: build/%/synth.v flow/%/floorplan.tcl flow/%/power.tcl $(L
 build/%/floorplan.def: build/%/floorplan.odb ;
 
 # placement and scan chains
-build/%/placed.odb: build/%/floorplan.odb flow/%/place.tcl $(LAYOUT_COMMON)
+build/%/placed.odb: build/%/floorplan.odb flow/%/place.tcl flow/%/spare_sites.tcl flow/common/spares.tcl $(LAYOUT_COMMON)
 	$(PNR) flow/$*/place.tcl > build/$*/place.log 2>&1 || { tail -20 build/$*/place.log; false; }
 	@grep -h "^place:" build/$*/place.log
 
@@ -147,16 +149,16 @@ floorplan: build/subarray/floorplan.def build/rx_core/floorplan.def
 place: layout-subarray layout-rx_core
 
 # clock tree, repair after it and detailed placement
-build/%/clock_tree.odb: build/%/placed.odb flow/common/clock_tree.tcl flow/common/corners.tcl flow/common/reset_tree.tcl
+build/%/clock_tree.odb: build/%/placed.odb flow/common/spares.tcl flow/common/clock_tree.tcl flow/common/corners.tcl flow/common/reset_tree.tcl
 	$(PNR) flow/common/clock_tree.tcl > build/$*/clock_tree.log 2>&1 || { tail -20 build/$*/clock_tree.log; false; }
 	@grep -h "^clock tree:" build/$*/clock_tree.log
 
 # global route, repair on its wires, antennas and fill
-build/%/global_routing.odb: build/%/clock_tree.odb flow/common/global_routing.tcl
+build/%/global_routing.odb: build/%/clock_tree.odb flow/common/spares.tcl flow/common/global_routing.tcl
 	$(PNR) flow/common/global_routing.tcl > build/$*/global_routing.log 2>&1 || { tail -20 build/$*/global_routing.log; false; }
 	@grep -h "^global routing:" build/$*/global_routing.log
 
-build/%/detailed_routing.odb: build/%/global_routing.odb flow/common/detailed_routing.tcl
+build/%/detailed_routing.odb: build/%/global_routing.odb flow/common/spares.tcl flow/common/detailed_routing.tcl
 	$(PNR) flow/common/detailed_routing.tcl > build/$*/detailed_routing.log 2>&1 || { tail -20 build/$*/detailed_routing.log; false; }
 	@grep -h "^detailed routing:" build/$*/detailed_routing.log
 
@@ -192,8 +194,17 @@ layer-rc: flow/tech/fit_layer_rc.py
 	python3 flow/tech/fit_layer_rc.py --lef $(TECH_LEF) --corners "$(RC_CORNERS)" \
 	    $(foreach layout,$(LAYER_RC_LAYOUTS),--layout $(layout)) --out flow/tech/layer_rc.tcl --label "$(LAYER_RC_LABEL)"
 
+# spare module sites from each level's floorplan; run by hand after a
+# floorplan change, and committed
+.PHONY: spare-sites
+spare-sites: build/subarray/floorplan.def build/rx_core/floorplan.def build/subarray/subarray.lef flow/common/spare_plan.py
+	python3 flow/common/spare_plan.py --level subarray --floorplan build/subarray/floorplan.def \
+	    $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) --out flow/subarray/spare_sites.tcl
+	python3 flow/common/spare_plan.py --level rx_core --floorplan build/rx_core/floorplan.def \
+	    $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) build/subarray/subarray.lef,--lef $(lef)) --out flow/rx_core/spare_sites.tcl
+
 # repair of limits and setup on the extracted wires
-build/%/eco.odb: build/%/detailed_routing.odb build/%/detailed_routing.spef flow/common/eco.tcl flow/common/constraints.tcl
+build/%/eco.odb: build/%/detailed_routing.odb build/%/detailed_routing.spef flow/common/spares.tcl flow/common/eco.tcl flow/common/constraints.tcl
 	$(PNR) flow/common/eco.tcl > build/$*/eco.log 2>&1 || { tail -20 build/$*/eco.log; false; }
 	@grep -h "^eco:" build/$*/eco.log
 
@@ -202,7 +213,7 @@ build/%/eco.def: build/%/eco.odb ;
 
 # final database, netlist and parasitics; the final layout is the repaired
 # one, so its extraction is the repaired layout's
-build/%/final.odb: build/%/eco.spef flow/common/finish.tcl flow/common/constraints.tcl
+build/%/final.odb: build/%/eco.spef flow/common/spares.tcl flow/common/finish.tcl flow/common/constraints.tcl
 	$(PNR) flow/common/finish.tcl > build/$*/finish.log 2>&1 || { tail -20 build/$*/finish.log; false; }
 	@cmp -s <(grep -v '^DESIGN\|^#' build/$*/eco.def) <(grep -v '^DESIGN\|^#' build/$*/final.def) \
 	    || { echo "build/$*/final.def differs from the extracted eco.def" >&2; false; }

@@ -39,15 +39,33 @@ total                                         17    411.9
 ========================== ================== ===== ======================
 
 The gates' 18 inputs, the clock gate's enable and the flops' four D pins are
-23 tied inputs. One tiehi takes 8 (nand2, a21o, o21ai), one tielo 8 (nor2,
-xor2, inv, mux2) and one tielo 7 (buf4, delay, the gate's enable and the
-four D pins), which keeps every tie within the fanout limit of 8 (design
-review SC-2). Gate outputs are open. The flops are live: clock from the
-level's clock port through the module's clock gate, whose test enable is
-scan_en, reset and scan enable from the nets that most flops of the same
-clock and region use, and scan data in a chain. dont_touch goes on the
-gates, the ties and the tie nets only, since the chain stitch, the clock
-tree and the reset tree reconnect the flops and the gate (SC-1).
+23 tied inputs. One tiehi takes 8 (nand2, a21o, two of o21ai's inputs and
+the clock gate's enable), one tielo 8 (nor2, xor2, inv, mux2) and one tielo
+7 (o21ai's B1, buf4, delay and the four D pins), which keeps every tie
+within the fanout limit of 8 (design review SC-2). Gate outputs are open.
+A tie's net is named apart from its instance (``spare_<k>_tielo1_net``),
+since a SPEF reader takes ``spare_<k>_tielo1:12`` for a pin of the instance
+(sign-off's parasitics check failed on the first trial layout). The flops
+are live: clock from the level's clock port through the module's clock
+gate, whose test enable is scan_en, reset and scan enable from the nets
+that most flops of the same clock and region use, and scan data in a
+chain. dont_touch goes on the gates, the ties and the tie nets only, since
+the chain stitch, the clock tree and the reset tree reconnect the flops and
+the gate (SC-1).
+
+The clock gate's functional enable is tied high, not low as planned. With
+the enable on a tielo the timer holds the gated clock at 0 in every mode:
+it takes the cell's output as CLK and GATE and leaves out the test enable,
+so even in scan shift (scan_en = 1) the spare flops had no clock. In the
+first trial layout sign-off's constrained check then failed in both modes
+on the 27 scan inputs that follow a module's last spare flop in a chain,
+and listed the spare flops' own pins as timed in no mode. Tied high, the
+gate passes the clock in both modes, so the spare flops are timed like
+every other register and their successors are constrained. The cost is the
+clock of four flops a module in functional mode (their D pins are tied, so
+their outputs never toggle); it is measured below. An ECO that takes a
+flop into use rewires its D and Q and, where the new register is gated,
+moves the enable from its tie to the new enable.
 
 Reach and grid
 --------------

@@ -22,6 +22,7 @@ CLASSES = [
     "hold buffers",
     "antenna diodes",
     "tie cells",
+    "spare cells",
     "fill, decap and tap cells",
     "other",
 ]
@@ -30,6 +31,7 @@ NOT_COUNTED = MACROS + ("fill, decap and tap cells",)
 
 FILL = re.compile(r"sg13g2_(fill|decap|tap)")
 FLOP = re.compile(r"sg13g2_(s?dfr|s?dfbb|dl[hl])")
+SPARE = re.compile(r"spare_(\d+|revision)_")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
 ANTENNA = re.compile(r"sg13g2_antenna")
 TIE = re.compile(r"sg13g2_tie(hi|lo)")
@@ -75,6 +77,8 @@ def classify(name, master, blocks, synthesized):
         return "fill, decap and tap cells"
     if master in blocks:
         return "memories" if master.startswith("RM_") else "partitions"
+    if SPARE.match(name):
+        return "spare cells"
     if ANTENNA.match(master):
         return "antenna diodes"
     if TIE.match(master):

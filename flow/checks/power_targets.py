@@ -20,12 +20,13 @@ import memory_power  # noqa: E402
 PARTITION = "subarray"
 MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# the figures with the banks' hand count and the cells of release 1.3, which
-# sign-off does not hold
+# the figures with the banks' hand count, which sign-off does not hold, and
+# the cells of release 1.3 with the spares of release 1.7's plan (spare
+# cells record)
 PARTITION_WITH_BANKS_MW = 22.04
 CORE_WITH_BANKS_MW = 94.47
 TOP_OWN_LOGIC_MW = 6.30
-PLACED_CELLS = {"partition": 25443, "top": 8854}
+PLACED_CELLS = {"partition": 25443 + 556, "top": 8854 + 305}
 
 CLASSES = ["clock_power_mw", "sequential_power_mw", "combinational_power_mw", "internal_power_mw",
            "switching_power_mw", "leakage_power_mw", "macro_power_mw", "power_mw"]

@@ -143,5 +143,8 @@ puts "clock tree: scan_en drives [llength [$enable_net getITerms]] pins at the p
 estimate_parasitics -placement
 report_stage "clock tree"
 
+source $flow/common/spares.tcl
+check_spares $::env(OUT)/spares.csv "clock tree"
+
 write_db $::env(OUT)/clock_tree.odb
 write_def $::env(OUT)/clock_tree.def

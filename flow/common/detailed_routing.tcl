@@ -26,5 +26,8 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 puts "detailed routing: $markers markers"
 
+source $flow/common/spares.tcl
+check_spares $::env(OUT)/spares.csv "detailed routing"
+
 write_db $::env(OUT)/detailed_routing.odb
 write_def $::env(OUT)/detailed_routing.def

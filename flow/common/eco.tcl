@@ -123,6 +123,9 @@ if {[file exists $reports/eco_drc.rpt]} {
 }
 puts "eco: $markers markers"
 
+source $flow/common/spares.tcl
+check_spares $::env(OUT)/spares.csv "eco"
+
 write_db $::env(OUT)/eco.odb
 write_def $::env(OUT)/eco.def
 report_stage "eco, new cells on estimated wires"

@@ -8,6 +8,9 @@ set reports $::env(OUT)/reports
 file mkdir $reports
 
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+source $flow/common/spares.tcl
+check_spares $::env(OUT)/spares.csv "finish"
+
 write_db $::env(OUT)/final.odb
 write_def $::env(OUT)/final.def
 write_verilog -remove_cells $fill_cells $::env(OUT)/final.v

@@ -69,6 +69,9 @@ report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/global_r
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/global_routing_hold.rpt
 report_stage "global routing"
 
+source $flow/common/spares.tcl
+check_spares $::env(OUT)/spares.csv "global routing"
+
 write_db $::env(OUT)/global_routing.odb
 write_def $::env(OUT)/global_routing.def
 write_guides $::env(OUT)/global_routing.guide

@@ -45,6 +45,13 @@ foreach region [$block getRegions] {
     name_boxes [$region getBoundaries] "$part [lindex {A B} $channel]" 28
 }
 
+# spare modules
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 0
+    }
+}
+
 # the map is the open router's own estimate on the same layers and margins
 if {$::env(VIEW) eq "congestion"} {
     set_routing_layers -signal Metal2-Metal5

@@ -186,8 +186,22 @@ proc stitch_scan_chains {clock first_chain chains} {
     }
     set cuts [lsort -integer -unique $cuts]
     set flops {}
-    foreach cell [all_registers -clock $clock -cells] {
-        set inst [sta::sta_to_db_inst $cell]
+    set insts [lmap cell [all_registers -clock $clock -cells] {sta::sta_to_db_inst $cell}]
+
+    # spare flops sit behind a gate whose enable is tied off, which the
+    # timer may take as a stopped clock
+    if {[info exists ::spare_records]} {
+        foreach record $::spare_records {
+            lassign $record name cell module role spare_clock
+            if {[string match flop* $role] && $spare_clock eq $clock} {
+                set inst [$block findInst $name]
+                if {[lsearch -exact $insts $inst] < 0} {
+                    lappend insts $inst
+                }
+            }
+        }
+    }
+    foreach inst $insts {
         if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
             continue
         }

@@ -20,9 +20,7 @@ import sys
 
 REACH = 200.0
 HALO = 5.0
-STRAP_OFFSET = 30.0
-STRAP_PITCH = 75.0
-STRAP_SPAN = 12.0
+STRAP_MARGIN = 1.5
 MODULE_WIDTH = 38.0
 MODULE_HEIGHT = 3 * 3.78
 REGISTER = re.compile(r"^sg13g2_s?dfrbp")
@@ -84,6 +82,13 @@ class Def:
                 match = re.search(r"- (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry, re.S)
                 if match:
                     self.pins.append((match.group(1), int(match.group(2)) / self.dbu, int(match.group(3)) / self.dbu))
+        self.straps = []
+        for match in re.finditer(r"TopMetal1 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", text):
+            width, x0, y0, x1, y1 = match.groups()
+            if x1 in ("*", x0) and y1 != "*":
+                half = int(width) / 2 / self.dbu + STRAP_MARGIN
+                self.straps.append((int(x0) / self.dbu - half, int(x0) / self.dbu + half))
+        self.straps = sorted(set(self.straps))
         self.components = []
         for entry in section.group(1).split(";"):
             match = re.search(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", entry, re.S)
@@ -105,12 +110,19 @@ class Def:
         return [c for c in self.components if c[1].startswith(prefix)]
 
 
-def strap_window(x, core_left):
+def strap_window(x, straps):
     """The point nearest to x at which a module stands clear of the straps."""
-    first = core_left + STRAP_OFFSET + STRAP_SPAN + (STRAP_PITCH - STRAP_SPAN) / 2.0
-    centre = first + round((x - first) / STRAP_PITCH) * STRAP_PITCH
-    play = (STRAP_PITCH - STRAP_SPAN - MODULE_WIDTH) / 2.0 - 0.5
-    return min(max(x, centre - play), centre + play)
+    best = None
+    for (_, left), (right, _) in zip(straps, straps[1:]):
+        low, high = left + MODULE_WIDTH / 2, right - MODULE_WIDTH / 2
+        if low > high:
+            continue
+        point = min(max(x, low), high)
+        if best is None or abs(point - x) < abs(best - x):
+            best = point
+    if best is None:
+        raise Unreadable("floorplan: no TopMetal1 straps")
+    return best
 
 
 def grid(left, bottom, right, top, columns, rows):
@@ -142,7 +154,7 @@ def subarray_sites(layout):
              ("band", core_left, band_bottom, column_left, core_top, 4, 1, None)]
     for area, left, bottom, right, top, columns, rows, region in areas:
         for x, y in grid(left, bottom, right, top, columns, rows):
-            x = min(max(strap_window(x, core_left), left + MODULE_WIDTH / 2), right - MODULE_WIDTH / 2)
+            x = min(max(strap_window(x, layout.straps), left + MODULE_WIDTH / 2), right - MODULE_WIDTH / 2)
             y = fit_rows(y, bottom, top, layout.row_height, core_bottom) + MODULE_HEIGHT / 2
             sites.append((area, x, y, region))
 
@@ -156,7 +168,7 @@ def subarray_sites(layout):
         for number, (x, box, region) in enumerate([(left + (right - left) * 0.2, boxes[1], channel),
                                                     (left + (right - left) * 0.65, boxes[0], channel),
                                                     ((mouth[0][0] + mouth[0][2]) / 2, mouth[1], f"mouth_{index}")]):
-            x = strap_window(x, core_left)
+            x = strap_window(x, layout.straps)
             x = min(max(x, box[0] + MODULE_WIDTH / 2), box[2] - MODULE_WIDTH / 2)
             near_lane = box[1] if box is not boxes[0] and box is not mouth[0] else box[3] - MODULE_HEIGHT
             y = fit_rows(near_lane + MODULE_HEIGHT / 2, box[1], box[3], layout.row_height, core_bottom) + MODULE_HEIGHT / 2
@@ -171,22 +183,25 @@ def rx_core_sites(layout):
         raise Unreadable(f"rx_core floorplan: {len(partitions)} partitions")
     lower = max(p[5] for p in partitions if p[3] < (core_bottom + core_top) / 2)
     upper = min(p[3] for p in partitions if p[3] > (core_bottom + core_top) / 2)
-    strip_rows = [r for r in layout.rows if lower <= r[1] < upper]
+    strip_rows = [r for r in layout.rows if lower <= r[1] < upper and r[2] - r[0] > (core_right - core_left) / 4]
     left = min(r[0] for r in strip_rows)
     right = max(r[2] for r in strip_rows)
     bottom = min(r[1] for r in strip_rows)
     top = max(r[1] for r in strip_rows) + layout.row_height
 
-    # one row along the strip: half a pitch and half the strip's height
-    # within the reach, less the play that the straps leave a module
-    play = (STRAP_PITCH - STRAP_SPAN - MODULE_WIDTH) / 2.0
-    pitch = 2 * (REACH - (top - bottom) / 2 - play)
-    columns = math.ceil((right - left) / pitch)
+    # one row along the strip, at the fewest modules whose sites, once
+    # clear of the straps, leave no point of the strip beyond the reach
     y = fit_rows((bottom + top) / 2, bottom, top, layout.row_height, core_bottom) + MODULE_HEIGHT / 2
-    sites = []
-    for x, _ in grid(left, bottom, right, top, columns, 1):
-        x = min(max(strap_window(x, core_left), left + MODULE_WIDTH / 2), right - MODULE_WIDTH / 2)
-        sites.append(("strip", x, y, None, "clk_core"))
+    across = max(y - bottom, top - y)
+    columns = math.ceil((right - left) / (2 * (REACH - across)))
+    while True:
+        points = [min(max(strap_window(x, layout.straps), left + MODULE_WIDTH / 2), right - MODULE_WIDTH / 2)
+                  for x, _ in grid(left, bottom, right, top, columns, 1)]
+        along = max([points[0] - left, right - points[-1]] + [(b - a) / 2 for a, b in zip(points, points[1:])])
+        if along + across <= REACH:
+            break
+        columns += 1
+    sites = [("strip", x, y, None, "clk_core") for x in points]
 
     # the fabric domain's two modules in the strip's lower rows over the
     # first half of the AHB-Lite ports, where the slave and the bridge stand
@@ -194,7 +209,7 @@ def rx_core_sites(layout):
     if not ports:
         raise Unreadable("rx_core floorplan: no ahb_ ports")
     for share in (0.1, 0.45):
-        x = strap_window(min(ports) + share * (max(ports) - min(ports)), core_left)
+        x = strap_window(min(ports) + share * (max(ports) - min(ports)), layout.straps)
         sites.append(("fabric", x, fit_rows(bottom, bottom, top, layout.row_height, core_bottom) + MODULE_HEIGHT / 2,
                       None, "clk_fabric"))
     return [(f"spare_{number}", x, y, region, clock, area) for number, (area, x, y, region, clock) in enumerate(sites)]

@@ -15,6 +15,14 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 # first placement, for the chain order
 global_placement -density 0.6
 
+# spare modules, fixed on their grid before the chains and trees take
+# their flops
+source $flow/common/spares.tcl
+source $flow/rx_core/spare_sites.tcl
+puts "place: [add_spare_modules $spare_sites] spare cells in [llength $spare_sites] modules"
+set revision_cells {u_core_regs.u_revision*}
+puts "place: [keep_revision_cells $revision_cells] revision cells kept"
+
 # scan chains
 # the first chains pass through the partitions, the next hold the top's core
 # flops and the last its fabric flops
@@ -44,7 +52,9 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 set fe_stream_repeaters {}
 source $flow/rx_core/fe_stream.tcl
+puts "place: [add_revision_twins $revision_cells] ties of the other polarity beside the revision cells"
 detailed_placement
+puts "place: [fix_revision_cells $revision_cells] revision cells and their twins fixed"
 foreach inst $fe_stream_repeaters {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
@@ -55,6 +65,9 @@ foreach inst $fe_stream_repeaters {
 optimize_mirroring
 improve_placement
 check_placement -verbose
+
+write_spare_records $::env(OUT)/spares.csv
+check_spares $::env(OUT)/spares.csv placement
 
 write_db $::env(OUT)/placed.odb
 write_def $::env(OUT)/placed.def

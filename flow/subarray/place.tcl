@@ -85,6 +85,12 @@ foreach mouth [$block getRegions] {
 # first placement, for the chain order
 global_placement -density 0.65
 
+# spare modules, fixed on their grid before the chains and trees take
+# their flops
+source $flow/common/spares.tcl
+source $flow/subarray/spare_sites.tcl
+puts "place: [add_spare_modules $spare_sites] spare cells in [llength $spare_sites] modules"
+
 # scan chains, one for each scan_in pin
 set chains [llength [get_ports scan_in*]]
 set lengths [stitch_scan_chains clk_core 0 $chains]
@@ -121,6 +127,9 @@ check_placement -verbose
 foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
+
+write_spare_records $::env(OUT)/spares.csv
+check_spares $::env(OUT)/spares.csv placement
 
 write_db $::env(OUT)/placed.odb
 write_def $::env(OUT)/placed.def
