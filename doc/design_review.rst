@@ -375,3 +375,42 @@ FC-5   The slew limit holds the 136 MHz grade   medium   None: slew is a propert
                                                          1.5 stays signed off under the lock of
                                                          its own release.
 ====== ======================================== ======== ======================================== =================================
+
+Review of the spare cells
+-------------------------
+
+Release 1.7 adds spare modules to both levels and takes the ID's revision
+field from tie cells. The plan was checked against the flow's order of
+sessions, the kit's fanout limit, the clock-gate check and the real shapes
+of both floorplans.
+
+====== ======================================== ======== ======================================== =================================
+id     failing case                             severity fix                                      covered by
+====== ======================================== ======== ======================================== =================================
+SC-1   dont_touch on live spare flops and       high     The modules are created after the first  ``check_spares`` after every
+       gates stops the chain stitch, the clock           global placement and before the stitch;  stage of both levels (a stage
+       tree and the reset tree, and spares               dont_touch goes on the spare gates, the  stops on a fault), ``make
+       added after the stitch are on no chain.           ties and the tie nets only.              spare-check`` and its probe, the
+                                                                                                  chain lengths in the place logs
+SC-2   One pair of ties a module drives 12 to   medium   Three ties a module, both polarities,    sign-off's electrical check
+       20 inputs, over the fanout limit of 8.            at most 8 tied inputs each.              (fanout) at both grades
+SC-3   The clock-gate check fails every spare   medium   Spare gates are held to their own rule   ``make gate-checks`` and ``make
+       gate, whose tied enable has no timing             (enable from a tie of their own module,  gate-checks-probe`` at both
+       arc.                                              test enable from scan_en) and reported   grades
+                                                         apart; any other gate with a tied or
+                                                         untimed enable still fails.
+SC-4   A 150 um reach gives about 44 modules    medium   A 200 um reach to a complete module,     ``make spare-reach`` and its
+       in the partition and 28 at the top, and           sites derived from the floorplans        probe; the cell classes and
+       mouth modules do not reach the capture            (30 modules in the partition, 16 at      ``make power-targets`` in the
+       rows along the banks.                             the top), modules inside the channel     release run
+                                                         regions; ceilings are release 1.3's
+                                                         with the planned spares.
+====== ======================================== ======== ======================================== =================================
+
+The first trial layouts found two more cases. A tie net named like its
+instance (``spare_0_tielo1``) made sign-off's SPEF reader take the net's
+nodes for pins of the tie, so 90 nets read as unannotated; the nets are now
+named ``spare_<k>_<tie>_net``. The timer holds a clock gate's output at 0
+when its enable is tied low, whatever the test enable, so the spare flops
+had no clock in either mode and the scan inputs after them were
+unconstrained; the spare gates' enables are tied high (spare cells record).

@@ -359,14 +359,45 @@ buffer tree of ``scan_en``.
 ======== ============================================ ===================
 level    chains                                       flops per chain
 ======== ============================================ ===================
-subarray 10, one for each ``scan_in`` pin             434
-rx_core  chains 0 to 39 pass through the partitions;  371 to 372, and 97
+subarray 10, one for each ``scan_in`` pin             446 to 447
+rx_core  chains 0 to 39 pass through the partitions;  386, and 105
          40 to 44 on ``clk_core``, 45 on
          ``clk_fabric``
 ======== ============================================ ===================
 
 The flow takes the number of chains from the scan pins of the netlist and of
-the partition's abstract.
+the partition's abstract. The counts include the spare flops, which are
+stitched with the rest.
+
+Spare modules
+-------------
+
+From release 1.7 both levels carry spare modules of 17 cells (nine gates,
+a clock gate, four scan flops and three ties) in three rows about 38 um
+wide, fixed on a grid that ``flow/common/spare_plan.py`` derives from the
+floorplan so that every point of each standard-cell area, and so every
+register, lies within 200 um (Manhattan) of a module's centre. A module
+stands between two TopMetal1 strap pairs. The sites are generated into
+``flow/<level>/spare_sites.tcl`` (``make spare-sites``) and the modules
+are created after the first global placement, before the chains are
+stitched.
+
+======== ================================================ =======
+level    area                                             modules
+======== ================================================ =======
+subarray column east of the banks, 4 x 5                  20
+subarray band above the banks                             4
+subarray channel A and B, one beside each bank's          4
+         capture row, as members of the channel region
+subarray mouth A and B                                    2
+rx_core  strip, one row at its middle, clk_core           14
+rx_core  strip's lower rows over the AHB-Lite ports,      2
+         clk_fabric
+======== ================================================ =======
+
+The spares take 12,356 um2 of the partition (1.5 points of its free area
+beside the 53.2% starting utilization) and 6,648 um2 of the top, the
+revision field's twin ties included.
 
 Checks
 ------

@@ -264,10 +264,11 @@ latch.
 ========= ============== =================================== ==============================
 chains    clock          flops                               place
 ========= ============== =================================== ==============================
-0 to 39   ``clk_core``   434 each                            chain 10p + j is chain j of
-                                                             partition p
-40 to 44  ``clk_core``   371, 372, 372, 372, 372             top
-45        ``clk_fabric`` 97                                  top
+0 to 39   ``clk_core``   446 (chain 0) or 447, with 120      chain 10p + j is chain j of
+                         spare flops among the ten           partition p
+40 to 44  ``clk_core``   386 each, with 56 spare flops       top
+                         among them
+45        ``clk_fabric`` 105, 8 of them spare flops          top
 ========= ============== =================================== ==============================
 
 The chains are stitched by location after the first placement.
@@ -314,6 +315,46 @@ delays, so the timing of capture rests on the shift-mode timing checks, and
 capture at the functional clock rate is not simulated. No pattern generator
 has read the description.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare modules in their base layers: 30 in each partition
+and 16 at the top, 2 of them on ``clk_fabric`` beside the AHB-Lite slave.
+Every register lies within 200 um (Manhattan) of a complete module. A
+module (``spare_<k>``) holds a nand2, nor2, a21o, o21ai, xor2, inverter,
+2:1 mux, buf_4 and delay cell with their inputs tied and outputs open, a
+clock gate (``spare_<k>_gate``) and four scan flops with reset
+(``spare_<k>_flop0`` to ``flop3``), and three ties (``spare_<k>_tiehi0``,
+``tielo0``, ``tielo1``) on nets ``spare_<k>_<tie>_net``. The spare flops
+are live. They are clocked from the level's clock through the module's
+gate, reset from the level's reset tree, scan-enabled by ``scan_en`` and
+linked into the chains, and only their D pins are tied. The gate's
+functional enable is tied high, so the flops are clocked and timed in both
+modes like every other register. The tables ``spares_subarray.csv`` and
+``spares_rx_core.csv`` give every spare with its location.
+
+ID's revision field ([15:8]) comes from eight tie cells
+(``u_core_regs.u_revision.g_bit[i].g_tie.u_cell``), each read by the core
+register file's read mux on a net of its own, with a tie of the other
+polarity (``spare_revision_<n>``) fixed beside each. A revision bump moves
+a bit's load from its cell to the twin.
+
+A metal-only change may touch Metal1, Via1 and every metal and via above
+it (Metal2 to Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2), with
+their fill. It must not touch the base layers (Activ, GatPoly, the implants
+and wells, Cont), and must not move, add or remove a cell. Metal1 is
+routing inside the cells as well, so a change there must keep to the
+spares' pins and the nets it rewires.
+
+A change takes a spare flop into use by rewiring in metal alone. The flop's
+D moves from the module's tie net to the new logic and its Q drives the new
+loads, leaving the scan path from Q to the next scan input in place. For a
+gated register the gate's enable moves from ``spare_<k>_tiehi0_net`` to the
+new enable. The flop keeps its clock, reset and scan connection, so it is
+already on the tree, in a chain and timed. A spare gate's enable is
+untimed while it stays on its tie, and the clock-gate check holds spare
+gates to their own rule until a change wires them.
+
 Hand-off views
 --------------
 
@@ -348,10 +389,13 @@ LEVEL.stil                       scan description (IEEE 1450) of the routed netl
                                  cells in shift order, shift waveform and procedures
 LEVEL_scan_cells.csv             scan cells in shift order with their RTL register, polarity,
                                  clock and inversions
+spares_LEVEL.csv,                every spare cell of the level (instance, cell, module, location,
+spares_LEVEL.rst                 clock, tie nets) and, for the top, the revision field's tie
+                                 cells and their twins
 LEVEL_signoff.json,              the sign-off reports of the level at 136 and 160 MHz
 LEVEL_160_signoff.json
 MANIFEST                         every file with its level, kind, corner or mode, the release
-                                 (1.6), the commit it was built from (marked when the tree is
+                                 (1.7), the commit it was built from (marked when the tree is
                                  dirty) and its sha256
 ================================ ================================================================
 
