@@ -356,13 +356,15 @@ timing-classes-probe: flow/checks/timing_classes.py
 	@echo "timing classes probe: every bad input refused"
 
 # every clock gate's enable against its check at the slow corner, with the
-# clock tree's own arrival, and its test enable from scan_en
+# clock tree's own arrival, and its test enable from scan_en; the spare gates
+# of the level's spares record on their own modules' ties instead
 .PHONY: gate-checks gate-checks-probe
 GATE_BUILD = build
 GATE_SIGNOFF = $(GATE_BUILD)/signoff
-# LEVEL, DATABASE, SPEF, SDC, LOG and, where given, sign-off's constraints
-# whose clocks the session must have
+# LEVEL, DATABASE, SPEF, SDC, LOG, where given sign-off's constraints whose
+# clocks the session must have, and a spares record other than the level's
 gate_check = LEVEL=$(1) DATABASE=$(2) SPEF=$(3) SDC_FILES="$(or $(4),constraints/$(1)_func.sdc) constraints/$(1)_drivers.sdc" \
+	SPARES=$(or $(strip $(7)),$(GATE_BUILD)/$(1)/spares.csv) \
 	$(if $(strip $(6)),SIGNOFF_SDC=$(strip $(6))) \
 	LIB_FILES="$(SLOW_LIB_FILES) $(if $(filter rx_core,$(1)),$(GATE_BUILD)/subarray/subarray_slow.lib)" \
 	    $(PNR) flow/checks/gate_checks.tcl > $(5) 2>&1
@@ -380,17 +382,38 @@ gate-checks: $(GATE_BUILD)/subarray/final.odb $(GATE_BUILD)/rx_core/final.odb $(
 	$(call gate_check_level,rx_core) \
 	exit $$failed
 
-# the check must fail on a gate whose test enable is tied low, on the
+# the check must fail on a gate whose test enable is tied low, a functional
+# gate's enable on a tie, spare gates' enables off their own modules' ties,
+# a spares record that is missing, cut or not the database's, on the
 # partition's gates against a 3 ns clock, and at 160 MHz on the 136 MHz figures
 GATE_PROBE = build/gate_checks_probe
 GATE_PROBE_160 = $(GATE_SIGNOFF)/subarray_160
+GATE_PROBE_SPEF = $(GATE_SIGNOFF)/subarray/parasitics/slow_1p08V_125C.spef
+GATE_PROBE_SPARES = $(GATE_BUILD)/subarray/spares.csv
 
-gate-checks-probe: $(GATE_BUILD)/subarray/final.odb flow/checks/gate_checks.tcl tests/gates/tie_test_enable.tcl
+gate-checks-probe: $(GATE_BUILD)/subarray/final.odb flow/checks/gate_checks.tcl tests/gates/tie_test_enable.tcl tests/gates/tie_gate_enable.tcl \
+    tests/gates/move_spare_enables.tcl
 	@mkdir -p $(GATE_PROBE)
 	DATABASE=$(GATE_BUILD)/subarray/final.odb PROBE=$(GATE_PROBE)/tied.odb $(PNR) tests/gates/tie_test_enable.tcl > $(GATE_PROBE)/tie.log 2>&1
-	$(call gate_check,subarray,$(GATE_PROBE)/tied.odb,$(GATE_SIGNOFF)/subarray/parasitics/slow_1p08V_125C.spef,,$(GATE_PROBE)/tied.log); test $$? -ne 0
+	$(call gate_check,subarray,$(GATE_PROBE)/tied.odb,$(GATE_PROBE_SPEF),,$(GATE_PROBE)/tied.log); test $$? -ne 0
 	grep "^FAIL.*test enable tied by sg13g2_tielo (test enable not from scan_en)" $(GATE_PROBE)/tied.log
-	CORE_PERIOD_NS=3.0 $(call gate_check,subarray,$(GATE_BUILD)/subarray/final.odb,$(GATE_SIGNOFF)/subarray/parasitics/slow_1p08V_125C.spef,,$(GATE_PROBE)/fast_clock.log); test $$? -ne 0
+	DATABASE=$(GATE_BUILD)/subarray/final.odb PROBE=$(GATE_PROBE)/tied_enable.odb $(PNR) tests/gates/tie_gate_enable.tcl > $(GATE_PROBE)/tie_enable.log 2>&1
+	$(call gate_check,subarray,$(GATE_PROBE)/tied_enable.odb,$(GATE_PROBE_SPEF),,$(GATE_PROBE)/tied_enable.log); test $$? -ne 0
+	grep "^FAIL.*(enable tied by sg13g2_tielo)" $(GATE_PROBE)/tied_enable.log
+	DATABASE=$(GATE_BUILD)/subarray/final.odb PROBE=$(GATE_PROBE)/spares_moved.odb $(PNR) tests/gates/move_spare_enables.tcl > $(GATE_PROBE)/move.log 2>&1
+	$(call gate_check,subarray,$(GATE_PROBE)/spares_moved.odb,$(GATE_PROBE_SPEF),,$(GATE_PROBE)/spares_moved.log); test $$? -ne 0
+	grep "^FAIL.*spare spare_0_gate .*(enable from sg13g2_tie[a-z]* spare_1_tie[a-z0-9]*, not a tie of spare_0)" $(GATE_PROBE)/spares_moved.log
+	grep "^FAIL.*spare spare_2_gate .*(enable from sg13g2_[a-z0-9_]* [^ ]*, not a tie of spare_2)" $(GATE_PROBE)/spares_moved.log
+	$(call gate_check,subarray,$(GATE_BUILD)/subarray/final.odb,$(GATE_PROBE_SPEF),,$(GATE_PROBE)/no_spares.log,,$(GATE_PROBE)/missing.csv); test $$? -ne 0
+	grep "^gate checks: spares record $(GATE_PROBE)/missing.csv is missing" $(GATE_PROBE)/no_spares.log
+	sed '3s/,[^,]*$$//' $(GATE_PROBE_SPARES) > $(GATE_PROBE)/cut.csv
+	$(call gate_check,subarray,$(GATE_BUILD)/subarray/final.odb,$(GATE_PROBE_SPEF),,$(GATE_PROBE)/cut.log,,$(GATE_PROBE)/cut.csv); test $$? -ne 0
+	grep "^gate checks: $(GATE_PROBE)/cut.csv line 3 not read" $(GATE_PROBE)/cut.log
+	{ grep -v "^spare_1_gate," $(GATE_PROBE_SPARES); grep "^spare_0_gate," $(GATE_PROBE_SPARES) | sed "s/spare_0_/spare_99_/g; s/,spare_0,/,spare_99,/"; } > $(GATE_PROBE)/other.csv
+	$(call gate_check,subarray,$(GATE_BUILD)/subarray/final.odb,$(GATE_PROBE_SPEF),,$(GATE_PROBE)/other.log,,$(GATE_PROBE)/other.csv); test $$? -ne 0
+	grep "^FAIL  subarray: spare spare_1_gate is not in $(GATE_PROBE)/other.csv" $(GATE_PROBE)/other.log
+	grep "^FAIL  subarray: spare spare_99_gate of $(GATE_PROBE)/other.csv is missing from the database" $(GATE_PROBE)/other.log
+	CORE_PERIOD_NS=3.0 $(call gate_check,subarray,$(GATE_BUILD)/subarray/final.odb,$(GATE_PROBE_SPEF),,$(GATE_PROBE)/fast_clock.log); test $$? -ne 0
 	grep -m3 "^FAIL.*(enable misses its check)" $(GATE_PROBE)/fast_clock.log
 	export $(GRADE_136); $(call gate_check,subarray,$(GATE_BUILD)/subarray/final.odb,$(GATE_PROBE_160)/parasitics/slow_1p08V_125C.spef,,$(GATE_PROBE)/figures_136.log,$(GATE_PROBE_160)/timing/func/slow_1p08V_125C/effective.sdc); test $$? -eq 1
 	grep "^gate checks: clk_core period 7.3520 ns, sign-off's run 6.2500 ns" $(GATE_PROBE)/figures_136.log

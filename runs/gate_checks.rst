@@ -47,3 +47,43 @@ with ``GATE_BUILD`` pointing there.
 
 Not checked: the gates' hold checks at the fast corner, which sign-off's
 timing covers with every other hold check.
+
+Spare gates (release 1.7)
+-------------------------
+
+Every spare module carries a clock gate (``spare_<k>_gate``) whose enable is
+on a tie of its own module, so it has no timed check until an ECO wires it.
+The check takes the spare gates from the level's spares record (role
+``gate``) and holds them to their own rule: the enable driven by a tie cell of
+the same module (net and instance ``spare_<k>_tie*``), the test enable traced
+to ``scan_en`` as for every other gate, and the gated clock reaching that
+module's spare flops and nothing else, through the tree's buffers. They are
+listed after the functional gates and counted apart, and their clock arrival
+does not enter the worst enable slack. A functional gate whose enable is
+tied now fails as ``enable tied by`` its tie cell. A missing or unreadable
+record fails, as does a gate named like a spare but not in the record and a
+recorded gate that the database does not hold.
+
+On the first routed layouts with spares, with sign-off's slow parasitics of
+the same layouts, both levels passed at 136 MHz::
+
+    gate checks: subarray passed, 82 gates, worst enable slack +0.696 ns at the slow corner, 30 spare gates on their own ties
+    gate checks: rx_core passed, 47 gates, worst enable slack +2.715 ns at the slow corner, 16 spare gates on their own ties
+
+and at 160 MHz::
+
+    gate checks: subarray passed, 82 gates, worst enable slack +0.696 ns at the slow corner, 30 spare gates on their own ties
+    gate checks: rx_core passed, 47 gates, worst enable slack +1.646 ns at the slow corner, 16 spare gates on their own ties
+
+The partition's spare gates see their clock at 0.975 to 1.165 ns. At the top
+the 14 on clk_core see it at 1.915 to 1.976 ns and the two on clk_fabric at
+0.790 ns.
+
+``make gate-checks-probe`` also damages the spares. A copy of the partition
+with the first functional gate's enable on a new ``sg13g2_tielo`` failed on
+that gate (``enable tied by sg13g2_tielo``). A copy with ``spare_0_gate``'s
+enable on ``spare_1``'s tie and ``spare_2_gate``'s on the first functional
+gate's enable failed on both (``not a tie of spare_0``, ``not a tie of
+spare_2``). A record without its inputs column on one line, a record that is
+missing, and one without ``spare_1_gate`` and with a ``spare_99_gate`` each
+failed.

@@ -1,9 +1,9 @@
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
-# the first clock gate's test enable moves to a new tie-low cell
+# the first functional clock gate's test enable moves to a new tie-low cell
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         break
     }
 }
