@@ -18,6 +18,11 @@ PNR = laypnr -exit
 # the tree builder spends skew on setup unless it is bounded
 export CLOCK_TREE_OPTIONS = -max_skew 0.15
 
+# setup repair at global route changes only cells on failing paths; by
+# default it sized 1,700 cells of the top, most on paths that met, and added
+# 300 buffers for 0.024 ns
+export GLOBAL_ROUTE_REPAIR_OPTIONS = -few_cells
+
 # placed netlist, where the placement run did not leave one
 build/%/placed.v: build/%/placed.odb
 	DATABASE=$< NETLIST=$@ $(PNR) flow/common/netlist.tcl > build/$*/netlist.log 2>&1 || { tail -20 build/$*/netlist.log; false; }
