@@ -38,7 +38,7 @@ repair_design -slew_margin $::env(ESTIMATE_SLEW_MARGIN)
 if {$free_ports ne {}} {
     set_case_analysis 0 [get_ports $free_ports]
 }
-repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN) {*}$::env(GLOBAL_ROUTE_REPAIR_OPTIONS)
 # setup repair rebuilds logic whose new nets it does not hold to the slew
 # limit (two at the top reached 0.84 ns at sign-off)
 repair_design -slew_margin $::env(ESTIMATE_SLEW_MARGIN)
