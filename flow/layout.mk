@@ -418,6 +418,31 @@ gate-checks-probe: $(GATE_BUILD)/subarray/final.odb flow/checks/gate_checks.tcl 
 	export $(GRADE_136); $(call gate_check,subarray,$(GATE_BUILD)/subarray/final.odb,$(GATE_PROBE_160)/parasitics/slow_1p08V_125C.spef,,$(GATE_PROBE)/figures_136.log,$(GATE_PROBE_160)/timing/func/slow_1p08V_125C/effective.sdc); test $$? -eq 1
 	grep "^gate checks: clk_core period 7.3520 ns, sign-off's run 6.2500 ns" $(GATE_PROBE)/figures_136.log
 
+# the ID's revision field from tie cells of its own, one a bit, each read
+# by the register file's read mux
+.PHONY: revision-cells revision-cells-probe
+
+revision-cells: build/rx_core/synth.v build/rx_core/final.v flow/checks/revision_cells.py
+	for netlist in $(filter %.v,$^); do python3 flow/checks/revision_cells.py $$netlist || exit 1; done
+
+# the check must fail on a revision cell of the other polarity, on a missing
+# one and on one whose output is left open
+REVISION_PROBE = build/revision_cells_probe
+revision_cell = \\u_core_regs\.u_revision\.g_bit\[$(1)\]\.g_tie\.u_cell
+
+revision-cells-probe: build/rx_core/final.v flow/checks/revision_cells.py
+	@mkdir -p $(REVISION_PROBE)
+	sed -z 's/sg13g2_tielo\(\s*$(call revision_cell,1)\s*(\s*\.\)L_LO/sg13g2_tiehi\1L_HI/' $< > $(REVISION_PROBE)/swapped.v
+	python3 flow/checks/revision_cells.py $(REVISION_PROBE)/swapped.v > $(REVISION_PROBE)/swapped.log; test $$? -eq 1
+	grep "the field reads 0x03, not 0x01" $(REVISION_PROBE)/swapped.log
+	sed -z 's/sg13g2_tielo\s*$(call revision_cell,3)\s*([^;]*;//' $< > $(REVISION_PROBE)/removed.v
+	python3 flow/checks/revision_cells.py $(REVISION_PROBE)/removed.v > $(REVISION_PROBE)/removed.log; test $$? -eq 1
+	grep "bit 11: no cell" $(REVISION_PROBE)/removed.log
+	sed -z 's/\($(call revision_cell,4)\s*(\s*\.L_LO(\)[^)]*/\1revision_probe_open/' $< > $(REVISION_PROBE)/open.v
+	python3 flow/checks/revision_cells.py $(REVISION_PROBE)/open.v > $(REVISION_PROBE)/open.log; test $$? -eq 1
+	grep "bit 12: net revision_probe_open is left open" $(REVISION_PROBE)/open.log
+	@echo "revision cells probe: every bad netlist refused"
+
 # the top timed through the partition's views against flat timing, pin by
 # pin on the partition's boundary, on sign-off's parasitics; the views must
 # be written on the same extraction as sign-off's
@@ -587,7 +612,8 @@ sdc_slew_limit = grep -q '^set_max_transition 0.8000 \[current_design\]$$' $(1) 
 
 # one layout of each level is signed off at both grades, so both grades'
 # runs must have extracted the same parasitics as the views
-handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_SDCS) $(foreach level,subarray rx_core,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final_power.v build/scan/final/$(level).stil build/scan/final/$(level)_cells.csv)
+handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_SDCS) $(foreach level,subarray rx_core,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final_power.v build/scan/final/$(level).stil build/scan/final/$(level)_cells.csv) \
+    flow/checks/spare_table.py
 	@for run in $(HANDOFF_RUNS); do \
 	    jq -r '.inputs | to_entries[] | "\(.value)  \(.key)"' build/signoff/$$run/report.json | sha256sum --quiet -c - \
 	        || { echo "handoff: the inputs of $$run changed after its sign-off run" >&2; exit 1; }; \
@@ -597,8 +623,9 @@ handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_SDCS) $(foreach level,subarray rx
 	            || { echo "handoff: the views of $$level at $${corner#*:} are not on the extraction of $$run" >&2; exit 1; }; \
 	    done; \
 	done
-	rm -rf $(HANDOFF)
+	rm -rf $(HANDOFF) build/spares
 	mkdir -p $(HANDOFF)
+	$(MAKE) --no-print-directory spare-tables SPARE_TABLES=build/spares
 	@set -e; commit=$$(git rev-parse HEAD); \
 	if [ -n "$$(git status --porcelain --untracked-files=no -- . ':!runs/signoff.csv')" ]; then commit="$$commit dirty"; fi; \
 	echo "file,level,kind,corner or mode,release,commit,sha256" > $(HANDOFF)/MANIFEST; \
@@ -622,10 +649,15 @@ handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_SDCS) $(foreach level,subarray rx
 	    done; \
 	    add build/scan/final/$$level.stil $$level.stil $$level "stil scan description" shift; \
 	    add build/scan/final/$${level}_cells.csv $${level}_scan_cells.csv $$level "scan cells in shift order" shift; \
+	    add build/spares/spares_$$level.csv spares_$$level.csv $$level "spare cells with location, clock and ties" ""; \
+	    add build/spares/spares_$$level.rst spares_$$level.rst $$level "spare cells as a table" ""; \
 	    for run in $$level $${level}_160; do \
 	        add build/signoff/$$run/report.json $${run}_signoff.json $$level "sign-off report $$(jq -r .verdict build/signoff/$$run/report.json) of $$(jq -r .name build/signoff/$$run/report.json)" ""; \
 	    done; \
 	done
+	@add() { cp $$1 $(HANDOFF)/$$2; echo "$$2,$$3,$$4,$$5,$(HANDOFF_RELEASE),$$(sed -n 2p $(HANDOFF)/MANIFEST | cut -d, -f6),$$(sha256sum $(HANDOFF)/$$2 | cut -d' ' -f1)" >> $(HANDOFF)/MANIFEST; }; \
+	add build/spares/revision_rx_core.csv revision_rx_core.csv rx_core "revision field's constant cells and their twins" ""; \
+	add build/spares/revision_rx_core.rst revision_rx_core.rst rx_core "revision field's constant cells as a table" ""
 	@awk -F, 'NF != 7 { print "handoff: MANIFEST line " NR " has " NF " fields"; bad = 1 } END { exit bad }' $(HANDOFF)/MANIFEST
 	@for sdc in $(HANDOFF)/*.sdc; do $(call sdc_slew_limit,$$sdc) || exit 1; done
 	@echo "handoff: release $(HANDOFF_RELEASE), $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 1)) files in $(HANDOFF), commit $$(cut -d, -f6 $(HANDOFF)/MANIFEST | sed -n 2p)"
@@ -774,7 +806,7 @@ SIGNOFF_JOBS = 6
 SIGNOFF_OPTIONS =
 SIGNOFF_CONFIGS := subarray rx_core subarray_160 rx_core_160
 PROJECT_CHECKS := flat-timing view-check layout-check antenna-strict equiv-final xcheck xcheck-final scan-shift-final scan-capture-final memory-power rounding \
-    power-targets gate-checks
+    power-targets gate-checks revision-cells spare-check spare-reach
 GRADE_CHECKS := flat-timing timing-classes view-check gate-checks
 
 signoff: gds views
@@ -971,3 +1003,88 @@ fe-stream-report: $(FE_DATABASE) flow/rx_core/fe_stream_report.tcl
 	PARASITICS=$(if $(filter placed,$(FE_STAGE)),placement,$(if $(filter global_routing,$(FE_STAGE)),global_routing,$(FE_SPEF))) \
 	$(PNR) flow/rx_core/fe_stream_report.tcl > build/rx_core/fe_stream_$(FE_STAGE).log 2>&1 || { tail -20 build/rx_core/fe_stream_$(FE_STAGE).log; false; }
 	@grep -h "^fe stream:" build/rx_core/fe_stream_$(FE_STAGE).log
+
+# spares: the reach from every register to the spare modules with the
+# routing room around them, the record against each routed database, and
+# the hand-off tables; SPARE_OUT takes the reports and logs elsewhere
+.PHONY: spare-reach spare-reach-probe spare-check spare-check-probe spare-tables
+SPARE_LEVELS := subarray rx_core
+SPARE_OUT = build
+SPARE_PROBE = build/spare_probe
+SPARE_TABLES = doc/integration
+SPARE_TABLE_RUN = commit $(shell git rev-parse --short HEAD)
+SPARE_LEFS = --lef-list build/tech/lef.list --lef build/subarray/subarray.lef
+
+# LEVEL, DEF, record, guides
+spare_reach = python3 flow/checks/spare_reach.py --level $(1) --def $(2) --record $(3) --guide $(4) $(SPARE_LEFS) \
+	--routing-script flow/common/global_routing.tcl
+
+spare-reach: $(foreach level,$(SPARE_LEVELS),build/$(level)/final.def build/$(level)/global_routing.guide) build/subarray/subarray.lef \
+    flow/checks/spare_reach.py flow/checks/congestion_map.py
+	@failed=0; \
+	for level in $(SPARE_LEVELS); do \
+	    mkdir -p $(SPARE_OUT)/$$level; \
+	    $(call spare_reach,$$level,build/$$level/final.def,build/$$level/spares.csv,build/$$level/global_routing.guide) \
+	        --out $(SPARE_OUT)/$$level/spare_reach.txt || failed=1; \
+	done; \
+	exit $$failed
+
+# the reach must fail when all modules but one are broken, and the report
+# must refuse a record line that it cannot parse and a missing guide file
+spare-reach-probe: build/subarray/final.def build/subarray/global_routing.guide build/subarray/subarray.lef flow/checks/spare_reach.py
+	rm -rf $(SPARE_PROBE)/reach
+	mkdir -p $(SPARE_PROBE)/reach
+	sed 's/\bspare_\([1-9][0-9]*\)_nand2\b/probe_\1_nand2/g' build/subarray/final.def > $(SPARE_PROBE)/reach/broken.def
+	$(call spare_reach,subarray,$(SPARE_PROBE)/reach/broken.def,build/subarray/spares.csv,build/subarray/global_routing.guide) \
+	    --out $(SPARE_PROBE)/reach/broken.txt 2> $(SPARE_PROBE)/reach/broken.err; test $$? -eq 1
+	grep "^spare reach: FAIL subarray: [0-9]* registers beyond 200 um of a complete module" $(SPARE_PROBE)/reach/broken.err
+	grep "^  spare_1  .* incomplete: spare_1_nand2 missing" $(SPARE_PROBE)/reach/broken.txt
+	awk -F, 'NR == 3 { NF = 5 } 1' OFS=, build/subarray/spares.csv > $(SPARE_PROBE)/reach/short_line.csv
+	$(call spare_reach,subarray,build/subarray/final.def,$(SPARE_PROBE)/reach/short_line.csv,build/subarray/global_routing.guide) \
+	    > /dev/null 2> $(SPARE_PROBE)/reach/short_line.err; test $$? -eq 2
+	grep "cannot check: record .*short_line.csv line 3: cannot parse 5 fields" $(SPARE_PROBE)/reach/short_line.err
+	$(call spare_reach,subarray,build/subarray/final.def,build/subarray/spares.csv,$(SPARE_PROBE)/reach/missing.guide) \
+	    > /dev/null 2> $(SPARE_PROBE)/reach/missing.err; test $$? -eq 2
+	grep "cannot check: guide .*missing.guide: No such file or directory" $(SPARE_PROBE)/reach/missing.err
+	@echo "spare reach probe: every bad input refused"
+
+# every spare of the record in each final database
+spare-check: build/subarray/final.odb build/rx_core/final.odb flow/checks/spare_check.tcl flow/common/spares.tcl
+	@failed=0; \
+	for level in $(SPARE_LEVELS); do \
+	    mkdir -p $(SPARE_OUT)/$$level; \
+	    DATABASE=build/$$level/final.odb SPARES=build/$$level/spares.csv STAGE=finish \
+	        $(PNR) flow/checks/spare_check.tcl > $(SPARE_OUT)/$$level/spare_check.log 2>&1 || failed=1; \
+	    grep -h "^spares:" $(SPARE_OUT)/$$level/spare_check.log || tail -3 $(SPARE_OUT)/$$level/spare_check.log; \
+	done; \
+	exit $$failed
+
+# the check must refuse a spare removed, resized, moved, unfixed or taken
+# off its tie, each changed in the partition's final database as read, which
+# is never written back
+SPARE_BREAKS := remove:spare_0_nand2 resize:spare_1_nand2 move:spare_2_inv unfix:spare_3_flop0 untie:spare_4_xor2
+
+spare-check-probe: build/subarray/final.odb tests/spares/break_spares.tcl flow/common/spares.tcl
+	rm -rf $(SPARE_PROBE)/check
+	mkdir -p $(SPARE_PROBE)/check
+	@for case in $(SPARE_BREAKS); do \
+	    mode=$${case%:*}; log=$(SPARE_PROBE)/check/$$mode.log; \
+	    BREAK=$$mode SPARE=$${case#*:} DATABASE=build/subarray/final.odb SPARES=build/subarray/spares.csv \
+	        $(PNR) tests/spares/break_spares.tcl > $$log 2>&1; \
+	    test $$? -eq 1 || { echo "spare check probe: the check passed with $$case" >&2; exit 1; }; \
+	    grep "spares: 1 faults among [0-9]* spares after break $$mode$$" $$log || exit 1; \
+	done
+	grep "^spares: spare_0_nand2 is missing$$" $(SPARE_PROBE)/check/remove.log
+	grep "^spares: spare_1_nand2 is sg13g2_nand2_2, not sg13g2_nand2_1$$" $(SPARE_PROBE)/check/resize.log
+	grep "^spares: spare_2_inv moved to (" $(SPARE_PROBE)/check/move.log
+	grep "^spares: spare_3_flop0 is PLACED, not fixed$$" $(SPARE_PROBE)/check/unfix.log
+	grep "^spares: spare_4_xor2/A is not on spare_4_tielo0" $(SPARE_PROBE)/check/untie.log
+	@echo "spare check probe: every broken spare refused"
+
+# table of every spare of each level, and of the top's revision cells, for
+# the hand-off
+spare-tables: $(foreach level,$(SPARE_LEVELS),build/$(level)/final.def) build/subarray/subarray.lef flow/checks/spare_table.py flow/checks/spare_reach.py
+	@for level in $(SPARE_LEVELS); do \
+	    python3 flow/checks/spare_table.py --level $$level --def build/$$level/final.def --record build/$$level/spares.csv $(SPARE_LEFS) \
+	        --run "$(SPARE_TABLE_RUN)" --out $(SPARE_TABLES) || exit 1; \
+	done

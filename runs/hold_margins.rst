@@ -297,3 +297,30 @@ loss that incremental routing caused at any endpoint (0.034 ns at an
 endpoint with +0.127 ns). In release 1.6 the margin did not bind, but a run
 in which the routed repair sets hold at the margin and the routing then
 moves that endpoint could end below zero; 0.04 ns would cover it.
+
+Release 1.7: the partition's routed hold margin
+-----------------------------------------------
+
+The partition last repairs hold in its routed repair (``eco.tcl``), after
+which only the incremental routing of the new and resized cells' nets
+changes its wires. The margin there must cover the largest hold slack that
+this routing takes from an endpoint. Release 1.6 measured 0.034 ns (at an
+endpoint with +0.127 ns), above its margin of 0.02 ns. The margin is now
+0.04 ns (``ROUTED_HOLD_MARGIN`` of the partition). ``make stage-difference``
+on the first trial layout with spares, repaired at 0.04 ns, found:
+
+======================== ============= ====================== ==========================
+level, stage             check         largest loss           where
+======================== ============= ====================== ==========================
+partition, routed repair hold, < 0.15  +0.040 ns (at +0.148)  output cfg_rdata[24]
+partition, routed repair hold, < 0.15  +0.011 ns              bank 1 A_DIN[7] (others)
+======================== ============= ====================== ==========================
+
+The largest loss equals the new margin and came at an output whose slack
+before the routing was +0.148 ns, far from where repair stops. Among the
+internal classes the largest loss was 0.011 ns. The margin covers both
+releases' largest losses, with no headroom over this layout's, which is
+listed as a weakness: a layout in which repair stops an output at the
+margin and the routing then takes 0.040 ns more would end at 0. The
+release run's figures are in the record run's section below.
+
