@@ -47,6 +47,7 @@ def main():
     chains = max(int(row["chain"]) for row in rows) + 1
     lengths = [0] * chains
     registers = {}
+    spares = []
     previous = 0
     for index, row in enumerate(rows):
         chain = int(row["chain"])
@@ -54,6 +55,11 @@ def main():
             sys.exit(f"capture_map: {cells_csv} is not in chain order at flop {index}")
         previous = chain
         lengths[chain] += 1
+
+        # a spare flop holds no register and captures its tied D, 0
+        if row["register"].startswith("(spare) "):
+            spares.append(index)
+            continue
         match = BIT.match(row["register"])
         base, bit = (match.group(1), int(match.group(2))) if match else (row["register"], 0)
         if bit >= VALUE_BITS:
@@ -107,6 +113,8 @@ def main():
         add(f"  value = dut.{base};")
         for bit, index, invert in entries:
             add(f"  next_state[{index}] = {invert}value[{bit}];")
+    for index in spares:
+        add(f"  next_state[{index}] = 1'b0;")
     add("endtask")
     add("`endif")
     add("")
@@ -129,7 +137,7 @@ def main():
 
     with open(output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"capture_map: {chains} chains, {cells} cells in {len(registers)} registers, {len(found)} memories")
+    print(f"capture_map: {chains} chains, {cells} cells in {len(registers)} registers and {len(spares)} spare flops, {len(found)} memories")
 
 
 if __name__ == "__main__":

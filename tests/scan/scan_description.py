@@ -15,6 +15,7 @@ from chain_lengths import BUFFER, INVERTER, SCAN_FLOP, read_modules
 LATCH = re.compile(r"sg13g2_dl(?!ygate)")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp")
 REGISTER = re.compile(r"^(.*)\$_(DFFE?)_([NP])(?:([NP])([01]))?([NP])?_$")
+SPARE = re.compile(r"^spare_\d+_flop\d$")
 CLOCK = re.compile(r"create_clock\s+-name\s+(\S+)\s+-period\s+([0-9.]+)\s+\[get_ports\s+\{?(\w+)\}?\]")
 RESETS = {"subarray": ["rst_n"], "rx_core": ["rst_core_n", "rst_fabric_n"]}
 
@@ -152,6 +153,8 @@ def register_name(cell):
     complement: the scan flop resets to 0, so a register that resets to 1
     is kept inverted"""
     parts = cell.split("/")
+    if SPARE.match(parts[-1]):
+        return "(spare) " + ".".join(parts), False
     match = REGISTER.match(parts[-1])
     if match is None:
         raise DescriptionError(f"flop {cell} carries no register name")
