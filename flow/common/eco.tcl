@@ -41,8 +41,12 @@ global_route -start_incremental
 # takes the pin away from the diode beside it, which the router cannot see
 # (one antenna fault at sign-off on cfg_addr[3])
 set full_repair [expr {$::env(ECO_REPAIR) eq "full"}]
+# scan_en is held at its functional constant, under which repair sees no
+# slew on its tree (9 scan enable pins at 0.815 ns at sign-off)
 if {$full_repair} {
+    unset_case_analysis [get_ports scan_en]
     repair_design -cap_margin $::env(ROUTED_CAP_MARGIN) -slew_margin $::env(ROUTED_SLEW_MARGIN)
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # setup on the routed wires, outputs included; the wires of new and moved
