@@ -413,4 +413,7 @@ nodes for pins of the tie, so 90 nets read as unannotated; the nets are now
 named ``spare_<k>_<tie>_net``. The timer holds a clock gate's output at 0
 when its enable is tied low, whatever the test enable, so the spare flops
 had no clock in either mode and the scan inputs after them were
-unconstrained; the spare gates' enables are tied high (spare cells record).
+unconstrained. The spare gates' enables are tied high, which clocks every
+spare flop in functional mode and puts the top's own logic over its power
+goal; an enable held by the module's first flop was tried and left open
+(spare cells record).

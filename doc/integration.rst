@@ -330,7 +330,8 @@ are live. They are clocked from the level's clock through the module's
 gate, reset from the level's reset tree, scan-enabled by ``scan_en`` and
 linked into the chains, and only their D pins are tied. The gate's
 functional enable is tied high, so the flops are clocked and timed in both
-modes like every other register. The tables ``spares_subarray.csv`` and
+modes like every other register (a tied-low enable leaves them unclocked
+for the timer, spare cells record). The tables ``spares_subarray.csv`` and
 ``spares_rx_core.csv`` give every spare with its location.
 
 ID's revision field ([15:8]) comes from eight tie cells

@@ -239,6 +239,45 @@ bank power          ``memory-power``          the history banks' power counted f
                                               access energy and on activity without the memory pins)
 =================== ========================= ======================================================= ==============================
 
+Spare cells and the revision field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 adds these checks to ``make signoff``. Each is shown failing on
+a bad input by its probe, which the record run runs after ``make signoff``.
+
+=================== ========================= =======================================================
+check               target                    what it checks, and its probe
+=================== ========================= =======================================================
+spares in place     ``spare-check``           every spare of the level's record present in the final
+                                              database, unmoved, fixed, of its own cell and on its
+                                              ties; the same check ends every layout stage. The probe
+                                              (``spare-check-probe``) removes, resizes, moves, unfixes
+                                              and unties one spare each
+spare reach         ``spare-reach``           every register within 200 um of a complete module,
+                                              the distance to each spare type by unit and for the
+                                              capture rows, and the global route's use of Metal2 to
+                                              Metal5 around each module. The probe breaks all modules
+                                              but one, cuts a record line and drops the guides
+revision cells      ``revision-cells``        the eight bits of ID's revision field on their own tie
+                                              cells, each with one load into the read mux, reading
+                                              0x01, in the synthesized and routed top. It failed on
+                                              release 1.6's routed netlist (no such cells); the probe
+                                              swaps, removes and opens one cell each
+clock gates         ``gate-checks``           spare gates on their own module's tie with the test
+                                              enable from scan_en and the gated clock to exactly
+                                              their four flops, reported apart; on the first layout
+                                              with spares and the old check, every spare gate
+                                              failed. The probe adds a tied functional enable and
+                                              spare enables on another module's tie and on a
+                                              functional net
+=================== ========================= =======================================================
+
+Scan shift, scan capture and the four-state check run on netlists with the
+spare flops in the chains; a spare flop is listed in the scan description
+as a ``(spare)`` cell with no RTL register, and capture expects it to take
+its tied D of 0. The equivalence check proves both routed netlists with
+spares equal to the RTL with ``scan_en`` at 0.
+
 Mutants
 -------
 

@@ -65,19 +65,9 @@ record fails, as does a gate named like a spare but not in the record and a
 recorded gate that the database does not hold.
 
 On the first routed layouts with spares, with sign-off's slow parasitics of
-the same layouts, both levels passed at 136 MHz::
-
-    gate checks: subarray passed, 82 gates, worst enable slack +0.696 ns at the slow corner, 30 spare gates on their own ties
-    gate checks: rx_core passed, 47 gates, worst enable slack +2.715 ns at the slow corner, 16 spare gates on their own ties
-
-and at 160 MHz::
-
-    gate checks: subarray passed, 82 gates, worst enable slack +0.696 ns at the slow corner, 30 spare gates on their own ties
-    gate checks: rx_core passed, 47 gates, worst enable slack +1.646 ns at the slow corner, 16 spare gates on their own ties
-
-The partition's spare gates see their clock at 0.975 to 1.165 ns. At the top
-the 14 on clk_core see it at 1.915 to 1.976 ns and the two on clk_fabric at
-0.790 ns.
+the same layouts, both levels passed at both grades; on the layout before the check knew the spares (record run 24,
+commit 998731d) every spare gate failed (``enable not timed``). The release
+figures are in the make_signoff run record.
 
 ``make gate-checks-probe`` also damages the spares. A copy of the partition
 with the first functional gate's enable on a new ``sg13g2_tielo`` failed on

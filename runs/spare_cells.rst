@@ -53,19 +53,33 @@ chain. dont_touch goes on the gates, the ties and the tie nets only, since
 the chain stitch, the clock tree and the reset tree reconnect the flops and
 the gate (SC-1).
 
-The clock gate's functional enable is tied high, not low as planned. With
-the enable on a tielo the timer holds the gated clock at 0 in every mode:
-it takes the cell's output as CLK and GATE and leaves out the test enable,
-so even in scan shift (scan_en = 1) the spare flops had no clock. In the
-first trial layout sign-off's constrained check then failed in both modes
-on the 27 scan inputs that follow a module's last spare flop in a chain,
-and listed the spare flops' own pins as timed in no mode. Tied high, the
-gate passes the clock in both modes, so the spare flops are timed like
-every other register and their successors are constrained. The cost is the
-clock of four flops a module in functional mode (their D pins are tied, so
-their outputs never toggle); it is measured below. An ECO that takes a
-flop into use rewires its D and Q and, where the new register is gated,
-moves the enable from its tie to the new enable.
+The clock gate's functional enable is tied high, not low as planned, and
+this costs the top's own logic its power goal. Three enables were tried:
+
+- Tied low (the plan): the timer holds the gated clock at 0 in every mode.
+  It takes the cell's output as CLK and GATE and leaves out the test
+  enable, so even in scan shift (scan_en = 1) the spare flops had no clock.
+  On the first trial layout sign-off's constrained check failed in both
+  modes on the 27 scan inputs that follow a module's last spare flop in a
+  chain, and listed the spare flops' own pins as timed in no mode.
+- Tied high (this release): the gate passes the clock in both modes, so the
+  spare flops are timed like every other register and their successors are
+  constrained, and every sign-off check passes. The four flops of every
+  module are clocked in functional mode, although their outputs never
+  toggle (D tied): the partition reads 20.03 mW, and the top's own logic
+  6.44 mW in record run 25 against its goal of 6.30 mW.
+- Held by the module's first flop (D tied low, so reset closes the gate):
+  on a trial layout the partition passed sign-off's structure, crossings,
+  parasitics, electrical, slack, constrained, exceptions, clocks and power
+  checks at 19.20 mW (0.83 mW below tied high), but the top routed with its
+  setup at -0.80 ns in the flow's own reading (u_subarray_align's read
+  code, +0.12 ns at global route), and there was no time left in the
+  release for a top that meets timing with it. The change (spare stage,
+  clock-gate rule and capture expectation) is not in the release.
+
+An ECO takes a flop into use by rewiring its D and Q and, for a gated
+register, moving the gate's enable from ``spare_<k>_tiehi0_net`` to the new
+enable.
 
 Reach and grid
 --------------
