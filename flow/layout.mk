@@ -649,7 +649,7 @@ handoff: $(VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_SDCS) $(foreach level,subarray rx
 	    done; \
 	    add build/scan/final/$$level.stil $$level.stil $$level "stil scan description" shift; \
 	    add build/scan/final/$${level}_cells.csv $${level}_scan_cells.csv $$level "scan cells in shift order" shift; \
-	    add build/spares/spares_$$level.csv spares_$$level.csv $$level "spare cells with location, clock and ties" ""; \
+	    add build/spares/spares_$$level.csv spares_$$level.csv $$level "spare cells with their locations and ties" ""; \
 	    add build/spares/spares_$$level.rst spares_$$level.rst $$level "spare cells as a table" ""; \
 	    for run in $$level $${level}_160; do \
 	        add build/signoff/$$run/report.json $${run}_signoff.json $$level "sign-off report $$(jq -r .verdict build/signoff/$$run/report.json) of $$(jq -r .name build/signoff/$$run/report.json)" ""; \
