@@ -321,6 +321,10 @@ before the routing was +0.148 ns, far from where repair stops. Among the
 internal classes the largest loss was 0.011 ns. The margin covers both
 releases' largest losses, with no headroom over this layout's, which is
 listed as a weakness: a layout in which repair stops an output at the
-margin and the routing then takes 0.040 ns more would end at 0. The
-release run's figures are in the record run's section below.
+margin and the routing then takes 0.040 ns more would end at 0.
+
+In record run 26 (commit 52471a3) the routed repair at 0.04 ns left the
+partition's hold at +0.086 ns in the flow and +0.087 ns at sign-off, and
+``make stage-difference`` found the largest loss after the repair at
++0.013 ns (bank 2 A_ADDR[2]), within the margin.
 

@@ -168,3 +168,97 @@ spares stays within release 1.4's goals: about 18.98 mW a partition and
 
 The ceilings above are this release's and are not changed after the first
 layout run.
+
+Measured (record run 26)
+------------------------
+
+Record run 26 (commit 52471a3) built both levels with the spares from a
+clean checkout; release run 27 rebuilt them. Every stage's spare check
+passed (``spares: 510 spares in place after finish`` and ``280`` at the
+top), as did ``make spare-check`` and ``make spare-reach``.
+
+=========================================== ============ ============ ============ ============
+figure                                      subarray     subarray     rx_core      rx_core
+                                            estimate     measured     estimate     measured
+=========================================== ============ ============ ============ ============
+modules                                     30           30           16           16
+spare cells                                 510          510          280          280
+tree, reset and scan-enable buffers added   46           -23 (tree    25           82 (tree +61,
+                                                         -44, reset                reset and
+                                                         and scan                  scan enable
+                                                         enable +21)               +21)
+placed cells, all classes, over release 1.6 +556 (plan)  +459         +305 (plan)  +646
+placed cells (ceiling)                      25,999       25,825       9,159        9,358, missed
+spare area (um2)                            12,357       12,356       6,648        6,648
+power added at 136 MHz (mW)                 0.25         1.31         1.12         6.16 (0.91
+                                                                                   own logic)
+chains (flops)                              10 x 447     446 to 447   5 x 386,     5 x 386,
+                                                                      1 x 105      1 x 105
+=========================================== ============ ============ ============ ============
+
+The power estimate took the spare gates as closed (6 uW a clock pin). With
+the enable tied high every spare flop is clocked: the partition's clock
+power rose by 0.77 mW and its sequential power by 0.68 mW over release 1.6
+(120 flops and 30 gates), and the top's own clock and sequential power by
+0.47 and 0.36 mW (64 flops and 16 gates). The top's cells beyond its spares
+are mostly hold buffers at the partition inputs (+162 over release 1.6),
+whose hold requirement grew with the partition's clock insertion (1.245 to
+1.372 ns at the slow corner, with 30 gates and 120 flops more on its tree),
+and repair on the final sum's paths of the new synthesized netlist. On
+trial layouts the same flow gave the top 9,005 to 9,414 cells.
+
+Reach
+~~~~~
+
+From each register's centre to the centre of the nearest complete module
+(``make spare-reach``, run 26):
+
+======================================= ========= ========== ========== =========================================
+group                                   registers worst (um) 95th (um)  worst register
+======================================= ========= ========== ========== =========================================
+subarray, all                           4,349     185.8      145.1      u_eigen_tracker.accumulators[8]
+subarray, capture rows (banks 0 and 1)  64        151.4      150.9      captured_word[22]
+subarray, capture rows (banks 2 and 3)  64        177.4      172.1      captured_word[15] at x = 275 um
+subarray, u_combiner                    829       177.2      133.9      ps_data[7], north edge
+rx_core, all                            1,971     175.6      143.0      u_subarray_align captured[0]
+rx_core, clk_fabric to a clk_fabric     97        311.6      291.8      u_cdc_bridge.fabric_read_data[20]
+module
+======================================= ========= ========== ========== =========================================
+
+The worst distance to the nearest cell of each type is 172.9 um (flop) to
+192.7 um (delay cell) in the partition and 164.6 to 185.0 um at the top.
+23 of the top's 97 clk_fabric registers lie beyond 200 um of a clk_fabric
+module, though within 200 um of a clk_core one; the rule counts a module of
+any clock, so this is listed, not failed. Moving the two fabric modules
+east on a trial brought the worst to 203 um and the top to 9,260 cells, so
+they stayed over the first half of the AHB-Lite ports.
+
+Routing room
+~~~~~~~~~~~~
+
+The global route's use of the tracks in a window 20 um beyond each module
+(used over available, Metal2 to Metal5) is at most 0.37, 0.50, 0.56 and
+0.58 in the partition and 0.51, 0.79, 0.67 and 0.79 at the top (spare_6
+and spare_7, in the strip's densest columns). The channel modules' windows
+hold Metal2 edges without tracks beside the banks' pins, where the banks
+block Metal2; their totals stay at 0.11 to 0.36.
+
+What failed
+~~~~~~~~~~~
+
+- The first trial partition: sign-off's parasitics check, on tie nets named
+  like their instances (fixed by the ``_net`` names).
+- The same trial: the constrained check, with the enables tied low (fixed
+  by tying them high, at the power cost above).
+- Trial run 24: scan capture and the scan description on spare flops with
+  no register, the clock-gate check on every spare gate, the top's cells
+  (9,410). The first two were mended; setup repair at global route on
+  failing paths only brought that top to 9,005 cells.
+- Record run 25: sign-off's electrical check, on nine of the partition's
+  scan enable pins at 0.815 ns, which the routed repair could not see under
+  scan_en's constant (mended), and five of the top's pins at 0.912 ns, which
+  the rebuilt top of run 26 no longer had.
+- Record run 26: ``make handoff``, on the spare tables' MANIFEST kind with
+  commas (mended in commit 8f9eea2, which release run 27 builds), and
+  ``make power-targets`` on the top's own logic (6.39 mW) and cells (9,358),
+  which stay open.
