@@ -635,3 +635,63 @@ Log excerpt of run 23::
     run 23 after handoff-timing GRADE=136 exit 0 wall 20 s
     run 23 after handoff-timing GRADE=160 exit 0 wall 19 s
     handoff timing: 8 differences over 5 ps, 0 failures
+
+Release 1.7
+-----------
+
+Release 1.7 adds spare modules to both levels and takes ID's revision field
+from tie cells (spare cells record). Each run below starts from a clean
+checkout with an empty build folder.
+
+================== ======= ======================== ====== =================================================
+run                commit  options                  wall   result
+================== ======= ======================== ====== =================================================
+24 (trial)         998731d none                     3,864  sign-off's checks passed on all four
+                                                           configurations but the record check (new
+                                                           layouts); scan capture (spare flops without a
+                                                           register), the clock-gate check (spare gates
+                                                           before their rule) and the power targets (top
+                                                           9,410 cells, ceiling 9,159) failed
+25 (record)        d2be957 ``--record``             4,252  sign-off's electrical check failed on both
+                                                           levels: 9 scan enable pins of the partition at
+                                                           0.815 ns and 5 pins of the top at 0.912 ns; the
+                                                           top's own logic at 6.44 mW
+26 (record)        52471a3 ``--record``             4,359  PASS on all four configurations; every project
+                                                           check passed at both grades but power targets
+                                                           (top's own logic 6.39 mW, 9,358 cells);
+                                                           runs/signoff.csv taken from it (commit a7b5be6)
+27 (release)       8f9eea2 ``--release``            3,173  PASS on all four configurations; the same
+                                                           project checks passed and power targets failed
+                                                           the same; after it handoff (48 files, release
+                                                           1.7), handoff-timing at both grades and four
+                                                           probes passed
+================== ======= ======================== ====== =================================================
+
+Run 26's figures: setup +0.333 and +1.018 ns at 136 MHz, +0.159 and
++0.161 ns at 160 MHz (partition and top), hold +0.087 and +0.072 ns, power
+20.035 and 86.532 mW at 136 MHz and 23.632 and 101.999 mW at 160 MHz, flat
+timing +0.898 / +0.072 ns at 136 MHz and +0.159 / +0.072 ns at 160 MHz, the
+view check 2.9 ps, power targets 7 of 9, placed cells 25,825 and 9,358. The
+banks' power was counted again by sign-off 1.6d (0.26 mW a partition at
+136 MHz), so the tool row stays. After ``make signoff`` run 26's checkout
+ran the release 1.6 list of targets and the new probes, each with exit
+status 0, but ``make handoff``, which stopped on the spare tables' MANIFEST
+kind with commas (mended in 8f9eea2), and ``correlation`` at both grades and
+``global-route-correlation``, which exit 1 as they must while the output
+ports and the global route's datapath rows stay outside their bounds.
+The spare tables target did not run under its given log name and was run
+by hand on run 26's build for the committed tables.
+
+Run 27 rebuilt run 26's layouts byte for byte (``final.def`` and
+``final.gds`` of both levels), and its sign-off figures equal run 26's.
+
+Log excerpt of run 27::
+
+    SIGNOFF PASS subarray: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rx_core: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS subarray_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rx_core_160: 31 passed; not applicable: frozen, rebuilt, faults
+    FAIL  top's own logic                         6.394 <=      6.300 mW
+    FAIL  top placed cells                        9,358 <=      9,159 cells
+    handoff: release 1.7, 48 files in build/handoff, commit 8f9eea2d357ac3a89522f954fc3232246d5e7aa9
+

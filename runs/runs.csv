@@ -154,3 +154,7 @@ make_signoff 26,subarray,record 136 MHz,0.333,0.000,0.087,0,0,501473
 make_signoff 26,subarray_160,record 160 MHz,0.159,0.000,0.087,0,0,501473
 make_signoff 26,rx_core,record 136 MHz,1.018,0.000,0.072,0,0,207567
 make_signoff 26,rx_core_160,record 160 MHz,0.161,0.000,0.072,0,0,207567
+make_signoff 27,subarray,release 136 MHz,0.333,0.000,0.087,0,0,501473
+make_signoff 27,subarray_160,release 160 MHz,0.159,0.000,0.087,0,0,501473
+make_signoff 27,rx_core,release 136 MHz,1.018,0.000,0.072,0,0,207567
+make_signoff 27,rx_core_160,release 160 MHz,0.161,0.000,0.072,0,0,207567

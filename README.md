@@ -8,46 +8,44 @@ combine their elements with 8-bit complex weights. The top (`rx_core`) keeps
 the common frame timeline, generates the pilot code, aligns and adds the four
 partial sums and carries a 32-bit AHB-Lite slave on the fabric clock.
 
-Release 1.6 keeps release 1.5's RTL, function, dies and both grades, and
-changes how the layout is built: the router's own routed timing now agrees
-with sign-off's, every net is held to 0.8 ns of slew at every corner in both
-modes, and the margin that the old disagreement cost goes into the 160 MHz
-grade's setup. The routed stages read an extraction made as sign-off makes
-it (the kit's rules, the technology LEF's cut resistances, each corner on
-its own capacitance), in the open extractor, which stands in for the
-router's; the constraints are read again on every stage's wires; the
-estimates before routing use layer values fitted to routed layouts; and the
-routed repair aims at the setup goal plus 0.03 ns where it aimed at 0.45 ns
-(runs/correlation.rst, runs/hold_margins.rst). Release 1.5's layouts, with
-102 partition nets over 0.8 ns, pass only under the lock of their own
-release.
+Release 1.7 keeps release 1.6's function cycle for cycle, its dies and both
+grades, and adds spare cells to the base layers of both levels, so that a
+late fix can be made in metal and vias alone: 30 modules in each partition
+and 16 at the top (2 on `clk_fabric`), 17 cells each (nine gates, a clock
+gate, four live scan flops and three ties), on a grid that keeps every
+register within 200 um of a module. ID's revision field [15:8] comes from
+eight tie cells, each read by the register file's read mux, so a
+metal-only release can bump it; ID still reads 0x52580102
+(runs/spare_cells.rst, doc/integration.rst).
 
 ![routed core](doc/figures/rx_core_routed.png)
 
-The routed core of release 1.6: four partitions with their memory columns
+The routed core of release 1.7: four partitions with their memory columns
 on the outer edges around the top's strip; the supply grid is drawn faint
-under the signal wires (record run 22, commit b52f586, whose layouts the
-release run rebuilt unchanged).
+under the signal wires (record run 26, commit 52471a3, whose layouts the
+release run rebuilt).
 
-Release 1.6 is commit 075399d. `make signoff SIGNOFF_OPTIONS=--release`
+Release 1.7 is commit 8f9eea2. `make signoff SIGNOFF_OPTIONS=--release`
 from a clean checkout of it, with an empty build folder, gave `SIGNOFF PASS`
-on subarray, rx_core, subarray_160 and rx_core_160, and every project check
-of `make signoff` passed at both grades; after it, `make handoff` (MANIFEST
-release 1.6) and `make handoff-timing` at both grades passed on that build
-(run 23 of runs/make_signoff.rst). The figures were recorded first by run 22
-(commit b52f586), whose layouts the release run rebuilt byte for byte (DEF
-and GDS of both levels). Both grades are signed off. Release 1.5 (commit
-e5c6663) and earlier releases stay buildable at their commits; release
-1.5's layouts pass only under the lock of their own release. Two mistakes in
-release 1.6's new measurement targets were mended after the release commit
-(runs/make_signoff.rst, Release 1.6); the release run does not run them.
+on subarray, rx_core, subarray_160 and rx_core_160 (run 27 of
+runs/make_signoff.rst, wall 3,173 s). Every project check of `make signoff`
+passed at both grades but `make power-targets`, which fails on two of
+release 1.4's targets at the top (its own logic at 6.39 mW against 6.30 mW
+and 9,358 placed cells against 9,159), so `make signoff` exits 2; both stay
+open below. After it, `make handoff` (48 files, MANIFEST release 1.7) and
+`make handoff-timing` at both grades passed on that build, as did the
+probes of the spare, reach, revision and clock-gate checks. The figures
+were recorded first by run 26 (commit 52471a3), whose layouts the release
+run rebuilt byte for byte (DEF and GDS of both levels). Release 1.6 (commit
+075399d) and earlier releases stay buildable at their commits.
 
-CI (`bash .ci/run`) passed on clean clones of commits c255cdd, 075399d and 0c1b0b8 with an
-empty HOME: 10 passed, 0 failed, the bench and design checks at both grades
-among them.
+CI (`bash .ci/run`) passed on clean clones of commits d2be957, a7b5be6 and
+8f9eea2 with an empty HOME: 10 passed, 0 failed, the bench and design checks
+at both grades among them.
 
 | release | commit | what changed |
 | --- | --- | --- |
+| 1.7 | 8f9eea2 | spare modules in both levels' base layers (30 a partition, 16 at the top, every register within 200 um), ID's revision field from eight tie cells changeable in metal, the partition's routed hold margin 0.04 ns, setup repair at global route on failing paths only |
 | 1.6 | 075399d | a flow that agrees with sign-off: routed extraction as sign-off makes it, constraints read on every stage's wires, fitted estimates, a 0.8 ns slew limit on every net, routed setup margin 0.13 ns where it was 0.45; the 160 MHz grade at +0.356 / +0.420 ns |
 | 1.5 | e5c6663 | a 160 MHz speed grade beside 136 MHz on one layout of each level: synthesis and layout at 6.25 ns, early bank read clocks and capture rows at the banks, the tracker's read index and the combiner's frame restart registered a cycle early, planned fe stream repeaters, a planned scan enable tree at the top |
 | 1.4 | ec58957 | power 21% lower at both levels at the same function: operand isolation in the correlators and the tracker, clock gates on low-duty registers, the top's alignment line as a ring; rounding folded into the RTL; fixed partition outline; hold margins derived from the router against sign-off and flat timing; routed setup repair at both levels |
@@ -58,120 +56,108 @@ among them.
 
 ## Targets and results
 
-Release 1.5 (run 21) beside release 1.6 (record run 22, rebuilt unchanged
-by release run 23) at both grades, one layout of each level timed at both.
+Release 1.6 (record run 22) beside release 1.7 (record run 26, rebuilt by
+release run 27) at both grades, one layout of each level timed at both.
 Timing is extracted, with 5% OCV and each grade's setup uncertainty
 (0.221 ns at 136 MHz, 0.1875 ns at 160 MHz). Setup is at the slow corner and
-hold at the fast corner. Release 1.4's goals hold at 136 MHz; from release
-1.6 the 160 MHz configurations have a setup goal of +0.100 ns too.
+hold at the fast corner. Release 1.4's goals hold at 136 MHz, and the
+160 MHz configurations have a setup goal of +0.100 ns.
 
-| target | limit | subarray 1.5 @136 | subarray 1.6 @136 | subarray 1.5 @160 | subarray 1.6 @160 | rx_core 1.5 @136 | rx_core 1.6 @136 | rx_core 1.5 @160 | rx_core 1.6 @160 |
+| target | limit | subarray 1.6 @136 | subarray 1.7 @136 | subarray 1.6 @160 | subarray 1.7 @160 | rx_core 1.6 @136 | rx_core 1.7 @136 | rx_core 1.6 @160 | rx_core 1.7 @160 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
-| setup slack | >= +0.100 ns (1.5 @160: >= 0) | +0.289 ns | +0.418 ns | +0.029 ns | +0.356 ns | +0.841 ns | +0.804 ns | +0.324 ns | +0.420 ns |
-| hold slack | >= 0 ns | +0.063 ns | +0.062 ns | +0.063 ns | +0.062 ns | +0.074 ns | +0.071 ns | +0.074 ns | +0.071 ns |
-| flat timing across the hierarchy, setup / hold | setup >= +0.100 ns at 160 (1.6); hold >= 0 | | | | | +0.556 / +0.045 ns | +0.723 / +0.062 ns | +0.029 / +0.045 ns | +0.206 / +0.062 ns |
-| top through the partition's views against flat | <= 25 ps | | | | | 8.0 ps | 2.9 ps | 8.0 ps | 2.9 ps |
-| worst slew at sign-off, slow corner | <= 0.8 ns | 1.872 ns (102 nets over) | 0.777 ns | same layout | same layout | 1.802 ns (250 nets over) | 0.692 ns | same layout | same layout |
-| power, workload, typical corner | @136: <= 20.50 / 88.30 mW | 18.64 mW | 18.73 mW | 21.97 mW | 22.09 mW | 80.31 mW | 80.38 mW | 94.63 mW | 94.76 mW |
-| power with the banks' hand count | @136: <= 22.04 / 94.47 mW | 20.19 mW | 20.28 mW | 23.79 mW | 23.92 mW | 86.51 mW | 86.58 mW | 101.92 mW | 102.05 mW |
-| top's own logic (power less four partitions) | @136: <= 6.30 mW | | | | | 5.76 mW | 5.48 mW | 6.74 mW | 6.39 mW |
-| static IR drop, worst rail | 2% / 1% | 0.095% | 0.077% | 0.113% | 0.091% | 0.039% | 0.035% | 0.046% | 0.041% |
-| clock skew, slow corner | | 0.231 ns | 0.264 ns | same layout | same layout | 0.144 ns | 0.126 ns | same layout | same layout |
-| clock insertion delay, slow corner | | 1.403 ns | 1.245 ns | same layout | same layout | 2.262 ns | 1.869 ns | same layout | same layout |
-| bank read clock ahead of its capture flops | 0.30 to 0.40 ns | 0.344 / 0.349 / 0.366 / 0.347 ns | 0.357 / 0.370 / 0.345 / 0.370 ns | same layout | same layout | | | | |
+| setup slack | >= +0.100 ns | +0.418 ns | +0.333 ns | +0.356 ns | +0.159 ns | +0.804 ns | +1.018 ns | +0.420 ns | +0.161 ns |
+| hold slack | >= 0 ns | +0.062 ns | +0.087 ns | +0.062 ns | +0.087 ns | +0.071 ns | +0.072 ns | +0.071 ns | +0.072 ns |
+| flat timing across the hierarchy, setup / hold | setup >= +0.100 ns; hold >= 0 | | | | | +0.723 / +0.062 ns | +0.898 / +0.072 ns | +0.206 / +0.062 ns | +0.159 / +0.072 ns |
+| top through the partition's views against flat | <= 25 ps | | | | | 2.9 ps | 2.9 ps | 2.9 ps | 2.9 ps |
+| worst slew at sign-off, slow corner | <= 0.8 ns | 0.777 ns | 0.655 ns | same layout | same layout | 0.692 ns | 0.714 ns | same layout | same layout |
+| power, workload, typical corner | @136: <= 20.50 / 88.30 mW | 18.73 mW | 20.03 mW | 22.09 mW | 23.63 mW | 80.38 mW | 86.53 mW | 94.76 mW | 102.00 mW |
+| power with the banks' hand count | @136: <= 22.04 / 94.47 mW | 20.28 mW | 21.58 mW | 23.92 mW | 25.46 mW | 86.58 mW | 92.73 mW | 102.05 mW | 109.30 mW |
+| top's own logic (power less four partitions) | @136: <= 6.30 mW | | | | | 5.48 mW | 6.39 mW (missed) | 6.39 mW | 7.47 mW |
+| static IR drop, worst rail | 2% / 1% | 0.077% | 0.074% | 0.091% | 0.087% | 0.035% | 0.043% | 0.041% | 0.051% |
+| clock skew, slow corner | | 0.264 ns | 0.252 ns | same layout | same layout | 0.126 ns | 0.243 ns | same layout | same layout |
+| clock insertion delay, slow corner | | 1.245 ns | 1.372 ns | same layout | same layout | 1.869 ns | 2.079 ns | same layout | same layout |
+| bank read clock ahead of its capture flops | 0.30 to 0.40 ns | 0.357 / 0.370 / 0.345 / 0.370 ns | 0.341 / 0.352 / 0.345 / 0.351 ns | same layout | same layout | | | | |
 | die | same as 1.4 | 1,410.72 x 873.18 um | same | same | same | 2,866.56 x 1,920.24 um | same | same | same |
-| starting utilization (partition; top's strip) | 53% +/- 1%; 30.8% +/- 1% | 53.2% | 53.2% | same layout | same layout | 31.7% | 31.7% | same layout | same layout |
-| cells, synthesized / placed | placed <= 25,443 / 8,854 | 19,991 / 24,774 | 19,991 / 25,366 | same layout | same layout | 5,502 / 8,525 | 5,502 / 8,712 | same layout | same layout |
-| combined samples / latency | >= 17.0 Msps (20.0 at 160); 8 cycles | | | | | 17.002 Msps, 8 | 17.002 Msps, 8 | 20.000 Msps, 8 | 20.000 Msps, 8 |
+| starting utilization (partition; top's strip) | 53% +/- 1%; 30.8% +/- 1% | 53.2% | 53.2% (+1.5 points of spares after placement) | same layout | same layout | 31.7% | 31.8% | same layout | same layout |
+| cells, synthesized / placed | placed <= 25,999 / 9,159 (1.6: 25,443 / 8,854) | 19,991 / 25,366 | 19,991 / 25,825 | same layout | same layout | 5,502 / 8,712 | 5,497 / 9,358 (missed) | same layout | same layout |
+| spare cells (modules) | | | 510 (30) | same layout | same layout | | 272 (16) and 8 revision twins | same layout | same layout |
+| reach, register to a complete module, worst / 95th percentile | <= 200 um | | 185.8 / 145.1 um | same layout | same layout | | 175.6 / 143.0 um (clk_fabric registers to a clk_fabric module: 311.6 um, 23 beyond 200) | same layout | same layout |
 | DRC, LVS, antenna, stricter antenna deck | clean | clean | clean | clean | clean | clean | clean | clean | clean |
 | line / branch coverage | >= 90% | 99.6% / 98.8% | 99.6% / 98.8% | 99.6% / 98.8% | 99.6% / 98.8% | 99.8% / 98.7% | 99.8% / 98.7% | 99.8% / 98.7% | 99.8% / 98.7% |
 | mutants caught, all / control | >= 85% / 70% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95% | 96.7% / 95% | 100% / 90% | 100% / 90% | 100% / 90% | 100% / 90% |
 | equivalence of the routed netlist | proved | proved | proved | (one netlist) | (one netlist) | proved | proved | (one netlist) | (one netlist) |
 
-The banks' hand count adds 1.55 mW a partition at 136 MHz and 1.82 mW at
-160 MHz over what sign-off counts (see Closed and open). The partition's
-narrowest path at 160 MHz is now the history read at a bank's capture flop
-(+0.356 ns); the combiner's digit select, +0.029 ns in release 1.5, reads
-+1.210 ns, its worst path now from pilot_block_start, since slew repair buffered
-the nand4_1 that drove its 104 fF.
+Two of release 1.4's targets are missed at the top and listed in Closed and
+open: its own logic draws 6.39 mW against 6.30 mW, because each spare clock
+gate's enable is tied high and so clocks its four spare flops (about
+0.75 mW of the top's 64), and it places 9,358 cells against the ceiling of
+9,159. The top's own cell count moved between 9,005 and 9,410 in the trial
+layouts with the same spares, with the repair at global route responding to
+the synthesized netlist of the revision change and to the partition's
+views; every spare cell and power figure is given by class below and in the
+spare cells record.
 
 ### The flow against sign-off
 
-The router's own slack at each timing class's worst endpoint (by sign-off)
-less sign-off's, after routing (the flow's final reading, which its routed
-repair also sees) and at global route (the stage's own estimates), record
-run 22. The bound is 10 ps after routing and 0.10 ns at global route; a
-negative difference is the router being stricter (runs/correlation.rst).
+At 160 MHz in record run 26 the router's routed slack at each internal
+timing class's worst endpoint equals sign-off's within 13 ps in setup (the
+top's front-end and demodulator inputs) and 3 ps in hold, as in release 1.6
+(runs/correlation.rst). The output ports differ by up to 0.106 ns
+(partition) and 0.208 ns (the top's scan outputs) with the router the
+stricter, and the top's demodulator and scan inputs read 0.043 and 0.063 ns
+stricter in hold, where the flow keeps its own margins. Global route reads
+the partition's datapath up to 0.351 ns and the top up to 0.407 ns away
+from the routed figures (target 0.10 ns, open).
 
-| class | partition @160, routed | partition @136, routed | partition @160, global route | top @160, routed | top @136, routed | top @160, global route |
-| --- | --- | --- | --- | --- | --- | --- |
-| setup, level worst | -0.007 | -0.123 (output) | +0.085 | -0.198 (output) | -0.006 | +0.142 |
-| setup, front-end stream | +0.007 | +0.007 | -0.138 | -0.007 | -0.007 | -0.242 |
-| setup, partition ports | -0.123 (outputs) | -0.123 (outputs) | -0.152 | -0.198 (outputs) | -0.198 (outputs) | +0.142 |
-| setup, history reads | -0.007 | -0.007 | +0.085 | | | |
-| setup, tracker multiply-accumulate | -0.000 | -0.000 | -0.173 | | | |
-| setup, tracker read and shifter | -0.000 | -0.000 | -0.193 | | | |
-| setup, combiner | +0.000 | +0.000 | -0.382 | | | |
-| setup, correlators | -0.000 | -0.000 | -0.212 | | | |
-| setup, clock-gate enables | +0.006 | +0.006 | +0.115 | -0.003 | -0.003 | +0.180 |
-| setup, demodulator ports | | | | -0.006 | -0.006 | -0.046 |
-| setup, top alignment and sum | | | | -0.000 | -0.000 | -0.141 |
-| setup, others | -0.001 | -0.001 | -0.036 | -0.000 | +0.000 | -0.352 |
-| hold, level worst | +0.000 | +0.000 | +0.060 | +0.003 | +0.003 | +0.001 |
-| hold, every other class | -0.000 to +0.000 | -0.000 to +0.000 | -0.006 to +0.060 | -0.060 to +0.003 | -0.060 to +0.003 | -0.025 to +0.098 |
-
-Every internal class agrees within 7 ps at both grades. The output ports
-differ by 0.12 to 0.20 ns: sign-off's output check takes its reference
-register's late clock arrival without reconvergence credit and the router
-the early arrival with credit, so the router is the stricter. The top's
-demodulator and scan inputs read 0.040 and 0.060 ns stricter in hold
-because the flow adds its own hold margins there. Global route reads the
-partition's dense datapath 0.17 to 0.38 ns worse than the routed wires and
-the top's long wires up to 0.35 ns worse or 0.18 ns better; that target
-(0.10 ns) is open.
-
-Repair margins of release 1.6 (release 1.5 in brackets):
+Repair margins of release 1.7 (release 1.6 in brackets where changed):
 
 | stage | partition | top |
 | --- | --- | --- |
 | placement, slew | the router's own allowance | the router's own allowance |
-| clock tree, setup / hold / slew | 0.20 ns (0.20) / 0.02 ns (0.06) / 10% (30%) | 0.20 ns (0.20) / 0.06 ns (0.06), +0.04 dm, +0.06 scan inputs / 30% (30%) |
-| global route, setup / hold / slew | 0.20 ns (0.20) / 0.02 ns (0.06) / 10% (30%), twice | 0.20 ns (0.20) / 0.06 ns, +0.04 dm, +0.06 scan inputs (same) / 30%, twice |
-| routed, setup / hold / slew, capacitance | 0.13 ns (0.45) / 0.02 ns (0.06) / 10% (10%), 10% (20%) | 0.13 ns (0.45, sizing only) / none / none |
+| clock tree, setup / hold / slew | 0.20 ns / 0.02 ns / 10% | 0.20 ns / 0.06 ns, +0.04 dm, +0.06 scan inputs / 30% |
+| global route, setup / hold / slew | 0.20 ns, on failing paths only (all paths) / 0.02 ns / 10%, twice | 0.20 ns, on failing paths only (all paths) / 0.06 ns, +0.04 dm, +0.06 scan inputs / 30%, twice |
+| routed, setup / hold / slew, capacitance | 0.13 ns / 0.04 ns (0.02) / 10%, 10%, with scan_en's tree freed of its constant | 0.13 ns (sizing only) / none / none |
+
+The partition's routed repair lost at most 0.013 ns of hold to the routing
+that followed it (bank 2 A_ADDR[2]), within its new margin
+(runs/hold_margins.rst).
 
 Power by sign-off's classes (mW):
 
-| figure | subarray 1.5 @136 | subarray 1.6 @136 | subarray 1.5 @160 | subarray 1.6 @160 | rx_core 1.5 @136 | rx_core 1.6 @136 | rx_core 1.5 @160 | rx_core 1.6 @160 |
+| figure | subarray 1.6 @136 | subarray 1.7 @136 | subarray 1.6 @160 | subarray 1.7 @160 | rx_core 1.6 @136 | rx_core 1.7 @136 | rx_core 1.6 @160 | rx_core 1.7 @160 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| clock | 3.357 | 3.041 | 3.949 | 3.577 | 1.389 | 1.324 | 1.612 | 1.523 |
-| sequential | 9.096 | 9.111 | 10.737 | 10.744 | 2.231 | 2.234 | 2.607 | 2.611 |
-| combinational | 5.922 | 6.313 | 6.978 | 7.464 | 2.145 | 1.918 | 2.524 | 2.259 |
-| internal / switching / leakage | 12.167 / 6.462 / 0.007 | 11.892 / 6.826 / 0.007 | 14.339 / 7.625 / 0.007 | 14.019 / 8.066 / 0.007 | 3.145 / 2.617 / 0.003 | 3.140 / 2.333 / 0.003 | 3.673 / 3.068 / 0.003 | 3.664 / 2.726 / 0.003 |
-| macro (banks; four partitions at the top) | 0.261 | 0.260 | 0.306 | 0.306 | 74.541 | 74.901 | 87.883 | 88.367 |
-| power | 18.635 | 18.725 | 21.971 | 22.092 | 80.305 | 80.377 | 94.626 | 94.759 |
+| clock | 3.041 | 3.811 | 3.577 | 4.482 | 1.324 | 1.793 | 1.523 | 2.080 |
+| sequential | 9.111 | 9.795 | 10.744 | 11.546 | 2.234 | 2.598 | 2.611 | 3.032 |
+| combinational | 6.313 | 6.169 | 7.464 | 7.298 | 1.918 | 2.003 | 2.259 | 2.358 |
+| internal / switching / leakage | 11.892 / 6.826 / 0.007 | 13.113 / 6.914 / 0.007 | 14.019 / 8.066 / 0.007 | 15.455 / 8.170 / 0.007 | 3.140 / 2.333 / 0.003 | 3.730 / 2.661 / 0.003 | 3.664 / 2.726 / 0.003 | 4.351 / 3.116 / 0.003 |
+| macro (banks; four partitions at the top) | 0.260 | 0.260 | 0.306 | 0.306 | 74.901 | 80.139 | 88.367 | 94.530 |
+| power | 18.725 | 20.035 | 22.092 | 23.632 | 80.377 | 86.532 | 94.759 | 101.999 |
 
-The partition's clock power fell by 0.32 mW with a faster tree (insertion
-1.245 against 1.403 ns) and its combinational power rose by 0.39 mW with the
-logic that setup repair rebuilt and the slew buffers; the top's own
-combinational power fell by 0.23 mW.
+The spares cost 1.31 mW a partition and 0.91 mW of the top's own logic at
+136 MHz, nearly all as clock and sequential power: the spare clock gates'
+enables are tied high, so every spare flop is clocked (120 a partition, 64
+at the top) although its D is tied, and the gates add 30 and 16 clock sinks.
+The estimate of 0.25 mW a partition assumed gates held closed; the enable
+tied low left the spare flops unclocked for the timer (runs/spare_cells.rst).
 
 Placed cells by class (without fill), one layout for both grades:
 
-| class | subarray 1.5 | subarray 1.6 | change and cause | rx_core 1.5 | rx_core 1.6 | change and cause |
+| class | subarray 1.6 | subarray 1.7 | change and cause | rx_core 1.6 | rx_core 1.7 | change and cause |
 | --- | --- | --- | --- | --- | --- | --- |
-| logic | 14,904 | 15,270 | +366: the placer keeps the synthesized netlist, so fewer synthesized buffers are taken out | 3,326 | 3,326 | |
-| logic restructured by repair | 17 | 303 | +286: setup repair at global route rebuilds logic that it reads failing on the fitted estimates | 54 | 30 | -24 |
+| spare cells | 0 | 510 | +510: 30 modules of 17 | 0 | 280 | +280: 16 modules of 17 and 8 revision twins |
+| logic | 15,270 | 14,999 | -271: setup repair at global route on failing paths only, so fewer synthesized cells are remapped or resized | 3,326 | 3,353 | +27: the synthesized netlist of the revision change |
+| logic restructured by repair | 303 | 278 | -25 | 30 | 35 | +5 |
 | flops | 4,349 | 4,349 | | 1,971 | 1,971 | |
 | clock gates | 82 | 82 | | 47 | 47 | |
-| clock tree buffers and inverters | 811 | 895 | +84: the tree built on the fitted estimates, with inverters | 471 | 466 | -5 |
-| reset and scan enable trees | 670 | 670 | | 563 | 563 | |
-| repair buffers | 2,729 | 2,577 | -152: no placer repair passes, offset by the slew repair | 1,245 | 1,466 | +221: slew repair of the long wires and setup repair on the fitted estimates |
-| hold buffers | 189 | 198 | +9 | 197 | 217 | +20 |
-| antenna diodes | 1 | 0 | -1 | 513 | 470 | -43 |
-| tie cells | 1,018 | 1,018 | | 2 | 14 | +12 |
-| other | 4 | 4 | the banks' clock branch buffers | 136 | 142 | +6: the scan mode tree |
-| total | 24,774 | 25,366 | +592, ceiling 25,443 | 8,525 | 8,712 | +187, ceiling 8,854 |
+| clock tree buffers and inverters | 895 | 851 | -44: the tree rebuilt with the spare gates among its sinks | 466 | 527 | +61: the spare gates and their gated clocks |
+| reset and scan enable trees | 670 | 691 | +21: the spare flops' reset and scan enable | 563 | 584 | +21: the same |
+| repair buffers | 2,577 | 2,850 | +273: buffering on the failing paths where sizing had served | 1,466 | 1,549 | +83: the same, and the final sum's paths of the new netlist |
+| hold buffers | 198 | 193 | -5 | 217 | 379 | +162: the partition inputs, whose hold grew with the partition's clock insertion (1.245 to 1.372 ns), and the spare flops' scan paths |
+| antenna diodes | 0 | 0 | | 470 | 468 | -2 |
+| tie cells | 1,018 | 1,018 | | 14 | 23 | +9: the eight revision cells |
+| other | 4 | 4 | | 142 | 142 | |
+| total | 25,366 | 25,825 | +459, ceiling 25,999 (estimate +556) | 8,712 | 9,358 | +646, ceiling 9,159 (estimate +305), missed |
 
 The top's die area is 4,483 um2 (0.08%) over the release 1.2 target of
 5,500,000 um2, as before (runs/outline.rst).
@@ -185,7 +171,7 @@ The top's die area is 4,483 um2 (0.08%) over the release 1.2 target of
 | `make place` | floorplan, power grid, scan and placement of both levels |
 | `make trace` | the rebank trace test against the reference model |
 | `make cases` | regenerates the trace files in `tests/cases/` from the model |
-| `make signoff` | every level to GDS, the sign-off command on subarray, rx_core, subarray_160 and rx_core_160 (each top after its own grade's partition), then the project's checks at 136 MHz (flat timing, view check, layout check, stricter antenna check, equivalence, four-state check, scan shift and capture on the routed netlists, the banks' power count, the mean-error bench, power targets, clock-gate checks) and again at 160 MHz those that depend on the period (flat timing, timing classes, view check, clock-gate checks), and `make power-grades` |
+| `make signoff` | every level to GDS, the sign-off command on subarray, rx_core, subarray_160 and rx_core_160 (each top after its own grade's partition), then the project's checks at 136 MHz (flat timing, view check, layout check, stricter antenna check, equivalence, four-state check, scan shift and capture on the routed netlists, the banks' power count, the mean-error bench, power targets, clock-gate checks, the spare and revision cell checks) and again at 160 MHz those that depend on the period (flat timing, timing classes, view check, clock-gate checks), and `make power-grades` |
 | `make rounding` | the mean-error bench on the top's RTL at out_shift 1 and 6, with `make rounding-probe` |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty at three corners, netlists, SPEF, one SDC a level, mode and grade, and both grades' sign-off reports, with a manifest that names the release in `build/handoff/` |
 | `make handoff-timing` | after `make handoff`: the top timed from `build/handoff/` and the kit alone, on the partition's views and flat, against its view check, sign-off and flat timing; `GRADE=136` or `GRADE=160` |
@@ -211,6 +197,9 @@ The top's die area is 4,483 um2 (0.08%) over the release 1.2 target of
 | `make global-route-correlation` | the global route's own endpoint slacks against sign-off's by class, with a 0.10 ns bound |
 | `make stage-difference` | what each level's endpoints lose between the stage where it last repairs and the routed layout, from which the margins are set (runs/hold_margins.rst) |
 | `make slew-report` | every pin over 0.8 ns on sign-off's extraction of each corner, with its net and driver |
+| `make spare-sites` | regenerates the spare module sites (`flow/<level>/spare_sites.tcl`) from both floorplans; by hand, after a floorplan change |
+| `make spare-check`, `make spare-reach`, `make revision-cells` | in `make signoff`: every spare in place in both final databases; each register's distance to the nearest complete module and spare type with the routing room around each module (fails beyond 200 um); the revision field's eight tie cells; with `make spare-check-probe`, `make spare-reach-probe` and `make revision-cells-probe` |
+| `make spare-tables` | the tables of every spare and of the revision cells (`doc/integration/spares_*.csv`, `revision_rx_core.csv`), also written into the hand-off |
 | `make layer-rc` | fits the estimates' layer values (`flow/tech/layer_rc.tcl`) to both levels' routed extraction; by hand, after a layout change |
 | `make spef-compare-probe`, `make endpoint-slack-probe`, `make correlation-probe`, `make stage-difference-probe`, `make slew-report-probe` | each comparison must refuse a garbled line, a missing file or a list without the check, and the correlation must fail on a 20 ps difference |
 
@@ -239,73 +228,80 @@ KLayout, Python 3 with NumPy, and jq, with the IHP SG13G2 kit under
 
 ## Closed and open
 
-Closed: everything of releases 1.0 to 1.5, and for release 1.6 the slew
-limit in both modes' constraints with `signoff run --only lock,sdc` passing
-at both grades before any layout change and the 160 MHz setup goal
-committed before the first layout run; the baseline on release 1.5's
-layouts at both grades (runs/correlation.rst); the routed extraction with
-the kit's cut resistances and each corner on its own capacitance, the
-constraints read again on every stage's wires, the same derates and views
-(FC-1, FC-2), after which every internal timing class of both levels agrees
-with sign-off within 7 ps at both grades; the routed repair timing the
-outputs without release 1.4's false path, at a margin of 0.13 ns instead
-of 0.45 ns; every net within 0.8 ns at every corner in both modes (worst
-0.777 ns in the partition and 0.692 ns at the top, sign-off's electrical
-check passing at both grades, FC-5) and the combiner's digit select cured
-at its cause; the margins derived again where each level last repairs
-(FC-3, runs/hold_margins.rst); SIGNOFF PASS at both grades with setup
-+0.356 and +0.420 ns at 160 MHz and release 1.4's goals at 136 MHz, cells
-within release 1.3's ceilings with every cell and milliwatt over release
-1.5's given by class (FC-4); the function of release 1.5 (equivalence of
-both routed netlists, the benches at both periods, trace, gate simulation,
-scan, four-state, coverage and mutants); the hand-off with the slew limit
-in every constraint file and its parasitics named by RC corner, timed from
-its folder at both grades.
+Closed: everything of releases 1.0 to 1.6, and for release 1.7 the spare
+plan with its estimate and ceilings (25,999 and 9,159 cells), committed
+before the layouts were judged (one trial partition layout came first,
+runs/spare_cells.rst); the spare stage after the first global placement
+with dont_touch on gates and ties only and every later stage checking each
+spare in place (SC-1, with `make spare-check` and its probe); ties at 8
+loads at most (SC-2); the clock-gate check holding spare gates to their own
+rule at both grades, with its probes (SC-3); every register within 200 um
+of a complete module (worst 185.8 um in the partition and 175.6 um at the
+top, SC-4, with `make spare-reach` and its probe); ID's revision field on
+eight tie cells read by the register file's mux, ID 0x52580102, with
+`make revision-cells` failing on release 1.6's netlist and on its probes;
+the partition's routed hold margin derived again to 0.04 ns, over the
+0.034 and 0.040 ns that routing took (runs/hold_margins.rst); SIGNOFF PASS
+on all four configurations with setup +0.159 and +0.161 ns at 160 MHz, flat
+timing +0.159 / +0.072 ns at 160 MHz, every net within 0.8 ns (worst
+0.655 and 0.714 ns); the partition's power goals and the top's total goals
+at 136 MHz; the function of release 1.6 (equivalence of both routed
+netlists with the spares, the benches at both periods, gate simulation,
+scan shift and capture with the spare flops in the chains, four-state,
+coverage and mutants); the hand-off with the spare and revision tables,
+MANIFEST release 1.7.
 
 Open:
 
-- The router's output checks read 0.12 to 0.20 ns stricter than sign-off's
-  (partition ps_data, the top's scan outputs): sign-off takes an output's
-  reference register at its late clock arrival without reconvergence
-  credit and the router at its early arrival with credit, and no OpenROAD
-  command chooses which one the router takes. The flow is the stricter
-  side, so the 10 ps target is met at every class but the output ports.
-  The top's dm and scan inputs read 0.040 and 0.060 ns stricter in hold
-  because the flow keeps its own margins there.
+- The top's own logic draws 6.39 mW at 136 MHz against release 1.4's goal
+  of 6.30 mW, and `make power-targets` fails on it. The spare gates'
+  enables are tied high, which clocks the top's 64 spare flops (and each
+  partition's 120, 1.31 mW a partition, still within the partition's goal).
+  Three enables were tried: tied low leaves the spare flops unclocked for
+  the timer in both modes, scan included, and sign-off's constrained check
+  fails; tied high is this release; held by the module's first flop closed
+  the partition at 19.20 mW but its top routed at -0.80 ns setup in the
+  flow's reading, and there was no time left to close that top
+  (runs/spare_cells.rst).
+- The top places 9,358 cells against the ceiling of 9,159 (release 1.3's
+  8,854 and the estimate's 305), and `make power-targets` fails on it too.
+  The spares themselves came to 280 with 82 tree, reset and scan-enable
+  buffers; the rest is hold buffers at the partition inputs, whose hold
+  grew with the partition's clock insertion, and repair on the top's final
+  sum paths of the new netlist. The same flow gave 9,005 and 9,410 cells on
+  trial layouts; setup repair at global route on failing paths only took
+  the top from 9,414 to 9,005 on one of them.
+- The top's 97 `clk_fabric` registers are within 200 um of a module, but
+  23 of them lie up to 311.6 um from a `clk_fabric` module: the two fabric
+  modules stand over the first half of the AHB-Lite ports and the bridge's
+  fabric side reaches further east. A fabric-domain fix there must route a
+  fabric spare flop that far. Moving the modules east brought one register
+  to 203 um and the top to 9,260 cells on a trial, so they stayed.
+- The revision cells check finds the bits by instance name, so after a
+  metal-only bump moves a bit's load to its twin it must learn the twin.
+- The router's output checks read 0.11 to 0.21 ns stricter than sign-off's
+  (partition ps ports, the top's scan outputs), for the reason given in
+  release 1.6; the top's dm and scan inputs read 0.043 and 0.063 ns stricter
+  in hold because the flow keeps its own margins there.
 - Global route predicts the routed slack within 0.10 ns for the hold
-  classes and some setup classes only: it reads the partition's dense
-  datapath (combiner, correlators, tracker) 0.17 to 0.38 ns worse and the
-  top's long wires up to 0.35 ns worse or 0.18 ns better. Two fits of the
-  estimates' layer values were tried, to the routed wire geometry (kept)
-  and to the lengths that the router's own estimates count (commit
-  7f3a9fc, which cost 700 cells in the partition without a better
-  prediction); the estimates overstate short nets in one gcell and crowded
-  regions, which one value a layer cannot follow (runs/correlation.rst).
-- The partition's routed hold margin of 0.02 ns did not bind in this
-  release, but it is below the 0.034 ns that incremental routing took from
-  one endpoint far above it (runs/hold_margins.rst).
+  classes and some setup classes only (up to 0.351 ns in the partition and
+  0.407 ns at the top in record run 26; runs/correlation.rst).
 - The tracker's vector registers still spend 0.73 mW, 97% of it on their D
-  pins, while their clocks are stopped. Holding their input still failed
-  setup in three attempts (runs/power_recovery.rst).
+  pins, while their clocks are stopped (runs/power_recovery.rst).
 - Mutant survivors without a kill or a full proof: partition
-  control_pipe[44] (107 in release 1.5's draw, 109 in release 1.3's), where
-  neither reachability nor a clock-toggling induction of depth 24 gave an
-  answer, and top 109 (release 1.3's 107), proved up to its read side with
-  the read of that row in the one cycle it differs undecided
-  (runs/mutant_survivors.rst). Partition 5 and top 110 are proved. The RTL
-  and the draw are release 1.5's, and record run 22 left the same four.
-- The fe stream's layers are the router's choice on the planned spacing:
-  OpenROAD has no per-net layer range, and the layout scripts keep to its
-  commands (runs/speed_grade.rst, change 5).
+  control_pipe[44] and top 109, as in release 1.6
+  (runs/mutant_survivors.rst); the RTL's change is structural only.
+- The fe stream's layers are the router's choice on the planned spacing
+  (runs/speed_grade.rst, change 5).
 - The top's die is 5,504,483 um2, 4,483 um2 (0.08%) over the release 1.2
   target of 5,500,000 um2 (runs/outline.rst).
 - The banks' power: tool: sign-off's power step multiplies the duties of
   the enable pins of a memory access condition as if they were independent,
   while each port's enables carry one signal, so it counts a read of duty d
-  as d squared. Tried again at version 1.6d on record run 22: still
+  as d squared. Tried again at version 1.6d on record run 26: still
   0.26 mW at 136 MHz and 0.31 mW at 160 MHz. `make memory-power` counts them
-  from the Liberty (1.81 mW at 136 MHz; `make power-grades` scales the count
-  to 2.13 mW at 160 MHz) and stands in; the row stands in signoff/pending.
+  from the Liberty (1.81 mW at 136 MHz) and stands in; the row stands in
+  signoff/pending.
 - The partition's workload run ends inside block 66, so its second window
   is blocks 62 and 63, before the measured one, not after it.
 - The IR drop is static and fed over every top-layer pin shape, so its
@@ -317,6 +313,5 @@ Open:
   only (doc/verification.rst).
 - The hand-off SDC carries one port reference register a mode, the slow
   corner's; sign-off takes another at the fast corner.
-- The partition's clock skew is 0.264 ns (release 1.5: 0.231 ns), from the
-  early bank clocks, which are intended (useful skew bounded by the capture
-  flops' hold; runs/speed_grade_bank_clock.rst).
+- The partition's clock skew is 0.252 ns, from the early bank clocks, which
+  are intended (runs/speed_grade_bank_clock.rst).
