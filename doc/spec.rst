@@ -237,10 +237,12 @@ still in its ignore window.
 
 #. ``diff = out_phase(t) - dm_code_phase`` taken modulo 4,096 into
    [-2048, 2047].
-#. ``m = round(diff / 8)``, rounding halves away from zero. A difference of
-   -3 to 3 cycles gives m = 0 and is ignored, so one cycle of jitter moves
-   nothing and an error of one frame is always corrected.
-#. Otherwise a move is scheduled on the first reference block k that starts
+#. A difference of -6 to 6 cycles is ignored. Otherwise
+   ``m = round(diff / 8)``, rounding halves away from zero, and m is not 0.
+   A move leaves a difference of -4 to 4 cycles, and -5 to 5 with one cycle
+   of jitter, which is ignored, while an error of one frame read with one
+   cycle of jitter (7 to 9 cycles) is always corrected.
+#. A move is then scheduled on the first reference block k that starts
    at cycle t + 4 or later:
 
    - m > 0: len_k = 4,096 + 8m (lengthened);
@@ -411,11 +413,15 @@ frame writes one word in each channel.
 
 Pass. In every block whose start wrote a history block, the tracker starts a
 pass at phase 64. The tracker holds a vector v of 16 complex 16-bit values.
-At reset, and after a skipped update, v is the start vector, 4096 on element
-0 and 0 on every other element. A start vector of equal components would be
-orthogonal to every wavefront whose element responses add to zero (element
-phases 0, 90, 180 and 270 degrees, for one), and the iteration would then
-never leave it.
+At reset v is the start vector 4096 on element 0 and 0 on every other
+element. Each skipped update moves the start vector's 4096 to the next
+element: after the n-th skipped update since reset, v is 4096 on element
+n mod 16 and 0 on every other element. A start vector of equal components
+would be orthogonal to every wavefront whose element responses add to zero
+(element phases 0, 90, 180 and 270 degrees, for one), and the iteration would
+then never leave it. A start vector on one element is orthogonal only to a
+wavefront that this element does not receive, and the next pass starts on
+another element, so a silent element cannot hold the weights at reset.
 
 #. For each slot b of the window, in any order:
    ``s_b = sum_e conj(h_b[e]) * v_e`` and ``q_b = sat_16(s_b >>> 18)``, then
@@ -445,7 +451,7 @@ are the conjugate of the tracker's vector. A wavefront with element phases
 0, 90, 180 and 270 degrees then adds to 16 times one element's sample, not 0.
 
 When an update is skipped no shadow register is written, the update count
-does not change, the active weights stay, and v returns to the start vector.
+does not change, the active weights stay, and v takes the next start vector.
 
 At reset the active and shadow weights are ``w_0 = 127`` and 0 for every
 other element. At a partition block start the shadow weights are copied into
