@@ -80,6 +80,9 @@ module eigen_tracker
   logic [31:0] vector_next;
   logic        vector_step;
   logic        vector_restart;
+  logic [3:0]  start_element;
+  logic [3:0]  start_element_next;
+  logic        start_clk;
 
   logic signed [37:0] accumulator_real [ELEMENTS];
   logic signed [37:0] accumulator_imag [ELEMENTS];
@@ -521,8 +524,26 @@ module eigen_tracker
   assign vector_step = state == NORMALIZE || write_step;
   assign vector_next = {shifted_imag, shifted_real};
 
+  // each restart moves the start vector on by one element
+  assign start_element_next = start_element + 4'd1;
+
+  clock_gate u_start_gate (
+    .clk(clk),
+    .enable(vector_restart),
+    .test_enable(test_enable),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_element <= '0;
+    end else begin
+      start_element <= start_element_next;
+    end
+  end
+
   for (genvar i = 0; i < ELEMENTS; i++) begin : vectors
-    localparam logic [31:0] START = (i == 0) ? START_VECTOR : 32'd0;
+    localparam logic [31:0] RESET_VALUE = (i == 0) ? START_VECTOR : 32'd0;
     logic        vector_clk;
     logic [31:0] stored;
 
@@ -535,9 +556,9 @@ module eigen_tracker
 
     always_ff @(posedge vector_clk or negedge rst_n) begin
       if (!rst_n) begin
-        stored <= START;
+        stored <= RESET_VALUE;
       end else if (vector_restart) begin
-        stored <= START;
+        stored <= (start_element_next == 4'(i)) ? START_VECTOR : 32'd0;
       end else begin
         stored <= vector_next;
       end

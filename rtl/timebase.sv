@@ -38,6 +38,7 @@ module timebase
   logic [1:0]         window_starts;
   logic               ignore;
   logic               evaluate;
+  logic               outside_band;
   logic               move;
   logic [11:0]        diff;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -176,7 +177,10 @@ module timebase
   assign diff = out_phase - code_phase;
   assign rounding = {diff[11], diff} + (diff[11] ? 13'd3 : 13'd4);
   assign frames_moved = rounding[12:3];
-  assign move = evaluate && (frames_moved != '0);
+
+  // the band holds the residual of a move, 4 cycles, with one cycle of jitter
+  assign outside_band = $signed(diff) > 12'sd6 || $signed(diff) < -12'sd6;
+  assign move = evaluate && outside_band;
 
   // blocks shorter than 2400 cycles are lengthened instead
   always_comb begin
