@@ -290,6 +290,22 @@ flat-timing-probe: build/subarray/final.v build/rx_core/final.v flow/checks/flat
 	grep "^flat timing: clk_core period 6.2500 ns, sign-off's run 7.3520 ns" $(FLAT_PROBE)/figures_160.log
 	@echo "flat timing probe: each grade refused the other's figures"
 
+# the setup bound must refuse a flat setup between 0 and +0.100 ns: the clock
+# uncertainty is raised until the func session's setup reads +0.050 ns
+.PHONY: flat-bound-probe
+
+flat-bound-probe: build/subarray/final.v build/rx_core/final.v flow/checks/flat_timing.tcl flow/checks/grade_clocks.tcl \
+    $(call signoff_outputs,rx_core$(GRADE_SUFFIX))
+	@mkdir -p $(FLAT_PROBE)
+	$(call flat_session,func,slow_1p08V_125C,$(FLAT_PROBE),bound_base$(GRADE_SUFFIX),$(GRADE_SUFFIX),$(FLAT_PROBE)/bound_base$(GRADE_SUFFIX).log)
+	setup=$$(sed -n 's/^flat timing: func slow_1p08V_125C setup \([-0-9.]*\) ns.*/\1/p' $(FLAT_PROBE)/bound_base$(GRADE_SUFFIX).log); \
+	test -n "$$setup"; \
+	export CORE_SETUP_UNCERTAINTY_NS=$$(python3 -c "print(round($$CORE_SETUP_UNCERTAINTY_NS + $$setup - 0.050, 4))"); \
+	$(call flat_session,func,slow_1p08V_125C,$(FLAT_PROBE),bound$(GRADE_SUFFIX),$(GRADE_SUFFIX),$(FLAT_PROBE)/bound$(GRADE_SUFFIX).log); test $$? -eq 1
+	grep "^flat timing: func slow_1p08V_125C setup 0.050 ns" $(FLAT_PROBE)/bound$(GRADE_SUFFIX).log
+	grep "^flat timing: func slow_1p08V_125C fails its bounds of setup +0.100 ns and hold 0" $(FLAT_PROBE)/bound$(GRADE_SUFFIX).log
+	@echo "flat bound probe: a flat setup of +0.050 ns was refused"
+
 # hold slack of the routed level at the fast corner, on the parasitics of the
 # stages that repair hold and on both extractions, against sign-off's endpoint
 # by endpoint, and for the top against flat timing's port paths too

@@ -144,6 +144,9 @@ if {$mode eq "func"} {
     }
 }
 
-if {$setup < 0 || $hold < 0} {
+# the blocks' setup margin holds across the hierarchy in both modes
+set setup_bound 0.100
+if {$setup < $setup_bound || $hold < 0} {
+    puts [format "flat timing: %s %s fails its bounds of setup +%.3f ns and hold 0" $mode $corner $setup_bound]
     exit 1
 }
