@@ -84,8 +84,13 @@ load_ff = 20
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata", "scan_mode"]
-reason = "only STATUS bit 0 is writable, and the partition has no reset synchronizer for scan_mode to bypass"
+names = [
+    "cfg_wdata[1]", "cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]",
+    "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]",
+    "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]",
+    "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "scan_mode"
+]
+reason = "of the write data only bit 0 is read, by STATUS's write-1-to-clear, and the partition has no reset synchronizer for scan_mode to bypass"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
