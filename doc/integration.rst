@@ -70,8 +70,8 @@ The partitions receive the released core reset as ``rst_n``. The fe and dm
 inputs are read from the first core cycle after the core reset ends. While
 the fabric reset holds, the AHB slave drives HREADYOUT = 1 and OKAY, so the
 master must start its first transfer no earlier than the cycle after the
-release. The slave answers ERROR from a core reset until its copy of the
-released core reset clears, two fabric edges after the core release. With
+release. When the slave answers ERROR around a core reset, alone or with a
+fabric reset, is given in the specification (Resets). With
 ``scan_mode`` = 1 the synchronizers are bypassed and the ports drive the
 resets directly. Each reset pin is timed to its synchronizer within one cycle
 of its clock, without a hold check.

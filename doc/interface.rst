@@ -44,6 +44,7 @@ scan_out              out   46    south  as scan_in
 fe_data, fe_valid, fe_first, dm_block_strobe and dm_code_phase are read only
 while the core is out of reset. ahb_hrdata changes only when a transfer
 completes, and is 0 from a fabric reset until the first transfer completes.
+Its value after a write or an ERROR is free.
 dm_data is 0 from a core reset until the first dm_valid.
 
 subarray ports
@@ -91,7 +92,10 @@ offset name         type reset    contents
 0x008  ALIGN        RW   0        shadow settings: a0 [2:0], a1 [6:4],
                                   a2 [10:8], a3 [14:12], in frames
 0x00C  ALIGN_ACTIVE RO   0        settings in force, same layout
-0x010  STATUS       RO   0        [0] locked, [1] move scheduled
+0x010  STATUS       RO   0        [0] locked, [1] move scheduled: set by
+                                  the strobe that schedules a move, cleared
+                                  at the start of the moved block, in the
+                                  cycle in which MOVES counts
 0x014  MOVES        RO   0        [15:0] moved blocks since lock, wraps
 0x018  LAST_DIFF    RO   0        [12:0] diff of the last evaluated strobe,
                                   signed cycles
@@ -132,3 +136,7 @@ word   name         type  reset   contents
 ====== ============ ===== ======= ================================================
 
 Other words read 0 and ignore writes.
+
+Each counter and status field of both tables takes its new value within 16
+core cycles after its event. WRITTEN and DROPPED count two cycles after the
+block start that ends the block.

@@ -403,7 +403,8 @@ Block phase. Phase 0 of a partition block is its pilot_block_start cycle.
 
 History. Each partition keeps 64 slots of 16 elements. The block that ends at
 a block start is written during the first frame of the new block into slot
-``written_count mod 64``; written_count then increments. The write
+``written_count mod 64``. written_count increments two cycles after that
+block start, before the write has finished. The write
 registers (data, element and slot) load only in the first frame of a block
 whose start wrote history, and hold between writes. The window holds
 ``W = min(written_count, 64)`` slots. Element e of a slot lies in
@@ -528,8 +529,8 @@ it is still in reset. The AHB slave in reset drives HREADYOUT = 1 and OKAY, as
 AHB-Lite requires of a slave in reset, and ignores the bus, so the master,
 which shares the fabric reset, must start its first transfer no earlier than
 the cycle after the release. The fe and dm inputs are read from the first core
-cycle after the core reset ends, and the AHB slave answers ERROR until its
-copy of the core reset clears, two fabric edges later.
+cycle after the core reset ends. The AHB slave answers ERROR until its copy
+of the core reset clears, at the fabric edges given under Both resets.
 
 Minimum length. Each reset must be held low for at least 40 ns. The core
 reset is then seen by the fabric half's two-stage synchronizer in every phase
@@ -555,8 +556,21 @@ reset either takes effect with its own address and data or not at all. The
 core half, if it was mid-transfer, drops its acknowledge once it sees the
 request low.
 
-Both resets. The core comes up unlocked with reset registers, and the first
-AHB transfer after both releases completes normally.
+Both resets. The core comes up unlocked with reset registers. The AHB
+slave's answers follow its copy of the core reset:
+
+- A core release alone: a transfer whose address phase is on or before the
+  second fabric edge after the core release gets ERROR, and one on the
+  fourth edge or later completes normally. One on the third edge may get
+  either, because the release crosses clock domains and can meet the first
+  edge's setup window.
+- A fabric reset sets the slave's copy of the core reset to released, and
+  the copy follows the core reset again from the fabric release. If the core
+  is still in reset at the first fabric edge after the fabric release,
+  transfers get ERROR until two fabric edges after the core release, as
+  above. Otherwise the first transfer after the fabric release completes
+  normally. This also covers a core reset asserted during a fabric reset,
+  and a fabric reset asserted before the copy has cleared.
 
 Outcomes where requests meet
 ----------------------------
@@ -574,10 +588,12 @@ reference block start                    value; the new one applies at the next
                                          block start
 weight readback during an update         active weights change only at block
                                          starts; each word read is the active
-                                         value at its read cycle, and the
-                                         UPDATES word read before and after
-                                         shows whether they all belong to one
-                                         update
+                                         value at its read cycle. A readback
+                                         that spans the block start after a
+                                         write-back can mix two updates, and
+                                         UPDATES does not show it, because it
+                                         counts write-backs into the shadow
+                                         registers
 strobe during a block                    evaluated in its cycle as above; the
                                          move applies to the first block that
                                          starts 4 or more cycles later

@@ -25,8 +25,10 @@ build/subarray/%: export DRIVERS_SDC_FILE = constraints/subarray_drivers.sdc
 build/subarray/%: export BLOCK_LEFS =
 build/subarray/%: export BLOCK_LIBS =
 build/subarray/%: export SIGNAL_LAYERS = Metal2-Metal5
-# the largest difference of the router's hold slack to sign-off's within
-# 0.05 ns of the router's worst, 0.057 ns, rounded up (runs/hold_margins.rst)
+# the stages before the routed repair keep release 1.6's 0.02 ns: that
+# repair follows them on sign-off's own parasitics, incremental routing took
+# at most 0.013 ns from an endpoint near the margin, and the flow reads hold
+# at most 0.007 ns kinder than sign-off (hold margin record, release 1.6)
 build/subarray/%: export HOLD_MARGIN = 0.02
 build/subarray/%: export PORT_HOLD_MARGIN =
 build/subarray/%: export SCAN_HOLD_MARGIN =
