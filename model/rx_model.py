@@ -10,6 +10,7 @@ WINDOW_BLOCKS = 64
 LATENCY = 8
 SHORTEST_BLOCK = 2400
 STROBE_LEAD = 4
+STROBE_DEAD_BAND = 6
 WRITE_BACK_BASE = 256
 WRITE_BACK_STEP = 32
 RESET_WEIGHT = 127
@@ -64,7 +65,10 @@ def check_width(values, bits, name):
             raise ArithmeticError(f"{name} {value} exceeds {bits} bits")
 
 
+# a move leaves at most 4 cycles, 5 with one cycle of jitter, inside the dead band
 def round_frames(diff):
+    if abs(diff) <= STROBE_DEAD_BAND:
+        return 0
     frames = (abs(diff) + BEATS // 2) // BEATS
     return frames if diff >= 0 else -frames
 
@@ -167,8 +171,11 @@ def reset_weights():
     return [(RESET_WEIGHT, 0)] + [(0, 0)] * (ELEMENTS - 1)
 
 
-def start_vector():
-    return [(START_VECTOR, 0)] + [(0, 0)] * (ELEMENTS - 1)
+# each skipped update moves the start vector on by one element
+def start_vector(skipped=0):
+    vector = [(0, 0)] * ELEMENTS
+    vector[skipped % ELEMENTS] = (START_VECTOR, 0)
+    return vector
 
 
 class PartitionModel:
@@ -228,8 +235,8 @@ class PartitionModel:
                               for b in range(window_blocks)]
                     result = tracker_pass(window, self.memory.read(slot), vector)
                     if result is None:
-                        vector = start_vector()
                         self.skips.append(start * BEATS)
+                        vector = start_vector(len(self.skips))
                     else:
                         vector, weights = result
                         phase = WRITE_BACK_BASE + WRITE_BACK_STEP * window_blocks + ELEMENTS - 1
