@@ -95,10 +95,19 @@ def write_partition_cases(out):
         stimulus = rx_stimulus.partition_stimulus(epoch)
         partition = partition_model(stimulus)
         starts = stimulus["starts"]
-        if len(partition.skips) != 1 or len(partition.updates) < len(starts) - 3:
-            raise SystemExit(f"partition epoch {epoch}: one skip and an update in every later block expected")
-        if rx_stimulus.PARTITION_EPOCHS[epoch][2] >= 0 and len(partition.drops) != 1:
-            raise SystemExit(f"partition epoch {epoch}: one dropped block expected")
+        _, _, drop_block, faded_block, _ = rx_stimulus.PARTITION_EPOCHS[epoch]
+        skips = [starts[1]]
+        if faded_block >= 0:
+            skips.append(starts[faded_block + 1])
+        if partition.skips != skips:
+            raise SystemExit(f"partition epoch {epoch}: skips at {partition.skips}, expected at {skips}")
+        drops = [starts[drop_block + 1]] if drop_block >= 0 else []
+        if partition.drops != drops:
+            raise SystemExit(f"partition epoch {epoch}: drops at {partition.drops}, expected at {drops}")
+        passes = [start for start in starts[1:] if start not in drops]
+        updated = [update["block_start"] for update in partition.updates]
+        if sorted(updated + skips) != passes:
+            raise SystemExit(f"partition epoch {epoch}: an update expected in every pass that is not skipped")
 
         for start in starts:
             early = partition_registers(partition, starts[0], start + rx_stimulus.READ_PHASE - 16)

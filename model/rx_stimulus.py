@@ -135,8 +135,9 @@ def trace_stimulus():
 
 
 # partition trace scenario
-# epochs from a reset each: blocks, faint blocks, dropped block (-1 for none)
-PARTITION_EPOCHS = ((4, 0, -1), (80, 12, 40))
+# epochs from a reset each: blocks, faint blocks, dropped block and faded block
+# (-1 for none), and whether element 0 is dead
+PARTITION_EPOCHS = ((4, 0, -1, -1, False), (80, 12, 40, -1, False), (12, 0, -1, 7, True))
 PARTITION_FIRST_FRAME = 4
 PARTITION_DROP_CYCLES = BLOCK_CYCLES + 64
 PARTITION_TAIL = 2600
@@ -145,7 +146,7 @@ PARTITION_CHIPS = pilot_chips(2048)
 
 
 def partition_block_starts(epoch):
-    blocks, _, drop_block = PARTITION_EPOCHS[epoch]
+    blocks, _, drop_block, _, _ = PARTITION_EPOCHS[epoch]
     starts = [BEATS * PARTITION_FIRST_FRAME]
     for block in range(1, blocks):
         length = PARTITION_DROP_CYCLES if block - 1 == drop_block else BLOCK_CYCLES
@@ -185,7 +186,7 @@ def partition_sample(element, frame, chip, faint, noise):
 def partition_stimulus(epoch):
     cycles = partition_cycles(epoch)
     starts = partition_block_starts(epoch)
-    faint_blocks = PARTITION_EPOCHS[epoch][1]
+    _, faint_blocks, _, faded_block, dead_element = PARTITION_EPOCHS[epoch]
     valid = np.zeros(cycles, dtype=np.uint8)
     first = np.zeros(cycles, dtype=np.uint8)
     data = np.zeros(cycles, dtype=np.uint32)
@@ -207,9 +208,14 @@ def partition_stimulus(epoch):
             chip_index += 1
         chip = PARTITION_CHIPS[chip_index] if block >= 0 else 0
         faint = 0 <= block < faint_blocks
+        faded = 0 <= faded_block == block
         word = 0
         for lane in range(LANES):
-            real, imag = partition_sample(LANES * beat + lane, frame, chip, faint, noise[lane])
+            element = LANES * beat + lane
+            real, imag = partition_sample(element, frame, chip, faint, noise[lane])
+            if faded or (dead_element and element == 0):
+                real = 0
+                imag = 0
             word |= ((real & 0xFF) | ((imag & 0xFF) << 8)) << (16 * lane)
         if block == 0:
             valid[position] = 0

@@ -373,7 +373,29 @@ module subarray_tb;
     current_start = position;
   endfunction
 
-  // partition trace
+  // partition trace, with a third epoch whose element 0 is dead from reset and whose block 7 fades
+  localparam int TRACE_EPOCHS = PARTITION_EPOCHS + 1;
+  localparam int DEAD_EPOCH = PARTITION_EPOCHS;
+  localparam int DEAD_EPOCH_BLOCKS = 12;
+  localparam int DEAD_EPOCH_FADED_BLOCK = 7;
+
+  function automatic int trace_epoch_blocks(int epoch);
+    return (epoch == DEAD_EPOCH) ? DEAD_EPOCH_BLOCKS : EPOCH_BLOCKS[epoch];
+  endfunction
+
+  function automatic int trace_block_start(int epoch, int block);
+    if (epoch == DEAD_EPOCH)
+      return BEATS * PARTITION_FIRST_FRAME + BLOCK_CYCLES * block;
+    return partition_block_start(epoch, block);
+  endfunction
+
+  function automatic int trace_epoch_sums(int epoch);
+    return (trace_block_start(epoch, trace_epoch_blocks(epoch) - 1) + PARTITION_TAIL) / BEATS - PARTITION_FIRST_FRAME;
+  endfunction
+
+  localparam int TRACE_BLOCKS = PARTITION_BLOCKS + DEAD_EPOCH_BLOCKS;
+  localparam int TRACE_SUMS = PARTITION_SUMS + trace_epoch_sums(DEAD_EPOCH);
+
   bit tracing = 1'b0;
   int trace_epoch = 0;
   int trace_block = -1;
@@ -381,8 +403,8 @@ module subarray_tb;
   int trace_sums_checked = 0;
   logic [9:0] trace_lfsr = 10'h3FF;
   logic [31:0] trace_noise [LANES];
-  logic [31:0] trace_registers [PARTITION_BLOCKS * PARTITION_REGISTERS + 1];
-  logic [41:0] trace_sums [PARTITION_SUMS + 1];
+  logic [31:0] trace_registers [TRACE_BLOCKS * PARTITION_REGISTERS + 1];
+  logic [41:0] trace_sums [TRACE_SUMS + 1];
 
   function automatic void trace_beat(output logic valid, output logic [31:0] data, output logic chip,
                                      output bit block_start);
@@ -393,8 +415,8 @@ module subarray_tb;
     beat = position % FRAME;
     for (int l = 0; l < LANES; l++)
       trace_noise[l] = xorshift(trace_noise[l]);
-    block_start = (trace_block + 1 < EPOCH_BLOCKS[trace_epoch] &&
-                   position == partition_block_start(trace_epoch, trace_block + 1));
+    block_start = (trace_block + 1 < trace_epoch_blocks(trace_epoch) &&
+                   position == trace_block_start(trace_epoch, trace_block + 1));
     if (block_start) begin
       trace_block++;
       trace_lfsr = 10'h3FF;
@@ -402,9 +424,13 @@ module subarray_tb;
       trace_lfsr = {trace_lfsr[8:0], trace_lfsr[9] ^ trace_lfsr[6]};
     end
     chip = (trace_block >= 0) ? trace_lfsr[0] : 1'b0;
-    faint = (trace_block >= 0 && trace_block < EPOCH_FAINT_BLOCKS[trace_epoch]);
+    faint = (trace_epoch != DEAD_EPOCH && trace_block >= 0 && trace_block < EPOCH_FAINT_BLOCKS[trace_epoch]);
     for (int l = 0; l < LANES; l++)
       data[16*l +: 16] = partition_sample(LANES * beat + l, frame, chip, faint, trace_noise[l]);
+    if (trace_epoch == DEAD_EPOCH && beat == 0)
+      data[15:0] = 16'h0;
+    if (trace_epoch == DEAD_EPOCH && trace_block == DEAD_EPOCH_FADED_BLOCK)
+      data = 32'h0;
     if (trace_block == 0)
       valid = 1'b0;
     else if (trace_block > 0)
@@ -425,7 +451,7 @@ module subarray_tb;
         fail("ps_valid outside its cycle");
       return;
     end
-    if (index >= epoch_sums(trace_epoch))
+    if (index >= trace_epoch_sums(trace_epoch))
       return;
     if (ps_valid !== 1'b1) begin
       fail($sformatf("ps_valid missing for trace frame %0d of epoch %0d", index, trace_epoch));
@@ -856,11 +882,11 @@ module subarray_tb;
     int register_base;
     $readmemh("tests/cases/partition_registers.hex", trace_registers);
     $readmemh("tests/cases/partition_sums.hex", trace_sums);
-    if (trace_registers[0] !== 32'(PARTITION_BLOCKS * PARTITION_REGISTERS) || trace_sums[0] !== 42'(PARTITION_SUMS))
+    if (trace_registers[0] !== 32'(TRACE_BLOCKS * PARTITION_REGISTERS) || trace_sums[0] !== 42'(TRACE_SUMS))
       fail("trace files do not match the scenario");
     tracing = 1'b1;
     register_base = 0;
-    for (int epoch = 0; epoch < PARTITION_EPOCHS; epoch++) begin
+    for (int epoch = 0; epoch < TRACE_EPOCHS; epoch++) begin
       trace_epoch = epoch;
       trace_block = -1;
       for (int l = 0; l < LANES; l++)
@@ -869,9 +895,9 @@ module subarray_tb;
       start_stream(0);
 
       // registers of every block
-      for (int b = 0; b < EPOCH_BLOCKS[epoch]; b++) begin
+      for (int b = 0; b < trace_epoch_blocks(epoch); b++) begin
         @(negedge clk_core);
-        while (position < partition_block_start(epoch, b) + READ_PHASE)
+        while (position < trace_block_start(epoch, b) + READ_PHASE)
           @(negedge clk_core);
         for (int k = 0; k < PARTITION_REGISTERS; k++) begin
           cfg_read(k, data);
@@ -883,11 +909,11 @@ module subarray_tb;
       end
       @(negedge clk_core);
       streaming = 1'b0;
-      register_base += EPOCH_BLOCKS[epoch] * PARTITION_REGISTERS;
-      trace_sum_base += epoch_sums(epoch);
+      register_base += trace_epoch_blocks(epoch) * PARTITION_REGISTERS;
+      trace_sum_base += trace_epoch_sums(epoch);
     end
     $display("%0d trace partial sums compared with the model", trace_sums_checked);
-    if (trace_sums_checked < PARTITION_SUMS - 400)
+    if (trace_sums_checked < TRACE_SUMS - 400)
       fail("too few trace partial sums compared");
   endtask
 
