@@ -11,6 +11,7 @@ module subarray_tb;
   localparam int RING = 65536;
   localparam int MAX_BLOCKS = 72;
   localparam int FULL_WINDOW_BLOCK = 64;
+  localparam int DEAD_FADED_BLOCK = 66;
 
   localparam int UPDATES_WORD = 8;
   localparam int LAST_WRITE_WORD = 9;
@@ -116,7 +117,7 @@ module subarray_tb;
   int drop_percent = 0;
   bit wrong_first = 1'b0;
   bit chip_held = 1'b0;
-  typedef enum {PILOT, FIRST_ELEMENT_SILENT, SILENT, FULL_SCALE} block_kind_t;
+  typedef enum {PILOT, FIRST_ELEMENT_SILENT, SILENT, FADED, FULL_SCALE} block_kind_t;
   block_kind_t block_kind [MAX_BLOCKS];
   int steer_i [16];
   int steer_q [16];
@@ -164,12 +165,15 @@ module subarray_tb;
     last_write_m = 0;
     update_due = -1;
     fe_error_m = 1'b0;
+    passes_m = 0;
+    skips_m = 0;
     restart_vector();
   endfunction
 
+  // the start vector moves on by one element with every skipped update
   function automatic void restart_vector();
     for (int e = 0; e < 16; e++) begin
-      vector_i[e] = (e == 0) ? START_VECTOR : 0;
+      vector_i[e] = (e == skips_m % 16) ? START_VECTOR : 0;
       vector_q[e] = 0;
     end
   endfunction
@@ -539,6 +543,7 @@ module subarray_tb;
         case (block_kind[plan_next - 1])
           FIRST_ELEMENT_SILENT: if (beat == 0) data[15:0] = 16'h0;
           SILENT: valid = 1'b0;
+          FADED: data = 32'h0;
           FULL_SCALE: begin
             valid = 1'b1;
             data = 32'h8080_8080;
@@ -859,6 +864,26 @@ module subarray_tb;
     run_plan();
     expect_equal("passes of the model", passes_m, 9);
     expect_equal("skipped updates of the model", skips_m, 1);
+    check_direction();
+
+    // Element 0 dies after convergence and the window fills with its silence. Block 66 then fades,
+    // so the pass of block 67 is skipped, and every later pass must start from element 1.
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    #(40.0);
+    rst_n = 1'b1;
+    streaming = 1'b0;
+    plain_plan(MAX_BLOCKS);
+    for (int b = 2; b < MAX_BLOCKS; b++)
+      block_kind[b] = FIRST_ELEMENT_SILENT;
+    block_kind[DEAD_FADED_BLOCK] = FADED;
+    start_stream(3);
+    run_plan();
+    expect_equal("passes with element 0 dead", passes_m, MAX_BLOCKS - 2);
+    expect_equal("skipped updates with element 0 dead", skips_m, 1);
+    expect_equal("updates with element 0 dead", updates_m, MAX_BLOCKS - 4);
+    steer_i[0] = 0;
+    steer_q[0] = 0;
     check_direction();
   endtask
 
