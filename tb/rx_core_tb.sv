@@ -10,6 +10,7 @@ module rx_core_tb;
   localparam int MAX_BLOCKS = 1024;
   localparam int FABRIC_PERIOD_NS = 10;
   localparam int MIN_RESET_NS = 40;
+  localparam int STROBE_DEAD_BAND = 6;
   localparam logic [31:0] CORE_ID = 32'h5258_0102;
   localparam longint TOTAL_LIMIT = 4 * 522240;
 
@@ -165,6 +166,7 @@ module rx_core_tb;
   int steer_q [4][16];
   int noise_amp = 0;
   bit odd_block_turn = 1'b0;
+  bit silent_first_element = 1'b0;
   int impulse_frame [4][8];
   int impulse_i [4];
   int impulse_q [4];
@@ -357,10 +359,15 @@ module rx_core_tb;
       fe_error_m[p] = 1'b0;
       pass_m[p] = 1'b0;
       skips_m[p] = 0;
-      for (int e = 0; e < 16; e++) begin
-        vector_i[p][e] = (e == 0) ? 4096 : 0;
-        vector_q[p][e] = 0;
-      end
+      restart_vector(p);
+    end
+  endfunction
+
+  // the start vector moves on by one element with every skipped update
+  function automatic void restart_vector(int p);
+    for (int e = 0; e < 16; e++) begin
+      vector_i[p][e] = (e == skips_m[p] % 16) ? 4096 : 0;
+      vector_q[p][e] = 0;
     end
   endfunction
 
@@ -536,10 +543,7 @@ module rx_core_tb;
         update = tracker_pass(p, (written_m[p] < 64) ? written_m[p] : 64, slot);
         if (!update) begin
           skips_m[p]++;
-          for (int e = 0; e < 16; e++) begin
-            vector_i[p][e] = (e == 0) ? 4096 : 0;
-            vector_q[p][e] = 0;
-          end
+          restart_vector(p);
         end
       end else begin
         dropped_m[p]++;
@@ -633,12 +637,12 @@ module rx_core_tb;
     diff = wrap_phase(out_phase - code);
     last_diff_m = diff;
     strobes_evaluated++;
+    if (absolute(diff) <= STROBE_DEAD_BAND)
+      return;
     if (diff >= 0)
       steps = (diff + 4) / 8;
     else
       steps = -((-diff + 4) / 8);
-    if (steps == 0)
-      return;
     target = ref_current + 1;
     target_start = ref_start[ref_current] + ref_length[ref_current];
     if (target_start < position_m + 4) begin
@@ -850,6 +854,8 @@ module rx_core_tb;
       word[16*l +: 8] = 8'(clamp8(sample_i));
       word[16*l+8 +: 8] = 8'(clamp8(sample_q));
     end
+    if (silent_first_element && beat == 0)
+      word[15:0] = 16'h0;
     return word;
   endfunction
 
@@ -2150,6 +2156,43 @@ module rx_core_tb;
       expect_equal($sformatf("partition %0d updates", p), updates_m[p], blocks - 1);
     end
     expect_equal("moves", moves_m, 0);
+
+    // An error of 27 cycles read as 28 is moved by 4 frames. The residual of -5 cycles then reads
+    // -4, -5 and -6 in turn and must never move the blocks back.
+    demod_origin = 27;
+    for (int b = blocks; b < blocks + 12; b++) begin
+      strobe_jitter = modulo(b - blocks, 3) - 1;
+      steady_block(b, 1'b1, 1000);
+      expect_single_move(blocks, b, (b < blocks + 2) ? 28 : -5 - strobe_jitter);
+    end
+  endtask
+
+  // A constant error strobed in every block from the first one on is moved once, on the next
+  // reference block, which alone is dropped. The counts of the first block are the base.
+  int base_moves = 0;
+  int base_written [4];
+  int base_dropped [4];
+
+  task automatic expect_single_move(input int first, input int block, input int expected_diff);
+    int since;
+    since = block - first;
+    if (since == 0) begin
+      base_moves = moves_m;
+      for (int p = 0; p < 4; p++) begin
+        base_written[p] = written_m[p];
+        base_dropped[p] = dropped_m[p];
+      end
+    end
+    expect_equal($sformatf("MOVES %0d blocks after the first strobe of a constant error", since), moves_m,
+                 base_moves + ((since > 0) ? 1 : 0));
+    expect_equal($sformatf("LAST_DIFF %0d blocks after the first strobe of a constant error", since), last_diff_m,
+                 expected_diff);
+    for (int p = 0; p < 4; p++) begin
+      expect_equal($sformatf("partition %0d WRITTEN %0d blocks after the first strobe", p, since), written_m[p],
+                   base_written[p] + since - ((since > 1) ? 1 : 0));
+      expect_equal($sformatf("partition %0d DROPPED %0d blocks after the first strobe", p, since), dropped_m[p],
+                   base_dropped[p] + ((since > 1) ? 1 : 0));
+    end
   endtask
 
   // moves of the block timeline and alignment changes
@@ -2249,6 +2292,33 @@ module rx_core_tb;
     end
     steady_block(block, 1'b1, 1000);
     expect_equal("residual after the strobes before a block start", last_diff_m, residual);
+
+    // After a core reset a constant error of -20 cycles is moved by -3 frames, and the residual of
+    // +4 cycles must stay.
+    stop_stream();
+    apply_core_reset(100.0);
+    settle_core_registers();
+    demod_origin = -20;
+    new_epoch();
+    start_stream();
+    wait_lock();
+    for (int b = 0; b < 12; b++) begin
+      steady_block(b, 1'b1, 1000);
+      expect_single_move(0, b, (b < 2) ? -20 : 4);
+    end
+    expect_equal("length of the block moved by -3 frames", ref_length[1], BLOCK - 24);
+
+    // edges of the dead band: an error of 7 cycles either way is moved, one of 6 is not
+    moves_before = moves_m;
+    move_and_settle(12, demod_origin + 7 - last_diff_m);
+    expect_equal("residual after an error of 7 cycles", last_diff_m, -1);
+    move_and_settle(15, demod_origin - 7 - last_diff_m);
+    expect_equal("residual after an error of -7 cycles", last_diff_m, 1);
+    demod_origin += 6 - last_diff_m;
+    steady_block(18, 1'b1, 1000);
+    steady_block(19, 1'b1, 1000);
+    expect_equal("LAST_DIFF of an error of 6 cycles", last_diff_m, 6);
+    expect_equal("moves for errors of 7, -7 and 6 cycles", moves_m, moves_before + 2);
   endtask
 
   // beam forming from the pilot
@@ -2323,6 +2393,33 @@ module rx_core_tb;
     wait_slots(FRAME * 4);
     check_frames(frames_done, dm_count - 1);
     check_edge_classes();
+
+    // Element 0 of every partition is silent, so the first pass from element 0 is skipped and every
+    // later pass must update from the start vector on element 1. The steering of element 0 is set to
+    // 0 so that the direction check covers the other 15.
+    stop_stream();
+    apply_core_reset(100.0);
+    settle_core_registers();
+    for (int p = 0; p < 4; p++) begin
+      set_steering(p, 40.0, 1.2, 0.7 * p, 0.0);
+      steer_i[p][0] = 0;
+      steer_q[p][0] = 0;
+    end
+    noise_amp = 3;
+    silent_first_element = 1'b1;
+    new_epoch();
+    start_stream();
+    wait_lock();
+    for (int b = 0; b < blocks + 1; b++) begin
+      steady_block(b, 1'b1, 1000);
+      for (int p = 0; p < 4; p++)
+        expect_equal($sformatf("partition %0d updates with element 0 silent, block %0d", p, b), updates_m[p],
+                     (b > 1) ? b - 1 : 0);
+    end
+    for (int p = 0; p < 4; p++)
+      check_direction(p, 0.98, "element 0 silent");
+    check_coherence(frames_done - 400, frames_done - 1, 3.9);
+    silent_first_element = 1'b0;
   endtask
 
   // long idle input, then the pilot
