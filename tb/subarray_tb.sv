@@ -885,6 +885,22 @@ module subarray_tb;
     steer_i[0] = 0;
     steer_q[0] = 0;
     check_direction();
+
+    // nine blocks without a valid beat take the start vector past bit 3 of its element count
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    #(40.0);
+    rst_n = 1'b1;
+    streaming = 1'b0;
+    set_steering(70.0, 0.8);
+    plain_plan(14);
+    for (int b = 0; b < 9; b++)
+      block_kind[b] = SILENT;
+    start_stream(3);
+    run_plan();
+    expect_equal("skipped updates before the pilot", skips_m, 9);
+    expect_equal("updates from the start vector on element 9", updates_m, 3);
+    check_direction();
   endtask
 
   // Every sample at -128 with the chip held at +1 gives history words of -16384, so the second
