@@ -142,10 +142,10 @@ of the beat, the chip register restarted at every block start), compares
 ``ps_data`` of every frame and reads words 0 to 12 (WEIGHT0 to WEIGHT7,
 UPDATES, LAST_WRITE, STATUS, WRITTEN, DROPPED) once per block from block
 phase 2,400 on, with the read data taken two cycles after ``cfg_sel``. Unlike
-the top's trace it reaches the tracker's low-order arithmetic and the restart
-from the start vector.
+the top's trace it reaches the tracker's low-order arithmetic and the restarts
+from the start vector, which each skipped update moves on by one element.
 
-The run has two epochs, each started by a reset of the partition. Position 0
+The run has three epochs, each started by a reset of the partition. Position 0
 is the first cycle of the epoch's stream and the first block starts at
 position 32. Beat b of frame G (G = floor(position / 8)) carries element
 e = 2b + l on lane l with
@@ -166,36 +166,50 @@ strong sample   ``48 * cos(phase) >>> 7`` (Q from ``phase - 8``), negated for
 faint sample    ``cos(phase) >>> 6`` only in frames with G mod 32 = 0, else
                 0, negated for chip 1, plus ``x[1:0] - 1`` and
                 ``x[9:8] - 1``
+dead element    in epoch 2, element 0 (lane 0 of beat 0) is 0 in every beat
+faded block     block 7 of epoch 2, with every sample 0
 fe_valid        1 before the first block start, 0 in block 0, then 0 in the
                 cycles where ``x[28:24]`` of lane 0 is 0 (one in 32)
 fe_first        1 in beat 0 of every frame
 =============== =============================================================
 
+The stimulus package holds epochs 0 and 1, and ``subarray_tb`` adds epoch 2
+from its own tables.
+
 ============ ====== ============ ======================================================
 epoch        blocks faint blocks content
 ============ ====== ============ ======================================================
 0            4      none         zero history in block 0, so the pass at block 1 is
-                                 skipped and restarts from the start vector; the pass
-                                 at block 2 starts from that vector on a strong block
+                                 skipped and the start vector moves to element 1; the
+                                 pass at block 2 starts from that vector on a strong
+                                 block
 1            80     1 to 11      skipped pass at block 1, then history words of a few
                                  LSB in a window of up to 11 blocks, so errors in the
                                  lowest bits of the correlator, despreader, history
                                  and accumulators reach the weights; block 40 lasts
                                  4,160 cycles and is dropped; 77 updates wrap the
                                  64-slot window
+2            12     none         element 0 dead, so the pass at block 1 is skipped;
+                                 the pass at block 2 starts from element 1 and every
+                                 pass to block 7 updates; block 7 fades, so the pass
+                                 at block 8 finds a zero combined pilot on a
+                                 converged vector and is skipped; the pass at block 9
+                                 starts from element 2 and every pass to block 11
+                                 updates
 ============ ====== ============ ======================================================
 
-``make_cases.py`` stops with an error unless every epoch has exactly one
-skipped pass and an update in every later block, unless epoch 1 drops exactly
-one block, or if a register changes inside its read window.
+``make_cases.py`` stops with an error unless each epoch skips the pass at
+block 1, and in epoch 2 the one at block 8 as well, drops block 40 of epoch 1
+and no other, and updates in all remaining passes, or if a register changes
+inside its read window.
 
 ======================== ======================================================
 file                     contents
 ======================== ======================================================
-partition_registers.hex  13 words per block, epoch 0 then epoch 1 (84 blocks)
+partition_registers.hex  13 words per block, epochs 0 to 2 in order (96 blocks)
 partition_sums.hex       ``ps_data`` ({Q21, I21}, 11 hex digits a line) of every
                          frame from the first block start to the end of each
-                         epoch's stream, epoch 0 then epoch 1; the first line
+                         epoch's stream, epochs 0 to 2 in order; the first line
                          after the header is the count
 ======================== ======================================================
 

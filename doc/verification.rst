@@ -39,8 +39,9 @@ at the ports:
 - the frame timeline from the lock, the reference block starts, the partition
   block starts under the alignment offsets, and the pilot code of every
   partition block;
-- the strobe rules: the difference, its rounding, the block that is moved,
-  its length, and the window in which later strobes are ignored;
+- the strobe rules: the difference, the band in which it is ignored, its
+  rounding to frames, the block that is moved, its length, and the window in
+  which later strobes are ignored;
 - per partition, the blocks written and dropped, the blocks in which the
   tracker runs, and the weight updates with their write phase
   ``256 + 32*W + 15``;
@@ -49,10 +50,10 @@ at the ports:
   beats that were driven and the weights in force;
 - the tracker, bit for bit: the correlator sum of every written block from
   the driven beats and the predicted chips, the 64-slot history, the pass
-  with its normalizing shifts, skips and restarts from the start vector. The
-  weights of every partition block are predicted, read through the register
-  port once a block and compared exactly. ``subarray_tb`` carries the same
-  model.
+  with its normalizing shifts, skips and restarts from the start vector, which
+  each skipped update moves on by one element. The weights of every partition
+  block are predicted, read through the register port once a block and
+  compared exactly. ``subarray_tb`` carries the same model.
 
 The benches and the model compute each part of the combined sample as
 ``sat_16((sum + r) >>> out_shift)``, with r = 2^(s-1) for s = out_shift of 1
@@ -77,7 +78,12 @@ checked each change (the mutants run records) for the rest. A release run
 leaves ``rx_trace_tb`` out of sign-off, so its time is that of ``make
 trace``. The two runs that release 1.3 changed are listed again at the end
 in their present form, with the times of a bench run of release 1.3's ECO
-configuration, in which all 12 runs of the patched bench took 18 s.
+configuration, in which all 12 runs of the patched bench took 18 s. The runs
+that the strobe's dead band and the moving start vector changed (``strobes``,
+``moves`` and ``beam`` of ``rx_core_tb``, ``trace`` and ``tracker`` of
+``subarray_tb``) carry the times of the bench runs that checked that change,
+in which the 12 runs of ``rx_core_tb`` took 27.1 s and the 5 runs of
+``subarray_tb`` 3.2 s.
 
 ================== ============================================================== ======== ====== ==================
 run                checks                                                         cycles   time   findings
@@ -112,21 +118,28 @@ random_start       random inputs with the resets high, then both resets at 40 ns
 timeline           on fe1: fe_first two beats early, a dropped beat, a pause of   16,622   0.3 s  DR-2
                    one cycle at beat 3 of frame 1000; status bits and output
                    against the model; all again after a core reset alone
-strobes            70 blocks with code phase 0 and 1 against the true phase:      285,333  5.2 s  DR-3
-                   every block written and updated, LAST_DIFF, no move
-moves              moves of 25 frames, of one frame and one cycle (residual one   164,779  3.1 s  DR-3
+strobes            70 blocks with code phase 0 and 1 against the true phase:      334,517  8.4 s  DR-3
+                   every block written and updated, LAST_DIFF, no move; then 12
+                   blocks of an error of 27 cycles read with -1, 0 and +1 cycle
+                   of jitter: one move of 4 frames, the residual read as -4, -5
+                   and -6 cycles never moved, every later block written
+moves              moves of 25 frames, of one frame and one cycle (residual one   243,985  5.8 s  DR-3
                    cycle), one error strobed twice a block apart (one move), -200
                    frames (shortened), -250 frames (lengthened to 6,192 cycles),
                    +400 frames; one-frame errors strobed five to two cycles
                    before a reference block start; ALIGN changed at block phase
-                   4,080 and at phase 3; counters, LAST_DIFF and output every
-                   block
+                   4,080 and at phase 3; after a core reset 12 blocks of an error
+                   of -20 cycles (one move of -3 frames, the residual of 4 cycles
+                   never moved, every later block written), then errors of 7 and
+                   -7 cycles (moved) and of 6 cycles (not moved); counters,
+                   LAST_DIFF and output every block
 beam               pilot from block 0 with partitions 1 and 3 at opposite carrier 28,373   0.6 s  DR-1, second review
                    phase: weights and coherent sum (4 times one partition);                       cases 1 and 3
                    element phases exactly 0, 90, 180, 270 degrees: matched
                    weights and coherent sum
 beam_idle          fe_valid low for 70 blocks (no update, reset weights), then    302,210  6.7 s  DR-1
-                   the pilot: weights converge
+                   the pilot: weights converge from the start vector that the
+                   skipped updates have moved on
 registers          register map, reset values, masks, read-only words, unused     8,538    0.2 s  DR-7
                    words read 0, HSIZE other than word gives ERROR, IDLE and BUSY
                    ignored, partition words, STATUS write-1-to-clear with the
@@ -137,6 +150,7 @@ tracker            no stream for 16,500 cycles after reset; every sample at     
                    blocks and noise of one step, 16 blocks with the weights of
                    every block against the model; one block without a valid beat
                    (the next pass is skipped); three blocks from the start vector
+                   on element 1
 ``subarray_tb``
 workload           pilot and noise for 68 blocks, so that the window is full from 271,413  0.8 s
                    block 64: ps_valid in the fifth cycle after each frame's last
@@ -148,16 +162,23 @@ blocks             blocks of 4,096, 4,104 and 3,896 cycles (written, dropped), 3
                    cycle after cfg_sel, no fe_first check before the first block
                    start, STATUS write-1-to-clear, reset values and read-only
                    words, a reset in mid-block
-trace              two epochs from a reset against the reference model's          341,020  1.1 s
-                   partition (partition trace): 84 blocks, a skipped pass and the
-                   restart from the start vector in each, eleven blocks of faint
-                   pilot, a dropped block of 4,160 cycles; ps_data of every frame
-                   and words 0 to 12 of every block compared bit for bit
-tracker            12 blocks of pilot with noise: element 0 silent in block 3,    54,837   0.1 s
+trace              three epochs from a reset against the reference model's        388,618  1.0 s
+                   partition (partition trace): 96 blocks, a skipped pass and the
+                   restart from element 1 in each, eleven blocks of faint pilot,
+                   a dropped block of 4,160 cycles, and element 0 dead with a
+                   faded block after convergence (a second skipped update, then
+                   passes from element 2); ps_data of every frame and words 0 to
+                   12 of every block compared bit for bit
+tracker            12 blocks of pilot with noise: element 0 silent in block 3,    392,843  1.4 s
                    fe_valid low through block 5 (zero combined pilot, update
-                   skipped, restart from the start vector), block 7 of 16,896
-                   cycles (phase held at 16,383, dropped); weights, counters and
-                   partial sums of every block against the model
+                   skipped, restart from element 1), block 7 of 16,896 cycles
+                   (phase held at 16,383, dropped); then after a reset element 0
+                   dead from block 2 on, so that the window holds only its
+                   silence, and block 66 faded: the pass of block 67 skipped,
+                   the pass of block 68 from element 1 and those to block 70
+                   updating; then after a reset nine blocks without a valid
+                   beat, so that the pilot is taken up from element 9; weights,
+                   counters and partial sums of every block against the model
 saturate           every sample at -128 and pilot_chip held at 0: history words   13,365   0.0 s
                    of -16,384 and q saturated to 32,767 in the second pass;
                    weights and partial sums against the model
@@ -172,11 +193,14 @@ registers          as above with ID 0x52580102, then on the reset weights after 
                    changes in each of the eight beats, every frame checked
                    without masking; fe_first errors set in all four partitions
                    and cleared one partition at a time
-beam               as above, then a beam near 45 degrees converged after a core   42,031   0.8 s
+beam               as above, then a beam near 45 degrees converged after a core   60,318   1.6 s
                    reset, and whole frames steered to exact totals at both
                    saturation ends and to ties at +-24,000.5 LSB at out_shift 1
                    to 5, each of which must see frames rounded into and out of
-                   saturation
+                   saturation; then after a core reset element 0 silent on every
+                   partition and the pilot on the other 15 (amplitude 40, noise
+                   3): the first pass skipped, an update in every later pass,
+                   weights and coherent sum over the other 60 elements
 ================== ============================================================== ======== ====== ==================
 
 ``make trace`` runs ``rx_trace_tb`` and the ``trace`` run of ``subarray_tb``.
