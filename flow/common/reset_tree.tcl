@@ -208,6 +208,32 @@ foreach iterm $partition_pins {
     lappend nodes [list $x $y [$inst findITerm A]]
 }
 
+# a root whose loads lie across the die drives the far ones through a
+# repeater placed tree_repeat_distance um along the way to them: the top's
+# scan enable root ran 2 mm from the west edge, the placement estimate kept
+# it under the repair's target, and sign-off read 0.91 ns at its far end
+if {[info exists tree_repeat_distance]} {
+    set reach [ord::microns_to_dbu $tree_repeat_distance]
+    lassign $root_location root_x root_y
+    set near {}
+    set far {}
+    foreach node $nodes {
+        lassign $node node_x node_y
+        if {abs($node_x - $root_x) + abs($node_y - $root_y) > $reach} {
+            lappend far $node
+        } else {
+            lappend near $node
+        }
+    }
+    if {[llength $far] > 0} {
+        lassign [centre $far] far_x far_y
+        set step [expr {min(1.0, double($reach) / (abs($far_x - $root_x) + abs($far_y - $root_y)))}]
+        set inst [add_buffer repeater [expr {$root_x + ($far_x - $root_x) * $step}] [expr {$root_y + ($far_y - $root_y) * $step}] \
+            [lmap node $far {lindex $node 2}] sg13g2_buf_8]
+        set nodes [concat $near [list [concat [location_of [$inst findITerm A]] [list [$inst findITerm A]]]]]
+    }
+}
+
 # root buffer beside the pin or mux that drives the tree
 lassign $root_location x y
 set inst [add_buffer root $x $y [lmap node $nodes {lindex $node 2}] sg13g2_buf_8]
@@ -270,3 +296,4 @@ set_dont_touch [get_cells [lmap inst $buffers {$inst getName}]]
 estimate_parasitics -placement
 puts "clock tree: $tree_name tree of [llength $buffers] buffers in [expr {$level + 1}] levels to [llength $sinks] pins, [llength $old_buffers] repair buffers removed, $free_nets nets left to repair for slew"
 unset tree_port tree_name tree_free_root
+unset -nocomplain tree_repeat_distance

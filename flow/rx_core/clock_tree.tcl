@@ -12,6 +12,7 @@ unset_case_analysis [get_ports scan_en]
 set tree_port scan_en
 set tree_name scan_en
 set tree_free_root 1
+set tree_repeat_distance 1000
 source $flow/common/reset_tree.tcl
 set_case_analysis 0 [get_ports scan_en]
 
