@@ -17,14 +17,15 @@ DR-1   After reset the window is empty, the     high     Reset weights (w0 = 127
        first pass returns a zero vector and              vector on element 0. An update is        pilot from block 0; fe_valid low
        every later pass stays zero, so the               skipped when the window is empty or the  70 blocks, then pilot; converged
        output is zero until the next reset.              result is zero, and the next pass
-                                                         restarts from the start vector.
+                                                         restarts from a start vector on the
+                                                         next element.
 DR-2   Partitions framed beats by their own     high     One timeline kept by the top. Partitions ``timeline`` run, against the
        fe_first; one paused beat on fe1 left             place beats by the beat index sent with  specification, and again after a
        partition 1 a frame off for good.                 the pilot chip. A missing beat enters as core reset alone in mid-stream
                                                          zero; fe_first only sets a sticky status
                                                          bit.
-DR-3   A code phase alternating 0 and 1 made    high     Differences that round to zero frames    ``strobes`` run: 70 blocks of
-       every strobe a move, every block was              are ignored. A move is applied to the    alternating strobes; ``moves``:
+DR-3   A code phase alternating 0 and 1 made    high     Differences of -6 to 6 cycles are        ``strobes`` run: 70 blocks of
+       every strobe a move, every block was              ignored. A move is applied to the        alternating strobes; ``moves``:
        dropped and the weights froze.                    next block, which alone is dropped.      25 frames, alignment changes at
                                                          Alignment changes are shadowed and       phase 4,080 and 3
                                                          handled as moves.
@@ -128,9 +129,9 @@ orthogonal to any wavefront whose element responses add to zero, such as
 element phases of 0, 90, 180 and 270 degrees, or any linear phase that turns
 a whole number of times across the 16 elements. Every projection is then
 zero, every update is skipped and the weights never leave reset. The start
-vector is now 4096 on element 0 and 0 elsewhere, which is orthogonal only to
-a wavefront that element 0 does not receive. The ``beam`` run covers it with
-the exact 0, 90, 180, 270 degree pattern.
+vector is now 4096 on one element and 0 elsewhere, which is orthogonal only to
+a wavefront that this element does not receive. The ``beam`` run covers it
+with the exact 0, 90, 180, 270 degree pattern.
 
 Dropped blocks are recognised inside each partition by their length: a block
 is written only if it lasted exactly 4,096 cycles between two block starts.
@@ -422,3 +423,29 @@ clock in both modes; at the top that enable made the setup repair at global
 route upsize about 800 cells of the strip and the routed top missed setup,
 so the top's enables stay tied high. The clock-gate check allows either as
 a spare gate's enable (spare cells record).
+
+Review of the pilot timing and the tracker's restart
+----------------------------------------------------
+
+Two cases fail under release 1.7's rules. Each changed the specification's
+rule, the RTL, the reference model and the benches' models.
+
+====== ======================================== ======== ======================================== =================================
+id     failing case                             severity fix                                      covered by
+====== ======================================== ======== ======================================== =================================
+PT-1   A constant demodulator error of 8j + 4   high     Differences of -6 to 6 cycles are        ``moves`` run: 12 blocks of an
+       cycles: the move leaves -4, which moved           ignored. A move leaves at most 4         error of -20 cycles, and errors
+       back, so every other block was moved              cycles, 5 with one cycle of jitter,      of 7, -7 and 6 cycles at the
+       and dropped for ever. An error of 8j + 3          while an error of one frame read with    band's edges; ``strobes``: 12
+       with one cycle of jitter did the same.            jitter (7 to 9 cycles) still moves.      blocks of 27 cycles with -1, 0
+                                                                                                  and +1 cycle of jitter; one move
+                                                                                                  each, every later block written
+PT-2   With element 0 of a partition silent,    high     Each skipped update moves the start      ``beam`` run: element 0 silent
+       every pass from the start vector gives            vector's 4096 to the next element, so    on every partition, an update in
+       zero, the update is skipped and the same          the next pass starts on another          every pass from the second and a
+       vector is loaded again, so the weights            element. The reset value and everything  coherent pilot over the other 60
+       stay at reset. A converged partition              up to the first skip are unchanged.      elements; partition ``tracker``
+       with a dead element 0 falls into this                                                      and ``trace`` runs: a converged
+       after one faded block.                                                                     partition with element 0 dead
+                                                                                                  through one faded block
+====== ======================================== ======== ======================================== =================================
