@@ -402,7 +402,7 @@ spares_LEVEL.rst                 clock, tie nets) and, for the top, the revision
 LEVEL_signoff.json,              the sign-off reports of the level at 136 and 160 MHz
 LEVEL_160_signoff.json
 MANIFEST                         every file with its level, kind, corner or mode, the release
-                                 (1.7), the commit it was built from (marked when the tree is
+                                 (1.8), the commit it was built from (marked when the tree is
                                  dirty) and its sha256
 ================================ ================================================================
 

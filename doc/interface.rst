@@ -109,7 +109,8 @@ offset name         type reset    contents
 A partition word at ``0x100 * (p + 1) + 4 * a`` is cfg word a of partition p.
 
 The revision field of ID is 1 in release 1.3, whose combined samples are
-rounded, and in releases 1.4 to 1.7, which change no function. It is 0 in
+rounded, in releases 1.4 to 1.7, which change no function, and in release
+1.8, whose two changed rules are given in the specification. It is 0 in
 release 1.2, which reads 0x52580002. From release 1.7 the field comes from
 eight tie cells, so a metal-only release can change it (integration
 notes). The frame that a

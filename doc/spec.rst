@@ -41,6 +41,12 @@ of the register file's read mux on a net of its own, and synthesis keeps the
 cells, so a later release can change any bit in metal alone. ID still reads
 0x52580102.
 
+Release 1.8 changes two rules, in the RTL of both levels and on a new layout
+of each with release 1.7's spares, dies and grades: a strobe difference of
+-6 to 6 cycles is ignored (Demodulator strobe), and each skipped update
+moves the tracker's start vector to the next element (Eigen-beam tracker).
+ID still reads 0x52580102.
+
 This document is the specification. The ports and registers are listed in
 the interface description, the floorplan and its sizes in the floorplan
 description, and the verification plan in the verification description.

@@ -625,7 +625,7 @@ handoff-sdc-probe: build/subarray/final.odb build/subarray/handoff_func_160.sdc 
 # level's sign-off run must be unchanged, so that the parasitics and the
 # partition's views are those that were signed off
 HANDOFF := build/handoff
-HANDOFF_RELEASE := 1.7
+HANDOFF_RELEASE := 1.8
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_RUNS := subarray rx_core subarray_160 rx_core_160
 HANDOFF_SIGNOFF := $(call signoff_outputs,$(HANDOFF_RUNS))
