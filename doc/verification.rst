@@ -203,6 +203,16 @@ beam               as above, then a beam near 45 degrees converged after a core 
                    weights and coherent sum over the other 60 elements
 ================== ============================================================== ======== ====== ==================
 
+The top's ``tracker`` run gives the same weights from any start element,
+since its data are at full scale a quarter turn apart, so at the top only
+``beam`` (element 0 silent) and ``beam_idle`` see where the start vector
+stands. The 70 skipped updates of ``beam_idle`` leave it on element 6, where
+a start element that wrapped at 8 would also stand; only the partition's
+``tracker`` run, with nine skipped updates, tells the two apart. The third
+epoch of the partition trace is written twice, in ``subarray_tb`` and in the
+model's stimulus, because the stimulus package is held fixed, and the two
+must be kept equal by hand.
+
 ``make trace`` runs ``rx_trace_tb`` and the ``trace`` run of ``subarray_tb``.
 Sign-off's gate-level runs of the frozen benches take 295 s for ``rx_core`` and
 231 s for ``subarray`` on the synthesized and routed netlists together
@@ -227,7 +237,10 @@ check               target                    what it checks                    
 =================== ========================= ======================================================= ==============================
 flat timing         ``flat-timing``           the routed top with four routed partition netlists and  passed: setup +0.128 ns (func,
                                               sign-off's parasitics, func and shift, slow and fast:   slow), hold +0.072 ns (fast);
-                                              no negative setup or hold slack                         about 5 s a run
+                                              setup at least +0.100 ns and hold at least 0 in both    about 5 s a run
+                                              modes. ``flat-bound-probe`` raises the clock
+                                              uncertainty until the func session reads +0.050 ns of
+                                              setup, and the check must refuse it
 layout check        ``layout-check``          floorplan, placed and routed design of both levels      passed, all three stages of
                                               against the floorplan description: utilization, halos,  both levels
                                               pin sides, orientations, channel, outline, scan chains
@@ -650,8 +663,9 @@ grade:
 check                target                  what it checks                                probe
 ==================== ======================= ============================================= ===========================================
 flat timing          ``flat-timing``         both grades, each on its own sign-off run's   ``flat-timing-probe``: each grade's
-                     ``GRADE=160``           extraction; the session's clock periods must  figures on the other grade's run
-                                             equal that run's
+                     ``GRADE=160``           extraction; the session's clock periods must  figures on the other grade's run;
+                                             equal that run's                              ``flat-bound-probe`` at each grade: a
+                                                                                           setup of +0.050 ns
 timing classes       ``timing-classes``      failing setup endpoints at 6.25 ns by class   ``timing-classes-probe``: a garbled row,
                                              in both 160 MHz runs and flat timing          a flat list cut short, a run timed at
                                                                                            the other grade
