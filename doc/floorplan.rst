@@ -116,8 +116,8 @@ same utilization and a band of 100 um.
 
    The placed partition, with the macro column on the west, the pin
    channels and their mouths shaded, the 30 spare modules in green and the
-   pins on the north edge (release 1.7 record run, run 28 of the
-   make_signoff record, commit 282ab1c, whose layouts the release run
+   pins on the north edge (release 1.8 record run, run 31 of the
+   make_signoff record, commit d9b1085, whose layouts the release run
    rebuilt).
 
 .. figure:: figures/subarray_routed.png
@@ -275,8 +275,8 @@ partition  position     orientation pin edge
    The placed top: the strip's cells between the two rows of partitions and
    the plain channel between the columns, the 16 spare modules in green
    (the two in the strip's lower rows on clk_fabric), with the scan and
-   AHB-Lite pins on the south edge (release 1.7 record run, run 28 of the
-   make_signoff record, commit 282ab1c, whose layouts the release run
+   AHB-Lite pins on the south edge (release 1.8 record run, run 31 of the
+   make_signoff record, commit d9b1085, whose layouts the release run
    rebuilt).
 
 .. figure:: figures/rx_core_routed.png

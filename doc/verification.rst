@@ -333,8 +333,11 @@ run figures in the make_signoff run record). Mutant 105 of the partition is
 caught by its ``tracker`` run; mutants 3 and 10 of the top by the top's
 ``tracker`` and ``workload`` runs. The draw made again on release 1.4's
 folded RTL, and again on its final RTL, falls on the same places and gives
-the same figures, with the same survivors (the tracker mutant is numbered
-109 on the final RTL). Each survivor changes no port in any run, so no
+the same figures, with the same survivors. Release 1.8's RTL changes move
+the numbers but not the places: in record run 31 the partition's survivors
+are 5 and 108 (the tracker mutant, 109 in release 1.7) and the top's 109 and
+110 (107 and 108 in release 1.7). The table, the proofs and their scripts
+keep release 1.7's numbers. Each survivor changes no port in any run, so no
 better test exists for it, and each is answered by a proof or stays open
 (the mutants_subarray, mutants_rx_core and mutant_survivors run records):
 
@@ -346,7 +349,7 @@ subarray    5      all     ``lane_input.sv:64``, bit 12 of the     the phase the
                            inverted                                4,319, and by LAST_WRITE at a write-back, when
                                                                    it is below 4,335. Proved equal with the input
                                                                    stage and the tracker in 19 s to 1,289 s
-subarray    109    control ``eigen_tracker.sv:317``, the valid     the multiplier then also runs in idle cycles,
+subarray    109    control ``eigen_tracker.sv:325``, the valid     the multiplier then also runs in idle cycles,
                            bit of ``control_pipe[3]`` stuck at 1   whose only effect is a load of the pending
                                                                    projection q after the last accumulation has
                                                                    taken it. No proof has given an answer, with
@@ -414,7 +417,8 @@ Coverage
 --------
 
 Line coverage is 99.6% (partition) and 99.8% (top), and branch coverage
-98.8% and 98.7%, from each level's own testbench (release 1.4, run 16). No
+98.8% at both, from each level's own testbench (release 1.8, record run 31;
+98.8% and 98.7% in release 1.4's run 16). No
 ``[[coverage.exclude]]`` entry stands in the sign-off configurations and no
 pragma switches coverage off. Sign-off leaves out points in constant
 functions or in code that constants switch off (1 in the partition, 2 in the
@@ -423,27 +427,27 @@ top). Directed runs reach the points that no run reached in release 1.0:
 =========================== ============ =============================================== ==============================================
 point                       level        branch or line                                  run
 =========================== ============ =============================================== ==============================================
-``eigen_tracker.sv:234``    both         skip when the combined pilot z is zero          ``tracker`` (fe_valid low for a whole block)
+``eigen_tracker.sv:249``    both         skip when the combined pilot z is zero          ``tracker`` (fe_valid low for a whole block)
 ``lane_input.sv:64``        both         block phase held at 16,383                      ``tracker`` (subarray, a block of 16,896
                                                                                          cycles) and ``tracker`` (rx_core)
-``eigen_tracker.sv:153``    subarray     positive saturation of q                        ``saturate`` (q at 2^33)
+``eigen_tracker.sv:163``    subarray     positive saturation of q (else arm)             ``saturate`` (q at 2^33)
 ``ahb_slave.sv:74`` to 76   rx_core      DATA state seeing the core reset                ``reset_transfer`` (core resets one to two
                                                                                          fabric cycles before an address phase)
 ``reset_sync.sv:20``        rx_core      ``scan_mode`` = 1                               ``resets`` (scan mode)
-``timebase.sv:216``         rx_core      move decided two cycles before a reference      ``moves`` (errors strobed five to two cycles
+``timebase.sv:220``         rx_core      move decided two cycles before a reference      ``moves`` (errors strobed five to two cycles
                                          block start                                     before a block start)
 =========================== ============ =============================================== ==============================================
 
 These points cannot be reached:
 
-- ``eigen_tracker.sv:156``, the negative saturation of q. Every history word
+- ``eigen_tracker.sv:163`` (then arm), the negative saturation of q. Every history word
   lies in [-16,384, 16,384] and every vector part in [-16,384, 16,383], so
   s is at least -2^33. At the top, where the pilot code never holds a chip,
-  the positive saturation (153) cannot be reached either: 240 of a block's
+  the positive saturation (the else arm) cannot be reached either: 240 of a block's
   512 chips are -1, so no history part reaches -16,384.
-- ``eigen_tracker.sv:255``, the skip on a zero rotated vector u: u = v' zq
+- ``eigen_tracker.sv:269``, the skip on a zero rotated vector u: u = v' zq
   has a part of magnitude 8,192 or more.
-- ``eigen_tracker.sv:272`` and 273, the default of the state case: state
+- ``eigen_tracker.sv:284``, the default of the state case: state
   codes 14 and 15 are never assigned.
 
 Release 1.3
