@@ -633,16 +633,16 @@ Release 1.5
 
 Release 1.5 signs one layout of each level off at 136 MHz and at 160 MHz
 (6.25 ns) with release 1.4's function. The 136 MHz configurations run the
-locked benches, the trace bench and the partition bench unchanged. The
+top and partition benches and the trace bench unchanged. The
 160 MHz configurations run the same benches at 6.25 ns from their own design
 files. The partition's differs only in the period. The top's names as its
-bench ``tb/rx_core_tb_fabric_phase.sv``, a copy of the locked top bench
+bench ``tb/rx_core_tb_fabric_phase.sv``, a generated copy of the top bench
 whose only change is a fabric clock of 10.075 ns, whose edges walk through
 the core cycle (design review, SG-5), with all twelve runs of the 136 MHz
-bench, the register test among them; the locked top bench itself runs at
+bench, the register test among them; the top bench itself runs at
 6.25 ns as an extra bench of the same configuration, without its register
 test. ``make fabric-phase-bench`` writes the copy and ``make
-fabric-phase-check`` fails unless the copy differs from the locked bench in
+fabric-phase-check`` fails unless the copy differs from the top bench in
 that one line. Sign-off's gate simulation, equivalence, coverage and mutants
 run in each configuration on the one netlist of each level.
 
@@ -656,7 +656,7 @@ register test. With the copy as the design's bench, a trial draw caught
 mutant 3 by ``test=registers`` with every other verdict unchanged, and line
 coverage by that bench alone is 99.8%; release run 21 (commit e5c6663)
 gave the 160 MHz top 30 of 30 and 18 of 20, with line and branch coverage
-99.8% and 98.7%, as at 136 MHz. The locked top bench at 6.25 ns, and
+99.8% and 98.7%, as at 136 MHz. The top bench at 6.25 ns, and
 the trace bench, run in CI and in every sign-off run but a release.
 
 ``make signoff`` runs the checks above at 136 MHz on the new layout, and
@@ -695,8 +695,8 @@ Release 1.6
 Release 1.6 keeps release 1.5's RTL, benches and draw, and changes only the
 layout flow, so its function is checked as release 1.5's on the new routed
 netlists: equivalence of both against the RTL, the locked benches at both
-periods (the 160 MHz top from its fabric-phase copy, which the lock now
-holds), the trace test, gate simulation, scan shift and capture, the
+periods (the 160 MHz top from its fabric-phase copy, which the lock then
+held), the trace test, gate simulation, scan shift and capture, the
 four-state check, coverage and mutants in all four configurations. Record
 run 22 left the same survivors as release 1.5 (partition 5 and 107, top 109
 and 110). The flow's own comparisons with sign-off are measurements, each

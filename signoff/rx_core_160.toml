@@ -57,12 +57,12 @@ output_ns = [0.0, 10.0]
 top = "rx_trace_tb"
 files = ["tb/rx_stimulus_pkg.sv", "tb/rx_trace_tb.sv"]
 
-# The design's bench at 6.25 ns is the copy of the locked top bench whose
+# The design's bench at 6.25 ns is the copy of the top bench whose
 # fabric clock moves in phase against the core clock (make fabric-phase-check
 # holds it to that one line), so that all twelve runs, the register test
 # among them, count at a release, as the 136 MHz grade's do: with the fabric
 # clock at exactly 10 ns, five fabric cycles are one frame and a CONTROL
-# write can reach only some beats. The locked bench itself runs here at
+# write can reach only some beats. The top bench itself runs here at
 # 6.25 ns, without its register test; sign-off runs extra benches outside a
 # release only (CI and record runs).
 [[extra_bench]]
