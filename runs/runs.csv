@@ -179,3 +179,14 @@ make_signoff 29,rx_core,release 136 MHz,0.848,0.000,0.071,0,0,203568
 make_signoff 29,rx_core_160,release 160 MHz,0.173,0.000,0.071,0,0,203568
 spare enable trial run 30 (moved after the tree),subarray,make signoff 136 MHz,0.290,0.000,0.094,0,0,502023
 spare enable trial run 30 (moved after the tree),rx_core,make signoff 136 MHz,0.860,0.000,0.064,0,0,204153
+release 1.8 trial (RTL change),subarray,make signoff 136 MHz (release 1.7 benches failed),0.163,0.000,0.092,0,0,502846
+release 1.8 trial (RTL change),rx_core,make signoff 136 MHz (electrical failed),0.943,0.000,0.072,0,0,203300
+release 1.8 trial scan enable repeater,rx_core,routed 136 MHz (sign-off slack only),0.945,0.000,0.078,0,0,204699
+make_signoff 31,subarray,record 136 MHz,0.163,0.000,0.092,0,0,502846
+make_signoff 31,subarray_160,record 160 MHz,0.163,0.000,0.092,0,0,502846
+make_signoff 31,rx_core,record 136 MHz,0.945,0.000,0.078,0,0,204699
+make_signoff 31,rx_core_160,record 160 MHz,0.412,0.000,0.078,0,0,204699
+make_signoff 32,subarray,release 136 MHz,0.163,0.000,0.092,0,0,502846
+make_signoff 32,subarray_160,release 160 MHz,0.163,0.000,0.092,0,0,502846
+make_signoff 32,rx_core,release 136 MHz,0.945,0.000,0.078,0,0,204699
+make_signoff 32,rx_core_160,release 160 MHz,0.412,0.000,0.078,0,0,204699
